@@ -1,0 +1,166 @@
+Design review
+=============
+
+The slice plan was reviewed before design work by engineers who had no part in
+it and who read only the requirements and the plan. They worked concrete cases
+through it and reported the faults that they could show. A second review of the
+plan and the requirements added R14 to R18. Each accepted finding is fixed in
+the specification and covered by the test or run named here. Bench runs are the
+``+test=`` runs of tb/odp_slice_tb.sv.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Vertical blanking starts 960 cycles after the last line start, but the
+       last row is solved during the flush line, so a table write released in
+       blanking changes the tables in the middle of that row.
+     - serious
+     - Tables and PCLK configuration change only in the window from the flush
+       line's last pixel leaving the last iteration to the arrival of input
+       line 1.
+     - bench run ``tables``: writes issued across the whole frame, each frame
+       checked against one table set
+   * - R2
+     - With the flush line there are 2,161 line starts against 2,160 rows, so
+       swapping on line starts shifts the fetch by a row each frame or resends
+       240 stale writeback words.
+     - serious
+     - Both ping-pong pairs swap on the solved-row marker, exactly
+       ``FRAME_ROWS`` a frame, and each half carries a valid flag.
+     - bench run ``frames``: four frames, every fetched and written word
+       checked
+   * - R3
+     - The last group of a row is written about 43 cycles after the next line
+       start, so with less blanking than that the writeback swap on a line
+       start cuts off up to 44 pixels.
+     - serious
+     - Swap on the solved-row marker that travels with the data. No minimum
+       horizontal blanking is needed for it.
+     - bench run ``back_to_back``: lines with no blanking
+   * - R4
+     - The output FIFO has about 10 free words, so a ``drv_ready`` pause of 10
+       cycles in a line loses words.
+     - serious
+     - The interface states the pause, clock offset and blanking that the FIFO
+       absorbs, and counts an overflow in ``FIFO_OVERFLOW``.
+     - bench run ``pauses``: pauses at the stated limit and well beyond it
+   * - R5
+     - At 12 stages an iteration, four iterations take 55 cycles and miss the
+       latency bound by 8.
+     - serious at 4
+     - The depth d = 7 follows from the operations, and
+       ``SOLVER_ITERATIONS`` x d is at most 36.
+     - bench run ``workload``: ``latency_excess_cycles`` at the chosen setting
+   * - R6
+     - A crossing side that watches only the raw reset of the far domain opens
+       its port 256 cycles before the far logic leaves reset.
+     - serious
+     - Each side waits for the far domain's release flop, through its own
+       synchronizer.
+     - bench run ``resets``: a transfer offered in the first cycle after each
+       reset ends
+   * - R7
+     - A PCLK loss clears the response tables, so every frame after a restart
+       differs from the model until software reloads them.
+     - serious
+     - Tables and PCLK registers take the configuration reset from
+       ``pclk_rst_n`` alone.
+     - bench run ``clock_stops`` and the restart simulation, which never reload
+       the tables
+   * - R8
+     - Shifted data through loss flags, synchronizer outputs and event-capture
+       flops resets or sets other flops during scan shift.
+     - serious
+     - Every internally driven asynchronous set or reset is held inactive at
+       its source while ``scan_mode`` is 1.
+     - scan shift simulation through every chain with random data
+   * - R9
+     - If the panel goes dark while PCLK is lost, a loss flag held in OCLK
+       never clears and PCLK never leaves reset.
+     - serious
+     - The loss flag is an event capture in the monitored domain, cleared by
+       its own clock, and its acknowledge clears the OCLK request
+       asynchronously.
+     - restart simulation case with OCLK stopped during a PCLK loss
+   * - R10
+     - The activity flop held in reset stops toggling, so any port reset longer
+       than 36 OCLK cycles reports a loss. Reset ports without a delay bound
+       fail the constraint check.
+     - serious
+     - The activity flop resets through a synchronizer of the port reset alone,
+       the monitor ignores a domain whose port reset it sees asserted, and
+       every reset port has ``set_max_delay``.
+     - bench run ``long_reset``; ``signoff run --early``
+   * - R11
+     - With 40 um halos a 100 um channel leaves 20 um, which the 128 capture
+       flops of a pair fill halfway before hold buffers and unit logic.
+     - serious
+     - 120 um channels with 20 um halos on the pin side hold only capture
+       flops, input drivers and hold delay. Unit logic sits at the mouths.
+     - placement run with the floorplan check's keep-out and density items
+   * - R12
+     - At least 6,400 flops give about 0.72 mm2 of cells, 56 % of the first
+       outline, with 78 % density in the solver region.
+     - serious
+     - First outline 2,280 x 1,425 um with a 760 x 570 um notch and a third
+       solver pocket, fixed at RTL freeze from the placed area.
+     - utilization from the first placement and at RTL freeze
+   * - R13
+     - The 2 % drop limit is not shared with the chip's grid above the slice.
+     - not accepted
+     - The slice is one level, and the 2 % is its own target from its
+       TopMetal2 pins. The integration notes budget the chip's grid
+       separately.
+     - the sign-off ``ir`` check
+   * - R14
+     - With PCLK and OCLK 50 ppm apart, an activity flop that toggles every
+       cycle can be sampled on its transitions for about 138 cycles. A rise
+       and fall delay difference then makes OCLK read a constant, and a
+       running PCLK is declared lost about every 145 us.
+     - serious
+     - The activity flop toggles once every four cycles of its clock, so each
+       level spans several OCLK samples. Detection stays within 41 OCLK
+       cycles.
+     - not reproducible in RTL simulation; the monitor's margin is in the
+       specification, and the bench run ``clock_stops`` checks detection time
+   * - R15
+     - PCLK stops while OCLK is already stopped, so no loss is declared, and a
+       register access to PCLK waits for an answer forever and blocks the port.
+     - serious
+     - An RCLK timeout ends the access with ``reg_err``. The handshake stays
+       busy with its payload unchanged until PCLK answers or both ends are
+       reset.
+     - bench run ``registers``, case with OCLK stopped before PCLK
+   * - R16
+     - After an odd number of table writes, a reset of one end of the table
+       handshake leaves the two toggles different, and a phantom write lands
+       when PCLK returns.
+     - serious
+     - Both ends of the handshake are reset together by ``pclk_rst_n``, a PCLK
+       loss or ``rclk_rst_n``, and requests wait until both are released.
+     - bench run ``clock_stops``, loss after an odd number of writes
+   * - R17
+     - An MCLK outage across a frame start lets writeback resume in the middle
+       of the next frame, so memory receives a frame without its start, which
+       is later fetched as valid.
+     - serious
+     - Writeback is suppressed, and settled state used, until the first frame
+       start after the MCLK release is seen in PCLK. That frame also uses
+       settled state and is written back from its first row.
+     - bench run ``clock_stops``, MCLK outage spanning a frame start
+   * - R18
+     - With no horizontal blanking the output FIFO is written every cycle and
+       cannot recover, so the allowed pauses and clock offset fill it within
+       two lines.
+     - serious
+     - The interface requires 16 cycles between lines for the pause and offset
+       contract. Lines with no gap are still solved correctly when
+       ``drv_ready`` does not pause.
+     - bench runs ``pauses`` (at 16 cycles of blanking) and ``back_to_back``

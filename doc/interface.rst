@@ -1,0 +1,428 @@
+odp_slice interface
+===================
+
+This is what is seen at the ports and registers of ``odp_slice``. The internal
+structure is in the slice specification (doc/specification.rst).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - clock
+     - meaning
+   * - ``pclk``, ``oclk``, ``mclk``, ``rclk``
+     - 1
+     - in
+     -
+     - functional clocks
+   * - ``scan_clk``
+     - 1
+     - in
+     -
+     - test clock
+   * - ``pclk_rst_n``, ``oclk_rst_n``, ``mclk_rst_n``, ``rclk_rst_n``
+     - 1
+     - in
+     - asynchronous
+     - domain resets, asserted low
+   * - ``pix_valid``
+     - 1
+     - in
+     - pclk
+     - a pixel is present
+   * - ``pix_rgb``
+     - 30
+     - in
+     - pclk
+     - R in [29:20], G in [19:10], B in [9:0]
+   * - ``pix_line_start``
+     - 1
+     - in
+     - pclk
+     - with the first pixel of each line
+   * - ``pix_frame_start``
+     - 1
+     - in
+     - pclk
+     - with the first pixel of each frame, together with ``pix_line_start``
+   * - ``drv_valid``
+     - 1
+     - out
+     - oclk
+     - a drive word is present
+   * - ``drv_ready``
+     - 1
+     - in
+     - oclk
+     - the transmitter takes the word
+   * - ``drv_data``
+     - 40
+     - out
+     - oclk
+     - back drive in [39:30], front R, G and B drives in [29:20], [19:10],
+       [9:0]
+   * - ``drv_line_start``
+     - 1
+     - out
+     - oclk
+     - with the first word of each row
+   * - ``drv_frame_start``
+     - 1
+     - out
+     - oclk
+     - with the first word of row 0
+   * - ``rd_valid``, ``rd_ready``
+     - 1
+     - in, out
+     - mclk
+     - state read stream handshake
+   * - ``rd_data``
+     - 64
+     - in
+     - mclk
+     - one coded state word (four pixels)
+   * - ``rd_first``
+     - 1
+     - in
+     - mclk
+     - with the first word of a frame
+   * - ``wr_valid``, ``wr_ready``
+     - 1
+     - out, in
+     - mclk
+     - state write stream handshake
+   * - ``wr_data``
+     - 64
+     - out
+     - mclk
+     - one coded state word
+   * - ``wr_first``
+     - 1
+     - out
+     - mclk
+     - with the first word of a frame
+   * - ``reg_req``
+     - 1
+     - in
+     - rclk
+     - access request, held until ``reg_ack``
+   * - ``reg_write``
+     - 1
+     - in
+     - rclk
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - 8
+     - in
+     - rclk
+     - register address
+   * - ``reg_wdata``
+     - 16
+     - in
+     - rclk
+     - write data
+   * - ``reg_ack``
+     - 1
+     - out
+     - rclk
+     - one-cycle pulse that ends the access
+   * - ``reg_rdata``
+     - 16
+     - out
+     - rclk
+     - read data, valid with ``reg_ack``
+   * - ``reg_err``
+     - 1
+     - out
+     - rclk
+     - with ``reg_ack``: the access failed and changed nothing
+   * - ``reg_irq``
+     - 1
+     - out
+     - rclk
+     - interrupt, a level
+   * - ``scan_mode``, ``scan_en``
+     - 1
+     - in
+     - scan_clk
+     - test mode and shift enable, 0 in normal operation
+   * - ``scan_in``, ``scan_out``
+     - 8
+     - in, out
+     - scan_clk
+     - chain inputs and outputs
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - budget outside the slice, func mode
+   * - ``pix_``
+     - input 3.3 ns
+   * - ``drv_``
+     - input and output 2.6 ns
+   * - ``rd_``, ``wr_``
+     - input and output 5.0 ns
+   * - ``reg_``
+     - input and output 18 ns
+   * - every port, shift mode
+     - input and output 16 ns against ``scan_clk``
+
+Budgets count from the mean clock arrival at the port registers.
+
+Pixel input
+-----------
+
+A line is ``4 x LINE_GROUPS`` pixels on consecutive cycles with ``pix_valid``
+high, the first marked by ``pix_line_start``. The port has no ready: the slice
+takes a pixel in every cycle. Lines may follow each other with no gap, but the
+drive-word contract below needs at least 16 cycles between the last pixel of a
+line and the next line start. A frame has ``FRAME_ROWS`` lines, and the next
+``pix_frame_start`` must come at least two line periods after the last line
+start, because the flush line runs in between.
+
+A line start inside a line, or a gap in ``pix_valid`` within a line, sets the
+sticky status ``LINE_ERR``. The line that was cut short is completed with its
+last pixel, and the new line is taken as it comes. Lines after the
+``FRAME_ROWS``-th of a frame are ignored and set ``LINE_ERR``.
+
+Pixels are ignored while the PCLK datapath is in reset and, after it, until the
+next ``pix_frame_start``.
+
+Drive words
+-----------
+
+Each solved pixel gives one drive word, in row order, ``4 x LINE_GROUPS`` words
+a row. A word is transferred in a cycle with ``drv_valid`` and ``drv_ready``
+high. ``drv_valid`` stays high, with the word unchanged, until it is taken.
+
+The output FIFO holds 16 words. It absorbs the following, so that no word is
+lost:
+
+- ``drv_ready`` low for at most 8 OCLK cycles in total in each input line
+  period;
+- OCLK no more than 200 ppm slower than PCLK;
+- at least 16 PCLK cycles between the last pixel of a line and the next line
+  start.
+
+Beyond that a word that meets a full FIFO is dropped, sets ``FIFO_OVERFLOW``,
+and the words that follow keep their order. The latency from a pixel's arrival
+at ``pix_`` to its word at ``drv_`` is at most one input line period plus 48
+PCLK cycles, with ``drv_ready`` high.
+
+After the PCLK datapath or the OCLK domain leaves reset, the first word sent
+is the first word of a row 0, marked by ``drv_frame_start``.
+
+State streams
+-------------
+
+Both streams move one 64-bit word in a cycle with valid and ready high. A frame
+has ``FRAME_ROWS x LINE_GROUPS`` words in row order, the first marked by
+``rd_first`` or ``wr_first``. Each word holds four pixels' codes, pixel *p* in
+bits ``16p+15`` to ``16p`` with the back code on top, then R, G and B.
+
+``rd_ready`` is low while the MCLK domain or the PCLK datapath is in reset,
+until the other domain's release is seen, and after that until the first frame
+start that the slice takes. The slice then accepts words as its fetch FIFO has
+room. Words before the first ``rd_first`` are discarded. The read stream must
+deliver row *r* of a frame during input line *r*, or that row uses settled
+state and ``FETCH_LATE`` is set.
+
+``wr_valid`` is low under the same resets. The slice writes back every frame
+that it solves with the MCLK domain ready from the frame start on. Each row is
+available from its solve onwards, and must be taken before the next row is
+solved, or its remaining words are dropped and ``WB_LATE`` is set.
+
+A frame is solved with fetched state only if every row of the previous frame was
+written back, with no reset of the PCLK datapath or the MCLK domain in between.
+Otherwise, and for each late row, the previous state is taken as settled.
+
+Register port
+-------------
+
+An access starts with ``reg_req`` high and ``reg_write``, ``reg_addr`` and
+``reg_wdata`` stable. It ends in the cycle in which the slice pulses
+``reg_ack`` for one cycle, with ``reg_rdata`` for a read and ``reg_err`` if the
+access failed. ``reg_req`` high in the cycle after ``reg_ack`` starts a new
+access. Accesses are served one at a time, in order. No access is accepted
+while the RCLK domain is in reset. An access in the first cycle after the RCLK
+domain leaves reset is served normally.
+
+Registers 0x00 to 0x0F are in RCLK and answer within three RCLK cycles. The
+others are in PCLK and pass the register handshake. An access ends with
+``reg_err``, changing nothing, when:
+
+- the address is not in the map below;
+- it writes a read-only register;
+- it reaches PCLK while the PCLK datapath is in reset, lost, or not yet
+  released at both ends of the handshake;
+- it reaches PCLK while an earlier access that timed out is still pending;
+- PCLK does not answer within ``TIMEOUT x 64`` RCLK cycles.
+
+A timed-out access stays pending: its write still lands when PCLK answers, and
+``ACCESS_TIMEOUT`` is set.
+
+Writes to the tables and to registers 0x10 to 0x17 wait for the blanking
+window (slice specification, Response tables and the blanking window) and are
+acknowledged when they land, so each lands entirely before or after a frame's
+solve. Other PCLK accesses are acknowledged within about eight RCLK cycles.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - clock
+     - access
+     - reset
+     - content
+   * - 0x00
+     - ``ID``
+     - rclk
+     - read
+     - 0x0D51
+     - identification
+   * - 0x01
+     - ``STATUS``
+     - rclk
+     - read, write 1 to clear
+     - 0
+     - [0] ``PCLK_LOST``, [1] ``MCLK_LOST``, [2] ``ACCESS_TIMEOUT`` (sticky);
+       [8] ``PCLK_READY``, [9] ``MCLK_READY``, [10] ``PCLK_ERROR`` (live, read
+       only)
+   * - 0x02
+     - ``IRQ_ENABLE``
+     - rclk
+     - read, write
+     - 0
+     - [3:0] enable ``reg_irq`` for ``STATUS`` bits 0, 1, 2 and 10
+   * - 0x03
+     - ``TIMEOUT``
+     - rclk
+     - read, write
+     - 8192
+     - PCLK access timeout in units of 64 RCLK cycles; 0 acts as 1
+   * - 0x10
+     - ``FRAME_ROWS``
+     - pclk
+     - read, write (window)
+     - 2160
+     - [11:0] lines a frame, 2 to 2160
+   * - 0x11
+     - ``LINE_GROUPS``
+     - pclk
+     - read, write (window)
+     - 240
+     - [7:0] groups of four pixels a line, 2 to 240
+   * - 0x12
+     - ``BACK_MIN``
+     - pclk
+     - read, write (window)
+     - 0
+     - [9:0] lowest back drive
+   * - 0x13
+     - ``BACK_MAX``
+     - pclk
+     - read, write (window)
+     - 1023
+     - [9:0] highest back drive
+   * - 0x14
+     - ``FRONT_MIN``
+     - pclk
+     - read, write (window)
+     - 0
+     - [9:0] lowest front drive
+   * - 0x15
+     - ``FRONT_MAX``
+     - pclk
+     - read, write (window)
+     - 1023
+     - [9:0] highest front drive
+   * - 0x16
+     - ``GAIN_BACK``
+     - pclk
+     - read, write (window)
+     - 64
+     - [7:0] back correction gain, 64 is one
+   * - 0x17
+     - ``GAIN_FRONT``
+     - pclk
+     - read, write (window)
+     - 64
+     - [7:0] front correction gain, 64 is one
+   * - 0x20
+     - ``PSTATUS``
+     - pclk
+     - read, write 1 to clear
+     - 0
+     - [0] ``FETCH_LATE``, [1] ``WB_LATE``, [2] ``FIFO_OVERFLOW``, [3]
+       ``LINE_ERR`` (sticky); [8] window open, [9] writeback on, [10] fetched
+       state in use (live, read only)
+   * - 0x40 to 0x5F
+     - ``BACK_TABLE``
+     - pclk
+     - read, write (window)
+     - 128
+     - [7:0] back response fraction, entry ``addr - 0x40``
+   * - 0x60 to 0x7F
+     - ``FRONT_TABLE``
+     - pclk
+     - read, write (window)
+     - 128
+     - [7:0] front response fraction, entry ``addr - 0x60``
+
+Unused bits read 0 and ignore writes. Registers 0x10 to 0x7F keep their values
+through a PCLK loss and through ``rclk_rst_n``; only ``pclk_rst_n`` resets them.
+``PSTATUS`` is cleared by any PCLK datapath reset. A write to ``PSTATUS`` is not
+held for the window.
+
+``reg_irq`` is high while any ``STATUS`` bit 0, 1, 2 or 10 is set with its
+enable. ``PCLK_ERROR`` is the OR of the sticky ``PSTATUS`` bits, seen through a
+synchronizer.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a window-held write while the window is closed
+     - ``reg_ack`` comes when the window opens; the port serves nothing else
+       meanwhile
+   * - a window-held write issued as the window closes
+     - lands either before input line 1 or after the frame's last row, never
+       within the frame's solve
+   * - a second PCLK access after a timeout, first one still pending
+     - ``reg_err``; the first access's payload is unchanged
+   * - a PCLK status read while PCLK is lost or its datapath is in reset
+     - ``reg_err``
+   * - a PCLK loss with an access pending in the handshake
+     - the access ends with ``reg_err`` (or has already timed out); the
+       handshake's ends are reset together, and a pending write does not land
+   * - ``PCLK_LOST`` set by a loss while software writes 1 to clear it
+     - the bit stays set; setting wins
+   * - a ``PSTATUS`` event in the cycle of a write 1 to clear
+     - the bit stays set; setting wins
+   * - an access in the first cycle after a domain leaves reset
+     - served normally
+   * - ``rd_first`` inside a row being filled
+     - the stream position restarts at row 0 of a new frame; the partial row is
+       discarded
+   * - a fetch row not complete at its swap
+     - that row uses settled state; ``FETCH_LATE``
+   * - an MCLK reset within a frame
+     - writeback stops until the first frame start after the MCLK domain's
+       release; settled state until the frame after the first full writeback

@@ -1,0 +1,519 @@
+Anorthite-ODP slice specification
+=================================
+
+Anorthite-ODP is a dual-cell overdrive predictor for the timing controller of a
+stacked LCD pair: a monochrome back layer behind a color front layer. The
+controller splits a 3840 x 2160, 60 Hz panel into four slices of 960 columns.
+``odp_slice`` is one slice. It is hardened once in IHP SG13G2 and placed four
+times.
+
+For every pixel the slice derives a back-layer target from a 3 x 3 luminance
+maximum, reads the previous frame's layer states from memory, solves for the
+back and front drives that make the two layers' product meet the target one
+frame ahead, writes the predicted states back to memory and sends a 40-bit drive
+word to the panel transmitter. Throughput is one pixel per PCLK cycle.
+
+The ports, the register map and the transfer rules are specified in the
+interface specification (doc/interface.rst). The integration notes cover what
+the chip around the slice must provide.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - setup uncertainty
+     - stops
+     - monitored in
+   * - ``pclk``
+     - video receiver
+     - 7.27 ns (137.5 MHz)
+     - 0.22 ns
+     - source loss, mode change
+     - OCLK
+   * - ``oclk``
+     - panel timing generator
+     - 7.27 ns nominal
+     - 0.22 ns
+     - panel dark
+     - none
+   * - ``mclk``
+     - DRAM controller fabric
+     - 10.0 ns
+     - 0.3 ns
+     - self-refresh, retraining
+     - OCLK
+   * - ``rclk``
+     - management controller
+     - 40.0 ns
+     - 1.0 ns
+     - idle
+     - none
+   * - ``scan_clk``
+     - tester
+     - 40.0 ns
+     - 1.0 ns
+     - shift mode only
+     - none
+
+Hold uncertainty is 50 ps on every clock. The four functional clocks are
+mutually asynchronous.
+
+The slice has two modes. In ``func`` the four functional clocks run. In
+``shift`` the tester holds ``scan_mode`` and ``scan_en`` at 1, every functional
+clock is replaced by ``scan_clk`` in its clock mux, and every internally driven
+asynchronous set or reset is held inactive.
+
+Data path
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - content
+   * - input and back-target filter
+     - pclk
+     - input register, line buffer (four SRAMs), luminance, 3 x 3 maximum, edge
+       replication, flush line, row and frame tracking
+   * - state fetch
+     - mclk, pclk
+     - ``rd_`` port, 8-word asynchronous FIFO, fetch ping-pong (two SRAMs), 2:1
+       decoder
+   * - joint solver
+     - pclk
+     - ``SOLVER_ITERATIONS`` unrolled iterations and a final prediction
+   * - response tables
+     - pclk, rclk
+     - two 32-entry tables and the PCLK registers, written in the blanking
+       window
+   * - state writeback
+     - pclk, mclk
+     - 2:1 encoder, writeback ping-pong (two SRAMs), 8-word asynchronous FIFO,
+       ``wr_`` port
+   * - output crossing
+     - pclk, oclk
+     - drive packing, 16-word asynchronous FIFO, ``drv_`` port
+   * - register port and domain control
+     - rclk, oclk, all
+     - RCLK registers, register handshake, reset controllers, clock-activity
+       monitors, restart sequencing
+
+Rows and lines
+~~~~~~~~~~~~~~
+
+A frame has ``FRAME_ROWS`` input lines (2,160 at reset) of ``4 x LINE_GROUPS``
+pixels (960 at reset). Pixels are grouped by four, so a line is
+``LINE_GROUPS`` groups. Both are registers, so that simulations can run reduced
+frames; the hardware is sized for 960 x 2,160.
+
+Row *r* of the output is centered on input line *r*. Its 3 x 3 windows need
+input line *r+1*, so row *r* is solved while input line *r+1* arrives. The last
+row has no following input line: the filter generates a flush line one measured
+line period after the last line start, and row ``FRAME_ROWS-1`` is solved
+during it. The measured line period is the number of cycles between the last
+two line starts of the frame.
+
+A solved-row marker travels down the pipeline with the first pixel of each row.
+The marker, not the input line start, swaps both ping-pong pairs and counts
+rows, exactly ``FRAME_ROWS`` a frame.
+
+Filter
+~~~~~~
+
+The luminance of a pixel with 10-bit components R, G and B is::
+
+    Y = (5*R + 9*G + 2*B) >> 4
+
+which lies in 0 to 1023. The back target of pixel (x, r) is the largest Y over
+the nine pixels of columns x-1 to x+1 and rows r-1 to r+1. Outside the frame the
+nearest pixel is replicated: row -1 is row 0, row ``FRAME_ROWS`` is row
+``FRAME_ROWS-1``, column -1 is column 0 and column ``4 x LINE_GROUPS`` is the
+last column.
+
+The two prior input lines are held in four line-buffer SRAMs of 256 x 64 bits.
+Each line takes two SRAMs: one holds pixels 0 and 1 of each group, the other
+pixels 2 and 3, 30 bits a pixel, at the group's address. For each group all four
+SRAMs are read at one address, and two cycles later the new group is written
+over the older line. The front targets of pixel (x, r) are its own R, G and B,
+read back from the line buffer.
+
+Solver arithmetic
+~~~~~~~~~~~~~~~~~
+
+All values are unsigned integers unless marked signed. ``clamp(v, lo, hi)`` is
+``min(max(v, lo), hi)``. ``>>>`` is an arithmetic shift right (rounding toward
+minus infinity).
+
+Per pixel the solver works on four channels: the back layer *b* and the front
+channels *R*, *G* and *B*. Each channel has:
+
+- a target ``t``: ``t_b`` is the back target, ``t_R``, ``t_G`` and ``t_B`` are
+  the pixel's components (10 bits);
+- a previous state ``S`` (10 bits), from the fetched state or settled;
+- a drive ``d`` (10 bits), which starts at the target: ``d = t``.
+
+The back channel uses the back table, gain and reach (``BACK_TABLE``,
+``GAIN_BACK``, ``BACK_MIN`` and ``BACK_MAX``); the front channels use the front
+ones.
+
+One iteration has seven stages, each holding at most one multiplier of up to 12
+x 12 bits or one table read with an add, so its depth is d = 7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - operation, for each channel
+   * - A
+     - ``idx = 2*d[9:6] + (d >= S)``; ``k = TABLE[idx]`` (8 bits);
+       ``diff = d - S`` (11 bits, signed)
+   * - B
+     - ``m = diff * k`` (19 bits, signed)
+   * - C
+     - ``P = clamp(S + (m >>> 8), 0, 1023)``, the predicted transmittance one
+       frame ahead
+   * - D
+     - ``Q_c = (P_b * P_c) >> 10`` for c in R, G, B; ``e_b = t_b - P_b``
+       (11 bits, signed)
+   * - E
+     - ``e_c = t_c - Q_c`` (11 bits, signed)
+   * - F
+     - ``u = e * GAIN`` (19 bits, signed)
+   * - G
+     - ``d = clamp(d + (u >>> 6), MIN, MAX)``
+
+After the last iteration a final prediction repeats stages A to C with the
+output drives. Its ``P`` gives the new state of each channel, ``P >> 2`` (8
+bits), which the writeback encodes. The drive word holds the output drives.
+
+``SOLVER_ITERATIONS`` is a parameter of ``odp_slice``, 2 to 4, with ``3`` as the
+default. The latency bound requires ``SOLVER_ITERATIONS x 7 <= 36``, which all
+three settings meet.
+
+State code
+~~~~~~~~~~
+
+States are stored 2:1 coded: each 8-bit state *s* becomes a 4-bit code and
+back::
+
+    code = min(15, (s + 8) >> 4)
+    s    = code * 17
+
+The decoded 8-bit state is widened to 10 bits by repeating its top two bits,
+``S = {s, s[7:6]}``. A settled state is the pixel's target, ``S = t`` for every
+channel.
+
+A state word holds one group of four pixels. Pixel *p* of the group takes bits
+``16p+15`` to ``16p``, and within them the back code is in the top four bits,
+followed by R, G and B.
+
+Fetch
+~~~~~
+
+The ``rd_`` stream delivers the previous frame's states in row order,
+``LINE_GROUPS`` words a row, with ``rd_first`` on the first word of a frame. The
+words cross into PCLK in an 8-word asynchronous FIFO. The fetch ping-pong has
+two SRAMs, each holding one row. One half is filled from the FIFO while the
+decoder reads the other.
+
+The fetch control counts the stream's position from ``rd_first``. Words before
+the first ``rd_first`` are discarded. Row *r* is filled during input line *r*
+and read during input line *r+1*. At each solved-row marker the filled half
+becomes the read half, with a valid flag that is set only if all its words
+arrived, and the other half is assigned the next row. Late words of a row whose
+swap has passed are discarded. A row that is not complete at its swap sets the
+sticky status ``FETCH_LATE``, and its pixels use settled state.
+
+Writeback
+~~~~~~~~~
+
+The encoder packs the codes of four pixels into a state word and writes it into
+one half of the writeback ping-pong. At each solved-row marker the halves swap,
+and the completed row is drained into an 8-word asynchronous FIFO and out on the
+``wr_`` stream, with ``wr_first`` on the first word of row 0. A row that is not
+drained by the next swap sets the sticky status ``WB_LATE``, and its remaining
+words are dropped.
+
+Output
+~~~~~~
+
+Each drive word is written into a 16-word asynchronous FIFO two cycles after the
+last iteration, with a line marker on the first word of each row and a frame
+marker on the first word of row 0. A word that meets a full FIFO is dropped and
+sets the sticky status ``FIFO_OVERFLOW``. The interface specification gives the
+pause and clock offset that the FIFO absorbs.
+
+Latency
+~~~~~~~
+
+The window of pixel (x, r) is complete when pixel (x+1, r+1) arrives. The
+requirement of one line plus 48 cycles from a pixel's arrival to its drive word
+therefore leaves 47 cycles from the window's last pixel to the output FIFO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles at 2, 3 and 4 iterations
+   * - input register, luminance and 3 x 3 maximum
+     - 5
+   * - solver iterations, 7 each
+     - 14, 21, 28
+   * - drive packing and FIFO write
+     - 2
+   * - margin
+     - 26, 19, 12
+   * - total
+     - 47
+
+The final prediction runs beside the drive packing and feeds only the
+writeback.
+
+Response tables and the blanking window
+---------------------------------------
+
+The response tables are two 32-entry tables of 8-bit response fractions, one per
+layer, held in flip-flops. Entry ``2*n + 1`` applies to a drive ``d`` with
+``d[9:6] = n`` that rises from, or stays at, the previous state, and entry
+``2*n`` to one that falls. At ``pclk_rst_n`` every entry is 128.
+
+Every row of a frame is solved with one table set and one set of PCLK
+registers. Writes to the tables and to the PCLK configuration registers
+therefore wait for the blanking window. The window opens when the flush line's
+last pixel has left the last iteration, and closes when input line 1 of the next
+frame arrives. It is also open from the release of the PCLK datapath reset until
+input line 1 of the first frame.
+
+Domain control
+--------------
+
+Resets
+~~~~~~
+
+Each domain has a reset port, asserted low and asynchronous. A raw reset reaches
+only reset synchronizers, which assert asynchronously. After the raw reset is
+released, a release counter waits for 256 clean cycles of the domain's own
+clock. A release flop then starts a registered distribution: one stage flop per
+region, all clocked by the domain, so that every region leaves reset in the same
+cycle. Assertion passes through the whole chain asynchronously.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - asserted by
+     - reaches
+   * - PCLK configuration
+     - ``pclk_rst_n``
+     - response tables, PCLK registers, the PCLK activity toggle
+   * - PCLK datapath
+     - ``pclk_rst_n``, PCLK loss flag
+     - line buffer, fetch, each solver iteration, writeback, output FIFO write
+       side
+   * - MCLK
+     - ``mclk_rst_n``, MCLK loss flag
+     - stream ports, the MCLK activity toggle runs on ``mclk_rst_n`` alone
+   * - OCLK
+     - ``oclk_rst_n``
+     - monitors, output port
+   * - RCLK
+     - ``rclk_rst_n``
+     - register port
+
+Each side of a crossing also resets with the far domain, and holds its port
+idle until it sees the far domain's release flop, through its own synchronizer,
+out of reset. The register handshake is reset at both ends together, by
+``pclk_rst_n``, a PCLK loss or ``rclk_rst_n``, so that its toggles always agree.
+Only the table contents and the PCLK registers are on the configuration reset.
+
+A reset port must stay asserted for at least 160 ns (four RCLK cycles). Every
+flop that a reset clears is cleared asynchronously, so the length only has to
+let the slowest synchronizer that reports reset status, the RCLK copy of each
+domain's ready flag, see the assertion, and a shorter pulse may leave the
+register port unaware of it.
+
+Every internally driven asynchronous set or reset (loss flags, event-capture
+set inputs, reset synchronizer outputs and stage flop outputs) is held inactive
+at its source while ``scan_mode`` is 1, because these flops are scanned.
+
+Clock-activity monitors
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The monitors for PCLK and MCLK run in OCLK. In the monitored domain an activity
+flop toggles once every four cycles of that clock, so that each level spans
+several OCLK samples even when the two clocks are nearly equal and their rise
+and fall delays differ. It is reset through a two-flop synchronizer of the
+domain's port reset alone, so it runs during the release count after a loss.
+
+OCLK samples the activity flop through three flops. A timeout of 32 OCLK cycles
+without an edge declares the clock lost and sends the loss event. A stop is
+detected within 4 cycles of the monitored clock (at most 40 ns), 3 synchronizer
+cycles and 32 timeout cycles: 41 OCLK cycles for MCLK and 39 for PCLK, inside
+the required 64. The monitor ignores a domain whose port reset it sees asserted,
+and it re-arms at the first edge after a loss, so that a second stop during the
+release count is caught.
+
+Event capture
+~~~~~~~~~~~~~
+
+Events whose destination clock may be stopped use an asynchronous event capture:
+loss events, clock-loss status to the register port, and the frame start to the
+MCLK side. The source raises a request flop. The request sets the destination's
+capture flop asynchronously, so the event takes effect with the destination
+clock stopped. The destination clock clears the capture flop, and its
+acknowledge, through a two-flop synchronizer, clears the request asynchronously.
+Neither side needs the other's clock to finish, so a loss flag clears even when
+OCLK stopped after raising it.
+
+Restart
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - step after the monitored clock returns
+     - cycles of that clock
+   * - request cleared by the acknowledge, capture flop cleared
+     - 3
+   * - reset synchronizer
+     - 2
+   * - release counter
+     - 256
+   * - release flop and stage flops
+     - 2
+   * - total, required at most 300
+     - 263
+
+After a PCLK datapath reset (a loss or ``pclk_rst_n``) the slice emits nothing
+until the next frame start. That frame uses settled state, and its states are
+written back from its first row.
+
+After an MCLK reset the PCLK domain keeps running and keeps sending drive words.
+It uses settled state and sends no writeback words until the first frame start
+after the MCLK domain's release is seen in PCLK. That frame also uses settled
+state, and its writeback runs from its first row. The next frame uses fetched
+state again. In general a frame uses fetched state only if every row of the
+previous frame was written back with the MCLK domain out of reset.
+
+An OCLK reset drops the words in the output FIFO. Once the OCLK side is ready
+again, the write side discards words until the next row 0, so the panel always
+receives whole frames.
+
+An RCLK stop resets nothing, and handshakes complete when it returns. A register
+access to a PCLK resource while the PCLK datapath is in reset or lost ends with
+``reg_err``. An access that PCLK does not answer within ``TIMEOUT`` ends with
+``reg_err`` too. The handshake then stays busy, with its payload unchanged, until
+PCLK answers or both ends are reset.
+
+Crossings
+~~~~~~~~~
+
+The crossings use only these structures:
+
+- two-flop synchronizers for levels (ready flags, reset status, port reset
+  copies in OCLK);
+- a toggle handshake with a busy flag for register accesses to PCLK;
+- Gray-coded pointers in the three asynchronous FIFOs;
+- asynchronous event capture for loss events, loss status and the frame start.
+
+Scan
+----
+
+All flops are scan flops, on eight chains. Each chain stays within one clock
+domain, so that no shift path crosses from one domain's tree to another, and
+chains of one domain are balanced by length. No chain ends on a synchronizer's
+first stage. Clock gates are ``sg13g2_slgcp_1`` with the test enable on
+``scan_en``. Each functional clock passes one clock mux that selects
+``scan_clk`` while ``scan_mode`` is 1.
+
+Memories
+--------
+
+All eight SRAMs are ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (784.48 x 118.78 um),
+clocked by PCLK, behind one wrapper that ties the BIST inputs inactive and
+``A_DLY`` to 1. Read data is captured directly at the macro, with no logic in
+front of the capture flop, because the read access takes 5.2 ns at the slow
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - role
+     - accesses per four-pixel group
+   * - ``u_line_ram_0`` to ``u_line_ram_3``
+     - line buffer, two lines of up to 240 words
+     - read all four, then write two
+   * - ``u_fetch_ram_0``, ``u_fetch_ram_1``
+     - fetch ping-pong, one row each
+     - fill up to four words, or read one
+   * - ``u_wb_ram_0``, ``u_wb_ram_1``
+     - writeback ping-pong, one row each
+     - write one, or drain up to four
+
+Floorplan
+---------
+
+The outline is about 1.6:1, 2,280 x 1,425 um in the first floorplan, with a
+notch of 760 x 570 um cut from the southeast corner for the transmitter's
+serializer. It follows from at least 6,400 flops, about 0.72 mm2 of standard
+cells after scan, the tree and repair, and 0.75 mm2 of SRAM, at 53 %
+utilization of the notched core. Utilization counts cells (buffers, clock tree
+and scan included, fill and decap excluded) and SRAMs over the notched core. The
+outline is recomputed from the placed cell area and fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - place (um)
+     - content
+   * - west corridor
+     - x 0 to 60
+     - pixel input register, clock and reset entry, scan ports
+   * - line buffer column
+     - x 60 to 845, y 190 to 946
+     - two facing pairs (lower strip MX, upper strip R0, 120 um channel)
+   * - fetch pair
+     - x 60 to 845, y 986 to 1,344
+     - facing pair, channel mouth to the east
+   * - north band
+     - x 845 to 1,475, y 1,250 to 1,425
+     - ``rd_`` and ``wr_`` pins, FIFO MCLK sides
+   * - writeback pair
+     - x 1,475 to 2,260, y 986 to 1,344
+     - facing pair, channel mouth to the west
+   * - solver
+     - x 880 to 2,260 above the notch, x 880 to 1,500 beside it
+     - iterations placed west to east, tables beside iteration 1
+   * - output FIFO
+     - inner corner of the notch
+     - read side against the ``drv_`` pins
+   * - south band
+     - x 880 to 1,500, y 0 to 190
+     - register port, domain control, ``reg_`` pins
+
+A channel between the strips of a facing pair holds only the capture flops, the
+SRAM input drivers and their hold delay. Its halo is 20 um on the pin side,
+which leaves 80 um to place in, and the strips keep 20 um of halo on their other
+sides, with soft placement blockages at the channel mouths. SRAM strips block
+Metal1 to Metal4. Metal5 is horizontal, so no pin and no north-south route may
+lie behind a strip. Pins are on Metal2 and Metal3: ``pix_``, clocks, resets and
+scan on the west edge, ``rd_`` and ``wr_`` on the north edge, ``reg_`` on the
+south edge, ``drv_`` on the notch's inner edges. No signal uses a layer above
+Metal5.
+
+The power grid has TopMetal1 (vertical) and TopMetal2 (horizontal) straps over
+the core, Metal1 rails, and Metal5 straps over each SRAM strip that reach the
+SRAM supply pins on Metal4. The supply pins of the slice are on TopMetal2.
+
+Clock pins enter on the west. PCLK reaches the line buffers first and the
+solver further east. OCLK runs along the south band to the notch corner and the
+monitors. MCLK runs along the north band. SRAM clock pins hang on the register
+tree. Each domain is held to a skew of 0.6 ns and an insertion delay of 2.7 ns.

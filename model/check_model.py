@@ -1,0 +1,161 @@
+import sys
+
+import odp_model as model
+
+failures = []
+count = 0
+
+
+def expect(name, got, expected):
+    global count
+    count += 1
+    if got == expected:
+        return
+    failures.append(name)
+    if isinstance(got, list) and isinstance(expected, list) and len(got) == len(expected):
+        index = next(i for i in range(len(got)) if got[i] != expected[i])
+        print(f"mismatch: {name}, element {index}: got {show(got[index])}, expected {show(expected[index])}")
+    else:
+        print(f"mismatch: {name}: got {show(got)}, expected {show(expected)}")
+
+
+def show(value):
+    if isinstance(value, bool) or not isinstance(value, int):
+        return repr(value)
+    return f"{value:#x}"
+
+
+def uniform_frame(rows, groups, pixel):
+    return [[pixel] * (4 * groups) for _ in range(rows)]
+
+
+def configuration(rows, groups, **values):
+    registers = model.default_registers()
+    registers.update(FRAME_ROWS=rows, LINE_GROUPS=groups, **values)
+    return model.default_tables(), registers
+
+
+def drive(back, red, green, blue):
+    return back << 30 | red << 20 | green << 10 | blue
+
+
+def group_word(pixel_code):
+    return pixel_code * 0x0001000100010001
+
+
+# luminance
+expect("luminance red", model.luminance(1023, 0, 0), 319)
+expect("luminance green", model.luminance(0, 1023, 0), 575)
+expect("luminance blue", model.luminance(0, 0, 1023), 127)
+expect("luminance white", model.luminance(1023, 1023, 1023), 1023)
+expect("luminance mixed", model.luminance(100, 200, 300), 181)
+
+# state code
+expect("encode 7", model.encode_state(7), 0)
+expect("encode 8", model.encode_state(8), 1)
+expect("encode 191", model.encode_state(191), 12)
+expect("encode 247", model.encode_state(247), 15)
+expect("encode 255", model.encode_state(255), 15)
+expect("decode 1", model.decode_code(1), 68)
+expect("decode 8", model.decode_code(8), 546)
+expect("decode 12", model.decode_code(12), 819)
+expect("decode 15", model.decode_code(15), 1023)
+
+# register writes
+tables, registers = configuration(2, 2)
+model.write_register(registers, tables, 0x16, 0x1FF)
+model.write_register(registers, tables, 0x5F, 0x1234)
+model.write_register(registers, tables, 0x60, 0x00)
+expect("gain field width", registers["GAIN_BACK"], 0xFF)
+expect("back table entry 31", tables["back"][31], 0x34)
+expect("front table entry 0", tables["front"][0], 0)
+try:
+    model.write_register(registers, tables, 0x20, 1)
+    expect("unmapped address refused", False, True)
+except ValueError:
+    expect("unmapped address refused", True, True)
+
+# 3 x 3 maximum with edge replication
+corner = [[(0, 0, 0)] * 8 for _ in range(3)]
+corner[0][0] = (1023, 1023, 1023)
+corner[2][7] = (0, 1023, 0)
+expect("corner targets", model.back_targets(corner), [
+    [1023, 1023, 0, 0, 0, 0, 0, 0],
+    [1023, 1023, 0, 0, 0, 0, 575, 575],
+    [0, 0, 0, 0, 0, 0, 575, 575],
+])
+
+# prediction rounds toward minus infinity
+flat = [128] * 32
+expect("predict one below", model.predict(1022, 1023, flat), 1022)
+steep = [128] * 31 + [255]
+expect("predict full swing", model.predict(1023, 0, steep), 1019)
+expect("predict falling half", model.predict(0, 1023, flat), 511)
+graded = [8 * i for i in range(32)]
+expect("predict rising entry", model.predict(700, 300, graded), 562)
+expect("predict falling entry", model.predict(300, 700, graded), 600)
+
+# falling front with gain 100, two iterations
+tables, registers = configuration(2, 2, GAIN_FRONT=100)
+expect("falling front", model.solve_pixel((600, 300, 300, 300), (600, 1023, 1023, 1023), tables, registers, 2),
+       ([600, 90, 90, 90], [150, 139, 139, 139]))
+
+# white settled: the front error of 1 is clamped away at 1023
+tables, registers = configuration(2, 2)
+drives, writeback = model.solve_frame(uniform_frame(2, 2, (1023, 1023, 1023)), None, tables, registers)
+expect("white drives", drives, [drive(1023, 1023, 1023, 1023)] * 16)
+expect("white writeback", writeback, [0xFFFFFFFFFFFFFFFF] * 4)
+
+# grey settled with no front gain: drives stay at the targets
+tables, registers = configuration(2, 2, GAIN_FRONT=0)
+drives, writeback = model.solve_frame(uniform_frame(2, 2, (512, 512, 512)), None, tables, registers)
+expect("grey drives without gain", drives, [drive(512, 512, 512, 512)] * 16)
+expect("grey writeback without gain", writeback, [group_word(0x8888)] * 4)
+
+# grey settled, default gains: front rises 768, 960, then clamps at 1023
+tables, registers = configuration(2, 2)
+drives, writeback = model.solve_frame(uniform_frame(2, 2, (512, 512, 512)), None, tables, registers)
+expect("grey drives", drives, [drive(512, 1023, 1023, 1023)] * 16)
+expect("grey writeback", writeback, [group_word(0x8CCC)] * 4)
+
+drives, writeback = model.solve_frame(uniform_frame(2, 2, (512, 512, 512)), None, tables, registers, 2)
+expect("grey drives, 2 iterations", drives, [drive(512, 960, 960, 960)] * 16)
+expect("grey writeback, 2 iterations", writeback, [group_word(0x8CCC)] * 4)
+
+# grey with front reach 900
+tables, registers = configuration(2, 2, FRONT_MAX=900)
+drives, writeback = model.solve_frame(uniform_frame(2, 2, (512, 512, 512)), None, tables, registers)
+expect("grey drives at front reach", drives, [drive(512, 900, 900, 900)] * 16)
+expect("grey writeback at front reach", writeback, [group_word(0x8BBB)] * 4)
+
+# black with a back reach floor of 100
+tables, registers = configuration(2, 2, BACK_MIN=100)
+drives, writeback = model.solve_frame(uniform_frame(2, 2, (0, 0, 0)), None, tables, registers)
+expect("black drives at back floor", drives, [drive(100, 0, 0, 0)] * 16)
+expect("black writeback at back floor", writeback, [group_word(0x1000)] * 4)
+
+# black from fetched states, per-pixel codes
+tables, registers = configuration(2, 1, GAIN_BACK=0, GAIN_FRONT=0)
+drives, writeback = model.solve_frame(uniform_frame(2, 1, (0, 0, 0)), [0x4F2999990009F420] * 2, tables, registers)
+expect("black drives from fetched state", drives, [0] * 8)
+expect("black writeback from fetched state", writeback, [0x2815555500058210] * 2)
+
+# black from white state, default gains: drives held at 0 by the floor
+tables, registers = configuration(2, 1)
+drives, writeback = model.solve_frame(uniform_frame(2, 1, (0, 0, 0)), [0xFFFFFFFFFFFFFFFF] * 2, tables, registers)
+expect("black drives from white state", drives, [0] * 8)
+expect("black writeback from white state", writeback, [group_word(0x8888)] * 2)
+
+# column order and drive packing, no gain
+ramp = [[(v, v, v) for v in (10, 20, 30, 40, 50, 60, 70, 80)], [(0, 0, 0)] * 7 + [(500, 500, 500)]]
+tables, registers = configuration(2, 2, GAIN_BACK=0, GAIN_FRONT=0)
+drives, writeback = model.solve_frame(ramp, None, tables, registers)
+backs = [20, 30, 40, 50, 60, 70, 500, 500]
+expect("ramp drives row 0", drives[:8], [drive(b, v, v, v) for b, v in zip(backs, (10, 20, 30, 40, 50, 60, 70, 80))])
+expect("ramp drives row 1", drives[8:], [drive(b, 0, 0, 0) for b in backs[:7]] + [drive(500, 500, 500, 500)])
+expect("ramp writeback row 1 group 1", writeback[3], 0x8888800010001000)
+
+if failures:
+    print(f"{len(failures)} of {count} checks failed")
+    sys.exit(1)
+print(f"{count} checks passed")
