@@ -95,8 +95,10 @@ graded = [8 * i for i in range(32)]
 expect("predict rising entry", model.predict(700, 300, graded), 562)
 expect("predict falling entry", model.predict(300, 700, graded), 600)
 
-# falling front with gain 100, two iterations
+# falling front with gain 100, one and two iterations
 tables, registers = configuration(2, 2, GAIN_FRONT=100)
+expect("falling front, 1 iteration", model.solve_pixel((600, 300, 300, 300), (600, 1023, 1023, 1023), tables, registers, 1),
+       ([600, 164, 164, 164], [150, 148, 148, 148]))
 expect("falling front", model.solve_pixel((600, 300, 300, 300), (600, 1023, 1023, 1023), tables, registers, 2),
        ([600, 90, 90, 90], [150, 139, 139, 139]))
 
@@ -146,7 +148,13 @@ drives, writeback = model.solve_frame(uniform_frame(2, 1, (0, 0, 0)), [0xFFFFFFF
 expect("black drives from white state", drives, [0] * 8)
 expect("black writeback from white state", writeback, [group_word(0x8888)] * 2)
 
-# column order and drive packing, no gain
+# channel order, no gain
+tables, registers = configuration(2, 1, GAIN_BACK=0, GAIN_FRONT=0)
+drives, writeback = model.solve_frame(uniform_frame(2, 1, (1000, 600, 200)), None, tables, registers)
+expect("color drives", drives, [drive(675, 1000, 600, 200)] * 8)
+expect("color writeback", writeback, [group_word(0xBF93)] * 2)
+
+# column order, no gain
 ramp = [[(v, v, v) for v in (10, 20, 30, 40, 50, 60, 70, 80)], [(0, 0, 0)] * 7 + [(500, 500, 500)]]
 tables, registers = configuration(2, 2, GAIN_BACK=0, GAIN_FRONT=0)
 drives, writeback = model.solve_frame(ramp, None, tables, registers)
