@@ -412,6 +412,9 @@ Where requests meet
    * - a PCLK loss with an access pending in the handshake
      - the access ends with ``reg_err`` (or has already timed out); the
        handshake's ends are reset together, and a pending write does not land
+   * - ``rclk_rst_n`` while a window-held write waits
+     - the access ends without ``reg_ack``, and the write still lands in the
+       next window, because the PCLK registers are not on ``rclk_rst_n``
    * - ``PCLK_LOST`` set by a loss while software writes 1 to clear it
      - the bit stays set; setting wins
    * - a ``PSTATUS`` event in the cycle of a write 1 to clear

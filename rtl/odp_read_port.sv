@@ -1,0 +1,54 @@
+module odp_read_port (
+  input  logic        mclk,
+  input  logic        mclk_rst_n,
+  input  logic        frame_event,
+  input  logic        rd_valid,
+  output logic        rd_ready,
+  input  logic [63:0] rd_data,
+  input  logic        rd_first,
+  output logic        ready,
+
+  input  logic        pclk,
+  input  logic        pclk_rst_n,
+  input  logic        fetch_pop,
+  output logic        fetch_valid,
+  output logic [64:0] fetch_data
+);
+
+  logic frame_seen;
+  logic full;
+  logic push;
+
+  // closed until the first frame start after the reset
+  always_ff @(posedge mclk or negedge mclk_rst_n) begin
+    if (!mclk_rst_n) begin
+      ready      <= 1'b0;
+      frame_seen <= 1'b0;
+    end else begin
+      ready <= 1'b1;
+      if (frame_event) begin
+        frame_seen <= 1'b1;
+      end
+    end
+  end
+
+  assign rd_ready = frame_seen & ~full;
+  assign push     = rd_valid & rd_ready;
+
+  odp_async_fifo #(
+    .WIDTH (65),
+    .DEPTH (8)
+  ) u_fifo (
+    .wr_clk   (mclk),
+    .wr_rst_n (mclk_rst_n),
+    .wr_push  (push),
+    .wr_data  ({rd_first, rd_data}),
+    .wr_full  (full),
+    .rd_clk   (pclk),
+    .rd_rst_n (pclk_rst_n),
+    .rd_pop   (fetch_pop),
+    .rd_valid (fetch_valid),
+    .rd_data  (fetch_data)
+  );
+
+endmodule
