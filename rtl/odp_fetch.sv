@@ -1,0 +1,236 @@
+module odp_fetch (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [11:0] frame_rows,
+  input  logic [7:0]  line_groups,
+  input  logic        mclk_ready,
+  input  logic        fetch_valid,
+  input  logic [64:0] fetch_data,
+  output logic        fetch_pop,
+  input  logic        tap_marker_next,
+  input  logic        tap_valid,
+  input  logic        tap_marker,
+  input  logic        tap_row0,
+  input  logic        tap_fetch_on,
+  output logic [39:0] state,
+  output logic        state_valid,
+  output logic        fetch_late
+);
+
+  // ping-pong, the ram selected by half is read and the other one filled
+  logic        half;
+  logic        swap;
+  logic [11:0] fill_row;
+  logic [11:0] fill_next_row;
+  logic        fill_done;
+  logic [11:0] row_now;
+  logic        read_ok;
+  logic        read_use;
+
+  assign swap = tap_valid && tap_marker;
+  assign fill_next_row = (fill_row == frame_rows - 12'd1) ? 12'd0 : fill_row + 12'd1;
+  assign row_now = tap_row0 ? 12'd0 : fill_row;
+  assign read_ok = fill_done && (fill_row == row_now);
+
+  // stream position counted from rd_first
+  logic        seen_first;
+  logic [11:0] stream_row;
+  logic [7:0]  stream_group;
+  logic        word_first;
+  logic [11:0] word_row;
+  logic [7:0]  word_group;
+  logic        word_last_group;
+  logic        stale;
+  logic        ahead;
+  logic        match;
+  logic        fill_write;
+
+  // the comparisons use registers only, the word's first flag selects late
+  assign word_first = fetch_data[64];
+  assign word_row = word_first ? 12'd0 : stream_row;
+  assign word_group = word_first ? 8'd0 : stream_group;
+  assign word_last_group = word_first ? (line_groups == 8'd1) : (stream_group == line_groups - 8'd1);
+  assign stale = !seen_first && !word_first;
+  assign ahead = fill_done && (word_first ? (fill_next_row == 12'd0) : (stream_row == fill_next_row));
+  assign match = word_first ? (fill_row == 12'd0) : (stream_row == fill_row);
+
+  // early words wait for their row, late words are dropped; no word is taken
+  // around a swap, so that the registered fill write never meets the read
+  assign fetch_pop = fetch_valid && !swap && !tap_marker_next && (stale || !ahead);
+  assign fill_write = fetch_pop && !stale && match;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seen_first <= 1'b0;
+      stream_row <= '0;
+      stream_group <= '0;
+    end else begin
+      if (!mclk_ready) begin
+        seen_first <= 1'b0;
+      end else if (fetch_pop && word_first) begin
+        seen_first <= 1'b1;
+      end
+      if (fetch_pop && !stale) begin
+        if (word_last_group) begin
+          stream_group <= 8'd0;
+          stream_row <= (word_row == frame_rows - 12'd1) ? 12'd0 : word_row + 12'd1;
+        end else begin
+          stream_group <= word_group + 8'd1;
+          stream_row <= word_row;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      half <= 1'b0;
+      fill_row <= '0;
+      fill_done <= 1'b0;
+      read_use <= 1'b0;
+      fetch_late <= 1'b0;
+    end else begin
+      fetch_late <= swap && tap_fetch_on && !read_ok;
+      if (swap) begin
+        half <= !half;
+        fill_row <= (row_now == frame_rows - 12'd1) ? 12'd0 : row_now + 12'd1;
+        fill_done <= 1'b0;
+        read_use <= read_ok && tap_fetch_on;
+      end else if (fill_write && word_last_group) begin
+        fill_done <= 1'b1;
+      end
+    end
+  end
+
+  // read one word per group ahead of the solver
+  logic [9:0] column_next;
+  logic [9:0] column_now;
+  logic       read_enable;
+  logic       read_half;
+  logic       use_now;
+
+  assign column_now = tap_marker ? 10'd0 : column_next;
+  assign read_enable = tap_valid && (column_now[1:0] == 2'd0);
+  assign read_half = swap ? !half : half;
+  assign use_now = swap ? (read_ok && tap_fetch_on) : read_use;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      column_next <= '0;
+    end else if (tap_valid) begin
+      column_next <= column_now + 10'd1;
+    end
+  end
+
+  // fill write registered in front of the macros
+  logic [1:0]  fill_ram_write;
+  logic [7:0]  fill_addr;
+  logic [63:0] fill_word;
+  logic [1:0]  ram_read;
+  logic [7:0]  ram_addr [2];
+  logic [63:0] ram_read_data [2];
+  logic [63:0] capture [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_ram_write <= '0;
+      fill_addr <= '0;
+      fill_word <= '0;
+    end else begin
+      fill_ram_write[0] <= fill_write && half;
+      fill_ram_write[1] <= fill_write && !half;
+      fill_addr <= word_group;
+      fill_word <= fetch_data[63:0];
+    end
+  end
+
+  assign ram_read[0] = read_enable && !read_half;
+  assign ram_read[1] = read_enable && read_half;
+  assign ram_addr[0] = fill_ram_write[0] ? fill_addr : column_now[9:2];
+  assign ram_addr[1] = fill_ram_write[1] ? fill_addr : column_now[9:2];
+
+  odp_sram_256x64 u_fetch_ram_0 (
+    .clk    (clk),
+    .enable (fill_ram_write[0] || ram_read[0]),
+    .write  (fill_ram_write[0]),
+    .addr   (ram_addr[0]),
+    .wdata  (fill_word),
+    .rdata  (ram_read_data[0])
+  );
+
+  odp_sram_256x64 u_fetch_ram_1 (
+    .clk    (clk),
+    .enable (fill_ram_write[1] || ram_read[1]),
+    .write  (fill_ram_write[1]),
+    .addr   (ram_addr[1]),
+    .wdata  (fill_word),
+    .rdata  (ram_read_data[1])
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture[0] <= '0;
+      capture[1] <= '0;
+    end else begin
+      capture[0] <= ram_read_data[0];
+      capture[1] <= ram_read_data[1];
+    end
+  end
+
+  // 2:1 decode aligned with the solver input
+  logic       f1_valid;
+  logic [1:0] f1_phase;
+  logic       f1_half;
+  logic       f1_use;
+  logic       f2_valid;
+  logic [1:0] f2_phase;
+  logic       f2_half;
+  logic       f2_use;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      f1_valid <= 1'b0;
+      f1_phase <= '0;
+      f1_half <= 1'b0;
+      f1_use <= 1'b0;
+      f2_valid <= 1'b0;
+      f2_phase <= '0;
+      f2_half <= 1'b0;
+      f2_use <= 1'b0;
+    end else begin
+      f1_valid <= tap_valid;
+      f1_phase <= column_now[1:0];
+      f1_half <= read_half;
+      f1_use <= use_now;
+      f2_valid <= f1_valid;
+      f2_phase <= f1_phase;
+      f2_half <= f1_half;
+      f2_use <= f1_use;
+    end
+  end
+
+  logic [63:0] word;
+  logic [15:0] codes;
+  logic [39:0] decoded;
+
+  assign word = f2_half ? capture[1] : capture[0];
+  assign codes = word[16*f2_phase +: 16];
+
+  for (genvar c = 0; c < 4; c++) begin : g_decode
+    logic [3:0] code;
+
+    assign code = codes[4*c +: 4];
+    assign decoded[10*c +: 10] = {code, code, code[3:2]};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= '0;
+      state_valid <= 1'b0;
+    end else begin
+      state <= decoded;
+      state_valid <= f2_valid && f2_use;
+    end
+  end
+
+endmodule

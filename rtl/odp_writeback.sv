@@ -1,0 +1,181 @@
+module odp_writeback (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [7:0]  line_groups,
+  input  logic        mclk_ready,
+  input  logic        predict_valid,
+  input  logic        predict_marker,
+  input  logic        predict_row0,
+  input  logic        predict_writeback_on,
+  input  logic [39:0] predict,
+  output logic        wb_push,
+  output logic [64:0] wb_data,
+  input  logic        wb_full,
+  output logic        writeback_late
+);
+
+  // 2:1 encode of the predicted states
+  logic [15:0] codes;
+
+  for (genvar c = 0; c < 4; c++) begin : g_encode
+    logic [8:0] rounded;
+    logic [5:0] unused_bits;
+
+    assign rounded = {1'b0, predict[10*c+2 +: 8]} + 9'd8;
+    assign codes[4*c +: 4] = rounded[8] ? 4'd15 : rounded[7:4];
+    assign unused_bits = {rounded[3:0], predict[10*c +: 2]};
+  end
+
+  // group assembly into the write half
+  logic       swap;
+  logic [9:0] column_next;
+  logic [9:0] column_now;
+  logic       write_half;
+  logic       write_half_now;
+  logic       row_on;
+  logic       row_on_now;
+  logic       row_first;
+  logic       ram_write;
+  logic [15:0] assembly [3];
+
+  assign swap = predict_valid && predict_marker;
+  assign column_now = predict_marker ? 10'd0 : column_next;
+  assign write_half_now = swap ? !write_half : write_half;
+  assign row_on_now = swap ? predict_writeback_on : row_on;
+  assign ram_write = predict_valid && (column_now[1:0] == 2'd3) && row_on_now && mclk_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      column_next <= '0;
+      assembly[0] <= '0;
+      assembly[1] <= '0;
+      assembly[2] <= '0;
+    end else if (predict_valid) begin
+      column_next <= column_now + 10'd1;
+      case (column_now[1:0])
+        2'd0: assembly[0] <= codes;
+        2'd1: assembly[1] <= codes;
+        2'd2: assembly[2] <= codes;
+        default: ;
+      endcase
+    end
+  end
+
+  // drain of the completed row, replayed from the word that met a full fifo
+  logic       drain_active;
+  logic       drain_half;
+  logic       drain_row0;
+  logic [7:0] last_group;
+  logic [7:0] next_addr;
+  logic [7:0] issue_addr;
+  logic       issue;
+  logic       stall;
+  logic       push;
+  logic       read_valid;
+  logic [7:0] read_addr;
+  logic       word_valid;
+  logic [7:0] word_addr;
+
+  assign last_group = line_groups - 8'd1;
+  assign push = word_valid && drain_active && mclk_ready && !wb_full;
+  assign stall = word_valid && !push;
+  assign issue_addr = stall ? word_addr : next_addr;
+  assign issue = drain_active && mclk_ready && !swap && (issue_addr <= last_group);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_half <= 1'b0;
+      row_on <= 1'b0;
+      row_first <= 1'b0;
+      drain_active <= 1'b0;
+      drain_half <= 1'b0;
+      drain_row0 <= 1'b0;
+      writeback_late <= 1'b0;
+    end else begin
+      writeback_late <= swap && drain_active;
+      if (swap) begin
+        write_half <= !write_half;
+        row_on <= predict_writeback_on && mclk_ready;
+        row_first <= predict_row0;
+        drain_active <= row_on && mclk_ready;
+        drain_half <= write_half;
+        drain_row0 <= row_first;
+      end else begin
+        if (!mclk_ready) begin
+          row_on <= 1'b0;
+          drain_active <= 1'b0;
+        end else if (push && (word_addr == last_group)) begin
+          drain_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_addr <= '0;
+      read_valid <= 1'b0;
+      read_addr <= '0;
+      word_valid <= 1'b0;
+      word_addr <= '0;
+    end else if (swap) begin
+      next_addr <= '0;
+      read_valid <= 1'b0;
+      word_valid <= 1'b0;
+    end else begin
+      next_addr <= issue ? issue_addr + 8'd1 : issue_addr;
+      read_valid <= issue;
+      read_addr <= issue_addr;
+      word_valid <= read_valid && !stall;
+      word_addr <= read_addr;
+    end
+  end
+
+  // ping-pong rams
+  logic [1:0]  ram_enable;
+  logic [1:0]  ram_write_half;
+  logic [7:0]  ram_addr [2];
+  logic [63:0] ram_wdata;
+  logic [63:0] ram_read_data [2];
+  logic [63:0] capture [2];
+
+  assign ram_write_half[0] = ram_write && !write_half_now;
+  assign ram_write_half[1] = ram_write && write_half_now;
+  assign ram_enable[0] = ram_write_half[0] || (issue && !drain_half);
+  assign ram_enable[1] = ram_write_half[1] || (issue && drain_half);
+  assign ram_addr[0] = ram_write_half[0] ? column_now[9:2] : issue_addr;
+  assign ram_addr[1] = ram_write_half[1] ? column_now[9:2] : issue_addr;
+  assign ram_wdata = {codes, assembly[2], assembly[1], assembly[0]};
+
+  odp_sram_256x64 u_wb_ram_0 (
+    .clk    (clk),
+    .enable (ram_enable[0]),
+    .write  (ram_write_half[0]),
+    .addr   (ram_addr[0]),
+    .wdata  (ram_wdata),
+    .rdata  (ram_read_data[0])
+  );
+
+  odp_sram_256x64 u_wb_ram_1 (
+    .clk    (clk),
+    .enable (ram_enable[1]),
+    .write  (ram_write_half[1]),
+    .addr   (ram_addr[1]),
+    .wdata  (ram_wdata),
+    .rdata  (ram_read_data[1])
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture[0] <= '0;
+      capture[1] <= '0;
+    end else begin
+      capture[0] <= ram_read_data[0];
+      capture[1] <= ram_read_data[1];
+    end
+  end
+
+  assign wb_push = push;
+  assign wb_data = {drain_row0 && (word_addr == 8'd0), drain_half ? capture[1] : capture[0]};
+
+endmodule
