@@ -1,11 +1,33 @@
 {
   "top": "odp_slice",
   "files": [
+    "rtl/odp_activity_toggle.sv",
+    "rtl/odp_async_fifo.sv",
     "rtl/odp_clock_gate.sv",
+    "rtl/odp_clock_monitor.sv",
     "rtl/odp_clock_mux.sv",
+    "rtl/odp_drive_pack.sv",
+    "rtl/odp_event_capture.sv",
+    "rtl/odp_fetch.sv",
+    "rtl/odp_filter.sv",
+    "rtl/odp_frame_ctrl.sv",
+    "rtl/odp_luminance.sv",
+    "rtl/odp_output_port.sv",
+    "rtl/odp_pclk_regs.sv",
+    "rtl/odp_pixel_path.sv",
+    "rtl/odp_predict.sv",
+    "rtl/odp_read_port.sv",
+    "rtl/odp_register_handshake.sv",
+    "rtl/odp_register_port.sv",
+    "rtl/odp_reset_ctrl.sv",
     "rtl/odp_reset_sync.sv",
+    "rtl/odp_solver.sv",
+    "rtl/odp_solver_iteration.sv",
     "rtl/odp_sram_256x64.sv",
     "rtl/odp_sync_2ff.sv",
+    "rtl/odp_tables.sv",
+    "rtl/odp_write_port.sv",
+    "rtl/odp_writeback.sv",
     "rtl/odp_slice.sv"
   ],
   "inc": [],
@@ -60,7 +82,9 @@
   ],
   "bench": {
     "top": "odp_slice_tb",
-    "files": [],
+    "files": [
+      "tb/odp_slice_tb.sv"
+    ],
     "inc": [],
     "data": [
       "tests/cases"

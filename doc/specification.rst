@@ -192,9 +192,10 @@ After the last iteration a final prediction repeats stages A to C with the
 output drives. Its ``P`` gives the new state of each channel, ``P >> 2`` (8
 bits), which the writeback encodes. The drive word holds the output drives.
 
-``SOLVER_ITERATIONS`` is a parameter of ``odp_slice``, 2 to 4, with ``3`` as the
-default. The latency bound requires ``SOLVER_ITERATIONS x 7 <= 36``, which all
-three settings meet.
+``SOLVER_ITERATIONS`` is a parameter of ``odp_slice``, 2 to 4. The latency
+bound requires ``SOLVER_ITERATIONS x 7 <= 36``, which all three settings meet.
+The default is 2, the setting whose first synthesis came nearest the planned
+31,000 cells (runs/size.rst).
 
 State code
 ~~~~~~~~~~

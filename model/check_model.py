@@ -116,9 +116,9 @@ expect("grey writeback without gain", writeback, [group_word(0x8888)] * 4)
 
 # grey settled, default gains: front rises 768, 960, then clamps at 1023
 tables, registers = configuration(2, 2)
-drives, writeback = model.solve_frame(uniform_frame(2, 2, (512, 512, 512)), None, tables, registers)
-expect("grey drives", drives, [drive(512, 1023, 1023, 1023)] * 16)
-expect("grey writeback", writeback, [group_word(0x8CCC)] * 4)
+drives, writeback = model.solve_frame(uniform_frame(2, 2, (512, 512, 512)), None, tables, registers, 3)
+expect("grey drives, 3 iterations", drives, [drive(512, 1023, 1023, 1023)] * 16)
+expect("grey writeback, 3 iterations", writeback, [group_word(0x8CCC)] * 4)
 
 drives, writeback = model.solve_frame(uniform_frame(2, 2, (512, 512, 512)), None, tables, registers, 2)
 expect("grey drives, 2 iterations", drives, [drive(512, 960, 960, 960)] * 16)

@@ -1,5 +1,5 @@
 module odp_pixel_path #(
-  parameter int SOLVER_ITERATIONS = 3
+  parameter int SOLVER_ITERATIONS = 2
 ) (
   input  logic                         clk,
   input  logic                         scan_en,

@@ -1,5 +1,5 @@
 module odp_slice #(
-  parameter int SOLVER_ITERATIONS = 3
+  parameter int SOLVER_ITERATIONS = 2
 ) (
   input  logic        pclk,
   input  logic        oclk,

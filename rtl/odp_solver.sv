@@ -1,5 +1,5 @@
 module odp_solver #(
-  parameter int SOLVER_ITERATIONS = 3,
+  parameter int SOLVER_ITERATIONS = 2,
   parameter int TAG_WIDTH = 1
 ) (
   input  logic                         clk,
