@@ -237,9 +237,13 @@ deliver row *r* of a frame during input line *r*, or that row uses settled
 state and ``FETCH_LATE`` is set.
 
 ``wr_valid`` is low under the same resets. The slice writes back every frame
-that it solves with the MCLK domain ready from the frame start on. Each row is
-available from its solve onwards, and must be taken before the next row is
-solved, or its remaining words are dropped and ``WB_LATE`` is set.
+that it solves with the MCLK domain ready from the frame start on. Ready means
+that the stream ports' MCLK sides are out of reset too, which after a PCLK
+datapath reset takes a few MCLK cycles beyond the PCLK release. A row's words
+are offered from the solved-row marker that follows its solve, so the last row
+of a frame leaves while row 0 of the next frame is solved. They must be taken
+before the next marker, or the remaining words are dropped and ``WB_LATE`` is
+set.
 
 A frame is solved with fetched state only if every row of the previous frame was
 written back, with no reset of the PCLK datapath or the MCLK domain in between.

@@ -16,9 +16,11 @@ module odp_tables (
     logic       entry_clk;
     logic [7:0] value;
 
+    // the gate stays open during reset, so the entry also resets where a
+    // simulator or a random power-up state gives the reset no falling edge
     odp_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write_enable && (write_index == 6'(i))),
+      .enable      ((write_enable && (write_index == 6'(i))) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );

@@ -237,6 +237,18 @@ module odp_restart_tb;
     return 16'h00ff;
   endfunction
 
+  function automatic logic [15:0] reset_value(input logic [7:0] address);
+    case (address)
+      8'h10: return 16'd2160;
+      8'h11: return 16'd240;
+      8'h13: return 16'd1023;
+      8'h15: return 16'd1023;
+      8'h16: return 16'd64;
+      8'h17: return 16'd64;
+      default: return address >= 8'h40 ? 16'd128 : 16'd0;
+    endcase
+  endfunction
+
   // stop records
   int      stop_count;
   int      stop_domain [0:MAX_STOPS-1];
@@ -449,7 +461,7 @@ module odp_restart_tb;
       end else begin
         register_reads++;
         if (data != poll_value[poll_index]) begin
-          report_error($sformatf("register 0x%02h reads 0x%04h, written 0x%04h", poll_address[poll_index], data,
+          report_error($sformatf("register 0x%02h reads 0x%04h, expected 0x%04h", poll_address[poll_index], data,
                                  poll_value[poll_index]));
         end
         if (pclk_restart_pending && start > pclk_return_time) begin
@@ -728,12 +740,27 @@ module odp_restart_tb;
     return result;
   endfunction
 
-  function automatic bit mclk_cut(input int n);
+  // the last row of a frame drains at the first row marker of the next frame
+  function automatic int write_end_edge(input int n);
+    int finish;
+    finish = frame_edge[n] + span;
+    if (n + 1 < frames_started && frame_edge[n + 1] + line_period + WORD_LATENCY + 64 > finish) begin
+      finish = frame_edge[n + 1] + line_period + WORD_LATENCY + 64;
+    end
+    return finish;
+  endfunction
+
+  // a loss between the start of frame first and the end of the state words of frame owner
+  function automatic bit loss_in_write_span(input int first, input int owner);
     realtime start;
     realtime finish;
-    start = pclk_edge_time(frame_edge[n]);
-    finish = pclk_edge_time(frame_edge[n] + span);
+    start = pclk_edge_time(frame_edge[first]);
+    finish = pclk_edge_time(write_end_edge(owner));
     for (int i = 0; i < stop_count; i++) begin
+      if (stop_domain[i] == PCLK_DOMAIN && stop_long[i] && stop_edge[i] >= frame_edge[first] &&
+          stop_edge[i] < write_end_edge(owner)) begin
+        return 1'b1;
+      end
       if (stop_domain[i] == MCLK_DOMAIN && stop_long[i] && stop_time[i] >= start - LOSS_WINDOW &&
           stop_time[i] <= finish) begin
         return 1'b1;
@@ -926,6 +953,7 @@ module odp_restart_tb;
     int writeback_expect;
     bit write_cut;
     bit fetched;
+    bit late_cut;
     bit drive_seen;
     bit write_seen;
     bit complete;
@@ -944,12 +972,18 @@ module odp_restart_tb;
       cut = pclk_cut(n);
       output_expect = output_state(n);
       writeback_expect = writeback_state(n);
-      write_cut = mclk_cut(n);
+      write_cut = loss_in_write_span(n, n) || n == frames_started - 1;
       fetched = n > 0 && previous_taken && previous_complete && !reset_between(n);
+      late_cut = n > 0 && previous_taken && !previous_complete && !reset_between(n) && loss_in_write_span(n, n - 1);
       drive_seen = 1'b0;
       write_seen = 1'b0;
       complete = 1'b0;
-      set_rows(n, fetched);
+      set_rows(n, fetched || late_cut);
+      if (late_cut) begin
+        for (int r = 0; r < rows; r++) begin
+          row_allowed[r] = EITHER;
+        end
+      end
 
       // drive words
       while (drive_position < drive_log.size() && !drive_log[drive_position][41]) begin
@@ -1011,7 +1045,7 @@ module odp_restart_tb;
         write_position++;
       end
       if (taken != NONE && writeback_expect != NONE) begin
-        must = (taken == ALWAYS || drive_seen) && writeback_expect == ALWAYS && !write_cut && !cut;
+        must = (taken == ALWAYS || drive_seen) && writeback_expect == ALWAYS && !write_cut;
         count = match_write(n, write_position);
         next = write_position + count;
         if (count == frame_words) begin
@@ -1019,7 +1053,7 @@ module odp_restart_tb;
           complete = 1'b1;
           write_frames_seen++;
           write_position = next;
-        end else if (count > 0 && (cut || write_cut) && (next == write_log.size() || write_first_log[next])) begin
+        end else if (count > 0 && write_cut && (next == write_log.size() || write_first_log[next])) begin
           write_seen = 1'b1;
           write_frames_seen++;
           write_frames_cut++;
@@ -1234,6 +1268,14 @@ module odp_restart_tb;
     frame_words = rows * groups;
     span = (rows + 1) * line_period + WORD_LATENCY + 64;
 
+    // every PCLK configuration register and table entry, at its reset value unless written
+    for (int address = 8'h10; address < 8'h80; address++) begin
+      if (address < 8'h18 || address >= 8'h40) begin
+        poll_address[poll_count] = address;
+        poll_value[poll_count] = reset_value(address);
+        poll_count++;
+      end
+    end
     for (int i = 0; i < MAX_REGISTERS && register_list[i] != 24'hffffff; i++) begin
       int slot;
       slot = poll_count;
@@ -1267,6 +1309,21 @@ module odp_restart_tb;
     reg_write = 1'b0;
     reg_addr = '0;
     reg_wdata = '0;
+
+    // a two-state simulator starts the reset stage flops at 0, so a flop cleared only on the
+    // falling edge of its reset and clocked through a closed gate needs a second reset
+    if ($test$plusargs("reset_twice")) begin
+      pclk_rst_n = 1'b0;
+      oclk_rst_n = 1'b0;
+      mclk_rst_n = 1'b0;
+      rclk_rst_n = 1'b0;
+      #(5 * RCLK_PERIOD);
+      pclk_rst_n = 1'b1;
+      oclk_rst_n = 1'b1;
+      mclk_rst_n = 1'b1;
+      rclk_rst_n = 1'b1;
+      #(300 * RCLK_PERIOD);
+    end
 
     // every reset for five RCLK cycles with the clocks running, released in a random order
     pclk_rst_n = 1'b0;
@@ -1352,7 +1409,8 @@ module odp_restart_tb;
     end
     for (int domain = 0; domain < 3; domain++) begin
       if (counts[domain] < 10) begin
-        report_error($sformatf("only %0d stops of clock domain %0d", counts[domain], domain));
+        report_error($sformatf("only %0d stops of %s", counts[domain], domain == PCLK_DOMAIN ? "PCLK" :
+                               domain == MCLK_DOMAIN ? "MCLK" : "RCLK"));
       end
     end
     if (oclk_count == 0) begin

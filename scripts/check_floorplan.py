@@ -1,0 +1,358 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import sys
+
+try:
+    import odb
+except ImportError:
+    # the database module only exists inside openroad's interpreter
+    os.execvp("openroad", ["openroad", "-python", "-no_splash", "-exit", os.path.abspath(__file__), *sys.argv[1:]])
+
+SRAM = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+DIE = [(0, 0), (1520, 0), (1520, 570), (2280, 570), (2280, 1425), (0, 1425)]
+NOTCH_X, NOTCH_Y = 1520.0, 570.0
+HALO = 20.0
+CHANNEL = 120.0
+CHAINS = 8
+PLANNED_UTILIZATION = 53.0
+
+# regions of the floorplan table: instance, lower strip, upper strip, box, channel mouth
+PAIRS = [
+    ("line buffer", "u_line_ram_0", "u_line_ram_1", (60, 190, 845, 946), "east"),
+    ("line buffer", "u_line_ram_2", "u_line_ram_3", (60, 190, 845, 946), "east"),
+    ("fetch", "u_fetch_ram_0", "u_fetch_ram_1", (60, 986, 845, 1344), "east"),
+    ("writeback", "u_wb_ram_0", "u_wb_ram_1", (1475, 986, 2260, 1344), "west"),
+]
+
+CLOCK_PORTS = {"pclk", "oclk", "mclk", "rclk", "scan_clk"}
+RESET_PORTS = {"pclk_rst_n", "oclk_rst_n", "mclk_rst_n", "rclk_rst_n"}
+
+failures = []
+
+
+def check(condition, label, detail=""):
+    print(f"{'pass' if condition else 'FAIL'}  {label}{': ' + detail if detail else ''}")
+    if not condition:
+        failures.append(label)
+
+
+def microns(value):
+    return value / UNITS
+
+
+def box_of(shape):
+    return tuple(microns(value) for value in (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+
+
+def overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def grown(box, margin):
+    return (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
+
+
+def polygon_area(points):
+    return abs(sum(x0 * y1 - x1 * y0 for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]))) / 2
+
+
+def driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def is_repeater(inst):
+    name = inst.getMaster().getName()
+    return name.startswith(("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate"))
+
+
+def upstream(iterm):
+    """The cell or port that drives an input, looking through buffers and inverters."""
+    for _ in range(64):
+        net = iterm.getNet()
+        if net is None:
+            return None
+        if net.getBTerms():
+            return net.getBTerms()[0]
+        source = driver(net)
+        if source is None:
+            return None
+        inst = source.getInst()
+        if not is_repeater(inst):
+            return inst
+        iterm = inst.findITerm("A")
+    return None
+
+
+def loads(net):
+    """The inputs and ports that a net reaches, looking through buffers and inverters."""
+    found, waiting = [], [net]
+    while waiting:
+        current = waiting.pop()
+        found += [("port", bterm) for bterm in current.getBTerms() if bterm.getIoType() == "OUTPUT"]
+        for iterm in current.getITerms():
+            if iterm.isOutputSignal():
+                continue
+            inst = iterm.getInst()
+            if is_repeater(inst):
+                output = [each for each in inst.getITerms() if each.isOutputSignal()]
+                if output and output[0].getNet() is not None:
+                    waiting.append(output[0].getNet())
+            else:
+                found.append(("pin", iterm))
+    return found
+
+
+def clock_root(iterm):
+    """The functional clock port behind a clock pin, through the clock mux's functional input."""
+    for _ in range(64):
+        net = iterm.getNet()
+        if net is None:
+            return None
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        source = driver(net)
+        if source is None:
+            return None
+        inst = source.getInst()
+        master = inst.getMaster().getName()
+        if master.startswith("sg13g2_mux2"):
+            iterm = inst.findITerm("A0")
+        elif "lgcp" in master:
+            iterm = inst.findITerm("CLK")
+        elif is_repeater(inst):
+            iterm = inst.findITerm("A")
+        else:
+            return None
+    return None
+
+
+def leaf(inst):
+    return inst.getName().replace("\\", "").split(".")[-1]
+
+
+parser = argparse.ArgumentParser(description="Holds a placed database to the floorplan and scan targets.")
+parser.add_argument("odb", help="placed database")
+parser.add_argument("--max-utilization", type=float, default=PLANNED_UTILIZATION,
+                    help="highest utilization of the notched core, in percent")
+arguments = parser.parse_args()
+if not os.path.isfile(arguments.odb):
+    sys.exit(f"no database {arguments.odb}")
+
+database = odb.dbDatabase.create()
+database = odb.read_db(database, arguments.odb)
+if database is None or database.getChip() is None:
+    sys.exit(f"{arguments.odb} is no database")
+block = database.getChip().getBlock()
+tech = database.getTech()
+UNITS = block.getDbUnitsPerMicron()
+instances = list(block.getInsts())
+
+# outline
+die = [(microns(point.getX()), microns(point.getY())) for point in block.getDieAreaPolygon().getPoints()]
+corners = {point for point in die}
+check(corners == set(DIE), "outline", f"die corners {sorted(corners)}")
+core = [(microns(point.getX()), microns(point.getY())) for point in block.getCoreAreaPolygon().getPoints()]
+if core[0] == core[-1]:
+    core = core[:-1]
+core_area = polygon_area(core)
+check(all(0 <= x <= 2280 and 0 <= y <= 1425 and not (x > NOTCH_X and y < NOTCH_Y) for x, y in core), "core inside the notched die")
+
+# macros
+srams = {inst.getName(): inst for inst in instances if inst.getMaster().getName() == SRAM}
+check(len(srams) == 8, "eight srams", f"{len(srams)} found")
+
+
+def find_sram(name):
+    found = [inst for full, inst in srams.items() if f".{name}." in f".{full}"]
+    return found[0] if len(found) == 1 else None
+
+
+macro_boxes = []
+for region, lower_name, upper_name, area, mouth in PAIRS:
+    lower, upper = find_sram(lower_name), find_sram(upper_name)
+    if lower is None or upper is None:
+        check(False, f"{region} pair {lower_name}, {upper_name}", "instances not found")
+        continue
+    for inst, orientation in ((lower, "MX"), (upper, "R0")):
+        name = inst.getName().split(".")[-2]
+        box = box_of(inst.getBBox())
+        macro_boxes.append(box)
+        inside = area[0] - 0.5 <= box[0] and area[1] - 0.5 <= box[1] and box[2] <= area[2] + 0.5 and box[3] <= area[3] + 0.5
+        check(inside, f"{name} in the {region} region", f"{box}")
+        check(inst.getOrient() == orientation, f"{name} orientation {orientation}", inst.getOrient())
+        check(inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"), f"{name} fixed", inst.getPlacementStatus())
+        grid = tech.getManufacturingGrid()
+        check(all(value % grid == 0 for value in (inst.getBBox().xMin(), inst.getBBox().yMin())), f"{name} on the manufacturing grid")
+    gap = microns(upper.getBBox().yMin() - lower.getBBox().yMax())
+    check(abs(gap - CHANNEL) < 0.01, f"{lower_name}/{upper_name} channel", f"{gap:.2f} um")
+    channel = (microns(lower.getBBox().xMin()), microns(lower.getBBox().yMax()) + HALO,
+               microns(lower.getBBox().xMax()), microns(upper.getBBox().yMin()) - HALO)
+    edge = channel[2] if mouth == "east" else channel[0]
+    soft = [box_of(blockage.getBBox()) for blockage in block.getBlockages() if blockage.isSoft()]
+    at_mouth = [box for box in soft if box[1] <= channel[1] + 0.01 and box[3] >= channel[3] - 0.01 and min(abs(box[0] - edge), abs(box[2] - edge)) < 0.01]
+    check(bool(at_mouth), f"{lower_name}/{upper_name} soft blockage at the {mouth} mouth")
+
+touching = [(one, other) for index, one in enumerate(macro_boxes) for other in macro_boxes[index + 1:] if overlap(grown(one, HALO), other)]
+check(not touching, "srams apart by their halos", f"{touching[:1]}")
+
+# keep-outs
+halos = [grown(box, HALO - 0.01) for box in macro_boxes]
+rows_in_halo = [row.getName() for row in block.getRows() if any(overlap(box_of(row.getBBox()), halo) for halo in halos)]
+check(not rows_in_halo, "rows end at the halos", f"{len(rows_in_halo)} rows reach into a halo")
+cells = [inst for inst in instances if inst.getMaster().getType() != "BLOCK"]
+unplaced = [inst.getName() for inst in cells if not inst.isPlaced()]
+check(not unplaced, "every cell placed", f"{len(unplaced)} unplaced")
+in_halo = [inst.getName() for inst in cells if inst.isPlaced() and any(overlap(box_of(inst.getBBox()), halo) for halo in halos)]
+check(not in_halo, "no cell in a sram halo", f"{len(in_halo)} cells, first {in_halo[:3]}")
+in_notch = [inst.getName() for inst in cells if inst.isPlaced() and overlap(box_of(inst.getBBox()), (NOTCH_X, 0, 2280, NOTCH_Y))]
+check(not in_notch, "no cell in the notch", f"{len(in_notch)} cells")
+
+# utilization of the notched core: cells (fill and decap aside) and srams
+counted = [inst for inst in cells if not inst.getMaster().getName().startswith(("sg13g2_fill", "sg13g2_decap"))]
+cell_area = sum(microns(inst.getMaster().getWidth()) * microns(inst.getMaster().getHeight()) for inst in counted)
+macro_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in macro_boxes)
+utilization = 100 * (cell_area + macro_area) / core_area
+print(f"      cell area {cell_area:.0f} um2, sram area {macro_area:.0f} um2, notched core {core_area:.0f} um2")
+check(utilization <= arguments.max_utilization, "utilization", f"{utilization:.1f}% (at most {arguments.max_utilization:g}%)")
+
+# pins
+
+
+def side_of(name):
+    if name.startswith(("pix_", "scan_")) or name in CLOCK_PORTS | RESET_PORTS:
+        return "west"
+    if name.startswith(("rd_", "wr_")):
+        return "north"
+    if name.startswith("reg_"):
+        return "south"
+    if name.startswith("drv_"):
+        return "notch"
+    return None
+
+
+def pin_ok(side, layer, box):
+    if side == "west":
+        return layer == "Metal3" and box[0] == 0
+    if side == "north":
+        return layer == "Metal2" and box[3] == 1425 and 845 <= box[0] and box[2] <= 1475
+    if side == "south":
+        return layer == "Metal2" and box[1] == 0 and 880 <= box[0] and box[2] <= 1500
+    if side == "notch":
+        on_upright = layer == "Metal3" and box[2] == NOTCH_X and box[3] <= NOTCH_Y
+        on_level = layer == "Metal2" and box[1] == NOTCH_Y and box[0] >= NOTCH_X
+        return on_upright or on_level
+    return False
+
+
+misplaced, unknown, supply_wrong = [], [], []
+for bterm in block.getBTerms():
+    name = bterm.getName()
+    shapes = [(box.getTechLayer().getName(), box_of(box)) for pin in bterm.getBPins() for box in pin.getBoxes()]
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        if not shapes or any(layer != "TopMetal2" for layer, _ in shapes):
+            supply_wrong.append(name)
+        continue
+    side = side_of(name)
+    if side is None:
+        unknown.append(name)
+    elif not shapes or not all(pin_ok(side, layer, box) for layer, box in shapes):
+        misplaced.append(f"{name} {shapes[:1]}")
+check(not unknown, "every port belongs to an interface", ", ".join(unknown[:5]))
+check(not misplaced, "pins on their sides, Metal2 and Metal3", "; ".join(misplaced[:5]))
+supplies = [bterm.getName() for bterm in block.getBTerms() if bterm.getSigType() in ("POWER", "GROUND")]
+check(sorted(supplies) == ["VDD", "VSS"] and not supply_wrong, "supply pins on TopMetal2", ", ".join(supplies + supply_wrong))
+
+# routing layers and tracks
+levels = {layer.getRoutingLevel(): layer.getName() for layer in tech.getLayers() if layer.getRoutingLevel() > 0}
+check(levels.get(block.getMinRoutingLayer()) == "Metal2" and levels.get(block.getMaxRoutingLayer()) == "Metal5",
+      "signal routing on Metal2 to Metal5", f"{levels.get(block.getMinRoutingLayer())} to {levels.get(block.getMaxRoutingLayer())}")
+grids = {grid.getTechLayer().getName(): grid for grid in block.getTrackGrids()}
+for name in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5"):
+    grid = grids.get(name)
+    pitches = (microns(grid.getGridPatternX(0)[2]), microns(grid.getGridPatternY(0)[2])) if grid and grid.getNumGridPatternsX() and grid.getNumGridPatternsY() else None
+    check(pitches == (0.48, 0.42), f"{name} tracks on the cell grid", f"{pitches}")
+
+# power grid over the srams
+for inst in srams.values():
+    box = box_of(inst.getBBox())
+    straps = {"VDD": 0, "VSS": 0}
+    for net_name in straps:
+        net = block.findNet(net_name)
+        for wire in net.getSWires() if net else []:
+            for shape in wire.getWires():
+                if not shape.isVia() and shape.getTechLayer().getName() == "Metal5" and overlap(box_of(shape), box):
+                    straps[net_name] += 1
+    check(min(straps.values()) >= 2, f"Metal5 straps over {inst.getName().split('.')[-2]}", f"{straps}")
+    unconnected = [iterm.getMTerm().getName() for iterm in inst.getITerms() if iterm.getSigType() in ("POWER", "GROUND") and iterm.getNet() is None]
+    check(not unconnected, f"{inst.getName().split('.')[-2]} supplies connected", ", ".join(unconnected))
+
+# scan
+flops = {inst.getName(): inst for inst in instances if inst.getMaster().getName().startswith("sg13g2_sdf")}
+plain = [inst.getName() for inst in instances if inst.getMaster().isSequential() and inst.getMaster().getType() != "BLOCK"
+         and inst.getName() not in flops and "lgcp" not in inst.getMaster().getName()]
+check(not plain, "every flop is a scan flop", f"{len(plain)} plain, first {plain[:3]}")
+domain = {name: clock_root(inst.findITerm("CLK")) for name, inst in flops.items()}
+untraced = [name for name, root in domain.items() if root not in CLOCK_PORTS - {"scan_clk"}]
+check(not untraced, "every scan flop on a functional clock", f"{len(untraced)}, first {untraced[:3]}")
+scan_enable = block.findBTerm("scan_en")
+loose = [name for name, inst in flops.items() if upstream(inst.findITerm("SCE")) != scan_enable]
+check(not loose, "scan enables on scan_en", f"{len(loose)}, first {loose[:3]}")
+
+
+def first_stage(inst):
+    if leaf(inst).startswith("meta"):
+        return True
+    source = upstream(inst.findITerm("D"))
+    return source is not None and source.getName() in domain and domain[source.getName()] != domain[inst.getName()]
+
+
+visited, lengths = set(), {}
+for index in range(CHAINS):
+    label = f"chain {index}"
+    start, end = block.findBTerm(f"scan_in[{index}]"), block.findBTerm(f"scan_out[{index}]")
+    if start is None or end is None or start.getNet() is None:
+        check(False, label, "scan ports missing or open")
+        continue
+    chain, net, ending, problem = [], start.getNet(), None, ""
+    while net is not None:
+        reached = loads(net)
+        scan_pins = [iterm for kind, iterm in reached if kind == "pin" and iterm.getMTerm().getName() == "SCD"]
+        ports = [bterm for kind, bterm in reached if kind == "port"]
+        if end in ports:
+            ending = end
+        if len(scan_pins) > 1:
+            problem = f"{len(scan_pins)} scan inputs on one net"
+            break
+        if not scan_pins:
+            break
+        inst = scan_pins[0].getInst()
+        if inst.getName() in visited or len(chain) > len(flops):
+            problem = "loops back"
+            break
+        visited.add(inst.getName())
+        chain.append(inst)
+        net = inst.findITerm("Q").getNet()
+    if problem or ending is None or not chain:
+        check(False, label, problem or "does not reach its scan output")
+        continue
+    domains = {domain[inst.getName()] for inst in chain}
+    check(len(domains) == 1, f"{label} in one clock domain", ", ".join(sorted(map(str, domains))))
+    check(not first_stage(chain[-1]), f"{label} ends off a synchronizer's first stage", chain[-1].getName())
+    for before, after in zip(chain, chain[1:]):
+        source = upstream(after.findITerm("D"))
+        if first_stage(before) and (source is None or source.getName() != before.getName()):
+            check(False, f"{label} keeps {before.getName()} next to its second stage")
+    lengths.setdefault(domains.pop(), []).append(len(chain))
+missing = len(flops) - len(visited)
+check(missing == 0, "every scan flop on a chain", f"{missing} left out")
+for clock, sizes in sorted(lengths.items()):
+    check(max(sizes) - min(sizes) <= 2, f"{clock} chains balanced", f"lengths {sizes}")
+print(f"      chains {sum(len(sizes) for sizes in lengths.values())}, scan flops {len(flops)}, by domain "
+      + ", ".join(f"{clock} {sizes}" for clock, sizes in sorted(lengths.items())))
+
+print(f"{len(failures)} failed" if failures else "floorplan and scan targets met")
+sys.exit(1 if failures else 0)
