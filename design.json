@@ -54,7 +54,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -97,8 +97,10 @@
       "+test=tables",
       "+test=back_to_back",
       "+test=pauses",
-      "+test=resets +seed=1",
-      "+test=clock_stops +seed=2",
+      "+test=resets",
+      "+test=reset_handshake",
+      "+test=clock_stops",
+      "+test=mclk_outage",
       "+test=long_reset",
       "+test=registers"
     ]
@@ -110,7 +112,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/settings.tcl",
+    "config": "flow/flow.mk",
     "sdc": [
       "constraints/odp_slice_func.sdc",
       "constraints/odp_slice_shift.sdc"

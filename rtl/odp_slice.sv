@@ -81,6 +81,7 @@ module odp_slice #(
   logic                    oclk_release_rst_n;
   logic [1:0]              oclk_stage_rst_n;
   logic                    rclk_stage_rst_n;
+  logic                    rclk_sync_rst_n;
   logic                    mclk_release_pclk_rst_n;
   logic                    oclk_release_pclk_rst_n;
   logic                    pclk_release_mclk_rst_n;
@@ -225,7 +226,7 @@ module odp_slice #(
     .clk           (rclk_muxed),
     .raw_rst_n     (rclk_rst_n),
     .scan_mode     (scan_mode),
-    .sync_rst_n    (),
+    .sync_rst_n    (rclk_sync_rst_n),
     .released      (),
     .release_rst_n (),
     .stage_rst_n   (rclk_stage_rst_n)
@@ -453,7 +454,8 @@ module odp_slice #(
     .drv_frame_start (drv_frame_start)
   );
 
-  // ready flags
+  // ready flags; the rclk copies run during the release count, so that they are
+  // valid in the first cycle after it
   odp_sync_2ff u_mclk_ready_sync (
     .clk   (pclk_muxed),
     .rst_n (fetch_read_rst_n),
@@ -470,14 +472,14 @@ module odp_slice #(
 
   odp_sync_2ff u_pclk_ready_sync (
     .clk   (rclk_muxed),
-    .rst_n (rclk_stage_rst_n),
+    .rst_n (rclk_sync_rst_n),
     .d     (pclk_released),
     .q     (pclk_ready_rclk)
   );
 
   odp_sync_2ff u_mclk_ready_rclk_sync (
     .clk   (rclk_muxed),
-    .rst_n (rclk_stage_rst_n),
+    .rst_n (rclk_sync_rst_n),
     .d     (mclk_released),
     .q     (mclk_ready_rclk)
   );
@@ -493,7 +495,7 @@ module odp_slice #(
 
   odp_sync_2ff u_pclk_error_sync (
     .clk   (rclk_muxed),
-    .rst_n (rclk_stage_rst_n),
+    .rst_n (rclk_sync_rst_n),
     .d     (pclk_error_q),
     .q     (pclk_error_rclk)
   );

@@ -17,8 +17,10 @@ runs = [
     "+test=tables",
     "+test=back_to_back",
     "+test=pauses",
-    "+test=resets +seed=1",
-    "+test=clock_stops +seed=2",
+    "+test=resets",
+    "+test=reset_handshake",
+    "+test=clock_stops",
+    "+test=mclk_outage",
     "+test=long_reset",
     "+test=registers",
 ]
@@ -32,7 +34,7 @@ design = {
         {"port": "oclk", "period_ns": 7.27, "target_ns": 7.27},
         {"port": "mclk", "period_ns": 10.0, "target_ns": 10.0},
         {"port": "rclk", "period_ns": 40.0, "target_ns": 40.0},
-        {"port": "scan_clk", "period_ns": None, "target_ns": 40.0},
+        {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0},
     ],
     "reset": {"port": "pclk_rst_n", "active": "low", "sync": False},
     "more_resets": [
@@ -53,7 +55,7 @@ design = {
     "model": "model/odp_model.py",
     "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
     "platform": "ihp-sg13g2",
-    "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/odp_slice_func.sdc", "constraints/odp_slice_shift.sdc"]},
+    "flow": {"config": "flow/flow.mk", "sdc": ["constraints/odp_slice_func.sdc", "constraints/odp_slice_shift.sdc"]},
     "goal": {"figure": "bench_latency_excess_cycles", "claimed": None},
     "lineage": {"kind": "own", "documents": []},
 }

@@ -1,0 +1,2296 @@
+`timescale 1ns/1ps
+
+module odp_slice_tb;
+
+  localparam int MAX_PIX   = 16384;
+  localparam int MAX_WORDS = 4096;
+  localparam int MAX_SLOTS = 160;
+  localparam int MAX_LIST  = 256;
+
+  localparam int P = 0;
+  localparam int M = 1;
+  localparam int O = 2;
+  localparam int R = 3;
+
+  localparam logic [3:0] ALL_RESETS = 4'b1111;
+
+  localparam logic [7:0] A_ID          = 8'h00;
+  localparam logic [7:0] A_STATUS      = 8'h01;
+  localparam logic [7:0] A_IRQ_ENABLE  = 8'h02;
+  localparam logic [7:0] A_TIMEOUT     = 8'h03;
+  localparam logic [7:0] A_FRAME_ROWS  = 8'h10;
+  localparam logic [7:0] A_LINE_GROUPS = 8'h11;
+  localparam logic [7:0] A_BACK_MIN    = 8'h12;
+  localparam logic [7:0] A_GAIN_BACK   = 8'h16;
+  localparam logic [7:0] A_GAIN_FRONT  = 8'h17;
+  localparam logic [7:0] A_PSTATUS     = 8'h20;
+  localparam logic [7:0] A_BACK_TABLE  = 8'h40;
+  localparam logic [7:0] A_FRONT_TABLE = 8'h60;
+
+  // ports
+  logic        pclk = 1'b0;
+  logic        oclk = 1'b0;
+  logic        mclk = 1'b0;
+  logic        rclk = 1'b0;
+  logic        scan_clk = 1'b0;
+  logic        pclk_rst_n = 1'b1;
+  logic        oclk_rst_n = 1'b1;
+  logic        mclk_rst_n = 1'b1;
+  logic        rclk_rst_n = 1'b1;
+  logic        pix_valid = 1'b0;
+  logic [29:0] pix_rgb = '0;
+  logic        pix_line_start = 1'b0;
+  logic        pix_frame_start = 1'b0;
+  logic        drv_valid;
+  logic        drv_ready = 1'b1;
+  logic [39:0] drv_data;
+  logic        drv_line_start;
+  logic        drv_frame_start;
+  logic        rd_valid = 1'b0;
+  logic        rd_ready;
+  logic [63:0] rd_data = '0;
+  logic        rd_first = 1'b0;
+  logic        wr_valid;
+  logic        wr_ready = 1'b1;
+  logic [63:0] wr_data;
+  logic        wr_first;
+  logic        reg_req = 1'b0;
+  logic        reg_ack;
+  logic        reg_write = 1'b0;
+  logic [7:0]  reg_addr = '0;
+  logic [15:0] reg_wdata = '0;
+  logic [15:0] reg_rdata;
+  logic        reg_err;
+  logic        reg_irq;
+  logic        scan_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+
+  odp_slice dut (.*);
+
+  // run state
+  string test_name = "";
+  int    seed = 1;
+  int    errors = 0;
+  int    shown = 0;
+  bit    finished = 1'b0;
+  bit    check_on = 1'b0;
+  bit    clocks_go = 1'b0;
+  real   watchdog_ns = 1.0e6;
+
+  function automatic void fail(input string msg);
+    errors++;
+    if (shown < 40 && !finished) begin
+      shown++;
+      $display("BENCH FAIL at %0.2f ns: %s", $realtime, msg);
+    end
+  endfunction
+
+  function automatic string pick(input bit condition, input string when_set, input string when_clear);
+    return condition ? when_set : when_clear;
+  endfunction
+
+  function automatic void fatal(input string msg);
+    if (!finished) begin
+      $display("BENCH FAIL at %0.2f ns: %s", $realtime, msg);
+      finished = 1'b1;
+    end
+    $finish;
+  endfunction
+
+  // clocks
+  real pclk_period = 7.27;
+  real oclk_period = 7.27;
+  real mclk_period = 10.0;
+  real rclk_period = 40.0;
+  real scan_period = 40.0;
+  real oclk_phase = 0.0;
+  bit  pclk_on = 1'b1;
+  bit  oclk_on = 1'b1;
+  bit  mclk_on = 1'b1;
+  bit  rclk_on = 1'b1;
+
+  // edges are placed on an absolute grid, so a period that is not a whole
+  // number of picoseconds keeps its mean frequency
+  initial begin : pclk_source
+    real edge_time;
+    wait (clocks_go);
+    edge_time = $realtime;
+    forever begin
+      if (!pclk_on) begin
+        wait (pclk_on);
+        edge_time = $realtime;
+      end
+      edge_time += pclk_period / 2.0;
+      #(edge_time - $realtime);
+      pclk = ~pclk;
+    end
+  end
+
+  initial begin : oclk_source
+    real edge_time;
+    wait (clocks_go);
+    #(oclk_phase);
+    edge_time = $realtime;
+    forever begin
+      if (!oclk_on) begin
+        wait (oclk_on);
+        edge_time = $realtime;
+      end
+      edge_time += oclk_period / 2.0;
+      #(edge_time - $realtime);
+      oclk = ~oclk;
+    end
+  end
+
+  initial begin : mclk_source
+    real edge_time;
+    wait (clocks_go);
+    #(1.3);
+    edge_time = $realtime;
+    forever begin
+      if (!mclk_on) begin
+        wait (mclk_on);
+        edge_time = $realtime;
+      end
+      edge_time += mclk_period / 2.0;
+      #(edge_time - $realtime);
+      mclk = ~mclk;
+    end
+  end
+
+  initial begin : rclk_source
+    real edge_time;
+    wait (clocks_go);
+    #(3.1);
+    edge_time = $realtime;
+    forever begin
+      if (!rclk_on) begin
+        wait (rclk_on);
+        edge_time = $realtime;
+      end
+      edge_time += rclk_period / 2.0;
+      #(edge_time - $realtime);
+      rclk = ~rclk;
+    end
+  end
+
+  initial begin : scan_clk_source
+    wait (clocks_go);
+    forever begin
+      #(scan_period / 2.0);
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  initial begin : watchdog
+    wait (clocks_go);
+    #(watchdog_ns);
+    fatal($sformatf("watchdog: run %s did not finish within %0.0f ns", test_name, watchdog_ns));
+  end
+
+  // vectors
+  int          lg;
+  int          rows;
+  int          nframes;
+  int          line_pixels;
+  int          frame_pixels;
+  int          frame_words;
+  logic [31:0] geometry_mem [0:2];
+  logic [29:0] pix_mem [0:MAX_PIX-1];
+  logic [39:0] drvf_mem [0:MAX_PIX-1];
+  logic [39:0] drvs_mem [0:MAX_PIX-1];
+  logic [63:0] rd_mem [0:MAX_WORDS-1];
+  logic [63:0] wrf_mem [0:MAX_WORDS-1];
+  logic [63:0] wrs_mem [0:MAX_WORDS-1];
+  logic [23:0] reg_write_mem [0:MAX_LIST-1];
+  logic [23:0] table_write_mem [0:MAX_LIST-1];
+  int          n_reg_writes;
+  int          n_table_writes;
+
+  function automatic bit is_hex(input int c);
+    return (c >= "0" && c <= "9") || (c >= "a" && c <= "f") || (c >= "A" && c <= "F") || c == "_";
+  endfunction
+
+  function automatic bit is_space(input int c);
+    return c == " " || c == 9 || c == 10 || c == 13;
+  endfunction
+
+  // a line that is neither data nor comment stops the run
+  function automatic int count_entries(input string path);
+    int    fd;
+    int    n;
+    int    i;
+    int    c;
+    bit    in_token;
+    string line;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      return -1;
+    end
+    n = 0;
+    while ($fgets(line, fd) > 0) begin
+      in_token = 1'b0;
+      for (i = 0; i < line.len(); i++) begin
+        c = line.getc(i);
+        if (c == "/" && i + 1 < line.len() && line.getc(i + 1) == "/") begin
+          break;
+        end
+        if (is_hex(c)) begin
+          if (!in_token) begin
+            n++;
+          end
+          in_token = 1'b1;
+        end else if (is_space(c)) begin
+          in_token = 1'b0;
+        end else begin
+          $fclose(fd);
+          fatal($sformatf("unparsed line in %s: %s", path, line));
+          return -1;
+        end
+      end
+    end
+    $fclose(fd);
+    return n;
+  endfunction
+
+  function automatic int check_file(input string path, input int expected, input int limit);
+    int n;
+    n = count_entries(path);
+    if (n < 0) begin
+      fatal($sformatf("missing vector file %s", path));
+    end
+    if (expected >= 0 && n != expected) begin
+      fatal($sformatf("%s has %0d entries, expected %0d", path, n, expected));
+    end
+    if (n > limit) begin
+      fatal($sformatf("%s has %0d entries, more than the bench holds (%0d)", path, n, limit));
+    end
+    return n;
+  endfunction
+
+  task automatic load_case(input string name);
+    string dir;
+    int    n;
+    dir = {"tests/cases/", name, "/"};
+    void'(check_file({dir, "geometry.hex"}, 3, 3));
+    $readmemh({dir, "geometry.hex"}, geometry_mem);
+    lg = int'(geometry_mem[0]);
+    rows = int'(geometry_mem[1]);
+    nframes = int'(geometry_mem[2]);
+    if (lg < 2 || lg > 240 || rows < 2 || rows > 2160 || nframes < 1) begin
+      fatal($sformatf("case %s: geometry %0d groups, %0d rows, %0d frames is out of range", name, lg, rows, nframes));
+    end
+    line_pixels = 4 * lg;
+    frame_pixels = rows * line_pixels;
+    frame_words = rows * lg;
+    void'(check_file({dir, "pix.hex"}, nframes * frame_pixels, MAX_PIX));
+    void'(check_file({dir, "drv_fetched.hex"}, nframes * frame_pixels, MAX_PIX));
+    void'(check_file({dir, "drv_settled.hex"}, nframes * frame_pixels, MAX_PIX));
+    void'(check_file({dir, "rd.hex"}, nframes * frame_words, MAX_WORDS));
+    void'(check_file({dir, "wr_fetched.hex"}, nframes * frame_words, MAX_WORDS));
+    void'(check_file({dir, "wr_settled.hex"}, nframes * frame_words, MAX_WORDS));
+    $readmemh({dir, "pix.hex"}, pix_mem);
+    $readmemh({dir, "drv_fetched.hex"}, drvf_mem);
+    $readmemh({dir, "drv_settled.hex"}, drvs_mem);
+    $readmemh({dir, "rd.hex"}, rd_mem);
+    $readmemh({dir, "wr_fetched.hex"}, wrf_mem);
+    $readmemh({dir, "wr_settled.hex"}, wrs_mem);
+
+    n = check_file({dir, "regs.hex"}, -1, MAX_LIST);
+    $readmemh({dir, "regs.hex"}, reg_write_mem);
+    if (n < 1 || reg_write_mem[n - 1] != 24'hffffff) begin
+      fatal($sformatf("%sregs.hex does not end with ffffff", dir));
+    end
+    n_reg_writes = n - 1;
+
+    n = check_file({dir, "table_writes.hex"}, -1, MAX_LIST);
+    $readmemh({dir, "table_writes.hex"}, table_write_mem);
+    if (n < 1 || table_write_mem[n - 1] != 24'hffffff) begin
+      fatal($sformatf("%stable_writes.hex does not end with ffffff", dir));
+    end
+    n_table_writes = n - 1;
+    for (int k = 0; k < n_table_writes; k++) begin
+      if (table_write_mem[k][23:16] == A_FRAME_ROWS || table_write_mem[k][23:16] == A_LINE_GROUPS) begin
+        fatal("table_writes.hex changes the frame geometry, which the bench does not follow");
+      end
+    end
+    $display("case %s: %0d groups, %0d rows, %0d frames, %0d register writes, %0d table writes",
+             name, lg, rows, nframes, n_reg_writes, n_table_writes);
+  endtask
+
+  // register map
+  function automatic bit is_config(input logic [7:0] a);
+    return (a >= 8'h10 && a <= 8'h17) || (a >= 8'h40 && a <= 8'h7f);
+  endfunction
+
+  function automatic bit is_pclk_reg(input logic [7:0] a);
+    return is_config(a) || a == A_PSTATUS;
+  endfunction
+
+  function automatic logic [15:0] reg_default(input logic [7:0] a);
+    case (a)
+      8'h00: return 16'h0d51;
+      8'h03: return 16'd8192;
+      8'h10: return 16'd2160;
+      8'h11: return 16'd240;
+      8'h13: return 16'd1023;
+      8'h15: return 16'd1023;
+      8'h16: return 16'd64;
+      8'h17: return 16'd64;
+      default: return (a >= 8'h40 && a <= 8'h7f) ? 16'd128 : 16'd0;
+    endcase
+  endfunction
+
+  function automatic logic [15:0] reg_mask(input logic [7:0] a);
+    case (a)
+      8'h02: return 16'h000f;
+      8'h03: return 16'hffff;
+      8'h10: return 16'h0fff;
+      8'h11: return 16'h00ff;
+      8'h12, 8'h13, 8'h14, 8'h15: return 16'h03ff;
+      default: return (a >= 8'h16 && a <= 8'h7f) ? 16'h00ff : 16'hffff;
+    endcase
+  endfunction
+
+  // register shadow and target
+  logic [15:0] shadow [0:255];
+  logic [15:0] target [0:255];
+  bit          config_auto = 1'b1;
+  bit          config_table_writes = 1'b1;
+  bit          rclk_config_due = 1'b1;
+  bit          pclk_ready_check = 1'b0;
+  bit          mclk_ready_check = 1'b0;
+
+  function automatic void shadow_reset();
+    for (int a = 0; a < 128; a++) begin
+      shadow[a] = reg_default(8'(a));
+    end
+  endfunction
+
+  function automatic void compute_target(input int v);
+    logic [7:0] a;
+    for (int k = 0; k < 128; k++) begin
+      target[k] = reg_default(8'(k));
+    end
+    target[A_FRAME_ROWS] = 16'(rows);
+    target[A_LINE_GROUPS] = 16'(lg);
+    for (int k = 0; k < n_reg_writes; k++) begin
+      a = reg_write_mem[k][23:16];
+      if (is_config(a)) begin
+        target[a] = reg_write_mem[k][15:0] & reg_mask(a);
+      end
+    end
+    if (config_table_writes) begin
+      for (int k = 0; k < n_table_writes && k < v; k++) begin
+        a = table_write_mem[k][23:16];
+        target[a] = table_write_mem[k][15:0] & reg_mask(a);
+      end
+    end
+  endfunction
+
+  // domain state
+  bit  domain_down [4];
+  real domain_up_time [4];
+  real quiet_from [4];
+  real quiet_to [4];
+  real unsure_from [4];
+  real unsure_to [4];
+  int  domain_epoch [4];
+  real last_down_time [4];
+
+  function automatic real domain_period(input int d);
+    case (d)
+      P: return pclk_period;
+      M: return mclk_period;
+      O: return oclk_period;
+      default: return rclk_period;
+    endcase
+  endfunction
+
+  function automatic bit in_quiet(input int d, input real t);
+    return t >= quiet_from[d] && t <= quiet_to[d];
+  endfunction
+
+  function automatic bit domain_ready_at(input int d, input real t);
+    return !domain_down[d] && t >= domain_up_time[d] + 250.0 * domain_period(d);
+  endfunction
+
+  function automatic void domains_reset();
+    for (int d = 0; d < 4; d++) begin
+      domain_down[d] = 1'b0;
+      domain_up_time[d] = -1.0e18;
+      quiet_from[d] = 1.0e18;
+      quiet_to[d] = -1.0e18;
+      unsure_from[d] = 1.0e18;
+      unsure_to[d] = -1.0e18;
+      domain_epoch[d] = 0;
+      last_down_time[d] = -1.0e18;
+    end
+  endfunction
+
+  // frame slots
+  int  n_slots = 0;
+  int  slot_v [MAX_SLOTS];
+  real slot_start [MAX_SLOTS];
+  real slot_last_line [MAX_SLOTS];
+  int  slot_line_period [MAX_SLOTS];
+  bit  slot_taken [MAX_SLOTS];
+  bit  slot_wb [MAX_SLOTS];
+  bit  slot_fetched [MAX_SLOTS];
+  bit  slot_rowwise [MAX_SLOTS];
+  bit  slot_lossy [MAX_SLOTS];
+  bit  slot_drop_ok [MAX_SLOTS];
+  bit  slot_cut_ok [MAX_SLOTS];
+  bit  slot_wb_cut_ok [MAX_SLOTS];
+  bit  slot_drv_done [MAX_SLOTS];
+  bit  slot_wr_done [MAX_SLOTS];
+  int  slot_pclk_epoch [MAX_SLOTS];
+  int  slot_mclk_epoch [MAX_SLOTS];
+  int  slot_drv_bad [MAX_SLOTS];
+  int  slot_wr_bad [MAX_SLOTS];
+  bit  lossy_frames = 1'b0;
+
+  // checker state
+  int  drv_slot = -1;
+  int  drv_pos = 0;
+  bit  drv_open = 1'b0;
+  real drv_first_time = 0.0;
+  bit  drv_may_fetched = 1'b0;
+  bit  drv_may_settled = 1'b0;
+  int  drv_dropped = 0;
+  real drv_cut_time = -1.0e18;
+  int  wb_slot = -1;
+  int  wb_pos = 0;
+  bit  wb_open = 1'b0;
+  real wb_first_time = 0.0;
+  bit  wb_may_fetched = 1'b0;
+  bit  wb_may_settled = 1'b0;
+  real wr_cut_time = -1.0e18;
+  bit  rd_filler = 1'b0;
+  real rd_filler_from = 1.0e18;
+  int  handshake_count = 0;
+  logic [15:0] irq_enable = 16'h0000;
+
+  // by quiet_time the slice has surely seen the reset
+  function automatic void domain_down_event(input int d, input real quiet_time, input real unsure_length);
+    domain_down[d] = 1'b1;
+    domain_epoch[d]++;
+    quiet_from[d] = quiet_time;
+    quiet_to[d] = 1.0e18;
+    unsure_from[d] = $realtime;
+    unsure_to[d] = $realtime + unsure_length;
+    last_down_time[d] = $realtime;
+    case (d)
+      P: begin
+        for (int s = 0; s < n_slots; s++) begin
+          if (!slot_drv_done[s]) slot_cut_ok[s] = 1'b1;
+          if (!slot_wr_done[s]) slot_wb_cut_ok[s] = 1'b1;
+        end
+        drv_cut_time = quiet_time;
+        wr_cut_time = quiet_time;
+        rd_filler_from = quiet_time;
+        handshake_count = 0;
+      end
+      M: begin
+        for (int s = 0; s < n_slots; s++) begin
+          if (!slot_wr_done[s]) slot_wb_cut_ok[s] = 1'b1;
+          if (!slot_drv_done[s] && slot_fetched[s]) slot_rowwise[s] = 1'b1;
+          if (!slot_wr_done[s] && slot_fetched[s]) slot_rowwise[s] = 1'b1;
+        end
+        if (drv_open && slot_rowwise[drv_slot]) drv_may_settled = 1'b1;
+        if (wb_open && slot_rowwise[wb_slot]) wb_may_settled = 1'b1;
+        wr_cut_time = quiet_time;
+        rd_filler_from = quiet_time;
+      end
+      O: begin
+        for (int s = 0; s < n_slots; s++) begin
+          if (!slot_drv_done[s]) slot_cut_ok[s] = 1'b1;
+        end
+        drv_cut_time = quiet_time;
+      end
+      default: begin
+        handshake_count = 0;
+        rclk_config_due = 1'b1;
+        irq_enable = 16'h0000;
+      end
+    endcase
+  endfunction
+
+  function automatic void domain_up_event(input int d);
+    real t;
+    t = $realtime;
+    domain_down[d] = 1'b0;
+    domain_up_time[d] = t;
+    quiet_to[d] = t + 256.0 * domain_period(d);
+    unsure_from[d] = t + 250.0 * domain_period(d);
+    unsure_to[d] = t + 320.0 * domain_period(d) + 8.0 * pclk_period;
+    if (d == P) pclk_ready_check = 1'b1;
+    if (d == M) mclk_ready_check = 1'b1;
+  endfunction
+
+  function automatic void assert_resets(input logic [3:0] mask);
+    if (mask[P]) begin
+      pclk_rst_n = 1'b0;
+      domain_down_event(P, $realtime, 0.0);
+      shadow_reset();
+    end
+    if (mask[M]) begin
+      mclk_rst_n = 1'b0;
+      domain_down_event(M, $realtime, 6.0 * pclk_period);
+    end
+    if (mask[O]) begin
+      oclk_rst_n = 1'b0;
+      domain_down_event(O, $realtime, 0.0);
+    end
+    if (mask[R]) begin
+      rclk_rst_n = 1'b0;
+      domain_down_event(R, $realtime, 0.0);
+    end
+  endfunction
+
+  function automatic void release_resets(input logic [3:0] mask);
+    if (mask[P]) begin
+      pclk_rst_n = 1'b1;
+      domain_up_event(P);
+    end
+    if (mask[M]) begin
+      mclk_rst_n = 1'b1;
+      domain_up_event(M);
+    end
+    if (mask[O]) begin
+      oclk_rst_n = 1'b1;
+      domain_up_event(O);
+    end
+    if (mask[R]) begin
+      rclk_rst_n = 1'b1;
+      domain_up_event(R);
+    end
+  endfunction
+
+  task automatic reset_at(input logic [3:0] mask, input real t_assert, input real t_release);
+    if (t_assert > $realtime) #(t_assert - $realtime);
+    assert_resets(mask);
+    #(t_release - $realtime);
+    release_resets(mask);
+  endtask
+
+  // a stopped PCLK or MCLK is declared lost by the OCLK monitor within 41 OCLK cycles
+  task automatic stop_clock(input int d, input bit loss);
+    case (d)
+      P: pclk_on = 1'b0;
+      M: mclk_on = 1'b0;
+      O: oclk_on = 1'b0;
+      default: rclk_on = 1'b0;
+    endcase
+    if (loss) begin
+      domain_down_event(d, $realtime + 48.0 * oclk_period, 52.0 * oclk_period);
+    end
+  endtask
+
+  task automatic start_clock(input int d, input bit loss);
+    case (d)
+      P: pclk_on = 1'b1;
+      M: mclk_on = 1'b1;
+      O: oclk_on = 1'b1;
+      default: rclk_on = 1'b1;
+    endcase
+    if (loss) begin
+      domain_up_event(d);
+    end
+  endtask
+
+  function automatic int open_slot(input int v, input real t);
+    int s;
+    int prev;
+    bit taken;
+    bit mclk_ready;
+    s = n_slots;
+    if (s >= MAX_SLOTS) begin
+      fatal("bench slot table full");
+    end
+    n_slots++;
+    if ((t >= unsure_from[P] && t <= unsure_to[P]) || (t >= unsure_from[M] && t <= unsure_to[M])) begin
+      fail($sformatf("bench: frame start of slot %0d falls into a release uncertainty window", s));
+    end
+    taken = domain_ready_at(P, t);
+    mclk_ready = domain_ready_at(M, t);
+    prev = s - 1;
+    slot_v[s] = v;
+    slot_start[s] = t;
+    slot_last_line[s] = t;
+    slot_line_period[s] = line_pixels;
+    slot_taken[s] = taken;
+    slot_wb[s] = taken && mclk_ready;
+    slot_fetched[s] = taken && prev >= 0 && slot_taken[prev] && slot_wb[prev]
+                      && slot_pclk_epoch[prev] == domain_epoch[P] && slot_mclk_epoch[prev] == domain_epoch[M];
+    slot_rowwise[s] = 1'b0;
+    slot_lossy[s] = lossy_frames;
+    slot_drop_ok[s] = !taken || domain_down[O] || t < domain_up_time[O] + 330.0 * oclk_period + 10.0 * pclk_period;
+    slot_cut_ok[s] = 1'b0;
+    slot_wb_cut_ok[s] = 1'b0;
+    slot_drv_done[s] = !taken;
+    slot_wr_done[s] = !slot_wb[s];
+    slot_pclk_epoch[s] = domain_epoch[P];
+    slot_mclk_epoch[s] = domain_epoch[M];
+    slot_drv_bad[s] = 0;
+    slot_wr_bad[s] = 0;
+    return s;
+  endfunction
+
+  // pixel source
+  int  source_slot = -1;
+  int  source_frame = -1;
+  int  source_line = -1;
+  int  source_x = -1;
+  int  hblank = 16;
+  int  hblank_spread = 0;
+  int  vgap_extra = 8;
+  int  stall_line = -1;
+  int  stall_cycles = 0;
+  bit  hold_line1 = 1'b0;
+  int  table_writes_landed = 0;
+  bit  record_arrival = 1'b0;
+  real pix_arrival [0:1][0:MAX_PIX-1];
+
+  always @(posedge pclk) begin
+    if (record_arrival && pix_valid && source_slot >= 0 && source_line >= 0 && source_x >= 0) begin
+      pix_arrival[source_slot % 2][source_line * line_pixels + source_x] = $realtime;
+    end
+  end
+
+  task automatic idle_pixels(input int n);
+    for (int k = 0; k < n; k++) begin
+      @(negedge pclk);
+      pix_valid = 1'b0;
+      pix_line_start = 1'b0;
+      pix_frame_start = 1'b0;
+      pix_rgb = 30'($urandom);
+      source_x = -1;
+    end
+  endtask
+
+  // frame starts avoid the moments when a domain's release is uncertain
+  task automatic frame_gate(input int v);
+    bit again;
+    real t;
+    do begin
+      again = 1'b0;
+      for (int d = 0; d < 2; d++) begin
+        if ($realtime + pclk_period >= unsure_from[d] && $realtime <= unsure_to[d] + pclk_period) begin
+          #(unsure_to[d] - $realtime + 2.0 * pclk_period);
+          again = 1'b1;
+        end
+      end
+      if (!again && config_auto && domain_ready_at(P, $realtime)) begin
+        t = $realtime;
+        ensure_config(v);
+        again = ($realtime > t);
+      end
+    end while (again);
+  endtask
+
+  task automatic send_frame(input int v);
+    int s;
+    int base;
+    int blank;
+    int line_period_measured;
+    int waited;
+    frame_gate(v);
+    base = v * frame_pixels;
+    line_period_measured = line_pixels + hblank;
+    s = -1;
+    for (int r = 0; r < rows; r++) begin
+      if (r == 1 && hold_line1) begin
+        waited = 0;
+        while (table_writes_landed < ((v < n_table_writes) ? v : n_table_writes)) begin
+          idle_pixels(1);
+          waited++;
+          if (waited > 20000) begin
+            fatal($sformatf("table write %0d never landed before frame %0d", table_writes_landed, v));
+          end
+        end
+      end
+      for (int x = 0; x < line_pixels; x++) begin
+        @(negedge pclk);
+        pix_valid = 1'b1;
+        pix_rgb = pix_mem[base + r * line_pixels + x];
+        pix_line_start = (x == 0);
+        pix_frame_start = (r == 0 && x == 0);
+        if (r == 0 && x == 0) begin
+          s = open_slot(v, $realtime + pclk_period / 2.0);
+          rd_next_slot = s;
+        end
+        if (r == rows - 1 && x == 0) begin
+          slot_last_line[s] = $realtime + pclk_period / 2.0;
+        end
+        source_slot = s;
+        source_frame = v;
+        source_line = r;
+        source_x = x;
+      end
+      blank = hblank + ((hblank_spread > 0) ? int'($urandom_range(hblank_spread, 0)) : 0);
+      if (r == rows - 2) begin
+        line_period_measured = line_pixels + blank;
+      end
+      if (r == stall_line) begin
+        blank += stall_cycles;
+        stall_line = -1;
+      end
+      if (r < rows - 1) begin
+        idle_pixels(blank);
+      end
+    end
+    slot_line_period[s] = line_period_measured;
+    idle_pixels(1);
+    source_line = -1;
+
+    // the next frame start comes at least two line periods after the last line start
+    idle_pixels(2 * line_period_measured - line_pixels + vgap_extra - 1);
+  endtask
+
+  // random start state
+  bit random_phase = 1'b0;
+
+  task automatic random_traffic(input real duration);
+    real t_end;
+    t_end = $realtime + duration;
+    random_phase = 1'b1;
+    check_on = 1'b0;
+    rd_filler = 1'b1;
+    while ($realtime < t_end) begin
+      @(negedge pclk);
+      pix_valid = ($urandom_range(3, 0) != 0);
+      pix_rgb = 30'($urandom);
+      pix_line_start = ($urandom_range(15, 0) == 0);
+      pix_frame_start = ($urandom_range(63, 0) == 0);
+    end
+    random_phase = 1'b0;
+  endtask
+
+  // state read stream, a frame's words from its frame start on
+  int  rd_next_slot = -1;
+  int  rd_slot = -1;
+  int  rd_index = 0;
+  bit  rd_holding = 1'b0;
+  int  rd_gap_pct = 0;
+  int  rd_taken = 0;
+
+  // a reset since the slot's frame start closes the port once the slice has seen it
+  function automatic bit rd_allowed_for(input int s, input real t);
+    if (s < 0) return 1'b0;
+    if (!slot_taken[s] || !slot_wb[s]) return 1'b0;
+    if (slot_pclk_epoch[s] != domain_epoch[P] && t >= quiet_from[P]) return 1'b0;
+    if (slot_mclk_epoch[s] != domain_epoch[M] && t >= quiet_from[M]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  always @(negedge mclk) begin
+    real t;
+    t = $realtime + mclk_period / 2.0;
+    if (!rd_filler && $realtime >= rd_filler_from) begin
+      rd_filler = 1'b1;
+      rd_holding = 1'b0;
+      rd_filler_from = 1.0e18;
+    end
+    if (rd_next_slot != rd_slot) begin
+      if (check_on && rd_allowed_for(rd_slot, t) && slot_pclk_epoch[rd_slot] == domain_epoch[P] && slot_mclk_epoch[rd_slot] == domain_epoch[M]
+          && !rd_filler && rd_index < frame_words) begin
+        fail($sformatf("slice took only %0d of %0d state words of slot %0d (vector frame %0d) before the next frame start",
+                       rd_index, frame_words, rd_slot, slot_v[rd_slot]));
+      end
+      rd_slot = rd_next_slot;
+      rd_index = 0;
+      rd_filler = 1'b0;
+      rd_filler_from = 1.0e18;
+      rd_holding = 1'b0;
+    end
+    if (rd_filler || random_phase) begin
+      if (!rd_holding) begin
+        rd_data = {$urandom, $urandom};
+        rd_first = ($urandom_range(7, 0) == 0);
+      end
+      rd_valid = 1'b1;
+      rd_holding = 1'b1;
+    end else if (rd_slot >= 0 && rd_index < frame_words) begin
+      if (!rd_holding) begin
+        if (rd_gap_pct > 0 && int'($urandom_range(99, 0)) < rd_gap_pct) begin
+          rd_valid = 1'b0;
+          rd_first = 1'b0;
+          rd_data = {$urandom, $urandom};
+        end else begin
+          rd_valid = 1'b1;
+          rd_data = rd_mem[slot_v[rd_slot] * frame_words + rd_index];
+          rd_first = (rd_index == 0);
+          rd_holding = 1'b1;
+        end
+      end
+    end else begin
+      rd_valid = 1'b0;
+      rd_first = 1'b0;
+      rd_holding = 1'b0;
+    end
+    if (rd_valid && rd_ready) begin
+      if (check_on) begin
+        if (in_quiet(M, t) || in_quiet(P, t)) begin
+          fail("rd_ accepted a word while the MCLK domain or the PCLK datapath was in reset");
+        end else if (rd_filler) begin
+          fail("rd_ accepted a word after a reset, before the first frame start that the slice takes");
+        end else if (!rd_allowed_for(rd_slot, t)) begin
+          fail($sformatf("rd_ accepted word %0d of slot %0d, whose frame start the slice could not take with both domains ready",
+                         rd_index, rd_slot));
+        end
+      end
+      rd_holding = 1'b0;
+      rd_taken++;
+      if (!rd_filler && !random_phase) begin
+        rd_index++;
+      end
+    end
+  end
+
+  // state write stream
+  int   wr_stall_pct = 0;
+  int   wr_words = 0;
+  bit   wr_waiting = 1'b0;
+  logic [64:0] wr_waiting_word = '0;
+
+  function automatic int find_slot(input real t);
+    for (int s = n_slots - 1; s >= 0; s--) begin
+      if (slot_start[s] + line_pixels * pclk_period < t) return s;
+    end
+    return -1;
+  endfunction
+
+  function automatic void wr_close(input string why);
+    if (!wb_open) return;
+    if (wb_pos < frame_words && !slot_wb_cut_ok[wb_slot]) begin
+      fail($sformatf("writeback of slot %0d (vector frame %0d) stopped after %0d of %0d words (%s)",
+                     wb_slot, slot_v[wb_slot], wb_pos, frame_words, why));
+    end
+    slot_wr_done[wb_slot] = 1'b1;
+    wb_open = 1'b0;
+  endfunction
+
+  function automatic void wr_word(input real t, input logic [63:0] d, input logic first);
+    int s;
+    int idx;
+    int r;
+    int x;
+    bit match_fetched;
+    bit match_settled;
+    logic [63:0] exp_fetched;
+    logic [63:0] exp_settled;
+    wr_words++;
+    if (!check_on) return;
+    if (in_quiet(M, t) || in_quiet(P, t)) begin
+      fail("wr_ moved a word while the MCLK domain or the PCLK datapath was in reset");
+    end
+    if (wb_open && wr_cut_time > wb_first_time && t > wr_cut_time) begin
+      wr_close("cut by a reset");
+    end
+    if (first) begin
+      s = find_slot(t);
+      wr_close("next wr_first");
+      if (s < 0) begin
+        fail("wr_first before any frame was sent");
+        return;
+      end
+      if (s <= wb_slot) begin
+        fail($sformatf("wr_first at %0.1f ns belongs to slot %0d, which was already written back", t, s));
+        return;
+      end
+      for (int k = wb_slot + 1; k < s; k++) begin
+        if (slot_wb[k] && !slot_wb_cut_ok[k]) begin
+          fail($sformatf("slot %0d (vector frame %0d) was never written back", k, slot_v[k]));
+        end
+        slot_wr_done[k] = 1'b1;
+      end
+      wb_slot = s;
+      if (!slot_wb[s]) begin
+        fail($sformatf("writeback of slot %0d (vector frame %0d), which must have none (%s)", s, slot_v[s],
+                       pick(slot_taken[s], "MCLK domain not ready at its frame start", "frame started while the PCLK datapath was in reset")));
+        slot_wr_done[s] = 1'b1;
+        return;
+      end
+      wb_open = 1'b1;
+      wb_pos = 0;
+      wb_first_time = t;
+      wb_may_fetched = slot_fetched[s];
+      wb_may_settled = !slot_fetched[s] || slot_rowwise[s];
+    end else if (!wb_open) begin
+      fail($sformatf("wr_ word %016h without wr_first (after a reset or past a frame's end)", d));
+      return;
+    end
+    s = wb_slot;
+    r = wb_pos / lg;
+    x = wb_pos % lg;
+    if (first != (wb_pos == 0)) begin
+      fail($sformatf("wr_first wrong on word %0d of slot %0d", wb_pos, s));
+    end
+    if (slot_rowwise[s] && x == 0) begin
+      wb_may_fetched = slot_fetched[s];
+      wb_may_settled = 1'b1;
+    end
+    idx = slot_v[s] * frame_words + wb_pos;
+    exp_fetched = wrf_mem[idx];
+    exp_settled = wrs_mem[idx];
+    match_fetched = wb_may_fetched && d == exp_fetched;
+    match_settled = wb_may_settled && d == exp_settled;
+    if (!match_fetched && !match_settled) begin
+      slot_wr_bad[s]++;
+      fail($sformatf("writeback mismatch in slot %0d (vector frame %0d) row %0d word %0d: got %016h, expected %s %016h (other variant %016h)",
+                     s, slot_v[s], r, x, d, pick(wb_may_fetched, "fetched", "settled"), wb_may_fetched ? exp_fetched : exp_settled, wb_may_fetched ? exp_settled : exp_fetched));
+      wb_may_fetched = slot_fetched[s];
+      wb_may_settled = !slot_fetched[s] || slot_rowwise[s];
+    end else begin
+      wb_may_fetched = match_fetched;
+      wb_may_settled = match_settled;
+    end
+    wb_pos++;
+    if (wb_pos == frame_words) begin
+      slot_wr_done[s] = 1'b1;
+      wb_open = 1'b0;
+    end
+  endfunction
+
+  always @(negedge mclk) begin
+    real t;
+    bit  ready;
+    t = $realtime + mclk_period / 2.0;
+    if (random_phase) begin
+      ready = ($urandom_range(1, 0) != 0);
+    end else begin
+      ready = !(wr_stall_pct > 0 && int'($urandom_range(99, 0)) < wr_stall_pct);
+    end
+    if (check_on && wr_waiting && !domain_down[M] && !domain_down[P] && $realtime - last_down_time[M] > 3.0 * mclk_period
+        && $realtime - last_down_time[P] > 3.0 * mclk_period) begin
+      if (!wr_valid) begin
+        fail("wr_valid dropped before its word was taken");
+      end else if ({wr_first, wr_data} != wr_waiting_word) begin
+        fail("wr_ word changed before it was taken");
+      end
+    end
+    wr_ready = ready;
+    wr_waiting = wr_valid && !ready;
+    wr_waiting_word = {wr_first, wr_data};
+    if (wr_valid && ready) begin
+      wr_word(t, wr_data, wr_first);
+    end
+  end
+
+  // drive words
+  int  ready_mode = 0;
+  int  ready_period = 1;
+  int  ready_pause = 0;
+  int  ready_offset = 0;
+  longint oclk_count = 0;
+  int  drv_words = 0;
+  bit  drv_waiting = 1'b0;
+  logic [41:0] drv_waiting_word = '0;
+  bit  measure = 1'b0;
+  int  line_period = 0;
+  int  figure_line_cycles = 0;
+  int  figure_latency = -1000000;
+  real drv_line_time = 0.0;
+  real drv_last_time = 0.0;
+  int  gap_count = 0;
+  int  gap_row = -1;
+  int  gap_column = -1;
+
+  function automatic logic [39:0] drv_expect(input int s, input int p, input bit fetched);
+    int idx;
+    idx = slot_v[s] * frame_pixels + p;
+    return fetched ? drvf_mem[idx] : drvs_mem[idx];
+  endfunction
+
+  function automatic void drv_close(input string why);
+    if (!drv_open) return;
+    if (drv_pos < frame_pixels && !slot_cut_ok[drv_slot] && !slot_lossy[drv_slot]) begin
+      fail($sformatf("drive words of slot %0d (vector frame %0d) stopped after %0d of %0d (%s)",
+                     drv_slot, slot_v[drv_slot], drv_pos, frame_pixels, why));
+    end
+    slot_drv_done[drv_slot] = 1'b1;
+    drv_open = 1'b0;
+  endfunction
+
+  function automatic void drv_word(input real t, input logic [39:0] d, input logic ls, input logic fs);
+    int s;
+    int p;
+    int r;
+    int x;
+    int found;
+    int latency;
+    int cycles;
+    bit match_fetched;
+    bit match_settled;
+    logic [39:0] exp_fetched;
+    logic [39:0] exp_settled;
+    drv_words++;
+    if (!check_on) return;
+    if (in_quiet(O, t) || in_quiet(P, t)) begin
+      fail("drv_ moved a word while the OCLK domain or the PCLK datapath was in reset");
+    end
+    if (drv_open && drv_cut_time > drv_first_time && t > drv_cut_time) begin
+      drv_close("cut by a reset");
+    end
+    if (fs) begin
+      s = find_slot(t);
+      drv_close("next frame start");
+      if (s < 0) begin
+        fail("drv_frame_start before any frame was sent");
+        return;
+      end
+      if (s <= drv_slot) begin
+        fail($sformatf("drv_frame_start at %0.1f ns belongs to slot %0d, which was already sent", t, s));
+        return;
+      end
+      for (int k = drv_slot + 1; k < s; k++) begin
+        if (slot_taken[k] && !slot_drop_ok[k] && !slot_cut_ok[k]) begin
+          fail($sformatf("slot %0d (vector frame %0d) never appeared at drv_", k, slot_v[k]));
+        end
+        slot_drv_done[k] = 1'b1;
+      end
+      drv_slot = s;
+      if (!slot_taken[s]) begin
+        fail($sformatf("drive words for slot %0d (vector frame %0d), whose frame start came while the PCLK datapath was in reset",
+                       s, slot_v[s]));
+        slot_drv_done[s] = 1'b1;
+        return;
+      end
+      drv_open = 1'b1;
+      drv_pos = 0;
+      drv_first_time = t;
+      drv_may_fetched = slot_fetched[s];
+      drv_may_settled = !slot_fetched[s] || slot_rowwise[s];
+    end else if (!drv_open) begin
+      fail($sformatf("drive word %010h without a frame start (after a reset or past a frame's end)", d));
+      return;
+    end
+    s = drv_slot;
+    p = drv_pos;
+
+    if (slot_lossy[s]) begin
+      // words may be missing after an overflow, but those that arrive keep their order
+      found = -1;
+      for (int k = p; k < frame_pixels; k++) begin
+        if ((k == 0) != fs) continue;
+        if ((k % line_pixels == 0) != ls) continue;
+        if (drv_expect(s, k, slot_fetched[s]) == d) begin
+          found = k;
+          break;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("drive word %010h (line start %0d) of slot %0d matches no later word of the frame after position %0d",
+                       d, ls, s, p));
+        return;
+      end
+      drv_dropped += found - p;
+      p = found;
+    end else begin
+      r = p / line_pixels;
+      x = p % line_pixels;
+      if (ls != (x == 0)) begin
+        fail($sformatf("drv_line_start is %0d on slot %0d row %0d column %0d", ls, s, r, x));
+      end
+      if (slot_rowwise[s] && x == 0) begin
+        drv_may_fetched = slot_fetched[s];
+        drv_may_settled = 1'b1;
+      end
+      exp_fetched = drv_expect(s, p, 1'b1);
+      exp_settled = drv_expect(s, p, 1'b0);
+      match_fetched = drv_may_fetched && d == exp_fetched;
+      match_settled = drv_may_settled && d == exp_settled;
+      if (!match_fetched && !match_settled) begin
+        slot_drv_bad[s]++;
+        fail($sformatf("drive mismatch in slot %0d (vector frame %0d) row %0d column %0d: got %010h, expected %s %010h (other variant %010h)",
+                       s, slot_v[s], r, x, d, pick(drv_may_fetched, "fetched", "settled"), drv_may_fetched ? exp_fetched : exp_settled, drv_may_fetched ? exp_settled : exp_fetched));
+        drv_may_fetched = slot_fetched[s];
+        drv_may_settled = !slot_fetched[s] || slot_rowwise[s];
+      end else begin
+        drv_may_fetched = match_fetched;
+        drv_may_settled = match_settled;
+      end
+      if (measure) begin
+        latency = int'($ceil((t - pix_arrival[s % 2][p]) / pclk_period - 0.001)) - line_period;
+        if (latency > figure_latency) figure_latency = latency;
+        if (x == 0) drv_line_time = t;
+        if (x > 0 && t - drv_last_time > 1.5 * oclk_period) begin
+          gap_count++;
+          if (gap_row < 0) begin
+            gap_row = r;
+            gap_column = x;
+          end
+        end
+        drv_last_time = t;
+        if (x == line_pixels - 1) begin
+          cycles = int'((t - drv_line_time) / oclk_period) + 1;
+          if (cycles > figure_line_cycles) figure_line_cycles = cycles;
+        end
+      end
+    end
+    drv_pos = p + 1;
+    if (drv_pos == frame_pixels) begin
+      slot_drv_done[s] = 1'b1;
+      drv_open = 1'b0;
+    end
+  endfunction
+
+  always @(negedge oclk) begin
+    real t;
+    bit  ready;
+    int  phase;
+    t = $realtime + oclk_period / 2.0;
+    oclk_count++;
+    phase = int'(oclk_count % longint'(ready_period));
+    case (ready_mode)
+      1: ready = ($urandom_range(99, 0) >= 30);
+      2: ready = !(phase >= ready_offset && phase < ready_offset + ready_pause);
+      3: ready = !(phase >= ready_offset && phase < ready_offset + ready_pause && drv_open
+                   && drv_pos / line_pixels >= 1 && drv_pos / line_pixels <= rows - 3);
+      default: ready = 1'b1;
+    endcase
+    if (check_on && drv_waiting && !domain_down[O] && !domain_down[P] && $realtime - last_down_time[O] > 3.0 * oclk_period
+        && $realtime - last_down_time[P] > 3.0 * oclk_period) begin
+      if (!drv_valid) begin
+        fail("drv_valid dropped before its word was taken");
+      end else if ({drv_frame_start, drv_line_start, drv_data} != drv_waiting_word) begin
+        fail("drv_ word changed before it was taken");
+      end
+    end
+    drv_ready = ready;
+    drv_waiting = drv_valid && !ready;
+    drv_waiting_word = {drv_frame_start, drv_line_start, drv_data};
+    if (drv_valid && ready) begin
+      drv_word(t, drv_data, drv_line_start, drv_frame_start);
+    end
+  end
+
+  // register port
+  bit   reg_lock = 1'b0;
+  bit   reg_req_seen = 1'b0;
+  int   reg_cycles = 0;
+  real  reg_ack_time = 0.0;
+  bit   irq_must_stay_low = 1'b0;
+
+  always @(posedge rclk) begin
+    reg_req_seen = reg_req;
+  end
+
+  always @(negedge rclk) begin
+    if (check_on && !random_phase) begin
+      if (reg_ack && !reg_req_seen) begin
+        fail("reg_ack without a pending request");
+      end
+      if (reg_ack && in_quiet(R, $realtime)) begin
+        fail("reg_ack while the RCLK domain is in reset");
+      end
+      if (irq_must_stay_low && reg_irq) begin
+        fail("reg_irq raised although no enabled status bit may be set");
+      end
+    end
+  end
+
+  task automatic reg_get_lock();
+    while (reg_lock) begin
+      @(negedge rclk);
+    end
+    reg_lock = 1'b1;
+  endtask
+
+  // the caller holds the lock and stands at a falling edge of rclk
+  task automatic reg_begin(input bit w, input logic [7:0] a, input logic [15:0] d);
+    reg_req = 1'b1;
+    reg_write = w;
+    reg_addr = a;
+    reg_wdata = d;
+  endtask
+
+  task automatic reg_wait(output logic [15:0] q, output bit e, input int limit);
+    int n;
+    n = 0;
+    forever begin
+      @(negedge rclk);
+      n++;
+      if (reg_ack) break;
+      if (n >= limit) begin
+        fatal($sformatf("register %s of 0x%02h got no reg_ack within %0d RCLK cycles",
+                        pick(reg_write, "write", "read"), reg_addr, limit));
+      end
+    end
+    q = reg_rdata;
+    e = reg_err;
+    reg_cycles = n;
+    reg_ack_time = $realtime;
+    if (is_pclk_reg(reg_addr) && !e) handshake_count++;
+  endtask
+
+  task automatic reg_end();
+    reg_req = 1'b0;
+    reg_write = 1'($urandom);
+    reg_addr = 8'($urandom);
+    reg_wdata = 16'($urandom);
+    reg_lock = 1'b0;
+  endtask
+
+  task automatic reg_access(input bit w, input logic [7:0] a, input logic [15:0] d,
+                            output logic [15:0] q, output bit e, input int limit);
+    reg_get_lock();
+    @(negedge rclk);
+    reg_begin(w, a, d);
+    reg_wait(q, e, limit);
+    reg_end();
+  endtask
+
+  task automatic reg_write_ok(input logic [7:0] a, input logic [15:0] d);
+    logic [15:0] q;
+    bit e;
+    reg_access(1'b1, a, d, q, e, 20000);
+    if (e) begin
+      fail($sformatf("register write 0x%02h <= 0x%04h ended with reg_err", a, d));
+    end else if (is_config(a)) begin
+      shadow[a] = d & reg_mask(a);
+    end
+  endtask
+
+  task automatic reg_read_ok(input logic [7:0] a, output logic [15:0] q);
+    bit e;
+    reg_access(1'b0, a, 16'h0000, q, e, 20000);
+    if (e) begin
+      fail($sformatf("register read of 0x%02h ended with reg_err", a));
+    end
+  endtask
+
+  task automatic reg_expect(input logic [7:0] a, input logic [15:0] value, input logic [15:0] mask, input string what);
+    logic [15:0] q;
+    bit e;
+    reg_access(1'b0, a, 16'h0000, q, e, 20000);
+    if (e) begin
+      fail($sformatf("%s: read of 0x%02h ended with reg_err", what, a));
+    end else if ((q & mask) != (value & mask)) begin
+      fail($sformatf("%s: register 0x%02h reads 0x%04h, expected 0x%04h under mask 0x%04h", what, a, q, value, mask));
+    end
+  endtask
+
+  task automatic reg_expect_err(input bit w, input logic [7:0] a, input logic [15:0] d, input int max_cycles, input string what);
+    logic [15:0] q;
+    bit e;
+    reg_access(w, a, d, q, e, 20000);
+    if (!e) begin
+      fail($sformatf("%s: %s of 0x%02h did not end with reg_err", what, pick(w, "write", "read"), a));
+    end
+    if (reg_cycles > max_cycles) begin
+      fail($sformatf("%s: reg_err came after %0d RCLK cycles, expected within %0d", what, reg_cycles, max_cycles));
+    end
+  endtask
+
+  // configuration for vector frame v
+  task automatic ensure_config(input int v);
+    logic [7:0] a;
+    logic [15:0] q;
+    wait_rclk_settled();
+    if (pclk_ready_check && $realtime < unsure_to[P]) pclk_ready_check = 1'b0;
+    if (mclk_ready_check && $realtime < unsure_to[M]) mclk_ready_check = 1'b0;
+    if (pclk_ready_check || mclk_ready_check) begin
+      reg_read_ok(A_STATUS, q);
+      if ((pclk_ready_check && !q[8]) || (mclk_ready_check && !q[9])) begin
+        fail($sformatf("STATUS reads 0x%04h %0.1f ns after the PCLK, %0.1f ns after the MCLK and %0.1f ns after the RCLK release: a ready flag that must be set is clear",
+                       q, $realtime - domain_up_time[P], $realtime - domain_up_time[M], $realtime - domain_up_time[R]));
+        for (int k = 0; k < 100 && ((pclk_ready_check && !q[8]) || (mclk_ready_check && !q[9])); k++) begin
+          reg_read_ok(A_STATUS, q);
+        end
+        $display("  ready flags seen %0.1f ns after the PCLK and %0.1f ns after the MCLK release, %0.1f ns after the RCLK release",
+                 $realtime - domain_up_time[P], $realtime - domain_up_time[M], $realtime - domain_up_time[R]);
+      end
+      pclk_ready_check = 1'b0;
+      mclk_ready_check = 1'b0;
+    end
+    if (rclk_config_due) begin
+      for (int k = 0; k < n_reg_writes; k++) begin
+        a = reg_write_mem[k][23:16];
+        if (!is_config(a)) reg_write_ok(a, reg_write_mem[k][15:0]);
+      end
+      if (irq_enable != 0) reg_write_ok(A_IRQ_ENABLE, irq_enable);
+      rclk_config_due = 1'b0;
+    end
+    compute_target(v);
+    for (int k = 8'h10; k < 128; k++) begin
+      a = 8'(k);
+      if (is_config(a) && target[a] != shadow[a]) begin
+        reg_write_ok(a, target[a]);
+      end
+    end
+  endtask
+
+  task automatic wait_until(input real t);
+    if (t > $realtime) #(t - $realtime);
+  endtask
+
+  // the RCLK copies of the ready flags and both ends of the register
+  // handshake are released a few cycles after the RCLK domain itself
+  task automatic wait_rclk_settled();
+    wait (!domain_down[R]);
+    wait_until(domain_up_time[R] + 272.0 * rclk_period);
+  endtask
+
+  task automatic start_run(input string case_name, input real watchdog);
+    domains_reset();
+    shadow_reset();
+    load_case(case_name);
+    watchdog_ns = watchdog;
+    clocks_go = 1'b1;
+  endtask
+
+  // power-on reset
+  task automatic init_run(input bit apply);
+    logic [15:0] q;
+    bit e;
+    // zero-initialised synchronizers hold every reset low from time 0 without
+    // an edge, which a flop on a stopped gated clock never sees. Running the
+    // release count once first makes the assertion below a real edge.
+    #(2800.0 + $urandom_range(1000, 0) / 100.0);
+    check_on = 1'b1;
+    assert_resets(ALL_RESETS);
+    #(200.0);
+    release_resets(ALL_RESETS);
+    reg_access(1'b0, A_ID, 16'h0000, q, e, 400);
+    if (e || q != 16'h0d51) fail($sformatf("ID after reset reads 0x%04h, err %0d", q, e));
+    wait_until(unsure_to[M]);
+    reg_read_ok(A_STATUS, q);
+    if (q[10:8] != 3'b011 || q[2:0] != 3'b000) begin
+      fail($sformatf("STATUS after reset is 0x%04h, expected both ready flags and no status bit", q));
+    end
+    pclk_ready_check = 1'b0;
+    mclk_ready_check = 1'b0;
+    if (apply) ensure_config(0);
+  endtask
+
+  task automatic drain(input real ns);
+    #(ns);
+  endtask
+
+  function automatic void final_checks();
+    int last;
+    drv_close("end of run");
+    for (int s = drv_slot + 1; s < n_slots; s++) begin
+      if (slot_taken[s] && !slot_drop_ok[s] && !slot_cut_ok[s]) begin
+        fail($sformatf("slot %0d (vector frame %0d) never appeared at drv_", s, slot_v[s]));
+      end
+    end
+
+    // the last row of the final frame has no following row solve, so its
+    // writeback is not required here
+    last = n_slots - 1;
+    if (wb_open && wb_slot == last && wb_pos >= frame_words - lg) begin
+      wb_open = 1'b0;
+    end
+    wr_close("end of run");
+    for (int s = wb_slot + 1; s < n_slots; s++) begin
+      if (slot_wb[s] && !slot_wb_cut_ok[s]) begin
+        fail($sformatf("slot %0d (vector frame %0d) was never written back", s, slot_v[s]));
+      end
+    end
+  endfunction
+
+  task automatic finish_run();
+    final_checks();
+    for (int s = 0; s < n_slots; s++) begin
+      if (slot_drv_bad[s] > 0 || slot_wr_bad[s] > 0) begin
+        $display("slot %0d (vector frame %0d, %s%s): %0d of %0d drive words and %0d of %0d writeback words wrong",
+                 s, slot_v[s], pick(slot_fetched[s], "fetched", "settled"), pick(slot_rowwise[s], ", per row", ""),
+                 slot_drv_bad[s], frame_pixels, slot_wr_bad[s], frame_words);
+      end
+    end
+    $display("run %s: %0d frame starts, %0d drive words, %0d writeback words, %0d read words, %0.1f us simulated",
+             test_name, n_slots, drv_words, wr_words, rd_taken, $realtime / 1000.0);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d checks failed in run %s", errors, test_name);
+    end
+    finished = 1'b1;
+    $finish;
+  endtask
+
+  task automatic expect_pstatus_clean(input string what);
+    reg_expect(A_PSTATUS, 16'h0000, 16'h000f, what);
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    start_run("workload", 400000.0);
+    oclk_phase = pclk_period * 0.37;
+    hblank = 16;
+    init_run(1'b1);
+    measure = 1'b1;
+    record_arrival = 1'b1;
+    line_period = line_pixels + hblank;
+    for (int v = 0; v < nframes; v++) begin
+      send_frame(v);
+    end
+    drain(line_period * pclk_period + 3000.0);
+    expect_pstatus_clean("PSTATUS after the workload");
+    if (gap_count > 0) begin
+      $display("%0d gaps between drive words inside lines, the first before row %0d column %0d of slot 0", gap_count, gap_row, gap_column);
+    end
+    $display("FIGURE line_cycles %0d", figure_line_cycles);
+    $display("FIGURE latency_excess_cycles %0d", figure_latency);
+    if (figure_line_cycles != line_pixels) begin
+      fail($sformatf("a line of %0d drive words took %0d OCLK cycles", line_pixels, figure_line_cycles));
+    end
+    if (figure_latency > 48) begin
+      fail($sformatf("latency exceeds the input line period by %0d PCLK cycles, more than 48", figure_latency));
+    end
+    finish_run();
+  endtask
+
+  task automatic run_frames();
+    start_run("frames", 200000.0);
+    oclk_phase = pclk_period * 0.53;
+    hblank = 16;
+    hblank_spread = 8;
+    rd_gap_pct = 25;
+    wr_stall_pct = 20;
+    init_run(1'b1);
+    for (int v = 0; v < nframes; v++) begin
+      send_frame(v);
+    end
+    drain(3000.0);
+    expect_pstatus_clean("PSTATUS after the frames");
+    for (int s = 0; s < n_slots; s++) begin
+      if (slot_fetched[s] != (s > 0)) fail($sformatf("bench: slot %0d has the wrong state variant", s));
+    end
+    finish_run();
+  endtask
+
+  task automatic run_back_to_back();
+    start_run("frames", 200000.0);
+    oclk_phase = pclk_period * 0.91;
+    hblank = 0;
+    vgap_extra = 0;
+    init_run(1'b1);
+    for (int v = 0; v < nframes; v++) begin
+      send_frame(v);
+    end
+    drain(3000.0);
+    expect_pstatus_clean("PSTATUS after back-to-back lines");
+    finish_run();
+  endtask
+
+  // table write k is issued at point kind[k] of frame k and must be used
+  // from frame k+1 on
+  int table_write_point [5] = '{0, 2, 3, 4, 5};
+
+  task automatic issue_table_write(input int k);
+    int kind;
+    int s;
+    real t_issue;
+    real t_open;
+    logic [7:0] a;
+    logic [15:0] d;
+    logic [15:0] q;
+    bit e;
+    kind = table_write_point[k % 5];
+    if (kind == 5 && k + 1 >= nframes) kind = 4;
+    a = table_write_mem[k][23:16];
+    d = table_write_mem[k][15:0];
+    s = k;
+    case (kind)
+      0: wait (source_slot == s && source_line == 1 && source_x >= 2);
+      1: wait (source_slot == s && source_line == rows / 2);
+      2: wait (source_slot == s && source_line == rows - 1 && source_x >= line_pixels / 2);
+      3: begin
+        wait (source_slot == s && source_line == -1);
+        wait_until(slot_last_line[s] + (slot_line_period[s] + 3) * pclk_period);
+      end
+      4: begin
+        wait (source_slot == s && source_line == -1);
+        wait_until(slot_last_line[s] + (slot_line_period[s] + line_pixels + 80) * pclk_period);
+      end
+      default: wait (source_slot == s + 1 && source_line == 0 && source_x >= 2);
+    endcase
+    t_issue = $realtime;
+    reg_access(1'b1, a, d, q, e, 20000);
+    if (e) fail($sformatf("table write %0d (0x%02h <= 0x%04h) ended with reg_err", k, a, d));
+    shadow[a] = d & reg_mask(a);
+    table_writes_landed = k + 1;
+    t_open = slot_last_line[s] + (slot_line_period[s] + line_pixels) * pclk_period;
+    if (kind <= 3 && reg_ack_time < t_open) begin
+      fail($sformatf("table write %0d issued inside frame %0d was acknowledged at %0.1f ns, before its flush line ended (%0.1f ns)",
+                     k, k, reg_ack_time, t_open));
+    end
+    if (kind >= 4 && reg_cycles > 30) begin
+      fail($sformatf("table write %0d issued in the open window took %0d RCLK cycles", k, reg_cycles));
+    end
+    $display("table write %0d (0x%02h <= 0x%04h) issued at point %0d of frame %0d, %0.1f ns, acknowledged after %0d RCLK cycles",
+             k, a, d, kind, k, t_issue, reg_cycles);
+    reg_expect(a, d & reg_mask(a), 16'hffff, "table entry after its write");
+  endtask
+
+  task automatic run_tables();
+    start_run("tables", 300000.0);
+    oclk_phase = pclk_period * 0.11;
+    hblank = 16;
+    init_run(1'b1);
+    config_auto = 1'b0;
+    hold_line1 = 1'b1;
+    vgap_extra = 3 * (line_pixels + hblank) + 100;
+    fork
+      begin
+        for (int v = 0; v < nframes; v++) begin
+          send_frame(v);
+        end
+      end
+      begin
+        for (int k = 0; k < n_table_writes && k < nframes; k++) begin
+          issue_table_write(k);
+        end
+      end
+    join
+    drain(3000.0);
+    expect_pstatus_clean("PSTATUS after the table writes");
+    finish_run();
+  endtask
+
+  task automatic run_pauses();
+    logic [15:0] q;
+    start_run("frames", 300000.0);
+    oclk_phase = pclk_period * 0.47;
+    oclk_period = pclk_period * 1.0002;
+    hblank = 16;
+    vgap_extra = 13;
+    init_run(1'b1);
+
+    // pauses of 8 OCLK cycles a line period
+    ready_period = line_pixels + hblank;
+    ready_pause = 8;
+    ready_offset = 5;
+    ready_mode = 2;
+    for (int v = 0; v < nframes; v++) begin
+      send_frame(v);
+    end
+    drain(2000.0);
+    reg_expect(A_PSTATUS, 16'h0000, 16'h000f, "PSTATUS after pauses of 8 cycles a line");
+
+    // pauses far beyond that, in the middle rows only, so that frame starts survive
+    ready_pause = ready_period - 8;
+    ready_offset = 0;
+    ready_mode = 3;
+    lossy_frames = 1'b1;
+    reg_write_ok(A_IRQ_ENABLE, 16'h0008);
+    irq_enable = 16'h0008;
+    for (int v = 0; v < nframes; v++) begin
+      send_frame(v);
+    end
+    ready_mode = 0;
+    drain(2000.0);
+    if (drv_dropped == 0) fail("pauses beyond the contract dropped no drive word");
+    $display("pauses beyond the contract dropped %0d drive words", drv_dropped);
+    reg_expect(A_PSTATUS, 16'h0004, 16'h0007, "PSTATUS after long pauses");
+    reg_expect(A_STATUS, 16'h0400, 16'h0400, "STATUS.PCLK_ERROR after an overflow");
+    if (!reg_irq) fail("reg_irq low although PCLK_ERROR is set and enabled");
+    reg_write_ok(A_PSTATUS, 16'h000f);
+    reg_expect(A_PSTATUS, 16'h0000, 16'h000f, "PSTATUS after write 1 to clear");
+    repeat (4) @(negedge rclk);
+    reg_expect(A_STATUS, 16'h0000, 16'h0400, "STATUS.PCLK_ERROR after PSTATUS was cleared");
+    if (reg_irq) fail("reg_irq still high after PSTATUS was cleared");
+    finish_run();
+  endtask
+
+  // plans a reset of 160 ns whose release falls on pixel 2 of line 'line'
+  // of the next frame sent, between a falling and a rising edge of pclk
+  task automatic reset_in_line(input logic [3:0] mask, input int first_slot, input int line);
+    real t0;
+    real t_release;
+    wait (source_slot >= first_slot && source_line == line - 1 && source_x == 0);
+    t0 = $realtime;
+    t_release = t0 + (line_pixels + hblank + 2) * pclk_period + pclk_period * ($urandom_range(400, 50) / 1000.0);
+    reset_at(mask, t_release - 160.0, t_release);
+  endtask
+
+  task automatic run_resets();
+    logic [15:0] q;
+    bit e;
+    real t0;
+    real t_release;
+    int k;
+    start_run("small", 400000.0);
+    oclk_phase = pclk_period * 0.43;
+    hblank = 16;
+
+    // random start state
+    #(1.0);
+    ready_mode = 1;
+    random_traffic(3500.0);
+
+    // all resets, with pixels, rd_ words and a register read present in the
+    // first cycle after the release
+    @(negedge pclk);
+    t0 = $realtime;
+    k = int'($ceil(160.0 / pclk_period)) + 2;
+    t_release = t0 + k * pclk_period + pclk_period * ($urandom_range(400, 50) / 1000.0);
+    check_on = 1'b1;
+    fork
+      reset_at(ALL_RESETS, t_release - 160.0, t_release);
+    join_none
+    idle_pixels(1);
+    ready_mode = 0;
+    reg_get_lock();
+    @(negedge rclk);
+    reg_begin(1'b0, A_ID, 16'h0000);
+    idle_pixels(k - 2);
+    fork
+      send_frame(0);
+    join_none
+    reg_wait(q, e, 400);
+    reg_end();
+    if (e || q != 16'h0d51) fail($sformatf("ID read held over the reset returned 0x%04h, err %0d", q, e));
+    if ($realtime - t_release < 256.0 * rclk_period) begin
+      fail($sformatf("register read served %0.1f ns after rclk_rst_n release, inside the release count", $realtime - t_release));
+    end
+    wait (source_line == -1);
+    idle_pixels(4);
+    if (slot_taken[0]) fail("bench: the frame sent in the release count was counted as taken");
+    reg_read_ok(A_STATUS, q);
+    if (q[2:0] != 3'b000) fail($sformatf("STATUS after all resets is 0x%04h, a sticky bit is set", q));
+    expect_pstatus_clean("PSTATUS after all resets");
+    send_frame(1);
+    send_frame(2);
+
+    // pclk_rst_n alone, released in mid-line
+    fork
+      begin
+        send_frame(3);
+        send_frame(4);
+        send_frame(5);
+      end
+      begin
+        reset_in_line(4'b0001, n_slots, 2);
+        reg_get_lock();
+        @(negedge rclk);
+        reg_begin(1'b0, A_GAIN_BACK, 16'h0000);
+        reg_wait(q, e, 100);
+        reg_end();
+        if (!e) fail("PCLK register read in the first RCLK cycle after pclk_rst_n release did not end with reg_err");
+      end
+    join
+    expect_pstatus_clean("PSTATUS after the PCLK reset");
+
+    // mclk_rst_n alone
+    fork
+      begin
+        send_frame(6);
+        send_frame(7);
+        send_frame(0);
+        send_frame(1);
+      end
+      begin
+        wait (source_slot == n_slots - 1 && source_line == 1);
+        #(pclk_period * $urandom_range(30, 1) + 0.37);
+        assert_resets(4'b0010);
+        #(160.0);
+        release_resets(4'b0010);
+        reg_get_lock();
+        @(negedge rclk);
+        reg_begin(1'b0, A_STATUS, 16'h0000);
+        reg_wait(q, e, 20);
+        reg_end();
+        if (e || q[9]) fail($sformatf("STATUS read right after mclk_rst_n release is 0x%04h, err %0d: MCLK_READY must still be clear", q, e));
+      end
+    join
+
+    // oclk_rst_n alone
+    fork
+      begin
+        send_frame(2);
+        send_frame(3);
+        send_frame(4);
+      end
+      begin
+        wait (source_slot == n_slots - 1 && source_line == 2);
+        #(pclk_period * $urandom_range(30, 1) + 0.51);
+        reset_at(4'b0100, $realtime, $realtime + 160.0);
+      end
+    join
+
+    // rclk_rst_n alone, with a read held over it
+    fork
+      begin
+        for (int f = 0; f < 6; f++) begin
+          send_frame((5 + f) % nframes);
+        end
+      end
+      begin
+        wait (source_slot == n_slots - 1 && source_line == 1);
+        #(rclk_period * $urandom_range(3, 0) + 1.9);
+        t0 = $realtime;
+        fork
+          reset_at(4'b1000, t0, t0 + 160.0);
+        join_none
+        reg_get_lock();
+        @(negedge rclk);
+        reg_begin(1'b0, A_TIMEOUT, 16'h0000);
+        reg_wait(q, e, 400);
+        reg_end();
+        if (e || q != 16'd8192) fail($sformatf("TIMEOUT read held over rclk_rst_n returned 0x%04h, err %0d", q, e));
+        reg_expect(A_GAIN_BACK, shadow[A_GAIN_BACK], 16'hffff, "PCLK register after the RCLK reset");
+      end
+    join
+
+    // all together in mid-traffic
+    fork
+      begin
+        send_frame(3);
+        send_frame(4);
+        send_frame(5);
+        send_frame(6);
+      end
+      begin
+        reset_in_line(ALL_RESETS, n_slots, 2);
+      end
+    join
+    send_frame(7);
+    send_frame(0);
+    drain(3000.0);
+    reg_read_ok(A_STATUS, q);
+    if (q[1:0] != 2'b00) fail($sformatf("STATUS is 0x%04h after port resets: a loss was reported", q));
+    finish_run();
+  endtask
+
+  // resets asserted in every cycle of a PCLK register access
+  task automatic run_reset_handshake();
+    string outcome;
+    string effect;
+    logic [15:0] q;
+    logic [15:0] old;
+    logic [15:0] value;
+    bit e;
+    int length;
+    real t0;
+    real offset;
+    int n;
+    start_run("small", 600000.0);
+    oclk_phase = pclk_period * 0.71;
+    init_run(1'b1);
+
+    reg_access(1'b0, A_GAIN_BACK, 16'h0000, q, e, 100);
+    length = reg_cycles;
+    $display("undisturbed PCLK register read takes %0d RCLK cycles", length);
+
+    // pclk_rst_n at every PCLK cycle of the access, in steps a little longer than PCLK
+    n = 0;
+    offset = 0.0;
+    while (offset < (length + 1) * rclk_period) begin
+      old = shadow[A_GAIN_BACK];
+      reg_get_lock();
+      @(negedge rclk);
+      t0 = $realtime;
+      fork
+        reset_at(4'b0001, t0 + rclk_period / 2.0 + offset, t0 + rclk_period / 2.0 + offset + 160.0);
+      join_none
+      reg_begin(1'b0, A_GAIN_BACK, 16'h0000);
+      reg_wait(q, e, 400);
+      reg_end();
+      if (!e && q != old) fail($sformatf("read under pclk_rst_n at +%0.1f ns returned 0x%04h, neither reg_err nor the value 0x%04h", offset, q, old));
+      wait (domain_up_time[P] > t0);
+      wait_until(unsure_to[P] + 10.0);
+      reg_expect(A_GAIN_BACK, 16'd64, 16'hffff, "GAIN_BACK after pclk_rst_n");
+      offset += pclk_period * 1.37;
+      n++;
+    end
+
+    // rclk_rst_n in every RCLK cycle of a write; the request stays up and
+    // is served after the release
+    for (int c = 0; c <= length; c++) begin
+      value = 16'(8'h20 + c);
+      reg_get_lock();
+      @(negedge rclk);
+      t0 = $realtime;
+      fork
+        reset_at(4'b1000, t0 + c * rclk_period + rclk_period * 0.37, t0 + c * rclk_period + rclk_period * 0.37 + 160.0);
+      join_none
+      reg_begin(1'b1, A_BACK_TABLE + 8'd5, value);
+      reg_wait(q, e, 400);
+      reg_end();
+      wait (domain_up_time[R] > t0);
+      wait_rclk_settled();
+
+      // served again after the release, the write may meet the handshake
+      // still in reset and fail, while the attempt cut by the reset may have landed
+      reg_read_ok(A_BACK_TABLE + 8'd5, q);
+      if (!e && q != value) begin
+        fail($sformatf("write held across rclk_rst_n in cycle %0d was acknowledged, but the entry reads 0x%04h", c, q));
+      end else if (e && q != value && q != shadow[A_BACK_TABLE + 5]) begin
+        fail($sformatf("write held across rclk_rst_n in cycle %0d: entry reads 0x%04h, neither old nor new value", c, q));
+      end
+      outcome = pick(e, "reg_err", "acknowledged");
+      effect = pick(q == value, "written", "unchanged");
+      $display("write held across rclk_rst_n in cycle %0d: %s, entry %s", c, outcome, effect);
+      shadow[A_BACK_TABLE + 5] = q;
+      n++;
+    end
+
+    // all together, and MCLK and OCLK alone, which must not disturb the access
+    for (int c = 0; c < 3; c++) begin
+      reg_get_lock();
+      @(negedge rclk);
+      t0 = $realtime;
+      fork
+        reset_at(ALL_RESETS, t0 + (c * length / 2) * rclk_period + 13.0, t0 + (c * length / 2) * rclk_period + 173.0);
+      join_none
+      reg_begin(1'b0, A_GAIN_BACK, 16'h0000);
+      reg_wait(q, e, 400);
+      reg_end();
+      if (!e && q != shadow[A_GAIN_BACK] && q != 16'd64) fail($sformatf("read under all resets returned 0x%04h", q));
+      wait (domain_up_time[R] > t0);
+      wait_rclk_settled();
+      wait_until(unsure_to[P] + 10.0);
+      reg_expect(A_GAIN_BACK, 16'd64, 16'hffff, "GAIN_BACK after all resets");
+      n++;
+    end
+    if ($realtime < unsure_to[P]) wait_until(unsure_to[P] + 10.0);
+    for (int d = M; d <= O; d++) begin
+      reg_get_lock();
+      @(negedge rclk);
+      t0 = $realtime;
+      fork
+        reset_at(d == M ? 4'b0010 : 4'b0100, t0 + 2.0 * rclk_period + 5.0, t0 + 2.0 * rclk_period + 165.0);
+      join_none
+      reg_begin(1'b0, A_GAIN_BACK, 16'h0000);
+      reg_wait(q, e, 400);
+      reg_end();
+      if (e || q != shadow[A_GAIN_BACK]) fail($sformatf("read across a %s reset returned 0x%04h, err %0d", pick(d == M, "MCLK", "OCLK"), q, e));
+      wait (domain_up_time[d] > t0);
+      n++;
+    end
+    $display("%0d resets placed across register accesses", n);
+
+    send_frame(0);
+    send_frame(1);
+    drain(2000.0);
+    finish_run();
+  endtask
+
+  task automatic run_clock_stops();
+    logic [15:0] q;
+    logic [15:0] old_e;
+    logic [15:0] old_f;
+    bit e;
+    bit pending_err;
+    start_run("small", 400000.0);
+    oclk_phase = pclk_period * 0.29;
+    hblank = 16;
+    init_run(1'b1);
+    send_frame(0);
+    send_frame(1);
+
+    // pclk stop with a window-held write pending. After an even number of
+    // handshakes the request toggle stays high if only one end resets.
+    if (handshake_count % 2 == 1) reg_write_ok(A_BACK_TABLE + 8'd9, shadow[A_BACK_TABLE + 9]);
+    old_e = shadow[A_BACK_TABLE + 3];
+    old_f = shadow[A_FRONT_TABLE + 4];
+    fork
+      begin
+        send_frame(2);
+        send_frame(3);
+      end
+      begin
+        wait (source_slot == n_slots - 1 && source_line == 1 && source_x == 1);
+        fork
+          begin
+            logic [15:0] q2;
+            bit e2;
+            reg_access(1'b1, A_BACK_TABLE + 8'd3, old_e ^ 16'h005a, q2, e2, 2000);
+            pending_err = e2;
+          end
+        join_none
+        wait (source_line == 2 && source_x == 3);
+        #(pclk_period * ($urandom_range(900, 100) / 1000.0));
+        stop_clock(P, 1'b1);
+        wait (reg_lock == 1'b0);
+        if (!pending_err) fail("a write held for the window and pending at a PCLK loss did not end with reg_err");
+        #(60.0 * oclk_period);
+        reg_read_ok(A_STATUS, q);
+        if (q[0] != 1'b1 || q[8] != 1'b0) fail($sformatf("STATUS during a PCLK stop is 0x%04h, expected PCLK_LOST set and PCLK_READY clear", q));
+        reg_expect_err(1'b1, A_FRONT_TABLE + 8'd4, old_f ^ 16'h00a5, 12, "table write while PCLK is lost");
+        reg_expect_err(1'b0, A_PSTATUS, 16'h0000, 12, "PSTATUS read while PCLK is lost");
+        #(1500.0);
+        start_clock(P, 1'b1);
+      end
+    join
+    wait_until(unsure_to[P] + 10.0);
+    reg_expect(A_BACK_TABLE + 8'd3, old_e, 16'hffff, "table entry whose write was pending at the PCLK loss");
+    reg_expect(A_FRONT_TABLE + 8'd4, old_f, 16'hffff, "table entry written while PCLK was lost");
+    for (int a = 8'h10; a < 8'h80; a++) begin
+      if (is_config(8'(a)) && shadow[a] != reg_default(8'(a))) begin
+        reg_expect(8'(a), shadow[a], 16'hffff, "configuration kept through a PCLK loss");
+      end
+    end
+    reg_write_ok(A_STATUS, 16'h0001);
+    reg_expect(A_STATUS, 16'h0100, 16'h0101, "STATUS after clearing PCLK_LOST");
+    send_frame(4);
+
+    // pclk stop after an odd number of handshakes
+    if (handshake_count % 2 == 0) reg_write_ok(A_BACK_TABLE + 8'd9, shadow[A_BACK_TABLE + 9]);
+    fork
+      begin
+        send_frame(5);
+        send_frame(6);
+      end
+      begin
+        wait (source_slot == n_slots - 1 && source_line == 2 && source_x == 5);
+        #(pclk_period * ($urandom_range(900, 100) / 1000.0));
+        stop_clock(P, 1'b1);
+        #(60.0 * oclk_period);
+        reg_expect_err(1'b1, A_FRONT_TABLE + 8'd4, old_f ^ 16'h003c, 12, "table write while PCLK is lost");
+        #(800.0);
+        start_clock(P, 1'b1);
+      end
+    join
+    wait_until(unsure_to[P] + 10.0);
+    reg_expect(A_FRONT_TABLE + 8'd4, old_f, 16'hffff, "table entry after a PCLK loss that followed an odd number of writes");
+    send_frame(7);
+
+    // mclk stop inside a frame
+    fork
+      begin
+        send_frame(0);
+        send_frame(1);
+        send_frame(2);
+      end
+      begin
+        wait (source_slot == n_slots - 1 && source_line == 1 && source_x == 4);
+        #(pclk_period * ($urandom_range(900, 100) / 1000.0));
+        stop_clock(M, 1'b1);
+        #(60.0 * oclk_period);
+        reg_read_ok(A_STATUS, q);
+        if (q[1] != 1'b1 || q[9] != 1'b0) fail($sformatf("STATUS during an MCLK stop is 0x%04h, expected MCLK_LOST set and MCLK_READY clear", q));
+        #(700.0);
+        start_clock(M, 1'b1);
+      end
+    join
+    send_frame(3);
+    send_frame(4);
+
+    // rclk stop during a PCLK register read
+    fork
+      begin
+        send_frame(5);
+        send_frame(6);
+      end
+      begin
+        logic [15:0] q2;
+        bit e2;
+        wait (source_slot == n_slots - 1 && source_line == 0);
+        fork
+          reg_access(1'b0, A_BACK_TABLE + 8'd6, 16'h0000, q2, e2, 400);
+        join_none
+        wait (reg_req == 1'b1);
+        #(rclk_period * ($urandom_range(1500, 100) / 1000.0));
+        stop_clock(R, 1'b0);
+        #(2500.0);
+        start_clock(R, 1'b0);
+        wait (reg_lock == 1'b0);
+        if (e2 || q2 != shadow[A_BACK_TABLE + 6]) fail($sformatf("read across an RCLK stop returned 0x%04h, err %0d", q2, e2));
+      end
+    join
+    send_frame(7);
+    drain(2000.0);
+    reg_read_ok(A_STATUS, q);
+    if (q[1:0] != 2'b11) fail($sformatf("STATUS at the end is 0x%04h, expected PCLK_LOST and MCLK_LOST set", q));
+    finish_run();
+  endtask
+
+  // an MCLK outage that spans a frame start
+  task automatic run_mclk_outage();
+    logic [15:0] q;
+    real t_restart;
+    int outage_slot;
+    int probe_slot;
+    int resumed_slot;
+    start_run("small", 300000.0);
+    oclk_phase = pclk_period * 0.61;
+    hblank = 16;
+    init_run(1'b1);
+    send_frame(0);
+    send_frame(1);
+    fork
+      send_frame(2);
+      begin
+        wait (source_slot == n_slots - 1 && source_line == 1 && source_x == 6);
+        #(pclk_period * 0.3);
+        stop_clock(M, 1'b1);
+      end
+    join
+
+    // frame that starts with MCLK stopped
+    fork
+      send_frame(3);
+      begin
+        wait (source_slot == n_slots - 1 && source_line == 1);
+        outage_slot = n_slots - 1;
+        reg_expect(A_STATUS, 16'h0002, 16'h0202, "STATUS during the MCLK outage");
+        reg_expect(A_PSTATUS, 16'h0000, 16'h0600, "PSTATUS live bits during the outage");
+        wait (source_line == 3);
+        t_restart = $realtime;
+        start_clock(M, 1'b1);
+      end
+    join
+
+    // frames in the release count and after it
+    for (int v = 4; v < nframes; v++) begin
+      fork
+        send_frame(v);
+        begin
+          wait (source_slot == n_slots - 1 && source_line == 1);
+          probe_slot = n_slots - 1;
+          reg_expect(A_PSTATUS, {5'd0, slot_fetched[probe_slot], slot_wb[probe_slot], 9'd0}, 16'h0600,
+                     $sformatf("PSTATUS live bits in slot %0d (writeback on, fetched state in use)", probe_slot));
+        end
+      join
+    end
+    drain(2000.0);
+
+    resumed_slot = -1;
+    for (int k = outage_slot + 1; k < n_slots; k++) begin
+      if (slot_wb[k] && resumed_slot < 0) resumed_slot = k;
+    end
+    if (slot_wb[outage_slot] || !(slot_start[outage_slot + 1] > t_restart && slot_start[outage_slot + 1] < unsure_from[M]) || slot_wb[outage_slot + 1]
+        || resumed_slot < 0 || resumed_slot + 1 >= n_slots || slot_fetched[resumed_slot] || !slot_fetched[resumed_slot + 1]) begin
+      fail("bench: the outage frames were not classified as planned");
+      for (int k = 0; k < n_slots; k++) begin
+        $display("  slot %0d start %0.1f ns taken %0d writeback %0d fetched %0d", k, slot_start[k], slot_taken[k], slot_wb[k], slot_fetched[k]);
+      end
+      $display("  MCLK restarted at %0.1f ns, release window %0.1f to %0.1f ns", t_restart, unsure_from[M], unsure_to[M]);
+    end
+    reg_write_ok(A_STATUS, 16'h0002);
+    reg_expect(A_STATUS, 16'h0200, 16'h0202, "STATUS after clearing MCLK_LOST");
+    finish_run();
+  endtask
+
+  task automatic run_long_reset();
+    logic [15:0] q;
+    start_run("small", 300000.0);
+    oclk_phase = pclk_period * 0.17;
+    init_run(1'b1);
+    reg_write_ok(A_IRQ_ENABLE, 16'h0007);
+    irq_enable = 16'h0007;
+    irq_must_stay_low = 1'b1;
+    send_frame(0);
+
+    assert_resets(4'b0001);
+    for (int k = 0; k < 6; k++) begin
+      #(3000.0);
+      reg_read_ok(A_STATUS, q);
+      if (q[0] || q[8]) fail($sformatf("STATUS is 0x%04h %0d us into a long pclk_rst_n", q, 3 * (k + 1)));
+    end
+    reg_expect_err(1'b0, A_GAIN_BACK, 16'h0000, 12, "PCLK read during a long pclk_rst_n");
+    release_resets(4'b0001);
+
+    assert_resets(4'b0010);
+    for (int k = 0; k < 3; k++) begin
+      #(3000.0);
+      reg_read_ok(A_STATUS, q);
+      if (q[1] || q[9]) fail($sformatf("STATUS is 0x%04h %0d us into a long mclk_rst_n", q, 3 * (k + 1)));
+    end
+    release_resets(4'b0010);
+
+    send_frame(1);
+    send_frame(2);
+    send_frame(3);
+    drain(2000.0);
+    reg_read_ok(A_STATUS, q);
+    if (q[2:0] != 3'b000 || q[9:8] != 2'b11) fail($sformatf("STATUS after the long resets is 0x%04h", q));
+    finish_run();
+  endtask
+
+  task automatic run_registers();
+    logic [15:0] q;
+    logic [15:0] q2;
+    bit e;
+    bit e2;
+    int n;
+    logic [7:0] unmapped [10] = '{8'h04, 8'h0f, 8'h18, 8'h1f, 8'h21, 8'h3f, 8'h80, 8'h90, 8'hc5, 8'hff};
+    start_run("small", 300000.0);
+    oclk_phase = pclk_period * 0.83;
+    init_run(1'b0);
+
+    // reset values
+    reg_expect(A_STATUS, 16'h0300, 16'hffff, "STATUS default");
+    reg_expect(A_IRQ_ENABLE, 16'h0000, 16'hffff, "IRQ_ENABLE default");
+    reg_expect(A_TIMEOUT, 16'd8192, 16'hffff, "TIMEOUT default");
+    for (int a = 8'h10; a <= 8'h17; a++) begin
+      reg_expect(8'(a), reg_default(8'(a)), 16'hffff, "PCLK register default");
+    end
+    reg_expect(A_PSTATUS, 16'h0100, 16'h010f, "PSTATUS default, window open before the first frame");
+    for (int a = 8'h40; a < 8'h80; a++) begin
+      reg_expect(8'(a), 16'd128, 16'hffff, "table entry default");
+    end
+    if (reg_irq) fail("reg_irq high after reset");
+
+    // unused bits
+    reg_write_ok(A_IRQ_ENABLE, 16'hfff5);
+    reg_expect(A_IRQ_ENABLE, 16'h0005, 16'hffff, "IRQ_ENABLE unused bits");
+    reg_write_ok(A_IRQ_ENABLE, 16'h0000);
+    reg_write_ok(A_TIMEOUT, 16'h1234);
+    reg_expect(A_TIMEOUT, 16'h1234, 16'hffff, "TIMEOUT write");
+    reg_write_ok(A_FRAME_ROWS, 16'hf006);
+    reg_expect(A_FRAME_ROWS, 16'h0006, 16'hffff, "FRAME_ROWS unused bits");
+    reg_write_ok(A_LINE_GROUPS, 16'h1f08);
+    reg_expect(A_LINE_GROUPS, 16'h0008, 16'hffff, "LINE_GROUPS unused bits");
+    reg_write_ok(A_BACK_MIN, 16'hfc05);
+    reg_expect(A_BACK_MIN, 16'h0005, 16'hffff, "BACK_MIN unused bits");
+    reg_write_ok(A_GAIN_FRONT, 16'hff41);
+    reg_expect(A_GAIN_FRONT, 16'h0041, 16'hffff, "GAIN_FRONT unused bits");
+    reg_write_ok(A_BACK_TABLE + 8'd5, 16'h01a5);
+    reg_expect(A_BACK_TABLE + 8'd5, 16'h00a5, 16'hffff, "BACK_TABLE unused bits");
+    reg_write_ok(A_FRONT_TABLE + 8'd31, 16'hff3c);
+    reg_expect(A_FRONT_TABLE + 8'd31, 16'h003c, 16'hffff, "FRONT_TABLE unused bits");
+
+    // unmapped addresses and the read-only ID
+    for (int k = 0; k < 10; k++) begin
+      reg_expect_err(1'b0, unmapped[k], 16'h0000, 12, $sformatf("read of unmapped 0x%02h", unmapped[k]));
+      reg_expect_err(1'b1, unmapped[k], 16'hffff, 12, $sformatf("write of unmapped 0x%02h", unmapped[k]));
+    end
+    reg_expect_err(1'b1, A_ID, 16'h1234, 6, "write of ID");
+    reg_expect(A_ID, 16'h0d51, 16'hffff, "ID after a write");
+    reg_expect(A_IRQ_ENABLE, 16'h0000, 16'hffff, "IRQ_ENABLE after unmapped writes");
+    reg_expect(A_TIMEOUT, 16'h1234, 16'hffff, "TIMEOUT after unmapped writes");
+    reg_expect(A_FRAME_ROWS, 16'h0006, 16'hffff, "FRAME_ROWS after unmapped writes");
+    reg_expect(A_BACK_TABLE + 8'd5, 16'h00a5, 16'hffff, "BACK_TABLE after unmapped writes");
+    reg_expect(A_BACK_TABLE + 8'd63 - 8'd32, 16'd128, 16'hffff, "BACK_TABLE after unmapped writes");
+    reg_expect(A_STATUS, 16'h0300, 16'h0707, "STATUS after unmapped writes");
+
+    // back-to-back accesses, each starting in the cycle after the previous reg_ack
+    reg_get_lock();
+    @(negedge rclk);
+    reg_begin(1'b0, A_ID, 16'h0000);
+    reg_wait(q, e, 20);
+    if (e || q != 16'h0d51) fail("back-to-back ID read");
+    reg_begin(1'b0, A_FRAME_ROWS, 16'h0000);
+    reg_wait(q, e, 100);
+    if (e || q != 16'h0006) fail($sformatf("back-to-back FRAME_ROWS read returned 0x%04h", q));
+    reg_begin(1'b1, A_GAIN_BACK, 16'h0033);
+    reg_wait(q, e, 100);
+    if (e) fail("back-to-back GAIN_BACK write");
+    reg_begin(1'b0, A_GAIN_BACK, 16'h0000);
+    reg_wait(q, e, 100);
+    if (e || q != 16'h0033) fail($sformatf("back-to-back GAIN_BACK read returned 0x%04h", q));
+    reg_begin(1'b0, A_TIMEOUT, 16'h0000);
+    reg_wait(q, e, 20);
+    if (e || q != 16'h1234) fail("back-to-back TIMEOUT read");
+    reg_end();
+    shadow[A_GAIN_BACK] = 16'h0033;
+    reg_write_ok(A_TIMEOUT, 16'd8192);
+
+    // access while PCLK is lost
+    reg_write_ok(A_IRQ_ENABLE, 16'h0001);
+    stop_clock(P, 1'b1);
+    #(60.0 * oclk_period);
+    reg_expect(A_STATUS, 16'h0001, 16'h0103, "STATUS while PCLK is lost");
+    if (!reg_irq) fail("reg_irq low although PCLK_LOST is set and enabled");
+    reg_expect_err(1'b0, A_FRAME_ROWS, 16'h0000, 12, "read of FRAME_ROWS while PCLK is lost");
+    reg_expect_err(1'b0, A_PSTATUS, 16'h0000, 12, "read of PSTATUS while PCLK is lost");
+    reg_expect_err(1'b1, A_BACK_TABLE, 16'h0011, 12, "table write while PCLK is lost");
+    #(500.0);
+    start_clock(P, 1'b1);
+    wait_until(unsure_to[P] + 10.0);
+    reg_expect(A_STATUS, 16'h0101, 16'h0101, "STATUS after PCLK returned");
+    reg_expect(A_BACK_TABLE, 16'd128, 16'hffff, "table entry written while PCLK was lost");
+    reg_expect(A_FRAME_ROWS, 16'h0006, 16'hffff, "FRAME_ROWS kept through a PCLK loss");
+    reg_write_ok(A_STATUS, 16'h0001);
+    reg_expect(A_STATUS, 16'h0100, 16'h0101, "STATUS after clearing PCLK_LOST");
+    repeat (2) @(negedge rclk);
+    if (reg_irq) fail("reg_irq still high after PCLK_LOST was cleared");
+
+    // pclk stopped after oclk, so that no loss is seen and the access times out
+    reg_write_ok(A_TIMEOUT, 16'd1);
+    reg_write_ok(A_IRQ_ENABLE, 16'h0004);
+    stop_clock(O, 1'b0);
+    #(200.0);
+    stop_clock(P, 1'b0);
+    #(500.0);
+    reg_access(1'b1, A_GAIN_BACK, 16'h0044, q, e, 400);
+    if (!e) fail("write with PCLK and OCLK stopped did not end with reg_err");
+    if (reg_cycles < 64 || reg_cycles > 76) fail($sformatf("timeout with TIMEOUT=1 took %0d RCLK cycles, expected 64", reg_cycles));
+    reg_expect(A_STATUS, 16'h0104, 16'h0107, "STATUS after a timeout with PCLK and OCLK stopped (no loss seen)");
+    if (!reg_irq) fail("reg_irq low although ACCESS_TIMEOUT is set and enabled");
+    reg_expect_err(1'b1, A_GAIN_FRONT, 16'h0055, 12, "second PCLK write while the timed-out one is pending");
+    start_clock(P, 1'b0);
+    #(300.0);
+    start_clock(O, 1'b0);
+    #(500.0);
+    n = 0;
+    do begin
+      reg_access(1'b0, A_GAIN_BACK, 16'h0000, q, e, 400);
+      n++;
+    end while (e && n < 20);
+    if (e) fail("PCLK access still refused after PCLK returned");
+    else if (q != 16'h0044) fail($sformatf("timed-out write did not land when PCLK returned: GAIN_BACK reads 0x%04h", q));
+    shadow[A_GAIN_BACK] = 16'h0044;
+    reg_expect(A_GAIN_FRONT, 16'h0041, 16'hffff, "GAIN_FRONT after a write refused while another was pending");
+    reg_expect(A_STATUS, 16'h0004, 16'h0007, "STATUS: no loss reported with OCLK stopped");
+    reg_write_ok(A_STATUS, 16'h0004);
+    reg_expect(A_STATUS, 16'h0000, 16'h0007, "STATUS after clearing ACCESS_TIMEOUT");
+    if (reg_irq) fail("reg_irq still high after ACCESS_TIMEOUT was cleared");
+
+    // window-held write that times out and lands later
+    ensure_config(0);
+    reg_write_ok(A_TIMEOUT, 16'd0);
+    stall_line = 1;
+    stall_cycles = int'(5000.0 / pclk_period);
+    fork
+      send_frame(0);
+      begin
+        wait (source_slot == n_slots - 1 && source_line == 1 && source_x == line_pixels - 1);
+        #(5.0 * pclk_period);
+        reg_access(1'b1, A_GAIN_BACK, 16'h002a, q, e, 400);
+        if (!e) fail("window-held write during a stalled frame did not time out");
+        if (reg_cycles < 64 || reg_cycles > 76) fail($sformatf("timeout with TIMEOUT=0 took %0d RCLK cycles, expected 64", reg_cycles));
+        reg_expect_err(1'b0, A_PSTATUS, 16'h0000, 12, "PSTATUS read while a timed-out write is pending");
+        reg_expect(A_STATUS, 16'h0004, 16'h0007, "STATUS after the window-held timeout");
+      end
+    join
+    drain(1000.0);
+    n = 0;
+    do begin
+      reg_access(1'b0, A_GAIN_BACK, 16'h0000, q, e, 400);
+      n++;
+    end while (e && n < 20);
+    if (e) fail("PCLK access still refused after the window opened");
+    else if (q != 16'h002a) fail($sformatf("timed-out window-held write did not land: GAIN_BACK reads 0x%04h", q));
+    shadow[A_GAIN_BACK] = 16'h002a;
+    expect_pstatus_clean("PSTATUS after the register run");
+    finish_run();
+  endtask
+
+  initial begin : main
+    string period_text;
+    domains_reset();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if ($value$plusargs("period_ns=%s", period_text)) pclk_period = period_text.atoreal();
+    if (pclk_period < 1.0 || pclk_period > 100.0) fatal($sformatf("period_ns %0.3f out of range", pclk_period));
+    oclk_period = pclk_period;
+    if (!$value$plusargs("seed=%d", seed)) seed = 7 + test_name.len() * 131;
+    void'($urandom(seed));
+    $display("run %s, pclk %0.3f ns, seed %0d", test_name, pclk_period, seed);
+    case (test_name)
+      "workload": run_workload();
+      "frames": run_frames();
+      "tables": run_tables();
+      "back_to_back": run_back_to_back();
+      "pauses": run_pauses();
+      "resets": run_resets();
+      "reset_handshake": run_reset_handshake();
+      "clock_stops": run_clock_stops();
+      "mclk_outage": run_mclk_outage();
+      "long_reset": run_long_reset();
+      "registers": run_registers();
+      default: fatal($sformatf("unknown test %s", test_name));
+    endcase
+  end
+
+endmodule
