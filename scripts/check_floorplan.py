@@ -10,8 +10,8 @@ except ImportError:
     os.execvp("openroad", ["openroad", "-python", "-no_splash", "-exit", os.path.abspath(__file__), *sys.argv[1:]])
 
 SRAM = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-DIE = [(0, 0), (1520, 0), (1520, 570), (2280, 570), (2280, 1425), (0, 1425)]
-NOTCH_X, NOTCH_Y = 1520.0, 570.0
+DIE = [(0, 0), (1566.72, 0), (1566.72, 587.52), (2350.08, 587.52), (2350.08, 1468.8), (0, 1468.8)]
+NOTCH_X, NOTCH_Y = 1566.72, 587.52
 HALO = 20.0
 CHANNEL = 120.0
 CHAINS = 8
@@ -22,7 +22,7 @@ PAIRS = [
     ("line buffer", "u_line_ram_0", "u_line_ram_1", (60, 190, 845, 946), "east"),
     ("line buffer", "u_line_ram_2", "u_line_ram_3", (60, 190, 845, 946), "east"),
     ("fetch", "u_fetch_ram_0", "u_fetch_ram_1", (60, 986, 845, 1344), "east"),
-    ("writeback", "u_wb_ram_0", "u_wb_ram_1", (1475, 986, 2260, 1344), "west"),
+    ("writeback", "u_wb_ram_0", "u_wb_ram_1", (1545, 986, 2330, 1344), "west"),
 ]
 
 CLOCK_PORTS = {"pclk", "oclk", "mclk", "rclk", "scan_clk"}
@@ -159,7 +159,7 @@ core = [(microns(point.getX()), microns(point.getY())) for point in block.getCor
 if core[0] == core[-1]:
     core = core[:-1]
 core_area = polygon_area(core)
-check(all(0 <= x <= 2280 and 0 <= y <= 1425 and not (x > NOTCH_X and y < NOTCH_Y) for x, y in core), "core inside the notched die")
+check(all(0 <= x <= DIE[3][0] and 0 <= y <= DIE[4][1] and not (x > NOTCH_X and y < NOTCH_Y) for x, y in core), "core inside the notched die")
 
 # macros
 srams = {inst.getName(): inst for inst in instances if inst.getMaster().getName() == SRAM}
@@ -208,7 +208,7 @@ unplaced = [inst.getName() for inst in cells if not inst.isPlaced()]
 check(not unplaced, "every cell placed", f"{len(unplaced)} unplaced")
 in_halo = [inst.getName() for inst in cells if inst.isPlaced() and any(overlap(box_of(inst.getBBox()), halo) for halo in halos)]
 check(not in_halo, "no cell in a sram halo", f"{len(in_halo)} cells, first {in_halo[:3]}")
-in_notch = [inst.getName() for inst in cells if inst.isPlaced() and overlap(box_of(inst.getBBox()), (NOTCH_X, 0, 2280, NOTCH_Y))]
+in_notch = [inst.getName() for inst in cells if inst.isPlaced() and overlap(box_of(inst.getBBox()), (NOTCH_X, 0, DIE[3][0], NOTCH_Y))]
 check(not in_notch, "no cell in the notch", f"{len(in_notch)} cells")
 
 # utilization of the notched core: cells (fill and decap aside) and srams
@@ -238,7 +238,7 @@ def pin_ok(side, layer, box):
     if side == "west":
         return layer == "Metal3" and box[0] == 0
     if side == "north":
-        return layer == "Metal2" and box[3] == 1425 and 845 <= box[0] and box[2] <= 1475
+        return layer == "Metal2" and box[3] == DIE[4][1] and 845 <= box[0] and box[2] <= 1545.12
     if side == "south":
         return layer == "Metal2" and box[1] == 0 and 880 <= box[0] and box[2] <= 1500
     if side == "notch":

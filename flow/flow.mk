@@ -1,0 +1,107 @@
+FLOW_SCRIPTS := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+# design
+FLOW_TOP ?= odp_slice
+FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
+FLOW_PARAMETERS ?=
+FLOW_SDC ?= constraints/odp_slice_func.sdc
+FLOW_DIR ?= build/flow
+FLOW_THREADS ?= 8
+
+# synthesis
+FLOW_ABC_PERIOD_PS ?= 7270
+
+# placement
+FLOW_PLACE_DENSITY ?= 0.60
+FLOW_LAYER_ADJUSTMENT ?= 0.3
+
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_SCRIPTS=$(FLOW_SCRIPTS) FLOW_TOP=$(FLOW_TOP) FLOW_SDC=$(FLOW_SDC) \
+  FLOW_LAYER_ADJUSTMENT=$(FLOW_LAYER_ADJUSTMENT) FLOW_PLACE_DENSITY=$(FLOW_PLACE_DENSITY)
+FLOW_COMMON = $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SDC) /opt/signoff/sdc.tcl
+FLOW_OPENROAD_SETTINGS = $(FLOW_TOP) $(FLOW_LAYER_ADJUSTMENT) $(FLOW_THREADS)
+
+.PHONY: synth floorplan scan_replace pdn global_place resize detail_place place check_floorplan layout_image flow_clean flow_force
+
+synth: $(FLOW_DIR)/1_synth.v
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+scan_replace: $(FLOW_DIR)/3_scan_replace.odb
+pdn: $(FLOW_DIR)/4_pdn.odb
+global_place: $(FLOW_DIR)/5_global_place.odb
+resize: $(FLOW_DIR)/6_resize.odb
+detail_place: $(FLOW_DIR)/7_detail_place.odb
+place: detail_place
+
+# A stage reruns only when the content of its inputs or its settings changes: its signature file is
+# rewritten, and so made newer than the stage's result, only when the hashes differ from the last run.
+define flow_signature
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out flow_force,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs a stage's script and keeps its log. $(1) is the script, $(2) the stage.
+define flow_openroad
+	@mkdir -p $(FLOW_DIR)/logs
+	$(FLOW_ENV) openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) $(FLOW_SCRIPTS)/$(1) \
+	  > $(FLOW_DIR)/logs/$(2).log 2>&1 || { tail -20 $(FLOW_DIR)/logs/$(2).log; exit 1; }
+endef
+
+$(FLOW_DIR)/1_synth.sig: $(FLOW_RTL) $(FLOW_SCRIPTS)/synth.tcl $(FLOW_SCRIPTS)/abc.script flow_force
+	$(call flow_signature,$(FLOW_TOP) $(FLOW_PARAMETERS) $(FLOW_ABC_PERIOD_PS))
+
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.sig
+	@mkdir -p $(FLOW_DIR)/logs
+	FLOW_TOP=$(FLOW_TOP) FLOW_RTL="$(FLOW_RTL)" FLOW_PARAMETERS="$(FLOW_PARAMETERS)" FLOW_REPORTS=$(FLOW_DIR)/reports \
+	  FLOW_SCRIPTS=$(FLOW_SCRIPTS) FLOW_ABC_PERIOD_PS=$(FLOW_ABC_PERIOD_PS) FLOW_NETLIST=$@ \
+	  yosys -q -l $(FLOW_DIR)/logs/1_synth.log -c $(FLOW_SCRIPTS)/synth.tcl > /dev/null
+	@cat $(FLOW_DIR)/reports/synth_cells.txt
+
+$(FLOW_DIR)/2_floorplan.sig: $(FLOW_DIR)/1_synth.v $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_COMMON) flow_force
+	$(call flow_signature,$(FLOW_OPENROAD_SETTINGS))
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.sig
+	$(call flow_openroad,floorplan.tcl,2_floorplan)
+
+$(FLOW_DIR)/3_scan_replace.sig: $(FLOW_DIR)/2_floorplan.odb $(FLOW_SCRIPTS)/scan_replace.tcl $(FLOW_COMMON) flow_force
+	$(call flow_signature,$(FLOW_OPENROAD_SETTINGS))
+
+$(FLOW_DIR)/3_scan_replace.odb: $(FLOW_DIR)/3_scan_replace.sig
+	$(call flow_openroad,scan_replace.tcl,3_scan_replace)
+
+$(FLOW_DIR)/4_pdn.sig: $(FLOW_DIR)/3_scan_replace.odb $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_COMMON) flow_force
+	$(call flow_signature,$(FLOW_OPENROAD_SETTINGS))
+
+$(FLOW_DIR)/4_pdn.odb: $(FLOW_DIR)/4_pdn.sig
+	$(call flow_openroad,pdn.tcl,4_pdn)
+
+$(FLOW_DIR)/5_global_place.sig: $(FLOW_DIR)/4_pdn.odb $(FLOW_SCRIPTS)/global_place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_COMMON) flow_force
+	$(call flow_signature,$(FLOW_OPENROAD_SETTINGS) $(FLOW_PLACE_DENSITY))
+
+$(FLOW_DIR)/5_global_place.odb: $(FLOW_DIR)/5_global_place.sig
+	$(call flow_openroad,global_place.tcl,5_global_place)
+
+$(FLOW_DIR)/6_resize.sig: $(FLOW_DIR)/5_global_place.odb $(FLOW_SCRIPTS)/resize.tcl $(FLOW_COMMON) flow_force
+	$(call flow_signature,$(FLOW_OPENROAD_SETTINGS))
+
+$(FLOW_DIR)/6_resize.odb: $(FLOW_DIR)/6_resize.sig
+	$(call flow_openroad,resize.tcl,6_resize)
+
+$(FLOW_DIR)/7_detail_place.sig: $(FLOW_DIR)/6_resize.odb $(FLOW_SCRIPTS)/detail_place.tcl $(FLOW_COMMON) flow_force
+	$(call flow_signature,$(FLOW_OPENROAD_SETTINGS))
+
+$(FLOW_DIR)/7_detail_place.odb: $(FLOW_DIR)/7_detail_place.sig
+	$(call flow_openroad,detail_place.tcl,7_detail_place)
+	@cat $(FLOW_DIR)/reports/7_detail_place.txt
+
+check_floorplan: $(FLOW_DIR)/7_detail_place.odb
+	python3 scripts/check_floorplan.py $(FLOW_DIR)/7_detail_place.odb
+
+layout_image: $(FLOW_DIR)/7_detail_place.odb
+	FLOW_DIR=$(FLOW_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(FLOW_SCRIPTS)/layout_image.tcl \
+	  > $(FLOW_DIR)/logs/layout_image.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/layout_image.log; exit 1; }
+	@echo $(FLOW_DIR)/layout.png
+
+flow_clean:
+	rm -rf $(FLOW_DIR)
+
+flow_force:

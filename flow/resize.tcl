@@ -1,0 +1,21 @@
+source $::env(FLOW_SCRIPTS)/setup.tcl
+
+open_stage 5_global_place
+estimate_parasitics -placement
+
+# Ports get a buffer each. buffer_ports skips inputs under case analysis, so the test inputs get theirs by hand.
+buffer_ports -inputs -outputs
+foreach port {scan_mode scan_en} {
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [[[[ord::get_db_block] findBTerm $port] getNet] getName] -buffer_name ${port}_port_buffer
+}
+
+# one tie cell for each constant input, next to it
+repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+
+report_stage 6_resize
+save_stage 6_resize

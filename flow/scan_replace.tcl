@@ -1,0 +1,60 @@
+source $::env(FLOW_SCRIPTS)/setup.tcl
+
+open_stage 2_floorplan
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Every flop becomes its scan twin under the same name, before the power grid: scan_replace crashes on
+# this kit once the grid is built. Scan inputs stay open until the chains are stitched after placement.
+set twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$scan_enable eq "NULL"} {
+  set scan_enable [odb::dbNet_create $block scan_en]
+  [$block findBTerm scan_en] connect $scan_enable
+}
+
+set replaced 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $twins $master]} {
+    continue
+  }
+  set name [$inst getName]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  set twin [odb::dbInst_create $block [$db findMaster [dict get $twins $master]] $name]
+  dict for {pin net} $nets {
+    [$twin findITerm $pin] connect $net
+  }
+  [$twin findITerm SCE] connect $scan_enable
+  incr replaced
+}
+
+# no plain flop may be left
+set plain {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isSequential] && ![$master isBlock] && ![string match sg13g2_sdf* [$master getName]] && [$master getName] ne "sg13g2_slgcp_1"} {
+    lappend plain [$inst getName]
+  }
+}
+if {[llength $plain]} {
+  error "[llength $plain] registers have no scan twin: [lrange $plain 0 4]"
+}
+
+set handle [open $reports/scan_replace.txt w]
+puts $handle "scan flops $replaced"
+close $handle
+
+save_stage 3_scan_replace
