@@ -54,7 +54,7 @@ reason = "asynchronous reset ports, asserted asynchronously and released through
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["u_frame_capture.request", "u_mclk_lost_capture.request", "u_pclk_lost_capture.request", "u_pclk_loss_capture.capture", "u_mclk_loss_capture.capture", "u_mclk_reset.release_q", "u_oclk_reset.release_q", "u_pclk_reset.release_q", "u_output_port.ready", "u_read_port.ready", "u_register_handshake.pclk_up", "u_register_handshake.rclk_up"]
+from = ["u_frame_capture.request", "u_mclk_lost_capture.request", "u_pclk_lost_capture.request", "u_pclk_loss_capture.capture", "u_mclk_reset.release_q", "u_oclk_reset.release_q", "u_pclk_reset.release_q", "u_output_port.ready", "u_read_port.ready", "u_register_handshake.pclk_up", "u_register_handshake.rclk_up"]
 reason = "a far domain's reset or an event request asserts a reset synchronizer asynchronously; release is synchronous to the near clock"
 
 # words held stable while a synchronized pointer or toggle qualifies them
@@ -71,8 +71,8 @@ reason = "handshake payload and answer, held by the busy flag and taken after th
 # event capture: asynchronous set of the capture flop and asynchronous clear of the request
 [[crossing]]
 scheme = "other"
-from = ["u_pclk_loss_capture.request", "u_mclk_loss_capture.request", "u_pclk_lost_capture.request", "u_mclk_lost_capture.request", "u_frame_capture.request"]
-to = ["u_pclk_loss_capture.capture", "u_mclk_loss_capture.capture", "u_pclk_lost_capture.capture", "u_mclk_lost_capture.capture", "u_frame_capture.capture"]
+from = ["u_pclk_loss_capture.request", "u_mclk_loss_capture.request"]
+to = ["u_pclk_loss_capture.capture", "u_mclk_loss_capture.capture"]
 reason = "event capture: the request sets the capture flop asynchronously so that the event acts while the destination clock is stopped; the capture flop then passes a two-flop synchronizer"
 
 [[crossing]]
