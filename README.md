@@ -1,0 +1,80 @@
+# Anorthite-ODP slice (`odp_slice`)
+
+`odp_slice` is one 960-column slice of a dual-cell overdrive predictor for the
+timing controller of a stacked LCD pair, hardened once in IHP SG13G2 and placed
+four times on the chip. It takes RGB targets at one pixel per PCLK cycle
+(137.5 MHz), derives the back-layer target from a 3 x 3 luminance maximum,
+fetches the previous frame's layer states from memory, solves for the back and
+front drives in two unrolled iterations, writes the predicted states back and
+sends 40-bit drive words to the panel transmitter. Four asynchronous clocks
+(PCLK, OCLK, MCLK, RCLK) may stop and return independently; OCLK monitors PCLK
+and MCLK and restarts their domains. Eight 256 x 64 SRAMs hold two video lines
+and the fetch and writeback rows.
+
+![placed slice](doc/images/placement.png)
+
+The slice is **not signed off**. The RTL is frozen and the outline is fixed;
+the design is placed and meets the placed timing target, and the routed
+sign-off run is open (see below).
+
+## Targets and results
+
+| target | required | measured | from |
+| --- | --- | --- | --- |
+| pixel throughput, cycles a 960-pixel line | 960 | 960 | bench run `workload`, commit 1435080 |
+| pixel arrival to drive word, beyond one line | at most 48 cycles | 29 | bench run `workload`, commit 1435080 |
+| setup at slow corner with 5 % OCV, func mode | WNS 0 | placed, ideal clocks: pclk +0.036, oclk +1.331, mclk +1.163, rclk +17.64 ns; TNS 0 | `make place`, commit 65c16a0 |
+| setup and hold, both modes, slow and fast, routed | WNS 0 | open: not yet routed | |
+| utilization of the notched core | 53 % | 52.8 % (placed) | `make check_floorplan`, commit 65c16a0 |
+| cells, buffers and ties aside | about 31,000 | 39,908 at `SOLVER_ITERATIONS` = 2 | runs/size.rst, commit 418e336 |
+| clock skew, insertion delay per domain | 0.6 ns, 2.7 ns | open: clock trees not yet built | |
+| reset release arrivals per domain | within 2.0 ns | open | |
+| loss of PCLK or MCLK detected | within 64 OCLK cycles | at most 35 OCLK cycles after the last edge | unit simulation of the domain control, commit 6358b39 |
+| reset release after a clock returns | at most 300 cycles | 263 (unit simulation); first PCLK register access accepted 274 to 282 PCLK cycles after the return, which includes the register port's RCLK synchronizer | restart simulation, commit 9e25035 |
+| restart simulation: 10 stops each of PCLK, MCLK, RCLK | no lost, duplicated or corrupt word | 12 stops each, 4,973 drive and 921 state words, 0 errors | `scripts/run_restart.py`, commit 9e25035 |
+| no control output unknown after reset | none | none of 12,600 samples | `scripts/run_reset_x.py`, commit 9e25035 |
+| static IR drop per rail | 2 % | open | |
+| DRC and LVS | clean | open | |
+
+Bench, coverage and mutant results of `signoff run --only lock,design,bench,coverage,mutants`
+on commit 1435080: every bench run passes, coverage and both mutant bars pass,
+with six survivors listed in runs/.
+
+## What is open
+
+- Clock trees, routing, GDS and the whole sign-off run in both modes. Every
+  miss of that run stands in `signoff/pending` with its figure.
+- The locked limits state `cells = 62000`, twice the planned size of about
+  31,000; this is listed in `signoff/pending` as a misstatement of the limits.
+- The synthesized size is 29 % above the plan at two iterations (runs/size.rst).
+
+## RTL freeze
+
+The RTL is frozen from commit 65c16a0 on, and the outline is fixed in
+`flow/floorplan.tcl`: 2,350.08 x 1,468.8 um with a notch of 783.36 x 587.52 um
+at the southeast corner, sized from the placed area so that cells and SRAMs fill
+53 % of the notched core. A later RTL change needs a reason from a report, a
+review or a failing test.
+
+## Using the repository
+
+Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF
+PASS is signed off), Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus
+Verilog 13, KLayout and Python 3, with the IHP SG13G2 kit in `$PDK_ROOT`.
+`build/` holds every result and can be deleted.
+
+| command | what it does |
+| --- | --- |
+| `.ci/run` | the test command: runs `make ci` |
+| `make ci` | function checks with coverage and mutants, the flow through placement, `signoff run --early` and the floorplan check |
+| `make bench` | the bench runs alone |
+| `make place` | synthesis, floorplan, scan, power grid and placement into `build/flow` |
+| `make check_floorplan` | the floorplan and scan targets on the placed database |
+| `make cases` | regenerates `tests/cases` from the reference model |
+| `python3 scripts/run_restart.py` | the restart simulation |
+| `python3 scripts/run_reset_x.py` | the four-state reset simulation |
+
+Documents: the slice specification (`doc/specification.rst`), the interface
+specification (`doc/interface.rst`), the design review (`doc/design_review.rst`),
+verification (`doc/verification.rst`) and the integration notes
+(`doc/integration.rst`). Runs are recorded in `runs/`.
