@@ -262,16 +262,16 @@ therefore leaves 47 cycles from the window's last pixel to the output FIFO.
 
    * - stage
      - cycles at 2, 3 and 4 iterations
-   * - input register, luminance and 3 x 3 maximum
-     - 5
+   * - input register, line buffer alignment, luminance and 3 x 3 maximum
+     - 8
    * - solver iterations, 7 each
      - 14, 21, 28
    * - drive packing and FIFO write
      - 2
-   * - margin
-     - 26, 19, 12
    * - total
-     - 47
+     - 24, 31, 38
+   * - margin to 47
+     - 23, 16, 9
 
 The final prediction runs beside the drive packing and feeds only the
 writeback.
@@ -461,13 +461,17 @@ corner.
 Floorplan
 ---------
 
-The outline is about 1.6:1, 2,280 x 1,425 um in the first floorplan, with a
-notch of 760 x 570 um cut from the southeast corner for the transmitter's
-serializer. It follows from at least 6,400 flops, about 0.72 mm2 of standard
-cells after scan, the tree and repair, and 0.75 mm2 of SRAM, at 53 %
-utilization of the notched core. Utilization counts cells (buffers, clock tree
-and scan included, fill and decap excluded) and SRAMs over the notched core. The
-outline is recomputed from the placed cell area and fixed at RTL freeze.
+The outline is 2,350.08 x 1,468.8 um (1.6:1), with a notch of 783.36 x
+587.52 um cut from the southeast corner for the transmitter's serializer, a
+third of the width and 40 % of the height. The first floorplan was 2,280 x
+1,425 um, from at least 6,400 flops, about 0.72 mm2 of standard cells after
+scan, the tree and repair, and 0.75 mm2 of SRAM. At RTL freeze the outline was
+recomputed from the placed area of 1.532 mm2 (0.787 mm2 of cells and 0.745 mm2
+of SRAM) so that utilization of the notched core is 53 %, and fixed.
+Utilization counts cells (buffers, clock tree and scan included, fill and
+decap excluded) and SRAMs over the notched core. The regions below keep the
+first floorplan's coordinates, except that the writeback pair sits at x 1,545
+to 2,330, against the east edge.
 
 .. list-table::
    :header-rows: 1
@@ -485,13 +489,13 @@ outline is recomputed from the placed cell area and fixed at RTL freeze.
      - x 60 to 845, y 986 to 1,344
      - facing pair, channel mouth to the east
    * - north band
-     - x 845 to 1,475, y 1,250 to 1,425
+     - x 845 to 1,545, y 1,250 to 1,468
      - ``rd_`` and ``wr_`` pins, FIFO MCLK sides
    * - writeback pair
-     - x 1,475 to 2,260, y 986 to 1,344
+     - x 1,545 to 2,330, y 986 to 1,344
      - facing pair, channel mouth to the west
    * - solver
-     - x 880 to 2,260 above the notch, x 880 to 1,500 beside it
+     - x 880 to 2,330 above the notch, x 880 to 1,556 beside it
      - iterations placed west to east, tables beside iteration 1
    * - output FIFO
      - inner corner of the notch
@@ -518,3 +522,10 @@ Clock pins enter on the west. PCLK reaches the line buffers first and the
 solver further east. OCLK runs along the south band to the notch corner and the
 monitors. MCLK runs along the north band. SRAM clock pins hang on the register
 tree. Each domain is held to a skew of 0.6 ns and an insertion delay of 2.7 ns.
+
+RTL freeze
+----------
+
+The RTL is frozen at two solver iterations, and the outline above is fixed in
+the floorplan script. A later RTL change needs a reason from a report, a review
+or a failing test.

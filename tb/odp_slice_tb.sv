@@ -1168,6 +1168,13 @@ module odp_slice_tb;
     end
   end
 
+  // oclk_rst_n clears the port at once and holds it idle
+  always @(negedge oclk) begin
+    if (check_on && !oclk_rst_n && drv_valid) begin
+      fail("drv_valid high while oclk_rst_n is asserted");
+    end
+  end
+
   // register port
   bit   reg_lock = 1'b0;
   bit   reg_req_seen = 1'b0;
@@ -1481,8 +1488,9 @@ module odp_slice_tb;
   endtask
 
   // table write k is issued at point kind[k] of frame k and must be used
-  // from frame k+1 on
-  int table_write_point [5] = '{0, 2, 3, 4, 5};
+  // from frame k+1 on. Write 3 of the case sets FRONT_MIN, so it is issued
+  // early in its frame, where a landing before the window would show.
+  int table_write_point [5] = '{4, 2, 3, 0, 5};
 
   task automatic issue_table_write(input int k);
     int kind;
@@ -1712,7 +1720,21 @@ module odp_slice_tb;
       begin
         wait (source_slot == n_slots - 1 && source_line == 2);
         #(pclk_period * $urandom_range(30, 1) + 0.51);
-        reset_at(4'b0100, $realtime, $realtime + 160.0);
+
+        // asserted just after a rising edge with a word on the port, so that
+        // only an asynchronous assertion clears drv_valid before the next edge
+        k = 0;
+        do begin
+          @(posedge oclk);
+          #(0.2 * oclk_period);
+          k++;
+        end while (!drv_valid && k < 200);
+        if (!drv_valid) fail("bench: no drive word on the port to cut with oclk_rst_n");
+        assert_resets(4'b0100);
+        #(0.1 * oclk_period);
+        if (drv_valid) fail("drv_valid still high after oclk_rst_n was asserted, before any OCLK edge");
+        #(160.0);
+        release_resets(4'b0100);
       end
     join
 
