@@ -64,8 +64,9 @@ the specification and covered by the test or run named here. Bench runs are the
      - serious
      - Each side waits for the far domain's release flop, through its own
        synchronizer.
-     - bench run ``resets``: a transfer offered in the first cycle after each
-       reset ends
+     - bench runs ``resets`` and ``reset_handshake``: a transfer offered in the
+       first cycle after each reset ends, and resets in each cycle of a
+       register handshake
    * - R7
      - A PCLK loss clears the response tables, so every frame after a restart
        differs from the model until software reloads them.
@@ -154,7 +155,8 @@ the specification and covered by the test or run named here. Bench runs are the
      - Writeback is suppressed, and settled state used, until the first frame
        start after the MCLK release is seen in PCLK. That frame also uses
        settled state and is written back from its first row.
-     - bench run ``clock_stops``, MCLK outage spanning a frame start
+     - bench run ``mclk_outage``: two frame starts inside the outage, then a
+       settled frame written back from row 0, then a fetched frame
    * - R18
      - With no horizontal blanking the output FIFO is written every cycle and
        cannot recover, so the allowed pauses and clock offset fill it within
