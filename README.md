@@ -38,7 +38,7 @@ sign-off run is open (see below).
 
 Bench, coverage and mutant results of `signoff run --only lock,design,bench,coverage,mutants`
 on commit 1435080: every bench run passes, coverage and both mutant bars pass,
-with six survivors listed in runs/.
+with four survivors listed in runs/function.rst (commit 3816c8e).
 
 ## What is open
 
@@ -47,6 +47,10 @@ with six survivors listed in runs/.
 - The locked limits state `cells = 62000`, twice the planned size of about
   31,000; this is listed in `signoff/pending` as a misstatement of the limits.
 - The synthesized size is 29 % above the plan at two iterations (runs/size.rst).
+- A `LINE_GROUPS` change between frames sends the previous frame's last
+  writeback row with the new length, because the drain reads the live register
+  (found by reading the RTL, runs/function.rst). No test covers it yet.
+- Four mutants survive the bench; runs/function.rst says why no port shows them.
 
 ## RTL freeze
 
