@@ -38,3 +38,16 @@ ci: bench-full place early check_floorplan
 
 bench-full: design-json check-model
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/function
+
+# The whole sign-off from a clean checkout: every stage of the flow to GDS, sign-off's checks, then the project's
+# own checks. A failing check does not stop the others, so that every report is left; the target fails after.
+signoff: final
+	@status=0; \
+	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/full || status=1; \
+	$(PYTHON) scripts/run_restart.py || status=1; \
+	$(PYTHON) scripts/run_reset_x.py || status=1; \
+	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/final.odb || status=1; \
+	$(PYTHON) scripts/clock_report.py $(FLOW_DIR)/final.odb || status=1; \
+	$(PYTHON) scripts/reset_report.py $(FLOW_DIR)/final.odb || status=1; \
+	$(PYTHON) scripts/run_scan_shift.py $(FLOW_DIR)/final.odb || status=1; \
+	exit $$status

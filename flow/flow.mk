@@ -5,6 +5,7 @@ FLOW_TOP ?= odp_slice
 FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
 FLOW_PARAMETERS ?=
 FLOW_SDC ?= constraints/odp_slice_func.sdc
+FLOW_SHIFT_SDC ?= constraints/odp_slice_shift.sdc
 FLOW_DIR ?= build/flow
 FLOW_THREADS ?= 8
 
@@ -15,12 +16,17 @@ FLOW_ABC_PERIOD_PS ?= 7270
 FLOW_PLACE_DENSITY ?= 0.60
 FLOW_LAYER_ADJUSTMENT ?= 0.3
 
-FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_SCRIPTS=$(FLOW_SCRIPTS) FLOW_TOP=$(FLOW_TOP) FLOW_SDC=$(FLOW_SDC) \
-  FLOW_LAYER_ADJUSTMENT=$(FLOW_LAYER_ADJUSTMENT) FLOW_PLACE_DENSITY=$(FLOW_PLACE_DENSITY)
+# clock tree
+FLOW_CTS_BUFFER_DISTANCE ?= 400
+
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_SCRIPTS=$(FLOW_SCRIPTS) FLOW_TOP=$(FLOW_TOP) FLOW_SDC=$(FLOW_SDC) FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC) \
+  FLOW_LAYER_ADJUSTMENT=$(FLOW_LAYER_ADJUSTMENT) FLOW_PLACE_DENSITY=$(FLOW_PLACE_DENSITY) \
+  FLOW_CTS_BUFFER_DISTANCE=$(FLOW_CTS_BUFFER_DISTANCE)
 FLOW_COMMON = $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SDC) /opt/signoff/sdc.tcl
 FLOW_OPENROAD_SETTINGS = $(FLOW_TOP) $(FLOW_LAYER_ADJUSTMENT) $(FLOW_THREADS)
 
-.PHONY: synth floorplan scan_replace pdn global_place resize detail_place place check_floorplan layout_image flow_clean flow_force
+.PHONY: synth floorplan scan_replace pdn global_place resize detail_place place cts shift_hold global_route detail_route fill final \
+  check_floorplan layout_image flow_clean flow_force
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -30,6 +36,12 @@ global_place: $(FLOW_DIR)/5_global_place.odb
 resize: $(FLOW_DIR)/6_resize.odb
 detail_place: $(FLOW_DIR)/7_detail_place.odb
 place: detail_place
+cts: $(FLOW_DIR)/8_cts.odb
+shift_hold: $(FLOW_DIR)/9_shift_hold.odb
+global_route: $(FLOW_DIR)/10_global_route.odb
+detail_route: $(FLOW_DIR)/11_detail_route.odb
+fill: $(FLOW_DIR)/12_fill.odb
+final: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
 
 # A stage reruns only when the content of its inputs or its settings changes: its signature file is
 # rewritten, and so made newer than the stage's result, only when the hashes differ from the last run.
@@ -92,6 +104,52 @@ $(FLOW_DIR)/7_detail_place.sig: $(FLOW_DIR)/6_resize.odb $(FLOW_SCRIPTS)/detail_
 $(FLOW_DIR)/7_detail_place.odb: $(FLOW_DIR)/7_detail_place.sig
 	$(call flow_openroad,detail_place.tcl,7_detail_place)
 	@cat $(FLOW_DIR)/reports/7_detail_place.txt
+
+$(FLOW_DIR)/8_cts.sig: $(FLOW_DIR)/7_detail_place.odb $(FLOW_SCRIPTS)/cts.tcl $(FLOW_COMMON) flow_force
+	$(call flow_signature,$(FLOW_OPENROAD_SETTINGS) $(FLOW_CTS_BUFFER_DISTANCE))
+
+$(FLOW_DIR)/8_cts.odb: $(FLOW_DIR)/8_cts.sig
+	$(call flow_openroad,cts.tcl,8_cts)
+	@cat $(FLOW_DIR)/reports/8_cts.txt
+
+$(FLOW_DIR)/9_shift_hold.sig: $(FLOW_DIR)/8_cts.odb $(FLOW_SCRIPTS)/shift_hold.tcl $(FLOW_SHIFT_SDC) $(FLOW_COMMON) flow_force
+	$(call flow_signature,$(FLOW_OPENROAD_SETTINGS))
+
+$(FLOW_DIR)/9_shift_hold.odb: $(FLOW_DIR)/9_shift_hold.sig
+	$(call flow_openroad,shift_hold.tcl,9_shift_hold)
+	@cat $(FLOW_DIR)/reports/9_shift_hold.txt
+
+$(FLOW_DIR)/10_global_route.sig: $(FLOW_DIR)/9_shift_hold.odb $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_COMMON) flow_force
+	$(call flow_signature,$(FLOW_OPENROAD_SETTINGS))
+
+$(FLOW_DIR)/10_global_route.odb: $(FLOW_DIR)/10_global_route.sig
+	$(call flow_openroad,global_route.tcl,10_global_route)
+	@cat $(FLOW_DIR)/reports/10_global_route.txt
+
+$(FLOW_DIR)/11_detail_route.sig: $(FLOW_DIR)/10_global_route.odb $(FLOW_SCRIPTS)/detail_route.tcl $(FLOW_COMMON) flow_force
+	$(call flow_signature,$(FLOW_OPENROAD_SETTINGS))
+
+$(FLOW_DIR)/11_detail_route.odb: $(FLOW_DIR)/11_detail_route.sig
+	$(call flow_openroad,detail_route.tcl,11_detail_route)
+	@cat $(FLOW_DIR)/reports/11_detail_route.txt
+
+# fill also writes final.odb, final.def and final.v
+$(FLOW_DIR)/12_fill.sig: $(FLOW_DIR)/11_detail_route.odb $(FLOW_SCRIPTS)/fill.tcl $(FLOW_COMMON) flow_force
+	$(call flow_signature,$(FLOW_OPENROAD_SETTINGS))
+
+$(FLOW_DIR)/12_fill.odb: $(FLOW_DIR)/12_fill.sig
+	$(call flow_openroad,fill.tcl,12_fill)
+
+$(FLOW_DIR)/final.sig: $(FLOW_DIR)/12_fill.odb $(FLOW_SCRIPTS)/stream.py $(FLOW_SCRIPTS)/final_image.tcl flow_force
+	$(call flow_signature,$(FLOW_TOP))
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.sig
+	klayout -zz -rd design_name=$(FLOW_TOP) -rd in_def=$(FLOW_DIR)/final.def -rd out_file=$@ -r $(FLOW_SCRIPTS)/stream.py \
+	  > $(FLOW_DIR)/logs/final_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/final_gds.log; exit 1; }
+
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.sig
+	FLOW_DIR=$(FLOW_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(FLOW_SCRIPTS)/final_image.tcl \
+	  > $(FLOW_DIR)/logs/final_image.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/final_image.log; exit 1; }
 
 check_floorplan: $(FLOW_DIR)/7_detail_place.odb
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/7_detail_place.odb

@@ -91,3 +91,37 @@ proc total_negative_slack_for {clock} {
   }
   return $total
 }
+
+# slack by corner, check and clock after the tree; recovery and removal form the asynchronous group
+proc report_closure {name} {
+  global reports
+  set handle [open $reports/$name.txt w]
+  puts $handle "design area [sta::format_area [rsz::design_area] 0] um2"
+  puts $handle "instances [llength [get_cells *]]"
+  foreach corner {slow fast} {
+    foreach delay {max min} check {setup hold} {
+      foreach group {pclk oclk mclk rclk asynchronous} {
+        set worst ""
+        set total 0.0
+        set failing 0
+        foreach path [find_timing_paths -corner $corner -path_delay $delay -path_group $group -sort_by_slack \
+          -group_path_count 100000 -endpoint_path_count 1] {
+          set slack [get_property $path slack]
+          if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+          }
+          if {$slack < 0} {
+            set total [expr {$total + $slack}]
+            incr failing
+          }
+        }
+        if {$worst eq ""} {
+          puts $handle "$corner $check $group no path"
+        } else {
+          puts $handle "$corner $check $group wns [format %.3f $worst] tns [format %.3f $total] failing $failing"
+        }
+      }
+    }
+  }
+  close $handle
+}

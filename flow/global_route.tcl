@@ -1,0 +1,86 @@
+set ::clock_tree_built 1
+source $::env(FLOW_SCRIPTS)/setup.tcl
+
+open_stage 9_shift_hold
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+
+# The sram abstract has no antenna values, so check_antennas cannot see the nets across its edge. Each sram
+# input gets a diode beside it, and so does each gate that an sram output drives.
+proc place_diode {net x y} {
+  global block diode
+  set name "sram_antenna_[incr ::diode_count]"
+  set inst [odb::dbInst_create $block $diode $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+}
+
+set ::diode_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      # a tie cell's own diffusion sits beside the pin
+      set tied 0
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+      if {$tied} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok x y
+      place_diode $net $x $y
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+        lassign [[$load getInst] getLocation] x y
+        place_diode $net $x $y
+      }
+    }
+  }
+}
+global_connect
+detailed_placement
+check_placement -verbose -report_file_name $reports/check_placement_diodes.txt
+
+# Metal2 holds back most for pin access, which keeps detailed routing short at this size.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# global_route stops on overflow
+global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
+
+# Routes bend around the strips, which the placement's estimate cannot see: slew, load and slack are
+# repaired again against the routes, and moved cells are routed again. The margins cover sign-off's
+# maximum RC, 12 % above the estimate.
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+
+repair_timing -setup -setup_margin 0.2 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_antennas -report_file $reports/antenna_global_route.txt
+check_placement -verbose -report_file_name $reports/check_placement_antenna.txt
+
+estimate_parasitics -global_routing
+report_closure 10_global_route
+save_stage 10_global_route

@@ -1,0 +1,222 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+# reset of the domain control table: its controller and clock
+RESETS = {
+    "PCLK configuration": ("u_cfg_reset", "pclk"),
+    "PCLK datapath": ("u_pclk_reset", "pclk"),
+    "MCLK": ("u_mclk_reset", "mclk"),
+    "OCLK": ("u_oclk_reset", "oclk"),
+    "RCLK": ("u_rclk_reset", "rclk"),
+}
+SPREAD_LIMIT = 2.0
+SRAM = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+CORNERS = {
+    "slow": ("slow_1p08V_125C", "slow_1p08V_125C", "slow_1p08V_125C"),
+    "fast": ("fast_1p32V_m40C", "fast_1p32V_m55C", "fast_1p32V_m40C"),
+}
+ASYNC_PINS = ("RESET_B", "SET_B")
+
+# For each stage flop's fanout, the release's late arrival at every asynchronous pin at both corners, recovery
+# slack at the slow corner and removal slack at the fast one. Then the worst recovery and removal of the design.
+SESSION = r"""
+suppress_message STA 1212
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+define_corners slow fast
+foreach corner {slow fast} condition {%(conditions)s} sram_condition {%(sram_conditions)s} {
+  read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$condition.lib
+  read_liberty -corner $corner $platform/lib/%(sram)s_$sram_condition.lib
+}
+read_db %(odb)s
+set spefs {%(spefs)s}
+if {[llength $spefs]} {
+  foreach {corner spef} $spefs {
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    read_spef -corner $corner $spef
+    sta::set_path_divider /
+  }
+  puts "PARASITICS sign-off"
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  puts "PARASITICS estimate"
+}
+set ::clock_tree_built 1
+read_sdc %(sdc)s
+set_propagated_clock [all_clocks]
+sta::set_recovery_removal_checks_enabled 1
+
+proc endpoints {flops corner delay} {
+  return [find_timing_paths -from $flops -corner $corner -path_delay $delay -sort_by_slack \
+    -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+}
+
+foreach controller {%(controllers)s} {
+  set flops [get_cells -quiet "$controller.stage_q*"]
+  puts "FLOPS $controller [llength $flops]"
+  if {![llength $flops]} {
+    continue
+  }
+  foreach corner {slow fast} delay {max min} {
+    foreach path [endpoints $flops $corner max] {
+      set pin [sta::get_full_name [get_property $path endpoint]]
+      set arrival [get_property [lindex [get_property $path points] end] arrival]
+      puts "ARRIVAL $controller $corner $pin [format %%.4f $arrival] [format %%.4f [get_property $path slack]]"
+    }
+    if {$delay eq "min"} {
+      foreach path [endpoints $flops $corner min] {
+        puts "REMOVAL $controller $corner [sta::get_full_name [get_property $path endpoint]] [format %%.4f [get_property $path slack]]"
+      }
+    }
+  }
+}
+foreach corner {slow fast} delay {max min} {
+  set path [lindex [find_timing_paths -corner $corner -path_delay $delay -path_group asynchronous -sort_by_slack -group_path_count 1] 0]
+  if {$path ne ""} {
+    puts "WORST $corner $delay [sta::get_full_name [get_property $path endpoint]] [format %%.4f [get_property $path slack]]"
+  }
+}
+puts "DONE"
+"""
+
+
+def fail(message):
+    print(f"reset_report: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def asynchronous(pin):
+    return pin.rsplit("/", 1)[-1] in ASYNC_PINS
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("odb", nargs="?", default="build/flow/final.odb")
+    parser.add_argument("--sdc", default="constraints/odp_slice_func.sdc")
+    parser.add_argument("--parasitics", default="build/signoff/full/parasitics")
+    parser.add_argument("--report", default="build/flow/reports/reset_report.txt")
+    arguments = parser.parse_args()
+
+    odb = Path(arguments.odb)
+    sdc = Path(arguments.sdc)
+    for path in (odb, sdc):
+        if not path.is_file():
+            fail(f"no file {path}")
+    if "FLOW_HOME" not in os.environ:
+        fail("FLOW_HOME is not set")
+
+    spefs = [Path(arguments.parasitics) / f"{CORNERS[corner][2]}.spef" for corner in CORNERS]
+    fresh = all(path.is_file() and path.stat().st_mtime >= odb.stat().st_mtime for path in spefs)
+    values = {
+        "conditions": " ".join(entry[0] for entry in CORNERS.values()),
+        "sram_conditions": " ".join(entry[1] for entry in CORNERS.values()),
+        "sram": SRAM,
+        "odb": odb.resolve(),
+        "sdc": sdc.resolve(),
+        "spefs": " ".join(f"{corner} {path.resolve()}" for corner, path in zip(CORNERS, spefs)) if fresh else "",
+        "controllers": " ".join(controller for controller, _ in RESETS.values()),
+    }
+
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
+        script.write(SESSION % values)
+    try:
+        result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "4", script.name],
+                                capture_output=True, text=True, timeout=1800)
+    except FileNotFoundError:
+        fail("openroad is not on PATH")
+    except subprocess.TimeoutExpired:
+        fail("openroad timed out")
+    finally:
+        os.unlink(script.name)
+    lines = result.stdout.splitlines()
+    if result.returncode != 0 or "DONE" not in lines:
+        fail(f"openroad failed ({result.returncode}):\n" + "\n".join((result.stdout + result.stderr).splitlines()[-20:]))
+
+    parasitics = None
+    flops = {}
+    arrivals = {}
+    recovery = {}
+    removal = {}
+    worst = {}
+    for line in lines:
+        words = line.split()
+        if not words or words[0] not in ("PARASITICS", "FLOPS", "ARRIVAL", "REMOVAL", "WORST"):
+            continue
+        try:
+            if words[0] == "PARASITICS":
+                parasitics = words[1]
+            elif words[0] == "FLOPS":
+                flops[words[1]] = int(words[2])
+            elif words[0] == "ARRIVAL":
+                controller, corner, pin, arrival, slack = words[1], words[2], words[3], float(words[4]), float(words[5])
+                if asynchronous(pin):
+                    arrivals.setdefault((controller, corner), {})[pin] = arrival
+                    if corner == "slow":
+                        recovery.setdefault(controller, []).append((slack, pin))
+            elif words[0] == "REMOVAL":
+                controller, corner, pin, slack = words[1], words[2], words[3], float(words[4])
+                if asynchronous(pin):
+                    removal.setdefault(controller, []).append((slack, pin))
+            else:
+                worst[(words[1], words[2])] = (float(words[4]), words[3])
+        except (IndexError, ValueError):
+            fail(f"unparsed line: {line}")
+    if parasitics is None:
+        fail("the session did not say which parasitics it used")
+
+    rows = []
+    failures = []
+    for reset, (controller, clock) in RESETS.items():
+        if not flops.get(controller):
+            fail(f"no stage flop of {controller} in the database")
+        if controller not in recovery or controller not in removal:
+            fail(f"the stage flops of {controller} reach no asynchronous pin")
+        worst_recovery = min(recovery[controller])
+        worst_removal = min(removal[controller])
+        for corner in CORNERS:
+            times = arrivals.get((controller, corner))
+            if not times:
+                fail(f"no release arrival of {controller} at the {corner} corner")
+            spread = max(times.values()) - min(times.values())
+            good = spread <= SPREAD_LIMIT and worst_recovery[0] >= 0 and worst_removal[0] >= 0
+            if not good:
+                failures.append(f"{reset} {corner}")
+            rows.append(f"{reset:<19} {clock:<5} {corner:<5} {flops[controller]:>6} {len(times):>5} {min(times.values()):>9.3f} "
+                        f"{max(times.values()):>9.3f} {spread:>6.3f} {worst_recovery[0]:>9.3f} {worst_removal[0]:>8.3f}  "
+                        f"{'pass' if good else 'FAIL'}")
+
+    design = []
+    for (corner, delay), check in (("slow", "max"), "recovery"), (("fast", "min"), "removal"):
+        if (corner, delay) not in worst:
+            fail(f"no {check} check at the {corner} corner")
+        slack, pin = worst[(corner, delay)]
+        if slack < 0:
+            failures.append(f"design {check}")
+        design.append(f"worst {check} at the {corner} corner {slack:.3f} ns at {pin}")
+
+    report = [
+        f"database {odb}",
+        f"parasitics {'sign-off extraction' if parasitics == 'sign-off' else 'placement estimate'}",
+        f"limits: release arrival spread {SPREAD_LIMIT} ns at each corner, recovery (slow) and removal (fast) slack at least 0",
+        "",
+        "reset               clock corner stages  pins  earliest    latest spread  recovery  removal",
+        *rows,
+        "",
+        *design,
+        "",
+        f"result {'FAIL ' + ', '.join(failures) if failures else 'pass'}",
+    ]
+    Path(arguments.report).parent.mkdir(parents=True, exist_ok=True)
+    Path(arguments.report).write_text("\n".join(report) + "\n")
+    print("\n".join(report))
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
