@@ -39,6 +39,7 @@ record (runs/signoff_run1.rst). Every miss stands in `signoff/pending`.
 | loss of PCLK or MCLK detected | within 64 OCLK cycles | at most 35 OCLK cycles after the last edge | unit simulation of the domain control, commit 6358b39 |
 | reset release after a clock returns | at most 300 cycles | 263 (unit simulation); first PCLK register access accepted 274 to 282 PCLK cycles after the return, which includes the register port's RCLK synchronizer | restart simulation, commit 9e25035 |
 | restart simulation: 10 stops each of PCLK, MCLK, RCLK | no lost, duplicated or corrupt word | 12 stops each, 4,973 drive and 921 state words, 0 errors | `scripts/run_restart.py`, commit 9e25035 |
+| scan shift through every chain | no error | 8 chains (646, 104, 4 x 1,120, 1,121, 121 flops), 0 errors | `scripts/run_scan_shift.py` on the placed database, commit 65c16a0 |
 | no control output unknown after reset | none | none of 12,600 samples | `scripts/run_reset_x.py`, commit 9e25035 |
 
 Bench, coverage and mutant results of `signoff run --only lock,design,bench,coverage,mutants`
