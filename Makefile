@@ -28,6 +28,9 @@ doc/images/placement.png: $(FLOW_DIR)/7_detail_place.odb
 	$(MAKE) layout_image
 	convert $(FLOW_DIR)/layout.png -resize 640x -colors 64 $@
 
+doc/images/routed.png: $(FLOW_DIR)/final.png
+	convert $(FLOW_DIR)/final.png -resize 640x -colors 64 $@
+
 # sign-off's early checks of constraints and taps on the placed database
 early: $(FLOW_DIR)/7_detail_place.odb
 	signoff run $(CONFIG) --early $(FLOW_DIR)/7_detail_place.odb --out build/signoff/early

@@ -54,3 +54,6 @@ the ``rd_`` and ``wr_`` pins spread over the wider north band.
 --early`` on the placed database passes sdc (24 of 24), constrained (19 of 19)
 and exceptions (3 of 3), with 18 exceptions covering 594 endpoints. The
 crossings check on the placed netlist passes 12 of 12 entries.
+
+The placed layout of place-3 is doc/images/placement.png, made by ``make
+doc/images/placement.png``.
