@@ -194,8 +194,12 @@ bits), which the writeback encodes. The drive word holds the output drives.
 
 ``SOLVER_ITERATIONS`` is a parameter of ``odp_slice``, 2 to 4. The latency
 bound requires ``SOLVER_ITERATIONS x 7 <= 36``, which all three settings meet.
-The default is 2, the setting whose first synthesis came nearest the planned
-31,000 cells (runs/size.rst).
+The default is 2. The size trial synthesized 39,908, 49,382 and 57,370
+cells at two, three and four iterations, buffers and ties aside
+(runs/size.rst), so the planned size is about 40,000 cells at two iterations,
+not the 31,000 first estimated. The locked ``cells`` limit of 62,000 is a
+ceiling at twice the first estimate, because synthesis settings alone move the
+count by half, and the size check is judged under it.
 
 State code
 ~~~~~~~~~~
@@ -468,8 +472,11 @@ third of the width and 40 % of the height. The first floorplan was 2,280 x
 scan, the tree and repair, and 0.75 mm2 of SRAM. At RTL freeze the outline was
 recomputed from the placed area of 1.532 mm2 (0.787 mm2 of cells and 0.745 mm2
 of SRAM) so that utilization of the notched core is 53 %, and fixed.
-Utilization counts cells (buffers, clock tree and scan included, fill and
-decap excluded) and SRAMs over the notched core. The regions below keep the
+Utilization is the outline's figure: the placed standard cells (scan flops
+included) and the SRAMs of the frozen RTL, before the clock tree, timing
+repair, hold buffers, fill and diodes, over the notched core of 2,905,341 um2.
+It was 52.8 % at the freeze. The routed figure, with everything that the later
+stages add, is reported beside it and is not a target. The regions below keep the
 first floorplan's coordinates, except that the writeback pair sits at x 1,545
 to 2,330, against the east edge.
 

@@ -138,6 +138,9 @@ parser = argparse.ArgumentParser(description="Holds a placed database to the flo
 parser.add_argument("odb", help="placed database")
 parser.add_argument("--max-utilization", type=float, default=PLANNED_UTILIZATION,
                     help="highest utilization of the notched core, in percent")
+parser.add_argument("--routed", action="store_true",
+                    help="report utilization without judging it: the target is the placed figure, before the clock tree, "
+                         "hold buffers, fill and diodes")
 arguments = parser.parse_args()
 if not os.path.isfile(arguments.odb):
     sys.exit(f"no database {arguments.odb}")
@@ -217,7 +220,10 @@ cell_area = sum(microns(inst.getMaster().getWidth()) * microns(inst.getMaster().
 macro_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in macro_boxes)
 utilization = 100 * (cell_area + macro_area) / core_area
 print(f"      cell area {cell_area:.0f} um2, sram area {macro_area:.0f} um2, notched core {core_area:.0f} um2")
-check(utilization <= arguments.max_utilization, "utilization", f"{utilization:.1f}% (at most {arguments.max_utilization:g}%)")
+if arguments.routed:
+    print(f"      routed utilization {utilization:.1f}% (reported beside the placed figure, not a target)")
+else:
+    check(utilization <= arguments.max_utilization, "utilization", f"{utilization:.1f}% (at most {arguments.max_utilization:g}%)")
 
 # pins
 

@@ -80,3 +80,8 @@ max = 960
 [[goal]]
 figure = "bench_latency_excess_cycles"
 max = 48
+
+[[goal]]
+figure = "die_area_um2"
+min = 3450000
+max = 3453600
