@@ -65,7 +65,8 @@ module odp_writeback (
   logic       drain_active;
   logic       drain_half;
   logic       drain_row0;
-  logic [7:0] last_group;
+  logic [7:0] row_last_group;
+  logic [7:0] drain_last_group;
   logic [7:0] next_addr;
   logic [7:0] issue_addr;
   logic       issue;
@@ -76,11 +77,10 @@ module odp_writeback (
   logic       word_valid;
   logic [7:0] word_addr;
 
-  assign last_group = line_groups - 8'd1;
   assign push = word_valid && drain_active && mclk_ready && !wb_full;
   assign stall = word_valid && !push;
   assign issue_addr = stall ? word_addr : next_addr;
-  assign issue = drain_active && mclk_ready && !swap && (issue_addr <= last_group);
+  assign issue = drain_active && mclk_ready && !swap && (issue_addr <= drain_last_group);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -90,6 +90,8 @@ module odp_writeback (
       drain_active <= 1'b0;
       drain_half <= 1'b0;
       drain_row0 <= 1'b0;
+      row_last_group <= '0;
+      drain_last_group <= '0;
       writeback_late <= 1'b0;
     end else begin
       writeback_late <= swap && drain_active;
@@ -100,11 +102,14 @@ module odp_writeback (
         drain_active <= row_on && mclk_ready;
         drain_half <= write_half;
         drain_row0 <= row_first;
+        // the last row of a frame drains after the window opens, so each row keeps its own length
+        row_last_group <= line_groups - 8'd1;
+        drain_last_group <= row_last_group;
       end else begin
         if (!mclk_ready) begin
           row_on <= 1'b0;
           drain_active <= 1'b0;
-        end else if (push && (word_addr == last_group)) begin
+        end else if (push && (word_addr == drain_last_group)) begin
           drain_active <= 1'b0;
         end
       end
