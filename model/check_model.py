@@ -163,6 +163,29 @@ expect("ramp drives row 0", drives[:8], [drive(b, v, v, v) for b, v in zip(backs
 expect("ramp drives row 1", drives[8:], [drive(b, 0, 0, 0) for b in backs[:7]] + [drive(500, 500, 500, 500)])
 expect("ramp writeback row 1 group 1", writeback[3], 0x8888800010001000)
 
+# geometry change between frames: the earlier frame's rows, its last row included, keep its own length
+tables, first = configuration(2, 3, GAIN_FRONT=0)
+grey = model.solve_frame(uniform_frame(2, 3, (512, 512, 512)), None, tables, first)[1]
+second = dict(first)
+model.write_register(second, tables, 0x11, 2)
+model.write_register(second, tables, 0x10, 3)
+white = model.solve_frame(uniform_frame(3, 2, (1023, 1023, 1023)), None, tables, second)[1]
+rows = model.write_stream_rows([(first, grey), (second, white)])
+expect("rows after a narrower geometry", [(frame, row, len(words)) for frame, row, words in rows],
+       [(0, 0, 3), (0, 1, 3), (1, 0, 2), (1, 1, 2), (1, 2, 2)])
+expect("words after a narrower geometry", [word for frame, row, words in rows for word in words],
+       [group_word(0x8888)] * 6 + [0xFFFFFFFFFFFFFFFF] * 6)
+
+third = dict(second)
+model.write_register(third, tables, 0x11, 4)
+model.write_register(third, tables, 0x10, 2)
+grey = model.solve_frame(uniform_frame(2, 4, (512, 512, 512)), None, tables, third)[1]
+rows = model.write_stream_rows([(second, white), (third, grey)])
+expect("rows after a wider geometry", [(frame, row, len(words)) for frame, row, words in rows],
+       [(0, 0, 2), (0, 1, 2), (0, 2, 2), (1, 0, 4), (1, 1, 4)])
+expect("words after a wider geometry", [word for frame, row, words in rows for word in words],
+       [0xFFFFFFFFFFFFFFFF] * 6 + [group_word(0x8888)] * 8)
+
 if failures:
     print(f"{len(failures)} of {count} checks failed")
     sys.exit(1)

@@ -25,13 +25,17 @@ class Case:
     shapes: int
     setup: str
     table_writes: bool
+    geometry_writes: tuple = ()
 
 
+# geometry write k lands in the blanking window after frame k
 CASES = [
     Case("workload", 240, 4, 3, 1101, 14, "default", False),
     Case("frames", 8, 6, 4, 1102, 4, "full", False),
     Case("tables", 8, 6, 6, 1103, 4, "default", True),
     Case("small", 4, 4, 8, 1104, 3, "light", False),
+    Case("geometry", 4, 4, 6, 1105, 3, "light", False,
+         (("LINE_GROUPS", 2), ("LINE_GROUPS", 3), ("FRAME_ROWS", 6), ("FRAME_ROWS", 3), ("LINE_GROUPS", 4))),
 ]
 
 
@@ -187,9 +191,38 @@ def replace_words(rng, words):
     return [rng.getrandbits(64) if rng.random() < REPLACED_WORD_RATE else word for word in words]
 
 
+# memory's copy of a frame read at another geometry, cut or extended by repeating the last row and group
+def refit_words(words, rows, groups, new_rows, new_groups):
+    return [words[min(r, rows - 1) * groups + min(g, groups - 1)] for r in range(new_rows) for g in range(new_groups)]
+
+
+def frame_geometries(case):
+    geometries = [(case.rows, case.groups)]
+    for frame in range(1, case.frames):
+        rows, groups = geometries[-1]
+        if frame <= len(case.geometry_writes):
+            name, value = case.geometry_writes[frame - 1]
+            if name == "FRAME_ROWS":
+                rows = value
+            elif name == "LINE_GROUPS":
+                groups = value
+            else:
+                raise ValueError(f"case {case.name}: {name} is not a geometry register")
+        geometries.append((rows, groups))
+    return geometries
+
+
+def stream_words(frames):
+    return [word for frame, row, words in model.write_stream_rows(frames) for word in words]
+
+
 # case generation
 
 def generate(case, iterations):
+    if case.table_writes and case.geometry_writes:
+        raise ValueError(f"case {case.name} has both table and geometry writes")
+    if len(case.geometry_writes) >= case.frames:
+        raise ValueError(f"case {case.name} has more geometry writes than frame boundaries")
     rng = random.Random(case.seed)
     width = model.GROUP_PIXELS * case.groups
     tables = model.default_tables()
@@ -198,32 +231,48 @@ def generate(case, iterations):
     for address, data in writes:
         model.write_register(registers, tables, address, data)
 
+    # the frame before frame 0 has frame 0's geometry
+    geometries = frame_geometries(case)
     scene = make_scene(rng, width, case.rows, case.shapes)
-    images = [render(scene, frame, rng, width, case.rows) for frame in range(-1, case.frames)]
+    images = []
+    for frame in range(-1, case.frames):
+        rows, groups = geometries[max(frame, 0)]
+        images.append(render(scene, frame, rng, model.GROUP_PIXELS * groups, rows))
 
     # frame 0 reads the states of a settled frame before it
     previous = model.solve_frame(images[0], None, tables, registers, iterations)[1]
     rd_words = replace_words(rng, previous)
 
-    result = {"pix": [], "rd": [], "drv_fetched": [], "drv_settled": [], "wr_fetched": [], "wr_settled": [], "table_writes": []}
+    result = {"pix": [], "rd": [], "drv_fetched": [], "drv_settled": [], "table_writes": []}
+    written_fetched = []
+    written_settled = []
     for frame in range(case.frames):
         image = images[frame + 1]
         if case.table_writes and frame > 0:
             address, data = choose_table_write(rng, frame - 1, image, rd_words, tables, registers, iterations)
             model.write_register(registers, tables, address, data)
             result["table_writes"].append((address, data))
+        if 0 < frame <= len(case.geometry_writes):
+            name, data = case.geometry_writes[frame - 1]
+            model.write_register(registers, tables, model.ADDRESSES[name], data)
+            result["table_writes"].append((model.ADDRESSES[name], data))
 
         fetched, settled = both_variants(image, rd_words, tables, registers, iterations)
         result["pix"] += [model.pack_pixel(*pixel) for row in image for pixel in row]
         result["rd"] += rd_words
         result["drv_fetched"] += fetched[0]
-        result["wr_fetched"] += fetched[1]
         result["drv_settled"] += settled[0]
-        result["wr_settled"] += settled[1]
+        written_fetched.append((dict(registers), fetched[1]))
+        written_settled.append((dict(registers), settled[1]))
 
         # the next frame reads back this frame, settled after reset and fetched from then on
-        rd_words = replace_words(rng, settled[1] if frame == 0 else fetched[1])
+        rows, groups = geometries[frame]
+        next_rows, next_groups = geometries[min(frame + 1, case.frames - 1)]
+        words = refit_words(settled[1] if frame == 0 else fetched[1], rows, groups, next_rows, next_groups)
+        rd_words = replace_words(rng, words)
 
+    result["wr_fetched"] = stream_words(written_fetched)
+    result["wr_settled"] = stream_words(written_settled)
     result["regs"] = writes
     return result
 

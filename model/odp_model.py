@@ -180,3 +180,22 @@ def solve_frame(pixels, rd_words, tables, registers, iterations=SOLVER_ITERATION
                 codes.append(tuple(encode_state(state) for state in new_states))
             writeback_words.append(pack_state_word(codes))
     return drive_words, writeback_words
+
+
+def write_stream_rows(frames):
+    """Rows of the state write stream of consecutive frames as (frame, row, words), in the order they leave.
+
+    frames holds, for each frame in turn, the registers it was solved with and its writeback words. Row r leaves
+    at the solved-row marker of row r + 1 and a frame's last row at row 0 of the next frame, after a geometry
+    write for that frame has landed. Every row keeps the LINE_GROUPS of its own frame, and each frame gives
+    exactly its own FRAME_ROWS rows.
+    """
+    rows = []
+    for number, (registers, words) in enumerate(frames):
+        groups = registers["LINE_GROUPS"]
+        count = registers["FRAME_ROWS"]
+        if len(words) != count * groups:
+            raise ValueError(f"frame {number} has {len(words)} writeback words, not {count * groups}")
+        for row in range(count):
+            rows.append((number, row, words[row * groups:(row + 1) * groups]))
+    return rows
