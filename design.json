@@ -95,6 +95,7 @@
       "+test=workload",
       "+test=frames",
       "+test=tables",
+      "+test=geometry",
       "+test=back_to_back",
       "+test=pauses",
       "+test=resets",

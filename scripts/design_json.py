@@ -15,6 +15,7 @@ runs = [
     "+test=workload",
     "+test=frames",
     "+test=tables",
+    "+test=geometry",
     "+test=back_to_back",
     "+test=pauses",
     "+test=resets",

@@ -5,6 +5,7 @@ module odp_slice_tb;
   localparam int MAX_PIX   = 16384;
   localparam int MAX_WORDS = 4096;
   localparam int MAX_SLOTS = 160;
+  localparam int MAX_FRAMES = 64;
   localparam int MAX_LIST  = 256;
 
   localparam int P = 0;
@@ -190,13 +191,15 @@ module odp_slice_tb;
     fatal($sformatf("watchdog: run %s did not finish within %0.0f ns", test_name, watchdog_ns));
   end
 
-  // vectors
+  // vectors, with lg and rows the geometry of vector frame 0
   int          lg;
   int          rows;
   int          nframes;
   int          line_pixels;
-  int          frame_pixels;
-  int          frame_words;
+  int          frame_groups [MAX_FRAMES];
+  int          frame_rows [MAX_FRAMES];
+  int          frame_pixel_base [MAX_FRAMES];
+  int          frame_word_base [MAX_FRAMES];
   logic [31:0] geometry_mem [0:2];
   logic [29:0] pix_mem [0:MAX_PIX-1];
   logic [39:0] drvf_mem [0:MAX_PIX-1];
@@ -279,24 +282,10 @@ module odp_slice_tb;
     lg = int'(geometry_mem[0]);
     rows = int'(geometry_mem[1]);
     nframes = int'(geometry_mem[2]);
-    if (lg < 2 || lg > 240 || rows < 2 || rows > 2160 || nframes < 1) begin
+    if (lg < 2 || lg > 240 || rows < 2 || rows > 2160 || nframes < 1 || nframes > MAX_FRAMES) begin
       fatal($sformatf("case %s: geometry %0d groups, %0d rows, %0d frames is out of range", name, lg, rows, nframes));
     end
     line_pixels = 4 * lg;
-    frame_pixels = rows * line_pixels;
-    frame_words = rows * lg;
-    void'(check_file({dir, "pix.hex"}, nframes * frame_pixels, MAX_PIX));
-    void'(check_file({dir, "drv_fetched.hex"}, nframes * frame_pixels, MAX_PIX));
-    void'(check_file({dir, "drv_settled.hex"}, nframes * frame_pixels, MAX_PIX));
-    void'(check_file({dir, "rd.hex"}, nframes * frame_words, MAX_WORDS));
-    void'(check_file({dir, "wr_fetched.hex"}, nframes * frame_words, MAX_WORDS));
-    void'(check_file({dir, "wr_settled.hex"}, nframes * frame_words, MAX_WORDS));
-    $readmemh({dir, "pix.hex"}, pix_mem);
-    $readmemh({dir, "drv_fetched.hex"}, drvf_mem);
-    $readmemh({dir, "drv_settled.hex"}, drvs_mem);
-    $readmemh({dir, "rd.hex"}, rd_mem);
-    $readmemh({dir, "wr_fetched.hex"}, wrf_mem);
-    $readmemh({dir, "wr_settled.hex"}, wrs_mem);
 
     n = check_file({dir, "regs.hex"}, -1, MAX_LIST);
     $readmemh({dir, "regs.hex"}, reg_write_mem);
@@ -311,11 +300,39 @@ module odp_slice_tb;
       fatal($sformatf("%stable_writes.hex does not end with ffffff", dir));
     end
     n_table_writes = n - 1;
-    for (int k = 0; k < n_table_writes; k++) begin
-      if (table_write_mem[k][23:16] == A_FRAME_ROWS || table_write_mem[k][23:16] == A_LINE_GROUPS) begin
-        fatal("table_writes.hex changes the frame geometry, which the bench does not follow");
+
+    // a geometry write k applies from vector frame k+1 on
+    frame_groups[0] = lg;
+    frame_rows[0] = rows;
+    for (int v = 1; v < nframes; v++) begin
+      frame_groups[v] = frame_groups[v - 1];
+      frame_rows[v] = frame_rows[v - 1];
+      if (v - 1 < n_table_writes && table_write_mem[v - 1][23:16] == A_LINE_GROUPS) frame_groups[v] = int'(table_write_mem[v - 1][7:0]);
+      if (v - 1 < n_table_writes && table_write_mem[v - 1][23:16] == A_FRAME_ROWS) frame_rows[v] = int'(table_write_mem[v - 1][11:0]);
+      if (frame_groups[v] < 2 || frame_groups[v] > 240 || frame_rows[v] < 2 || frame_rows[v] > 2160) begin
+        fatal($sformatf("case %s: vector frame %0d has %0d groups and %0d rows, out of range", name, v, frame_groups[v], frame_rows[v]));
       end
     end
+    frame_pixel_base[0] = 0;
+    frame_word_base[0] = 0;
+    for (int v = 1; v < nframes; v++) begin
+      frame_pixel_base[v] = frame_pixel_base[v - 1] + 4 * frame_rows[v - 1] * frame_groups[v - 1];
+      frame_word_base[v] = frame_word_base[v - 1] + frame_rows[v - 1] * frame_groups[v - 1];
+    end
+    n = frame_word_base[nframes - 1] + frame_rows[nframes - 1] * frame_groups[nframes - 1];
+
+    void'(check_file({dir, "pix.hex"}, 4 * n, MAX_PIX));
+    void'(check_file({dir, "drv_fetched.hex"}, 4 * n, MAX_PIX));
+    void'(check_file({dir, "drv_settled.hex"}, 4 * n, MAX_PIX));
+    void'(check_file({dir, "rd.hex"}, n, MAX_WORDS));
+    void'(check_file({dir, "wr_fetched.hex"}, n, MAX_WORDS));
+    void'(check_file({dir, "wr_settled.hex"}, n, MAX_WORDS));
+    $readmemh({dir, "pix.hex"}, pix_mem);
+    $readmemh({dir, "drv_fetched.hex"}, drvf_mem);
+    $readmemh({dir, "drv_settled.hex"}, drvs_mem);
+    $readmemh({dir, "rd.hex"}, rd_mem);
+    $readmemh({dir, "wr_fetched.hex"}, wrf_mem);
+    $readmemh({dir, "wr_settled.hex"}, wrs_mem);
     $display("case %s: %0d groups, %0d rows, %0d frames, %0d register writes, %0d table writes",
              name, lg, rows, nframes, n_reg_writes, n_table_writes);
   endtask
@@ -436,6 +453,8 @@ module odp_slice_tb;
   real slot_start [MAX_SLOTS];
   real slot_last_line [MAX_SLOTS];
   int  slot_line_period [MAX_SLOTS];
+  int  slot_groups [MAX_SLOTS];
+  int  slot_rows [MAX_SLOTS];
   bit  slot_taken [MAX_SLOTS];
   bit  slot_wb [MAX_SLOTS];
   bit  slot_fetched [MAX_SLOTS];
@@ -451,6 +470,18 @@ module odp_slice_tb;
   int  slot_drv_bad [MAX_SLOTS];
   int  slot_wr_bad [MAX_SLOTS];
   bit  lossy_frames = 1'b0;
+
+  function automatic int slot_line_pixels(input int s);
+    return 4 * slot_groups[s];
+  endfunction
+
+  function automatic int slot_pixels(input int s);
+    return 4 * slot_groups[s] * slot_rows[s];
+  endfunction
+
+  function automatic int slot_words(input int s);
+    return slot_groups[s] * slot_rows[s];
+  endfunction
 
   // checker state
   int  drv_slot = -1;
@@ -620,7 +651,9 @@ module odp_slice_tb;
     slot_v[s] = v;
     slot_start[s] = t;
     slot_last_line[s] = t;
-    slot_line_period[s] = line_pixels;
+    slot_groups[s] = frame_groups[v];
+    slot_rows[s] = frame_rows[v];
+    slot_line_period[s] = 4 * frame_groups[v];
     slot_taken[s] = taken;
     slot_wb[s] = taken && mclk_ready;
     slot_fetched[s] = taken && prev >= 0 && slot_taken[prev] && slot_wb[prev]
@@ -650,13 +683,14 @@ module odp_slice_tb;
   int  stall_line = -1;
   int  stall_cycles = 0;
   bit  hold_line1 = 1'b0;
+  bit  hold_frame_start = 1'b0;
   int  table_writes_landed = 0;
   bit  record_arrival = 1'b0;
   real pix_arrival [0:1][0:MAX_PIX-1];
 
   always @(posedge pclk) begin
     if (record_arrival && pix_valid && source_slot >= 0 && source_line >= 0 && source_x >= 0) begin
-      pix_arrival[source_slot % 2][source_line * line_pixels + source_x] = $realtime;
+      pix_arrival[source_slot % 2][source_line * slot_line_pixels(source_slot) + source_x] = $realtime;
     end
   end
 
@@ -697,11 +731,26 @@ module odp_slice_tb;
     int blank;
     int line_period_measured;
     int waited;
+    int width;
+    int height;
     frame_gate(v);
-    base = v * frame_pixels;
-    line_period_measured = line_pixels + hblank;
+
+    // a geometry write must land before the frame start of the frame that uses it
+    waited = 0;
+    while (hold_frame_start && table_writes_landed < ((v < n_table_writes) ? v : n_table_writes)) begin
+      idle_pixels(1);
+      waited++;
+      if (waited > 20000) begin
+        fatal($sformatf("table write %0d never landed before the start of frame %0d", table_writes_landed, v));
+      end
+    end
+
+    base = frame_pixel_base[v];
+    width = 4 * frame_groups[v];
+    height = frame_rows[v];
+    line_period_measured = width + hblank;
     s = -1;
-    for (int r = 0; r < rows; r++) begin
+    for (int r = 0; r < height; r++) begin
       if (r == 1 && hold_line1) begin
         waited = 0;
         while (table_writes_landed < ((v < n_table_writes) ? v : n_table_writes)) begin
@@ -712,17 +761,17 @@ module odp_slice_tb;
           end
         end
       end
-      for (int x = 0; x < line_pixels; x++) begin
+      for (int x = 0; x < width; x++) begin
         @(negedge pclk);
         pix_valid = 1'b1;
-        pix_rgb = pix_mem[base + r * line_pixels + x];
+        pix_rgb = pix_mem[base + r * width + x];
         pix_line_start = (x == 0);
         pix_frame_start = (r == 0 && x == 0);
         if (r == 0 && x == 0) begin
           s = open_slot(v, $realtime + pclk_period / 2.0);
           rd_next_slot = s;
         end
-        if (r == rows - 1 && x == 0) begin
+        if (r == height - 1 && x == 0) begin
           slot_last_line[s] = $realtime + pclk_period / 2.0;
         end
         source_slot = s;
@@ -731,14 +780,14 @@ module odp_slice_tb;
         source_x = x;
       end
       blank = hblank + ((hblank_spread > 0) ? int'($urandom_range(hblank_spread, 0)) : 0);
-      if (r == rows - 2) begin
-        line_period_measured = line_pixels + blank;
+      if (r == height - 2) begin
+        line_period_measured = width + blank;
       end
       if (r == stall_line) begin
         blank += stall_cycles;
         stall_line = -1;
       end
-      if (r < rows - 1) begin
+      if (r < height - 1) begin
         idle_pixels(blank);
       end
     end
@@ -747,7 +796,7 @@ module odp_slice_tb;
     source_line = -1;
 
     // the next frame start comes at least two line periods after the last line start
-    idle_pixels(2 * line_period_measured - line_pixels + vgap_extra - 1);
+    idle_pixels(2 * line_period_measured - width + vgap_extra - 1);
   endtask
 
   // random start state
@@ -796,9 +845,9 @@ module odp_slice_tb;
     end
     if (rd_next_slot != rd_slot) begin
       if (check_on && rd_allowed_for(rd_slot, t) && slot_pclk_epoch[rd_slot] == domain_epoch[P] && slot_mclk_epoch[rd_slot] == domain_epoch[M]
-          && !rd_filler && rd_index < frame_words) begin
+          && !rd_filler && rd_index < slot_words(rd_slot)) begin
         fail($sformatf("slice took only %0d of %0d state words of slot %0d (vector frame %0d) before the next frame start",
-                       rd_index, frame_words, rd_slot, slot_v[rd_slot]));
+                       rd_index, slot_words(rd_slot), rd_slot, slot_v[rd_slot]));
       end
       rd_slot = rd_next_slot;
       rd_index = 0;
@@ -813,7 +862,7 @@ module odp_slice_tb;
       end
       rd_valid = 1'b1;
       rd_holding = 1'b1;
-    end else if (rd_slot >= 0 && rd_index < frame_words) begin
+    end else if (rd_slot >= 0 && rd_index < slot_words(rd_slot)) begin
       if (!rd_holding) begin
         if (rd_gap_pct > 0 && int'($urandom_range(99, 0)) < rd_gap_pct) begin
           rd_valid = 1'b0;
@@ -821,7 +870,7 @@ module odp_slice_tb;
           rd_data = {$urandom, $urandom};
         end else begin
           rd_valid = 1'b1;
-          rd_data = rd_mem[slot_v[rd_slot] * frame_words + rd_index];
+          rd_data = rd_mem[frame_word_base[slot_v[rd_slot]] + rd_index];
           rd_first = (rd_index == 0);
           rd_holding = 1'b1;
         end
@@ -858,19 +907,58 @@ module odp_slice_tb;
 
   function automatic int find_slot(input real t);
     for (int s = n_slots - 1; s >= 0; s--) begin
-      if (slot_start[s] + line_pixels * pclk_period < t) return s;
+      if (slot_start[s] + slot_line_pixels(s) * pclk_period < t) return s;
     end
     return -1;
   endfunction
 
   function automatic void wr_close(input string why);
     if (!wb_open) return;
-    if (wb_pos < frame_words && !slot_wb_cut_ok[wb_slot]) begin
+    if (wb_pos < slot_words(wb_slot) && !slot_wb_cut_ok[wb_slot]) begin
       fail($sformatf("writeback of slot %0d (vector frame %0d) stopped after %0d of %0d words (%s)",
-                     wb_slot, slot_v[wb_slot], wb_pos, frame_words, why));
+                     wb_slot, slot_v[wb_slot], wb_pos, slot_words(wb_slot), why));
     end
     slot_wr_done[wb_slot] = 1'b1;
     wb_open = 1'b0;
+  endfunction
+
+  // rows of the write stream, told apart by the gap between their bursts
+  bit  row_count_check = 1'b0;
+  real row_gap = 0.0;
+  real row_last_time = -1.0e18;
+  int  row_words = 0;
+  bit  row_placed = 1'b0;
+  int  row_slot = -1;
+  int  row_index = 0;
+  int  rows_counted = 0;
+
+  function automatic void row_close();
+    if (row_words == 0) return;
+    rows_counted++;
+    if (!row_placed) begin
+      fail($sformatf("a burst of %0d writeback words belongs to no row", row_words));
+    end else if (row_words != slot_groups[row_slot]) begin
+      fail($sformatf("writeback row %0d of slot %0d (vector frame %0d) came as %0d words, expected %0d",
+                     row_index, row_slot, slot_v[row_slot], row_words, slot_groups[row_slot]));
+    end
+    row_words = 0;
+    row_placed = 1'b0;
+  endfunction
+
+  function automatic void row_count(input real t);
+    if (t - row_last_time > row_gap) row_close();
+    row_words++;
+    row_last_time = t;
+  endfunction
+
+  function automatic void row_place(input int s, input int r, input int x);
+    if (row_placed || row_words != 1) return;
+    row_placed = 1'b1;
+    row_slot = s;
+    row_index = r;
+    if (x != 0) begin
+      fail($sformatf("a burst of writeback words starts at word %0d of row %0d of slot %0d", x, r, s));
+    end
   endfunction
 
   function automatic void wr_word(input real t, input logic [63:0] d, input logic first);
@@ -884,6 +972,7 @@ module odp_slice_tb;
     logic [63:0] exp_settled;
     wr_words++;
     if (!check_on) return;
+    if (row_count_check) row_count(t);
     if (in_quiet(M, t) || in_quiet(P, t)) begin
       fail("wr_ moved a word while the MCLK domain or the PCLK datapath was in reset");
     end
@@ -924,8 +1013,9 @@ module odp_slice_tb;
       return;
     end
     s = wb_slot;
-    r = wb_pos / lg;
-    x = wb_pos % lg;
+    r = wb_pos / slot_groups[s];
+    x = wb_pos % slot_groups[s];
+    if (row_count_check) row_place(s, r, x);
     if (first != (wb_pos == 0)) begin
       fail($sformatf("wr_first wrong on word %0d of slot %0d", wb_pos, s));
     end
@@ -933,7 +1023,7 @@ module odp_slice_tb;
       wb_may_fetched = slot_fetched[s];
       wb_may_settled = 1'b1;
     end
-    idx = slot_v[s] * frame_words + wb_pos;
+    idx = frame_word_base[slot_v[s]] + wb_pos;
     exp_fetched = wrf_mem[idx];
     exp_settled = wrs_mem[idx];
     match_fetched = wb_may_fetched && d == exp_fetched;
@@ -949,7 +1039,7 @@ module odp_slice_tb;
       wb_may_settled = match_settled;
     end
     wb_pos++;
-    if (wb_pos == frame_words) begin
+    if (wb_pos == slot_words(s)) begin
       slot_wr_done[s] = 1'b1;
       wb_open = 1'b0;
     end
@@ -1001,15 +1091,15 @@ module odp_slice_tb;
 
   function automatic logic [39:0] drv_expect(input int s, input int p, input bit fetched);
     int idx;
-    idx = slot_v[s] * frame_pixels + p;
+    idx = frame_pixel_base[slot_v[s]] + p;
     return fetched ? drvf_mem[idx] : drvs_mem[idx];
   endfunction
 
   function automatic void drv_close(input string why);
     if (!drv_open) return;
-    if (drv_pos < frame_pixels && !slot_cut_ok[drv_slot] && !slot_lossy[drv_slot]) begin
+    if (drv_pos < slot_pixels(drv_slot) && !slot_cut_ok[drv_slot] && !slot_lossy[drv_slot]) begin
       fail($sformatf("drive words of slot %0d (vector frame %0d) stopped after %0d of %0d (%s)",
-                     drv_slot, slot_v[drv_slot], drv_pos, frame_pixels, why));
+                     drv_slot, slot_v[drv_slot], drv_pos, slot_pixels(drv_slot), why));
     end
     slot_drv_done[drv_slot] = 1'b1;
     drv_open = 1'b0;
@@ -1074,9 +1164,9 @@ module odp_slice_tb;
     if (slot_lossy[s]) begin
       // words may be missing after an overflow, but those that arrive keep their order
       found = -1;
-      for (int k = p; k < frame_pixels; k++) begin
+      for (int k = p; k < slot_pixels(s); k++) begin
         if ((k == 0) != fs) continue;
-        if ((k % line_pixels == 0) != ls) continue;
+        if ((k % slot_line_pixels(s) == 0) != ls) continue;
         if (drv_expect(s, k, slot_fetched[s]) == d) begin
           found = k;
           break;
@@ -1090,8 +1180,8 @@ module odp_slice_tb;
       drv_dropped += found - p;
       p = found;
     end else begin
-      r = p / line_pixels;
-      x = p % line_pixels;
+      r = p / slot_line_pixels(s);
+      x = p % slot_line_pixels(s);
       if (ls != (x == 0)) begin
         fail($sformatf("drv_line_start is %0d on slot %0d row %0d column %0d", ls, s, r, x));
       end
@@ -1125,14 +1215,14 @@ module odp_slice_tb;
           end
         end
         drv_last_time = t;
-        if (x == line_pixels - 1) begin
+        if (x == slot_line_pixels(s) - 1) begin
           cycles = int'((t - drv_line_time) / oclk_period) + 1;
           if (cycles > figure_line_cycles) figure_line_cycles = cycles;
         end
       end
     end
     drv_pos = p + 1;
-    if (drv_pos == frame_pixels) begin
+    if (drv_pos == slot_pixels(s)) begin
       slot_drv_done[s] = 1'b1;
       drv_open = 1'b0;
     end
@@ -1149,7 +1239,7 @@ module odp_slice_tb;
       1: ready = ($urandom_range(99, 0) >= 30);
       2: ready = !(phase >= ready_offset && phase < ready_offset + ready_pause);
       3: ready = !(phase >= ready_offset && phase < ready_offset + ready_pause && drv_open
-                   && drv_pos / line_pixels >= 1 && drv_pos / line_pixels <= rows - 3);
+                   && drv_pos / slot_line_pixels(drv_slot) >= 1 && drv_pos / slot_line_pixels(drv_slot) <= slot_rows[drv_slot] - 3);
       default: ready = 1'b1;
     endcase
     if (check_on && drv_waiting && !domain_down[O] && !domain_down[P] && $realtime - last_down_time[O] > 3.0 * oclk_period
@@ -1390,10 +1480,11 @@ module odp_slice_tb;
     // the last row of the final frame has no following row solve, so its
     // writeback is not required here
     last = n_slots - 1;
-    if (wb_open && wb_slot == last && wb_pos >= frame_words - lg) begin
+    if (wb_open && wb_slot == last && wb_pos >= slot_words(last) - slot_groups[last]) begin
       wb_open = 1'b0;
     end
     wr_close("end of run");
+    if (row_count_check) row_close();
     for (int s = wb_slot + 1; s < n_slots; s++) begin
       if (slot_wb[s] && !slot_wb_cut_ok[s]) begin
         fail($sformatf("slot %0d (vector frame %0d) was never written back", s, slot_v[s]));
@@ -1407,7 +1498,7 @@ module odp_slice_tb;
       if (slot_drv_bad[s] > 0 || slot_wr_bad[s] > 0) begin
         $display("slot %0d (vector frame %0d, %s%s): %0d of %0d drive words and %0d of %0d writeback words wrong",
                  s, slot_v[s], pick(slot_fetched[s], "fetched", "settled"), pick(slot_rowwise[s], ", per row", ""),
-                 slot_drv_bad[s], frame_pixels, slot_wr_bad[s], frame_words);
+                 slot_drv_bad[s], slot_pixels(s), slot_wr_bad[s], slot_words(s));
       end
     end
     $display("run %s: %0d frame starts, %0d drive words, %0d writeback words, %0d read words, %0.1f us simulated",
@@ -1492,7 +1583,7 @@ module odp_slice_tb;
   // early in its frame, where a landing before the window would show.
   int table_write_point [5] = '{4, 2, 3, 0, 5};
 
-  task automatic issue_table_write(input int k);
+  task automatic issue_table_write(input int k, input int point);
     int kind;
     int s;
     real t_issue;
@@ -1501,22 +1592,25 @@ module odp_slice_tb;
     logic [15:0] d;
     logic [15:0] q;
     bit e;
-    kind = table_write_point[k % 5];
+    kind = point;
     if (kind == 5 && k + 1 >= nframes) kind = 4;
     a = table_write_mem[k][23:16];
     d = table_write_mem[k][15:0];
     s = k;
+    if (kind == 5 && (a == A_FRAME_ROWS || a == A_LINE_GROUPS)) begin
+      fatal($sformatf("table write %0d changes the geometry after the frame start of the frame that uses it", k));
+    end
     case (kind)
       0: wait (source_slot == s && source_line == 1 && source_x >= 2);
-      1: wait (source_slot == s && source_line == rows / 2);
-      2: wait (source_slot == s && source_line == rows - 1 && source_x >= line_pixels / 2);
+      1: wait (source_slot == s && source_line == slot_rows[s] / 2);
+      2: wait (source_slot == s && source_line == slot_rows[s] - 1 && source_x >= slot_line_pixels(s) / 2);
       3: begin
         wait (source_slot == s && source_line == -1);
         wait_until(slot_last_line[s] + (slot_line_period[s] + 3) * pclk_period);
       end
       4: begin
         wait (source_slot == s && source_line == -1);
-        wait_until(slot_last_line[s] + (slot_line_period[s] + line_pixels + 80) * pclk_period);
+        wait_until(slot_last_line[s] + (slot_line_period[s] + slot_line_pixels(s) + 80) * pclk_period);
       end
       default: wait (source_slot == s + 1 && source_line == 0 && source_x >= 2);
     endcase
@@ -1525,7 +1619,7 @@ module odp_slice_tb;
     if (e) fail($sformatf("table write %0d (0x%02h <= 0x%04h) ended with reg_err", k, a, d));
     shadow[a] = d & reg_mask(a);
     table_writes_landed = k + 1;
-    t_open = slot_last_line[s] + (slot_line_period[s] + line_pixels) * pclk_period;
+    t_open = slot_last_line[s] + (slot_line_period[s] + slot_line_pixels(s)) * pclk_period;
     if (kind <= 3 && reg_ack_time < t_open) begin
       fail($sformatf("table write %0d issued inside frame %0d was acknowledged at %0.1f ns, before its flush line ended (%0.1f ns)",
                      k, k, reg_ack_time, t_open));
@@ -1554,12 +1648,59 @@ module odp_slice_tb;
       end
       begin
         for (int k = 0; k < n_table_writes && k < nframes; k++) begin
-          issue_table_write(k);
+          issue_table_write(k, table_write_point[k % 5]);
         end
       end
     join
     drain(3000.0);
     expect_pstatus_clean("PSTATUS after the table writes");
+    finish_run();
+  endtask
+
+  // geometry write k is held from inside frame k, so that it lands in the
+  // window while the frame's last row is still to be written back
+  int geometry_write_point [5] = '{0, 2, 3, 1, 4};
+
+  task automatic run_geometry();
+    int expected_rows;
+    start_run("geometry", 200000.0);
+    oclk_phase = pclk_period * 0.23;
+    hblank = 16;
+    init_run(1'b1);
+    config_auto = 1'b0;
+    hold_frame_start = 1'b1;
+    vgap_extra = 3 * (line_pixels + hblank) + 100;
+
+    // rows are a line period of at least 24 PCLK cycles apart, and a row of
+    // at most four words leaves in a burst when wr_ready stays high
+    row_count_check = 1'b1;
+    row_gap = 8.0 * mclk_period;
+    fork
+      begin
+        for (int v = 0; v < nframes; v++) begin
+          send_frame(v);
+        end
+      end
+      begin
+        for (int k = 0; k < n_table_writes && k < nframes; k++) begin
+          issue_table_write(k, geometry_write_point[k % 5]);
+        end
+      end
+    join
+    drain(3000.0);
+    expect_pstatus_clean("PSTATUS after the geometry changes");
+    for (int s = 0; s < n_slots; s++) begin
+      if (slot_fetched[s] != (s > 0)) fail($sformatf("bench: slot %0d has the wrong state variant", s));
+    end
+
+    // every row but the last one of the final frame
+    row_close();
+    expected_rows = -1;
+    for (int s = 0; s < n_slots; s++) begin
+      expected_rows += slot_rows[s];
+    end
+    if (rows_counted != expected_rows) fail($sformatf("%0d writeback rows counted, expected %0d", rows_counted, expected_rows));
+    $display("%0d writeback rows counted", rows_counted);
     finish_run();
   endtask
 
@@ -2303,6 +2444,7 @@ module odp_slice_tb;
       "workload": run_workload();
       "frames": run_frames();
       "tables": run_tables();
+      "geometry": run_geometry();
       "back_to_back": run_back_to_back();
       "pauses": run_pauses();
       "resets": run_resets();
