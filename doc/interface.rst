@@ -189,6 +189,11 @@ line and the next line start. A frame has ``FRAME_ROWS`` lines, and the next
 ``pix_frame_start`` must come at least two line periods after the last line
 start, because the flush line runs in between.
 
+``FRAME_ROWS`` and ``LINE_GROUPS`` may change between frames. Like the other
+window-held registers, a new value lands in the blanking window, and it applies
+from input line 0 of the next frame. The write must therefore be acknowledged
+before the ``pix_frame_start`` of the first frame in the new geometry.
+
 A line start inside a line, or a gap in ``pix_valid`` within a line, sets the
 sticky status ``LINE_ERR``. The line that was cut short is completed with its
 last pixel, and the new line is taken as it comes. Lines after the
@@ -248,6 +253,12 @@ set.
 A frame is solved with fetched state only if every row of the previous frame was
 written back, with no reset of the PCLK datapath or the MCLK domain in between.
 Otherwise, and for each late row, the previous state is taken as settled.
+
+A geometry change between frames does not reach the frame before it. Every row
+of that frame keeps the ``LINE_GROUPS`` words, and the frame keeps the
+``FRAME_ROWS`` rows, that it was solved with. This includes its last row, which
+is written back after the change has landed. The next frame reads and writes its
+words in the new geometry.
 
 Register port
 -------------
@@ -409,6 +420,10 @@ Where requests meet
    * - a window-held write issued as the window closes
      - lands either before input line 1 or after the frame's last row, never
        within the frame's solve
+   * - a ``FRAME_ROWS`` or ``LINE_GROUPS`` write that lands while the last row
+       of the previous frame waits to be written back
+     - that row leaves with the previous frame's ``LINE_GROUPS`` words, and
+       the new geometry applies from input line 0 of the next frame
    * - a second PCLK access after a timeout, first one still pending
      - ``reg_err``; the first access's payload is unchanged
    * - a PCLK status read while PCLK is lost or its datapath is in reset

@@ -112,6 +112,10 @@ pixels (960 at reset). Pixels are grouped by four, so a line is
 ``LINE_GROUPS`` groups. Both are registers, so that simulations can run reduced
 frames; the hardware is sized for 960 x 2,160.
 
+The geometry registers are held for the blanking window like the other PCLK
+registers, so a new geometry applies from input line 0 of the next frame. Each
+row keeps the geometry of the frame it was solved with, on both output streams.
+
 Row *r* of the output is centered on input line *r*. Its 3 x 3 windows need
 input line *r+1*, so row *r* is solved while input line *r+1* arrives. The last
 row has no following input line: the filter generates a flush line one measured
@@ -244,6 +248,10 @@ and the completed row is drained into an 8-word asynchronous FIFO and out on the
 ``wr_`` stream, with ``wr_first`` on the first word of row 0. A row that is not
 drained by the next swap sets the sticky status ``WB_LATE``, and its remaining
 words are dropped.
+
+The last row of a frame is drained while row 0 of the next frame is solved,
+after the blanking window, in which ``LINE_GROUPS`` may have changed. The drain
+therefore takes each row's length from the frame that the row belongs to.
 
 Output
 ~~~~~~
