@@ -30,14 +30,25 @@ module odp_reset_ctrl #(
     end
   end
 
-  // release flop and one stage flop per region
+  // release flop
   always_ff @(posedge clk or negedge sync_rst_n) begin
     if (!sync_rst_n) begin
       release_q <= 1'b0;
-      stage_q   <= '0;
     end else begin
       release_q <= count[8];
-      stage_q   <= {STAGES{release_q}};
+    end
+  end
+
+  // one stage flop per region, each kept as a cell of its own, because the flops share their input
+  // and flat synthesis would otherwise merge them into one flop that drives every region
+  for (genvar s = 0; s < STAGES; s++) begin : g_stage
+    (* keep *)
+    always_ff @(posedge clk or negedge sync_rst_n) begin
+      if (!sync_rst_n) begin
+        stage_q[s] <= 1'b0;
+      end else begin
+        stage_q[s] <= release_q;
+      end
     end
   end
 
