@@ -7,6 +7,7 @@ module odp_fetch (
   input  logic        fetch_valid,
   input  logic [64:0] fetch_data,
   output logic        fetch_pop,
+  input  logic        frame_start,
   input  logic        tap_marker_next,
   input  logic        tap_valid,
   input  logic        tap_marker,
@@ -24,12 +25,15 @@ module odp_fetch (
   logic [11:0] fill_next_row;
   logic        fill_done;
   logic [11:0] row_now;
+  logic        last_row;
+  logic        row0_open;
   logic        read_ok;
   logic        read_use;
 
   assign swap = tap_valid && tap_marker;
   assign fill_next_row = (fill_row == frame_rows - 12'd1) ? 12'd0 : fill_row + 12'd1;
   assign row_now = tap_row0 ? 12'd0 : fill_row;
+  assign last_row = row_now == frame_rows - 12'd1;
   assign read_ok = fill_done && (fill_row == row_now);
 
   // stream position counted from rd_first
@@ -43,6 +47,7 @@ module odp_fetch (
   logic        stale;
   logic        ahead;
   logic        match;
+  logic        row0_held;
   logic        fill_write;
 
   // the comparisons use registers only, the word's first flag selects late
@@ -53,10 +58,11 @@ module odp_fetch (
   assign stale = !seen_first && !word_first;
   assign ahead = fill_done && (word_first ? (fill_next_row == 12'd0) : (stream_row == fill_next_row));
   assign match = word_first ? (fill_row == 12'd0) : (stream_row == fill_row);
+  assign row0_held = !row0_open && (word_row == 12'd0);
 
   // early words wait for their row, late words are dropped; no word is taken
   // around a swap, so that the registered fill write never meets the read
-  assign fetch_pop = fetch_valid && !swap && !tap_marker_next && (stale || !ahead);
+  assign fetch_pop = fetch_valid && !swap && !tap_marker_next && (stale || (!ahead && !row0_held));
   assign fill_write = fetch_pop && !stale && match;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -87,13 +93,21 @@ module odp_fetch (
       half <= 1'b0;
       fill_row <= '0;
       fill_done <= 1'b0;
+      row0_open <= 1'b0;
       read_use <= 1'b0;
       fetch_late <= 1'b0;
     end else begin
       fetch_late <= swap && tap_fetch_on && !read_ok;
+      // row 0 of the next frame is counted in the new geometry, so its words
+      // wait for the frame start, before which a geometry write has landed
+      if (frame_start) begin
+        row0_open <= 1'b1;
+      end else if (swap && last_row) begin
+        row0_open <= 1'b0;
+      end
       if (swap) begin
         half <= !half;
-        fill_row <= (row_now == frame_rows - 12'd1) ? 12'd0 : row_now + 12'd1;
+        fill_row <= last_row ? 12'd0 : row_now + 12'd1;
         fill_done <= 1'b0;
         read_use <= read_ok && tap_fetch_on;
       end else if (fill_write && word_last_group) begin

@@ -160,6 +160,7 @@ module odp_pixel_path #(
     .fetch_valid     (fetch_valid),
     .fetch_data      (fetch_data),
     .fetch_pop       (fetch_pop),
+    .frame_start     (frame_start),
     .tap_marker_next (tap_marker_next),
     .tap_valid       (tap_valid),
     .tap_marker      (tap_marker),
