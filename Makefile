@@ -47,7 +47,7 @@ bench-full: design-json check-model
 signoff: final
 	@status=0; \
 	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/full || status=1; \
-	$(PYTHON) scripts/run_restart.py || status=1; \
+	$(PYTHON) scripts/run_restart.py || status=1; $(PYTHON) scripts/run_restart.py --netlist $(FLOW_DIR)/final.v || status=1; \
 	$(PYTHON) scripts/run_reset_x.py || status=1; \
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/final.odb || status=1; \
 	$(PYTHON) scripts/clock_report.py $(FLOW_DIR)/final.odb || status=1; \

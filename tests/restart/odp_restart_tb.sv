@@ -9,6 +9,7 @@ module odp_restart_tb;
 
   localparam int CYCLE_BUDGET = 50000;
   localparam int RESTART_CYCLES = 300;
+  localparam int DETECTION_CYCLES = 64;
   localparam int PCLK_OVERHEAD = 28;
   localparam int MCLK_OVERHEAD = 12;
   localparam int RELEASE_EARLIEST = 255;
@@ -29,6 +30,7 @@ module odp_restart_tb;
   localparam int PCLK_DOMAIN = 0;
   localparam int MCLK_DOMAIN = 1;
   localparam int RCLK_DOMAIN = 2;
+  localparam int OCLK_DOMAIN = 3;
 
   localparam int PCLK_SHORT = 0;
   localparam int PCLK_LONG = 1;
@@ -119,6 +121,21 @@ module odp_restart_tb;
     .scan_en         (1'b0),
     .scan_in         (8'd0),
     .scan_out        (scan_out)
+  );
+
+  // loss flags and reset releases inside the slice, found by name in the RTL or the netlist
+  logic probe_pclk_raw_rst_n;
+  logic probe_mclk_raw_rst_n;
+  logic probe_pclk_stage_rst_n;
+  logic probe_mclk_port_rst_n;
+  logic probe_rclk_stage_rst_n;
+
+  odp_restart_probes u_probes (
+    .pclk_raw_rst_n   (probe_pclk_raw_rst_n),
+    .mclk_raw_rst_n   (probe_mclk_raw_rst_n),
+    .pclk_stage_rst_n (probe_pclk_stage_rst_n),
+    .mclk_port_rst_n  (probe_mclk_port_rst_n),
+    .rclk_stage_rst_n (probe_rclk_stage_rst_n)
   );
 
   // random numbers
@@ -265,6 +282,10 @@ module odp_restart_tb;
   realtime oclk_stop_time [0:MAX_STOPS-1];
   realtime oclk_return_time [0:MAX_STOPS-1];
   bit      loss_seen [0:MAX_STOPS-1];
+  bit      loss_flagged [0:MAX_STOPS-1];
+  int      detection_cycles [0:MAX_STOPS-1];
+  bit      release_seen [0:MAX_STOPS-1];
+  int      release_cycles [0:MAX_STOPS-1];
 
   // pixel source, paused with its clock
   realtime pclk_edges [$];
@@ -365,6 +386,12 @@ module odp_restart_tb;
     wr_ready = (next_random() % 8) != 0;
   end
 
+  realtime oclk_edges [$];
+
+  always @(posedge oclk) begin
+    oclk_edges.push_back($realtime);
+  end
+
   // panel side
   logic [41:0] drive_log [$];
   bit          drive_waiting;
@@ -392,6 +419,9 @@ module odp_restart_tb;
   end
 
   // register port
+  int      configuration_writes;
+  realtime last_configuration_write;
+
   task automatic register_access(input bit write, input logic [7:0] address, input logic [15:0] data,
                                  output bit error, output logic [15:0] read_data, output realtime start);
     reg_req = 1'b1;
@@ -408,6 +438,10 @@ module odp_restart_tb;
     end
     error = reg_err;
     read_data = reg_rdata;
+    if (write && address >= 8'h10) begin
+      configuration_writes++;
+      last_configuration_write = $realtime;
+    end
     #1;
     reg_req = 1'b0;
     reg_write = 1'b0;
@@ -623,6 +657,115 @@ module odp_restart_tb;
       end
     end
     schedule_done = 1'b1;
+  end
+
+  // loss flags and reset releases inside the slice, against the stops
+  int release_limit = RESTART_CYCLES;
+  int detection_limit = DETECTION_CYCLES;
+  bit probes_on;
+
+  function automatic string domain_name(input int domain);
+    case (domain)
+      PCLK_DOMAIN: return "PCLK";
+      MCLK_DOMAIN: return "MCLK";
+      RCLK_DOMAIN: return "RCLK";
+      default: return "OCLK";
+    endcase
+  endfunction
+
+  function automatic int edge_total(input int domain);
+    case (domain)
+      PCLK_DOMAIN: return pclk_edges.size();
+      MCLK_DOMAIN: return mclk_edges.size();
+      default: return oclk_edges.size();
+    endcase
+  endfunction
+
+  function automatic realtime edge_time(input int domain, input int index);
+    case (domain)
+      PCLK_DOMAIN: return pclk_edges[index];
+      MCLK_DOMAIN: return mclk_edges[index];
+      default: return oclk_edges[index];
+    endcase
+  endfunction
+
+  // rising edges of a clock up to and including a moment
+  function automatic int edges_until(input int domain, input realtime moment);
+    int low;
+    int high;
+    int middle;
+    low = 0;
+    high = edge_total(domain);
+    while (low < high) begin
+      middle = (low + high) / 2;
+      if (edge_time(domain, middle) <= moment) begin
+        low = middle + 1;
+      end else begin
+        high = middle;
+      end
+    end
+    return low;
+  endfunction
+
+  // detection counts the OCLK edges after the stopped clock's last edge, up to the loss flag
+  function automatic void note_loss(input int domain);
+    int i;
+    realtime last_edge;
+    i = stop_count - 1;
+    if (i < 0 || stop_domain[i] != domain || !stop_long[i] || loss_flagged[i]) begin
+      report_error($sformatf("%s loss flag raised without a long stop", domain_name(domain)));
+      return;
+    end
+    if (stop_return[i] > 0.0) begin
+      report_error($sformatf("stop %0d: %s loss flag raised after the clock returned", i, domain_name(domain)));
+    end
+    last_edge = edge_time(domain, edge_total(domain) - 1);
+    loss_flagged[i] = 1'b1;
+    detection_cycles[i] = edges_until(OCLK_DOMAIN, $realtime) - edges_until(OCLK_DOMAIN, last_edge);
+  endfunction
+
+  // a release after a reset from the far domain is not a return and is not timed
+  function automatic void note_release(input int domain);
+    int i;
+    i = stop_count - 1;
+    if (i < 0 || stop_domain[i] != domain || !stop_long[i] || release_seen[i] || stop_return[i] == 0.0) begin
+      return;
+    end
+    release_seen[i] = 1'b1;
+    release_cycles[i] = edges_until(domain, $realtime) - stop_first_edge[i];
+  endfunction
+
+  always @(negedge probe_pclk_raw_rst_n) begin
+    if (probes_on) begin
+      note_loss(PCLK_DOMAIN);
+    end
+  end
+
+  always @(negedge probe_mclk_raw_rst_n) begin
+    if (probes_on) begin
+      note_loss(MCLK_DOMAIN);
+    end
+  end
+
+  always @(posedge probe_pclk_stage_rst_n) begin
+    if (probes_on) begin
+      note_release(PCLK_DOMAIN);
+    end
+  end
+
+  always @(posedge probe_mclk_port_rst_n) begin
+    if (probes_on) begin
+      note_release(MCLK_DOMAIN);
+    end
+  end
+
+  int rclk_resets;
+
+  always @(negedge probe_rclk_stage_rst_n) begin
+    if (probes_on) begin
+      rclk_resets++;
+      report_error("RCLK domain reset during traffic");
+    end
   end
 
   // helpers for the check
@@ -1197,6 +1340,66 @@ module odp_restart_tb;
     end
   endfunction
 
+  // loss detection and reset release of every long stop against their limits
+  int detections [0:1];
+  int detection_least [0:1];
+  int detection_most [0:1];
+  int releases [0:1];
+  int release_least [0:1];
+  int release_most [0:1];
+
+  function automatic void check_probes();
+    int domain;
+    for (domain = PCLK_DOMAIN; domain <= MCLK_DOMAIN; domain++) begin
+      detections[domain] = 0;
+      detection_least[domain] = 1 << 30;
+      detection_most[domain] = 0;
+      releases[domain] = 0;
+      release_least[domain] = 1 << 30;
+      release_most[domain] = 0;
+    end
+    for (int i = 0; i < stop_count; i++) begin
+      domain = stop_domain[i];
+      if (domain == RCLK_DOMAIN || !stop_long[i]) begin
+        continue;
+      end
+      if (!loss_flagged[i]) begin
+        report_error($sformatf("stop %0d: no %s loss flag inside the slice", i, domain_name(domain)));
+      end else begin
+        detections[domain]++;
+        detection_least[domain] = detection_cycles[i] < detection_least[domain] ? detection_cycles[i] :
+                                  detection_least[domain];
+        detection_most[domain] = detection_cycles[i] > detection_most[domain] ? detection_cycles[i] :
+                                 detection_most[domain];
+        if (detection_cycles[i] > detection_limit) begin
+          report_error($sformatf("stop %0d: %s loss flagged %0d OCLK cycles after the last edge, limit %0d", i,
+                                 domain_name(domain), detection_cycles[i], detection_limit));
+        end
+      end
+      if (!release_seen[i]) begin
+        report_error($sformatf("stop %0d: no %s reset release seen after the return", i, domain_name(domain)));
+      end else begin
+        releases[domain]++;
+        release_least[domain] = release_cycles[i] < release_least[domain] ? release_cycles[i] : release_least[domain];
+        release_most[domain] = release_cycles[i] > release_most[domain] ? release_cycles[i] : release_most[domain];
+        if (release_cycles[i] > release_limit) begin
+          report_error($sformatf("stop %0d: %s reset released in cycle %0d after the return, limit %0d", i,
+                                 domain_name(domain), release_cycles[i], release_limit));
+        end
+      end
+      $display("%s stop %0d of %0d cycles: loss flagged %0d OCLK cycles after the last edge, reset released in cycle %0d",
+               domain_name(domain), i, stop_cycles[i], detection_cycles[i], release_cycles[i]);
+    end
+    for (domain = PCLK_DOMAIN; domain <= MCLK_DOMAIN; domain++) begin
+      if (detections[domain] == 0) begin
+        detection_least[domain] = 0;
+      end
+      if (releases[domain] == 0) begin
+        release_least[domain] = 0;
+      end
+    end
+  endfunction
+
   // watchdog
   initial begin
     #(CYCLE_BUDGET * PCLK_PERIOD * 1.5);
@@ -1226,6 +1429,8 @@ module odp_restart_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    void'($value$plusargs("release_limit=%d", release_limit));
+    void'($value$plusargs("detection_limit=%d", detection_limit));
     random_state = random_state ^ (32'h9e3779b9 * unsigned'(seed));
     if (random_state == 0) begin
       random_state = 32'h2545f491;
@@ -1376,6 +1581,13 @@ module odp_restart_tb;
     traffic_on = 1'b1;
     poller_on = 1'b1;
     wait (frames_started >= 2);
+    if (!probe_pclk_raw_rst_n || !probe_mclk_raw_rst_n || !probe_pclk_stage_rst_n || !probe_mclk_port_rst_n ||
+        !probe_rclk_stage_rst_n) begin
+      report_error($sformatf("probes read %b%b%b%b%b before the first stop, expected 11111", probe_pclk_raw_rst_n,
+                             probe_mclk_raw_rst_n, probe_pclk_stage_rst_n, probe_mclk_port_rst_n,
+                             probe_rclk_stage_rst_n));
+    end
+    probes_on = 1'b1;
     schedule_on = 1'b1;
     wait (schedule_done);
     #(3 * (rows + 2) * line_period * PCLK_PERIOD);
@@ -1391,6 +1603,7 @@ module odp_restart_tb;
     check_streams();
     check_restarts();
     check_losses();
+    check_probes();
     if (end_time > CYCLE_BUDGET * PCLK_PERIOD) begin
       report_error($sformatf("traffic ran for %0.0f ns, more than %0d PCLK periods", end_time, CYCLE_BUDGET));
     end
@@ -1429,6 +1642,18 @@ module odp_restart_tb;
              pclk_returns, pclk_restart_least, pclk_restart_most, RESTART_CYCLES + PCLK_OVERHEAD);
     $display("SUMMARY MCLK restart: %0d returns, rd_ready in cycle %0d to %0d, least margin to the limit %0d cycles",
              mclk_returns, mclk_restart_least, mclk_restart_most, mclk_margin_least);
+    for (int domain = PCLK_DOMAIN; domain <= MCLK_DOMAIN; domain++) begin
+      $display("SUMMARY %s loss detection: %0d losses, %0d to %0d OCLK cycles after the last edge (limit %0d)",
+               domain_name(domain), detections[domain], detection_least[domain], detection_most[domain],
+               detection_limit);
+    end
+    for (int domain = PCLK_DOMAIN; domain <= MCLK_DOMAIN; domain++) begin
+      $display("SUMMARY %s reset release: %0d returns, cycle %0d to %0d after the return (limit %0d)",
+               domain_name(domain), releases[domain], release_least[domain], release_most[domain], release_limit);
+    end
+    $display("SUMMARY RCLK: %0d returns, RCLK domain reset %0d times", counts[2], rclk_resets);
+    $display("SUMMARY configuration writes %0d, the last acknowledged at %0.0f ns, first stop at %0.0f ns",
+             configuration_writes, last_configuration_write, stop_count > 0 ? stop_time[0] : 0.0);
     $display("SUMMARY traffic time %0.0f ns (%0d PCLK periods, budget %0d)", end_time, int'(end_time / PCLK_PERIOD),
              CYCLE_BUDGET);
     $display("SUMMARY errors %0d", error_count);
