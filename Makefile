@@ -49,7 +49,8 @@ signoff: final
 	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/full || status=1; \
 	$(PYTHON) scripts/run_restart.py || status=1; $(PYTHON) scripts/run_restart.py --netlist $(FLOW_DIR)/final.v || status=1; \
 	$(PYTHON) scripts/run_reset_x.py || status=1; \
-	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/final.odb || status=1; \
+	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/7_detail_place.odb || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --routed $(FLOW_DIR)/final.odb || status=1; \
 	$(PYTHON) scripts/clock_report.py $(FLOW_DIR)/final.odb || status=1; \
 	$(PYTHON) scripts/reset_report.py $(FLOW_DIR)/final.odb || status=1; \
 	$(PYTHON) scripts/run_scan_shift.py $(FLOW_DIR)/final.odb || status=1; \
