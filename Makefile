@@ -22,6 +22,10 @@ bench: design-json check-model
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
 include flow/flow.mk
+include flow/views.mk
+
+# the hand-off views of the final database, read back against the sign-off run of that database
+views: views_read_back
 
 # the layout picture in doc/images is made by this target from the placed database
 doc/images/placement.png: $(FLOW_DIR)/7_detail_place.odb

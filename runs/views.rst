@@ -1,0 +1,198 @@
+Hand-off views of route-3
+=========================
+
+Run views-1 built the hand-off views from the route-3 database
+(``build/flow/final.odb``, sha256 ``6e99bb5c1b10``) and read them back against
+the sign-off timing run of that same database, whose report names the same
+digest. The command was::
+
+    make -o build/flow/final.gds views VIEWS_SIGNOFF=build/close/signoff_pass3
+
+Every session ran with four threads, and the run took 3 min 15 s from an empty
+``build/views``. The ``-o`` option kept make from rebuilding the flow, because
+the working copy then held uncommitted flow changes under which ``build/flow``
+would have been routed again. Both checks passed.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file in build/views
+     - content
+   * - GDS
+     - ``odp_slice.gds``
+     - copy of the flow's final GDS
+   * - LEF abstract
+     - ``odp_slice.lef``
+     - 283 signal pins on Metal2 and Metal3, ``VDD`` and ``VSS`` straps on
+       TopMetal2, an OVERLAP polygon of the notched outline and obstructions on
+       every used layer, cut back to that outline
+   * - Liberty
+     - ``lib/odp_slice_<corner>.lib``
+     - ``func`` mode at slow, typical and fast, one corner in each session,
+       supply pins as ``pg_pin`` at the corner's voltage
+   * - netlist
+     - ``odp_slice.v``
+     - 52,820 logic cells, 1,141 antenna diodes and 8 SRAMs, without supply pins
+   * - netlist with supply pins
+     - ``odp_slice.pg.v``
+     - the same and 93,441 fill cells, with ``VDD`` and ``VSS``
+   * - SPEF
+     - ``spef/odp_slice_<corner>.spef``
+     - one nominal extraction of 53,203 nets, capacitance scaled by 1.12, 1 and
+       0.88
+   * - SDC
+     - ``sdc/odp_slice_func.sdc``, ``sdc/odp_slice_shift.sdc``
+     - written by the timer from the committed constraints on the final
+       database, with no sourced procedure
+
+``write_abstract_lef`` obstructs the whole bounding box, notch included. The
+export replaces each obstruction with the notched outline, so that the notch
+stays chip area as the Integration notes (section Outline and placement)
+require. The design has no tap cells.
+
+In each standalone SDC, a port budget keeps its number (3.3 ns for the pixel
+inputs, for example) and counts from the clock arrival at one register of its
+clock, given as ``-reference_pin``. A single number cannot stand for that
+arrival, which is 1.92 ns at slow and 0.82 ns at fast for PCLK. The register
+is chosen with all three corners loaded, where sign-off chooses one for each
+corner.
+
+Read-back
+---------
+
+The LEF and the GDS agree on the bounding box (2,350.08 x 1,468.8 um), the
+outline (one polygon of 2,991,557.8 um2 in both) and all 283 signal pins by
+name, layer and rectangle (199 on Metal2, 84 on Metal3). The LEF has 50
+``VDD`` and 49 ``VSS`` shapes, all on TopMetal2.
+
+The logic netlist, the SPEF and the standalone SDC of each mode were timed in a
+fresh sta session for each mode and corner. Setup and hold count register and
+port endpoints together. The check allows 2 %.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+     - hold TNS (ns)
+   * - func
+     - slow
+     - -1.888109 (sign-off -1.888109)
+     - -20.2688 (-20.27)
+     - +0.012915 (+0.012915)
+     - 0 (0)
+   * - func
+     - typical
+     - +2.024650 (+2.024650)
+     - 0 (0)
+     - -0.005494 (-0.005494)
+     - -0.005494 (-0.005494)
+   * - func
+     - fast
+     - +2.968684 (+2.968648)
+     - 0 (0)
+     - -0.015409 (-0.015409)
+     - -0.060594 (-0.06059)
+   * - shift
+     - slow
+     - +18.446441 (+18.446441)
+     - 0 (0)
+     - +0.012892 (+0.012892)
+     - 0 (0)
+   * - shift
+     - typical
+     - +20.254213 (+20.254221)
+     - 0 (0)
+     - -0.005524 (-0.005524)
+     - -0.005524 (-0.005524)
+   * - shift
+     - fast
+     - +21.222146 (+21.230697)
+     - 0 (0)
+     - -0.057282 (-0.057282)
+     - -0.11775 (-0.1177)
+
+The largest difference is 0.04 % (``shift`` setup at fast), on a port path
+timed from a different reference register. All three SPEF files equal
+sign-off's apart from the date line (compared with ``cmp`` outside make).
+
+Each Liberty model loads in sta under a top level with the slice's ports and
+carries 137 clock-to-output, 143 setup, 127 hold and 8 clock insertion arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - slow
+     - typical
+     - fast
+   * - ``oclk`` to ``drv_valid`` (ns)
+     - 1.8488
+     - 1.2377
+     - 0.8723
+   * - ``pix_valid`` setup to ``pclk`` (ns)
+     - 0.0561
+     - -0.0498
+     - -0.0915
+
+Antenna diodes in the netlist
+-----------------------------
+
+A first netlist without the antenna diodes could not be timed with the SPEF.
+The extracted RC trees of the nets to the SRAM pins run through the diode pins,
+so the timer dropped the segments beyond them and reported 106 drivers as
+partially annotated. Hold then came out at -0.150 ns at slow (sign-off +0.013)
+and -0.097 ns at fast (sign-off -0.015). The diodes were kept in
+``odp_slice.v``, which then matches sign-off at every corner as above. Only fill
+cells are left out of it. The diode has a model in the kit's Verilog library,
+so the netlist also serves for simulation.
+
+Failures on bad inputs
+----------------------
+
+Each check was run once on a bad input, kept in ``build/h3_bad`` and not
+committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - result
+   * - ``pix_valid`` moved by 0.42 um in the LEF of ``build/views``, then ``make views``
+     - make fails: ``FAIL pin pix_valid``, 1 difference
+   * - LEF with the rectangle instead of the notched outline
+     - 13 differences (outline, 12 obstructions in the notch)
+   * - LEF with ``pix_valid`` on Metal4
+     - 2 differences
+   * - sign-off report with the ``func`` slow setup WNS 5 % off, then ``make views``
+     - make fails: 4.76 % against 2 %
+   * - sign-off report naming another database, then ``make views``
+     - make fails on the digest
+   * - default ``VIEWS_SIGNOFF`` (``build/signoff/full``, a run of database ``af9dab1c9518``)
+     - make fails on the digest
+   * - database digest changed after the views were started
+     - the check stops
+   * - netlist without the antenna diodes
+     - 6 failures (annotation and hold at slow and fast)
+   * - truncated fast Liberty model
+     - sta stops with a syntax error
+   * - models passed in the order fast, typical, slow
+     - fails on the order of the clock-to-output delays
+
+Not done
+--------
+
+The Liberty models are written for ``func`` only, and they were not used to
+time a chip or compared with the flat netlist at the ports. The LEF was read by
+OpenROAD ``read_lef`` once outside make (one macro, 285 pins, 12 polygon
+obstructions) and was not used for a chip placement or DRC. The supply pins are
+compared with the GDS by layer only. The views are of route-3, which is not
+signed off, and none is released. ``make views`` with the default sign-off
+folder fails until the whole sign-off run is repeated on the final database.
