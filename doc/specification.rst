@@ -275,15 +275,19 @@ therefore leaves 47 cycles from the window's last pixel to the output FIFO.
    * - stage
      - cycles at 2, 3 and 4 iterations
    * - input register, line buffer alignment, luminance and 3 x 3 maximum
-     - 8
+     - 9
    * - solver iterations, 7 each
      - 14, 21, 28
    * - drive packing and FIFO write
      - 2
    * - total
-     - 24, 31, 38
+     - 25, 32, 39
    * - margin to 47
-     - 23, 16, 9
+     - 22, 15, 8
+
+The filter registers each line-buffer pair's pixel at its channel mouth before
+the luminance and the selection between the pairs, because the two mouths are
+400 um apart (9 cycles in all; 8 at RTL freeze).
 
 The final prediction runs beside the drive packing and feeds only the
 writeback.

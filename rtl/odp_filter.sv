@@ -345,6 +345,7 @@ module odp_filter (
 
   // buffered lines: r-1 in the pair of the other parity, r-2 in the own pair
   logic [29:0] pair_pixel [2];
+  logic [29:0] pair_held [2];
   logic [9:0]  pair_luma [2];
   logic [29:0] previous_rgb;
   logic [9:0]  previous_luma;
@@ -358,16 +359,35 @@ module odp_filter (
     assign pair_pixel[p] = s3_tag.phase[0] ? half[59:30] : half[29:0];
 
     odp_luminance u_luma (
-      .rgb  (pair_pixel[p]),
+      .rgb  (pair_held[p]),
       .luma (pair_luma[p])
     );
   end
 
+  // Each pair's pixel is registered at its channel mouth. The two channels' mouths are 400 um apart, and the
+  // selection between them with the luminance behind it does not fit one cycle with the wire between.
+  stream_tag_t s4_tag;
+  logic [9:0]  s4_luma;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_held[0] <= '0;
+      pair_held[1] <= '0;
+      s4_tag <= '0;
+      s4_luma <= '0;
+    end else begin
+      pair_held[0] <= pair_pixel[0];
+      pair_held[1] <= pair_pixel[1];
+      s4_tag <= s3_tag;
+      s4_luma <= s3_luma;
+    end
+  end
+
   // row -1 repeats row 0, and the flush line repeats the last row
-  assign previous_rgb = s3_tag.parity ? pair_pixel[0] : pair_pixel[1];
-  assign previous_luma = s3_tag.parity ? pair_luma[0] : pair_luma[1];
-  assign older_luma = s3_tag.older_same ? previous_luma : pair_luma[s3_tag.parity];
-  assign current_luma = s3_tag.flush ? previous_luma : s3_luma;
+  assign previous_rgb = s4_tag.parity ? pair_held[0] : pair_held[1];
+  assign previous_luma = s4_tag.parity ? pair_luma[0] : pair_luma[1];
+  assign older_luma = s4_tag.older_same ? previous_luma : pair_luma[s4_tag.parity];
+  assign current_luma = s4_tag.flush ? previous_luma : s4_luma;
 
   window_tag_t y_tag;
   logic        y_fetch_on;
@@ -385,13 +405,13 @@ module odp_filter (
       y_older <= '0;
       y_rgb <= '0;
     end else begin
-      y_tag.valid <= s3_tag.valid && s3_tag.produce;
-      y_tag.first <= s3_tag.first;
-      y_tag.last <= s3_tag.last;
-      y_tag.row0 <= s3_tag.first && s3_tag.older_same;
-      y_tag.frame_end <= s3_tag.flush && s3_tag.last;
-      y_tag.writeback_on <= s3_tag.writeback_on;
-      y_fetch_on <= s3_tag.fetch_on;
+      y_tag.valid <= s4_tag.valid && s4_tag.produce;
+      y_tag.first <= s4_tag.first;
+      y_tag.last <= s4_tag.last;
+      y_tag.row0 <= s4_tag.first && s4_tag.older_same;
+      y_tag.frame_end <= s4_tag.flush && s4_tag.last;
+      y_tag.writeback_on <= s4_tag.writeback_on;
+      y_fetch_on <= s4_tag.fetch_on;
       y_current <= current_luma;
       y_previous <= previous_luma;
       y_older <= older_luma;
@@ -399,7 +419,7 @@ module odp_filter (
     end
   end
 
-  assign tap_marker_next = s3_tag.valid && s3_tag.produce && s3_tag.first;
+  assign tap_marker_next = s4_tag.valid && s4_tag.produce && s4_tag.first;
   assign tap_valid = y_tag.valid;
   assign tap_marker = y_tag.first;
   assign tap_row0 = y_tag.row0;
