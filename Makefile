@@ -27,10 +27,10 @@ include flow/views.mk
 # the hand-off views of the final database, read back against the sign-off run of that database
 views: views_read_back
 
-# the layout picture in doc/images is made by this target from the placed database
-doc/images/placement.png: $(FLOW_DIR)/7_detail_place.odb
-	$(MAKE) layout_image
-	convert $(FLOW_DIR)/layout.png -resize 640x -colors 64 $@
+# the placement picture in doc/images is drawn by unit from the placed database
+doc/images/placement.png: $(FLOW_DIR)/7_detail_place.odb scripts/placement_picture.py
+	openroad -python -no_init -no_splash -exit scripts/placement_picture.py $< $(FLOW_DIR)/placement.svg
+	convert -font DejaVu-Sans -background white $(FLOW_DIR)/placement.svg -resize 800x -colors 64 $@
 
 doc/images/routed.png: $(FLOW_DIR)/final.png
 	convert $(FLOW_DIR)/final.png -resize 640x -colors 64 $@

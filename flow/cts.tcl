@@ -45,6 +45,34 @@ proc pin_location {iterm} {
   return [list $x $y]
 }
 
+# Wire length between two points, with the detour around a strip that lies across a vertical run: strips
+# block Metal1 to Metal4, so such a wire goes round the nearer end of the strip. The tree builder does not
+# see the strips.
+set strips {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    set box [$inst getBBox]
+    lappend strips [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc route_distance {x1 y1 x2 y2} {
+  global strips
+  set distance [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+  set low [expr {min($y1, $y2)}]
+  set high [expr {max($y1, $y2)}]
+  set left [expr {min($x1, $x2)}]
+  set right [expr {max($x1, $x2)}]
+  set detour 0
+  foreach strip $strips {
+    lassign $strip x0 y0 x3 y3
+    if {$y0 >= $low && $y3 <= $high && $x0 < $left && $right < $x3} {
+      set detour [expr {max($detour, 2 * min($left - $x0, $x3 - $right))}]
+    }
+  }
+  return [expr {$distance + $detour}]
+}
+
 # each sram joins the nearest leaf with room under the fanout limit
 set handle [open $reports/sram_clocks.txt w]
 foreach entry $sram_clocks {
@@ -79,7 +107,92 @@ foreach entry $sram_clocks {
 }
 close $handle
 
+# A register that the tree hangs on a branch net across a strip, or far from its driver, moves to the
+# nearest leaf with room: such a pin saw 255 ps of clock slew against the 150 ps limit on the first routed pass.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# the net above the tree's buffers: a clock mux, a clock gate or a port; a register keeps its root
+proc clock_root {net} {
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_* [$net getName]]} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver ne ""} {
+    lappend leaves [list $net [clock_root $net] {*}[pin_location $driver]]
+  }
+}
+
+set far_limit [ord::microns_to_dbu 200.0]
+set handle [open $reports/clock_sinks_moved.txt w]
+set moved 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    continue
+  }
+  set root [clock_root $net]
+  lassign [pin_location $driver] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [pin_location $iterm] x y
+    set distance [route_distance $driver_x $driver_y $x $y]
+    if {$distance <= $far_limit} {
+      continue
+    }
+    set best ""
+    foreach leaf $leaves {
+      lassign $leaf leaf_net leaf_root leaf_x leaf_y
+      if {$leaf_net eq $net || $leaf_root ne $root || [llength [$leaf_net getITerms]] > 8} {
+        continue
+      }
+      set candidate [route_distance $leaf_x $leaf_y $x $y]
+      if {$candidate < $distance && ($best eq "" || $candidate < [lindex $best 0])} {
+        set best [list $candidate $leaf_net]
+      }
+    }
+    if {$best eq ""} {
+      puts $handle "[$inst getName] [$net getName] [format %.1f [ord::dbu_to_microns $distance]] no leaf nearer"
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [lindex $best 1]
+    incr moved
+    puts $handle "[$inst getName] [$net getName] [format %.1f [ord::dbu_to_microns $distance]] -> [[lindex $best 1] getName] [format %.1f [ord::dbu_to_microns [lindex $best 0]]]"
+  }
+}
+puts $handle "moved $moved"
+close $handle
+
 # tree buffers legal before the repairs, so that the latencies they see stay
+adopt_cells
 detailed_placement
 
 set_propagated_clock [all_clocks]
@@ -95,7 +208,7 @@ estimate_parasitics -placement
 # Case analysis holds the test inputs constant, which hides their nets from repair. Their fanout is
 # repaired with it lifted, as the shift mode needs the enable's tree anyway.
 unset_case_analysis [get_ports {scan_mode scan_en}]
-repair_design
+without_fences { repair_design }
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
 
 # Synthesis merges the stage flops of a reset controller, so one flop drives its reset across the die.
@@ -154,9 +267,10 @@ foreach inst [$block getInsts] {
 close $handle
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
-repair_timing -hold -hold_margin 0.03
+without_fences { repair_timing -setup -setup_margin 0.1 -repair_tns 100 }
+without_fences { repair_timing -hold -hold_margin 0.03 }
 
+adopt_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $reports/check_placement_cts.txt

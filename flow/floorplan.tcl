@@ -123,7 +123,7 @@ proc edge_pin {name side position} {
 proc place_group {ports side edge from to} {
   set pitch [expr {$side in {west east} ? 0.42 : 0.48}]
   set count [llength $ports]
-  set step [expr {$count > 1 ? ($to - $from) / ($count - 1) : 0.0}]
+  set step [expr {$count > 1 ? double($to - $from) / ($count - 1) : 0.0}]
   set index 0
   foreach port $ports {
     set along [expr {round(($from + $index * $step) / $pitch) * $pitch}]
@@ -140,8 +140,10 @@ proc bus {name width {first 0}} {
   return $bits
 }
 
-# west: pixel input beside the line buffers, clocks and resets in the gap above them, scan beside the fetch pair
-place_group [concat pix_valid pix_line_start pix_frame_start [bus pix_rgb 30]] west 0 200 940
+# west: pixel input level with the line-buffer channels, which lead its wires to the filter at their
+# mouths; clocks and resets in the gap
+# above them, scan beside the fetch pair
+place_group [concat pix_valid pix_line_start pix_frame_start [bus pix_rgb 30]] west 0 320 815
 place_group {pclk_rst_n pclk oclk_rst_n oclk mclk_rst_n mclk rclk_rst_n rclk scan_clk} west 0 950 982
 place_group [concat scan_mode scan_en [bus scan_in 8] [bus scan_out 8]] west 0 1000 1340
 

@@ -22,10 +22,10 @@ FLOW_CTS_BUFFER_DISTANCE ?= 400
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_SCRIPTS=$(FLOW_SCRIPTS) FLOW_TOP=$(FLOW_TOP) FLOW_SDC=$(FLOW_SDC) FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC) \
   FLOW_LAYER_ADJUSTMENT=$(FLOW_LAYER_ADJUSTMENT) FLOW_PLACE_DENSITY=$(FLOW_PLACE_DENSITY) \
   FLOW_CTS_BUFFER_DISTANCE=$(FLOW_CTS_BUFFER_DISTANCE)
-FLOW_COMMON = $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SDC) /opt/signoff/sdc.tcl
+FLOW_COMMON = $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/regions.tcl $(FLOW_SDC) /opt/signoff/sdc.tcl
 FLOW_OPENROAD_SETTINGS = $(FLOW_TOP) $(FLOW_LAYER_ADJUSTMENT) $(FLOW_THREADS)
 
-.PHONY: synth floorplan scan_replace pdn global_place resize detail_place place cts shift_hold global_route detail_route fill final \
+.PHONY: synth floorplan scan_replace pdn global_place resize detail_place place cts shift_hold global_route detail_route eco fill final \
   check_floorplan layout_image flow_clean flow_force
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -41,6 +41,7 @@ shift_hold: $(FLOW_DIR)/9_shift_hold.odb
 global_route: $(FLOW_DIR)/10_global_route.odb
 detail_route: $(FLOW_DIR)/11_detail_route.odb
 fill: $(FLOW_DIR)/12_fill.odb
+eco: $(FLOW_DIR)/13_eco.odb
 final: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
 
 # A stage reruns only when the content of its inputs or its settings changes: its signature file is
@@ -51,10 +52,10 @@ define flow_signature
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Runs a stage's script and keeps its log. $(1) is the script, $(2) the stage.
+# Runs a stage's script and keeps its log. $(1) is the script, $(2) the log's name, $(3) more settings.
 define flow_openroad
 	@mkdir -p $(FLOW_DIR)/logs
-	$(FLOW_ENV) openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) $(FLOW_SCRIPTS)/$(1) \
+	$(FLOW_ENV) $(3) openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) $(FLOW_SCRIPTS)/$(1) \
 	  > $(FLOW_DIR)/logs/$(2).log 2>&1 || { tail -20 $(FLOW_DIR)/logs/$(2).log; exit 1; }
 endef
 
@@ -133,14 +134,30 @@ $(FLOW_DIR)/11_detail_route.odb: $(FLOW_DIR)/11_detail_route.sig
 	$(call flow_openroad,detail_route.tcl,11_detail_route)
 	@cat $(FLOW_DIR)/reports/11_detail_route.txt
 
-# fill also writes final.odb, final.def and final.v
 $(FLOW_DIR)/12_fill.sig: $(FLOW_DIR)/11_detail_route.odb $(FLOW_SCRIPTS)/fill.tcl $(FLOW_COMMON) flow_force
 	$(call flow_signature,$(FLOW_OPENROAD_SETTINGS))
 
 $(FLOW_DIR)/12_fill.odb: $(FLOW_DIR)/12_fill.sig
 	$(call flow_openroad,fill.tcl,12_fill)
 
-$(FLOW_DIR)/final.sig: $(FLOW_DIR)/12_fill.odb $(FLOW_SCRIPTS)/stream.py $(FLOW_SCRIPTS)/final_image.tcl flow_force
+# The ECO repairs shift-mode hold, then slew, load, setup and hold in the functional mode, against parasitics
+# extracted from the filled database as sign-off extracts them, routes the nets it touched and fills again.
+# It also writes final.odb, final.def and final.v. Its report compares the extraction before it with one
+# after it, in both modes.
+$(FLOW_DIR)/13_eco.sig: $(FLOW_DIR)/12_fill.odb $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_shift.tcl $(FLOW_SCRIPTS)/eco.tcl \
+  $(FLOW_SCRIPTS)/eco_report.tcl $(FLOW_SHIFT_SDC) $(FLOW_COMMON) flow_force
+	$(call flow_signature,$(FLOW_OPENROAD_SETTINGS))
+
+$(FLOW_DIR)/13_eco.odb: $(FLOW_DIR)/13_eco.sig
+	$(call flow_openroad,extract.tcl,13_extract_before,FLOW_EXTRACT_DB=$(FLOW_DIR)/12_fill.odb FLOW_EXTRACT_SPEF=$(FLOW_DIR)/12_fill.spef)
+	$(call flow_openroad,eco_shift.tcl,13_eco_shift)
+	$(call flow_openroad,eco.tcl,13_eco)
+	$(call flow_openroad,extract.tcl,13_extract_after,FLOW_EXTRACT_DB=$@ FLOW_EXTRACT_SPEF=$(FLOW_DIR)/13_eco.spef)
+	$(call flow_openroad,eco_report.tcl,13_eco_report_func,FLOW_REPORT_MODE=func)
+	$(call flow_openroad,eco_report.tcl,13_eco_report_shift,FLOW_REPORT_MODE=shift)
+	@cat $(FLOW_DIR)/reports/13_eco.txt
+
+$(FLOW_DIR)/final.sig: $(FLOW_DIR)/13_eco.odb $(FLOW_SCRIPTS)/stream.py $(FLOW_SCRIPTS)/final_image.tcl flow_force
 	$(call flow_signature,$(FLOW_TOP))
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.sig

@@ -50,6 +50,7 @@ foreach inst [$block getInsts] {
   }
 }
 global_connect
+adopt_cells
 detailed_placement
 check_placement -verbose -report_file_name $reports/check_placement_diodes.txt
 
@@ -66,14 +67,16 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/congest
 # maximum RC, 12 % above the estimate.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20
+without_fences { repair_design -slew_margin 20 -cap_margin 20 }
 global_route -start_incremental
+adopt_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
-repair_timing -setup -setup_margin 0.2 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+without_fences { repair_timing -setup -setup_margin 0.2 -repair_tns 100 }
+without_fences { repair_timing -hold -hold_margin 0.05 }
 global_route -start_incremental
+adopt_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
 

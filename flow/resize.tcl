@@ -13,9 +13,9 @@ foreach port {scan_mode scan_en} {
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 
-repair_design
+without_fences { repair_design }
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+without_fences { repair_timing -setup -repair_tns 100 }
 
 report_stage 6_resize
 save_stage 6_resize

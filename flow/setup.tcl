@@ -4,6 +4,7 @@ set reports $flow_dir/reports
 file mkdir $reports
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
+source $::env(FLOW_SCRIPTS)/regions.tcl
 
 # The sram views give the read data's max_capacitance in farads (6.4e-14) against a pF unit, which stops
 # the resizer. The flow reads a copy with the limit restated as 0.064 pF.
@@ -26,10 +27,13 @@ proc sram_view {condition} {
 }
 
 # libraries and corners
-proc read_libraries {} {
+proc read_libraries {{corners {slow fast}}} {
   global platform
-  define_corners slow fast
-  foreach corner {slow fast} condition {slow_1p08V_125C fast_1p32V_m40C} sram_condition {slow_1p08V_125C fast_1p32V_m55C} {
+  set conditions {slow {slow_1p08V_125C slow_1p08V_125C} typ {typ_1p20V_25C typ_1p20V_25C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
+  define_corners {*}$corners
+  set ::corners $corners
+  foreach corner $corners {
+    lassign [dict get $conditions $corner] condition sram_condition
     read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$condition.lib
     read_liberty -corner $corner [sram_view $sram_condition]
   }
@@ -124,4 +128,94 @@ proc report_closure {name} {
     }
   }
   close $handle
+}
+
+# parasitics written by extract.tcl, one extraction for every corner as in sign-off
+proc read_routed_parasitics {spef} {
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# worst slack by corner and the electrical violators, for the ECO's before-and-after report
+proc report_routed {handle label} {
+  foreach corner $::corners {
+    # a path end lives only until the next search, so its slack is read at once
+    set slacks {}
+    foreach delay {max min} {
+      set path [lindex [find_timing_paths -corner $corner -path_delay $delay -sort_by_slack -group_path_count 1] 0]
+      lappend slacks [expr {$path eq "" ? "none" : [format %.3f [get_property $path slack]]}]
+    }
+    puts $handle "$label $corner setup [lindex $slacks 0] hold [lindex $slacks 1]"
+  }
+  puts $handle "$label slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]"
+}
+
+# Placement and connectivity before an ECO, so that its routing step can find every net whose pins moved,
+# changed or joined another net
+proc net_key {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+proc write_placement_snapshot {file} {
+  set handle [open $file w]
+  foreach inst [[ord::get_db_block] getInsts] {
+    puts $handle [list inst [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    puts $handle [list net [$net getName] [net_key $net]]
+  }
+  close $handle
+}
+
+# returns the nets to route again and the cells to report as moved to the incremental global router
+proc changed_nets {file} {
+  set block [ord::get_db_block]
+  set insts {}
+  set nets {}
+  set handle [open $file]
+  while {[gets $handle line] >= 0} {
+    if {[lindex $line 0] eq "inst"} {
+      dict set insts [lindex $line 1] [lrange $line 2 end]
+    } else {
+      dict set nets [lindex $line 1] [lindex $line 2]
+    }
+  }
+  close $handle
+  set changed {}
+  set moved {}
+  foreach inst [$block getInsts] {
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    set name [$inst getName]
+    if {[dict exists $insts $name] && [dict get $insts $name] eq $now} {
+      continue
+    }
+    dict set moved $name $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $nets $name] || [dict get $nets $name] ne [net_key $net]} {
+      dict set changed $name $net
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && ![[$inst getMaster] isBlock]} {
+          dict set moved [$inst getName] $inst
+        }
+      }
+    }
+  }
+  return [list [dict values $changed] [dict values $moved]]
 }

@@ -11,8 +11,9 @@ read_sdc $::env(FLOW_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing -hold -hold_margin 0.05
+without_fences { repair_timing -hold -hold_margin 0.05 }
 
+adopt_cells
 detailed_placement
 check_placement -verbose -report_file_name $reports/check_placement_shift.txt
 
