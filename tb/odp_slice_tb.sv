@@ -469,6 +469,10 @@ module odp_slice_tb;
   int  slot_mclk_epoch [MAX_SLOTS];
   int  slot_drv_bad [MAX_SLOTS];
   int  slot_wr_bad [MAX_SLOTS];
+  int  slot_rd_ahead [MAX_SLOTS];
+  real slot_rd_ahead_time [MAX_SLOTS];
+  int  slot_late_row [MAX_SLOTS];
+  int  rd_late_slot = -1;
   bit  lossy_frames = 1'b0;
 
   function automatic int slot_line_pixels(input int s);
@@ -669,6 +673,9 @@ module odp_slice_tb;
     slot_mclk_epoch[s] = domain_epoch[M];
     slot_drv_bad[s] = 0;
     slot_wr_bad[s] = 0;
+    slot_rd_ahead[s] = 0;
+    slot_rd_ahead_time[s] = 1.0e18;
+    slot_late_row[s] = (s == rd_late_slot) ? frame_rows[v] - 1 : -1;
     return s;
   endfunction
 
@@ -799,6 +806,18 @@ module odp_slice_tb;
     idle_pixels(2 * line_period_measured - width + vgap_extra - 1);
   endtask
 
+  // a line beyond FRAME_ROWS, in the vertical blanking after a frame
+  task automatic extra_line();
+    for (int x = 0; x < line_pixels; x++) begin
+      @(negedge pclk);
+      pix_valid = 1'b1;
+      pix_rgb = 30'($urandom);
+      pix_line_start = (x == 0);
+      pix_frame_start = 1'b0;
+    end
+    idle_pixels(2 * (line_pixels + hblank));
+  endtask
+
   // random start state
   bit random_phase = 1'b0;
 
@@ -818,13 +837,19 @@ module odp_slice_tb;
     random_phase = 1'b0;
   endtask
 
-  // state read stream, a frame's words from its frame start on
+  // state read stream, a frame's words from its frame start on. With frames
+  // in rd_plan the memory goes on to the next planned frame as soon as the
+  // current one is taken, ahead of that frame's start.
   int  rd_next_slot = -1;
   int  rd_slot = -1;
   int  rd_index = 0;
   bit  rd_holding = 1'b0;
   int  rd_gap_pct = 0;
   int  rd_taken = 0;
+  int  rd_plan [$];
+  int  rd_ahead_v = -1;
+  int  rd_ahead_index = 0;
+  real rd_ahead_time = 0.0;
 
   // a reset since the slot's frame start closes the port once the slice has seen it
   function automatic bit rd_allowed_for(input int s, input real t);
@@ -833,6 +858,12 @@ module odp_slice_tb;
     if (slot_pclk_epoch[s] != domain_epoch[P] && t >= quiet_from[P]) return 1'b0;
     if (slot_mclk_epoch[s] != domain_epoch[M] && t >= quiet_from[M]) return 1'b0;
     return 1'b1;
+  endfunction
+
+  // a late row is offered from 16 cycles after the flush line, when its swap has passed
+  function automatic bit rd_late_due(input int s, input real t);
+    return slot_last_line[s] > slot_start[s]
+           && t >= slot_last_line[s] + (2 * slot_line_pixels(s) + hblank + 16) * pclk_period;
   endfunction
 
   always @(negedge mclk) begin
@@ -853,7 +884,24 @@ module odp_slice_tb;
       rd_index = 0;
       rd_filler = 1'b0;
       rd_filler_from = 1.0e18;
-      rd_holding = 1'b0;
+      if (rd_ahead_v >= 0) begin
+        if (slot_v[rd_slot] != rd_ahead_v) begin
+          fatal($sformatf("bench: slot %0d shows vector frame %0d, but the read stream went ahead with frame %0d",
+                          rd_slot, slot_v[rd_slot], rd_ahead_v));
+        end
+        rd_index = rd_ahead_index;
+        slot_rd_ahead[rd_slot] = rd_ahead_index;
+        slot_rd_ahead_time[rd_slot] = rd_ahead_time;
+        rd_ahead_v = -1;
+      end else begin
+        rd_holding = 1'b0;
+        if (rd_plan.size() > 0 && rd_plan[0] == slot_v[rd_slot]) void'(rd_plan.pop_front());
+      end
+    end
+    if (!rd_filler && !random_phase && rd_ahead_v < 0 && rd_plan.size() > 0
+        && rd_slot >= 0 && rd_index >= slot_words(rd_slot)) begin
+      rd_ahead_v = rd_plan.pop_front();
+      rd_ahead_index = 0;
     end
     if (rd_filler || random_phase) begin
       if (!rd_holding) begin
@@ -864,7 +912,10 @@ module odp_slice_tb;
       rd_holding = 1'b1;
     end else if (rd_slot >= 0 && rd_index < slot_words(rd_slot)) begin
       if (!rd_holding) begin
-        if (rd_gap_pct > 0 && int'($urandom_range(99, 0)) < rd_gap_pct) begin
+        if (rd_index / slot_groups[rd_slot] == slot_late_row[rd_slot] && !rd_late_due(rd_slot, t)) begin
+          rd_valid = 1'b0;
+          rd_first = 1'b0;
+        end else if (rd_gap_pct > 0 && int'($urandom_range(99, 0)) < rd_gap_pct) begin
           rd_valid = 1'b0;
           rd_first = 1'b0;
           rd_data = {$urandom, $urandom};
@@ -874,6 +925,13 @@ module odp_slice_tb;
           rd_first = (rd_index == 0);
           rd_holding = 1'b1;
         end
+      end
+    end else if (rd_ahead_v >= 0 && rd_ahead_index < frame_rows[rd_ahead_v] * frame_groups[rd_ahead_v]) begin
+      if (!rd_holding) begin
+        rd_valid = 1'b1;
+        rd_data = rd_mem[frame_word_base[rd_ahead_v] + rd_ahead_index];
+        rd_first = (rd_ahead_index == 0);
+        rd_holding = 1'b1;
       end
     end else begin
       rd_valid = 1'b0;
@@ -894,7 +952,12 @@ module odp_slice_tb;
       rd_holding = 1'b0;
       rd_taken++;
       if (!rd_filler && !random_phase) begin
-        rd_index++;
+        if (rd_ahead_v >= 0) begin
+          if (rd_ahead_index == 0) rd_ahead_time = t;
+          rd_ahead_index++;
+        end else begin
+          rd_index++;
+        end
       end
     end
   end
@@ -1021,6 +1084,10 @@ module odp_slice_tb;
     end
     if (slot_rowwise[s] && x == 0) begin
       wb_may_fetched = slot_fetched[s];
+      wb_may_settled = 1'b1;
+    end
+    if (r == slot_late_row[s] && x == 0) begin
+      wb_may_fetched = 1'b0;
       wb_may_settled = 1'b1;
     end
     idx = frame_word_base[slot_v[s]] + wb_pos;
@@ -1187,6 +1254,10 @@ module odp_slice_tb;
       end
       if (slot_rowwise[s] && x == 0) begin
         drv_may_fetched = slot_fetched[s];
+        drv_may_settled = 1'b1;
+      end
+      if (r == slot_late_row[s] && x == 0) begin
+        drv_may_fetched = 1'b0;
         drv_may_settled = 1'b1;
       end
       exp_fetched = drv_expect(s, p, 1'b1);
@@ -1583,9 +1654,8 @@ module odp_slice_tb;
   // early in its frame, where a landing before the window would show.
   int table_write_point [5] = '{4, 2, 3, 0, 5};
 
-  task automatic issue_table_write(input int k, input int point);
+  task automatic issue_table_write(input int k, input int point, input int s);
     int kind;
-    int s;
     real t_issue;
     real t_open;
     logic [7:0] a;
@@ -1596,7 +1666,6 @@ module odp_slice_tb;
     if (kind == 5 && k + 1 >= nframes) kind = 4;
     a = table_write_mem[k][23:16];
     d = table_write_mem[k][15:0];
-    s = k;
     if (kind == 5 && (a == A_FRAME_ROWS || a == A_LINE_GROUPS)) begin
       fatal($sformatf("table write %0d changes the geometry after the frame start of the frame that uses it", k));
     end
@@ -1648,7 +1717,7 @@ module odp_slice_tb;
       end
       begin
         for (int k = 0; k < n_table_writes && k < nframes; k++) begin
-          issue_table_write(k, table_write_point[k % 5]);
+          issue_table_write(k, table_write_point[k % 5], k);
         end
       end
     join
@@ -1661,8 +1730,27 @@ module odp_slice_tb;
   // window while the frame's last row is still to be written back
   int geometry_write_point [5] = '{0, 2, 3, 1, 4};
 
+  task automatic geometry_frames(input int first_slot);
+    table_writes_landed = 0;
+    fork
+      begin
+        for (int v = 0; v < nframes; v++) begin
+          send_frame(v);
+        end
+      end
+      begin
+        for (int k = 0; k < n_table_writes && k < nframes; k++) begin
+          issue_table_write(k, geometry_write_point[k % 5], first_slot + k);
+        end
+      end
+    join
+  endtask
+
   task automatic run_geometry();
     int expected_rows;
+    int first_slot;
+    int ahead_min;
+    real t_open;
     start_run("geometry", 200000.0);
     oclk_phase = pclk_period * 0.23;
     hblank = 16;
@@ -1675,22 +1763,51 @@ module odp_slice_tb;
     // at most four words leaves in a burst when wr_ready stays high
     row_count_check = 1'b1;
     row_gap = 8.0 * mclk_period;
+
+    // the same frames a second time, each frame's read stream offered as soon
+    // as the previous frame's words are taken, from the last frame of the
+    // first pass on. Row 0 of a frame in a new LINE_GROUPS then waits in the
+    // read FIFO while the geometry write lands. The last row of the second
+    // pass's frame 2 comes after its swap, so it is settled and sets
+    // FETCH_LATE, and its words must not hold up the next frame's.
+    rd_late_slot = nframes + 2;
     fork
       begin
+        wait (n_slots == nframes);
         for (int v = 0; v < nframes; v++) begin
-          send_frame(v);
+          rd_plan.push_back(v);
         end
       end
-      begin
-        for (int k = 0; k < n_table_writes && k < nframes; k++) begin
-          issue_table_write(k, geometry_write_point[k % 5]);
-        end
-      end
-    join
+    join_none
+    geometry_frames(0);
     drain(3000.0);
     expect_pstatus_clean("PSTATUS after the geometry changes");
+    first_slot = n_slots;
+    ensure_config(0);
+    geometry_frames(first_slot);
+    drain(3000.0);
+    reg_expect(A_PSTATUS, 16'h0001, 16'h000f, "PSTATUS after the second pass with one late row");
+    reg_write_ok(A_PSTATUS, 16'h000f);
+    expect_pstatus_clean("PSTATUS after clearing FETCH_LATE");
     for (int s = 0; s < n_slots; s++) begin
       if (slot_fetched[s] != (s > 0)) fail($sformatf("bench: slot %0d has the wrong state variant", s));
+    end
+
+    // every frame of the second pass fills the read FIFO ahead of its frame
+    // start, and after a LINE_GROUPS change the first word enters before the
+    // window in which the change lands
+    for (int s = first_slot; s < n_slots; s++) begin
+      t_open = slot_last_line[s - 1] + (slot_line_period[s - 1] + slot_line_pixels(s - 1)) * pclk_period;
+      ahead_min = (slot_words(s) < 8) ? slot_words(s) : 8;
+      $display("slot %0d (vector frame %0d, %0d groups after %0d): %0d read words taken ahead of the frame start, the first at %0.1f ns, the flush line before it ends at %0.1f ns",
+               s, slot_v[s], slot_groups[s], slot_groups[s - 1], slot_rd_ahead[s], slot_rd_ahead_time[s], t_open);
+      if (slot_rd_ahead[s] < ahead_min) begin
+        fail($sformatf("slot %0d: the slice took %0d read words ahead of the frame start, fewer than the %0d that its read FIFO holds",
+                       s, slot_rd_ahead[s], ahead_min));
+      end
+      if (slot_groups[s] != slot_groups[s - 1] && slot_rd_ahead_time[s] >= t_open) begin
+        fail($sformatf("bench: the read stream of slot %0d did not go ahead of the window", s));
+      end
     end
 
     // every row but the last one of the final frame
@@ -2096,6 +2213,11 @@ module odp_slice_tb;
     reg_expect(A_STATUS, 16'h0100, 16'h0101, "STATUS after clearing PCLK_LOST");
     send_frame(4);
 
+    // a line beyond FRAME_ROWS sets LINE_ERR, which the datapath reset of the
+    // next loss clears while PCLK is still stopped
+    extra_line();
+    reg_expect(A_STATUS, 16'h0400, 16'h0400, "STATUS.PCLK_ERROR after a line beyond FRAME_ROWS");
+
     // pclk stop after an odd number of handshakes
     if (handshake_count % 2 == 0) reg_write_ok(A_BACK_TABLE + 8'd9, shadow[A_BACK_TABLE + 9]);
     fork
@@ -2108,6 +2230,7 @@ module odp_slice_tb;
         #(pclk_period * ($urandom_range(900, 100) / 1000.0));
         stop_clock(P, 1'b1);
         #(60.0 * oclk_period);
+        reg_expect(A_STATUS, 16'h0001, 16'h0501, "STATUS during a PCLK loss that followed LINE_ERR (PCLK_ERROR must be clear)");
         reg_expect_err(1'b1, A_FRONT_TABLE + 8'd4, old_f ^ 16'h003c, 12, "table write while PCLK is lost");
         #(800.0);
         start_clock(P, 1'b1);
@@ -2115,6 +2238,7 @@ module odp_slice_tb;
     join
     wait_until(unsure_to[P] + 10.0);
     reg_expect(A_FRONT_TABLE + 8'd4, old_f, 16'hffff, "table entry after a PCLK loss that followed an odd number of writes");
+    expect_pstatus_clean("PSTATUS after a PCLK loss that followed LINE_ERR");
     send_frame(7);
 
     // mclk stop inside a frame
