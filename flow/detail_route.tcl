@@ -11,7 +11,7 @@ detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbo
 # Long wires of the final routes can break antenna rules that held at global route: diodes, then a route again.
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  without_fences { repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 }
   detailed_route -output_drc $reports/route_drc.rpt -verbose 1
   incr rounds
 }

@@ -42,7 +42,7 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco.rp
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  without_fences { repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 }
   detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
   incr rounds
 }

@@ -203,9 +203,10 @@ proc adopt_cells {} {
   puts "adopted $adopted cells into fences"
 }
 
-# Repair legalizes what it inserts by itself, with no chance to adopt: a hold buffer that it puts beside an
-# sram pin in mid-channel is then a stranger to the fence, whose ends lie beyond the legalizer's reach
-# (DPL-0036). Repairs run with the fences lifted; the fences come back with their cells and adopt the new ones.
+# Repair legalizes what it inserts by itself, with no chance to adopt: a hold buffer or an antenna diode
+# that it puts beside an sram pin in mid-channel is then a stranger to the fence, whose ends lie beyond the
+# legalizer's reach (DPL-0036). Repairs run with the fences lifted; the fences come back with their cells
+# and adopt the new ones.
 proc without_fences {body} {
   set block [ord::get_db_block]
   set saved {}

@@ -4,7 +4,7 @@ VIEWS_THREADS ?= 4
 VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_ODB := $(FLOW_DIR)/final.odb
 
-# final.gds has the flow built first. final.odb is written by the fill stage and has no rule of its own.
+# final.gds has the flow built first. final.odb is written by the ECO stage and has no rule of its own.
 VIEWS_DATABASE = $(FLOW_DIR)/final.gds $(wildcard $(VIEWS_ODB))
 VIEWS_SETUP = $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/views_setup.tcl
 VIEWS_ENV = FLOW_SCRIPTS=$(FLOW_SCRIPTS) FLOW_TOP=$(FLOW_TOP) FLOW_DIR=$(VIEWS_DIR)/work VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(VIEWS_ODB)
