@@ -1,58 +1,219 @@
 Function checks: bench, coverage and mutants
 ============================================
 
-``signoff run signoff/odp_slice.toml --only lock,design,bench,coverage,mutants``
-on the RTL of commit 3816c8e (bench of the same commit):
+``signoff run signoff/odp_slice.toml --only lock,design,bench,coverage,mutants -j 4``
+was run twice. The first run is on commit 2b3e5d1, whose RTL carries commits
+d2f9a94 (writeback drain length), 77f29a9 (one stage flop per region) and
+3349423 (fetch of row 0). The second is on commit fbf2e05, with the bench of
+that commit and the RTL of commit a2c107c, which adds a register stage in the
+filter. Both runs passed all five checks and ended in SIGNOFF PARTIAL, since
+the other checks were not run.
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - result
+     - commit 2b3e5d1
+     - commit fbf2e05
    * - bench
-     - 11 runs pass, 2.2 s together; ``line_cycles`` 960,
+     - 12 runs pass, 1.79 s together; ``line_cycles`` 960,
        ``latency_excess_cycles`` 29
-   * - coverage
-     - lines 99.26 %, branches 98.59 %
+     - 12 runs pass, 1.94 s together; ``line_cycles`` 960,
+       ``latency_excess_cycles`` 30
+   * - coverage, lines
+     - 99.27 % (820 of 826)
+     - 99.28 % (831 of 837)
+   * - coverage, branches
+     - 98.61 % (354 of 359)
+     - 98.62 % (356 of 361)
    * - mutants, all modules
-     - 28 of 30 caught (93.3 %), one proved equivalent
+     - 27 of 30 caught (90 %), one proved equivalent
+     - 27 of 30 caught (90 %), one proved equivalent
    * - mutants, control logic
+     - 17 of 20 caught (85 %)
      - 18 of 20 caught (90 %)
+   * - survivors
+     - 9, 14, 23, 92, 104, 109
+     - 9, 14, 23, 92, 104
 
-The first draw, on commit 1435080, left six survivors. Two got better tests:
+The draw was the same in both runs. The latency figure rose by one cycle with
+the filter register of commit a2c107c, not with the bench: the bench of
+commit fbf2e05 gives 29 on the RTL of commit 77f29a9 and 30 on that of
+a2c107c. The lines and branches left uncovered are in the same places in both
+runs: the filter's gap branch and the saturation of its line-period counter,
+the low and high clamps of the prediction, and the handshake's refusal while
+the datapath is down.
 
-- ``u_oclk_reset.u_reset_sync.sync`` never reset: the ``resets`` run now asserts
-  ``oclk_rst_n`` just after an OCLK edge with a word on the port and requires
-  ``drv_valid`` low before the next edge.
-- ``land`` stuck at 1 in the configuration-write decode of the PCLK registers:
-  the ``tables`` run now issues a configuration write early in a frame, and the
-  frame's drive words show whether it landed before the window.
+Row 0 of the next frame
+-----------------------
 
-Four survive. Each was applied by hand to a scratch copy of the RTL and passed
-all eleven runs, and the reasoning below says why no port shows it. They are
-listed here as weaknesses of the tests, not as proofs.
+Commit 3349423 holds the words of a frame's row 0 in the read FIFO from the
+last row's swap until the frame start, so that they are counted in the
+geometry of their own frame. The bench delivered each frame's read stream only
+from its frame start, so the hold was never needed, and the bench of commit
+2b3e5d1 passes all twelve runs on the RTL of 77f29a9, where the hold does not
+exist.
+
+The ``geometry`` run now plays its six frames a second time, with the memory
+model going on to the next frame's read words as soon as the current frame's
+words are taken. Row 0 of each frame is then offered during the last row of
+the frame before, ahead of the window in which the geometry write lands. Every
+drive and state word is still compared with the model in its frame's
+geometry, and the run also requires at least eight read words, the depth of
+the read FIFO, to be taken ahead of each frame start of the second pass. The
+last row of that pass's frame 2 is delivered 16 cycles after the flush line,
+after its swap. It must be settled and set ``FETCH_LATE``, and its late words
+must not hold up the next frame's. The first pass is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - bench of 2b3e5d1, run ``geometry``
+     - bench of fbf2e05, run ``geometry``
+   * - commit 77f29a9, no hold
+     - pass
+     - fail, 248 checks
+   * - commit 3349423 with ``row0_held`` tied to 0, in a scratch copy
+     - not run
+     - fail, 248 checks
+   * - commit 3349423 or a2c107c, with the hold
+     - pass
+     - pass
+
+Both RTL without the hold pass the first pass and the other eleven runs, and
+fail the second pass in every frame after the first ``LINE_GROUPS`` change
+(slots 7 to 11), the same for seeds 1 to 8. With the hold, the ``geometry`` and
+``clock_stops`` runs pass for seeds 1 to 30. On the RTL of 77f29a9::
+
+  BENCH FAIL at 38576.29 ns: drive mismatch in slot 7 (vector frame 1) row 1 column 4: got c57e000000, expected fetched b6fe000000 (other variant c8fe000000)
+  slot 7 (vector frame 1, fetched): 15 of 32 drive words and 6 of 8 writeback words wrong
+  slot 9 (vector frame 3, fetched): 67 of 72 drive words and 18 of 18 writeback words wrong
+  BENCH FAIL: 248 checks failed in run geometry
+
+Read words taken ahead of each frame start in the second pass, seed 1055:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot (frame, groups)
+     - RTL of 77f29a9
+     - RTL of a2c107c
+   * - 6 (0, 4 after 4)
+     - 13
+     - 9
+   * - 7 (1, 2 after 4)
+     - 8
+     - 8, the whole frame
+   * - 8 (2, 3 after 2)
+     - 12
+     - 9
+   * - 9 (3, 3 after 3, after the late row)
+     - 18
+     - 9
+   * - 10 (4, 3 after 3)
+     - 9
+     - 9
+   * - 11 (5, 4 after 3)
+     - 12
+     - 9
+
+Without the hold the fetch fills row 0 at once in the old ``LINE_GROUPS`` and
+lets the next rows in behind it. With the hold the FIFO fills and stops.
+
+Survivors
+---------
+
+The first run left six survivors. Two got better tests:
+
+- 109, ``word_row == 12'd0`` stuck at 1 in ``row0_held``, holds every word
+  from the last row's swap to the frame start, not only row 0. The late words
+  of the last row then occupy the read FIFO until the frame start instead of
+  being dropped at once. Caught by the ``geometry`` run, which sees 7 words
+  taken ahead of the frame after the late row, against at least 8.
+- 14, a PCLK stage flop without its asynchronous reset. The ``clock_stops``
+  run now sets ``LINE_ERR`` before a PCLK loss and requires ``PCLK_ERROR`` to
+  read 0 during the loss, because ``PSTATUS`` is cleared by the datapath
+  reset. Applied by hand to all six stage flops, or to the filter's alone, the
+  mutant fails that check (``STATUS`` reads 0x0601). The drawn mutant is the
+  stage flop of iteration 1, which the check does not reach, and it survives.
+
+Five survive. Each of the four older ones was applied by hand to a scratch
+copy of the RTL on commit 3816c8e and passed the eleven runs of that time,
+and the reasoning below says why no port shows any of them. They are listed
+here as weaknesses of the tests, not as proofs.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - why no port shows it
-   * - read enable of ``u_fetch_ram_0`` stuck at 1
+   * - 9, read enable of ``u_fetch_ram_0`` stuck at 1
      - the SRAM then copies write data to its output during a fill write, but
        the decoder reads the other half then, and the first read after each
        swap reloads the output before it is used
-   * - PCLK copy of the handshake's RCLK-end ready stuck at 1
+   * - 14, stage flop of iteration 1 in ``u_pclk_reset`` never reset
+     - the flop still follows the release flop one PCLK edge later, while the
+       iteration after it and the output are already in reset, and it leaves
+       reset with the other regions. During a PCLK loss nothing in the region
+       is clocked, and the first edge after the return clears it, 262 cycles
+       before the release
+   * - 23, PCLK copy of the handshake's RCLK-end ready stuck at 1
      - both ends reset together, and the RCLK end raises its first request only
        after seeing the PCLK end up, which is after this flag would have risen
-   * - PCLK monitor's timeout counter never reset
+   * - 92, PCLK monitor's timeout counter never reset
      - while OCLK is in reset the monitor's copy of the port reset is low, which
        clears the counter on every OCLK edge of the 258-cycle release
-   * - writeback RAM written in every cycle of its write half
+   * - 104, writeback RAM written in every cycle of its write half
      - the extra writes hit the group being assembled, which is rewritten at its
        fourth pixel, or the address past the row, which is never drained
 
-Found while reading the writeback for the last of these: the drain uses the
-live ``LINE_GROUPS``, and a frame's last row leaves after a ``LINE_GROUPS``
-write has landed in the blanking window. A geometry change between frames
-therefore sends that row with the new length. No test covers a geometry change
-between frames; the item is open.
+The drain of the writeback used the live ``LINE_GROUPS``, so a geometry
+change between frames sent the previous frame's last row with the new length.
+Commit d2f9a94 fixed it, and the ``geometry`` run covers it (record Geometry
+change between frames).
+
+Checks seen to fail
+-------------------
+
+Each new check was run once on a bad input, in a scratch copy of the bench or
+the RTL, and failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - first read word before the window after a ``LINE_GROUPS`` change
+     - late row moved to frame 0 of the second pass, so that frame 1's words
+       queue behind it
+     - ``bench: the read stream of slot 7 did not go ahead of the window``
+   * - at least eight words taken ahead of a frame start
+     - mutant 109 by hand
+     - ``slot 9: the slice took 7 read words ahead of the frame start, fewer
+       than the 8 that its read FIFO holds``
+   * - late row settled, ``FETCH_LATE`` set
+     - late row delivered on time
+     - drive and writeback mismatch in row 3 of slot 8, ``PSTATUS`` reads
+       0x0700
+   * - ``PCLK_ERROR`` set by a line beyond ``FRAME_ROWS``
+     - no extra line
+     - ``STATUS`` reads 0x0300
+   * - ``PCLK_ERROR`` clear during a PCLK loss
+     - stage flops of ``u_pclk_reset`` without reset, all six or the filter's
+     - ``STATUS`` reads 0x0601
+   * - ``PSTATUS`` clear after a PCLK loss
+     - ``PSTATUS`` on the configuration reset
+     - ``PSTATUS`` reads 0x0108
+
+Not run
+-------
+
+- Gate-level simulation and the restart simulation with this bench. The
+  restart simulation has its own bench, and it never offers a read stream
+  ahead of a frame start.
+- A read stream ahead of the frame start together with a reset or a clock
+  stop, and a late row other than the last.
+- Mutant 14 in the other stage flops of ``u_pclk_reset`` was not applied by
+  hand.
