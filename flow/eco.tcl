@@ -5,13 +5,15 @@ source $::env(FLOW_SCRIPTS)/setup.tcl
 # extracted as sign-off extracts them, at the slow, typical and fast corners. The typical corner counts
 # because the srams' input slew limit is lowest there relative to the slew seen.
 read_libraries {slow typ fast}
-read_db $flow_dir/13_eco_shift.odb
+set eco_in $::env(FLOW_ECO_IN)
+set eco_out $::env(FLOW_ECO_OUT)
+read_db $flow_dir/${eco_out}_shift.odb
 set_flow_options
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-read_routed_parasitics $flow_dir/12_fill.spef
+read_routed_parasitics $flow_dir/$eco_in.spef
 
-set handle [open $reports/13_eco.txt a]
+set handle [open $reports/$eco_out.txt a]
 report_routed $handle "before func"
 
 global_route -start_incremental
@@ -22,11 +24,11 @@ without_fences { repair_timing -hold -hold_margin 0.04 }
 
 adopt_cells
 detailed_placement
-check_placement -verbose -report_file_name $reports/check_placement_eco.txt
+check_placement -verbose -report_file_name $reports/check_placement_$eco_out.txt
 
 # every net whose pins changed in either half loses its wires and is routed again
 # The cells that the shift half moved are moved again in place, so that the incremental router sees them.
-lassign [changed_nets $flow_dir/eco_snapshot.txt] nets moved
+lassign [changed_nets $flow_dir/${eco_out}_snapshot.txt] nets moved
 foreach net $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -37,18 +39,18 @@ foreach inst $moved {
   $inst setLocation {*}[$inst getLocation]
 }
 puts $handle "nets routed again [llength $nets]"
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion_$eco_out.rpt
 
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+detailed_route -output_drc $reports/${eco_out}_drc.rpt -verbose 1
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
   without_fences { repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 }
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  detailed_route -output_drc $reports/${eco_out}_drc.rpt -verbose 1
   incr rounds
 }
-check_antennas -report_file $reports/antenna_eco.txt
+check_antennas -report_file $reports/antenna_$eco_out.txt
 
-set drc [open $reports/eco_drc.rpt]
+set drc [open $reports/${eco_out}_drc.rpt]
 puts $handle "router violations [regexp -all -line {^violation type} [read $drc]]"
 close $drc
 
@@ -56,8 +58,8 @@ close $handle
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-check_placement -verbose -report_file_name $reports/check_placement_eco_fill.txt
-save_stage 13_eco
+check_placement -verbose -report_file_name $reports/check_placement_${eco_out}_fill.txt
+save_stage $eco_out
 
 # written before any extraction, which drops the router's patches
 write_db $flow_dir/final.odb

@@ -4,12 +4,13 @@ source $::env(FLOW_SCRIPTS)/setup.tcl
 # the ECO's result against its own extraction, in each mode
 set mode $::env(FLOW_REPORT_MODE)
 read_libraries {slow typ fast}
-read_db $flow_dir/13_eco.odb
+set eco_out $::env(FLOW_ECO_OUT)
+read_db $flow_dir/$eco_out.odb
 set_flow_options
 read_sdc [expr {$mode eq "func" ? $::env(FLOW_SDC) : $::env(FLOW_SHIFT_SDC)}]
 set_propagated_clock [all_clocks]
-read_routed_parasitics $flow_dir/13_eco.spef
+read_routed_parasitics $flow_dir/$eco_out.spef
 
-set handle [open $reports/13_eco.txt a]
+set handle [open $reports/$eco_out.txt a]
 report_routed $handle "after $mode"
 close $handle

@@ -41,7 +41,7 @@ shift_hold: $(FLOW_DIR)/9_shift_hold.odb
 global_route: $(FLOW_DIR)/10_global_route.odb
 detail_route: $(FLOW_DIR)/11_detail_route.odb
 fill: $(FLOW_DIR)/12_fill.odb
-eco: $(FLOW_DIR)/13_eco.odb
+eco: $(FLOW_DIR)/14_eco.odb
 final: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
 
 # A stage reruns only when the content of its inputs or its settings changes: its signature file is
@@ -140,24 +140,37 @@ $(FLOW_DIR)/12_fill.sig: $(FLOW_DIR)/11_detail_route.odb $(FLOW_SCRIPTS)/fill.tc
 $(FLOW_DIR)/12_fill.odb: $(FLOW_DIR)/12_fill.sig
 	$(call flow_openroad,fill.tcl,12_fill)
 
-# The ECO repairs shift-mode hold, then slew, load, setup and hold in the functional mode, against parasitics
-# extracted from the filled database as sign-off extracts them, routes the nets it touched and fills again.
-# It also writes final.odb, final.def and final.v. Its report compares the extraction before it with one
-# after it, in both modes.
-$(FLOW_DIR)/13_eco.sig: $(FLOW_DIR)/12_fill.odb $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_shift.tcl $(FLOW_SCRIPTS)/eco.tcl \
-  $(FLOW_SCRIPTS)/eco_report.tcl $(FLOW_SHIFT_SDC) $(FLOW_COMMON) flow_force
+# An ECO round repairs shift-mode hold, then slew, load, setup and hold in the functional mode, against
+# parasitics extracted from the filled database as sign-off extracts them, routes the nets it touched and
+# fills again. Its report compares the extraction before it with one after it, in both modes. A round also
+# writes final.odb, final.def and final.v. $(1) is the database read, $(2) the one written.
+define flow_eco
+	$(call flow_openroad,extract.tcl,$(2)_extract_before,FLOW_EXTRACT_DB=$(FLOW_DIR)/$(1).odb FLOW_EXTRACT_SPEF=$(FLOW_DIR)/$(1).spef)
+	$(call flow_openroad,eco_shift.tcl,$(2)_shift,FLOW_ECO_IN=$(1) FLOW_ECO_OUT=$(2))
+	$(call flow_openroad,eco.tcl,$(2),FLOW_ECO_IN=$(1) FLOW_ECO_OUT=$(2))
+	$(call flow_openroad,extract.tcl,$(2)_extract_after,FLOW_EXTRACT_DB=$(FLOW_DIR)/$(2).odb FLOW_EXTRACT_SPEF=$(FLOW_DIR)/$(2).spef)
+	$(call flow_openroad,eco_report.tcl,$(2)_report_func,FLOW_REPORT_MODE=func FLOW_ECO_OUT=$(2))
+	$(call flow_openroad,eco_report.tcl,$(2)_report_shift,FLOW_REPORT_MODE=shift FLOW_ECO_OUT=$(2))
+	@cat $(FLOW_DIR)/reports/$(2).txt
+endef
+
+FLOW_ECO_SCRIPTS = $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_shift.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_report.tcl \
+  $(FLOW_SHIFT_SDC) $(FLOW_COMMON)
+
+# The first round leaves a few items that its own rerouting made; the second takes them.
+$(FLOW_DIR)/13_eco.sig: $(FLOW_DIR)/12_fill.odb $(FLOW_ECO_SCRIPTS) flow_force
 	$(call flow_signature,$(FLOW_OPENROAD_SETTINGS))
 
 $(FLOW_DIR)/13_eco.odb: $(FLOW_DIR)/13_eco.sig
-	$(call flow_openroad,extract.tcl,13_extract_before,FLOW_EXTRACT_DB=$(FLOW_DIR)/12_fill.odb FLOW_EXTRACT_SPEF=$(FLOW_DIR)/12_fill.spef)
-	$(call flow_openroad,eco_shift.tcl,13_eco_shift)
-	$(call flow_openroad,eco.tcl,13_eco)
-	$(call flow_openroad,extract.tcl,13_extract_after,FLOW_EXTRACT_DB=$@ FLOW_EXTRACT_SPEF=$(FLOW_DIR)/13_eco.spef)
-	$(call flow_openroad,eco_report.tcl,13_eco_report_func,FLOW_REPORT_MODE=func)
-	$(call flow_openroad,eco_report.tcl,13_eco_report_shift,FLOW_REPORT_MODE=shift)
-	@cat $(FLOW_DIR)/reports/13_eco.txt
+	$(call flow_eco,12_fill,13_eco)
 
-$(FLOW_DIR)/final.sig: $(FLOW_DIR)/13_eco.odb $(FLOW_SCRIPTS)/stream.py $(FLOW_SCRIPTS)/final_image.tcl flow_force
+$(FLOW_DIR)/14_eco.sig: $(FLOW_DIR)/13_eco.odb $(FLOW_ECO_SCRIPTS) flow_force
+	$(call flow_signature,$(FLOW_OPENROAD_SETTINGS))
+
+$(FLOW_DIR)/14_eco.odb: $(FLOW_DIR)/14_eco.sig
+	$(call flow_eco,13_eco,14_eco)
+
+$(FLOW_DIR)/final.sig: $(FLOW_DIR)/14_eco.odb $(FLOW_SCRIPTS)/stream.py $(FLOW_SCRIPTS)/final_image.tcl flow_force
 	$(call flow_signature,$(FLOW_TOP))
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.sig

@@ -81,6 +81,10 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
 
 without_fences { repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 }
+global_route -start_incremental
+adopt_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_antenna.rpt
 check_antennas -report_file $reports/antenna_global_route.txt
 check_placement -verbose -report_file_name $reports/check_placement_antenna.txt
 

@@ -222,15 +222,23 @@ proc without_fences {body} {
     odb::dbRegion_destroy $region
   }
   uplevel 1 $body
+
+  # Repair's own legalization may have moved a cell across a fence's edge, so membership follows the
+  # cells' places now: whatever lies inside a fence joins it, a member moved out leaves it.
   foreach entry $saved {
     lassign $entry name box members
+    lassign $box x0 y0 x1 y1
     set group [fence $name $box]
-    foreach member $members {
-      set inst [$block findInst $member]
-      if {$inst ne "NULL"} {
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || ![$inst isPlaced] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set inst_box [$inst getBBox]
+      set x [expr {([$inst_box xMin] + [$inst_box xMax]) / 2}]
+      set y [expr {([$inst_box yMin] + [$inst_box yMax]) / 2}]
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
         $group addInst $inst
       }
     }
   }
-  adopt_cells
 }
