@@ -118,19 +118,21 @@ proc driver_of {net} {
   return ""
 }
 
-# the net above the tree's buffers: a clock mux, a clock gate or a port; a register keeps its root
+# The net that a tree was built from: the first net above the tree builder's own nets. The register tree
+# and the clock gates' tree of one clock are different roots, with different insertion delays.
 proc clock_root {net} {
-  while {1} {
+  while {[string match clknet_* [$net getName]]} {
     set driver [driver_of $net]
     if {$driver eq ""} {
-      return [$net getName]
+      break
     }
     set inst [$driver getInst]
     if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
-      return [$net getName]
+      break
     }
     set net [[$inst findITerm A] getNet]
   }
+  return [$net getName]
 }
 
 set leaves {}
@@ -189,6 +191,50 @@ foreach net [$block getNets] {
   }
 }
 puts $handle "moved $moved"
+
+# A leaf buffer in a channel can be fed from a branch across a strip, which delays its registers by the
+# detour (0.7 ns on the writeback capture flops of place-5c). It moves to the branch of the same level and
+# root that reaches it by the shortest wire, where there is room.
+set branches {}
+foreach net [$block getNets] {
+  if {[regexp {^clknet_(\d+)_\d+_(_leaf_)?(.*)$} [$net getName] -> level - root] && [driver_of $net] ne ""} {
+    lappend branches [list $net $level $root {*}[pin_location [driver_of $net]]]
+  }
+}
+set moved 0
+foreach leaf $leaves {
+  lassign $leaf net root x y
+  set input [[[driver_of $net] getInst] findITerm A]
+  set parent [$input getNet]
+  if {![regexp {^clknet_(\d+)_\d+_(_leaf_)?(.*)$} [$parent getName] -> level - parent_root]} {
+    continue
+  }
+  lassign [pin_location [driver_of $parent]] parent_x parent_y
+  set distance [route_distance $parent_x $parent_y $x $y]
+  if {$distance - abs($parent_x - $x) - abs($parent_y - $y) < $far_limit} {
+    continue
+  }
+  set best ""
+  foreach branch $branches {
+    lassign $branch branch_net branch_level branch_root branch_x branch_y
+    if {$branch_net eq $parent || $branch_level ne $level || $branch_root ne $parent_root || [llength [$branch_net getITerms]] > 8} {
+      continue
+    }
+    set candidate [route_distance $branch_x $branch_y $x $y]
+    if {$candidate < $distance && ($best eq "" || $candidate < [lindex $best 0])} {
+      set best [list $candidate $branch_net]
+    }
+  }
+  if {$best eq ""} {
+    puts $handle "[$net getName] [$parent getName] [format %.1f [ord::dbu_to_microns $distance]] no branch nearer"
+    continue
+  }
+  $input disconnect
+  $input connect [lindex $best 1]
+  incr moved
+  puts $handle "[$net getName] [$parent getName] [format %.1f [ord::dbu_to_microns $distance]] -> [[lindex $best 1] getName] [format %.1f [ord::dbu_to_microns [lindex $best 0]]]"
+}
+puts $handle "leaves moved $moved"
 close $handle
 
 # tree buffers legal before the repairs, so that the latencies they see stay
