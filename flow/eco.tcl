@@ -3,7 +3,9 @@ source $::env(FLOW_SCRIPTS)/setup.tcl
 
 # Functional half of the ECO on the routed database: slew, load, setup and hold against parasitics
 # extracted as sign-off extracts them, at the slow, typical and fast corners. The typical corner counts
-# because the srams' input slew limit is lowest there relative to the slew seen.
+# because the srams' input slew limit is lowest there relative to the slew seen. The margins are wide
+# because a repaired net is routed again after the repair has judged it by an estimate: with margins of
+# 10 % two rounds left 9 sram pins over the slew limit and 5 pins over the load limit.
 read_libraries {slow typ fast}
 set eco_in $::env(FLOW_ECO_IN)
 set eco_out $::env(FLOW_ECO_OUT)
@@ -18,8 +20,8 @@ report_routed $handle "before func"
 
 global_route -start_incremental
 
-without_fences { repair_design -slew_margin 10 -cap_margin 10 }
-without_fences { repair_timing -setup -setup_margin 0.05 -repair_tns 100 }
+without_fences { repair_design -slew_margin 30 -cap_margin 30 }
+without_fences { repair_timing -setup -setup_margin 0.1 -repair_tns 100 }
 without_fences { repair_timing -hold -hold_margin 0.04 }
 
 adopt_cells

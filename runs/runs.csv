@@ -7,3 +7,10 @@ place-2,1435080,detail placement,-0.064,-0.610,,,,1532399,two iterations on the 
 place-3,65c16a0,detail placement,0.036,0.000,,,,1532000,two iterations on the fixed outline; utilization 52.8 %
 route-1,fcbfdfb,GDS and whole sign-off run,-1.901,-42.01,-0.470,0,0,1632176,first routed pass; whole signoff run FAIL on slack clocks electrical and record
 route-3,fcbfdfb,GDS and timing and layout checks,-1.888,-20.27,-0.057,0,0,1632176,committed flow with shift-mode hold and repair after global route
+place-4a,2b3e5d1 with channel fences,detail placement,-1.189,-67.86,,,,1541756,frozen RTL; channel fences and a fence for the filter with its input cones; -3.673 ns after the tree
+place-4b,2b3e5d1 with channel fences,detail placement,-5.858,-788.4,,,,,frozen RTL; channel fences and a fence for the filter flops only
+place-4c,2b3e5d1 with channel fences,detail placement,-0.803,-12.50,,,,,frozen RTL; channel fences only; -0.909 ns after the tree; 27 paths through the pair selection
+place-5a,3349423 with channel fences,detail placement,-4.940,-518.7,,,,,RTL with the writeback and reset fixes; channel fences and the filter fence
+place-5b,a2c107c with channel fences,detail placement,-1.843,-34.35,,,,,mouth register; channel fences and the filter fence
+place-5c,a2c107c with channel fences,detail placement,0.010,0.000,,,,1535606,mouth register; channel fences only; +0.140 ns after the tree; utilization 52.9 %
+eco-1,c873402 on route-3's database,ECO round,-0.334,,0.040,0,0,,one ECO round on route-3 (pre-fill extraction): setup -1.119 to -0.334 ns; slew misses 35 to 21; load misses 8 to 2; shift fast hold -0.071 to +0.041 ns
