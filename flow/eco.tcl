@@ -13,7 +13,9 @@ read_db $flow_dir/${eco_out}_shift.odb
 set_flow_options
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-read_routed_parasitics $flow_dir/$eco_in.spef
+foreach corner $::corners {
+  read_spef -corner $corner $flow_dir/$eco_in[expr {$corner eq "typ" ? "" : "_$corner"}].spef
+}
 
 set handle [open $reports/$eco_out.txt a]
 report_routed $handle "before func"

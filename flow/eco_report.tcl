@@ -9,7 +9,9 @@ read_db $flow_dir/$eco_out.odb
 set_flow_options
 read_sdc [expr {$mode eq "func" ? $::env(FLOW_SDC) : $::env(FLOW_SHIFT_SDC)}]
 set_propagated_clock [all_clocks]
-read_routed_parasitics $flow_dir/$eco_out.spef
+foreach corner $::corners {
+  read_spef -corner $corner $flow_dir/$eco_out[expr {$corner eq "typ" ? "" : "_$corner"}].spef
+}
 
 set handle [open $reports/$eco_out.txt a]
 report_routed $handle "after $mode"

@@ -13,7 +13,9 @@ read_db $flow_dir/$eco_in.odb
 set_flow_options
 read_sdc $::env(FLOW_SHIFT_SDC)
 set_propagated_clock [all_clocks]
-read_routed_parasitics $flow_dir/$eco_in.spef
+foreach corner $::corners {
+  read_spef -corner $corner $flow_dir/$eco_in[expr {$corner eq "typ" ? "" : "_$corner"}].spef
+}
 
 # Timing reports after an edit crash the session while the extracted parasitics are loaded, so the
 # result is reported from a new extraction after routing.
