@@ -26,6 +26,10 @@ without_fences { repair_design -slew_margin 30 -cap_margin 30 }
 without_fences { repair_timing -setup -setup_margin 0.1 -repair_tns 100 }
 without_fences { repair_timing -hold -hold_margin 0.04 }
 
+# Hold buffers are weak drivers: the line buffers' write data, which reaches both line pairs, came out of
+# one round at 2.1 ns of slew against 0.6 ns. Slew and load are repaired again behind them.
+without_fences { repair_design -slew_margin 30 -cap_margin 30 }
+
 adopt_cells
 detailed_placement
 check_placement -verbose -report_file_name $reports/check_placement_$eco_out.txt
