@@ -116,3 +116,121 @@ the pair selection and the luminance to ``y_current``, ``y_previous`` and
 ``y_older``, which decided the mouth register. The placement of place-5c is
 doc/images/placement.png: filter flops sit at the east mouths of the
 line-buffer channels, and the channels hold only the fence cells.
+
+The first placements with fences stopped on three tool traps, each fixed in
+flow/regions.tcl: the global placer's own buffering failed on reset nets of
+over 1,000 pins once the channel cells were fixed (RSZ-2008, those nets are now
+left to repair), repair legalized its hold buffers and antenna diodes without
+joining them to a fence (DPL-0036, repairs now run with the fences lifted),
+and a repair's legalization moved fence cells across a fence edge (DPL-0008,
+membership now follows the cells' places after each repair).
+
+Clock tree
+----------
+
+Route-3's seven clock pins at 255 ps (typical, limit 150 ps) were fetch
+registers hung directly on a branch net whose buffer sat in the upper
+line-buffer channel, 380 um below them across two strips. The tree builder
+does not see the strips. After the tree, flow/cts.tcl now moves any register
+that hangs on a net more than 200 um of wire from its driver, counting the
+detour round a strip, to the nearest leaf of the same root with room under the
+fanout limit of 8, and any leaf buffer fed across a strip to the branch of the
+same level and root that reaches it by the shortest wire. A first version
+compared roots through the buffers and so moved a filter register onto the
+clock gates' tree, 0.37 ns early; routed pclk skew on place-5c was 0.974 ns
+(scripts/clock_report.py with its own extraction). With the root fixed and 55
+leaves moved, the estimated skew on place-5c's tree fell from 0.786 to 0.592 ns.
+A sign-off run of the clocks group on route-4 (the routed place-5c) passed 19 of
+19 items, clock slew included.
+
+Sign-off's view of the routed database
+--------------------------------------
+
+The ECO first timed route-4 at -0.049 ns with 9 slew and 5 load misses, where
+sign-off read -0.535 ns with 20 and 16. Both extract with the kit's OpenRCX
+rules and the same via resistances, and the two files differed in one line:
+sign-off writes the slow corner's parasitics with a capacitance unit of
+1.12 pF and the fast corner's with 0.88 pF::
+
+    < *C_UNIT 1 PF
+    ---
+    > *C_UNIT 1.12 PF
+
+The extraction step (flow/extract.tcl) now writes the same scaled copies and
+the ECO reads each corner's own. Its report of route-4 then read setup
+-0.535 ns, fast hold +0.020 ns, 20 slew and 16 load misses, as sign-off did.
+The stages before routing still time with the placement estimate, about 12 %
+light at slow, which is why the ECO margins are wide. The same cause explains
+route-3's gap between the flow's +0.065 ns after global routing and
+sign-off's -1.888 ns, together with the detours.
+
+ECO stage
+---------
+
+flow/eco_shift.tcl and flow/eco.tcl form one round, run twice by make
+(13_eco, 14_eco). A round extracts the filled database, removes the fill,
+repairs shift-mode hold in a session of that mode, then slew, load, setup and
+hold of the functional mode at the slow, typical and fast corners, destroys the
+wires of every net whose pins moved or changed, routes them incrementally,
+repairs antennas, fills again and writes final.odb, final.def and final.v. A
+fresh extraction of the result is timed in both modes for the round's report
+(``reports/13_eco.txt`` and ``reports/14_eco.txt``). No limit, uncertainty,
+derate or exception is changed by it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - slow setup before / after (ns)
+     - hold, worst corner, before / after (ns)
+     - slew misses
+     - load misses
+     - nets routed again
+   * - eco-1, route-3, unscaled parasitics, one round
+     - -1.119 / -0.334
+     - -0.071 / +0.040 (shift fast)
+     - 35 / 21
+     - 8 / 2
+     - 325
+   * - route-4 round 1, unscaled, 10 % margins
+     - -1.575 / -0.025
+     - -0.220 / -0.004 (shift slow)
+     - 37 / 9
+     - 13 / 6
+     - 558
+   * - route-4 round 2, unscaled, 10 % margins
+     - -0.025 / -0.049
+     - -0.004 / +0.044
+     - 9 / 9
+     - 6 / 5
+     - 54
+
+   * - route-4 round 1, scaled, 30 % margins
+     - -2.431 / -0.402
+     - -0.176 / +0.016 (shift slow)
+     - 76 / 17
+     - 35 / 1
+     - 972
+   * - route-4 round 2, scaled, 30 % margins
+     - -0.402 / -0.307
+     - +0.016 / +0.043
+     - 17 / 7
+     - 1 / 1
+     - 263
+   * - route-4 round 3, scaled, every net held to 1 ns of slew
+     - -0.307 / -0.340
+     - +0.043 / -0.031 (fast)
+     - 7 / 16
+     - 1 / 4
+     - 3,714
+
+In every round of route-4 the router ended with 0 violations and no antenna
+fault. After two rounds three endpoints still missed setup, led by
+``u_fetch.fill_ram_write[1]`` (-0.307 ns): its last gate drives 0.23 pF into a
+channel flop at 1.5 ns of slew, and the repair, which judges a changed net by
+the placement estimate, reported the path at +0.089 ns before it was routed
+again. Holding every net to 1 ns of slew in a third round rerouted 3,714 nets
+and made setup, slew and fast hold worse, so it was not kept. The slew misses
+left after round 1 were SRAM write-data pins behind delay cells that the hold
+repair had added; round 1 now repairs slew and load again after its hold
+repair (commit 3639b06).
