@@ -234,3 +234,81 @@ and made setup, slew and fast hold worse, so it was not kept. The slew misses
 left after round 1 were SRAM write-data pins behind delay cells that the hold
 repair had added; round 1 now repairs slew and load again after its hold
 repair (commit 3639b06).
+
+Release run
+-----------
+
+``make signoff`` in a clean checkout (route-5). The checkout was made at
+commit e92d38f and updated to 3639b06 while detailed routing ran, before the
+ECO stage started; the two commits differ only in flow/eco.tcl, which no
+earlier stage reads, so the database is the one that a clean build of 3639b06
+makes. The placement equals place-5c's. Sign-off's verdict::
+
+    SIGNOFF FAIL odp_slice (not signed off): 25 passed; failed: crossings,
+    slack, clocks; open: electrical, record
+
+The clocks group failed only on its pending row, since nothing under it fails
+any more. The ECO rounds of this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - slow setup before / after (ns)
+     - fast hold before / after (ns)
+     - slew misses
+     - load misses
+     - nets routed again
+     - router violations
+   * - 13_eco
+     - -2.085 / -0.277
+     - +0.003 / -0.007
+     - 79 / 24
+     - 34 / 2
+     - 1,207
+     - 36 (shorts to the Metal5 straps over a line strip)
+   * - 14_eco
+     - -0.277 / -1.542
+     - -0.113 (shift) / -0.025
+     - 24 / 18
+     - 2 / 2
+     - 276
+     - 0
+
+The first round's router left 36 shorts on three hold-buffer nets that run
+from the lower line-buffer channel to the upper one, across a strip; the
+second round routed them round the strip's end, which clears the shorts and
+explains the setup loss, led by ``u_writeback.drain_half`` to the write FIFO.
+Sign-off and the ECO's own report agree on every figure. The remaining misses
+are in signoff/pending with their figures. The project's scripts on the same
+database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - scripts/clock_report.py
+     - FAIL: pclk skew 0.789 ns at slow (insertion 1.908 to 2.697 ns); oclk,
+       mclk, rclk at most 0.071 ns
+   * - scripts/reset_report.py
+     - FAIL: PCLK datapath release spread 2.690 ns at slow; recovery +3.522 ns,
+       removal +0.198 ns worst
+   * - scripts/check_floorplan.py
+     - pass: utilization 52.9 % placed, 56.8 % routed
+   * - scripts/run_scan_shift.py
+     - pass: 8 chains, 0 errors
+   * - scripts/run_restart.py, RTL and netlist
+     - pass: 12 stops of each clock, 0 errors, detection 30 to 35 OCLK cycles,
+       release 263 cycles
+   * - scripts/run_reset_x.py
+     - pass
+
+Before the stage flops were kept apart (route-3), the PCLK datapath release
+spread was 1.82 ns with one stage flop; with six (route-5) it is 2.69 ns,
+because the writeback and line-buffer channels' reset trees are reached round
+the strips. Recovery slack rose from +3.354 to +3.522 ns and removal slack
+stayed positive (+0.255 and +0.198 ns).
+
+Not done: a third ECO round on the release database, a fix of the scan
+stitching's chain end, and a clock or reset tree built per channel.

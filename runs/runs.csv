@@ -14,3 +14,5 @@ place-5a,3349423 with channel fences,detail placement,-4.940,-518.7,,,,,RTL with
 place-5b,a2c107c with channel fences,detail placement,-1.843,-34.35,,,,,mouth register; channel fences and the filter fence
 place-5c,a2c107c with channel fences,detail placement,0.010,0.000,,,,1535606,mouth register; channel fences only; +0.140 ns after the tree; utilization 52.9 %
 eco-1,c873402 on route-3's database,ECO round,-0.334,,0.040,0,0,,one ECO round on route-3 (pre-fill extraction): setup -1.119 to -0.334 ns; slew misses 35 to 21; load misses 8 to 2; shift fast hold -0.071 to +0.041 ns
+route-4,3639b06 flow on place-5c (ECO scripts of 3635825 and a third round not kept),ECO rounds,-0.307,,0.043,0,0,,place-5c routed; two ECO rounds with corner-scaled parasitics: 3 setup endpoints; third round with every net at 1 ns of slew gave -0.340
+route-5,3639b06,whole sign-off run (release run),-1.542,-62.03,-0.025,0,0,903800,make signoff in a clean checkout; SIGNOFF FAIL on slack crossings and electrical; DRC LVS IR power equiv gatesim pass

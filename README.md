@@ -13,71 +13,97 @@ and the fetch and writeback rows.
 
 ![routed slice](doc/images/routed.png)
 
-The slice is **not signed off**. The RTL is frozen and the outline is fixed.
-The design is routed to a GDS that passes DRC, LVS, equivalence, gate-level
-simulation and the IR-drop check, and the whole sign-off run ends in SIGNOFF
-FAIL on setup and hold slack, clock slew, electrical limits and the missing
-record (runs/signoff_run1.rst). Every miss stands in `signoff/pending`.
+The slice is **not signed off**. The release run, `make signoff` in a clean
+checkout of commit 3639b06, routed the design to a GDS that passes DRC, LVS,
+antenna, equivalence, gate-level simulation, IR drop, power, clock slew and
+port skew, and ended in SIGNOFF FAIL on setup at the slow corner (-1.542 ns,
+66 endpoints), one hold endpoint at fast (-0.025 ns), 18 slew and 2 load pins,
+one scan chain that ends on an event-capture flop, and the record. The
+project's own scripts pass except PCLK skew (0.789 ns against 0.6 ns) and the
+PCLK datapath reset release spread (2.69 ns against 2.0 ns) at the slow
+corner. Every miss stands in `signoff/pending`; runs/closure.rst gives the
+causes and the attempts.
 
 ## Targets and results
 
 | target | required | measured | from |
 | --- | --- | --- | --- |
-| pixel throughput, cycles a 960-pixel line | 960 | 960 | bench run `workload`, commit 1435080 |
-| pixel arrival to drive word, beyond one line | at most 48 cycles | 29 | bench run `workload`, commit 1435080 |
-| setup at slow corner with 5 % OCV, func mode, placed | WNS 0 | ideal clocks: pclk +0.036, oclk +1.331, mclk +1.163, rclk +17.64 ns | `make place`, commit 65c16a0 |
-| setup, routed, func slow / typical / fast | WNS 0 | -1.888 (33 endpoints) / +2.025 / +2.969 ns | route-3, commit fcbfdfb |
-| hold, routed, func slow / typical / fast | WNS 0 | +0.013 / -0.005 / -0.015 ns | route-3, commit fcbfdfb |
-| setup and hold, routed, shift mode | WNS 0 | setup +18.45 ns; hold +0.013 / -0.006 / -0.057 ns | route-3, commit fcbfdfb |
-| utilization of the notched core | 53 % | 52.8 % placed, 56.2 % routed | `make check_floorplan`, commits 65c16a0 and fcbfdfb |
-| cells, buffers and ties aside | about 31,000 | 40,177 at `SOLVER_ITERATIONS` = 2 | sign-off size figure, route-1 |
-| clock skew per domain, slow | at most 0.6 ns | pclk 0.439, oclk 0.266, mclk 0.440, rclk 0.180 ns | `scripts/clock_report.py`, route-3 |
-| clock insertion delay per domain, slow | at most 2.7 ns | pclk 2.265, oclk 1.456, mclk 1.599, rclk 1.449 ns | `scripts/clock_report.py`, route-3 |
-| reset release arrivals per domain | within 2.0 ns | at most 1.82 ns (PCLK datapath); recovery +3.354 ns slow, removal +0.255 ns fast | `scripts/reset_report.py`, route-3 |
-| static IR drop per rail | 2 % | 0.20 % (2.4 mV) at 82.0 mW | whole sign-off run route-1, commit fcbfdfb |
-| DRC and LVS | clean | 0 markers; LVS passes | whole sign-off run route-1 |
-| loss of PCLK or MCLK detected | within 64 OCLK cycles | at most 35 OCLK cycles after the last edge | unit simulation of the domain control, commit 6358b39 |
-| reset release after a clock returns | at most 300 cycles | 263 (unit simulation); first PCLK register access accepted 274 to 282 PCLK cycles after the return, which includes the register port's RCLK synchronizer | restart simulation, commit 9e25035 |
-| restart simulation: 10 stops each of PCLK, MCLK, RCLK | no lost, duplicated or corrupt word | 12 stops each, 4,973 drive and 921 state words, 0 errors | `scripts/run_restart.py`, commit 9e25035 |
-| scan shift through every chain | no error | 8 chains (646, 104, 4 x 1,120, 1,121, 121 flops), 0 errors | `scripts/run_scan_shift.py` on the placed database, commit 65c16a0 |
-| no control output unknown after reset | none | none of 12,600 samples | `scripts/run_reset_x.py`, commit 9e25035 |
+| pixel throughput, cycles a 960-pixel line | 960 | 960 | bench run `workload`, release run |
+| pixel arrival to drive word, beyond one line | at most 48 cycles | 30 | bench run `workload`, release run |
+| setup, func, slow corner with 5 % OCV | WNS 0 | -1.542 ns, 66 of 13,787 endpoints (typical +1.962, fast +2.687 ns) | release run |
+| hold, func and shift, slow / typical / fast | WNS 0 | +0.103 / +0.029 / -0.025 ns (one SRAM write-data pin, both modes) | release run |
+| setup, shift mode, slow / typical / fast | WNS 0 | +18.32 / +20.14 / +21.15 ns | release run |
+| slew, load and fanout at every corner | no pin over | 18 slew and 2 load pins over at slow, 3 and 1 at typical; fanout passes | release run |
+| clock slew at typical | 150 ps | 89 ps, 0 of 6,577 pins over | release run |
+| utilization of the notched core, placed | 53 % | 52.9 % (56.8 % routed, not a target) | `scripts/check_floorplan.py`, release run |
+| cells, buffers and ties aside | about 40,000 (ceiling 62,000) | 39,811 | sign-off size check, release run |
+| clock skew per domain, slow / fast | at most 0.6 ns | pclk 0.789 / 0.442, oclk 0.061 / 0.036, mclk 0.061 / 0.048, rclk 0.071 / 0.071 ns | `scripts/clock_report.py`, release run |
+| clock insertion delay per domain, slow | at most 2.7 ns | pclk 2.697, oclk 1.260, mclk 1.325, rclk 1.383 ns | `scripts/clock_report.py`, release run |
+| reset release arrivals per domain, slow | within 2.0 ns | PCLK datapath 2.690 ns; configuration 0.730, MCLK 0.838, OCLK 1.394, RCLK 1.200 ns | `scripts/reset_report.py`, release run |
+| recovery at slow and removal at fast | met | +3.522 ns and +0.198 ns worst | `scripts/reset_report.py`, release run |
+| static IR drop per rail | 2 % | 0.252 % (VSS), 0.173 % (VDD) at 83.0 mW | release run |
+| DRC, LVS and antennas | clean | 0 markers of 862 rules, LVS passes, 0 antenna nets | release run |
+| loss of PCLK or MCLK detected | within 64 OCLK cycles | 30 to 35 OCLK cycles after the last edge | `scripts/run_restart.py`, RTL and netlist, release run |
+| reset release after a clock returns | at most 300 cycles | 263 cycles | `scripts/run_restart.py`, RTL and netlist, release run |
+| restart simulation, 10 stops each of PCLK, MCLK, RCLK | no lost, duplicated or corrupt word | 12 stops each, 5,317 drive and 1,004 state words, 0 errors, on the RTL and on the routed netlist | `scripts/run_restart.py`, release run |
+| scan shift through every chain | no error | 8 chains (646, 105, 5 x 1,141, 121 flops), 0 errors on the routed netlist | `scripts/run_scan_shift.py`, release run |
+| no control output unknown after reset | none | none | `scripts/run_reset_x.py`, release run |
+| coverage and mutants | sign-off's bars | 99.28 % lines, 98.62 % branches; mutants 27 of 30 and 18 of 20 | release run |
 
-Bench, coverage and mutant results of `signoff run --only lock,design,bench,coverage,mutants`
-on commit 1435080: every bench run passes, coverage and both mutant bars pass,
-with four survivors listed in runs/function.rst (commit 3816c8e).
+The release run is `make signoff` in a clean checkout of commit 3639b06
+(build/signoff/full, 23 December 2026). Later commits change only documents,
+records and `signoff/pending`.
 
-## What is open
+## What is closed and what is open
 
-- Setup at the slow corner (-1.888 ns on 33 filter endpoints), a few hold
-  endpoints, 7 clock pins over the 150 ps slew limit, and slew and load on the
-  filter's nets. Filter logic is placed across the line-buffer SRAM column, so
-  its nets detour around the strips; the next run fences it at the channel
-  mouths and adds a repair round against sign-off's parasitics.
-- Utilization is 56.2 % on the routed database against 53 %.
-- runs/signoff.csv is not written yet, so the record check errors.
-- Synthesis merges each reset controller's stage flops into one.
-- The locked limits state `cells = 62000`, twice the planned size of about
-  31,000; this is listed in `signoff/pending` as a misstatement of the limits.
-- The synthesized size is 29 % above the plan at two iterations (runs/size.rst).
-- A `LINE_GROUPS` change between frames sends the previous frame's last
-  writeback row with the new length, because the drain reads the live register
-  (found by reading the RTL, runs/function.rst). No test covers it yet.
-- Four mutants survive the bench; runs/function.rst says why no port shows them.
+Closed since the first routed pass (runs/signoff_run1.rst, runs/closure.rst):
+
+- Clock slew: 89 ps at typical against 150 ps (was 255 ps on 7 pins).
+- Shift-mode output hold and typical hold pass.
+- The filter's detour round the line-buffer strips: channels are placement
+  fences, and each line pair's pixel is registered at its channel mouth.
+- A `LINE_GROUPS` change between frames: each row keeps its geometry (bench
+  run `geometry`, runs/geometry_change.rst).
+- One reset stage flop per region instead of one merged flop.
+- A scripted ECO stage against parasitics extracted as sign-off extracts them,
+  including its corner scaling of capacitance.
+- The locked limits hold the outline, and the size and utilization follow the
+  corrected plan.
+- Hand-off views with read-back (`make views`, runs/views.rst) and the restart
+  simulation on the routed netlist (runs/restart.rst).
+
+Open (each in `signoff/pending` with its figure):
+
+- Setup at the slow corner, -1.542 ns on 66 endpoints. Two ECO rounds on the
+  same placement reached -0.307 ns on 3 endpoints (route-4); in the release
+  run the second round rerouted nets that had crossed a line-buffer strip and
+  lengthened them. A third round of every-net slew repair made it worse.
+- Hold -0.025 ns at fast, and 18 slew and 2 load pins, on the line buffers'
+  write data, whose nets reach both line pairs through hold delay cells.
+- Scan chain 7 ends on `u_pclk_lost_capture.capture`, the first stage of an
+  event capture (sign-off's crossings check).
+- PCLK skew 0.789 ns and PCLK datapath release spread 2.69 ns at slow: the
+  writeback channel's capture flops are clocked 0.7 ns after the rest.
+- runs/signoff.csv is written by a run with `--record` on the release
+  database.
+- Five mutants survive; runs/function.rst says why no port shows them.
 
 ## RTL freeze
 
-The RTL is frozen from commit 65c16a0 on, and the outline is fixed in
-`flow/floorplan.tcl`: 2,350.08 x 1,468.8 um with a notch of 783.36 x 587.52 um
-at the southeast corner, sized from the placed area so that cells and SRAMs fill
-53 % of the notched core. A later RTL change needs a reason from a report, a
-review or a failing test.
+The outline was fixed at RTL freeze (commit 65c16a0) in `flow/floorplan.tcl`:
+2,350.08 x 1,468.8 um with a notch of 783.36 x 587.52 um at the southeast
+corner. Later RTL changes each carry their reason in the commit message:
+the writeback and fetch keep each row's geometry (d2f9a94, 3349423, bench run
+`geometry`), one reset stage flop per region (77f29a9) and a register for each
+line pair's pixel at its channel mouth (a2c107c, runs/closure.rst).
 
 ## Using the repository
 
 Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF
 PASS is signed off), Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus
-Verilog 13, KLayout and Python 3, with the IHP SG13G2 kit in `$PDK_ROOT`.
-`build/` holds every result and can be deleted.
+Verilog 13, KLayout, ImageMagick and Python 3, with the IHP SG13G2 kit in
+`$PDK_ROOT` and the OpenROAD flow's platform files in `$FLOW_HOME`. `build/`
+holds every result and can be deleted.
 
 | command | what it does |
 | --- | --- |
@@ -86,14 +112,17 @@ Verilog 13, KLayout and Python 3, with the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make bench` | the bench runs alone |
 | `make place` | synthesis, floorplan, scan, power grid and placement into `build/flow` |
 | `make check_floorplan` | the floorplan and scan targets on the placed database |
-| `make final` | clock trees, routing, fill and GDS into `build/flow` |
+| `make final` | clock trees, routing, fill, two ECO rounds and the GDS into `build/flow` |
 | `make signoff` | every stage from a clean checkout, the whole sign-off run and the project's own checks |
-| `python3 scripts/run_scan_shift.py` | the scan shift simulation of the netlist |
+| `make views` | the hand-off views (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC per mode) into `build/views`, read back against the sign-off run in `build/signoff/full` |
 | `make cases` | regenerates `tests/cases` from the reference model |
-| `python3 scripts/run_restart.py` | the restart simulation |
+| `python3 scripts/run_restart.py [--netlist FILE]` | the restart simulation on the RTL or a netlist |
 | `python3 scripts/run_reset_x.py` | the four-state reset simulation |
+| `python3 scripts/run_scan_shift.py` | the scan shift simulation of the netlist |
 
 Documents: the slice specification (`doc/specification.rst`), the interface
-specification (`doc/interface.rst`), the design review (`doc/design_review.rst`),
-verification (`doc/verification.rst`) and the integration notes
-(`doc/integration.rst`). Runs are recorded in `runs/`.
+specification (`doc/interface.rst`), the design review
+(`doc/design_review.rst`), verification (`doc/verification.rst`) and the
+integration notes (`doc/integration.rst`). Runs are recorded in `runs/`.
+
+@@RELEASE@@
