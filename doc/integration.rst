@@ -9,9 +9,10 @@ slice. The video receiver must therefore send each copy its own 960 columns.
 The 3 x 3 window replicates the edge column, and a visible seam at a quarter
 boundary is possible where the back target changes sharply across it.
 
-The slice is not signed off. Its outline is fixed, but the pin positions,
-timing, power and clock figures below come from runs before the final sign-off
-run and will be replaced by that run's figures (section Status).
+The slice is not signed off. The release run, commit 3639b06, ends in SIGNOFF
+FAIL on setup and hold slack, a synchronizer stage that also feeds a scan output
+and two stale open-item rows, with slew, load and the record open (section
+Status). Every figure below is from that run unless another run is named.
 
 Outline and placement
 ---------------------
@@ -46,11 +47,11 @@ Coordinates are in um from the origin at the southwest corner.
      - 0
      - 1,468.8
 
-The bounding box is 3,451,797.5 um2 (``die_area_um2`` of route-1) and the
-notched outline covers 2,991,557.8 um2. Standard-cell rows end 10.08 um inside
-the west edge, the east edge and the inner edge of the notch, 11.34 um above
-the south edge, 9.72 um above the top edge of the notch and 13.5 um below the
-north edge.
+The bounding box is 3,451,797.5 um2 (``die_area_um2`` of the release run) and
+the notched outline covers 2,991,557.8 um2. Standard-cell rows end 10.08 um
+inside the west edge, the east edge and the inner edge of the notch, 11.34 um
+above the south edge, 9.72 um above the top edge of the notch and 13.5 um below
+the north edge.
 
 Every copy is placed in R0 (LEF orientation N), the orientation in which the
 slice was hardened and checked, so that its notch lies at its southeast corner.
@@ -62,8 +63,8 @@ therefore places no cell and routes no wire inside the outline.
 Around each copy the chip must leave routing room for the port groups on the
 west, north and south edges and in the notch, and room on the west and east
 edges to join the supply straps. The east edge above the notch carries no
-signal pin. The slice's DRC was run on the block alone (route-1), and the spacing
-between copies and to other blocks is set by the chip's own DRC.
+signal pin. The slice's DRC was run on the block alone (the release run), and
+the spacing between copies and to other blocks is set by the chip's own DRC.
 
 Signal pins lie on the slice's tracks, at multiples of 0.48 um in x on Metal2 and
 of 0.42 um in y on Metal3, counted from the origin. An origin placed on a
@@ -75,11 +76,13 @@ Pins
 
 Horizontal edges carry their pins on Metal2 and vertical edges on Metal3. Each
 pin is 0.2 um wide and reaches 1.0 um into the outline from the edge. The ports
-of a group are spread in the order listed, at a whole-micron step from the first
-pin, and each pin is then snapped to its track, which moves it by up to half a
-pitch. The positions are pin centres, drawn by ``flow/floorplan.tcl`` of commit
-65c16a0 and read from the route-3 database. They will be checked against the
-final sign-off run.
+of a group are spread in the order listed at an equal step from one end of its
+span to the other, and each pin is then snapped to the nearest track, which
+moves it by up to half a pitch. The tables give the step before snapping, so
+neighbouring pins lie the step apart to within one pitch (0.42 um on Metal3,
+0.48 um on Metal2). The positions are pin centres, drawn by
+``flow/floorplan.tcl`` of commit c873402 and read from the final DEF of the
+release run.
 
 West edge (x = 0), Metal3, from south to north:
 
@@ -95,8 +98,8 @@ West edge (x = 0), Metal3, from south to north:
      - ``pix_valid``, ``pix_line_start``, ``pix_frame_start``, ``pix_rgb[0]``
        to ``pix_rgb[29]``
      - 33
-     - 199.92 to 936.18
-     - 23
+     - 320.04 to 814.8
+     - 15.47
    * - clocks and resets
      - ``pclk_rst_n``, ``pclk``, ``oclk_rst_n``, ``oclk``, ``mclk_rst_n``,
        ``mclk``, ``rclk_rst_n``, ``rclk``, ``scan_clk``
@@ -124,14 +127,14 @@ North edge (y = 1,468.8), Metal2, from west to east:
      - ``rd_valid``, ``rd_ready``, ``rd_first``, ``rd_data[0]`` to
        ``rd_data[63]``
      - 67
-     - 860.16 to 1,189.92
-     - 5
+     - 860.16 to 1,200.0
+     - 5.15
    * - state write stream
      - ``wr_valid``, ``wr_ready``, ``wr_first``, ``wr_data[0]`` to
        ``wr_data[63]``
      - 67
-     - 1,210.08 to 1,474.08
-     - 4
+     - 1,210.08 to 1,530.24
+     - 4.85
 
 South edge (y = 0), Metal2, from west to east:
 
@@ -148,8 +151,8 @@ South edge (y = 0), Metal2, from west to east:
        ``reg_addr[0]`` to ``reg_addr[7]``, ``reg_wdata[0]`` to
        ``reg_wdata[15]``, ``reg_rdata[0]`` to ``reg_rdata[15]``
      - 45
-     - 889.92 to 1,462.08
-     - 13
+     - 889.92 to 1,489.92
+     - 13.64
 
 Notch, near its inner corner:
 
@@ -167,14 +170,14 @@ Notch, near its inner corner:
      - ``drv_valid``, ``drv_ready``, ``drv_line_start``,
        ``drv_frame_start``, ``drv_data[0]`` to ``drv_data[19]``
      - 24
-     - y 577.08 to 462.0
-     - 5
+     - y 577.08 to 477.12
+     - 4.35
    * - top edge (y = 587.52, facing south), from west to east
      - Metal2
      - ``drv_data[20]`` to ``drv_data[39]``
      - 20
-     - x 1,576.8 to 1,671.84
-     - 5
+     - x 1,576.8 to 1,677.12
+     - 5.26
 
 That makes 283 signal pins. No signal of the slice uses a layer above Metal5.
 
@@ -184,7 +187,8 @@ Supply pins
 The slice has one supply pair, ``VDD`` and ``VSS``. The SRAM array supply is
 joined to ``VDD`` inside the slice. Both nets are pinned on horizontal TopMetal2
 straps, 2.2 um wide, and each strap is a pin over its whole length. The figures
-below are set by ``flow/pdn.tcl`` and read from the route-3 database.
+below are set by ``flow/pdn.tcl`` and read from the final DEF of the release
+run.
 
 .. list-table::
    :header-rows: 1
@@ -214,9 +218,10 @@ only.
 
 The slice's static drop limit is 2 %, measured from its TopMetal2 pins. The
 chip's grid from the pads to those pins is budgeted separately, and its drop
-adds to the slice's. Sign-off's power and drop checks of route-1 gave 82.0 mW
-and 0.20 % (2.4 mV) for one copy, which puts 328 mW on the chip's grid for four
-copies.
+adds to the slice's. Sign-off's power check of the release run gave 83.0 mW for
+one copy on the ``workload`` bench run in ``func`` at the typical corner, which
+puts 332 mW on the chip's grid for four copies. Its drop check gave 0.252 %
+(3.02 mV) on ``VSS`` and 0.173 % (2.07 mV) on ``VDD``.
 
 Clocks
 ------
@@ -230,57 +235,91 @@ every copy.
 
 The insertion delay is the late arrival of the rising edge at the latest
 register or SRAM clock pin, from the clock pin of the slice. The skew is that
-arrival minus the earliest one. The figures come from ``scripts/clock_report.py``
-on the route-3 database, which measured the slow and fast corners only.
+arrival minus the earliest one. The figures come from
+``scripts/clock_report.py`` on the final database of the release run, with
+sign-off's extraction, at the slow and fast corners. The typical corner and
+``scan_clk`` are not measured by it.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
+     - sinks
      - insertion, slow (ns)
-     - insertion, typical (ns)
      - insertion, fast (ns)
      - skew, slow (ns)
-     - skew, typical (ns)
      - skew, fast (ns)
    * - ``pclk``
-     - 2.265
-     - not measured
-     - 1.042
-     - 0.439
-     - not measured
-     - 0.276
+     - 5,713
+     - 2.697
+     - 1.239
+     - 0.789
+     - 0.442
    * - ``oclk``
-     - 1.456
-     - not measured
-     - 0.685
-     - 0.266
-     - not measured
-     - 0.166
+     - 105
+     - 1.260
+     - 0.540
+     - 0.061
+     - 0.036
    * - ``mclk``
-     - 1.599
-     - not measured
-     - 0.740
-     - 0.440
-     - not measured
-     - 0.250
+     - 646
+     - 1.325
+     - 0.567
+     - 0.061
+     - 0.048
    * - ``rclk``
-     - 1.449
-     - not measured
-     - 0.657
-     - 0.180
-     - not measured
-     - 0.118
-   * - ``scan_clk``
-     - not measured
-     - not measured
-     - not measured
-     - not measured
-     - not measured
-     - not measured
+     - 121
+     - 1.383
+     - 0.630
+     - 0.071
+     - 0.071
 
-The next run fences the filter logic at the line-buffer channel mouths. That
-moves PCLK sinks, and the table will be refreshed from the final sign-off run.
+PCLK misses the skew limit at the slow corner. Its earliest sink is
+``u_pixel_path.u_fetch.stream_row[2]`` and its latest
+``u_pixel_path.u_writeback.capture[53]``, and its insertion delay is 3 ps
+inside the limit. The other trees meet both limits at both corners.
+
+The port budgets count from the mean clock arrival at the port registers.
+Sign-off's clock check of the same run gave the means below, with the largest
+distance of a port register's arrival from its mean. ``scan_clk`` is timed in
+``shift`` and the others in ``func``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port registers
+     - mean arrival, slow / typical / fast (ns)
+     - largest distance, slow / typical / fast (ns)
+     - limit (ns)
+   * - ``pclk``
+     - 33
+     - 2.015 / 1.277 / 0.859
+     - 0.196 / 0.139 / 0.104
+     - 0.5
+   * - ``oclk``
+     - 52
+     - 1.167 / 0.743 / 0.498
+     - 0.031 / 0.019 / 0.016
+     - 0.5
+   * - ``mclk``
+     - 602
+     - 1.228 / 0.771 / 0.513
+     - 0.031 / 0.028 / 0.026
+     - 0.5
+   * - ``rclk``
+     - 87
+     - 1.271 / 0.829 / 0.571
+     - 0.028 / 0.028 / 0.028
+     - 1.2
+   * - ``scan_clk``
+     - 807
+     - 2.550 / 1.590 / 1.046
+     - 0.796 / 0.499 / 0.352
+     - 1.2
+
+The worst clock slew is 89.0 ps at the typical corner, at
+``u_pixel_path.u_filter.g_tag[9]``, against the limit of 150 ps.
 
 Connections and port timing
 ---------------------------
@@ -312,6 +351,13 @@ one frame ahead of the video, and takes the ``wr_`` stream into the next frame's
 buffer. After its own retraining or self-refresh it may restart the read stream
 from any frame start, because the slice realigns on ``rd_first``. The transfer
 rules of every port are in the interface specification.
+
+A drive word leaves the slice one input line period plus 30 PCLK cycles after
+its pixel arrived, against the limit of 48 cycles, and a line of 960 pixels is
+taken in 960 PCLK cycles (bench run ``workload`` of the release run). The
+filter's register at the line-buffer channel mouths (commit a2c107c) added one
+cycle to the 29 measured before it (record Function checks: bench, coverage and
+mutants).
 
 The slice is timed against the port budgets below. They are set in the
 constraint files of the two modes and have not changed since commit 65c16a0.
@@ -432,6 +478,59 @@ its own synchronizer. Software then reads ``STATUS``, in which ``PCLK_READY``
 and ``MCLK_READY`` show the two domains released, before it accesses the PCLK
 registers. Earlier accesses end with ``reg_err``.
 
+Inside the slice the release flop of each reset drives one stage flop per
+region, and each stage flop drives its own buffer tree, so that every region
+leaves reset in the same cycle. ``scripts/reset_report.py`` measured the
+release's arrival at every asynchronous pin on the final database of the release
+run, with sign-off's extraction. The spread is the latest arrival minus the
+earliest, and is held to 2.0 ns. Recovery is checked at the slow corner and
+removal at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - stage flops
+     - pins
+     - spread, slow / fast (ns)
+     - recovery slack, slow (ns)
+     - removal slack, fast (ns)
+   * - PCLK configuration
+     - 1
+     - 588
+     - 0.730 / 0.312
+     - 4.099
+     - 0.573
+   * - PCLK datapath
+     - 6
+     - 3,840
+     - 2.690 / 1.048
+     - 3.522
+     - 0.246
+   * - MCLK
+     - 1
+     - 99
+     - 0.838 / 0.341
+     - 7.169
+     - 0.556
+   * - OCLK
+     - 2
+     - 89
+     - 1.394 / 0.519
+     - 4.579
+     - 0.291
+   * - RCLK
+     - 1
+     - 65
+     - 1.200 / 0.497
+     - 36.887
+     - 0.241
+
+The PCLK datapath release misses the spread limit at the slow corner by
+0.69 ns. Over the whole design the worst recovery slack is 3.522 ns at the slow
+corner (``u_pixel_path.u_filter.line_capture[196]``) and the worst removal slack
+0.198 ns at the fast corner (``u_register_handshake.cfg_wdata[1]``).
+
 The slice takes pixels from the first ``pix_frame_start`` after the PCLK
 datapath leaves reset. That frame uses settled state and is written back from
 row 0, and the first drive word is the first word of its row 0, with
@@ -440,9 +539,9 @@ and MCLK are released.
 
 The four-state reset simulation (odp_slice verification, section Four-state
 reset simulation) asserted every port for 160 ns and released them in the order
-PCLK, MCLK, OCLK, RCLK. None of the 12,600 samples of the control outputs after
-the release was unknown. No other release order was simulated with four-state
-values.
+PCLK, MCLK, OCLK, RCLK. In the release run none of the 12,600 samples of the
+control outputs after the release was unknown. No other release order was
+simulated with four-state values.
 
 A reset asserted alone acts as follows:
 
@@ -488,11 +587,11 @@ must run whenever a loss is to be detected. OCLK and RCLK are not watched.
 
 A monitor declares its clock lost after 32 OCLK cycles without an activity edge.
 By design a stop is detected within 39 OCLK cycles for PCLK and 41 for MCLK,
-against the required 64. The unit simulation of the domain control (commit
-6358b39) detected every stop at most 35 OCLK cycles after the last edge. A loss
-resets the domain's datapath, sets ``PCLK_LOST`` or ``MCLK_LOST`` in ``STATUS``
-and raises ``reg_irq`` if it is enabled. The loss status is captured even while
-RCLK is stopped.
+against the required 64. The restart simulation of the release run detected
+every PCLK stop 32 to 35 and every MCLK stop 30 to 33 OCLK cycles after the last
+edge. A loss resets the domain's datapath, sets ``PCLK_LOST`` or ``MCLK_LOST``
+in ``STATUS`` and raises ``reg_irq`` if it is enabled. The loss status is
+captured even while RCLK is stopped.
 
 .. list-table::
    :header-rows: 1
@@ -521,20 +620,39 @@ RCLK is stopped.
      - Nothing is reset.
      - Handshakes complete.
 
-The release at 263 cycles is a figure of the design, and the unit simulation of
-the domain control measured 263. It meets the requirement of at most 300 cycles.
-The tables and PCLK registers survive a loss, and software only clears the loss
-bits. To
-have the panel restart at a frame start after an OCLK stop, the chip asserts
-``oclk_rst_n`` while OCLK is stopped and releases it once OCLK runs again.
+The release at 263 cycles is a figure of the design and meets the requirement of
+at most 300 cycles. The tables and PCLK registers survive a loss, and software
+only clears the loss bits. To have the panel restart at a frame start after an
+OCLK stop, the chip asserts ``oclk_rst_n`` while OCLK is stopped and releases it
+once OCLK runs again.
 
-The restart simulation (commit 9e25035, seed 1) stopped PCLK, MCLK and RCLK 12
-times each under traffic, two of the PCLK stops with OCLK stopped too, and
-checked 4,973 drive words and 921 state words with 0 errors. The first PCLK
-register access was accepted 274 to 282 PCLK cycles after PCLK returned, which
-includes the register port's RCLK synchronizer. ``rd_ready`` rose 324 to 509
-MCLK cycles after MCLK returned, the spread being the wait for a frame start.
-A stop of OCLK alone was not simulated.
+The restart simulation of the release run (seed 1) ran once on the RTL and once
+on the final netlist. Each run stopped PCLK 12 times (7 long, 2 of them with
+OCLK stopped), MCLK 12 times (6 long) and RCLK 12 times under traffic, and the
+two runs gave the same figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - result
+     - limit
+   * - drive words and state words checked
+     - 5,317 and 1,004, 0 errors
+     - no error
+   * - stage reset release after the clock returns
+     - 263 cycles on every PCLK and MCLK return
+     - 300 cycles
+   * - first PCLK register access accepted after PCLK returns
+     - PCLK cycle 276 to 283
+     - 328 cycles
+   * - ``rd_ready`` after MCLK returns
+     - MCLK cycle 312 to 497, at least 6 cycles inside the limit
+     - the first frame start from cycle 300 on, plus 12 cycles
+
+The register access figure includes the register port's RCLK synchronizer, and
+the spread of ``rd_ready`` is the wait for a frame start. A stop of OCLK alone
+was not simulated.
 
 Test
 ----
@@ -566,11 +684,11 @@ inactive. No capture mode is constrained or verified.
      - as in operation
      - idle
 
-All 6,472 flops are scan flops on eight chains from ``scan_in[n]`` to
+All 6,577 flops are scan flops on eight chains from ``scan_in[n]`` to
 ``scan_out[n]``. Each chain stays within one clock domain. The scan shift
-simulation on the place-3 database (commit 65c16a0) shifted 3,169 cycles at
-40 ns through every chain with 0 errors, and every measured length equalled
-the chain table:
+simulation of the release run shifted 3,189 cycles at 40 ns through every chain
+of the final netlist with 0 errors. Every measured length equalled the chain
+table below, and none of the 6,577 set and reset pins went low during shift.
 
 .. list-table::
    :header-rows: 1
@@ -583,13 +701,10 @@ the chain table:
      - 646
    * - 1
      - ``oclk``
-     - 104
-   * - 2 to 5
+     - 105
+   * - 2 to 6
      - ``pclk``
-     - 1,120 each
-   * - 6
-     - ``pclk``
-     - 1,121
+     - 1,141 each
    * - 7
      - ``rclk``
      - 121
@@ -600,7 +715,13 @@ from the chip.
 Hand-off views
 --------------
 
-The views are built by ``make views`` from the routed database of the flow.
+The flow ends in two ECO rounds, stages ``13_eco`` and ``14_eco``. Each round
+repairs hold in ``shift`` and then slew, load, setup and hold in ``func``
+against parasitics extracted as sign-off extracts them, and routes and fills the
+nets it touched. Each round also writes ``final.odb``, ``final.def`` and
+``final.v``, so the final database is that of the second round, and the GDS is
+streamed from its ``final.def``. The views are built by ``make views`` from
+``final.odb``.
 
 .. list-table::
    :header-rows: 1
@@ -625,60 +746,95 @@ The views are built by ``make views`` from the routed database of the flow.
 
 The constraint files of the repository call ``at_mean_arrival``, a procedure of
 the sign-off environment, and the standalone SDC files need no such procedure.
-Views are released only from the signed-off database, and none has been
-released yet.
+``make views`` reads the views back and compares their timing with the sign-off
+run of the same database, and it stops when the database differs from the one
+that the sign-off run timed. Views are released only from the signed-off
+database. ``make views`` was not run on the database of the release run, so no
+view has been built from it, and none has been released.
 
 Status
 ------
 
-The slice is not signed off. The runs behind the figures in this document are:
+The release run is ``make signoff`` on a clean checkout of commit 3639b06: every
+stage of the flow to the GDS, the whole sign-off run in both modes at the slow,
+typical and fast corners, and the project's own checks on the final database.
+It ended in::
+
+    SIGNOFF FAIL odp_slice (not signed off): 25 passed; failed: crossings,
+    slack, clocks; open: electrical, record; not applicable: frozen, rebuilt,
+    levels, faults
+
+The checks ``lock``, ``design``, ``size``, ``structure``, ``placement``,
+``equiv``, ``grid``, ``antenna``, ``macros``, ``bench``, ``parasitics``,
+``corners``, ``routing``, ``coverage``, ``lvs``, ``power``, ``gatesim``,
+``constrained``, ``sdc``, ``exceptions``, ``ir``, ``rtl``, ``mutants``, ``drc``
+and ``goals`` passed. DRC ran 862 rules with 0 markers, LVS compared 147,765
+instances, 53,484 nets and 285 ports, and every bench run passed on the RTL and
+on both netlists. The slice has 39,811 cells with buffers and ties aside and
+6,577 flops, and 54,107 cells are placed. Utilization of the notched core is
+52.9 % on the placed database against 53 %, and 56.8 % on the routed one
+(``scripts/check_floorplan.py``).
+
+A sign-off run in release mode with ``--record`` on the same checkout stopped at
+once with ``SIGNOFF ERROR: CI and releases compare figures with the record;
+write it in a run of your own`` and checked nothing.
+
+These items fail or are open in the release run:
 
 .. list-table::
    :header-rows: 1
 
-   * - run
-     - what was run
+   * - item
      - result
-   * - route-1 (commit fcbfdfb)
-     - the whole sign-off run, both modes, slow, typical and fast
-     - SIGNOFF FAIL on setup and hold slack, clock slew, electrical limits and
-       the record. DRC (0 markers), LVS, equivalence, gate-level simulation,
-       power and IR drop pass.
-   * - route-3 (commit fcbfdfb)
-     - sign-off's timing and layout checks on the committed flow, and
-       ``scripts/clock_report.py`` and ``scripts/reset_report.py``
-     - setup -1.888 ns at slow (33 endpoints), hold -0.015 ns in ``func`` and
-       -0.057 ns in ``shift`` at fast, reset release spread at most 1.82 ns
-   * - place-3 (commit 65c16a0)
-     - the scan shift simulation of the placed netlist
-     - 8 chains, 0 errors
-   * - RTL simulations (commits 6358b39 and 9e25035)
-     - the domain control unit simulation, the restart simulation and the
-       four-state reset simulation
-     - pass
+     - limit
+   * - setup, ``func``, slow
+     - -1.542 ns on 66 of 13,787 endpoints, -62.03 ns in all, worst from
+       ``u_pixel_path.u_writeback.drain_half`` to
+       ``u_write_port.u_fifo.words[6][45]``
+     - 0
+   * - hold, ``func`` and ``shift``, fast
+     - -0.025 ns on 1 endpoint, ``u_pixel_path.u_filter.assembly[34]`` to
+       ``A_DIN[34]`` of ``u_line_ram_2``
+     - 0
+   * - reset crossing of the PCLK loss capture
+     - the synchronizer's first stage ``u_pclk_lost_capture.capture`` also
+       feeds ``scan_out[7]``, as the last flop of chain 7
+     - one flop of its own clock
+   * - open-item rows for output hold and clock slew
+     - nothing fails under them, so the rows must be removed
+     - no stale row
+   * - electrical slew, both modes (open)
+     - 18 pins at slow, worst 1.922 ns against 0.595 ns at ``A_DIN[34]`` of
+       ``u_line_ram_1``, 3 pins at typical (1.117 ns against 0.476 ns) and 3
+       at fast (0.637 ns against 0.38 ns)
+     - corner limits
+   * - electrical load, both modes (open)
+     - 2 pins at slow, worst 340.9 fF at ``fanout22876``, and 1 at typical
+       (308.3 fF)
+     - 300 fF
+   * - record (open)
+     - ``runs/signoff.csv`` has no row
+     - a recorded run
+   * - PCLK skew, slow (``scripts/clock_report.py``)
+     - 0.789 ns
+     - 0.6 ns
+   * - PCLK datapath release spread, slow (``scripts/reset_report.py``)
+     - 2.690 ns
+     - 2.0 ns
 
-Not run on route-3: DRC, LVS, equivalence, the function checks and the IR drop
-check. Not run on any routed database: the scan shift simulation. Not measured:
-insertion delay and skew at the typical corner and for ``scan_clk``. Not built:
-the hand-off views. No assembly of four copies has been checked.
+The second ECO round (stage ``14_eco``) made the setup miss worse. Its own
+report reads -0.277 ns before it and -1.542 ns after it at the slow corner, the
+figure that sign-off reads on the final database. The project's floorplan check,
+which also judges where a chain ends, passed chain 7. The open-item list
+(``signoff/pending``) was rewritten from this run after it, without the two
+stale rows. Five mutants survive the bench (27 of 30 caught in all, 18 of 20 in
+the control logic), the same five as in the record Function checks: bench,
+coverage and mutants.
 
-These items are open, as listed in ``signoff/pending`` and in the project
-overview (section What is open):
+The restart simulation on the RTL and the final netlist, the four-state reset
+simulation and the scan shift simulation passed.
 
-- Setup misses at the slow corner (-1.888 ns on 33 filter endpoints), and hold
-  on a few endpoints at the typical and fast corners. Output hold in ``shift``
-  was not judged again after the shift-mode hold stage was added.
-- 7 clock pins reach 255 ps against the 150 ps slew limit at typical. At slow,
-  67 pins break the slew limit and 9 the load limit, on the filter's nets.
-- Utilization is 56.2 % on the routed database against 53 %.
-- The sign-off record has no row, and the record check fails.
-- Synthesis merges each reset controller's stage flops into one.
-- The locked limits state ``cells = 62000``, twice the planned size of about
-  31,000. Synthesis gives 40,177 cells, 29 % above the plan.
-- A ``LINE_GROUPS`` change between frames sends the previous frame's last
-  writeback row with the new length. No test covers it yet.
-- Four mutants survive the bench.
-
-The figures that will be refreshed from the final sign-off run are the pin
-positions, the clock insertion delays and skews, the reset release spread, the
-power and IR drop, and the scan chain result on the routed netlist.
+Not run: ``make views``, so no hand-off view exists. Not measured: insertion
+delay and skew at the typical corner and for ``scan_clk``. Not simulated: a
+stop of OCLK alone, and a reset release order other than PCLK, MCLK, OCLK,
+RCLK with four-state values. No assembly of four copies has been checked.
