@@ -196,3 +196,30 @@ obstructions) and was not used for a chip placement or DRC. The supply pins are
 compared with the GDS by layer only. The views are of route-3, which is not
 signed off, and none is released. ``make views`` with the default sign-off
 folder fails until the whole sign-off run is repeated on the final database.
+
+Views of the release database (views-2)
+---------------------------------------
+
+``make views`` in the clean checkout of the release run (commit 3639b06, route-5,
+database sha256 ``070c61053e7f``) built every view in 3 min 21 s and read them
+back against that run's sign-off report in ``build/signoff/full``. Both checks
+passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - read-back
+     - result
+   * - LEF against GDS
+     - 2,350.08 x 1,468.8 um in both, notched outline 2,991,557.8 um2 in both,
+       283 signal pins (199 on Metal2, 84 on Metal3) equal, supply shapes on
+       TopMetal2 (50 VDD, 49 VSS)
+   * - func slow setup WNS / TNS, views against sign-off
+     - -1.541859 / -62.029 ns against -1.541859 / -62.030 ns
+   * - func fast hold WNS
+     - -0.024898 ns against -0.024898 ns
+   * - all 24 figures, both modes, three corners
+     - largest difference 0.05 % (func typical setup)
+   * - Liberty models
+     - 137 clock-to-output, 143 setup and 127 hold arcs at each corner; oclk to
+       ``drv_valid`` 1.761 ns typical and 1.194 ns fast
