@@ -18,7 +18,8 @@ checkout of commit 3639b06, routed the design to a GDS that passes DRC, LVS,
 antenna, equivalence, gate-level simulation, IR drop, power, clock slew and
 port skew, and ended in SIGNOFF FAIL on setup at the slow corner (-1.542 ns,
 66 endpoints), one hold endpoint at fast (-0.025 ns), 18 slew and 2 load pins,
-one scan chain that ends on an event-capture flop, and the record. The
+one scan chain that ends on an event-capture flop, and the record, which a
+run with `--record` on the same database has since written (runs/signoff.csv). The
 project's own scripts pass except PCLK skew (0.789 ns against 0.6 ns) and the
 PCLK datapath reset release spread (2.69 ns against 2.0 ns) at the slow
 corner. Every miss stands in `signoff/pending`; runs/closure.rst gives the
@@ -69,7 +70,8 @@ Closed since the first routed pass (runs/signoff_run1.rst, runs/closure.rst):
   including its corner scaling of capacitance.
 - The locked limits hold the outline, and the size and utilization follow the
   corrected plan.
-- Hand-off views with read-back (`make views`, runs/views.rst) and the restart
+- Hand-off views built from the release database and read back within 0.05 %
+  of sign-off's timing (`make views`, runs/views.rst) and the restart
   simulation on the routed netlist (runs/restart.rst).
 
 Open (each in `signoff/pending` with its figure):
@@ -84,8 +86,6 @@ Open (each in `signoff/pending` with its figure):
   event capture (sign-off's crossings check).
 - PCLK skew 0.789 ns and PCLK datapath release spread 2.69 ns at slow: the
   writeback channel's capture flops are clocked 0.7 ns after the rest.
-- runs/signoff.csv is written by a run with `--record` on the release
-  database.
 - Five mutants survive; runs/function.rst says why no port shows them.
 
 ## RTL freeze
