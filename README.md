@@ -125,4 +125,25 @@ specification (`doc/interface.rst`), the design review
 (`doc/design_review.rst`), verification (`doc/verification.rst`) and the
 integration notes (`doc/integration.rst`). Runs are recorded in `runs/`.
 
-@@RELEASE@@
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. Its database is the release run's, built by
+`make signoff` in a clean checkout of commit 3639b06 (route-5); commits after
+3639b06 change only documents, records, `signoff/pending` and
+`runs/signoff.csv`. In the same checkout `make views` built the hand-off views
+and passed both read-backs (runs/views.rst, views-2), and
+`signoff run signoff/odp_slice.toml --record` wrote `runs/signoff.csv`.
+`signoff run signoff/odp_slice.toml --release` on that database ended in
+SIGNOFF FAIL: 25 checks passed; crossings, slack, clocks, electrical and record
+failed. The record's 17 figures lay within 2 % of `runs/signoff.csv`, and it
+and clocks failed only on pending rows that no longer had a miss, since
+removed.
+
+What is signed off: nothing. What the release carries is the routed GDS with
+DRC 0, LVS, antennas, equivalence, gate-level simulation, IR drop and clock
+slew passing, the netlist, the constraints and views of `make views`, and the
+restart results (runs/restart.rst). What stays open, with its best figure:
+setup at slow -1.542 ns on 66 endpoints (-0.307 ns on 3 endpoints on route-4,
+same placement), hold -0.025 ns on one endpoint at fast, 18 slew and 2 load
+pins, the scan chain that ends on an event-capture flop, PCLK skew 0.789 ns
+and PCLK datapath release spread 2.690 ns at slow.
