@@ -22,7 +22,7 @@ FLOW_CTS_BUFFER_DISTANCE ?= 400
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_SCRIPTS=$(FLOW_SCRIPTS) FLOW_TOP=$(FLOW_TOP) FLOW_SDC=$(FLOW_SDC) FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC) \
   FLOW_LAYER_ADJUSTMENT=$(FLOW_LAYER_ADJUSTMENT) FLOW_PLACE_DENSITY=$(FLOW_PLACE_DENSITY) \
   FLOW_CTS_BUFFER_DISTANCE=$(FLOW_CTS_BUFFER_DISTANCE)
-FLOW_COMMON = $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/regions.tcl $(FLOW_SDC) /opt/signoff/sdc.tcl
+FLOW_COMMON = $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/rc.tcl $(FLOW_SCRIPTS)/regions.tcl $(FLOW_SDC) /opt/signoff/sdc.tcl
 FLOW_OPENROAD_SETTINGS = $(FLOW_TOP) $(FLOW_LAYER_ADJUSTMENT) $(FLOW_THREADS)
 
 .PHONY: synth floorplan scan_replace pdn global_place resize detail_place place cts shift_hold global_route detail_route eco fill final \

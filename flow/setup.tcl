@@ -49,7 +49,7 @@ proc read_physical {} {
 # parasitics, cell choice and routing layers
 proc set_flow_options {} {
   global platform
-  source $platform/setRC.tcl
+  source $::env(FLOW_SCRIPTS)/rc.tcl
   set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   set_global_routing_layer_adjustment Metal2-Metal5 $::env(FLOW_LAYER_ADJUSTMENT)
