@@ -744,6 +744,11 @@ streamed from its ``final.def``. The views are built by ``make views`` from
    * - SDC
      - one standalone file for ``func`` and one for ``shift``
 
+The Liberty views are written for ``shift`` as well as for ``func``, at the
+same three corners. The chip times its scan chains through each copy's
+``scan_in`` and ``scan_out`` against ``scan_clk``, and the ``func`` models carry
+no ``scan_clk`` arc because ``scan_mode`` is held at 0 in that mode.
+
 The constraint files of the repository call ``at_mean_arrival``, a procedure of
 the sign-off environment, and the standalone SDC files need no such procedure.
 ``make views`` reads the views back and compares their timing with the sign-off

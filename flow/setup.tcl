@@ -130,13 +130,6 @@ proc report_closure {name} {
   close $handle
 }
 
-# parasitics written by extract.tcl, one extraction for every corner as in sign-off
-proc read_routed_parasitics {spef} {
-  foreach corner $::corners {
-    read_spef -corner $corner $spef
-  }
-}
-
 # worst slack by corner and the electrical violators, for the ECO's before-and-after report
 proc report_routed {handle label} {
   foreach corner $::corners {

@@ -10,7 +10,9 @@ parser.add_argument("--signoff", required=True, help="folder of the sign-off run
 parser.add_argument("--odb", required=True, help="the database the views came from")
 parser.add_argument("--digest", required=True, help="sha256sum of the database, taken before the views were written")
 parser.add_argument("--timing", nargs="+", required=True, help="figures of the read-back in each mode and at each corner")
-parser.add_argument("--models", nargs=3, required=True, metavar=("SLOW", "TYPICAL", "FAST"), help="figures of the Liberty models")
+parser.add_argument("--models", nargs=3, required=True, metavar=("SLOW", "TYPICAL", "FAST"), help="figures of the func Liberty models")
+parser.add_argument("--shift-models", nargs=3, required=True, metavar=("SLOW", "TYPICAL", "FAST"),
+                    help="figures of the shift Liberty models")
 parser.add_argument("--tolerance", type=float, default=2.0, help="percent")
 parser.add_argument("--report", required=True)
 arguments = parser.parse_args()
@@ -122,30 +124,36 @@ for (mode, corner), figures in timing.items():
                 fail(f"{mode} {corner} {check} {name}: views {views:.6f} ns against sign-off {signoff:.6f} ns, "
                      f"beyond {arguments.tolerance} %")
 
-# Liberty models: they load, carry every kind of arc, and get slower from fast to slow
-models = {}
-for corner, path in zip(("slow", "typical", "fast"), arguments.models):
-    figures = {}
-    for line in open(path):
-        words = line.split()
-        if len(words) == 4 and words[1] == "arcs":
-            figures[words[2]] = int(words[3])
-        elif len(words) == 6 and words[1] in ("clock_to_output", "setup_time"):
-            figures[words[1]] = float(words[5])
-        elif words:
-            sys.exit(f"{path}: unreadable line: {line.strip()}")
-    for role in ("Reg_Clk_to_Q", "setup", "hold"):
-        if not figures.get(role):
-            fail(f"{corner} model: no {role} arc")
-    if "clock_to_output" not in figures or "setup_time" not in figures:
-        fail(f"{corner} model: no timed arcs in {path}")
-        continue
-    models[corner] = figures
-    lines.append(f"{corner} model: {figures.get('Reg_Clk_to_Q', 0)} clock-to-output, {figures.get('setup', 0)} setup, "
-                 f"{figures.get('hold', 0)} hold arcs; oclk to drv_valid {figures['clock_to_output']:.4f} ns, "
-                 f"pix_valid setup {figures['setup_time']:.4f} ns")
-if len(models) == 3 and not models["slow"]["clock_to_output"] > models["typical"]["clock_to_output"] > models["fast"]["clock_to_output"]:
-    fail("clock to drv_valid does not fall from the slow to the typical to the fast model")
+
+# Liberty models of each mode: they load, carry every kind of arc, and get slower from fast to slow
+def check_models(mode, paths, output_arc, input_arc):
+    models = {}
+    for corner, path in zip(("slow", "typical", "fast"), paths):
+        figures = {}
+        for line in open(path):
+            words = line.split()
+            if len(words) == 4 and words[1] == "arcs":
+                figures[words[2]] = int(words[3])
+            elif len(words) == 6 and words[1] in ("clock_to_output", "setup_time"):
+                figures[words[1]] = float(words[5])
+            elif words:
+                sys.exit(f"{path}: unreadable line: {line.strip()}")
+        for role in ("Reg_Clk_to_Q", "setup", "hold"):
+            if not figures.get(role):
+                fail(f"{mode} {corner} model: no {role} arc")
+        if "clock_to_output" not in figures or "setup_time" not in figures:
+            fail(f"{mode} {corner} model: no timed arcs in {path}")
+            continue
+        models[corner] = figures
+        lines.append(f"{mode} {corner} model: {figures.get('Reg_Clk_to_Q', 0)} clock-to-output, {figures.get('setup', 0)} setup, "
+                     f"{figures.get('hold', 0)} hold arcs; {output_arc} {figures['clock_to_output']:.4f} ns, "
+                     f"{input_arc} setup {figures['setup_time']:.4f} ns")
+    if len(models) == 3 and not models["slow"]["clock_to_output"] > models["typical"]["clock_to_output"] > models["fast"]["clock_to_output"]:
+        fail(f"{mode} models: {output_arc} does not fall from the slow to the typical to the fast model")
+
+
+check_models("func", arguments.models, "oclk to drv_valid", "pix_valid")
+check_models("shift", arguments.shift_models, "scan_clk to scan_out[0]", "scan_in[0]")
 
 lines.append(f"timing read-back {'FAIL' if failures else 'PASS'}: {len(failures)} failures")
 print("\n".join(lines))

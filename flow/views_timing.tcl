@@ -8,7 +8,7 @@ set figures $::env(VIEWS_FIGURES)
 read_corner_libraries $corner
 read_verilog $views_dir/$design.v
 link_design $design
-read_sdc $views_dir/sdc/${design}_$mode.sdc
+read_sdc $views_dir/sdc/${design}_${mode}_$corner.sdc
 read_spef [corner_spef $corner]
 
 # Drivers with no load have no parasitics and are left alone. A loaded net without them fails.

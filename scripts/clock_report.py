@@ -14,6 +14,7 @@ SRAM = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 # corner: standard cell and sram conditions, and the sign-off corner whose parasitics it reads
 CORNERS = {
     "slow": ("slow_1p08V_125C", "slow_1p08V_125C", "slow_1p08V_125C"),
+    "typical": ("typ_1p20V_25C", "typ_1p20V_25C", "typ_1p20V_25C"),
     "fast": ("fast_1p32V_m40C", "fast_1p32V_m55C", "fast_1p32V_m40C"),
 }
 
@@ -22,8 +23,8 @@ CORNERS = {
 SESSION = r"""
 suppress_message STA 1212
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-define_corners slow fast
-foreach corner {slow fast} condition {%(conditions)s} sram_condition {%(sram_conditions)s} {
+define_corners %(corners)s
+foreach corner {%(corners)s} condition {%(conditions)s} sram_condition {%(sram_conditions)s} {
   read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$condition.lib
   read_liberty -corner $corner $platform/lib/%(sram)s_$sram_condition.lib
 }
@@ -82,6 +83,7 @@ def main():
     parser.add_argument("--sdc", default="constraints/odp_slice_func.sdc")
     parser.add_argument("--parasitics", default="build/signoff/full/parasitics")
     parser.add_argument("--report", default="build/flow/reports/clock_report.txt")
+    parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
 
     odb = Path(arguments.odb)
@@ -92,10 +94,11 @@ def main():
     if "FLOW_HOME" not in os.environ:
         fail("FLOW_HOME is not set")
 
-    # sign-off's parasitics only if both corners exist and are newer than the database
+    # sign-off's parasitics only if every corner's exists and is newer than the database
     spefs = [Path(arguments.parasitics) / f"{CORNERS[corner][2]}.spef" for corner in CORNERS]
     fresh = all(path.is_file() and path.stat().st_mtime >= odb.stat().st_mtime for path in spefs)
     values = {
+        "corners": " ".join(CORNERS),
         "conditions": " ".join(entry[0] for entry in CORNERS.values()),
         "sram_conditions": " ".join(entry[1] for entry in CORNERS.values()),
         "sram": SRAM,
@@ -107,7 +110,7 @@ def main():
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
         script.write(SESSION % values)
     try:
-        result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "4", script.name],
+        result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(arguments.threads), script.name],
                                 capture_output=True, text=True, timeout=1800)
     except FileNotFoundError:
         fail("openroad is not on PATH")
@@ -147,15 +150,15 @@ def main():
             verdict = "pass" if skew <= SKEW_LIMIT and insertion <= INSERTION_LIMIT else "FAIL"
             if verdict == "FAIL":
                 failures.append(f"{clock} {corner}")
-            rows.append(f"{clock:<6} {corner:<5} {len(times):>6} {times[early_pin]:>9.3f} {insertion:>9.3f} {skew:>6.3f}  {verdict}"
-                        f"  earliest {early_pin}  latest {late_pin}")
+            rows.append(f"{clock:<6} {corner:<8} {len(times):>6} {times[early_pin]:>9.3f} {insertion:>9.3f} {skew:>7.3f}  "
+                        f"{verdict:<4}  {early_pin}  {late_pin}")
 
     report = [
         f"database {odb}",
         f"parasitics {'sign-off extraction' if parasitics == 'sign-off' else 'placement estimate'}",
-        f"limits: skew {SKEW_LIMIT} ns, insertion delay {INSERTION_LIMIT} ns (late latency of the rising edge)",
+        f"limits: skew {SKEW_LIMIT} ns, insertion delay {INSERTION_LIMIT} ns (late latency of the rising edge) at every corner",
         "",
-        "clock  corner  sinks  earliest    latest   skew",
+        f"{'clock':<6} {'corner':<8} {'sinks':>6} {'earliest':>9} {'latest':>9} {'skew':>7}  {'':<4}  earliest sink, latest sink",
         *rows,
         "",
         f"result {'FAIL ' + ', '.join(failures) if failures else 'pass'}",

@@ -15,21 +15,28 @@ RESETS = {
     "OCLK": ("u_oclk_reset", "oclk"),
     "RCLK": ("u_rclk_reset", "rclk"),
 }
+# region of each stage flop, by its index in the controller's stage_q
+REGIONS = {
+    "u_pclk_reset": ["filter", "fetch", "writeback", "output", "solver iteration 0", "solver iteration 1"],
+    "u_oclk_reset": ["monitors", "output port"],
+}
 SPREAD_LIMIT = 2.0
 SRAM = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 CORNERS = {
     "slow": ("slow_1p08V_125C", "slow_1p08V_125C", "slow_1p08V_125C"),
+    "typical": ("typ_1p20V_25C", "typ_1p20V_25C", "typ_1p20V_25C"),
     "fast": ("fast_1p32V_m40C", "fast_1p32V_m55C", "fast_1p32V_m40C"),
 }
 ASYNC_PINS = ("RESET_B", "SET_B")
 
-# For each stage flop's fanout, the release's late arrival at every asynchronous pin at both corners, recovery
-# slack at the slow corner and removal slack at the fast one. Then the worst recovery and removal of the design.
+# For each stage flop's fanout, the release's late arrival at every asynchronous pin at every corner, with the
+# stage flop it starts from, recovery slack at the slow corner and removal slack at the fast one. Then the worst
+# recovery and removal of the design.
 SESSION = r"""
 suppress_message STA 1212
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-define_corners slow fast
-foreach corner {slow fast} condition {%(conditions)s} sram_condition {%(sram_conditions)s} {
+define_corners %(corners)s
+foreach corner {%(corners)s} condition {%(conditions)s} sram_condition {%(sram_conditions)s} {
   read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$condition.lib
   read_liberty -corner $corner $platform/lib/%(sram)s_$sram_condition.lib
 }
@@ -63,13 +70,14 @@ foreach controller {%(controllers)s} {
   if {![llength $flops]} {
     continue
   }
-  foreach corner {slow fast} delay {max min} {
+  foreach corner {%(corners)s} {
     foreach path [endpoints $flops $corner max] {
       set pin [sta::get_full_name [get_property $path endpoint]]
+      set start [sta::get_full_name [get_property $path startpoint]]
       set arrival [get_property [lindex [get_property $path points] end] arrival]
-      puts "ARRIVAL $controller $corner $pin [format %%.4f $arrival] [format %%.4f [get_property $path slack]]"
+      puts "ARRIVAL $controller $corner $pin $start [format %%.4f $arrival] [format %%.4f [get_property $path slack]]"
     }
-    if {$delay eq "min"} {
+    if {$corner eq "fast"} {
       foreach path [endpoints $flops $corner min] {
         puts "REMOVAL $controller $corner [sta::get_full_name [get_property $path endpoint]] [format %%.4f [get_property $path slack]]"
       }
@@ -95,12 +103,24 @@ def asynchronous(pin):
     return pin.rsplit("/", 1)[-1] in ASYNC_PINS
 
 
+def region(controller, start):
+    match = re.fullmatch(re.escape(controller) + r"\.stage_q(?:\\?\[(\d+)\\?\])?(?:\$\S*)?/\S+", start)
+    if not match:
+        fail(f"{start} is no stage flop of {controller}")
+    names = REGIONS.get(controller, ["all"])
+    index = int(match.group(1) or 0)
+    if index >= len(names):
+        fail(f"{start}: no region for stage {index} of {controller}")
+    return names[index]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("odb", nargs="?", default="build/flow/final.odb")
     parser.add_argument("--sdc", default="constraints/odp_slice_func.sdc")
     parser.add_argument("--parasitics", default="build/signoff/full/parasitics")
     parser.add_argument("--report", default="build/flow/reports/reset_report.txt")
+    parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
 
     odb = Path(arguments.odb)
@@ -114,6 +134,7 @@ def main():
     spefs = [Path(arguments.parasitics) / f"{CORNERS[corner][2]}.spef" for corner in CORNERS]
     fresh = all(path.is_file() and path.stat().st_mtime >= odb.stat().st_mtime for path in spefs)
     values = {
+        "corners": " ".join(CORNERS),
         "conditions": " ".join(entry[0] for entry in CORNERS.values()),
         "sram_conditions": " ".join(entry[1] for entry in CORNERS.values()),
         "sram": SRAM,
@@ -126,7 +147,7 @@ def main():
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
         script.write(SESSION % values)
     try:
-        result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "4", script.name],
+        result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(arguments.threads), script.name],
                                 capture_output=True, text=True, timeout=1800)
     except FileNotFoundError:
         fail("openroad is not on PATH")
@@ -154,9 +175,9 @@ def main():
             elif words[0] == "FLOPS":
                 flops[words[1]] = int(words[2])
             elif words[0] == "ARRIVAL":
-                controller, corner, pin, arrival, slack = words[1], words[2], words[3], float(words[4]), float(words[5])
+                controller, corner, pin, start, arrival, slack = words[1:5] + [float(words[5]), float(words[6])]
                 if asynchronous(pin):
-                    arrivals.setdefault((controller, corner), {})[pin] = arrival
+                    arrivals.setdefault((controller, corner), {})[pin] = (arrival, region(controller, start))
                     if corner == "slow":
                         recovery.setdefault(controller, []).append((slack, pin))
             elif words[0] == "REMOVAL":
@@ -180,15 +201,27 @@ def main():
         worst_recovery = min(recovery[controller])
         worst_removal = min(removal[controller])
         for corner in CORNERS:
-            times = arrivals.get((controller, corner))
-            if not times:
+            found = arrivals.get((controller, corner))
+            if not found:
                 fail(f"no release arrival of {controller} at the {corner} corner")
-            spread = max(times.values()) - min(times.values())
+            by_region = {}
+            for arrival, name in found.values():
+                by_region.setdefault(name, []).append(arrival)
+            names = REGIONS.get(controller, ["all"])
+            if len(names) > 1:
+                for name in names:
+                    times = by_region.get(name)
+                    if not times:
+                        fail(f"the {name} stage flop of {controller} reaches no asynchronous pin at the {corner} corner")
+                    rows.append(f"{reset:<19} {name:<19} {clock:<5} {corner:<8} {1:>6} {len(times):>5} {min(times):>9.3f} "
+                                f"{max(times):>9.3f} {max(times) - min(times):>6.3f}")
+            times = [arrival for arrival, _ in found.values()]
+            spread = max(times) - min(times)
             good = spread <= SPREAD_LIMIT and worst_recovery[0] >= 0 and worst_removal[0] >= 0
             if not good:
                 failures.append(f"{reset} {corner}")
-            rows.append(f"{reset:<19} {clock:<5} {corner:<5} {flops[controller]:>6} {len(times):>5} {min(times.values()):>9.3f} "
-                        f"{max(times.values()):>9.3f} {spread:>6.3f} {worst_recovery[0]:>9.3f} {worst_removal[0]:>8.3f}  "
+            rows.append(f"{reset:<19} {'domain':<19} {clock:<5} {corner:<8} {flops[controller]:>6} {len(times):>5} {min(times):>9.3f} "
+                        f"{max(times):>9.3f} {spread:>6.3f} {worst_recovery[0]:>9.3f} {worst_removal[0]:>8.3f}  "
                         f"{'pass' if good else 'FAIL'}")
 
     design = []
@@ -203,9 +236,10 @@ def main():
     report = [
         f"database {odb}",
         f"parasitics {'sign-off extraction' if parasitics == 'sign-off' else 'placement estimate'}",
-        f"limits: release arrival spread {SPREAD_LIMIT} ns at each corner, recovery (slow) and removal (fast) slack at least 0",
+        f"limits: release arrival spread {SPREAD_LIMIT} ns in each domain at each corner, recovery (slow) and removal (fast) slack at least 0",
         "",
-        "reset               clock corner stages  pins  earliest    latest spread  recovery  removal",
+        f"{'reset':<19} {'region':<19} {'clock':<5} {'corner':<8} {'stages':>6} {'pins':>5} {'earliest':>9} {'latest':>9} {'spread':>6} "
+        f"{'recovery':>9} {'removal':>8}",
         *rows,
         "",
         *design,

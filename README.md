@@ -127,7 +127,8 @@ integration notes (`doc/integration.rst`). Runs are recorded in `runs/`.
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its database is the release run's, built by
+Release 1.0 is commit 5195712. The repository has no tag for it. Its
+database is the release run's, built by
 `make signoff` in a clean checkout of commit 3639b06 (route-5); commits after
 3639b06 change only documents, records, `signoff/pending` and
 `runs/signoff.csv`. In the same checkout `make views` built the hand-off views
