@@ -79,7 +79,9 @@ $(FLOW_DIR)/2_floorplan.sig: $(FLOW_DIR)/1_synth.v $(FLOW_SCRIPTS)/floorplan.tcl
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.sig
 	$(call flow_openroad,floorplan.tcl,2_floorplan)
 
-$(FLOW_DIR)/3_scan_replace.sig: $(FLOW_DIR)/2_floorplan.odb $(FLOW_SCRIPTS)/scan_replace.tcl $(FLOW_COMMON) flow_force
+$(FLOW_DIR)/1_synth_wrappers.txt: $(FLOW_DIR)/1_synth.v ;
+
+$(FLOW_DIR)/3_scan_replace.sig: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/1_synth_wrappers.txt $(FLOW_SCRIPTS)/scan_replace.tcl $(FLOW_COMMON) flow_force
 	$(call flow_signature,$(FLOW_OPENROAD_SETTINGS))
 
 $(FLOW_DIR)/3_scan_replace.odb: $(FLOW_DIR)/3_scan_replace.sig
@@ -91,7 +93,7 @@ $(FLOW_DIR)/4_pdn.sig: $(FLOW_DIR)/3_scan_replace.odb $(FLOW_SCRIPTS)/pdn.tcl $(
 $(FLOW_DIR)/4_pdn.odb: $(FLOW_DIR)/4_pdn.sig
 	$(call flow_openroad,pdn.tcl,4_pdn)
 
-$(FLOW_DIR)/5_global_place.sig: $(FLOW_DIR)/4_pdn.odb $(FLOW_SCRIPTS)/global_place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_COMMON) flow_force
+$(FLOW_DIR)/5_global_place.sig: $(FLOW_DIR)/4_pdn.odb $(FLOW_DIR)/1_synth_wrappers.txt $(FLOW_SCRIPTS)/global_place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_COMMON) flow_force
 	$(call flow_signature,$(FLOW_OPENROAD_SETTINGS) $(FLOW_PLACE_DENSITY))
 
 $(FLOW_DIR)/5_global_place.odb: $(FLOW_DIR)/5_global_place.sig
@@ -185,7 +187,7 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.sig
 	FLOW_DIR=$(FLOW_DIR) QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) -no_init -no_splash -exit $(FLOW_SCRIPTS)/final_image.tcl \
 	  > $(FLOW_DIR)/logs/final_image.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/final_image.log; exit 1; }
 
-check_floorplan: $(FLOW_DIR)/7_detail_place.odb
+check_floorplan: $(FLOW_DIR)/7_detail_place.odb $(FLOW_DIR)/1_synth_wrappers.txt
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/7_detail_place.odb
 
 layout_image: $(FLOW_DIR)/7_detail_place.odb

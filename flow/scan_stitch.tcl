@@ -33,111 +33,61 @@ proc clock_root {iterm} {
   }
 }
 
-proc driver_inst {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    return ""
-  }
-  foreach candidate [$net getITerms] {
-    if {[$candidate isOutputSignal]} {
-      return [$candidate getInst]
-    }
-  }
-  return ""
-}
-
 proc location {inst} {
   lassign [$inst getLocation] x y
   return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
-# scan flops by domain
-set domain_of {}
-set flops {}
+# flops of the crossing wrappers, left plain by scan replacement
+set crossing_flops {}
+set handle [open $flow_dir/1_synth_wrappers.txt]
+foreach line [split [read $handle] \n] {
+  if {![string match #* $line]} {
+    foreach flop [lrange [split [string trim $line]] 2 end] {
+      dict set crossing_flops $flop 1
+    }
+  }
+}
+close $handle
+
+# scan flops by domain, in snake order over bands of the placement
+set placed {}
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-    lappend flops $inst
-    dict set domain_of $inst [clock_root [$inst findITerm CLK]]
-  }
-}
-
-# A synchronizer's first stage takes its data from another domain or is named meta by the rtl. Its second
-# stage follows it in the chain, so that the first stage feeds nothing but the next flop, and no chain
-# ends on it.
-set follower {}
-set followers {}
-foreach inst $flops {
-  set source [driver_inst [$inst findITerm D]]
-  set foreign [expr {$source ne "" && [dict exists $domain_of $source] && [dict get $domain_of $source] ne [dict get $domain_of $inst]}]
-  if {!$foreign && ![string match meta* [lindex [split [$inst getName] .] end]]} {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     continue
   }
-  set next {}
-  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
-    set load [$iterm getInst]
-    if {[dict exists $domain_of $load] && [[$iterm getMTerm] getName] eq "D"} {
-      lappend next $load
-    }
-  }
-  if {[llength $next] != 1 || [dict get $domain_of [lindex $next 0]] ne [dict get $domain_of $inst]} {
-    if {$foreign} {
-      continue
-    }
-    error "synchronizer stage [$inst getName] has no single second stage"
-  }
-  dict set follower $inst [lindex $next 0]
-  dict set followers [lindex $next 0] 1
-}
-
-# units in snake order over bands of the placement
-set units {}
-foreach inst $flops {
-  if {[dict exists $followers $inst]} {
-    continue
-  }
-  set unit [list $inst]
-  while {[dict exists $follower [lindex $unit end]]} {
-    lappend unit [dict get $follower [lindex $unit end]]
+  if {[dict exists $crossing_flops [string map {\\ {}} [$inst getName]]]} {
+    error "[$inst getName] of a crossing wrapper is a scan flop"
   }
   lassign [location $inst] x y
   set band [expr {int($y / $band_height)}]
   set along [expr {$band % 2 ? -$x : $x}]
-  dict lappend units [dict get $domain_of $inst] [list $band $along $unit]
+  dict lappend placed [clock_root [$inst findITerm CLK]] [list $band $along $inst]
 }
 
-# Chains per domain follow the domain's share of the flops, at least one each, by largest remainder.
-set domains [lsort [dict keys $units]]
+# Every domain has a chain of its own. Each further chain goes to the domain whose chains are longest.
+set domains [lsort [dict keys $placed]]
 if {[llength $domains] > $chain_count} {
   error "[llength $domains] clock domains for $chain_count chains"
 }
-set total [llength $flops]
 set chains_of {}
 set sizes {}
-set remainders {}
-set given 0
 foreach domain $domains {
-  set size [llength [concat {*}[lmap entry [dict get $units $domain] { lindex $entry 2 }]]]
-  dict set sizes $domain $size
-  set share [expr {double($size) * $chain_count / $total}]
-  set whole [expr {max(1, int($share))}]
-  dict set chains_of $domain $whole
-  lappend remainders [list [expr {$share - $whole}] $domain]
-  incr given $whole
+  dict set sizes $domain [llength [dict get $placed $domain]]
+  dict set chains_of $domain 1
 }
-foreach entry [lsort -real -decreasing -index 0 $remainders] {
-  if {$given >= $chain_count} {
-    break
+for {set given [llength $domains]} {$given < $chain_count} {incr given} {
+  set longest ""
+  foreach domain $domains {
+    set length [expr {double([dict get $sizes $domain]) / [dict get $chains_of $domain]}]
+    if {$longest eq "" || $length > [lindex $longest 0]} {
+      set longest [list $length $domain]
+    }
   }
-  dict incr chains_of [lindex $entry 1]
-  incr given
-}
-while {$given > $chain_count} {
-  set largest [lindex [lsort -stride 2 -index 1 -integer -decreasing $chains_of] 0]
-  dict incr chains_of $largest -1
-  incr given -1
+  dict incr chains_of [lindex $longest 1]
 }
 
-# Cut each domain's order into chains of equal length, never inside a synchronizer, and stitch Q to SCD.
+# Cut each domain's order into chains of equal length and stitch Q to SCD.
 proc net_of_port {name} {
   global block
   set bterm [$block findBTerm $name]
@@ -168,15 +118,15 @@ set stale {}
 set report {}
 set index 0
 foreach domain $domains {
-  set order [lmap entry [lsort -integer -index 0 [lsort -real -index 1 [dict get $units $domain]]] { lindex $entry 2 }]
+  set order [lmap entry [lsort -integer -index 0 [lsort -real -index 1 [dict get $placed $domain]]] { lindex $entry 2 }]
   set count [dict get $chains_of $domain]
   set size [dict get $sizes $domain]
   set chain 0
   set taken 0
   set members {}
-  foreach unit $order {
-    lappend members {*}$unit
-    incr taken [llength $unit]
+  foreach inst $order {
+    lappend members $inst
+    incr taken
     if {$chain == $count - 1 || $taken < ($chain + 1) * $size / $count} {
       continue
     }

@@ -130,20 +130,37 @@ def clock_root(iterm):
     return None
 
 
-def leaf(inst):
-    return inst.getName().replace("\\", "").split(".")[-1]
+def plain_name(inst):
+    return inst.getName().replace("\\", "")
 
 
 parser = argparse.ArgumentParser(description="Holds a placed database to the floorplan and scan targets.")
 parser.add_argument("odb", help="placed database")
 parser.add_argument("--max-utilization", type=float, default=PLANNED_UTILIZATION,
                     help="highest utilization of the notched core, in percent")
+parser.add_argument("--wrappers", help="crossing wrappers and their flops, written by synthesis; by default "
+                    "1_synth_wrappers.txt beside the database")
 parser.add_argument("--routed", action="store_true",
                     help="report utilization without judging it: the target is the placed figure, before the clock tree, "
                          "hold buffers, fill and diodes")
 arguments = parser.parse_args()
 if not os.path.isfile(arguments.odb):
     sys.exit(f"no database {arguments.odb}")
+wrapper_file = arguments.wrappers or os.path.join(os.path.dirname(os.path.abspath(arguments.odb)), "1_synth_wrappers.txt")
+if not os.path.isfile(wrapper_file):
+    sys.exit(f"no list of crossing wrappers {wrapper_file}")
+wrapper_of = {}
+with open(wrapper_file) as handle:
+    for line in handle:
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        if len(fields) < 2:
+            sys.exit(f"{wrapper_file}: unparsed line '{line.strip()}'")
+        for flop in fields[2:]:
+            wrapper_of[flop] = f"{fields[0]} ({fields[1]})"
+if not wrapper_of:
+    sys.exit(f"{wrapper_file} lists no flop")
 
 database = odb.dbDatabase.create()
 database = odb.read_db(database, arguments.odb)
@@ -298,22 +315,18 @@ for inst in srams.values():
 
 # scan
 flops = {inst.getName(): inst for inst in instances if inst.getMaster().getName().startswith("sg13g2_sdf")}
-plain = [inst.getName() for inst in instances if inst.getMaster().isSequential() and inst.getMaster().getType() != "BLOCK"
-         and inst.getName() not in flops and "lgcp" not in inst.getMaster().getName()]
-check(not plain, "every flop is a scan flop", f"{len(plain)} plain, first {plain[:3]}")
+registers = {plain_name(inst): inst for inst in instances if inst.getMaster().isSequential() and inst.getMaster().getType() != "BLOCK"
+             and "lgcp" not in inst.getMaster().getName()}
+absent = [flop for flop in wrapper_of if flop not in registers]
+check(not absent, "flops of the crossing wrappers in the database", f"{len(absent)} of {len(wrapper_of)} missing, first {absent[:3]}")
+plain = [name for name, inst in registers.items() if inst.getName() not in flops and name not in wrapper_of]
+check(not plain, "every flop outside the crossing wrappers is a scan flop", f"{len(plain)} plain, first {plain[:3]}")
 domain = {name: clock_root(inst.findITerm("CLK")) for name, inst in flops.items()}
 untraced = [name for name, root in domain.items() if root not in CLOCK_PORTS - {"scan_clk"}]
 check(not untraced, "every scan flop on a functional clock", f"{len(untraced)}, first {untraced[:3]}")
 scan_enable = block.findBTerm("scan_en")
 loose = [name for name, inst in flops.items() if upstream(inst.findITerm("SCE")) != scan_enable]
 check(not loose, "scan enables on scan_en", f"{len(loose)}, first {loose[:3]}")
-
-
-def first_stage(inst):
-    if leaf(inst).startswith("meta"):
-        return True
-    source = upstream(inst.findITerm("D"))
-    return source is not None and source.getName() in domain and domain[source.getName()] != domain[inst.getName()]
 
 
 visited, lengths = set(), {}
@@ -347,11 +360,11 @@ for index in range(CHAINS):
         continue
     domains = {domain[inst.getName()] for inst in chain}
     check(len(domains) == 1, f"{label} in one clock domain", ", ".join(sorted(map(str, domains))))
-    check(not first_stage(chain[-1]), f"{label} ends off a synchronizer's first stage", chain[-1].getName())
-    for before, after in zip(chain, chain[1:]):
-        source = upstream(after.findITerm("D"))
-        if first_stage(before) and (source is None or source.getName() != before.getName()):
-            check(False, f"{label} keeps {before.getName()} next to its second stage")
+    last = plain_name(chain[-1])
+    check(last not in wrapper_of, f"{label} ends off the crossing wrappers", f"{last} of {wrapper_of.get(last, 'no wrapper')}")
+    crossing = [plain_name(inst) for inst in chain if plain_name(inst) in wrapper_of]
+    check(not crossing, f"{label} holds no flop of a crossing wrapper",
+          f"{len(crossing)}, first {crossing[0]} of {wrapper_of[crossing[0]]}" if crossing else "")
     lengths.setdefault(domains.pop(), []).append(len(chain))
 missing = len(flops) - len(visited)
 check(missing == 0, "every scan flop on a chain", f"{missing} left out")

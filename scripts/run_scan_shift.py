@@ -230,10 +230,12 @@ def main():
     parser.add_argument("--break", dest="broken", type=int, choices=range(CHAIN_COUNT), metavar="CHAIN",
                         help="simulate a copy of the netlist in which one flop of CHAIN bypasses the flop before it")
     parser.add_argument("--timeout", type=int, default=1200, help="limit of each tool run in seconds")
+    parser.add_argument("--out", type=Path, default=BUILD, help="folder of the netlist, the simulation and the summary")
     arguments = parser.parse_args()
 
+    output_dir = arguments.out.absolute()
     if arguments.broken is not None:
-        output_dir = BUILD / "broken"
+        output_dir = output_dir / "broken"
     output_dir.mkdir(parents=True, exist_ok=True)
     started = time.monotonic()
 
