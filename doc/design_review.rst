@@ -4,9 +4,10 @@ Design review
 The slice plan was reviewed before design work by engineers who had no part in
 it and who read only the requirements and the plan. They worked concrete cases
 through it and reported the faults that they could show. A second review of the
-plan and the requirements added R14 to R18. Each accepted finding is fixed in
-the specification and covered by the test or run named here. Bench runs are the
-``+test=`` runs of tb/odp_slice_tb.sv.
+plan and the requirements added R14 to R18, and R19 comes from the release run
+(route-5). Each accepted finding is fixed in the specification and covered by
+the test or run named here. Bench runs are the ``+test=`` runs of
+tb/odp_slice_tb.sv.
 
 .. list-table::
    :header-rows: 1
@@ -166,3 +167,19 @@ the specification and covered by the test or run named here. Bench runs are the
        contract. Lines with no gap are still solved correctly when
        ``drv_ready`` does not pause.
      - bench runs ``pauses`` (at 16 cycles of blanking) and ``back_to_back``
+   * - R19
+     - In the release run the line buffers' address and write data reached both
+       line pairs from one driver, round a strip end from one channel to the
+       other, and the delay cells for the SRAMs' data-in hold (up to 1.05 ns at
+       slow) sat on those nets. They left hold -0.025 ns at fast on
+       ``u_line_ram_2`` ``A_DIN[34]``, 18 slew pins (worst 1.92 ns against
+       0.595 ns) and 2 load pins. The channels were reset from
+       stage flops outside them, and the PCLK datapath release spread was
+       2.69 ns against 2.0 ns.
+     - serious
+     - Each line pair's SRAM inputs come from registers of the pair's own,
+       loaded one cycle ahead. The line write moves one cycle later, and the
+       filter's output and latency stay the same. Each SRAM channel has a PCLK
+       datapath stage flop of its own.
+     - bench runs, with unchanged output and ``latency_excess_cycles`` 30. Hold,
+       slew and release spread wait for the next routed run.

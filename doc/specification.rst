@@ -143,9 +143,17 @@ last column.
 The two prior input lines are held in four line-buffer SRAMs of 256 x 64 bits.
 Each line takes two SRAMs: one holds pixels 0 and 1 of each group, the other
 pixels 2 and 3, 30 bits a pixel, at the group's address. For each group all four
-SRAMs are read at one address, and two cycles later the new group is written
-over the older line. The front targets of pixel (x, r) are its own R, G and B,
-read back from the line buffer.
+SRAMs are read at one address, and three cycles later the new group is written
+over the older line. The read of the next group follows one cycle after the
+write, so an SRAM never has two accesses in one cycle. The front targets of
+pixel (x, r) are its own R, G and B, read back from the line buffer.
+
+Each line pair has its own input registers (address, enable, read, write and
+the two write words), which drive its SRAM pins with no logic in between. They
+are loaded one cycle ahead of the access and are kept as separate cells for each
+pair, because the two pairs' channels are 400 um apart. SRAM ``2p`` of pair *p*
+takes the even word (pixels 0 and 1), SRAM ``2p+1`` the odd word (pixels 2 and
+3).
 
 Solver arithmetic
 ~~~~~~~~~~~~~~~~~
@@ -343,6 +351,45 @@ cycle. Assertion passes through the whole chain asynchronously.
      - ``rclk_rst_n``
      - register port
 
+The PCLK datapath reset has one stage flop per region,
+``u_pclk_reset.stage_q[i]`` with the index below. Each SRAM channel is a region
+of its own, so that its reset tree can start at the channel and need not reach
+round a strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - index
+     - region
+     - flops reset
+   * - 0
+     - filter
+     - filter outside the line-buffer channels, frame control, PCLK status
+       registers, error summary, frame event source, PCLK side of the register
+       handshake datapath
+   * - 1
+     - fetch
+     - fetch control, PCLK side of the ``rd_`` crossing
+   * - 2
+     - writeback
+     - writeback control, PCLK side of the ``wr_`` crossing
+   * - 3
+     - output
+     - drive packing control, write side of the output FIFO
+   * - 4, 5
+     - line pair 0, line pair 1
+     - the pair's input registers and read data capture
+   * - 6
+     - fetch channel
+     - fill registers on the SRAM nets and read data capture
+   * - 7
+     - writeback channel
+     - group assembly and read data capture
+   * - 8 to 7 + ``SOLVER_ITERATIONS``
+     - solver iterations
+     - one stage flop for each iteration, the last also for the drive packing
+       data
+
 Each side of a crossing also resets with the far domain, and holds its port
 idle until it sees the far domain's release flop, through its own synchronizer,
 out of reset. The register handshake is reset at both ends together, by
@@ -523,13 +570,18 @@ to 2,330, against the east edge.
      - x 880 to 1,500, y 0 to 190
      - register port, domain control, ``reg_`` pins
 
-A channel between the strips of a facing pair holds only the capture flops, the
-SRAM input drivers and their hold delay. Its halo is 20 um on the pin side,
-which leaves 80 um to place in, and the strips keep 20 um of halo on their other
-sides, with soft placement blockages at the channel mouths. SRAM strips block
-Metal1 to Metal4. Metal5 is horizontal, so no pin and no north-south route may
-lie behind a strip. Pins are on Metal2 and Metal3: ``pix_``, clocks, resets and
-scan on the west edge, ``rd_`` and ``wr_`` on the north edge, ``reg_`` on the
+A channel between the strips of a facing pair holds only the cells on nets that
+reach that pair's SRAMs and no other: the capture flops, the SRAM input drivers
+and their hold delay. In the line pairs the input drivers are the pair's own
+input registers. In the fetch pair they are the fill registers and the address
+and enable logic, and in the writeback pair the group assembly, the encoder of
+the group's last pixel and the address and enable logic. Every flop in a channel
+is reset from the channel's own stage flop. The channel's halo is 20 um on the
+pin side, which leaves 80 um to place in, and the strips keep 20 um of halo on
+their other sides, with soft placement blockages at the channel mouths. SRAM
+strips block Metal1 to Metal4. Metal5 is horizontal, so no pin and no
+north-south route may lie behind a strip. Pins are on Metal2 and Metal3:
+``pix_``, clocks, resets and scan on the west edge, ``rd_`` and ``wr_`` on the north edge, ``reg_`` on the
 south edge, ``drv_`` on the notch's inner edges. No signal uses a layer above
 Metal5.
 

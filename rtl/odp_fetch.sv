@@ -1,6 +1,7 @@
 module odp_fetch (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        channel_rst_n,
   input  logic [11:0] frame_rows,
   input  logic [7:0]  line_groups,
   input  logic        mclk_ready,
@@ -145,16 +146,23 @@ module odp_fetch (
   logic [63:0] ram_read_data [2];
   logic [63:0] capture [2];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // the registers on the macros' own nets are placed in the channel and reset with it
+  always_ff @(posedge clk or negedge channel_rst_n) begin
+    if (!channel_rst_n) begin
       fill_ram_write <= '0;
-      fill_addr <= '0;
       fill_word <= '0;
     end else begin
       fill_ram_write[0] <= fill_write && half;
       fill_ram_write[1] <= fill_write && !half;
-      fill_addr <= word_group;
       fill_word <= fetch_data[63:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_addr <= '0;
+    end else begin
+      fill_addr <= word_group;
     end
   end
 
@@ -167,6 +175,7 @@ module odp_fetch (
     .clk    (clk),
     .enable (fill_ram_write[0] || ram_read[0]),
     .write  (fill_ram_write[0]),
+    .read   (!fill_ram_write[0]),
     .addr   (ram_addr[0]),
     .wdata  (fill_word),
     .rdata  (ram_read_data[0])
@@ -176,13 +185,14 @@ module odp_fetch (
     .clk    (clk),
     .enable (fill_ram_write[1] || ram_read[1]),
     .write  (fill_ram_write[1]),
+    .read   (!fill_ram_write[1]),
     .addr   (ram_addr[1]),
     .wdata  (fill_word),
     .rdata  (ram_read_data[1])
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge channel_rst_n) begin
+    if (!channel_rst_n) begin
       capture[0] <= '0;
       capture[1] <= '0;
     end else begin

@@ -1,6 +1,7 @@
 module odp_filter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic [1:0]  channel_rst_n,
   input  logic        pix_valid,
   input  logic [29:0] pix_rgb,
   input  logic        pix_line_start,
@@ -215,16 +216,13 @@ module odp_filter (
   end
 
   // line buffer: pair p holds the lines of parity p, ram 2p pixels 0 and 1,
-  // ram 2p+1 pixels 2 and 3; a group is read two cycles before it is written
+  // ram 2p+1 pixels 2 and 3
   logic [29:0] assembly [3];
   logic        line_write;
   logic        line_read;
-  logic [63:0] line_even_data;
-  logic [63:0] line_odd_data;
   logic [59:0] line_capture [4];
 
   stream_tag_t s1_tag;
-  logic [7:0]  s1_group;
   logic [9:0]  s1_luma;
   logic [9:0]  g_luma;
 
@@ -244,52 +242,96 @@ module odp_filter (
   end
 
   assign line_write = g_tag.valid && !g_tag.flush && (g_tag.phase == 2'd3);
-  assign line_read = s1_tag.valid && (s1_tag.phase == 2'd0);
-  assign line_even_data = {4'd0, assembly[1], assembly[0]};
-  assign line_odd_data = {4'd0, g_rgb, assembly[2]};
+  assign line_read = g_tag.valid && (g_tag.phase == 2'd0);
 
+  logic [1:0]  line_enable;
   logic [1:0]  line_pair_write;
+  logic [1:0]  line_pair_read;
   logic [7:0]  line_addr [2];
+  logic [59:0] line_even_word [2];
+  logic [59:0] line_odd_word [2];
   logic [63:0] line_read_data [4];
 
-  assign line_pair_write[0] = line_write && !g_tag.parity;
-  assign line_pair_write[1] = line_write && g_tag.parity;
-  assign line_addr[0] = line_pair_write[0] ? g_group : s1_group;
-  assign line_addr[1] = line_pair_write[1] ? g_group : s1_group;
+  // Every sram input comes from a register of the pair's own, loaded from the g stage. A driver shared
+  // by both pairs runs round a strip end from one channel to the other, and the srams' data-in hold
+  // delay then sits on that long net. A group is read in the cycle after its pixel 0 is in g and
+  // written three cycles after the read. The registers are kept as cells of their own, because flat
+  // synthesis would merge the two pairs' equal registers.
+  for (genvar p = 0; p < 2; p++) begin : g_line_pair
+    logic        write_next;
+    logic        enable;
+    logic        write;
+    logic        read;
+    logic [7:0]  addr;
+    logic [59:0] even_word;
+    logic [59:0] odd_word;
+
+    assign write_next = line_write && (g_tag.parity == 1'(p));
+
+    (* keep *)
+    always_ff @(posedge clk or negedge channel_rst_n[p]) begin
+      if (!channel_rst_n[p]) begin
+        enable <= 1'b0;
+        write <= 1'b0;
+        read <= 1'b0;
+        addr <= '0;
+        even_word <= '0;
+        odd_word <= '0;
+      end else begin
+        enable <= line_read || write_next;
+        write <= write_next;
+        read <= line_read;
+        addr <= g_group;
+        even_word <= {assembly[1], assembly[0]};
+        odd_word <= {g_rgb, assembly[2]};
+      end
+    end
+
+    assign line_enable[p] = enable;
+    assign line_pair_write[p] = write;
+    assign line_pair_read[p] = read;
+    assign line_addr[p] = addr;
+    assign line_even_word[p] = even_word;
+    assign line_odd_word[p] = odd_word;
+  end
 
   odp_sram_256x64 u_line_ram_0 (
     .clk    (clk),
-    .enable (line_pair_write[0] || line_read),
+    .enable (line_enable[0]),
     .write  (line_pair_write[0]),
+    .read   (line_pair_read[0]),
     .addr   (line_addr[0]),
-    .wdata  (line_even_data),
+    .wdata  ({4'd0, line_even_word[0]}),
     .rdata  (line_read_data[0])
   );
 
   odp_sram_256x64 u_line_ram_1 (
     .clk    (clk),
-    .enable (line_pair_write[0] || line_read),
+    .enable (line_enable[0]),
     .write  (line_pair_write[0]),
+    .read   (line_pair_read[0]),
     .addr   (line_addr[0]),
-    .wdata  (line_odd_data),
+    .wdata  ({4'd0, line_odd_word[0]}),
     .rdata  (line_read_data[1])
   );
 
   odp_sram_256x64 u_line_ram_2 (
     .clk    (clk),
-    .enable (line_pair_write[1] || line_read),
+    .enable (line_enable[1]),
     .write  (line_pair_write[1]),
+    .read   (line_pair_read[1]),
     .addr   (line_addr[1]),
-    .wdata  (line_even_data),
+    .wdata  ({4'd0, line_even_word[1]}),
     .rdata  (line_read_data[2])
   );
 
   odp_sram_256x64 u_line_ram_3 (
     .clk    (clk),
-    .enable (line_pair_write[1] || line_read),
+    .enable (line_enable[1]),
     .write  (line_pair_write[1]),
+    .read   (line_pair_read[1]),
     .addr   (line_addr[1]),
-    .wdata  (line_odd_data),
+    .wdata  ({4'd0, line_odd_word[1]}),
     .rdata  (line_read_data[3])
   );
 
@@ -298,17 +340,15 @@ module odp_filter (
 
   assign unused_line_bits = {line_read_data[3][63:60], line_read_data[2][63:60], line_read_data[1][63:60], line_read_data[0][63:60]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      line_capture[0] <= '0;
-      line_capture[1] <= '0;
-      line_capture[2] <= '0;
-      line_capture[3] <= '0;
-    end else begin
-      line_capture[0] <= line_read_data[0][59:0];
-      line_capture[1] <= line_read_data[1][59:0];
-      line_capture[2] <= line_read_data[2][59:0];
-      line_capture[3] <= line_read_data[3][59:0];
+  for (genvar p = 0; p < 2; p++) begin : g_line_capture
+    always_ff @(posedge clk or negedge channel_rst_n[p]) begin
+      if (!channel_rst_n[p]) begin
+        line_capture[2*p] <= '0;
+        line_capture[2*p+1] <= '0;
+      end else begin
+        line_capture[2*p] <= line_read_data[2*p][59:0];
+        line_capture[2*p+1] <= line_read_data[2*p+1][59:0];
+      end
     end
   end
 
@@ -326,7 +366,6 @@ module odp_filter (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_tag <= '0;
-      s1_group <= '0;
       s1_luma <= '0;
       s2_tag <= '0;
       s2_luma <= '0;
@@ -334,7 +373,6 @@ module odp_filter (
       s3_luma <= '0;
     end else begin
       s1_tag <= g_tag;
-      s1_group <= g_group;
       s1_luma <= g_luma;
       s2_tag <= s1_tag;
       s2_luma <= s1_luma;

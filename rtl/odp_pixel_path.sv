@@ -8,6 +8,9 @@ module odp_pixel_path #(
   input  logic                         fetch_rst_n,
   input  logic [SOLVER_ITERATIONS-1:0] solver_rst_n,
   input  logic                         writeback_rst_n,
+  input  logic [1:0]                   line_ram_rst_n,
+  input  logic                         fetch_ram_rst_n,
+  input  logic                         wb_ram_rst_n,
   input  logic                         output_rst_n,
   input  logic                         pix_valid,
   input  logic [29:0]                  pix_rgb,
@@ -122,6 +125,7 @@ module odp_pixel_path #(
   odp_filter u_filter (
     .clk                 (clk),
     .rst_n               (filter_rst_n),
+    .channel_rst_n       (line_ram_rst_n),
     .pix_valid           (pix_valid),
     .pix_rgb             (pix_rgb),
     .pix_line_start      (pix_line_start),
@@ -154,6 +158,7 @@ module odp_pixel_path #(
   odp_fetch u_fetch (
     .clk             (clk),
     .rst_n           (fetch_rst_n),
+    .channel_rst_n   (fetch_ram_rst_n),
     .frame_rows      (frame_rows),
     .line_groups     (line_groups),
     .mclk_ready      (mclk_ready),
@@ -222,6 +227,7 @@ module odp_pixel_path #(
   odp_writeback u_writeback (
     .clk                  (clk),
     .rst_n                (writeback_rst_n),
+    .channel_rst_n        (wb_ram_rst_n),
     .line_groups          (line_groups),
     .mclk_ready           (mclk_ready),
     .predict_valid        (predict_tag[0]),

@@ -48,11 +48,16 @@ module odp_slice #(
   output logic [7:0]  scan_out
 );
 
+  // pclk datapath regions, one stage flop each. The sram channels are numbered ahead of the solver to
+  // keep their indices fixed at every SOLVER_ITERATIONS.
   localparam int FILTER       = 0;
   localparam int FETCH        = 1;
   localparam int WRITEBACK    = 2;
   localparam int OUTPUT       = 3;
-  localparam int SOLVER       = 4;
+  localparam int LINE_RAMS    = 4;
+  localparam int FETCH_RAMS   = 6;
+  localparam int WB_RAMS      = 7;
+  localparam int SOLVER       = 8;
   localparam int PCLK_REGIONS = SOLVER + SOLVER_ITERATIONS;
 
   localparam int MONITORS    = 0;
@@ -380,6 +385,9 @@ module odp_slice #(
     .fetch_rst_n     (pclk_stage_rst_n[FETCH]),
     .solver_rst_n    (pclk_stage_rst_n[SOLVER +: SOLVER_ITERATIONS]),
     .writeback_rst_n (pclk_stage_rst_n[WRITEBACK]),
+    .line_ram_rst_n  (pclk_stage_rst_n[LINE_RAMS +: 2]),
+    .fetch_ram_rst_n (pclk_stage_rst_n[FETCH_RAMS]),
+    .wb_ram_rst_n    (pclk_stage_rst_n[WB_RAMS]),
     .output_rst_n    (pclk_stage_rst_n[OUTPUT]),
     .pix_valid       (pix_valid),
     .pix_rgb         (pix_rgb),

@@ -2,17 +2,19 @@ module odp_sram_256x64 (
   input  logic        clk,
   input  logic        enable,
   input  logic        write,
+  input  logic        read,
   input  logic [7:0]  addr,
   input  logic [63:0] wdata,
   output logic [63:0] rdata
 );
 
-  // bist port held inactive, A_DLY tied high as the datasheet asks
+  // bist port held inactive, A_DLY tied high as the datasheet asks. A write with read high also
+  // replaces the read data with the written word, so read must be low on every write.
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (enable),
     .A_WEN       (write),
-    .A_REN       (~write),
+    .A_REN       (read),
     .A_ADDR      (addr),
     .A_DIN       (wdata),
     .A_DLY       (1'b1),

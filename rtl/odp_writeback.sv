@@ -1,6 +1,7 @@
 module odp_writeback (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        channel_rst_n,
   input  logic [7:0]  line_groups,
   input  logic        mclk_ready,
   input  logic        predict_valid,
@@ -47,11 +48,18 @@ module odp_writeback (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       column_next <= '0;
+    end else if (predict_valid) begin
+      column_next <= column_now + 10'd1;
+    end
+  end
+
+  // the assembly drives the macros' write data, so it sits in the channel and resets with it
+  always_ff @(posedge clk or negedge channel_rst_n) begin
+    if (!channel_rst_n) begin
       assembly[0] <= '0;
       assembly[1] <= '0;
       assembly[2] <= '0;
     end else if (predict_valid) begin
-      column_next <= column_now + 10'd1;
       case (column_now[1:0])
         2'd0: assembly[0] <= codes;
         2'd1: assembly[1] <= codes;
@@ -156,6 +164,7 @@ module odp_writeback (
     .clk    (clk),
     .enable (ram_enable[0]),
     .write  (ram_write_half[0]),
+    .read   (!ram_write_half[0]),
     .addr   (ram_addr[0]),
     .wdata  (ram_wdata),
     .rdata  (ram_read_data[0])
@@ -165,13 +174,14 @@ module odp_writeback (
     .clk    (clk),
     .enable (ram_enable[1]),
     .write  (ram_write_half[1]),
+    .read   (!ram_write_half[1]),
     .addr   (ram_addr[1]),
     .wdata  (ram_wdata),
     .rdata  (ram_read_data[1])
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge channel_rst_n) begin
+    if (!channel_rst_n) begin
       capture[0] <= '0;
       capture[1] <= '0;
     end else begin
