@@ -489,10 +489,17 @@ The crossings use only these structures:
 Scan
 ----
 
-All flops are scan flops, on eight chains. Each chain stays within one clock
-domain, so that no shift path crosses from one domain's tree to another, and
-chains of one domain are balanced by length. No chain ends on a synchronizer's
-first stage. Clock gates are ``sg13g2_slgcp_1`` with the test enable on
+Every flop is a scan flop except the synchronizer and event-capture flops, and
+the scan flops form eight chains. Each chain stays within one clock domain, so
+that no shift path crosses from one domain's tree to another, and chains of one
+domain are balanced by length. The flops of the synchronizers (both flops of
+every ``odp_sync_2ff`` and ``odp_reset_sync``, the Gray pointer stages of
+``odp_async_fifo`` and the activity stages of ``odp_clock_monitor``) and every
+flop of an event capture (``odp_event_capture``) are plain flops outside the
+chains. A scan path through them would give a synchronizer stage a second load
+beside its next stage, so they are neither loaded nor observed by the shift.
+Synthesis lists them by wrapper instance, and scan insertion and the floorplan
+check read that list. Clock gates are ``sg13g2_slgcp_1`` with the test enable on
 ``scan_en``. Each functional clock passes one clock mux that selects
 ``scan_clk`` while ``scan_mode`` is 1.
 
@@ -593,6 +600,63 @@ Clock pins enter on the west. PCLK reaches the line buffers first and the
 solver further east. OCLK runs along the south band to the notch corner and the
 monitors. MCLK runs along the north band. SRAM clock pins hang on the register
 tree. Each domain is held to a skew of 0.6 ns and an insertion delay of 2.7 ns.
+
+Wire parasitics
+---------------
+
+Every stage before extraction times wires with the values of ``flow/rc.tcl``, which are set for each
+defined corner. Resistance is the per-layer value of the kit's OpenRCX rules (``RESOVER``) and the via
+resistance of the technology LEF, which extraction uses, and it is the same at every corner.
+Capacitance is the per-micron value that extraction gives on the filled database of run route-4,
+fitted over its 53,247 routed nets against their length on each layer (the wire parasitics record
+in runs/), and it is scaled by 1.12 at slow and 0.88 at fast as sign-off scales the extracted capacitance. The fit reads the
+rules' resistance back within 1 % and the via resistance within 0.5 %.
+
+=========  ==============  ===============  =================  ==================
+layer      resistance      capacitance      capacitance slow   capacitance fast
+           (ohm/um)        typical (fF/um)  (fF/um)            (fF/um)
+=========  ==============  ===============  =================  ==================
+Metal1     0.6875          0.0428           0.0479             0.0377
+Metal2     0.44            0.1495           0.1674             0.1316
+Metal3     0.44            0.1610           0.1803             0.1417
+Metal4     0.44            0.1551           0.1737             0.1365
+Metal5     0.44            0.1794           0.2009             0.1579
+TopMetal1  0.0110          0.0824           0.0923             0.0725
+TopMetal2  0.0055          0.0501           0.0561             0.0441
+=========  ==============  ===============  =================  ==================
+
+========  =================
+cut       resistance (ohm)
+========  =================
+Cont      22.0
+Via1      20.0
+Via2      20.0
+Via3      20.0
+Via4      20.0
+TopVia1   4.0
+TopVia2   2.2
+========  =================
+
+The rules give a wire's capacitance from its neighbours on the same layer and the layers above and
+below. On the routed database 23 % (Metal2), 35 % (Metal3), 35 % (Metal4) and 46 % (Metal5) of the
+wire length has another net on the adjacent track, and the rules' tables at that occupancy give 0.120,
+0.142, 0.140 and 0.157 fF/um. These are 10 % to 20 % below the fit. The difference was not traced, and
+the neighbour count leaves out the power grid and the crossing wires, so the fitted values are used.
+Signal routes use Metal2 to Metal5 only, and Metal1 and the top metals carry the rules' isolated-wire
+capacitance.
+
+Before global route there are no routes and no vias. The placement estimate takes a single resistance
+per micron, fitted from extraction's total resistance per net, vias included, over routed length. Its
+capacitance is the length-weighted mean of the horizontal layers (Metal3, Metal5) and of the vertical
+layers (Metal2, Metal4).
+
+=======  ==========  ====================  ====================
+nets     resistance  horizontal typical    vertical typical
+         (ohm/um)    capacitance (fF/um)   capacitance (fF/um)
+=======  ==========  ====================  ====================
+signal   1.14        0.1742                0.1518
+clock    1.40        0.1736                0.1336
+=======  ==========  ====================  ====================
 
 RTL freeze
 ----------
