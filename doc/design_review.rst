@@ -183,3 +183,21 @@ tb/odp_slice_tb.sv.
        datapath stage flop of its own.
      - bench runs, with unchanged output and ``latency_excess_cycles`` 30. Hold,
        slew and release spread wait for the next routed run.
+   * - R20
+     - In route-4 (slow corner, 7.27 ns period with 0.22 ns uncertainty) the
+       worst setup paths carried one to two millimetres of wire each. From the final
+       prediction through the encoder to the group assembly in the writeback
+       channel there were 19 paths (-1.762 ns, 1,906 um of wire). From the
+       drain's half select through the read data multiplexer to the write
+       FIFO's words there were 24 paths (-1.729 ns, 2,318 um), and from the
+       geometry registers into the fetch control 2 paths (-0.545 ns).
+     - serious
+     - The writeback registers the prediction and its tags on entry and runs
+       one cycle later. All four codes of a group are registered, and the SRAM
+       write follows one cycle after the group's last pixel, with data, address
+       and write enable from registers. The write port registers each drained
+       word in front of the FIFO and loads it only while the FIFO is not full.
+       The fetch uses registered copies of the last row and group index.
+     - bench runs, with ``line_cycles`` 960 and ``latency_excess_cycles`` 30,
+       coverage and mutants, and the restart simulation on the RTL (1,004 state
+       words, 0 errors). Setup waits for the next routed run.

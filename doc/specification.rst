@@ -257,6 +257,17 @@ and the completed row is drained into an 8-word asynchronous FIFO and out on the
 drained by the next swap sets the sticky status ``WB_LATE``, and its remaining
 words are dropped.
 
+The prediction and its tags are registered on entry to the writeback, which
+therefore runs one cycle behind the final prediction. The codes of all four
+pixels of a group are held in registers, and the word is written in the cycle
+after the group's last pixel, with its address and write enable also taken from
+registers. When that cycle carries the next row's marker, the swap holds off the
+drain's first read, so the write of a row's last group never meets a read of
+the same SRAM. A drained word that meets a full FIFO is read again from the
+SRAM. Each drained word is registered once more at the write side of the FIFO.
+That register loads only while the FIFO is not full, which is also when the
+FIFO takes the word that it holds, so no word is lost or repeated.
+
 The last row of a frame is drained while row 0 of the next frame is solved,
 after the blanking window, in which ``LINE_GROUPS`` may have changed. The drain
 therefore takes each row's length from the frame that the row belongs to.
@@ -581,8 +592,8 @@ A channel between the strips of a facing pair holds only the cells on nets that
 reach that pair's SRAMs and no other: the capture flops, the SRAM input drivers
 and their hold delay. In the line pairs the input drivers are the pair's own
 input registers. In the fetch pair they are the fill registers and the address
-and enable logic, and in the writeback pair the group assembly, the encoder of
-the group's last pixel and the address and enable logic. Every flop in a channel
+and enable logic, and in the writeback pair the group assembly, the write
+address and enable registers and the address and enable logic. Every flop in a channel
 is reset from the channel's own stage flop. The channel's halo is 20 um on the
 pin side, which leaves 80 um to place in, and the strips keep 20 um of halo on
 their other sides, with soft placement blockages at the channel mouths. SRAM

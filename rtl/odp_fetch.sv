@@ -19,6 +19,21 @@ module odp_fetch (
   output logic        fetch_late
 );
 
+  // geometry copied a cycle late to keep the path from the registers short. It changes
+  // only in the blanking window, before the frame start that row 0's words wait for.
+  logic [11:0] last_row_index;
+  logic [7:0]  last_group_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_row_index <= 12'd2159;
+      last_group_index <= 8'd239;
+    end else begin
+      last_row_index <= frame_rows - 12'd1;
+      last_group_index <= line_groups - 8'd1;
+    end
+  end
+
   // ping-pong, the ram selected by half is read and the other one filled
   logic        half;
   logic        swap;
@@ -32,9 +47,9 @@ module odp_fetch (
   logic        read_use;
 
   assign swap = tap_valid && tap_marker;
-  assign fill_next_row = (fill_row == frame_rows - 12'd1) ? 12'd0 : fill_row + 12'd1;
+  assign fill_next_row = (fill_row == last_row_index) ? 12'd0 : fill_row + 12'd1;
   assign row_now = tap_row0 ? 12'd0 : fill_row;
-  assign last_row = row_now == frame_rows - 12'd1;
+  assign last_row = row_now == last_row_index;
   assign read_ok = fill_done && (fill_row == row_now);
 
   // stream position counted from rd_first
@@ -55,7 +70,7 @@ module odp_fetch (
   assign word_first = fetch_data[64];
   assign word_row = word_first ? 12'd0 : stream_row;
   assign word_group = word_first ? 8'd0 : stream_group;
-  assign word_last_group = word_first ? (line_groups == 8'd1) : (stream_group == line_groups - 8'd1);
+  assign word_last_group = word_first ? (last_group_index == 8'd0) : (stream_group == last_group_index);
   assign stale = !seen_first && !word_first;
   assign ahead = fill_done && (word_first ? (fill_next_row == 12'd0) : (stream_row == fill_next_row));
   assign match = word_first ? (fill_row == 12'd0) : (stream_row == fill_row);
@@ -80,7 +95,7 @@ module odp_fetch (
       if (fetch_pop && !stale) begin
         if (word_last_group) begin
           stream_group <= 8'd0;
-          stream_row <= (word_row == frame_rows - 12'd1) ? 12'd0 : word_row + 12'd1;
+          stream_row <= (word_row == last_row_index) ? 12'd0 : word_row + 12'd1;
         end else begin
           stream_group <= word_group + 8'd1;
           stream_row <= word_row;

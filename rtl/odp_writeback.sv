@@ -15,6 +15,29 @@ module odp_writeback (
   output logic        writeback_late
 );
 
+  // entry register at the channel mouth
+  logic        in_valid;
+  logic        in_marker;
+  logic        in_row0;
+  logic        in_writeback_on;
+  logic [39:0] in_predict;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+      in_marker <= 1'b0;
+      in_row0 <= 1'b0;
+      in_writeback_on <= 1'b0;
+      in_predict <= '0;
+    end else begin
+      in_valid <= predict_valid;
+      in_marker <= predict_marker;
+      in_row0 <= predict_row0;
+      in_writeback_on <= predict_writeback_on;
+      in_predict <= predict;
+    end
+  end
+
   // 2:1 encode of the predicted states
   logic [15:0] codes;
 
@@ -22,9 +45,9 @@ module odp_writeback (
     logic [8:0] rounded;
     logic [5:0] unused_bits;
 
-    assign rounded = {1'b0, predict[10*c+2 +: 8]} + 9'd8;
+    assign rounded = {1'b0, in_predict[10*c+2 +: 8]} + 9'd8;
     assign codes[4*c +: 4] = rounded[8] ? 4'd15 : rounded[7:4];
-    assign unused_bits = {rounded[3:0], predict[10*c +: 2]};
+    assign unused_bits = {rounded[3:0], in_predict[10*c +: 2]};
   end
 
   // group assembly into the write half
@@ -37,18 +60,18 @@ module odp_writeback (
   logic       row_on_now;
   logic       row_first;
   logic       ram_write;
-  logic [15:0] assembly [3];
+  logic [15:0] assembly [4];
 
-  assign swap = predict_valid && predict_marker;
-  assign column_now = predict_marker ? 10'd0 : column_next;
+  assign swap = in_valid && in_marker;
+  assign column_now = in_marker ? 10'd0 : column_next;
   assign write_half_now = swap ? !write_half : write_half;
-  assign row_on_now = swap ? predict_writeback_on : row_on;
-  assign ram_write = predict_valid && (column_now[1:0] == 2'd3) && row_on_now && mclk_ready;
+  assign row_on_now = swap ? in_writeback_on : row_on;
+  assign ram_write = in_valid && (column_now[1:0] == 2'd3) && row_on_now && mclk_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       column_next <= '0;
-    end else if (predict_valid) begin
+    end else if (in_valid) begin
       column_next <= column_now + 10'd1;
     end
   end
@@ -59,12 +82,13 @@ module odp_writeback (
       assembly[0] <= '0;
       assembly[1] <= '0;
       assembly[2] <= '0;
-    end else if (predict_valid) begin
+      assembly[3] <= '0;
+    end else if (in_valid) begin
       case (column_now[1:0])
         2'd0: assembly[0] <= codes;
         2'd1: assembly[1] <= codes;
         2'd2: assembly[2] <= codes;
-        default: ;
+        default: assembly[3] <= codes;
       endcase
     end
   end
@@ -105,8 +129,8 @@ module odp_writeback (
       writeback_late <= swap && drain_active;
       if (swap) begin
         write_half <= !write_half;
-        row_on <= predict_writeback_on && mclk_ready;
-        row_first <= predict_row0;
+        row_on <= in_writeback_on && mclk_ready;
+        row_first <= in_row0;
         drain_active <= row_on && mclk_ready;
         drain_half <= write_half;
         drain_row0 <= row_first;
@@ -147,18 +171,31 @@ module odp_writeback (
   // ping-pong rams
   logic [1:0]  ram_enable;
   logic [1:0]  ram_write_half;
+  logic [7:0]  write_addr;
   logic [7:0]  ram_addr [2];
   logic [63:0] ram_wdata;
   logic [63:0] ram_read_data [2];
   logic [63:0] capture [2];
 
-  assign ram_write_half[0] = ram_write && !write_half_now;
-  assign ram_write_half[1] = ram_write && write_half_now;
+  // the group is written the cycle after its last pixel, from registers. When that cycle
+  // holds the next row's marker, the swap blocks the drain's first read, so the write of
+  // the row's last group never meets a read of the same ram.
+  always_ff @(posedge clk or negedge channel_rst_n) begin
+    if (!channel_rst_n) begin
+      ram_write_half <= '0;
+      write_addr <= '0;
+    end else begin
+      ram_write_half[0] <= ram_write && !write_half_now;
+      ram_write_half[1] <= ram_write && write_half_now;
+      write_addr <= column_now[9:2];
+    end
+  end
+
   assign ram_enable[0] = ram_write_half[0] || (issue && !drain_half);
   assign ram_enable[1] = ram_write_half[1] || (issue && drain_half);
-  assign ram_addr[0] = ram_write_half[0] ? column_now[9:2] : issue_addr;
-  assign ram_addr[1] = ram_write_half[1] ? column_now[9:2] : issue_addr;
-  assign ram_wdata = {codes, assembly[2], assembly[1], assembly[0]};
+  assign ram_addr[0] = ram_write_half[0] ? write_addr : issue_addr;
+  assign ram_addr[1] = ram_write_half[1] ? write_addr : issue_addr;
+  assign ram_wdata = {assembly[3], assembly[2], assembly[1], assembly[0]};
 
   odp_sram_256x64 u_wb_ram_0 (
     .clk    (clk),
