@@ -417,6 +417,35 @@ Every internally driven asynchronous set or reset (loss flags, event-capture
 set inputs, reset synchronizer outputs and stage flop outputs) is held inactive
 at its source while ``scan_mode`` is 1, because these flops are scanned.
 
+Reset release trees
+~~~~~~~~~~~~~~~~~~~
+
+Every release net of a stage flop, the output of its scan hold gate or of the
+AND with a far domain's release, reaches its region's reset pins through a
+buffer tree that ``flow/reset_tree.tcl`` builds after global placement, before
+the resize stage's repair. The stage flop and its gates are placed at the
+centroid of the pins they release, so the stage flop of an SRAM channel lies in
+that channel. A point that falls on a strip, or within 25 um of one outside a
+channel, moves to the nearest edge of that margin. The flop's scan output
+passes a buffer of its own beside the flop, because its scan neighbours stay
+where the chain was stitched.
+
+The gate drives a single buffer beside it. Below that buffer the pins are split
+by repeated halving across the longer side of their bounding box into groups of
+at most eight, the Liberty fanout limit, and each group's buffer is placed at
+its centroid. Every pin of a controller lies the same number of buffers below
+its gate, the depth that the controller's largest release net needs, so a
+small region gets a chain of single buffers. Buffers start at
+``sg13g2_buf_1`` and are upsized until every output slew is under 0.2 ns at
+the slow corner with placement parasitics. The tree nets are dont_touch
+during the resize stage's repairs, which would otherwise rebuffer them by
+fanout, and are released at the end of that stage. Once released, the nets
+already meet the fanout and slew limits that later repairs work to, and
+antenna diodes can be connected to them after global routing.
+
+In shift mode ``scan_mode`` holds every release net inactive at its gate, so
+the trees are idle and need no shift-mode timing.
+
 Clock-activity monitors
 ~~~~~~~~~~~~~~~~~~~~~~~
 

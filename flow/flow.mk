@@ -99,7 +99,7 @@ $(FLOW_DIR)/5_global_place.sig: $(FLOW_DIR)/4_pdn.odb $(FLOW_DIR)/1_synth_wrappe
 $(FLOW_DIR)/5_global_place.odb: $(FLOW_DIR)/5_global_place.sig
 	$(call flow_openroad,global_place.tcl,5_global_place)
 
-$(FLOW_DIR)/6_resize.sig: $(FLOW_DIR)/5_global_place.odb $(FLOW_SCRIPTS)/resize.tcl $(FLOW_COMMON) flow_force
+$(FLOW_DIR)/6_resize.sig: $(FLOW_DIR)/5_global_place.odb $(FLOW_SCRIPTS)/resize.tcl $(FLOW_SCRIPTS)/reset_tree.tcl $(FLOW_COMMON) flow_force
 	$(call flow_signature,$(FLOW_OPENROAD_SETTINGS))
 
 $(FLOW_DIR)/6_resize.odb: $(FLOW_DIR)/6_resize.sig

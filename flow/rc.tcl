@@ -1,7 +1,7 @@
 # units: kohm/um, pF/um and kohm
 
 # corner scaling of capacitance
-set rc_scale {slow 1.12 typ 1.0 fast 0.88}
+set rc_scale {slow 1.12 typ 1.0 typical 1.0 fast 0.88}
 
 # Capacitance is what extraction gives per micron of routed wire at this design's track occupancy, which
 # is above the rules' single-pattern figure. Metal1 and the top metals carry no signal routes.

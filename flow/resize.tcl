@@ -13,9 +13,18 @@ foreach port {scan_mode scan_en} {
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 
+# reset release trees before repair, which would buffer their nets by fanout alone
+source $::env(FLOW_SCRIPTS)/reset_tree.tcl
+
 without_fences { repair_design }
 estimate_parasitics -placement
 without_fences { repair_timing -setup -repair_tns 100 }
+
+# The trees meet the fanout and slew limits, so later repairs leave them alone. Their nets must not stay
+# dont_touch, because odb refuses the antenna diodes that global routing connects to them (ODB-0373).
+foreach net $reset_tree_nets {
+  $net setDoNotTouch 0
+}
 
 report_stage 6_resize
 save_stage 6_resize

@@ -38,7 +38,7 @@ if {[llength $spefs]} {
   }
   puts "PARASITICS sign-off"
 } else {
-  source $platform/setRC.tcl
+  source %(rc)s
   estimate_parasitics -placement
   puts "PARASITICS estimate"
 }
@@ -104,6 +104,7 @@ def main():
         "sram": SRAM,
         "odb": odb.resolve(),
         "sdc": sdc.resolve(),
+        "rc": Path(__file__).resolve().parent.parent / "flow" / "rc.tcl",
         "spefs": " ".join(f"{corner} {path.resolve()}" for corner, path in zip(CORNERS, spefs)) if fresh else "",
     }
 

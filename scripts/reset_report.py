@@ -17,7 +17,8 @@ RESETS = {
 }
 # region of each stage flop, by its index in the controller's stage_q
 REGIONS = {
-    "u_pclk_reset": ["filter", "fetch", "writeback", "output", "solver iteration 0", "solver iteration 1"],
+    "u_pclk_reset": ["filter", "fetch", "writeback", "output", "line pair 0", "line pair 1", "fetch channel",
+                     "writeback channel", "solver iteration 0", "solver iteration 1"],
     "u_oclk_reset": ["monitors", "output port"],
 }
 SPREAD_LIMIT = 2.0
@@ -50,7 +51,7 @@ if {[llength $spefs]} {
   }
   puts "PARASITICS sign-off"
 } else {
-  source $platform/setRC.tcl
+  source %(rc)s
   estimate_parasitics -placement
   puts "PARASITICS estimate"
 }
@@ -140,6 +141,7 @@ def main():
         "sram": SRAM,
         "odb": odb.resolve(),
         "sdc": sdc.resolve(),
+        "rc": Path(__file__).resolve().parent.parent / "flow" / "rc.tcl",
         "spefs": " ".join(f"{corner} {path.resolve()}" for corner, path in zip(CORNERS, spefs)) if fresh else "",
         "controllers": " ".join(controller for controller, _ in RESETS.values()),
     }
