@@ -1,11 +1,8 @@
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/setup.tcl
 
-# Functional half of the ECO on the routed database: slew, load, setup and hold against parasitics
-# extracted as sign-off extracts them, at the slow, typical and fast corners. The typical corner counts
-# because the srams' input slew limit is lowest there relative to the slew seen. The margins are wide
-# because a repaired net is routed again after the repair has judged it by an estimate: with margins of
-# 10 % two rounds left 9 sram pins over the slew limit and 5 pins over the load limit.
+# Functional half of an ECO round: slew, load, setup and hold at the slow, typical and fast corners. The
+# typical corner counts because the srams' input slew limit is lowest there relative to the slew seen.
 read_libraries {slow typ fast}
 set eco_in $::env(FLOW_ECO_IN)
 set eco_out $::env(FLOW_ECO_OUT)
@@ -13,29 +10,28 @@ read_db $flow_dir/${eco_out}_shift.odb
 set_flow_options
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-foreach corner $::corners {
-  read_spef -corner $corner $flow_dir/$eco_in[expr {$corner eq "typ" ? "" : "_$corner"}].spef
-}
 
-set handle [open $reports/$eco_out.txt a]
-report_routed $handle "before func"
-
+# nets that the shift half changed keep their global-route estimate
+set_route_adjustments
 global_route -start_incremental
+estimate_parasitics -global_routing
+lassign [changed_nets $flow_dir/${eco_out}_snapshot.txt] shift_nets shift_cells
+read_extracted_parasitics $flow_dir/$eco_in $shift_nets
 
+# The margins stand for the difference between a repaired net's global-route estimate and its extraction
+# after routing (the calibration record in runs/).
 without_fences { repair_design -slew_margin 30 -cap_margin 30 }
 without_fences { repair_timing -setup -setup_margin 0.1 -repair_tns 100 }
 without_fences { repair_timing -hold -hold_margin 0.04 }
 
-# Hold buffers are weak drivers: the line buffers' write data, which reaches both line pairs, came out of
-# one round at 2.1 ns of slew against 0.6 ns. Slew and load are repaired again behind them.
+# Hold buffers are weak drivers, so slew and load are repaired again behind them.
 without_fences { repair_design -slew_margin 30 -cap_margin 30 }
 
 adopt_cells
 detailed_placement
 check_placement -verbose -report_file_name $reports/check_placement_$eco_out.txt
 
-# every net whose pins changed in either half loses its wires and is routed again
-# The cells that the shift half moved are moved again in place, so that the incremental router sees them.
+# Every net whose pins changed in either half loses its wires and is routed again.
 lassign [changed_nets $flow_dir/${eco_out}_snapshot.txt] nets moved
 foreach net $nets {
   set wire [$net getWire]
@@ -43,16 +39,39 @@ foreach net $nets {
     odb::dbWire_destroy $wire
   }
 }
+set handle [open $reports/$eco_out.txt w]
+puts $handle "nets routed again [llength $nets]"
+
+# The incremental router takes every detailed route that it keeps as a fixed blockage, so the cells that
+# a round adds among them can leave overflow that only moving those routes would clear. In a clean build
+# of the 1.0 flow it stopped on it (GRT-0232), and on a 1.0 database with the round's repairs it failed
+# (GRT-0183) or, allowed to end congested, left guides that the detailed router refused after antenna
+# repair (DRT-0352). Where the incremental route fails, the round routes every signal net again from a
+# global route of the whole design, which the global route stage shows to be free of overflow.
 foreach inst $moved {
   $inst setLocation {*}[$inst getLocation]
 }
-puts $handle "nets routed again [llength $nets]"
-global_route -end_incremental -congestion_report_file $reports/congestion_$eco_out.rpt
+if {[catch {global_route -end_incremental -congestion_report_file $reports/congestion_$eco_out.rpt} message]} {
+  puts $handle "incremental route failed: $message"
+  puts $handle "every signal net routed again"
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set_route_adjustments
+  global_route -congestion_iterations 100 -congestion_report_file $reports/congestion_$eco_out.rpt
+  without_fences { repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 }
+  global_route -start_incremental
+  adopt_cells
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_${eco_out}_antenna.rpt
+}
 
 detailed_route -output_drc $reports/${eco_out}_drc.rpt -verbose 1
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
-  without_fences { repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 }
+  without_fences { repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30 }
   detailed_route -output_drc $reports/${eco_out}_drc.rpt -verbose 1
   incr rounds
 }
@@ -61,7 +80,6 @@ check_antennas -report_file $reports/antenna_$eco_out.txt
 set drc [open $reports/${eco_out}_drc.rpt]
 puts $handle "router violations [regexp -all -line {^violation type} [read $drc]]"
 close $drc
-
 close $handle
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,18 +1,16 @@
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/setup.tcl
 
-# the ECO's result against its own extraction, in each mode
+# a database against its own extraction, in one mode
 set mode $::env(FLOW_REPORT_MODE)
+set database $::env(FLOW_REPORT_DB)
 read_libraries {slow typ fast}
-set eco_out $::env(FLOW_ECO_OUT)
-read_db $flow_dir/$eco_out.odb
+read_db $flow_dir/$database.odb
 set_flow_options
 read_sdc [expr {$mode eq "func" ? $::env(FLOW_SDC) : $::env(FLOW_SHIFT_SDC)}]
 set_propagated_clock [all_clocks]
-foreach corner $::corners {
-  read_spef -corner $corner $flow_dir/$eco_out[expr {$corner eq "typ" ? "" : "_$corner"}].spef
-}
+read_extracted_parasitics $flow_dir/$database {}
 
-set handle [open $reports/$eco_out.txt a]
-report_routed $handle "after $mode"
+set handle [open $reports/$::env(FLOW_REPORT_FILE) a]
+report_routed $handle $mode
 close $handle

@@ -148,19 +148,25 @@ $(FLOW_DIR)/12_fill.odb: $(FLOW_DIR)/12_fill.sig
 
 # An ECO round repairs shift-mode hold, then slew, load, setup and hold in the functional mode, against
 # parasitics extracted from the filled database as sign-off extracts them, routes the nets it touched and
-# fills again. Its report compares the extraction before it with one after it, in both modes. A round also
-# writes final.odb, final.def and final.v. $(1) is the database read, $(2) the one written.
+# fills again. A round also writes final.odb, final.def and final.v. Its figures in both modes, from an
+# extraction before and after it, must not come out worse. $(1) is the database read, $(2) the one written.
 define flow_eco
 	$(call flow_openroad,extract.tcl,$(2)_extract_before,FLOW_EXTRACT_DB=$(FLOW_DIR)/$(1).odb FLOW_EXTRACT_SPEF=$(FLOW_DIR)/$(1).spef)
+	@rm -f $(FLOW_DIR)/reports/$(2)_before.txt $(FLOW_DIR)/reports/$(2)_after.txt
+	$(call flow_openroad,eco_report.tcl,$(2)_before_func,FLOW_REPORT_MODE=func FLOW_REPORT_DB=$(1) FLOW_REPORT_FILE=$(2)_before.txt)
+	$(call flow_openroad,eco_report.tcl,$(2)_before_shift,FLOW_REPORT_MODE=shift FLOW_REPORT_DB=$(1) FLOW_REPORT_FILE=$(2)_before.txt)
 	$(call flow_openroad,eco_shift.tcl,$(2)_shift,FLOW_ECO_IN=$(1) FLOW_ECO_OUT=$(2))
 	$(call flow_openroad,eco.tcl,$(2),FLOW_ECO_IN=$(1) FLOW_ECO_OUT=$(2))
 	$(call flow_openroad,extract.tcl,$(2)_extract_after,FLOW_EXTRACT_DB=$(FLOW_DIR)/$(2).odb FLOW_EXTRACT_SPEF=$(FLOW_DIR)/$(2).spef)
-	$(call flow_openroad,eco_report.tcl,$(2)_report_func,FLOW_REPORT_MODE=func FLOW_ECO_OUT=$(2))
-	$(call flow_openroad,eco_report.tcl,$(2)_report_shift,FLOW_REPORT_MODE=shift FLOW_ECO_OUT=$(2))
+	$(call flow_openroad,eco_report.tcl,$(2)_after_func,FLOW_REPORT_MODE=func FLOW_REPORT_DB=$(2) FLOW_REPORT_FILE=$(2)_after.txt)
+	$(call flow_openroad,eco_report.tcl,$(2)_after_shift,FLOW_REPORT_MODE=shift FLOW_REPORT_DB=$(2) FLOW_REPORT_FILE=$(2)_after.txt)
 	@cat $(FLOW_DIR)/reports/$(2).txt
+	$(PYTHON) $(FLOW_SCRIPTS)/eco_judge.py $(FLOW_DIR)/reports/$(2)_before.txt $(FLOW_DIR)/reports/$(2)_after.txt \
+	  | tee $(FLOW_DIR)/reports/$(2)_judge.txt; [ $${PIPESTATUS[0]} -eq 0 ] || { rm -f $(FLOW_DIR)/$(2).odb; exit 1; }
 endef
 
 FLOW_ECO_SCRIPTS = $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_shift.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_report.tcl \
+  $(FLOW_SCRIPTS)/eco_judge.py \
   $(FLOW_SHIFT_SDC) $(FLOW_COMMON)
 
 # The first round leaves a few items that its own rerouting made; the second takes them.

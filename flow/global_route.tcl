@@ -54,10 +54,7 @@ adopt_cells
 detailed_placement
 check_placement -verbose -report_file_name $reports/check_placement_diodes.txt
 
-# Metal2 holds back most for pin access, which keeps detailed routing short at this size.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_route_adjustments
 
 # global_route stops on overflow
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose

@@ -130,6 +130,70 @@ proc report_closure {name} {
   close $handle
 }
 
+# Metal2 holds back most for pin access, which keeps detailed routing short at this size.
+proc set_route_adjustments {} {
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4-Metal5 0.15
+}
+
+# Parasitics of a routed database with the nets that changed since its extraction left out: those keep the
+# global-route estimate that the session made before, since an extracted network read onto a changed net
+# describes wires to pins that it no longer has. $base is the extraction's path without its corner suffix.
+proc read_extracted_parasitics {base changed} {
+  global flow_dir
+  set skip {}
+  foreach net $changed {
+    dict set skip [string map {\\ {}} [$net getName]] 1
+  }
+  foreach corner $::corners {
+    set spef $base[expr {$corner eq "typ" ? "" : "_$corner"}].spef
+    if {[dict size $skip] == 0} {
+      read_spef -corner $corner $spef
+      continue
+    }
+    set handle [open $spef]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set indices {}
+    set kept {}
+    set section ""
+    set dropping 0
+    set dropped 0
+    foreach line $lines {
+      if {[string match {\*NAME_MAP*} $line]} {
+        set section map
+      } elseif {[string match {\*PORTS*} $line] || [string match {\*D_NET *} $line]} {
+        set section nets
+      }
+      if {$section eq "map" && [regexp {^\*(\d+) (\S+)$} $line -> index name]} {
+        if {[dict exists $skip [string map {\\ {}} $name]]} {
+          dict set indices "*$index" 1
+        }
+      }
+      if {[string match {\*D_NET *} $line]} {
+        set dropping [dict exists $indices [lindex $line 1]]
+        incr dropped $dropping
+      }
+      if {!$dropping} {
+        lappend kept $line
+      }
+      if {$dropping && [string match {\*END*} $line]} {
+        set dropping 0
+      }
+    }
+    if {$dropped != [dict size $indices]} {
+      error "$spef: [dict size $indices] changed nets named, $dropped dropped"
+    }
+    set filtered $flow_dir/filtered_$corner.spef
+    set handle [open $filtered w]
+    puts -nonewline $handle [join $kept "\n"]
+    close $handle
+    puts "$spef: [dict size $skip] changed nets, $dropped extracted networks left out"
+    read_spef -corner $corner $filtered
+  }
+}
+
 # worst slack by corner and the electrical violators, for the ECO's before-and-after report
 proc report_routed {handle label} {
   foreach corner $::corners {
