@@ -32,6 +32,15 @@ doc/images/placement.png: $(FLOW_DIR)/7_detail_place.odb scripts/placement_pictu
 	openroad -python -no_init -no_splash -exit scripts/placement_picture.py $< $(FLOW_DIR)/placement.svg
 	convert -font DejaVu-Sans -background white $(FLOW_DIR)/placement.svg -resize 800x -colors 64 $@
 
+# the PCLK tree and the PCLK datapath reset trees of the final database, drawn over the floorplan
+doc/images/pclk_tree.png: $(FLOW_DIR)/final.odb scripts/clock_tree_picture.py
+	openroad -python -no_init -no_splash -exit scripts/clock_tree_picture.py $< $(FLOW_DIR)/pclk_tree.png
+	convert $(FLOW_DIR)/pclk_tree.png -resize 800x -colors 64 $@
+
+doc/images/reset_tree.png: $(FLOW_DIR)/final.odb scripts/reset_tree_picture.py
+	openroad -python -no_init -no_splash -exit scripts/reset_tree_picture.py $< $(FLOW_DIR)/reset_tree.png
+	convert $(FLOW_DIR)/reset_tree.png -resize 800x -colors 64 $@
+
 doc/images/routed.png: $(FLOW_DIR)/final.png
 	convert $(FLOW_DIR)/final.png -resize 640x -colors 64 $@
 

@@ -6,6 +6,7 @@ if {![grt::have_routes]} {
   error "10_global_route holds no global routes"
 }
 
+set_thread_count $::env(FLOW_THREADS)
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 
 # Long wires of the final routes can break antenna rules that held at global route: diodes, then a route again.

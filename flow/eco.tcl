@@ -68,6 +68,7 @@ if {[catch {global_route -end_incremental -congestion_report_file $reports/conge
   global_route -end_incremental -congestion_report_file $reports/congestion_${eco_out}_antenna.rpt
 }
 
+set_thread_count $::env(FLOW_THREADS)
 detailed_route -output_drc $reports/${eco_out}_drc.rpt -verbose 1
 set rounds 0
 while {[check_antennas] && $rounds < 3} {

@@ -52,14 +52,16 @@ define flow_signature
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# The detailed placer's result depends on where the heap lies (two runs on one input differed by up to 45 um
-# on 73 cells with address randomization on, and were equal with it off), so every tool runs with it off.
+# The detailed placer's result depends on where the heap lies: two runs on one input differed by up to
+# 45 um on 73 cells with address randomization on, and were equal with it off, but still differed after
+# a multithreaded global placement in the same session. Every tool therefore runs with randomization off
+# and on one thread up to the detailed router, which takes FLOW_THREADS.
 FLOW_OPENROAD = setarch $(shell uname -m) -R openroad
 
 # Runs a stage's script and keeps its log. $(1) is the script, $(2) the log's name, $(3) more settings.
 define flow_openroad
 	@mkdir -p $(FLOW_DIR)/logs
-	$(FLOW_ENV) $(3) $(FLOW_OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) $(FLOW_SCRIPTS)/$(1) \
+	$(FLOW_ENV) FLOW_THREADS=$(FLOW_THREADS) $(3) $(FLOW_OPENROAD) -no_init -no_splash -exit -threads 1 $(FLOW_SCRIPTS)/$(1) \
 	  > $(FLOW_DIR)/logs/$(2).log 2>&1 || { tail -20 $(FLOW_DIR)/logs/$(2).log; exit 1; }
 endef
 
