@@ -52,16 +52,18 @@ define flow_signature
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# The detailed placer's result depends on where the heap lies: two runs on one input differed by up to
-# 45 um on 73 cells with address randomization on, and were equal with it off, but still differed after
-# a multithreaded global placement in the same session. Every tool therefore runs with randomization off
-# and on one thread up to the detailed router, which takes FLOW_THREADS.
-FLOW_OPENROAD = setarch $(shell uname -m) -R openroad
+# The detailed placer's result depends on where the heap lies, which address randomization, the working
+# directory, the environment and multithreaded work earlier in the session all move (runs/repeatability.rst).
+# Every session runs through fixed_run.sh, with randomization off and on one thread up to the detailed
+# router, which takes FLOW_THREADS.
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_OPENROAD = $(FLOW_SCRIPTS)/fixed_run.sh PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
 
 # Runs a stage's script and keeps its log. $(1) is the script, $(2) the log's name, $(3) more settings.
 define flow_openroad
 	@mkdir -p $(FLOW_DIR)/logs
-	$(FLOW_ENV) FLOW_THREADS=$(FLOW_THREADS) $(3) $(FLOW_OPENROAD) -no_init -no_splash -exit -threads 1 $(FLOW_SCRIPTS)/$(1) \
+	$(FLOW_OPENROAD) $(FLOW_ENV) FLOW_THREADS=$(FLOW_THREADS) $(3) setarch $(shell uname -m) -R openroad -no_init -no_splash -exit -threads 1 $(FLOW_SCRIPTS)/$(1) \
 	  > $(FLOW_DIR)/logs/$(2).log 2>&1 || { tail -20 $(FLOW_DIR)/logs/$(2).log; exit 1; }
 endef
 
@@ -192,7 +194,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.sig
 	  > $(FLOW_DIR)/logs/final_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/final_gds.log; exit 1; }
 
 $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.sig
-	FLOW_DIR=$(FLOW_DIR) QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) -no_init -no_splash -exit $(FLOW_SCRIPTS)/final_image.tcl \
+	FLOW_DIR=$(FLOW_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(FLOW_SCRIPTS)/final_image.tcl \
 	  > $(FLOW_DIR)/logs/final_image.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/final_image.log; exit 1; }
 
 check_floorplan: $(FLOW_DIR)/7_detail_place.odb $(FLOW_DIR)/1_synth_wrappers.txt

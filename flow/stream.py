@@ -39,4 +39,7 @@ orphans = [cell.name for cell in output.each_cell() if cell.name != design_name 
 if orphans:
     sys.exit(f"orphan cells: {' '.join(orphans[:10])}")
 
-output.write(out_file)
+# no timestamps, so that one database always streams to the same file
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+output.write(out_file, save)
