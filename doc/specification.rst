@@ -581,8 +581,14 @@ of SRAM) so that utilization of the notched core is 53 %, and fixed.
 Utilization is the outline's figure: the placed standard cells (scan flops
 included) and the SRAMs of the frozen RTL, before the clock tree, timing
 repair, hold buffers, fill and diodes, over the notched core of 2,905,341 um2.
-It was 52.8 % at the freeze. The routed figure, with everything that the later
-stages add, is reported beside it and is not a target. The regions below keep the
+The floorplan check counts the cells of the synthesized netlist by name in the
+placed database, so that the port, tie and repair buffers and the reset trees
+that placement adds stay out. At the freeze it counted every placed cell, 52.8 %;
+counted by the netlist, the 1.0 placement reads 50.5 % (52.9 % with every placed
+cell). The line pair, writeback and channel reset registers added after the
+freeze raise it to 51.5 % (54.1 % with every placed cell, run c2a). The routed
+figure, with everything that the later stages add, is reported beside it and is
+not a target. The regions below keep the
 first floorplan's coordinates, except that the writeback pair sits at x 1,545
 to 2,330, against the east edge.
 

@@ -33,10 +33,31 @@ legalization did not: 73 cells differed by up to 45 um. Legalization alone, run 
 placement, differed between two runs at one thread as well as at eight. With address-space
 randomization off (``setarch -R``) two runs at eight threads gave the same database (a07937a25c3973cb).
 The detailed placer's result therefore depends on where its objects lie in memory, most likely
-through a container ordered by address, and the fences that this flow adds make it visible.
+through a container ordered by address.
+
+Address randomization was not the only cause. With it off (commit ee3bb19) two clean builds still
+differed at 5_global_place (total displacement 119093.7 against 119091.8 um), and with one thread up to
+detailed routing (commit 361563b) by 2 cells of 4.8 um. The legalization of one global placement, run
+alone with randomization off and one thread, gave:
+
+===========================================================  ================  ==================
+run                                                          database          total displacement
+===========================================================  ================  ==================
+four runs, one directory, same environment                   b709475a8dd51ef4  178085.3 um
+same directory, 333 more bytes of environment                15666549e5553a46  178096.1 um
+other directory, absolute paths                              ea318a5f3513d8f5  178083.2 um
+directory /tmp/a, fixed environment                          cd8543cf268a1910  178172.6 um
+directory /tmp/abcdefghijklmnop, fixed environment           e5763b4ec66b56cf  178160.0 um
+both directories through flow/fixed_run.sh                   cd8543cf268a1910  178172.6 um
+===========================================================  ================  ==================
+
+The working directory's name, the size of the environment and multithreaded work earlier in the
+same session all move the heap, and the legalizer's result with it.
 
 Fix
 ---
 
-Every openroad session of the flow runs under ``setarch -R`` (``FLOW_OPENROAD`` in flow/flow.mk).
-The thread count stays pinned by ``FLOW_THREADS`` (8), and it is part of every stage's signature.
+Every openroad session of the flow runs through ``flow/fixed_run.sh``: the checkout is bound to
+``/mnt`` in a mount namespace of the session's own, the session starts there under ``env -i`` with the
+stage's variables only, and address randomization is off (``setarch -R``). Sessions run on one thread
+up to the detailed router, which takes ``FLOW_THREADS`` (8). The GDS is written without timestamps.

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import os
+import re
 import sys
 
 try:
@@ -140,6 +141,8 @@ parser.add_argument("--max-utilization", type=float, default=PLANNED_UTILIZATION
                     help="highest utilization of the notched core, in percent")
 parser.add_argument("--wrappers", help="crossing wrappers and their flops, written by synthesis; by default "
                     "1_synth_wrappers.txt beside the database")
+parser.add_argument("--netlist", help="synthesized netlist whose cells the utilization counts; by default "
+                    "1_synth.v beside the database")
 parser.add_argument("--routed", action="store_true",
                     help="report utilization without judging it: the target is the placed figure, before the clock tree, "
                          "hold buffers, fill and diodes")
@@ -231,16 +234,38 @@ check(not in_halo, "no cell in a sram halo", f"{len(in_halo)} cells, first {in_h
 in_notch = [inst.getName() for inst in cells if inst.isPlaced() and overlap(box_of(inst.getBBox()), (NOTCH_X, 0, DIE[3][0], NOTCH_Y))]
 check(not in_notch, "no cell in the notch", f"{len(in_notch)} cells")
 
-# utilization of the notched core: cells (fill and decap aside) and srams
+# Utilization of the notched core is the specification's figure: the cells of the synthesized netlist,
+# as placed (scan flops in), and the srams, over the notched core. Cells that the flow adds, port and tie
+# buffers, repair and reset tree buffers, the clock tree, hold buffers, diodes and fill, are left out of
+# the judged figure and reported in a second figure beside it.
 counted = [inst for inst in cells if not inst.getMaster().getName().startswith(("sg13g2_fill", "sg13g2_decap"))]
 cell_area = sum(microns(inst.getMaster().getWidth()) * microns(inst.getMaster().getHeight()) for inst in counted)
 macro_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in macro_boxes)
 utilization = 100 * (cell_area + macro_area) / core_area
 print(f"      cell area {cell_area:.0f} um2, sram area {macro_area:.0f} um2, notched core {core_area:.0f} um2")
 if arguments.routed:
-    print(f"      routed utilization {utilization:.1f}% (reported beside the placed figure, not a target)")
+    print(f"      routed utilization {utilization:.1f}% (every cell, reported beside the placed figure, not a target)")
 else:
-    check(utilization <= arguments.max_utilization, "utilization", f"{utilization:.1f}% (at most {arguments.max_utilization:g}%)")
+    netlist_file = arguments.netlist or os.path.join(os.path.dirname(os.path.abspath(arguments.odb)), "1_synth.v")
+    if not os.path.isfile(netlist_file):
+        sys.exit(f"no synthesized netlist {netlist_file}")
+    synthesized = set()
+    with open(netlist_file) as handle:
+        for line in handle:
+            match = re.match(r"\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+\\?(\S+)\s*\(", line)
+            if match:
+                synthesized.add(match.group(2))
+    if not synthesized:
+        sys.exit(f"{netlist_file}: no cell instances read")
+    netlist_cells = [inst for inst in counted if inst.getName().replace("\\", "") in synthesized]
+    # synthesis buffers are removed at the floorplan and its tie cells replaced, a fifth of the netlist
+    if len(netlist_cells) < 0.7 * len(synthesized):
+        sys.exit(f"{netlist_file}: only {len(netlist_cells)} of {len(synthesized)} cells found in the database")
+    netlist_area = sum(microns(inst.getMaster().getWidth()) * microns(inst.getMaster().getHeight()) for inst in netlist_cells)
+    placed = 100 * (netlist_area + macro_area) / core_area
+    print(f"      synthesized cells {len(netlist_cells)} of {len(counted)}, {netlist_area:.0f} um2; every placed cell "
+          f"{utilization:.1f}%")
+    check(placed <= arguments.max_utilization, "utilization", f"{placed:.1f}% (at most {arguments.max_utilization:g}%)")
 
 # pins
 
