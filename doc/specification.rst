@@ -704,6 +704,13 @@ signal   1.14        0.1742                0.1518
 clock    1.40        0.1736                0.1336
 =======  ==========  ====================  ====================
 
+Over the 100 worst setup endpoints of route-4, the calibrated global-route estimate was optimistic
+against extraction by -0.14 ns at the median, 0.18 ns at the 75th percentile, 0.51 ns at the 90th and
+0.92 ns at most, and the placement estimate by 1.39 ns at the median. The global route stage repairs
+setup to a margin of 0.2 ns, which covers three quarters of these paths. The worst tenth lay on nets
+that ran round strip ends, and the ECO repairs them against extraction. Placement cannot see the
+detours round the strips, so its repair takes no margin from the table.
+
 RTL freeze
 ----------
 

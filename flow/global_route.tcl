@@ -70,6 +70,9 @@ adopt_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
+# The setup margin is the global route's optimism against extraction at its 75th percentile over the 100
+# worst endpoints of route-4 (0.18 ns, runs/rc_correlation.rst). The worst tenth, 0.51 to 0.92 ns, lay on
+# nets round strip ends and is left to the ECO, which times against extraction.
 without_fences { repair_timing -setup -setup_margin 0.2 -repair_tns 100 }
 without_fences { repair_timing -hold -hold_margin 0.05 }
 global_route -start_incremental
