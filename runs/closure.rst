@@ -312,3 +312,116 @@ stayed positive (+0.255 and +0.198 ns).
 
 Not done: a third ECO round on the release database, a fix of the scan
 stitching's chain end, and a clock or reset tree built per channel.
+
+Release 1.1: causes of the 1.0 misses
+-------------------------------------
+
+The 1.0 misses were worked at their causes rather than by repair margins. Each class below gives
+what was found, the change, and figures before and after. Development runs: cand1 (commit f34aea8,
+to global route) and c2a/c2b (two clean builds of commit 6d2b0a6). The release run is recorded in
+its own section at the end.
+
+Repeatability
+~~~~~~~~~~~~~
+
+A clean build of the 1.0 commit did not reproduce the 1.0 run. The legalizer's result depends on
+where the heap lies, which address randomization, the working directory, the size of the environment
+and multithreaded work earlier in the session all move. Every session now runs through
+``flow/fixed_run.sh`` on one thread up to the detailed router (runs/repeatability.rst).
+
+Wire estimate
+~~~~~~~~~~~~~
+
+The stages before routing timed wires with the platform's stock values, whose vias are a tenth of
+the kit's, with no corner scaling. ``flow/rc.tcl`` sets per-layer and via values for each corner
+(derivation in the specification, section Wire parasitics). On route-4's routed database the
+calibrated global-route estimate reads -1.762 ns where extraction reads -2.431 ns (stock: -0.272 ns),
+and its mean error over the 100 worst endpoints fell from +0.965 to -0.062 ns. The target of 0.15 ns
+on the worst paths was not met there: the worst tenth of the paths ran round strip ends, where the
+detailed routes detour further than the global routes (runs/rc_correlation.rst).
+
+Nets between channels
+~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/channel_nets.py`` lists the signal nets that reach more than one SRAM channel. On route-4's
+filled database it found 109: 107 between the two line channels (the write data, the read and write
+address and the enable, 1,060 to 2,186 um routed, with the hold delay cells that carried the 1.0
+hold, slew and load misses), one reset net between the fetch and writeback channels (1,342 um) and one
+between the fetch and the upper line channel (1,158 um). Each line pair now has its own address,
+control and write-data registers, and each channel its own reset stage flop (commit 8903505).
+In the synthesized netlist no net reaches two line pairs (169 did).
+
+Long setup paths by unit
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/setup_paths.tcl`` groups the 50 worst setup endpoints of a database by the units of their
+start and end points, with the straight distance and the pin-to-pin wire along the path. On route-4's
+global route with the calibrated values:
+
+======================  ======================  =====  =========  ======  ========
+from                    to                      paths  worst ns   dist um  wire um
+======================  ======================  =====  =========  ======  ========
+solver (last stage)     writeback assembly      19     -1.762     621     1,906
+writeback drain select  write FIFO words        24     -1.729     885     2,318
+filter                  filter                  5      -0.774     905     1,760
+PCLK registers          fetch                   2      -0.545     1,304   2,054
+======================  ======================  =====  =========  ======  ========
+
+The first two groups cross from the writeback channel, deep between its strips, to the solver and to
+the north band: a path with one to two mm of wire does not fit the period. The writeback now
+registers the prediction on entry and writes each group from flops, the write port holds the
+drained word in a register ahead of the FIFO, and fetch keeps registered copies of its geometry
+(commit ae626ed). The filter group was the pair selection, changed with the line pair registers.
+With the line pair registers alone (cand1) the worst global-route endpoints read -0.333 ns
+(geometry into fetch) and -0.319 ns (solver into the writeback assembly).
+
+Scan
+~~~~
+
+Synchronizer and event-capture flops are found by their wrapper instances in a list that synthesis
+writes, stay plain flops and are left out of the chains. ``scripts/check_floorplan.py`` checks the
+same list: on the 1.0 placement it fails (chain 7 ends on ``u_pclk_lost_capture.capture``, 8
+failures), on the new one it passes, and sign-off's crossings check passes 12 of 12 (was 11 of 12).
+
+Reset release trees
+~~~~~~~~~~~~~~~~~~~
+
+``flow/reset_tree.tcl`` places each stage flop at its region's centroid (a channel's in its channel)
+and builds a tree balanced by depth for each release net. On route-4's placement at the tree stage
+the PCLK datapath spread at slow fell from 2.648 to 0.600 ns, and with the global-route estimate from
+2.686 to 1.063 ns. Recovery and removal stay met.
+
+PCLK tree
+~~~~~~~~~
+
+``flow/cts.tcl`` now builds a trunk from the west entry and gives each channel a subtree entered at
+its mouth. On route-4's placement at the tree stage PCLK skew and insertion at slow went from
+0.433 / 2.594 ns to 0.391 / 2.529 ns, and rclk insertion from 1.504 to 1.627 ns.
+
+ECO stage
+~~~~~~~~~
+
+In the 1.0 ECO, nets that a repair created or changed were timed by wire-load models (EST-0027), and
+the functional half read the filled database's extraction onto the shift half's changed nets
+(STA-1651). Each session now starts an incremental global route, estimates every net from it with
+the calibrated values and reads the extraction over it, leaving out the nets that the shift half
+changed. Each round is judged by ``flow/eco_judge.py`` on extractions before and after it, in both
+modes; it fails on ``tests/cases/eco_judge/after_worse.txt``.
+
+The 1.0 clean build stopped in the incremental global route of the first round (GRT-0232). The
+incremental router keeps every detailed route as a fixed blockage. On a 1.0 database (a clean build
+of 5195712) with the new round's repairs, the incremental route ended with overflow at a reduction of
+0.1 and with the global route stage's reductions (GRT-0115, allowed), and failed at 0.3 (GRT-0183,
+heap underflow). Allowed to end congested, the first detailed route finished with 0 violations, but
+the one after antenna repair refused the guides (DRT-0352). The congestion report is not written in
+incremental mode, so the overflow was not located. Where the incremental route fails, the round now
+routes every signal net again from a full global route.
+
+Utilization
+~~~~~~~~~~~
+
+The floorplan check counted every placed cell, repair and reset tree buffers included, where the
+specification counts the frozen RTL's cells before repair. With the registers added after the freeze
+it read 54.1 % against 53 % and failed CI. It now counts the synthesized netlist's cells by name:
+50.5 % on the 1.0 placement (52.9 % with every cell) and 51.5 % on c2a's (54.1 %). It fails when the
+netlist is missing.

@@ -16,3 +16,8 @@ place-5c,a2c107c with channel fences,detail placement,0.010,0.000,,,,1535606,mou
 eco-1,c873402 on route-3's database,ECO round,-0.334,,0.040,0,0,,one ECO round on route-3 (pre-fill extraction): setup -1.119 to -0.334 ns; slew misses 35 to 21; load misses 8 to 2; shift fast hold -0.071 to +0.041 ns
 route-4,3639b06 flow on place-5c (ECO scripts of 3635825 and a third round not kept),ECO rounds,-0.307,,0.043,0,0,,place-5c routed; two ECO rounds with corner-scaled parasitics: 3 setup endpoints; third round with every net at 1 ns of slew gave -0.340
 route-5,3639b06,whole sign-off run (release run),-1.542,-62.03,-0.025,0,0,903800,make signoff in a clean checkout; SIGNOFF FAIL on slack crossings and electrical; DRC LVS IR power equiv gatesim pass
+det-1,5195712 (two clean builds),global route,-0.444,-0.743,-0.009,0,,1645884,1.0 commit built twice: databases differ from 5_global_place on (legalizer); one build's global route shown
+eco-2,ECO scripts ahead of b58e136 on det-1's 12_fill,ECO round (incremental route),,,,GRT-0115,,,incremental route reductions 0.1: ended congested; the detailed route after antenna repair refused the guides (DRT-0352)
+eco-3,ECO scripts ahead of b58e136 on det-1's 12_fill,ECO round (incremental route),,,,GRT-0183,,,incremental route reductions 0.3: heap underflow in the incremental route
+eco-4,ECO scripts ahead of b58e136 on det-1's 12_fill,ECO round (incremental route),,,,GRT-0115,,,global route stage's reductions: ended congested; DRT-0352 after antenna repair
+cand1,f34aea8,global route,-0.333,-0.901,0.055,0,,1657294,line pair registers and calibrated wire values; worst: geometry into fetch and solver into the writeback assembly
