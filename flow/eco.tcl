@@ -11,11 +11,17 @@ set_flow_options
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# nets that the shift half changed keep their global-route estimate
+# Nets that the shift half changed lose their wires, which no longer reach every pin, and are timed by
+# their global route: the router keeps every net that has wires as it is.
+lassign [changed_nets $flow_dir/${eco_out}_snapshot.txt] shift_nets shift_cells
+foreach net $shift_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 set_route_adjustments
 global_route -start_incremental
 estimate_parasitics -global_routing
-lassign [changed_nets $flow_dir/${eco_out}_snapshot.txt] shift_nets shift_cells
 read_extracted_parasitics $flow_dir/$eco_in $shift_nets
 
 # The margins stand for the difference between a repaired net's global-route estimate and its extraction

@@ -27,4 +27,8 @@ without_fences { repair_timing -hold -hold_margin 0.04 }
 adopt_cells
 detailed_placement
 check_placement -verbose -report_file_name $reports/check_placement_${eco_out}_shift.txt
+
+# The global routes of the changed nets are saved with the database, since the functional half times
+# those nets by them. Overflow is allowed here: the functional half routes these nets again.
+global_route -end_incremental -allow_congestion
 save_stage ${eco_out}_shift
