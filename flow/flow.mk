@@ -8,6 +8,7 @@ FLOW_SDC ?= constraints/odp_slice_func.sdc
 FLOW_SHIFT_SDC ?= constraints/odp_slice_shift.sdc
 FLOW_DIR ?= build/flow
 FLOW_THREADS ?= 8
+PYTHON ?= python3
 
 # synthesis
 FLOW_ABC_PERIOD_PS ?= 7270
@@ -153,23 +154,42 @@ $(FLOW_DIR)/12_fill.odb: $(FLOW_DIR)/12_fill.sig
 # An ECO round repairs shift-mode hold, then slew, load, setup and hold in the functional mode, against
 # parasitics extracted from the filled database as sign-off extracts them, routes the nets it touched and
 # fills again. A round also writes final.odb, final.def and final.v. Its figures in both modes, from an
-# extraction before and after it, must not come out worse. $(1) is the database read, $(2) the one written.
+# extraction before and after it, must not come out worse: a round that fails eco_judge.py is recorded
+# in its report and marked rejected, and its input goes on in its place. A round whose input was
+# rejected would repeat it exactly, so it is passed over. $(1) is the database read, $(2) the one written.
 define flow_eco
-	$(call flow_openroad,extract.tcl,$(2)_extract_before,FLOW_EXTRACT_DB=$(FLOW_DIR)/$(1).odb FLOW_EXTRACT_SPEF=$(FLOW_DIR)/$(1).spef)
-	@rm -f $(FLOW_DIR)/reports/$(2)_before.txt $(FLOW_DIR)/reports/$(2)_after.txt
-	$(call flow_openroad,eco_report.tcl,$(2)_before_func,FLOW_REPORT_MODE=func FLOW_REPORT_DB=$(1) FLOW_REPORT_FILE=$(2)_before.txt)
-	$(call flow_openroad,eco_report.tcl,$(2)_before_shift,FLOW_REPORT_MODE=shift FLOW_REPORT_DB=$(1) FLOW_REPORT_FILE=$(2)_before.txt)
-	$(call flow_openroad,eco_shift.tcl,$(2)_shift,FLOW_ECO_IN=$(1) FLOW_ECO_OUT=$(2))
-	$(call flow_openroad,eco.tcl,$(2),FLOW_ECO_IN=$(1) FLOW_ECO_OUT=$(2))
-	$(call flow_openroad,extract.tcl,$(2)_extract_after,FLOW_EXTRACT_DB=$(FLOW_DIR)/$(2).odb FLOW_EXTRACT_SPEF=$(FLOW_DIR)/$(2).spef)
-	$(call flow_openroad,eco_report.tcl,$(2)_after_func,FLOW_REPORT_MODE=func FLOW_REPORT_DB=$(2) FLOW_REPORT_FILE=$(2)_after.txt)
-	$(call flow_openroad,eco_report.tcl,$(2)_after_shift,FLOW_REPORT_MODE=shift FLOW_REPORT_DB=$(2) FLOW_REPORT_FILE=$(2)_after.txt)
-	@cat $(FLOW_DIR)/reports/$(2).txt
-	$(PYTHON) $(FLOW_SCRIPTS)/eco_judge.py $(FLOW_DIR)/reports/$(2)_before.txt $(FLOW_DIR)/reports/$(2)_after.txt \
-	  | tee $(FLOW_DIR)/reports/$(2)_judge.txt; [ $${PIPESTATUS[0]} -eq 0 ] || { rm -f $(FLOW_DIR)/$(2).odb; exit 1; }
+	@rm -f $(FLOW_DIR)/$(2).rejected
+	@if [ -f $(FLOW_DIR)/$(1).rejected ]; then echo "$(2): input $(1) carries a rejected round, passed over"; \
+	  $(MAKE) --no-print-directory -f flow/flow.mk FLOW_DIR=$(FLOW_DIR) flow_eco_reject FLOW_ECO_IN=$(1) FLOW_ECO_OUT=$(2) \
+	  && touch $(FLOW_DIR)/$(2).rejected; exit $$?; fi; true
+	@[ -f $(FLOW_DIR)/$(1).rejected ] || $(MAKE) --no-print-directory -f flow/flow.mk FLOW_DIR=$(FLOW_DIR) flow_eco_round \
+	  FLOW_ECO_IN=$(1) FLOW_ECO_OUT=$(2)
 endef
 
-FLOW_ECO_SCRIPTS = $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_shift.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_report.tcl \
+.PHONY: flow_eco_round flow_eco_reject
+flow_eco_round:
+	$(call flow_openroad,extract.tcl,$(FLOW_ECO_OUT)_extract_before,FLOW_EXTRACT_DB=$(FLOW_DIR)/$(FLOW_ECO_IN).odb FLOW_EXTRACT_SPEF=$(FLOW_DIR)/$(FLOW_ECO_IN).spef)
+	@rm -f $(FLOW_DIR)/reports/$(FLOW_ECO_OUT)_before.txt $(FLOW_DIR)/reports/$(FLOW_ECO_OUT)_after.txt
+	$(call flow_openroad,eco_report.tcl,$(FLOW_ECO_OUT)_before_func,FLOW_REPORT_MODE=func FLOW_REPORT_DB=$(FLOW_ECO_IN) FLOW_REPORT_FILE=$(FLOW_ECO_OUT)_before.txt)
+	$(call flow_openroad,eco_report.tcl,$(FLOW_ECO_OUT)_before_shift,FLOW_REPORT_MODE=shift FLOW_REPORT_DB=$(FLOW_ECO_IN) FLOW_REPORT_FILE=$(FLOW_ECO_OUT)_before.txt)
+	$(call flow_openroad,eco_shift.tcl,$(FLOW_ECO_OUT)_shift,FLOW_ECO_IN=$(FLOW_ECO_IN) FLOW_ECO_OUT=$(FLOW_ECO_OUT))
+	$(call flow_openroad,eco.tcl,$(FLOW_ECO_OUT),FLOW_ECO_IN=$(FLOW_ECO_IN) FLOW_ECO_OUT=$(FLOW_ECO_OUT))
+	$(call flow_openroad,extract.tcl,$(FLOW_ECO_OUT)_extract_after,FLOW_EXTRACT_DB=$(FLOW_DIR)/$(FLOW_ECO_OUT).odb FLOW_EXTRACT_SPEF=$(FLOW_DIR)/$(FLOW_ECO_OUT).spef)
+	$(call flow_openroad,eco_report.tcl,$(FLOW_ECO_OUT)_after_func,FLOW_REPORT_MODE=func FLOW_REPORT_DB=$(FLOW_ECO_OUT) FLOW_REPORT_FILE=$(FLOW_ECO_OUT)_after.txt)
+	$(call flow_openroad,eco_report.tcl,$(FLOW_ECO_OUT)_after_shift,FLOW_REPORT_MODE=shift FLOW_REPORT_DB=$(FLOW_ECO_OUT) FLOW_REPORT_FILE=$(FLOW_ECO_OUT)_after.txt)
+	@cat $(FLOW_DIR)/reports/$(FLOW_ECO_OUT).txt
+	@$(PYTHON) $(FLOW_SCRIPTS)/eco_judge.py $(FLOW_DIR)/reports/$(FLOW_ECO_OUT)_before.txt $(FLOW_DIR)/reports/$(FLOW_ECO_OUT)_after.txt \
+	  > $(FLOW_DIR)/reports/$(FLOW_ECO_OUT)_judge.txt; status=$$?; cat $(FLOW_DIR)/reports/$(FLOW_ECO_OUT)_judge.txt; \
+	  if [ $$status -eq 1 ] && grep -q "^ECO round FAIL: worse" $(FLOW_DIR)/reports/$(FLOW_ECO_OUT)_judge.txt; then \
+	    echo "$(FLOW_ECO_OUT): round rejected, $(FLOW_ECO_IN) goes on in its place"; \
+	    mv $(FLOW_DIR)/$(FLOW_ECO_OUT).odb $(FLOW_DIR)/$(FLOW_ECO_OUT)_rejected.odb; \
+	    $(MAKE) --no-print-directory -f flow/flow.mk FLOW_DIR=$(FLOW_DIR) flow_eco_reject && touch $(FLOW_DIR)/$(FLOW_ECO_OUT).rejected; \
+	  elif [ $$status -ne 0 ]; then rm -f $(FLOW_DIR)/$(FLOW_ECO_OUT).odb; exit 1; fi
+
+flow_eco_reject:
+	$(call flow_openroad,eco_reject.tcl,$(FLOW_ECO_OUT)_reject,FLOW_ECO_IN=$(FLOW_ECO_IN) FLOW_ECO_OUT=$(FLOW_ECO_OUT))
+
+FLOW_ECO_SCRIPTS = $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_reject.tcl $(FLOW_SCRIPTS)/eco_shift.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_report.tcl \
   $(FLOW_SCRIPTS)/eco_judge.py \
   $(FLOW_SHIFT_SDC) $(FLOW_COMMON)
 
