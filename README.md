@@ -13,17 +13,23 @@ and the fetch and writeback rows.
 
 ![routed slice](doc/images/routed.png)
 
-The slice is **not signed off**. The release run, `make signoff` in a clean
-checkout of commit 3639b06, routed the design to a GDS that passes DRC, LVS,
-antenna, equivalence, gate-level simulation, IR drop, power, clock slew and
-port skew, and ended in SIGNOFF FAIL on setup at the slow corner (-1.542 ns,
-66 endpoints), one hold endpoint at fast (-0.025 ns), 18 slew and 2 load pins,
-one scan chain that ends on an event-capture flop, and the record, which a
-run with `--record` on the same database has since written (runs/signoff.csv). The
-project's own scripts pass except PCLK skew (0.789 ns against 0.6 ns) and the
-PCLK datapath reset release spread (2.69 ns against 2.0 ns) at the slow
-corner. Every miss stands in `signoff/pending`; runs/closure.rst gives the
-causes and the attempts.
+The slice is **not signed off**. The targets table below is the release 1.0
+run's (`make signoff` in a clean checkout of commit 3639b06). Since then the
+causes of its misses were worked (runs/closure.rst, section Release 1.1): the
+flow repeats exactly from any clean checkout (runs/repeatability.rst), wires are
+estimated with per-corner values calibrated against sign-off's extraction
+(runs/rc_correlation.rst), each line pair drives its SRAMs from its own
+registers and each channel has its own reset stage, the writeback and fetch
+have registers where a path with its wire did not fit the period, scan leaves
+the crossing flops out, the PCLK tree has a subtree per channel, and every reset
+release net is a tree balanced for arrival. On the development build c2a
+(commit 6d2b0a6, two clean builds equal through the filled database), the
+extraction before the ECO read setup -0.199 ns at slow on 2 endpoints, hold met
+at every corner, 26 slew and 2 load pins; at global route PCLK skew and
+insertion were 0.426 / 2.564 ns and the PCLK datapath release spread 0.752 ns at
+slow (placement estimate). That run's first ECO round made setup worse (-2.077
+ns) and was rejected by the flow's own judge. The release 1.1 run is
+`make signoff` in a clean checkout of commit 3d1a219.
 
 ## Targets and results
 
