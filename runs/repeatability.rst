@@ -61,3 +61,29 @@ Every openroad session of the flow runs through ``flow/fixed_run.sh``: the check
 ``/mnt`` in a mount namespace of the session's own, the session starts there under ``env -i`` with the
 stage's variables only, and address randomization is off (``setarch -R``). Sessions run on one thread
 up to the detailed router, which takes ``FLOW_THREADS`` (8). The GDS is written without timestamps.
+
+Two clean builds after the fix
+------------------------------
+
+Two clones of commit 6d2b0a6 (c2a, c2b), built side by side on empty build folders with
+``FLOW_THREADS=8``, gave equal databases at every stage that both reached:
+
+=====================  ================
+stage                  both builds
+=====================  ================
+1_synth.v              6e07a5b7a3ebe486
+2_floorplan.odb        97468053de8d5fe3
+3_scan_replace.odb     a9b35df41f462ce5
+4_pdn.odb              f62cb1a90552a9e3
+5_global_place.odb     7ae0ebf6e7ece5f4
+6_resize.odb           f4aeb61a80d75994
+7_detail_place.odb     14dd38313ddd26e8
+8_cts.odb              3fdae8bd7441d726
+9_shift_hold.odb       9328197194471a80
+10_global_route.odb    1457e5d2d680339a
+11_detail_route.odb    b405a48552b01129
+12_fill.odb            a8dac31050907193
+=====================  ================
+
+c2b was stopped after 12_fill, once c2a's first ECO round had failed (runs/closure.rst); the whole
+flow of the release commit is compared in the release run's section below.
