@@ -417,6 +417,22 @@ the one after antenna repair refused the guides (DRT-0352). The congestion repor
 incremental mode, so the overflow was not located. Where the incremental route fails, the round now
 routes every signal net again from a full global route.
 
+On c2a's filled database (extraction: setup -0.199 ns at slow on 2 endpoints, hold met, 26 slew and
+2 load pins) the first round, rerun by hand with the shift half's guides saved (commit 44d2ced),
+repaired to +0.389 ns in its own view, routed 570 nets again with 0 router violations, and
+extraction then read::
+
+    func  slow setup before    -0.199 after    -2.077  WORSE
+    func  all  slew  before        26 after         5  ok
+    func  all  load  before         2 after         0  ok
+    ECO round FAIL: worse in func slow setup
+
+The path is ``u_filter.y_tag[5]`` to ``u_fetch_ram_0`` A_MEN, through an ``sg13g2_xnor2_1`` that
+drives 0.26 pF at 3.3 ns of slew after the round. The cause in the round (which repair or reroute
+lengthened that net) was not found. The flow now rejects such a round: its database is kept as
+``13_eco_rejected.odb``, its input goes on as its output and as the final database, and the
+second round, which would repeat it exactly, is passed over (commit 3d1a219).
+
 Utilization
 ~~~~~~~~~~~
 
