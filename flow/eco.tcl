@@ -92,6 +92,7 @@ close $handle
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose -report_file_name $reports/check_placement_${eco_out}_fill.txt
+rename_clashing_nets
 save_stage $eco_out
 
 # written before any extraction, which drops the router's patches

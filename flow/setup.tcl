@@ -276,3 +276,19 @@ proc changed_nets {file} {
   }
   return [list [dict values $changed] [dict values $moved]]
 }
+
+# The tree's trunk buffers drive nets of their own names, which a Verilog netlist cannot hold beside the
+# cells (yosys: "Cannot add cell ... because a signal with the same name exists"). Such nets take a suffix
+# before the final database is written.
+proc rename_clashing_nets {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      $net rename "[$net getName]_net"
+      incr renamed
+    }
+  }
+  puts "nets renamed beside cells of the same name: $renamed"
+}
+
