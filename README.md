@@ -28,8 +28,12 @@ extraction before the ECO read setup -0.199 ns at slow on 2 endpoints, hold met
 at every corner, 26 slew and 2 load pins; at global route PCLK skew and
 insertion were 0.426 / 2.564 ns and the PCLK datapath release spread 0.752 ns at
 slow (placement estimate). That run's first ECO round made setup worse (-2.077
-ns) and was rejected by the flow's own judge. The release 1.1 run is
-`make signoff` in a clean checkout of commit 3d1a219.
+ns) and was rejected by the flow's own judge. A first release 1.1 run, in a
+clean checkout of commit 3d1a219, repeated c2a's databases exactly through the
+filled database (three builds equal), rejected its ECO round the same way, and
+stopped sign-off's crossings and equivalence checks on a netlist name clash
+(fixed in fa447e9). The release 1.1 run is `make signoff` in a clean checkout
+of commit fa447e9.
 
 ## Targets and results
 
