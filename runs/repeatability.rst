@@ -87,3 +87,37 @@ stage                  both builds
 
 c2b was stopped after 12_fill, once c2a's first ECO round had failed (runs/closure.rst); the whole
 flow of the release commit is compared in the release run's section below.
+
+Release 1.1 run
+---------------
+
+Two clones of the release commit fa447e9 (r11a with ``make signoff``, r11b with ``make final``), built side
+by side on empty build folders with ``FLOW_THREADS=8``, gave equal files at every stage through the GDS:
+
+======================  ================
+file                    both builds
+======================  ================
+1_synth.v               6e07a5b7a3ebe486
+2_floorplan.odb         97468053de8d5fe3
+3_scan_replace.odb      a9b35df41f462ce5
+4_pdn.odb               f62cb1a90552a9e3
+5_global_place.odb      f3843de6aaf5c419
+6_resize.odb            d53be6c13eec52b0
+7_detail_place.odb      4868e7d6a5129fbc
+8_cts.odb               43e1425d99d01dfa
+9_shift_hold.odb        c6fe4afb60b7ad92
+10_global_route.odb     ae9b6f37367bba8c
+11_detail_route.odb     c706e2c804add267
+12_fill.odb             6cc0c2a4f14654a4
+13_eco_shift.odb        b3b177ad9fce587b
+13_eco_rejected.odb     3d3b9678c67b2879
+13_eco.odb              a0802387f6750222
+14_eco.odb              a0802387f6750222
+final.odb               a0802387f6750222
+final.gds               356ec829eba64935
+======================  ================
+
+The databases are not those of c2a from 5_global_place on, although no stage's commands changed
+between 6d2b0a6 and fa447e9: flow/setup.tcl, which every session sources, grew by a procedure, and
+the size of what a session reads moves the heap as the environment does. A result is therefore
+fixed by the commit, not by the stage's commands alone.
