@@ -13,90 +13,55 @@ and the fetch and writeback rows.
 
 ![routed slice](doc/images/routed.png)
 
-The slice is **not signed off**. The targets table below is the release 1.0
-run's (`make signoff` in a clean checkout of commit 3639b06). Since then the
-causes of its misses were worked (runs/closure.rst, section Release 1.1): the
-flow repeats exactly from any clean checkout (runs/repeatability.rst), wires are
-estimated with per-corner values calibrated against sign-off's extraction
-(runs/rc_correlation.rst), each line pair drives its SRAMs from its own
-registers and each channel has its own reset stage, the writeback and fetch
-have registers where a path with its wire did not fit the period, scan leaves
-the crossing flops out, the PCLK tree has a subtree per channel, and every reset
-release net is a tree balanced for arrival. On the development build c2a
-(commit 6d2b0a6, two clean builds equal through the filled database), the
-extraction before the ECO read setup -0.199 ns at slow on 2 endpoints, hold met
-at every corner, 26 slew and 2 load pins; at global route PCLK skew and
-insertion were 0.426 / 2.564 ns and the PCLK datapath release spread 0.752 ns at
-slow (placement estimate). That run's first ECO round made setup worse (-2.077
-ns) and was rejected by the flow's own judge. A first release 1.1 run, in a
-clean checkout of commit 3d1a219, repeated c2a's databases exactly through the
-filled database (three builds equal), rejected its ECO round the same way, and
-stopped sign-off's crossings and equivalence checks on a netlist name clash
-(fixed in fa447e9). The release 1.1 run is `make signoff` in a clean checkout
-of commit fa447e9.
+The slice is **not signed off**. The release 1.1 run, `make signoff` in a
+clean checkout of commit fa447e9 (23 December 2026, build/signoff/full), ended
+in SIGNOFF FAIL with 26 checks passed: setup and hold are met in both modes at
+every corner, DRC, LVS, antennas, equivalence, gate-level simulation, clocks,
+IR drop and power pass, and the project's own scripts all pass. What fails is
+electrical (20 slew pins, 2 load pins, 2 clock-tree fanout pins), the record
+(not written in this session), and two groups whose only failure is a pending
+row that no longer has a miss (crossings, slack; rows removed since). A second
+clean build of the same commit gave equal files at every stage through the GDS
+(runs/repeatability.rst). The causes of the 1.0 misses and the attempts are in
+runs/closure.rst, section Release 1.1.
 
 ## Targets and results
 
+Figures from the release 1.1 run (commit fa447e9) unless named otherwise.
+
 | target | required | measured | from |
 | --- | --- | --- | --- |
-| pixel throughput, cycles a 960-pixel line | 960 | 960 | bench run `workload`, release run |
-| pixel arrival to drive word, beyond one line | at most 48 cycles | 30 | bench run `workload`, release run |
-| setup, func, slow corner with 5 % OCV | WNS 0 | -1.542 ns, 66 of 13,787 endpoints (typical +1.962, fast +2.687 ns) | release run |
-| hold, func and shift, slow / typical / fast | WNS 0 | +0.103 / +0.029 / -0.025 ns (one SRAM write-data pin, both modes) | release run |
-| setup, shift mode, slow / typical / fast | WNS 0 | +18.32 / +20.14 / +21.15 ns | release run |
-| slew, load and fanout at every corner | no pin over | 18 slew and 2 load pins over at slow, 3 and 1 at typical; fanout passes | release run |
-| clock slew at typical | 150 ps | 89 ps, 0 of 6,577 pins over | release run |
-| utilization of the notched core, placed | 53 % | 52.9 % (56.8 % routed, not a target) | `scripts/check_floorplan.py`, release run |
-| cells, buffers and ties aside | about 40,000 (ceiling 62,000) | 39,811 | sign-off size check, release run |
-| clock skew per domain, slow / fast | at most 0.6 ns | pclk 0.789 / 0.442, oclk 0.061 / 0.036, mclk 0.061 / 0.048, rclk 0.071 / 0.071 ns | `scripts/clock_report.py`, release run |
-| clock insertion delay per domain, slow | at most 2.7 ns | pclk 2.697, oclk 1.260, mclk 1.325, rclk 1.383 ns | `scripts/clock_report.py`, release run |
-| reset release arrivals per domain, slow | within 2.0 ns | PCLK datapath 2.690 ns; configuration 0.730, MCLK 0.838, OCLK 1.394, RCLK 1.200 ns | `scripts/reset_report.py`, release run |
-| recovery at slow and removal at fast | met | +3.522 ns and +0.198 ns worst | `scripts/reset_report.py`, release run |
-| static IR drop per rail | 2 % | 0.252 % (VSS), 0.173 % (VDD) at 83.0 mW | release run |
-| DRC, LVS and antennas | clean | 0 markers of 862 rules, LVS passes, 0 antenna nets | release run |
-| loss of PCLK or MCLK detected | within 64 OCLK cycles | 30 to 35 OCLK cycles after the last edge | `scripts/run_restart.py`, RTL and netlist, release run |
-| reset release after a clock returns | at most 300 cycles | 263 cycles | `scripts/run_restart.py`, RTL and netlist, release run |
-| restart simulation, 10 stops each of PCLK, MCLK, RCLK | no lost, duplicated or corrupt word | 12 stops each, 5,317 drive and 1,004 state words, 0 errors, on the RTL and on the routed netlist | `scripts/run_restart.py`, release run |
-| scan shift through every chain | no error | 8 chains (646, 105, 5 x 1,141, 121 flops), 0 errors on the routed netlist | `scripts/run_scan_shift.py`, release run |
-| no control output unknown after reset | none | none | `scripts/run_reset_x.py`, release run |
-| coverage and mutants | sign-off's bars | 99.28 % lines, 98.62 % branches; mutants 27 of 30 and 18 of 20 | release run |
-
-The release run is `make signoff` in a clean checkout of commit 3639b06
-(build/signoff/full, 23 December 2026). Later commits change only documents,
-records and `signoff/pending`.
+| pixel throughput, cycles a 960-pixel line | 960 | 960 | bench run `workload` |
+| pixel arrival to drive word, beyond one line | at most 48 cycles | 30 | bench run `workload` |
+| setup, func, slow / typical / fast, 5 % OCV | WNS 0 | +0.341 / +2.303 / +2.905 ns | sign-off slack |
+| setup, shift, slow / typical / fast | WNS 0 | +18.28 / +20.14 / +21.20 ns | sign-off slack |
+| hold, func, slow / typical / fast | WNS 0 | +0.187 / +0.087 / +0.019 ns | sign-off slack |
+| hold, shift, slow / typical / fast | WNS 0 | +0.187 / +0.087 / +0.012 ns | sign-off slack |
+| slew, load and fanout | no pin over | 20 slew pins (worst 2.75 against 2.507 ns), 2 load pins (313.1 fF against 300), 2 fanout pins (16 against 8) | sign-off electrical |
+| utilization of the notched core, placed | 53 % | 51.5 % (synthesized cells; 54.1 % every placed cell; 58.2 % routed, not a target) | `scripts/check_floorplan.py` |
+| clock skew, slow / typical / fast | at most 0.6 ns | pclk 0.518 / 0.396 / 0.321; oclk 0.048 / 0.033 / 0.025; mclk 0.059 / 0.050 / 0.048; rclk 0.077 / 0.074 / 0.077 ns | `scripts/clock_report.py` |
+| clock insertion delay, slow / typical / fast | at most 2.7 ns | pclk 2.414 / 1.622 / 1.164; oclk 1.146 / 0.724 / 0.482; mclk 1.341 / 0.859 / 0.588; rclk 1.405 / 0.923 / 0.644 ns | `scripts/clock_report.py` |
+| reset release spread, slow / fast | within 2.0 ns | PCLK datapath 0.899 / 0.316; configuration 0.122 / 0.056; MCLK 0.166 / 0.063; OCLK 0.220 / 0.074; RCLK 0.052 / 0.019 ns | `scripts/reset_report.py` |
+| recovery at slow, removal at fast | met | +3.973 ns, +0.199 ns worst | `scripts/reset_report.py` |
+| DRC, LVS, antennas | clean | pass (drc 3 of 3, lvs 10 of 10, antenna 1 of 1) | sign-off |
+| loss of PCLK or MCLK detected | within 64 OCLK cycles | 30 to 35 OCLK cycles | `scripts/run_restart.py`, RTL and routed netlist |
+| restart simulation | no lost, duplicated or corrupt word | 12 stops each of PCLK, MCLK, RCLK, 5,317 drive and 1,004 state words, 0 errors | `scripts/run_restart.py`, RTL and routed netlist |
+| scan shift through every chain | no error | 8 chains (617, 79, 4 x 1,210, 1,211, 99), 0 errors | `scripts/run_scan_shift.py` |
+| no control output unknown after reset | none | none | `scripts/run_reset_x.py` |
+| repeatable build | equal files | two clean builds equal at every stage through the GDS | runs/repeatability.rst |
 
 ## What is closed and what is open
 
-Closed since the first routed pass (runs/signoff_run1.rst, runs/closure.rst):
+Closed in release 1.1 (runs/closure.rst): setup and hold at every corner in both
+modes, the scan chain end on an event capture (crossings 12 of 12), PCLK skew
+(0.789 to 0.518 ns) and the PCLK datapath release spread (2.690 to 0.899 ns),
+the nets that reached two line channels, and a flow that repeats exactly.
 
-- Clock slew: 89 ps at typical against 150 ps (was 255 ps on 7 pins).
-- Shift-mode output hold and typical hold pass.
-- The filter's detour round the line-buffer strips: channels are placement
-  fences, and each line pair's pixel is registered at its channel mouth.
-- A `LINE_GROUPS` change between frames: each row keeps its geometry (bench
-  run `geometry`, runs/geometry_change.rst).
-- One reset stage flop per region instead of one merged flop.
-- A scripted ECO stage against parasitics extracted as sign-off extracts them,
-  including its corner scaling of capacitance.
-- The locked limits hold the outline, and the size and utilization follow the
-  corrected plan.
-- Hand-off views built from the release database and read back within 0.05 %
-  of sign-off's timing (`make views`, runs/views.rst) and the restart
-  simulation on the routed netlist (runs/restart.rst).
-
-Open (each in `signoff/pending` with its figure):
-
-- Setup at the slow corner, -1.542 ns on 66 endpoints. Two ECO rounds on the
-  same placement reached -0.307 ns on 3 endpoints (route-4); in the release
-  run the second round rerouted nets that had crossed a line-buffer strip and
-  lengthened them. A third round of every-net slew repair made it worse.
-- Hold -0.025 ns at fast, and 18 slew and 2 load pins, on the line buffers'
-  write data, whose nets reach both line pairs through hold delay cells.
-- Scan chain 7 ends on `u_pclk_lost_capture.capture`, the first stage of an
-  event capture (sign-off's crossings check).
-- PCLK skew 0.789 ns and PCLK datapath release spread 2.69 ns at slow: the
-  writeback channel's capture flops are clocked 0.7 ns after the rest.
-- Five mutants survive; runs/function.rst says why no port shows them.
+Open (in `signoff/pending`): 20 slew and 2 load pins at slow, left because the
+ECO round that repaired them to 2 and 0 made fast hold worse (-0.005 ns in func,
+-0.050 ns in shift) and the flow rejected it; 2 PCLK tree roots at fanout 16
+against 8. Not done: `signoff run --record` and `--release`, and `make views`, on
+the release 1.1 database; the integration notes still give the 1.0 figures.
 
 ## RTL freeze
 
