@@ -441,3 +441,29 @@ specification counts the frozen RTL's cells before repair. With the registers ad
 it read 54.1 % against 53 % and failed CI. It now counts the synthesized netlist's cells by name:
 50.5 % on the 1.0 placement (52.9 % with every cell) and 51.5 % on c2a's (54.1 %). It fails when the
 netlist is missing.
+
+Release 1.1 run
+~~~~~~~~~~~~~~~
+
+``make signoff`` in a clean checkout of commit fa447e9 (r11a), with a second clean build (r11b) equal
+at every stage through the GDS. The filled database's extraction read setup +0.311 ns at slow, hold
+met, 20 slew and 2 load pins. The ECO round repaired slew and load to 2 and 0 pins but made fast hold
+worse, and was rejected::
+
+    func  fast hold  before       0.0 after    -0.005  WORSE
+    shift fast hold  before       0.0 after     -0.05  WORSE
+    ECO round FAIL: worse in func fast hold, shift fast hold
+
+so the filled database is the release database. Sign-off's verdict::
+
+    SIGNOFF FAIL odp_slice (not signed off): 26 passed; failed: crossings, slack, electrical, record
+
+Crossings and slack failed only on pending rows that no longer had a miss (removed since). Setup WNS
+is +0.341 / +2.303 / +2.905 ns in func and +18.28 / +20.14 / +21.20 ns in shift at slow / typical /
+fast, hold +0.187 / +0.087 / +0.019 ns in func and +0.187 / +0.087 / +0.012 ns in shift. Electrical
+failed on 20 slew pins (worst 2.75 ns against 2.507 ns), 2 load pins (313.1 fF against 300 fF) and two
+PCLK tree roots with fanout 16 against 8. Every project script passed: PCLK skew / insertion at slow
+0.518 / 2.414 ns, PCLK datapath release spread 0.899 ns at slow and 0.316 ns at fast, recovery +3.973
+ns and removal +0.199 ns, scan shift 8 chains with 0 errors, restart on RTL and routed netlist with 0
+errors, utilization 51.5 % (58.2 % routed). Not run: ``--record``, ``--release`` and ``make views`` on
+this database.

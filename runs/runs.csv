@@ -21,3 +21,6 @@ eco-2,ECO scripts ahead of b58e136 on det-1's 12_fill,ECO round (incremental rou
 eco-3,ECO scripts ahead of b58e136 on det-1's 12_fill,ECO round (incremental route),,,,GRT-0183,,,incremental route reductions 0.3: heap underflow in the incremental route
 eco-4,ECO scripts ahead of b58e136 on det-1's 12_fill,ECO round (incremental route),,,,GRT-0115,,,global route stage's reductions: ended congested; DRT-0352 after antenna repair
 cand1,f34aea8,global route,-0.333,-0.901,0.055,0,,1657294,line pair registers and calibrated wire values; worst: geometry into fetch and solver into the writeback assembly
+c2a,6d2b0a6 (two clean builds c2a c2b),ECO round (failed),-0.199,,0.031,0,0,,databases equal through 12_fill; extraction before ECO -0.199 ns; first round stopped on RSZ-0074 and rerun by hand: setup -2.077 after (rejected by the judge)
+r11-1,3d1a219 (two clean builds),sign-off (stopped),,,,0,,,equal to c2a through 12_fill; ECO round rejected; crossings and equiv stopped on a netlist name clash
+r11,fa447e9 (two clean builds r11a r11b),whole sign-off run (release 1.1 run),0.341,0.000,0.012,0,0,,SIGNOFF FAIL 26 passed: electrical (20 slew 2 load 2 fanout) and stale pending rows; own scripts pass; builds equal through the GDS; ECO round rejected (fast hold worse)

@@ -100,6 +100,17 @@ specification (`doc/interface.rst`), the design review
 (`doc/design_review.rst`), verification (`doc/verification.rst`) and the
 integration notes (`doc/integration.rst`). Runs are recorded in `runs/`.
 
+## Release 1.1
+
+Release 1.1 is commit fa447e9; the repository has no tag for it. Its database is
+the release 1.1 run's (`make signoff` in a clean checkout of fa447e9), and the
+commits after it change only documents, records, pictures and
+`signoff/pending`. It is not signed off: sign-off failed on electrical items
+(20 slew, 2 load and 2 fanout pins) and on pending rows since removed, and
+`--record`, `--release` and `make views` were not run on it. The PCLK tree and
+the PCLK datapath reset trees of its database are drawn in
+`doc/images/pclk_tree.png` and `doc/images/reset_tree.png`.
+
 ## Release 1.0
 
 Release 1.0 is commit 5195712. The repository has no tag for it. Its
