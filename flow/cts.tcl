@@ -436,6 +436,94 @@ foreach leaf $leaves {
 puts $handle "leaves moved $moved"
 close $handle
 
+# The tree builder leaves some roots with 16 loads, and the fanout limit of 8 binds clock nets too. Such a
+# net's loads are split by place into groups of at most 8, each behind a buffer of the driver's own cell.
+proc clock_nets {} {
+  global block
+  set found {}
+  set pending [lmap port {pclk oclk mclk rclk} { [[port_mux $port] findITerm X] getNet }]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$iterm isOutputSignal] || [$master isBlock]} {
+        continue
+      }
+      if {[string match sg13g2_slgcp* [$master getName]]} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      } elseif {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc split_clock_net {net} {
+  global block
+  set driver [driver_of $net]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      lappend loads $iterm
+    }
+  }
+  set count [llength $loads]
+  set groups [expr {($count + 7) / 8}]
+  set size [expr {($count + $groups - 1) / $groups}]
+
+  # order the loads along the longer side of their box
+  set placed [lmap iterm $loads { list $iterm {*}[pin_location $iterm] }]
+  set xs [lmap entry $placed { lindex $entry 1 }]
+  set ys [lmap entry $placed { lindex $entry 2 }]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set placed [lsort -integer -index [expr {$wide ? 1 : 2}] $placed]
+
+  set master [[$driver getInst] getMaster]
+  if {![string match sg13g2_buf_* [$master getName]]} {
+    set master [[ord::get_db] findMaster sg13g2_buf_8]
+  }
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $placed [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set name "[$net getName]_split_$group"
+    set inst [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    set x [expr {round([tcl::mathop::+ {*}[lmap entry $members { lindex $entry 1 }]] / double([llength $members]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap entry $members { lindex $entry 2 }]] / double([llength $members]))}]
+    foreach entry $members {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $output
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  return [list $count $groups]
+}
+
+set handle [open $reports/clock_fanout.txt w]
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach net [clock_nets] {
+    if {[load_count $net] > 8 && [driver_of $net] ne ""} {
+      lassign [split_clock_net $net] count groups
+      puts $handle "[$net getName] loads $count -> $groups buffers"
+      set changed 1
+    }
+  }
+}
+close $handle
+
 # tree buffers legal before the repairs, so that the latencies they see stay
 adopt_cells
 detailed_placement

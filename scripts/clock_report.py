@@ -68,6 +68,45 @@ foreach pin $sinks {
     }
   }
 }
+
+# buffer, inverter, gate and mux stages from the port to each sink, and the widest net on the way
+foreach pin $sinks {
+  set iterm [sta::sta_to_db_pin $pin]
+  set depth 0
+  set fanout 0
+  set widest ""
+  while {$iterm ne ""} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+    if {$loads > $fanout} {
+      set fanout $loads
+      set widest [$net getName]
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "" || $depth > 64} {
+      break
+    }
+    incr depth
+    set inst [$driver getInst]
+    set iterm ""
+    foreach input {A CLK A0} {
+      set candidate [$inst findITerm $input]
+      if {$candidate ne "NULL" && [$candidate getNet] ne "NULL"} {
+        set iterm $candidate
+        break
+      }
+    }
+  }
+  puts "STAGES [sta::get_full_name $pin] $depth $fanout $widest"
+}
 puts "DONE"
 """
 
@@ -125,6 +164,7 @@ def main():
 
     parasitics = None
     latencies = {}
+    stages = {}
     for line in lines:
         if line.startswith("PARASITICS "):
             parasitics = line.split()[1]
@@ -134,6 +174,12 @@ def main():
                 fail(f"unparsed line: {line}")
             clock, corner, pin, time = match.groups()
             latencies.setdefault((clock, corner), {})[pin] = float(time)
+        elif line.startswith("STAGES "):
+            match = re.fullmatch(r"STAGES (\S+) (\d+) (\d+) (\S+)", line)
+            if not match:
+                fail(f"unparsed line: {line}")
+            pin, depth, fanout, widest = match.groups()
+            stages[pin] = (int(depth), int(fanout), widest)
     if parasitics is None:
         fail("the session did not say which parasitics it used")
 
@@ -154,6 +200,19 @@ def main():
             rows.append(f"{clock:<6} {corner:<8} {len(times):>6} {times[early_pin]:>9.3f} {insertion:>9.3f} {skew:>7.3f}  "
                         f"{verdict:<4}  {early_pin}  {late_pin}")
 
+    # tree depth and the widest net per domain, from the sinks' own paths
+    tree_rows = []
+    for clock in DOMAINS:
+        pins = set()
+        for corner in CORNERS:
+            pins.update(latencies.get((clock, corner), {}))
+        missing = [pin for pin in pins if pin not in stages]
+        if missing:
+            fail(f"no stage count for {missing[0]}")
+        depths = [stages[pin][0] for pin in pins]
+        widest = max((stages[pin][1:] for pin in pins), key=lambda entry: entry[0])
+        tree_rows.append(f"{clock:<6} {min(depths):>9} {max(depths):>9} {widest[0]:>7}  {widest[1]}")
+
     report = [
         f"database {odb}",
         f"parasitics {'sign-off extraction' if parasitics == 'sign-off' else 'placement estimate'}",
@@ -161,6 +220,10 @@ def main():
         "",
         f"{'clock':<6} {'corner':<8} {'sinks':>6} {'earliest':>9} {'latest':>9} {'skew':>7}  {'':<4}  earliest sink, latest sink",
         *rows,
+        "",
+        "stages from the clock port to a sink (clock mux, buffers, inverters, gates), and the largest fanout on the way",
+        f"{'clock':<6} {'fewest':>9} {'most':>9} {'fanout':>7}  net",
+        *tree_rows,
         "",
         f"result {'FAIL ' + ', '.join(failures) if failures else 'pass'}",
     ]
