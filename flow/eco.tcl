@@ -1,8 +1,8 @@
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/setup.tcl
+source $::env(FLOW_SCRIPTS)/eco_common.tcl
 
-# Functional half of an ECO round: slew, load, setup and hold at the slow, typical and fast corners. The
-# typical corner counts because the srams' input slew limit is lowest there relative to the slew seen.
+# Last session of an ECO round: functional hold at the slow, typical and fast corners, then routing.
 read_libraries {slow typ fast}
 set eco_in $::env(FLOW_ECO_IN)
 set eco_out $::env(FLOW_ECO_OUT)
@@ -11,33 +11,24 @@ set_flow_options
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# Nets that the shift half changed lose their wires, which no longer reach every pin, and are timed by
-# their global route: the router keeps every net that has wires as it is.
-lassign [changed_nets $flow_dir/${eco_out}_snapshot.txt] shift_nets shift_cells
-foreach net $shift_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-set_route_adjustments
-global_route -start_incremental
-estimate_parasitics -global_routing
-read_extracted_parasitics $flow_dir/$eco_in $shift_nets
+time_changed_nets $flow_dir/$eco_in $flow_dir/${eco_out}_snapshot.txt
 
-# The margins stand for the difference between a repaired net's global-route estimate and its extraction
-# after routing (the calibration record in runs/).
-without_fences { repair_design -slew_margin 30 -cap_margin 30 }
-without_fences { repair_timing -setup -setup_margin 0.1 -repair_tns 100 }
+# Hold is repaired last. Its delay cells are weak drivers, so where they leave a slew or load miss, that is
+# repaired and hold again after it.
 without_fences { repair_timing -hold -hold_margin 0.04 }
+for {set pass 0} {$pass < 2 && [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {incr pass} {
+  without_fences { repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin }
+  without_fences { repair_timing -hold -hold_margin 0.04 }
+}
 
-# Hold buffers are weak drivers, so slew and load are repaired again behind them.
-without_fences { repair_design -slew_margin 30 -cap_margin 30 }
+set handle [open $reports/$eco_out.txt w]
+report_routed $handle "estimate before routing:"
 
 adopt_cells
 detailed_placement
 check_placement -verbose -report_file_name $reports/check_placement_$eco_out.txt
 
-# Every net whose pins changed in either half loses its wires and is routed again.
+# Every net whose pins changed in the round loses its wires and is routed again.
 lassign [changed_nets $flow_dir/${eco_out}_snapshot.txt] nets moved
 foreach net $nets {
   set wire [$net getWire]
@@ -45,7 +36,6 @@ foreach net $nets {
     odb::dbWire_destroy $wire
   }
 }
-set handle [open $reports/$eco_out.txt w]
 puts $handle "nets routed again [llength $nets]"
 
 # The incremental router takes every detailed route that it keeps as a fixed blockage, so the cells that

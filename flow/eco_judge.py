@@ -1,6 +1,6 @@
 """Compares an ECO round's sign-off figures after the round with those before it, in both modes, and fails
 when any came out worse: a setup or hold miss that grew or appeared at any corner, or more slew or load
-violations."""
+violations. Given the figures before a round alone, it says whether the round has anything to repair."""
 
 import argparse
 import re
@@ -38,10 +38,20 @@ def read_figures(path):
 
 parser = argparse.ArgumentParser(description="an ECO round must not leave sign-off's figures worse")
 parser.add_argument("before")
-parser.add_argument("after")
+parser.add_argument("after", nargs="?")
 arguments = parser.parse_args()
 
 before = read_figures(arguments.before)
+
+# with the figures before a round alone: whether it has anything to repair
+if arguments.after is None:
+    misses = [" ".join(key) for key, value in sorted(before.items()) if value < 0 or (key[2] in ("slew", "load") and value > 0)]
+    if misses:
+        print(f"ECO round NEEDED: {', '.join(misses)}")
+    else:
+        print("ECO round CLEAN: no slack, slew or load miss")
+    sys.exit(0)
+
 after = read_figures(arguments.after)
 if set(before) != set(after):
     sys.exit(f"figures differ in kind: {sorted(set(before) ^ set(after))}")

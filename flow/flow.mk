@@ -151,27 +151,37 @@ $(FLOW_DIR)/12_fill.sig: $(FLOW_DIR)/11_detail_route.odb $(FLOW_SCRIPTS)/fill.tc
 $(FLOW_DIR)/12_fill.odb: $(FLOW_DIR)/12_fill.sig
 	$(call flow_openroad,fill.tcl,12_fill)
 
-# An ECO round repairs shift-mode hold, then slew, load, setup and hold in the functional mode, against
-# parasitics extracted from the filled database as sign-off extracts them, routes the nets it touched and
-# fills again. A round also writes final.odb, final.def and final.v. Its figures in both modes, from an
-# extraction before and after it, must not come out worse: a round that fails eco_judge.py is recorded
-# in its report and marked rejected, and its input goes on in its place. A round whose input was
-# rejected would repeat it exactly, so it is passed over. $(1) is the database read, $(2) the one written.
+# An ECO round extracts the filled database as sign-off extracts it and times it in both modes. With
+# nothing missed it passes its input on. Otherwise it repairs slew, load and setup in the functional mode,
+# then hold in the shift mode and last in the functional mode, routes the nets it touched and fills again.
+# A round also writes final.odb, final.def and final.v. Its figures in both modes, from an extraction
+# before and after it, must not come out worse: a round that fails eco_judge.py is recorded in its report
+# and marked rejected, and its input goes on in its place. A round whose input was passed on unchanged
+# would repeat it exactly, so it is passed over. $(1) is the database read, $(2) the one written.
 define flow_eco
-	@rm -f $(FLOW_DIR)/$(2).rejected
-	@if [ -f $(FLOW_DIR)/$(1).rejected ]; then echo "$(2): input $(1) carries a rejected round, passed over"; \
+	@rm -f $(FLOW_DIR)/$(2).rejected $(FLOW_DIR)/$(2).clean
+	@for mark in rejected clean; do if [ -f $(FLOW_DIR)/$(1).$$mark ]; then \
+	  echo "$(2): input $(1) is unchanged by its round ($$mark), passed over"; \
 	  $(MAKE) --no-print-directory -f flow/flow.mk FLOW_DIR=$(FLOW_DIR) flow_eco_reject FLOW_ECO_IN=$(1) FLOW_ECO_OUT=$(2) \
-	  && touch $(FLOW_DIR)/$(2).rejected; exit $$?; fi; true
-	@[ -f $(FLOW_DIR)/$(1).rejected ] || $(MAKE) --no-print-directory -f flow/flow.mk FLOW_DIR=$(FLOW_DIR) flow_eco_round \
-	  FLOW_ECO_IN=$(1) FLOW_ECO_OUT=$(2)
+	  && touch $(FLOW_DIR)/$(2).$$mark; exit $$?; fi; done; \
+	$(MAKE) --no-print-directory -f flow/flow.mk FLOW_DIR=$(FLOW_DIR) flow_eco_round FLOW_ECO_IN=$(1) FLOW_ECO_OUT=$(2)
 endef
 
-.PHONY: flow_eco_round flow_eco_reject
+.PHONY: flow_eco_round flow_eco_repair flow_eco_reject
 flow_eco_round:
 	$(call flow_openroad,extract.tcl,$(FLOW_ECO_OUT)_extract_before,FLOW_EXTRACT_DB=$(FLOW_DIR)/$(FLOW_ECO_IN).odb FLOW_EXTRACT_SPEF=$(FLOW_DIR)/$(FLOW_ECO_IN).spef)
 	@rm -f $(FLOW_DIR)/reports/$(FLOW_ECO_OUT)_before.txt $(FLOW_DIR)/reports/$(FLOW_ECO_OUT)_after.txt
 	$(call flow_openroad,eco_report.tcl,$(FLOW_ECO_OUT)_before_func,FLOW_REPORT_MODE=func FLOW_REPORT_DB=$(FLOW_ECO_IN) FLOW_REPORT_FILE=$(FLOW_ECO_OUT)_before.txt)
 	$(call flow_openroad,eco_report.tcl,$(FLOW_ECO_OUT)_before_shift,FLOW_REPORT_MODE=shift FLOW_REPORT_DB=$(FLOW_ECO_IN) FLOW_REPORT_FILE=$(FLOW_ECO_OUT)_before.txt)
+	@$(PYTHON) $(FLOW_SCRIPTS)/eco_judge.py $(FLOW_DIR)/reports/$(FLOW_ECO_OUT)_before.txt | tee $(FLOW_DIR)/reports/$(FLOW_ECO_OUT)_needed.txt
+	@if grep -q "^ECO round CLEAN" $(FLOW_DIR)/reports/$(FLOW_ECO_OUT)_needed.txt; then \
+	  echo "$(FLOW_ECO_OUT): nothing to repair, $(FLOW_ECO_IN) goes on in its place"; \
+	  $(MAKE) --no-print-directory -f flow/flow.mk FLOW_DIR=$(FLOW_DIR) flow_eco_reject && touch $(FLOW_DIR)/$(FLOW_ECO_OUT).clean; \
+	  exit $$?; fi; \
+	$(MAKE) --no-print-directory -f flow/flow.mk FLOW_DIR=$(FLOW_DIR) flow_eco_repair
+
+flow_eco_repair:
+	$(call flow_openroad,eco_design.tcl,$(FLOW_ECO_OUT)_design,FLOW_ECO_IN=$(FLOW_ECO_IN) FLOW_ECO_OUT=$(FLOW_ECO_OUT))
 	$(call flow_openroad,eco_shift.tcl,$(FLOW_ECO_OUT)_shift,FLOW_ECO_IN=$(FLOW_ECO_IN) FLOW_ECO_OUT=$(FLOW_ECO_OUT))
 	$(call flow_openroad,eco.tcl,$(FLOW_ECO_OUT),FLOW_ECO_IN=$(FLOW_ECO_IN) FLOW_ECO_OUT=$(FLOW_ECO_OUT))
 	$(call flow_openroad,extract.tcl,$(FLOW_ECO_OUT)_extract_after,FLOW_EXTRACT_DB=$(FLOW_DIR)/$(FLOW_ECO_OUT).odb FLOW_EXTRACT_SPEF=$(FLOW_DIR)/$(FLOW_ECO_OUT).spef)
@@ -189,7 +199,7 @@ flow_eco_round:
 flow_eco_reject:
 	$(call flow_openroad,eco_reject.tcl,$(FLOW_ECO_OUT)_reject,FLOW_ECO_IN=$(FLOW_ECO_IN) FLOW_ECO_OUT=$(FLOW_ECO_OUT))
 
-FLOW_ECO_SCRIPTS = $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_reject.tcl $(FLOW_SCRIPTS)/eco_shift.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_report.tcl \
+FLOW_ECO_SCRIPTS = $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_reject.tcl $(FLOW_SCRIPTS)/eco_common.tcl $(FLOW_SCRIPTS)/eco_design.tcl $(FLOW_SCRIPTS)/eco_shift.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_report.tcl \
   $(FLOW_SCRIPTS)/eco_judge.py \
   $(FLOW_SHIFT_SDC) $(FLOW_COMMON)
 

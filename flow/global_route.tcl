@@ -1,7 +1,11 @@
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/setup.tcl
 
-open_stage 9_shift_hold
+# Sign-off judges slew at every corner, so the repairs here read the typical corner too.
+read_libraries {slow typ fast}
+read_db $flow_dir/9_shift_hold.odb
+set_flow_options
+read_sdc $::env(FLOW_SDC)
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 
@@ -60,11 +64,12 @@ set_route_adjustments
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
 
 # Routes bend around the strips, which the placement's estimate cannot see: slew, load and slack are
-# repaired again against the routes, and moved cells are routed again. The margins cover sign-off's
-# maximum RC, 12 % above the estimate.
+# repaired again against the routes, and moved cells are routed again. The slew and load margins are the
+# global route's optimism against extraction on the nets that came near their limits (runs/closure.rst,
+# electrical misses).
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-without_fences { repair_design -slew_margin 20 -cap_margin 20 }
+without_fences { repair_design -slew_margin 35 -cap_margin 35 }
 global_route -start_incremental
 adopt_cells
 detailed_placement
@@ -85,9 +90,30 @@ global_route -start_incremental
 adopt_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_antenna.rpt
+
+# Moved and repaired cells are routed again after the repairs that judged them, and such a route can come
+# out far longer: on one build the fetch enable's select net went from 502 to 992 um round a strip end
+# and missed setup by 1.5 ns with every repair met. Each limit is repaired once more against the final
+# routes, hold last, and antennas after it.
+estimate_parasitics -global_routing
+without_fences { repair_design -slew_margin 35 -cap_margin 35 }
+without_fences { repair_timing -setup -setup_margin 0.2 -repair_tns 100 }
+without_fences { repair_timing -hold -hold_margin 0.05 }
+global_route -start_incremental
+adopt_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_final_repair.rpt
+without_fences { repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 }
+global_route -start_incremental
+adopt_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_final_antenna.rpt
 check_antennas -report_file $reports/antenna_global_route.txt
 check_placement -verbose -report_file_name $reports/check_placement_antenna.txt
 
 estimate_parasitics -global_routing
 report_closure 10_global_route
+set handle [open $reports/10_global_route.txt a]
+puts $handle "slew violations [sta::max_slew_violation_count] capacitance violations [sta::max_capacitance_violation_count]"
+close $handle
 save_stage 10_global_route
