@@ -467,3 +467,140 @@ PCLK tree roots with fanout 16 against 8. Every project script passed: PCLK skew
 ns and removal +0.199 ns, scan shift 8 chains with 0 errors, restart on RTL and routed netlist with 0
 errors, utilization 51.5 % (58.2 % routed). Not run: ``--record``, ``--release`` and ``make views`` on
 this database.
+
+Release 1.2: causes of the 1.1 misses
+-------------------------------------
+
+The release 1.1 commit was built again from a clean checkout on this machine (run base). Every
+database through the GDS equalled r11's (12_fill.odb 6cc0c2a4f14654a4, final.odb a0802387f6750222),
+so r11's figures below come from that build. Pins and nets were listed with
+``scripts/electrical_nets.tcl`` at the resize stage (placement estimate), at global route (calibrated
+estimate on the global routes) and on the filled database with the flow's extraction, which is
+sign-off's (func mode, slow corner).
+
+Electrical misses
+~~~~~~~~~~~~~~~~~
+
+The extraction's own report named the same 22 pins as sign-off::
+
+    _72051_/A1                                              2.507    2.750   -0.242 (VIOLATED)
+    u_pixel_path.u_writeback.u_wb_ram_0.u_macro/A_ADDR[6]   0.595    0.726   -0.130 (VIOLATED)
+    input17144/X                                            0.300    0.313   -0.013 (VIOLATED)
+    u_pixel_path.u_writeback.capture[96]/Q                  0.300    0.304   -0.004 (VIOLATED)
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - net and driver
+     - routed
+     - resize
+     - global route
+     - extraction
+   * - 4 slew (``_72051_/A1``, ``_72020_/A1``, ``_82168_/C``, ``_72016_/Y``)
+     - ``_29164_``, ``sg13g2_nand2_1`` at (486, 1368), 3 loads, fetch address select
+     - 1,250 um, 869 um on Metal3, round the end of the fetch strip
+     - 0.597 ns, 55 fF
+     - 1.881 ns, 203 fF
+     - 2.750 ns, 297 fF
+   * - 16 slew, sram ``A_ADDR`` of ``u_fetch_ram_0/1`` and ``u_wb_ram_0/1`` (limit 0.595 ns)
+     - ``sg13g2_a21oi_1`` address multiplexers beside the srams, 1 load and a diode
+     - 36 to 92 um
+     - 0.27 to 0.45 ns
+     - 0.56 to 0.77 ns
+     - 0.596 to 0.726 ns
+   * - 1 load
+     - ``net17144``, port buffer ``input17144`` (``sg13g2_buf_1``) at the west edge, 1 load
+     - 1,237 um, 1,079 um on Metal3
+     - 225 fF
+     - 211 fF
+     - 313 fF
+   * - 1 load
+     - ``u_writeback.capture[96]``, ``sg13g2_sdfrbpq_1`` at (1970, 1130), 2 loads
+     - 1,279 um, 950 um on Metal5, round a writeback strip end
+     - 47 fF
+     - 237 fF
+     - 304 fF
+
+The sram address pins carry only 10 to 20 fF. Their slew comes from the inputs of the ``a21oi``
+gates, which are select nets like ``_29164_`` and read 1.7 to 2.0 ns at global route (``_19350_``,
+``_19336_``, ``_19344_`` on the writeback side, ``_29159_``, ``_29153_`` on the fetch side), each
+round a strip end. Two causes therefore cover every pin. The placement estimate cannot see the
+detours round the strips (the select net read 55 fF there), and global route, which sees them, read
+the nets that came near a limit 1.3 to 1.5 times light. Repair at global route had a margin of 20 %,
+so these nets were left just inside it: 27 nets read between 1.63 and 2.0 ns of slew there, and none
+above 2.0.
+
+Over the 213 nets that came within 1.5 ns or 200 fF of a limit in extraction, extraction against
+global route read:
+
+==========  ======  ===========  ===========  ====
+ratio       median  75th pct.    95th pct.    max
+==========  ======  ===========  ===========  ====
+load        1.10    1.19         1.35         1.48
+slew        1.12    1.21         1.36         1.50
+==========  ======  ===========  ===========  ====
+
+Global route now repairs slew and load with margins of 35 % (a net at 1 / 1.5 of its limit is
+repaired), at the slow, typical and fast corners, and the ECO round uses the same margins. The
+port buffer and the capture flop are in the same class: both nets are long, and both are repaired
+at global route with the wider margin. A stronger port buffer at the resize stage was not tried,
+because any change before the clock tree moves the placement's draw (runs/repeatability.rst).
+
+Development build c3 (commit 9c270f9 with the new margins) read slew 0 and load 0 in extraction of
+its filled database, but setup -1.682 ns at slow::
+
+    fanout20946/X (sg13g2_buf_1)    0.167 pF  1.055   0.848   3.014
+    place15355/X (sg13g2_buf_1)     0.180 pF  0.925   0.917   4.766
+    _76503_/Y (sg13g2_xnor2_1)      0.180 pF  2.333   2.269   7.035
+    _76504_/Y (sg13g2_inv_1)        0.216 pF  1.555   2.161   9.197
+    u_fetch_ram_0.u_macro/A_MEN                                9.815
+    -1.682   slack (VIOLATED)
+
+This is the path that c2a's ECO round broke (``u_filter.y_tag[5]`` to ``u_fetch_ram_0`` A_MEN). Its
+``xnor2_1`` output ran 502 um in the 1.1 build and 992 um in c3, and its inverter was ``inv_2`` in 1.1
+and ``inv_1`` in c3. Repair at global route had met it (+0.203 ns in its own view); the incremental
+route of the cells that the repairs moved then took the net round the fetch strip end, and nothing
+timed it again. The same reroute is the likely cause of c2a's regression: its round routed the
+changed nets again after the repairs that judged them. Global route now repairs every limit once more
+after those incremental routes, hold last, and routes again. In build c4 (commit f942b27) global
+route then read setup +0.203 ns, slew 0 and load 0.
+
+Clock fanout
+~~~~~~~~~~~~
+
+The tree builder roots each subtree below a tap with one buffer. Below the clock-gate tap (16 gates)
+and the south tap it drove 16 loads, against Liberty's fanout limit of 8. After the tree is built,
+every clock net with more than 8 loads is now split by place into groups of at most 8, each behind a
+buffer of the driver's cell (``reports/clock_fanout.txt``)::
+
+    clknet_0_pclk_clock_gates_tap loads 16 -> 2 buffers
+    clknet_0_pclk_south_tap loads 16 -> 2 buffers
+
+The extra level cost nothing: the tap balancing then needed one delay buffer fewer on each of the
+two taps (clock-gate tap 2.382-2.486 ns before, 2.319-2.386 ns after, slow, placement estimate).
+``scripts/clock_report.py`` now reports the stages from each clock port to its sinks and the widest
+net on the way.
+
+ECO round
+~~~~~~~~~
+
+In r11's rejected round the two worse endpoints were, at fast with extraction:
+
+* func hold -0.005 ns, ``u_writeback.write_addr[0]`` to ``u_wb_ram_1`` ``A_ADDR[0]`` (hold time
+  0.314 ns). The round's last slew repair, which ran after its hold repair, had put ``wire23729``
+  (``sg13g2_buf_8``) behind ``_61927_`` (``nor2_1``, 108 fF before). The path became 0.06 ns faster.
+* shift hold -0.050 ns, ``u_oclk_reset.count[4]`` to ``scan_out[1]``. The data path did not change
+  (arrival 1.285 ns before and 1.286 ns after). The port budget's reference, the clock arrival at a
+  write port register, rose from 1.173 to 1.286 ns: the round moved cells on that register's clock
+  leaf, whose net was then routed again.
+
+A round now repairs slew, load and setup in the functional mode first, then hold in the shift mode,
+then hold in the functional mode, with slew and load repaired and hold again behind any delay cell
+that leaves a miss. It judges each class in its estimate before routing (``reports/13_eco.txt``),
+and it passes its input on unchanged when the extraction before it has no miss. Run eco-5, the new
+round on r11's filled database, kept functional hold (fast +0.046 ns in its estimate, met after) but
+its incremental route ended congested (GRT-0116), the fallback routed every signal net again, and
+extraction then read setup -0.199 ns and shift fast hold -0.021 ns; the judge rejected it. The
+fallback full route is the weakness that remains: it changes every net, so a round that needs it
+cannot be expected to keep every class.

@@ -121,3 +121,8 @@ The databases are not those of c2a from 5_global_place on, although no stage's c
 between 6d2b0a6 and fa447e9: flow/setup.tcl, which every session sources, grew by a procedure, and
 the size of what a session reads moves the heap as the environment does. A result is therefore
 fixed by the commit, not by the stage's commands alone.
+
+A clean build of commit 8924a26, whose flow files equal fa447e9's, on a newly started machine of the
+same kind (run base) gave the same files as r11a and r11b at every stage listed above, from
+1_synth.v (6e07a5b7a3ebe486) through 13_eco_rejected.odb (3d3b9678c67b2879), final.odb
+(a0802387f6750222) and final.gds (356ec829eba64935).

@@ -24,3 +24,6 @@ cand1,f34aea8,global route,-0.333,-0.901,0.055,0,,1657294,line pair registers an
 c2a,6d2b0a6 (two clean builds c2a c2b),ECO round (failed),-0.199,,0.031,0,0,,databases equal through 12_fill; extraction before ECO -0.199 ns; first round stopped on RSZ-0074 and rerun by hand: setup -2.077 after (rejected by the judge)
 r11-1,3d1a219 (two clean builds),sign-off (stopped),,,,0,,,equal to c2a through 12_fill; ECO round rejected; crossings and equiv stopped on a netlist name clash
 r11,fa447e9 (two clean builds r11a r11b),whole sign-off run (release 1.1 run),0.341,0.000,0.012,0,0,,SIGNOFF FAIL 26 passed: electrical (20 slew 2 load 2 fanout) and stale pending rows; own scripts pass; builds equal through the GDS; ECO round rejected (fast hold worse)
+base,8924a26 (flow of fa447e9; clean build on another machine),ECO round (rejected),0.311,0.000,0.040,0,0,,equal to r11 at every stage through the GDS; extraction before ECO 20 slew 2 load pins; the source of the electrical diagnosis
+eco-5,f942b27 ECO scripts on base's 12_fill,ECO round (rejected),-0.199,,-0.021,GRT-0116,0,,new round order kept func hold; incremental route congested so every net routed again; setup and shift fast hold worse
+c3,9c270f9 with 35 % global-route margins,ECO round (rejected),-1.682,,0.026,0,0,,filled database slew 0 load 0; fetch enable select net rerouted 502 -> 992 um after the repairs; ECO incremental route congested (GRT-0116); round rejected
