@@ -604,3 +604,13 @@ its incremental route ended congested (GRT-0116), the fallback routed every sign
 extraction then read setup -0.199 ns and shift fast hold -0.021 ns; the judge rejected it. The
 fallback full route is the weakness that remains: it changes every net, so a round that needs it
 cannot be expected to keep every class.
+
+Build c4 (commit f942b27) read setup +0.203 ns, slew 0 and load 0 at global route, and in the filled
+database's extraction slew 0 and load 0, with setup -0.290 ns at slow and shift hold -0.007 ns at fast.
+The setup path runs from ``u_writeback.in_valid`` into the writeback assembly (``assembly[41]``),
+through a ``buf_1`` driving 165 fF and a ``nor2_2`` and ``a21oi_2`` each driving about 185 fF, the
+group that global route reads up to 0.9 ns optimistic (runs/rc_correlation.rst). The ECO round then
+hit the congested incremental route again (GRT-0116). Letting that route end congested (run eco-6) gave
+a detailed route with 0 violations, but 10 nets then broke antenna rules, and the detailed route after
+their repair refused the congested guides (DRT-0352), as on the 1.0 database. That change was not kept:
+the round keeps the full route as its fallback.

@@ -27,3 +27,5 @@ r11,fa447e9 (two clean builds r11a r11b),whole sign-off run (release 1.1 run),0.
 base,8924a26 (flow of fa447e9; clean build on another machine),ECO round (rejected),0.311,0.000,0.040,0,0,,equal to r11 at every stage through the GDS; extraction before ECO 20 slew 2 load pins; the source of the electrical diagnosis
 eco-5,f942b27 ECO scripts on base's 12_fill,ECO round (rejected),-0.199,,-0.021,GRT-0116,0,,new round order kept func hold; incremental route congested so every net routed again; setup and shift fast hold worse
 c3,9c270f9 with 35 % global-route margins,ECO round (rejected),-1.682,,0.026,0,0,,filled database slew 0 load 0; fetch enable select net rerouted 502 -> 992 um after the repairs; ECO incremental route congested (GRT-0116); round rejected
+c4,f942b27 (stages through placement shared with base),ECO round (stopped),-0.290,,-0.007,GRT-0116,0,1692492,global route +0.203 ns slew 0 load 0; filled database slew 0 load 0 setup -0.290 (writeback assembly) shift fast hold -0.007; ECO incremental route congested again; round stopped by hand
+eco-6,f942b27 with the incremental route allowed to end congested,ECO round (failed),,,,,0,,on c4's 12_fill: detailed route from the congested guides ended with 0 violations; 10 antenna nets; the detailed route after antenna repair refused the guides (DRT-0352); not kept
