@@ -80,7 +80,18 @@ foreach pin $sinks {
     if {$net eq "NULL"} {
       break
     }
-    set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+    # antenna diodes are no fanout
+    set loads 0
+    foreach port [$net getBTerms] {
+      if {[$port getIoType] eq "OUTPUT"} {
+        incr loads
+      }
+    }
+    foreach other [$net getITerms] {
+      if {![$other isOutputSignal] && [[[$other getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        incr loads
+      }
+    }
     if {$loads > $fanout} {
       set fanout $loads
       set widest [$net getName]
@@ -221,7 +232,7 @@ def main():
         f"{'clock':<6} {'corner':<8} {'sinks':>6} {'earliest':>9} {'latest':>9} {'skew':>7}  {'':<4}  earliest sink, latest sink",
         *rows,
         "",
-        "stages from the clock port to a sink (clock mux, buffers, inverters, gates), and the largest fanout on the way",
+        "stages from the clock port to a sink (clock mux, buffers, inverters, gates), and the largest fanout on the way, antenna diodes aside",
         f"{'clock':<6} {'fewest':>9} {'most':>9} {'fanout':>7}  net",
         *tree_rows,
         "",
