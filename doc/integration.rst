@@ -9,10 +9,11 @@ slice. The video receiver must therefore send each copy its own 960 columns.
 The 3 x 3 window replicates the edge column, and a visible seam at a quarter
 boundary is possible where the back target changes sharply across it.
 
-The slice is not signed off. The release run, commit 3639b06, ends in SIGNOFF
-FAIL on setup and hold slack, a synchronizer stage that also feeds a scan output
-and two stale open-item rows, with slew, load and the record open (section
-Status). Every figure below is from that run unless another run is named.
+The slice is not signed off. The release 1.2 run, ``make signoff`` in a clean
+checkout of commit f942b27, ends in SIGNOFF FAIL on one setup and one hold
+endpoint, three stale open-item rows and six figures that differ from the record
+(section Status). Every figure below is from that run unless another run is
+named.
 
 Outline and placement
 ---------------------
@@ -47,8 +48,8 @@ Coordinates are in um from the origin at the southwest corner.
      - 0
      - 1,468.8
 
-The bounding box is 3,451,797.5 um2 (``die_area_um2`` of the release run) and
-the notched outline covers 2,991,557.8 um2. Standard-cell rows end 10.08 um
+The bounding box is 3,451,797.5 um2 (``die_area_um2`` of the release 1.2 run)
+and the notched outline covers 2,991,557.8 um2. Standard-cell rows end 10.08 um
 inside the west edge, the east edge and the inner edge of the notch, 11.34 um
 above the south edge, 9.72 um above the top edge of the notch and 13.5 um below
 the north edge.
@@ -63,8 +64,9 @@ therefore places no cell and routes no wire inside the outline.
 Around each copy the chip must leave routing room for the port groups on the
 west, north and south edges and in the notch, and room on the west and east
 edges to join the supply straps. The east edge above the notch carries no
-signal pin. The slice's DRC was run on the block alone (the release run), and
-the spacing between copies and to other blocks is set by the chip's own DRC.
+signal pin. The slice's DRC was run on the block alone (the release 1.2 run),
+and the spacing between copies and to other blocks is set by the chip's own
+DRC.
 
 Signal pins lie on the slice's tracks, at multiples of 0.48 um in x on Metal2 and
 of 0.42 um in y on Metal3, counted from the origin. An origin placed on a
@@ -82,7 +84,7 @@ moves it by up to half a pitch. The tables give the step before snapping, so
 neighbouring pins lie the step apart to within one pitch (0.42 um on Metal3,
 0.48 um on Metal2). The positions are pin centres, drawn by
 ``flow/floorplan.tcl`` of commit c873402 and read from the final DEF of the
-release run.
+release 1.2 run.
 
 West edge (x = 0), Metal3, from south to north:
 
@@ -188,7 +190,7 @@ The slice has one supply pair, ``VDD`` and ``VSS``. The SRAM array supply is
 joined to ``VDD`` inside the slice. Both nets are pinned on horizontal TopMetal2
 straps, 2.2 um wide, and each strap is a pin over its whole length. The figures
 below are set by ``flow/pdn.tcl`` and read from the final DEF of the release
-run.
+1.2 run.
 
 .. list-table::
    :header-rows: 1
@@ -218,10 +220,10 @@ only.
 
 The slice's static drop limit is 2 %, measured from its TopMetal2 pins. The
 chip's grid from the pads to those pins is budgeted separately, and its drop
-adds to the slice's. Sign-off's power check of the release run gave 83.0 mW for
-one copy on the ``workload`` bench run in ``func`` at the typical corner, which
-puts 332 mW on the chip's grid for four copies. Its drop check gave 0.252 %
-(3.02 mV) on ``VSS`` and 0.173 % (2.07 mV) on ``VDD``.
+adds to the slice's. Sign-off's power check of the release 1.2 run gave 87.0 mW
+for one copy on the ``workload`` bench run in ``func`` at the typical corner,
+which puts 348 mW on the chip's grid for four copies. Its static drop check gave
+0.305 % (3.66 mV) on ``VSS`` and 0.269 % (3.22 mV) on ``VDD``.
 
 Clocks
 ------
@@ -235,49 +237,52 @@ every copy.
 
 The insertion delay is the late arrival of the rising edge at the latest
 register or SRAM clock pin, from the clock pin of the slice. The skew is that
-arrival minus the earliest one. The figures come from
-``scripts/clock_report.py`` on the final database of the release run, with
-sign-off's extraction, at the slow and fast corners. The typical corner and
-``scan_clk`` are not measured by it.
+arrival minus the earliest one. The stages are the clock mux, buffers,
+inverters and gates from the clock pin to a sink, and the fanout is the largest
+number of loads on one net of the tree, antenna diodes aside. The figures come
+from ``scripts/clock_report.py`` on the final database of the release 1.2 run, with
+sign-off's extraction, at the slow, typical and fast corners. ``scan_clk`` is
+not measured by it.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
      - sinks
-     - insertion, slow (ns)
-     - insertion, fast (ns)
-     - skew, slow (ns)
-     - skew, fast (ns)
+     - insertion, slow / typical / fast (ns)
+     - skew, slow / typical / fast (ns)
+     - stages
+     - largest fanout
    * - ``pclk``
-     - 5,713
-     - 2.697
-     - 1.239
-     - 0.789
-     - 0.442
+     - 6,107
+     - 2.397 / 1.606 / 1.150
+     - 0.474 / 0.361 / 0.296
+     - 11 to 19
+     - 8
    * - ``oclk``
      - 105
-     - 1.260
-     - 0.540
-     - 0.061
-     - 0.036
+     - 1.131 / 0.716 / 0.476
+     - 0.049 / 0.034 / 0.027
+     - 4
+     - 8
    * - ``mclk``
      - 646
-     - 1.325
-     - 0.567
-     - 0.061
-     - 0.048
+     - 1.390 / 0.887 / 0.605
+     - 0.059 / 0.052 / 0.050
+     - 5
+     - 8
    * - ``rclk``
      - 121
-     - 1.383
-     - 0.630
-     - 0.071
-     - 0.071
+     - 1.224 / 0.803 / 0.560
+     - 0.081 / 0.077 / 0.079
+     - 4
+     - 8
 
-PCLK misses the skew limit at the slow corner. Its earliest sink is
-``u_pixel_path.u_fetch.stream_row[2]`` and its latest
-``u_pixel_path.u_writeback.capture[53]``, and its insertion delay is 3 ps
-inside the limit. The other trees meet both limits at both corners.
+All four trees meet both limits at every corner, and no tree net drives more
+than 8 pins. The report of the release run itself counted antenna diodes as
+loads (10 on ``clknet_5_19__leaf_pclk_fetch_tap``, eight clock pins and two
+diodes); the fanout column is from the same script without them, run again on
+the same database.
 
 The port budgets count from the mean clock arrival at the port registers.
 Sign-off's clock check of the same run gave the means below, with the largest
@@ -294,32 +299,32 @@ distance of a port register's arrival from its mean. ``scan_clk`` is timed in
      - limit (ns)
    * - ``pclk``
      - 33
-     - 2.015 / 1.277 / 0.859
-     - 0.196 / 0.139 / 0.104
+     - 2.013 / 1.307 / 0.906
+     - 0.114 / 0.075 / 0.062
      - 0.5
    * - ``oclk``
      - 52
-     - 1.167 / 0.743 / 0.498
-     - 0.031 / 0.019 / 0.016
+     - 1.043 / 0.661 / 0.440
+     - 0.029 / 0.018 / 0.014
      - 0.5
    * - ``mclk``
      - 602
-     - 1.228 / 0.771 / 0.513
-     - 0.031 / 0.028 / 0.026
+     - 1.289 / 0.815 / 0.547
+     - 0.031 / 0.028 / 0.028
      - 0.5
    * - ``rclk``
      - 87
-     - 1.271 / 0.829 / 0.571
-     - 0.028 / 0.028 / 0.028
+     - 1.122 / 0.725 / 0.497
+     - 0.040 / 0.037 / 0.040
      - 1.2
    * - ``scan_clk``
-     - 807
-     - 2.550 / 1.590 / 1.046
-     - 0.796 / 0.499 / 0.352
+     - 805
+     - 3.028 / 1.868 / 1.215
+     - 0.828 / 0.529 / 0.370
      - 1.2
 
-The worst clock slew is 89.0 ps at the typical corner, at
-``u_pixel_path.u_filter.g_tag[9]``, against the limit of 150 ps.
+The worst clock slew is 133.8 ps at the typical corner, at
+``u_read_port.u_fifo.rd_data[29]``, against the limit of 150 ps.
 
 Connections and port timing
 ---------------------------
@@ -354,7 +359,7 @@ rules of every port are in the interface specification.
 
 A drive word leaves the slice one input line period plus 30 PCLK cycles after
 its pixel arrived, against the limit of 48 cycles, and a line of 960 pixels is
-taken in 960 PCLK cycles (bench run ``workload`` of the release run). The
+taken in 960 PCLK cycles (bench run ``workload`` of the release 1.2 run). The
 filter's register at the line-buffer channel mouths (commit a2c107c) added one
 cycle to the 29 measured before it (record Function checks: bench, coverage and
 mutants).
@@ -482,7 +487,7 @@ Inside the slice the release flop of each reset drives one stage flop per
 region, and each stage flop drives its own buffer tree, so that every region
 leaves reset in the same cycle. ``scripts/reset_report.py`` measured the
 release's arrival at every asynchronous pin on the final database of the release
-run, with sign-off's extraction. The spread is the latest arrival minus the
+1.2 run, with sign-off's extraction. The spread is the latest arrival minus the
 earliest, and is held to 2.0 ns. Recovery is checked at the slow corner and
 removal at the fast corner.
 
@@ -498,38 +503,38 @@ removal at the fast corner.
    * - PCLK configuration
      - 1
      - 588
-     - 0.730 / 0.312
-     - 4.099
-     - 0.573
+     - 0.123 / 0.052
+     - 4.966
+     - 0.469
    * - PCLK datapath
-     - 6
-     - 3,840
-     - 2.690 / 1.048
-     - 3.522
-     - 0.246
+     - 10
+     - 4,230
+     - 0.957 / 0.335
+     - 4.488
+     - 0.368
    * - MCLK
      - 1
      - 99
-     - 0.838 / 0.341
-     - 7.169
-     - 0.556
+     - 0.167 / 0.064
+     - 8.030
+     - 0.420
    * - OCLK
      - 2
      - 89
-     - 1.394 / 0.519
-     - 4.579
-     - 0.291
+     - 0.215 / 0.073
+     - 5.600
+     - 0.351
    * - RCLK
      - 1
      - 65
-     - 1.200 / 0.497
-     - 36.887
-     - 0.241
+     - 0.049 / 0.018
+     - 37.402
+     - 0.432
 
-The PCLK datapath release misses the spread limit at the slow corner by
-0.69 ns. Over the whole design the worst recovery slack is 3.522 ns at the slow
-corner (``u_pixel_path.u_filter.line_capture[196]``) and the worst removal slack
-0.198 ns at the fast corner (``u_register_handshake.cfg_wdata[1]``).
+Every release meets the spread limit at every corner. Over the whole design the
+worst recovery slack is 3.748 ns at the slow corner
+(``u_read_port.u_fifo.rd_data[37]``) and the worst removal slack 0.197 ns at the
+fast corner (``u_mclk_activity.phase[0]``).
 
 The slice takes pixels from the first ``pix_frame_start`` after the PCLK
 datapath leaves reset. That frame uses settled state and is written back from
@@ -539,9 +544,9 @@ and MCLK are released.
 
 The four-state reset simulation (odp_slice verification, section Four-state
 reset simulation) asserted every port for 160 ns and released them in the order
-PCLK, MCLK, OCLK, RCLK. In the release run none of the 12,600 samples of the
-control outputs after the release was unknown. No other release order was
-simulated with four-state values.
+PCLK, MCLK, OCLK, RCLK. In the release 1.2 run none of the 12,600 samples of
+the nine control outputs over the 400 RCLK cycles after the last release was
+unknown. No other release order was simulated with four-state values.
 
 A reset asserted alone acts as follows:
 
@@ -587,7 +592,7 @@ must run whenever a loss is to be detected. OCLK and RCLK are not watched.
 
 A monitor declares its clock lost after 32 OCLK cycles without an activity edge.
 By design a stop is detected within 39 OCLK cycles for PCLK and 41 for MCLK,
-against the required 64. The restart simulation of the release run detected
+against the required 64. The restart simulation of the release 1.2 run detected
 every PCLK stop 32 to 35 and every MCLK stop 30 to 33 OCLK cycles after the last
 edge. A loss resets the domain's datapath, sets ``PCLK_LOST`` or ``MCLK_LOST``
 in ``STATUS`` and raises ``reg_irq`` if it is enabled. The loss status is
@@ -626,10 +631,10 @@ only clears the loss bits. To have the panel restart at a frame start after an
 OCLK stop, the chip asserts ``oclk_rst_n`` while OCLK is stopped and releases it
 once OCLK runs again.
 
-The restart simulation of the release run (seed 1) ran once on the RTL and once
-on the final netlist. Each run stopped PCLK 12 times (7 long, 2 of them with
-OCLK stopped), MCLK 12 times (6 long) and RCLK 12 times under traffic, and the
-two runs gave the same figures:
+The restart simulation of the release 1.2 run (seed 1) ran once on the RTL and
+once on the final netlist. Each run stopped PCLK 12 times (7 long, 2 of them
+with OCLK stopped), MCLK 12 times (6 long) and RCLK 12 times under traffic, and
+the two runs gave the same figures:
 
 .. list-table::
    :header-rows: 1
@@ -658,9 +663,9 @@ Test
 ----
 
 The slice has two modes. ``func`` is normal operation. In ``shift`` every
-functional clock is replaced by ``scan_clk`` in its clock mux, every flop loads
-its scan input, and every internally driven asynchronous set or reset is held
-inactive. No capture mode is constrained or verified.
+functional clock is replaced by ``scan_clk`` in its clock mux, every scan flop
+loads its scan input, and every internally driven asynchronous set or reset is
+held inactive. No capture mode is constrained or verified.
 
 .. list-table::
    :header-rows: 1
@@ -684,11 +689,13 @@ inactive. No capture mode is constrained or verified.
      - as in operation
      - idle
 
-All 6,577 flops are scan flops on eight chains from ``scan_in[n]`` to
-``scan_out[n]``. Each chain stays within one clock domain. The scan shift
-simulation of the release run shifted 3,189 cycles at 40 ns through every chain
-of the final netlist with 0 errors. Every measured length equalled the chain
-table below, and none of the 6,577 set and reset pins went low during shift.
+Of the 6,971 flops, 6,846 are scan flops on eight chains from ``scan_in[n]`` to
+``scan_out[n]``, and each chain stays within one clock domain. The other 125
+belong to the synchronizers and event captures, stay plain flops and are on no
+chain, and no chain ends on one of them. The scan shift simulation of the
+release 1.2 run shifted 3,259 cycles at 40 ns through every chain of the final
+netlist with 0 errors. Every measured length equalled the chain table below, and
+none of the 6,971 set and reset pins went low during shift.
 
 .. list-table::
    :header-rows: 1
@@ -698,16 +705,19 @@ table below, and none of the 6,577 set and reset pins went low during shift.
      - flops
    * - 0
      - ``mclk``
-     - 646
+     - 617
    * - 1
      - ``oclk``
-     - 105
-   * - 2 to 6
+     - 79
+   * - 2 to 5
      - ``pclk``
-     - 1,141 each
+     - 1,210 each
+   * - 6
+     - ``pclk``
+     - 1,211
    * - 7
      - ``rclk``
-     - 121
+     - 99
 
 The SRAMs' BIST ports are tied inactive inside the slice and cannot be reached
 from the chip.
@@ -715,13 +725,24 @@ from the chip.
 Hand-off views
 --------------
 
-The flow ends in two ECO rounds, stages ``13_eco`` and ``14_eco``. Each round
-repairs hold in ``shift`` and then slew, load, setup and hold in ``func``
-against parasitics extracted as sign-off extracts them, and routes and fills the
-nets it touched. Each round also writes ``final.odb``, ``final.def`` and
-``final.v``, so the final database is that of the second round, and the GDS is
-streamed from its ``final.def``. The views are built by ``make views`` from
+The flow ends in ECO rounds of one structure, stages ``13_eco`` and
+``14_eco``. A round extracts the filled database as sign-off extracts it and
+times it in both modes. With nothing missed it passes that database on
+unchanged. Otherwise it repairs slew, load and setup in ``func``, then hold in
+``shift`` and last hold in ``func``, routes the nets it touched and fills
+again. The result is extracted and timed once more, and a round whose figures
+come out worse in either mode is rejected, so that its input goes on in its
+place. A round whose input was passed on unchanged is passed over. Each round
+also writes ``final.odb``, ``final.def`` and ``final.v``, the GDS is streamed
+from that ``final.def``, and the views are built by ``make views`` from
 ``final.odb``.
+
+In the release 1.2 run the filled database missed setup in ``func`` at the slow
+corner (-0.290 ns) and hold in ``shift`` at the fast corner (-0.007 ns) in the
+round's own timing. Round ``13_eco`` left them at -0.909 ns and -0.067 ns, with
+one slew and two load misses in each mode where there had been none, and was
+rejected. ``14_eco`` was passed over, so the final database is the filled
+database of stage ``12_fill``, passed on unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -753,95 +774,93 @@ The constraint files of the repository call ``at_mean_arrival``, a procedure of
 the sign-off environment, and the standalone SDC files need no such procedure.
 ``make views`` reads the views back and compares their timing with the sign-off
 run of the same database, and it stops when the database differs from the one
-that the sign-off run timed. Views are built only from a database that
-a sign-off run has timed. ``make views`` was run on the database of the release run in the
-same clean checkout; both read-backs passed, the timing within 0.05 % of
-sign-off's (runs/views.rst, views-2). The views are handed over with the
-open items below, since the database is not signed off.
+that the sign-off run timed. Views are built only from a database that a
+sign-off run has timed. ``make views`` was run on the database of the release
+1.2 run in the same checkout. Its layout read-back passed, with 0 differences
+between the LEF and the GDS. Its timing read-back failed on hold in ``shift``
+and wrote no report, and the read-back figures of the views are in
+runs/views.rst. The views are handed over with the failed items below, since
+the database is not signed off.
 
 Status
 ------
 
-The release run is ``make signoff`` on a clean checkout of commit 3639b06: every
-stage of the flow to the GDS, the whole sign-off run in both modes at the slow,
-typical and fast corners, and the project's own checks on the final database.
-It ended in::
+The release 1.2 run is ``make signoff`` in a clean checkout of commit f942b27:
+every stage of the flow to the GDS, the whole sign-off run in both modes at the
+slow, typical and fast corners, and the project's own checks on the final
+database. The sign-off run ended in::
 
-    SIGNOFF FAIL odp_slice (not signed off): 25 passed; failed: crossings,
-    slack, clocks; open: electrical, record; not applicable: frozen, rebuilt,
-    levels, faults
+    SIGNOFF FAIL odp_slice (not signed off): 27 passed; failed: slack,
+    electrical, record; not applicable: frozen, rebuilt, levels, faults
 
-The checks ``lock``, ``design``, ``size``, ``structure``, ``placement``,
-``equiv``, ``grid``, ``antenna``, ``macros``, ``bench``, ``parasitics``,
-``corners``, ``routing``, ``coverage``, ``lvs``, ``power``, ``gatesim``,
-``constrained``, ``sdc``, ``exceptions``, ``ir``, ``rtl``, ``mutants``, ``drc``
-and ``goals`` passed. DRC ran 862 rules with 0 markers, LVS compared 147,765
-instances, 53,484 nets and 285 ports, and every bench run passed on the RTL and
-on both netlists. The slice has 39,811 cells with buffers and ties aside and
-6,577 flops, and 54,107 cells are placed. Utilization of the notched core is
-52.9 % on the placed database against 53 %, and 56.8 % on the routed one
-(``scripts/check_floorplan.py``).
+The checks ``lock``, ``design``, ``size``, ``structure``, ``antenna``,
+``grid``, ``equiv``, ``routing``, ``placement``, ``macros``, ``crossings``,
+``parasitics``, ``corners``, ``lvs``, ``bench``, ``coverage``, ``power``,
+``gatesim``, ``clocks``, ``constrained``, ``exceptions``, ``sdc``, ``ir``,
+``rtl``, ``mutants``, ``drc`` and ``goals`` passed. DRC ran 862 rules with 0
+markers, LVS compared 148,184 instances, 55,914 nets and 285 ports, and every
+bench run passed on the RTL and on both netlists. The mutants check caught 28 of
+30 mutants in all and 19 of 20 in the control logic. Every slew, load and
+fanout figure of the electrical check is within its limit in both modes and at
+every corner. The slice has 40,769 cells with buffers and ties aside and 6,971
+flops, and 56,450 cells are placed. Utilization of the notched core, counted
+over the synthesized netlist's cells, is 51.5 % on the placed database against
+53 %. Counted over every cell, it is 54.1 % on the placed database and 58.3 %
+on the routed one (``scripts/check_floorplan.py``).
 
-A sign-off run in release mode with ``--record`` on the same checkout stopped at
-once with ``SIGNOFF ERROR: CI and releases compare figures with the record;
-write it in a run of your own`` and checked nothing.
-
-These items fail or are open in the release run:
+These items fail in the release 1.2 run. None is open.
 
 .. list-table::
    :header-rows: 1
 
-   * - item
+   * - check and item
      - result
      - limit
-   * - setup, ``func``, slow
-     - -1.542 ns on 66 of 13,787 endpoints, -62.03 ns in all, worst from
-       ``u_pixel_path.u_writeback.drain_half`` to
-       ``u_write_port.u_fifo.words[6][45]``
+   * - slack, setup, ``func``, slow
+     - -0.265 ns on 1 of 14,445 endpoints, from
+       ``u_pixel_path.u_writeback.in_valid`` to
+       ``u_pixel_path.u_writeback.assembly[41]``
      - 0
-   * - hold, ``func`` and ``shift``, fast
-     - -0.025 ns on 1 endpoint, ``u_pixel_path.u_filter.assembly[34]`` to
-       ``A_DIN[34]`` of ``u_line_ram_2``
+   * - slack, hold, ``shift``, fast
+     - -0.010 ns on 1 of 14,443 endpoints, from
+       ``u_read_port.u_fifo.words[1][25]`` to
+       ``u_read_port.u_fifo.rd_data[25]``
      - 0
-   * - reset crossing of the PCLK loss capture
-     - the synchronizer's first stage ``u_pclk_lost_capture.capture`` also
-       feeds ``scan_out[7]``, as the last flop of chain 7
-     - one flop of its own clock
-   * - open-item rows for output hold and clock slew
-     - nothing fails under them, so the rows must be removed
+   * - electrical, open-item row for slew
+     - nothing fails under it, so the row must be removed
      - no stale row
-   * - electrical slew, both modes (open)
-     - 18 pins at slow, worst 1.922 ns against 0.595 ns at ``A_DIN[34]`` of
-       ``u_line_ram_1``, 3 pins at typical (1.117 ns against 0.476 ns) and 3
-       at fast (0.637 ns against 0.38 ns)
-     - corner limits
-   * - electrical load, both modes (open)
-     - 2 pins at slow, worst 340.9 fF at ``fanout22876``, and 1 at typical
-       (308.3 fF)
-     - 300 fF
-   * - record (open)
-     - ``runs/signoff.csv`` has no row
-     - a recorded run
-   * - PCLK skew, slow (``scripts/clock_report.py``)
-     - 0.789 ns
-     - 0.6 ns
-   * - PCLK datapath release spread, slow (``scripts/reset_report.py``)
-     - 2.690 ns
-     - 2.0 ns
+   * - electrical, open-item row for capacitance
+     - nothing fails under it, so the row must be removed
+     - no stale row
+   * - electrical, open-item row for fanout
+     - nothing fails under it, so the row must be removed
+     - no stale row
+   * - record, ``cell_area_um2``
+     - 947,178, recorded as 903,796
+     - within 18,100
+   * - record, ``excepted_endpoints``
+     - 598, recorded as 608
+     - within 0.02
+   * - record, ``power_mw``
+     - 87.002, recorded as 83.006
+     - within 1.66
+   * - record, ``setup_slack_ns``
+     - -0.265, recorded as -1.542
+     - within 0.145
+   * - record, ``synth_cells``
+     - 52,349, recorded as 51,150
+     - within 1,020
+   * - record, ``timed_endpoints``
+     - 34,424, recorded as 32,709
+     - within 654
 
-The second ECO round (stage ``14_eco``) made the setup miss worse. Its own
-report reads -0.277 ns before it and -1.542 ns after it at the slow corner, the
-figure that sign-off reads on the final database. The project's floorplan check,
-which also judges where a chain ends, passed chain 7. The open-item list
-(``signoff/pending``) was rewritten from this run after it, without the two
-stale rows. Five mutants survive the bench (27 of 30 caught in all, 18 of 20 in
-the control logic), the same five as in the record Function checks: bench,
-coverage and mutants.
-
+The record items compare the run's figures with those recorded in
+``runs/signoff.csv`` at commit f942b27, which are the release 1.0 run's.
 The restart simulation on the RTL and the final netlist, the four-state reset
-simulation and the scan shift simulation passed.
+simulation, the floorplan checks of the placed and routed databases, the clock
+and reset reports and the scan shift simulation passed.
 
-Not measured: insertion
-delay and skew at the typical corner and for ``scan_clk``. Not simulated: a
-stop of OCLK alone, and a reset release order other than PCLK, MCLK, OCLK,
-RCLK with four-state values. No assembly of four copies has been checked.
+Not measured: insertion delay and skew of ``scan_clk``, and layout density,
+which sign-off's DRC did not check. Not simulated: a stop of OCLK alone, and a
+reset release order other than PCLK, MCLK, OCLK, RCLK with four-state values.
+No assembly of four copies has been checked.

@@ -614,3 +614,57 @@ hit the congested incremental route again (GRT-0116). Letting that route end con
 a detailed route with 0 violations, but 10 nets then broke antenna rules, and the detailed route after
 their repair refused the congested guides (DRT-0352), as on the 1.0 database. That change was not kept:
 the round keeps the full route as its fallback.
+
+Release 1.2 run
+~~~~~~~~~~~~~~~
+
+``make signoff`` in a clean checkout of commit f942b27 (r12a). Its global route read setup +0.203 ns
+at slow, slew 0 and load 0, and the extraction of its filled database setup -0.290 ns, shift hold
+-0.007 ns at fast, slew 0 and load 0, as build c4 had. The ECO round's incremental route ended
+congested, the round routed every net again and came out worse, and the flow rejected it::
+
+    func  slow setup before    -0.29 after    -0.909  WORSE
+    shift fast hold  before    -0.007 after    -0.067  WORSE
+    ECO round FAIL: worse in func all load, func all slew, func slow setup, shift all load, shift all slew, shift fast hold
+
+so the filled database is the release database (final.odb abcb832fc00bf47b, final.gds
+ed214170fa30552f). Sign-off's verdict in the run::
+
+    SIGNOFF FAIL odp_slice (not signed off): 27 passed; failed: slack, electrical, record
+
+Electrical failed there only on the three rows that the release 1.1 run had left in
+``signoff/pending``, and record only against release 1.0's ``runs/signoff.csv``. With the rows
+rewritten and the record written by ``signoff run --record`` on the same database, the release run
+(``signoff run --release``) read::
+
+    SIGNOFF FAIL odp_slice (not signed off): 29 passed; failed: slack
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup slow / typical / fast (ns)
+     - hold slow / typical / fast (ns)
+   * - func
+     - -0.265 / +2.280 / +3.089
+     - +0.196 / +0.107 / +0.025
+   * - shift
+     - +18.33 / +20.15 / +21.20
+     - +0.118 / +0.063 / -0.010
+
+TNS is -0.265 ns in ``func`` at slow and -0.010 ns in ``shift`` at fast, one endpoint each. No slew,
+load or fanout pin is over at any corner in either mode. Every project script passed: skew / insertion
+at slow pclk 0.474 / 2.397, oclk 0.049 / 1.131, mclk 0.059 / 1.390, rclk 0.081 / 1.224 ns (0.296 /
+1.150, 0.027 / 0.476, 0.050 / 0.605, 0.079 / 0.560 at fast), release spread at slow / fast PCLK
+datapath 0.957 / 0.335, configuration 0.123 / 0.052, MCLK 0.167 / 0.064, OCLK 0.215 / 0.073, RCLK
+0.049 / 0.018 ns, recovery +3.748 ns, removal +0.197 ns, utilization 51.5 % placed and 58.3 % routed,
+scan shift 8 chains with 0 errors, restart on RTL and routed netlist with 0 errors, four-state reset
+with no unknown output. ``make views`` in the same checkout passed its layout read-back and failed its
+timing read-back on ``shift`` hold (runs/views.rst, views-3).
+
+The setup endpoint and the shift hold endpoint remain open. The attempts at the setup miss addressed
+two causes: global route's optimism on the writeback assembly's nets (the last repair pass after the
+incremental routes, which cleared the -1.682 ns fetch enable path of c3 but not this one) and the ECO
+round's routing, which must keep the nets it did not touch (eco-5, and eco-6 with the incremental
+route allowed to end congested). A larger setup margin at global route and a repair of the ECO round's
+antenna step after a congested incremental route were not tried.

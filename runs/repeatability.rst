@@ -126,3 +126,32 @@ A clean build of commit 8924a26, whose flow files equal fa447e9's, on a newly st
 same kind (run base) gave the same files as r11a and r11b at every stage listed above, from
 1_synth.v (6e07a5b7a3ebe486) through 13_eco_rejected.odb (3d3b9678c67b2879), final.odb
 (a0802387f6750222) and final.gds (356ec829eba64935).
+
+Another draw of the release 1.2 commit
+--------------------------------------
+
+A second clean checkout of commit f942b27 (r12d) was built with the flow's files unchanged and one
+more variable, ``FLOW_DRAW=other``, in the environment of every openroad session
+(``make final FLOW_OPENROAD="flow/fixed_run.sh PDK_ROOT=/opt/pdk FLOW_HOME=/opt/orfs/flow
+FLOW_DRAW=other"``). Its legalization differed from 5_global_place on (total displacement 119096.6
+against 119091.2 um). Sign-off's timing group (``signoff run --only timing``) on its final database,
+beside the release run's figures:
+
+==============================  ===================  ==================
+figure                          release run (r12a)   other draw (r12d)
+==============================  ===================  ==================
+global route, slow setup (ns)   +0.203               +0.203
+extraction before the ECO       -0.290 / -0.007      -0.140 / 0
+(slow setup / fast hold, ns)
+ECO round                       rejected             rejected
+sign-off setup, func slow (ns)  -0.265 (1 endpoint)  -0.111 (1 endpoint)
+sign-off hold, worst (ns)       -0.010 (shift fast)  +0.007
+slew, load, fanout pins         0, 0, 0              0, 0, 0
+==============================  ===================  ==================
+
+Both draws miss setup on the same endpoint, ``u_writeback.in_valid`` to
+``u_writeback.assembly[41]``, by a figure that moves with the draw. That endpoint is a listed weakness
+of the flow: global route reads it about 0.4 ns optimistic, and the ECO round that would repair it
+against extraction does not keep its figures (runs/closure.rst). The electrical closure held in both
+draws. Both runs' electrical check also failed on the rows of ``signoff/pending`` that the release 1.1
+run had left, since removed.

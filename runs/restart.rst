@@ -68,20 +68,17 @@ Sources
      - seeds
      - build, run
    * - RTL
-     - ``rtl`` of commit 3349423, with the runner and testbench of this
-       record's commit
-     - 1 to 10
-     - 10 s, 1 s each
+     - ``rtl`` of the release 1.2 commit f942b27 (unchanged since ae626ed)
+     - 1 (in the release 1.2 run), 2 to 10 (beside it)
+     - 13 to 19 s, 1 s each
    * - netlist
-     - ``build/flow/final.v``, sha256 04c557dd636ee3df, written 2026-12-22
-       23:33 with the routed database
-     - 1 to 3
-     - 103 to 110 s, 2 to 3 s each
+     - ``final.v`` of the release 1.2 run (``make signoff`` in a clean checkout of
+       f942b27), sha256 11e128278573c71e
+     - 1 (in the release 1.2 run), 2 and 3 (beside it)
+     - 125 to 139 s, 3 s each
 
-The RTL files in the netlist's synthesis signature match commit 65c16a0, and
-the RTL stayed unchanged until commit d2f9a94. Three later RTL commits are
-therefore in the RTL runs only: d2f9a94 (writeback drain length), 77f29a9 (one
-stage flop per region) and 3349423 (fetch of row 0).
+Every RTL change after the freeze is in both: the netlist was synthesized from
+the same RTL.
 
 Results
 -------
@@ -99,14 +96,17 @@ RTL, stops 12 of each clock in every seed:
      - MCLK detection (OCLK cycles)
      - PCLK release (cycles)
      - MCLK release (cycles)
+     - first PCLK register access (cycle)
+
    * - 1
-     - 5,319
+     - 5,317
      - 1,004
      - 0
      - 32 to 35
      - 30 to 33
      - 263
      - 263
+     - 276 to 283
    * - 2
      - 5,184
      - 1,000
@@ -115,30 +115,34 @@ RTL, stops 12 of each clock in every seed:
      - 31 to 34
      - 263
      - 263
+     - 275 to 283
    * - 3
-     - 5,115
-     - 940
+     - 5,113
+     - 938
      - 0
      - 32 to 35
      - 32 to 35
      - 263
      - 263
+     - 274 to 283
    * - 4
-     - 5,093
-     - 959
+     - 5,092
+     - 956
      - 0
      - 32 to 35
      - 31 to 35
      - 263
      - 263
+     - 273 to 282
    * - 5
-     - 5,183
-     - 941
+     - 5,178
+     - 935
      - 0
      - 32 to 35
      - 31 to 34
      - 263
      - 263
+     - 275 to 283
    * - 6
      - 5,408
      - 1,040
@@ -147,38 +151,43 @@ RTL, stops 12 of each clock in every seed:
      - 31 to 35
      - 263
      - 263
+     - 273 to 283
    * - 7
-     - 5,096
-     - 899
+     - 5,094
+     - 893
      - 0
      - 32 to 35
      - 31 to 35
      - 263
      - 263
+     - 273 to 282
    * - 8
-     - 5,499
+     - 5,498
      - 1,068
      - 0
      - 33 to 35
      - 30 to 35
      - 263
      - 263
+     - 273 to 282
    * - 9
-     - 5,412
-     - 1,040
+     - 5,409
+     - 1,038
      - 0
      - 32 to 35
      - 31 to 32
      - 263
      - 263
+     - 275 to 283
    * - 10
-     - 4,951
-     - 922
+     - 4,949
+     - 919
      - 0
      - 32 to 35
      - 32 to 35
      - 263
      - 263
+     - 274 to 283
 
 Netlist, stops 12 of each clock in every seed:
 
@@ -193,14 +202,17 @@ Netlist, stops 12 of each clock in every seed:
      - MCLK detection (OCLK cycles)
      - PCLK release (cycles)
      - MCLK release (cycles)
+     - first PCLK register access (cycle)
+
    * - 1
-     - 5,319
+     - 5,317
      - 1,004
      - 0
      - 32 to 35
      - 30 to 33
      - 263
      - 263
+     - 276 to 283
    * - 2
      - 5,184
      - 1,000
@@ -209,21 +221,24 @@ Netlist, stops 12 of each clock in every seed:
      - 31 to 34
      - 263
      - 263
+     - 275 to 283
    * - 3
-     - 5,115
-     - 940
+     - 5,113
+     - 938
      - 0
      - 32 to 35
      - 32 to 35
      - 263
      - 263
+     - 274 to 283
 
 Every release took 263 cycles, the sum in the slice specification (section
 Restart), and no RCLK stop reset the RCLK domain. The netlist runs match the
 RTL runs of the same seeds in every summary figure. The port-level figures of
 the verification document held in all 13 runs: the first accepted PCLK register
 access came in cycle 273 to 283 after a PCLK return (limit 328), and
-``rd_ready`` after an MCLK return was at least 6 cycles inside its limit.
+``rd_ready`` after an MCLK return was at least 6 cycles inside its limit in
+every RTL seed.
 
 Seed 1 on the netlist::
 
@@ -281,9 +296,7 @@ Not covered
   clock slew of the routed database are not simulated.
 - Initial state. Both simulations are two-state and start every flop at 0, so
   a flop that depends on its power-up value is not exercised.
-- The netlist predates RTL commits d2f9a94, 77f29a9 and 3349423, and has to be
-  simulated again once it is rebuilt. A rebuilt netlist that renames a probe
-  net fails the run.
+- A rebuilt netlist that renames a probe net fails the run.
 - Stops come one at a time. Overlapping stops of two clocks, an OCLK stop on
   its own, an MCLK loss with OCLK stopped and a port reset during traffic are
   not run.

@@ -29,3 +29,5 @@ eco-5,f942b27 ECO scripts on base's 12_fill,ECO round (rejected),-0.199,,-0.021,
 c3,9c270f9 with 35 % global-route margins,ECO round (rejected),-1.682,,0.026,0,0,,filled database slew 0 load 0; fetch enable select net rerouted 502 -> 992 um after the repairs; ECO incremental route congested (GRT-0116); round rejected
 c4,f942b27 (stages through placement shared with base),ECO round (stopped),-0.290,,-0.007,GRT-0116,0,1692492,global route +0.203 ns slew 0 load 0; filled database slew 0 load 0 setup -0.290 (writeback assembly) shift fast hold -0.007; ECO incremental route congested again; round stopped by hand
 eco-6,f942b27 with the incremental route allowed to end congested,ECO round (failed),,,,,0,,on c4's 12_fill: detailed route from the congested guides ended with 0 violations; 10 antenna nets; the detailed route after antenna repair refused the guides (DRT-0352); not kept
+r12a,f942b27 (clean checkout),whole sign-off run (release 1.2 run),-0.265,-0.265,-0.010,0,0,947178,SIGNOFF FAIL 27 passed: slack (1 setup 1 shift hold endpoint); electrical and record only on stale rows and 1.0's record; slew load fanout 0; ECO round rejected after a full reroute; own scripts pass
+r12d,f942b27 (clean checkout with one more variable in every session's environment),sign-off timing group (other draw),-0.111,-0.111,0.007,0,0,,placement differs from 5_global_place on; filled database slew 0 load 0 setup -0.14; ECO round rejected (full reroute); sign-off timing: 1 setup endpoint -0.111 ns hold met electrical 0

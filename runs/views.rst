@@ -223,3 +223,30 @@ passed.
    * - Liberty models
      - 137 clock-to-output, 143 setup and 127 hold arcs at each corner; oclk to
        ``drv_valid`` 1.761 ns typical and 1.194 ns fast
+
+Views of the release 1.2 database (views-3)
+-------------------------------------------
+
+``make views`` in the clean checkout of the release 1.2 run (commit f942b27,
+database sha256 ``abcb832fc00b``) built every view and read them back against
+that run's sign-off report in ``build/signoff/full``. The layout read-back
+passed with 0 differences (283 signal pins, 199 on Metal2 and 84 on Metal3).
+The timing read-back failed on 6 of its figures, all hold in ``shift``:
+
+=======================  ====================  =======================
+corner                   views, hold WNS (ns)  sign-off, hold WNS (ns)
+=======================  ====================  =======================
+slow                     -0.079                +0.118
+typical                  -0.105                +0.063
+fast                     -0.106                -0.010
+=======================  ====================  =======================
+
+Every ``func`` figure and every ``shift`` setup figure agreed within 0.01 %.
+The worst path of the views at fast runs from ``u_oclk_reset.count[4]`` to
+``scan_out[1]``, whose minimum output delay in the standalone SDC is -1.278 ns,
+the late clock arrival of its reference register as ``flow/views_sdc.tcl``
+resolves it at that corner. Sign-off does not report this endpoint among its
+hold misses, so the two read the budget's reference arrival differently for
+this output in ``shift``. The cause was not found. The ``shift`` SDC and the
+``shift`` Liberty views of this release are therefore not consistent with
+sign-off on output hold, and the ``func`` views are.
