@@ -29,7 +29,7 @@ From the repository, with the flow's usual environment (``FLOW_SCRIPTS=flow``, `
    scripts/rc_correlation.py extraction.txt stock.txt calibrated.txt
 
 The extraction session lists the 100 worst setup endpoints of each path group at slow and every slew
-and capacitance violator of the Liberty limits at slow and fast. The helper keeps the 100 worst
+and capacitance violator of the Liberty limits at slow and fast. scripts/rc_correlation.py keeps the 100 worst
 endpoints overall. The tables below are its output.
 
 Setup
