@@ -134,7 +134,9 @@ A second clean checkout of commit f942b27 (r12d) was built with the flow's files
 more variable, ``FLOW_DRAW=other``, in the environment of every openroad session
 (``make final FLOW_OPENROAD="flow/fixed_run.sh PDK_ROOT=/opt/pdk FLOW_HOME=/opt/orfs/flow
 FLOW_DRAW=other"``). Its legalization differed from 5_global_place on (total displacement 119096.6
-against 119091.2 um). Sign-off's timing group (``signoff run --only timing``) on its final database,
+against 119091.2 um). Its make was stopped once while the detailed router ran; the router's session
+ran to its end and wrote its stage, and make, started again with the same settings, went on from
+there. Sign-off's timing group (``signoff run --only timing``) on its final database,
 beside the release run's figures:
 
 ==============================  ===================  ==================
