@@ -83,6 +83,69 @@ proc channel_cells {lower upper} {
   return [lsort -unique $found]
 }
 
+# Gates whose every load lies in a channel join it, such as the load multiplexers in front of the
+# writeback assembly. Left outside, the fence put them across a strip from their flops, and their nets
+# ran round the strip's end (runs/closure.rst, writeback assembly path). Flops and latches stay out.
+proc feeds_only {inst members} {
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        continue
+      }
+      incr loads
+      if {![dict exists $members [[$other getInst] getName]]} {
+        return 0
+      }
+    }
+  }
+  return [expr {$loads > 0 && $loads <= 16}]
+}
+
+proc channel_feeders {cells} {
+  set members {}
+  foreach inst $cells {
+    dict set members [$inst getName] 1
+  }
+  set feeders {}
+  set level $cells
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set next {}
+    foreach inst $level {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach driver [$net getITerms] {
+          if {![$driver isOutputSignal]} {
+            continue
+          }
+          set candidate [$driver getInst]
+          set master [$candidate getMaster]
+          if {[dict exists $members [$candidate getName]] || [$master isBlock] || [regexp {^sg13g2_(s?df|dl|s?lgcp)} [$master getName]]} {
+            continue
+          }
+          if {[feeds_only $candidate $members]} {
+            dict set members [$candidate getName] 1
+            lappend next $candidate
+          }
+        }
+      }
+    }
+    lappend feeders {*}$next
+    set level $next
+  }
+  return $feeders
+}
+
 proc create_regions {} {
   global reports
   set block [ord::get_db_block]
@@ -98,10 +161,11 @@ proc create_regions {} {
     set box [channel_box $lower $upper]
     set group [fence $name $box]
     set cells [channel_cells $lower $upper]
-    foreach inst $cells {
+    set feeders [channel_feeders $cells]
+    foreach inst [concat $cells $feeders] {
       $group addInst $inst
     }
-    puts $handle "$name [lmap value $box { ord::dbu_to_microns $value }] cells [llength $cells]"
+    puts $handle "$name [lmap value $box { ord::dbu_to_microns $value }] cells [llength $cells] feeders [llength $feeders]"
   }
   close $handle
 }
@@ -143,6 +207,30 @@ proc seed_fences {} {
         foreach other [$net getITerms] {
           if {[[[$other getInst] getMaster] getName] eq $sram_master} {
             lassign [$other getAvgXY] ok x y
+            lappend xs $x
+            lappend ys $y
+          }
+        }
+      }
+      set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+      set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+      set y [expr {min(max($y, $y0 + $row), $y1 - $row)}]
+      $inst setLocation [snap $x $origin_x $site] [snap $y $origin_y $row]
+      $inst setPlacementStatus FIRM
+      lappend ::seeded $inst
+    }
+
+    # feeders beside their loads, which are seeded by now
+    foreach inst [channel_feeders [channel_cells $lower $upper]] {
+      set xs {}
+      set ys {}
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach other [[$iterm getNet] getITerms] {
+          if {![$other isOutputSignal]} {
+            lassign [[$other getInst] getLocation] x y
             lappend xs $x
             lappend ys $y
           }

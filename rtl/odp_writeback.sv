@@ -15,12 +15,26 @@ module odp_writeback (
   output logic        writeback_late
 );
 
+  // 2:1 encode of the predicted states
+  // The entry register holds the codes, so that each assembly bit is one multiplexer from a flop. Encoded
+  // behind the register, the logic settled on both sides of a strip and its nets ran round the strip ends.
+  logic [15:0] predict_codes;
+
+  for (genvar c = 0; c < 4; c++) begin : g_encode
+    logic [8:0] rounded;
+    logic [5:0] unused_bits;
+
+    assign rounded = {1'b0, predict[10*c+2 +: 8]} + 9'd8;
+    assign predict_codes[4*c +: 4] = rounded[8] ? 4'd15 : rounded[7:4];
+    assign unused_bits = {rounded[3:0], predict[10*c +: 2]};
+  end
+
   // entry register at the channel mouth
   logic        in_valid;
   logic        in_marker;
   logic        in_row0;
   logic        in_writeback_on;
-  logic [39:0] in_predict;
+  logic [15:0] codes;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -28,26 +42,14 @@ module odp_writeback (
       in_marker <= 1'b0;
       in_row0 <= 1'b0;
       in_writeback_on <= 1'b0;
-      in_predict <= '0;
+      codes <= '0;
     end else begin
       in_valid <= predict_valid;
       in_marker <= predict_marker;
       in_row0 <= predict_row0;
       in_writeback_on <= predict_writeback_on;
-      in_predict <= predict;
+      codes <= predict_codes;
     end
-  end
-
-  // 2:1 encode of the predicted states
-  logic [15:0] codes;
-
-  for (genvar c = 0; c < 4; c++) begin : g_encode
-    logic [8:0] rounded;
-    logic [5:0] unused_bits;
-
-    assign rounded = {1'b0, in_predict[10*c+2 +: 8]} + 9'd8;
-    assign codes[4*c +: 4] = rounded[8] ? 4'd15 : rounded[7:4];
-    assign unused_bits = {rounded[3:0], in_predict[10*c +: 2]};
   end
 
   // group assembly into the write half
@@ -76,6 +78,27 @@ module odp_writeback (
     end
   end
 
+  // Each assembly word loads on a registered enable, decoded a cycle ahead from the entry register's
+  // inputs. Decoded from in_valid and the column after the entry register, the enables crossed the
+  // channel in the cycle that loads the word and missed setup at the slow corner.
+  logic [1:0] column_after;
+  logic [1:0] load_column;
+  logic [3:0] assembly_load;
+
+  assign column_after = in_valid ? column_now[1:0] + 2'd1 : column_next[1:0];
+  assign load_column = predict_marker ? 2'd0 : column_after;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      assembly_load <= '0;
+    end else begin
+      assembly_load[0] <= predict_valid && (load_column == 2'd0);
+      assembly_load[1] <= predict_valid && (load_column == 2'd1);
+      assembly_load[2] <= predict_valid && (load_column == 2'd2);
+      assembly_load[3] <= predict_valid && (load_column == 2'd3);
+    end
+  end
+
   // the assembly drives the macros' write data, so it sits in the channel and resets with it
   always_ff @(posedge clk or negedge channel_rst_n) begin
     if (!channel_rst_n) begin
@@ -83,13 +106,11 @@ module odp_writeback (
       assembly[1] <= '0;
       assembly[2] <= '0;
       assembly[3] <= '0;
-    end else if (in_valid) begin
-      case (column_now[1:0])
-        2'd0: assembly[0] <= codes;
-        2'd1: assembly[1] <= codes;
-        2'd2: assembly[2] <= codes;
-        default: assembly[3] <= codes;
-      endcase
+    end else begin
+      if (assembly_load[0]) assembly[0] <= codes;
+      if (assembly_load[1]) assembly[1] <= codes;
+      if (assembly_load[2]) assembly[2] <= codes;
+      if (assembly_load[3]) assembly[3] <= codes;
     end
   end
 
