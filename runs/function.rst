@@ -217,3 +217,30 @@ Not run
   stop, and a late row other than the last.
 - Mutant 14 in the other stage flops of ``u_pclk_reset`` was not applied by
   hand.
+
+Writeback entry register and assembly enables
+---------------------------------------------
+
+Commit a9417eb moves the writeback's 2:1 encoder ahead of its entry register and registers a load
+enable for each assembly word, decoded a cycle ahead (runs/closure.rst, Writeback assembly path).
+``signoff run signoff/odp_slice.toml --only lock,design,bench,coverage,mutants -j 4`` on that RTL,
+with the bench unchanged, passed all five checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - commit a9417eb
+   * - bench
+     - 19 items pass; ``line_cycles`` 960, ``latency_excess_cycles`` 30
+   * - coverage, lines / branches
+     - 99.33 % / 98.69 %
+   * - mutants, all modules / control logic
+     - 93 % / 95 %; mutants 11 and 29 set aside by sign-off's rule and redrawn
+   * - survivors
+     - 14, 23, 92, each listed above
+
+The draw of mutants depends on the RTL, so mutant 9 of this run is a different change from
+mutant 9 above (here the writeback's address select, caught). No mutant was drawn in the new
+enable logic, whose function the ``workload``, ``geometry`` and reset runs exercise with every
+assembly word.

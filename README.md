@@ -51,7 +51,7 @@ it (runs/restart.rst).
 | static IR drop | at most 2 % per rail | 0.305 % (3.66 mV) | sign-off ir |
 | power, `workload` run, typical | not a target | 87.0 mW | sign-off power |
 | utilization of the notched core, placed | 53 % | 51.5 % (synthesized cells; 58.3 % routed with every cell, not a target) | `scripts/check_floorplan.py` |
-| cells | about 31,000 (sign-off allows 1.5 times) | 40,769 logic cells, 6,971 flops, 56,450 placed | sign-off size |
+| cells | about 31,000 in the requirements; sign-off's ceiling 62,000 | 40,769 logic cells, 6,971 flops, 56,450 placed | sign-off size |
 | die | about 1.6:1 with the southeast notch | 2,350.08 x 1,468.8 um, 3,451,797.5 um2 bounding box | sign-off placement |
 | DRC, LVS, antennas | clean | pass (drc 3 of 3, lvs 10 of 10, antenna 1 of 1) | sign-off |
 | scan shift through every chain | no error | 8 chains (617, 79, 4 x 1,210, 1,211, 99), 0 errors | `scripts/run_scan_shift.py` |
