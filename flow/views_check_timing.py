@@ -72,6 +72,16 @@ def signoff_figure(name):
     return float(report_figures[name])
 
 
+def signoff_worst(check):
+    # the worst slack of one slack item, from its text
+    if check not in items:
+        sys.exit(f"{report_path}: no slack item {check}")
+    worst = re.match(r"([0-9.eE+-]+) ns", items[check]["text"])
+    if not worst:
+        sys.exit(f"{report_path}: cannot read the worst slack of {check}: {items[check]['text']}")
+    return float(worst.group(1))
+
+
 def signoff_total(check):
     # the total negative slack of one slack item, from its text
     if check not in items:
@@ -109,7 +119,7 @@ def combined(figures, roles, key):
 
 
 # setup and hold in every mode and at every corner, register and port endpoints together
-lines.append(f"{'mode':<7}{'corner':<18}{'figure':<11}{'views (ns)':>12}{'sign-off (ns)':>15}{'difference':>12}")
+lines.append(f"{'mode':<7}{'corner':<18}{'figure':<18}{'views (ns)':>12}{'sign-off (ns)':>15}{'difference':>12}")
 for (mode, corner), figures in timing.items():
     for check, roles in (("setup", ("setup", "output_setup")), ("hold", ("hold", "output_hold"))):
         comparisons = (
@@ -119,10 +129,26 @@ for (mode, corner), figures in timing.items():
         for name, views, signoff in comparisons:
             difference = abs(views - signoff)
             percent = f"{100 * difference / abs(signoff):.2f} %" if signoff else ("0 %" if views == signoff else "n/a")
-            lines.append(f"{mode:<7}{corner:<18}{check + ' ' + name:<11}{views:>12.6f}{signoff:>15.6f}{percent:>12}")
+            lines.append(f"{mode:<7}{corner:<18}{check + ' ' + name:<18}{views:>12.6f}{signoff:>15.6f}{percent:>12}")
             if difference > abs(signoff) * arguments.tolerance / 100:
                 fail(f"{mode} {corner} {check} {name}: views {views:.6f} ns against sign-off {signoff:.6f} ns, "
                      f"beyond {arguments.tolerance} %")
+
+# Output ports on their own, since a register path can hide them in the figures above. Sign-off's items
+# give the worst slack to five digits.
+for (mode, corner), figures in timing.items():
+    for role in ("output_setup", "output_hold"):
+        if role not in figures:
+            fail(f"{mode} {corner}: no {role} figures")
+            continue
+        views = figures[role]["wns"]
+        signoff = signoff_worst(f"{role}/{mode}/{corner}")
+        difference = abs(views - signoff)
+        percent = f"{100 * difference / abs(signoff):.2f} %" if signoff else ("0 %" if views == signoff else "n/a")
+        lines.append(f"{mode:<7}{corner:<18}{role + ' WNS':<18}{views:>12.6f}{signoff:>15.6f}{percent:>12}")
+        if difference > max(abs(signoff) * arguments.tolerance / 100, 1e-5):
+            fail(f"{mode} {corner} {role} WNS: views {views:.6f} ns against sign-off {signoff:.6f} ns, "
+                 f"beyond {arguments.tolerance} %")
 
 
 # Liberty models of each mode: they load, carry every kind of arc, and get slower from fast to slow
