@@ -1,9 +1,9 @@
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/setup.tcl
 
-open_stage 10_global_route
+open_stage 10_route_hold
 if {![grt::have_routes]} {
-  error "10_global_route holds no global routes"
+  error "10_route_hold holds no global routes"
 }
 
 set_thread_count $::env(FLOW_THREADS)

@@ -20,13 +20,17 @@ FLOW_LAYER_ADJUSTMENT ?= 0.3
 # clock tree
 FLOW_CTS_BUFFER_DISTANCE ?= 400
 
+# global route
+FLOW_HOLD_MARGIN ?= 0.15
+
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_SCRIPTS=$(FLOW_SCRIPTS) FLOW_TOP=$(FLOW_TOP) FLOW_SDC=$(FLOW_SDC) FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC) \
   FLOW_LAYER_ADJUSTMENT=$(FLOW_LAYER_ADJUSTMENT) FLOW_PLACE_DENSITY=$(FLOW_PLACE_DENSITY) \
   FLOW_CTS_BUFFER_DISTANCE=$(FLOW_CTS_BUFFER_DISTANCE)
 FLOW_COMMON = $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/rc.tcl $(FLOW_SCRIPTS)/regions.tcl $(FLOW_SDC) /opt/signoff/sdc.tcl
 FLOW_OPENROAD_SETTINGS = $(FLOW_TOP) $(FLOW_LAYER_ADJUSTMENT) $(FLOW_THREADS)
 
-.PHONY: synth floorplan scan_replace pdn global_place resize detail_place place cts shift_hold global_route detail_route eco fill final \
+.PHONY: synth floorplan scan_replace pdn global_place resize detail_place place cts shift_hold global_route route_shift_hold route_hold \
+  detail_route eco fill final \
   check_floorplan layout_image flow_clean flow_force
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -39,7 +43,9 @@ detail_place: $(FLOW_DIR)/7_detail_place.odb
 place: detail_place
 cts: $(FLOW_DIR)/8_cts.odb
 shift_hold: $(FLOW_DIR)/9_shift_hold.odb
-global_route: $(FLOW_DIR)/10_global_route.odb
+global_route: $(FLOW_DIR)/10_route_hold.odb
+route_shift_hold: $(FLOW_DIR)/10_route_shift_hold.odb
+route_hold: $(FLOW_DIR)/10_route_hold.odb
 detail_route: $(FLOW_DIR)/11_detail_route.odb
 fill: $(FLOW_DIR)/12_fill.odb
 eco: $(FLOW_DIR)/14_eco.odb
@@ -132,13 +138,29 @@ $(FLOW_DIR)/9_shift_hold.odb: $(FLOW_DIR)/9_shift_hold.sig
 	@cat $(FLOW_DIR)/reports/9_shift_hold.txt
 
 $(FLOW_DIR)/10_global_route.sig: $(FLOW_DIR)/9_shift_hold.odb $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_COMMON) flow_force
-	$(call flow_signature,$(FLOW_OPENROAD_SETTINGS))
+	$(call flow_signature,$(FLOW_OPENROAD_SETTINGS) $(FLOW_HOLD_MARGIN))
 
 $(FLOW_DIR)/10_global_route.odb: $(FLOW_DIR)/10_global_route.sig
-	$(call flow_openroad,global_route.tcl,10_global_route)
+	$(call flow_openroad,global_route.tcl,10_global_route,FLOW_HOLD_MARGIN=$(FLOW_HOLD_MARGIN))
 	@cat $(FLOW_DIR)/reports/10_global_route.txt
 
-$(FLOW_DIR)/11_detail_route.sig: $(FLOW_DIR)/10_global_route.odb $(FLOW_SCRIPTS)/detail_route.tcl $(FLOW_COMMON) flow_force
+# Global route repairs the functional mode. Shift-mode hold is then repaired on the same routes in a
+# session of that mode, and a last session of the functional mode repairs what its buffers broke, hold last.
+$(FLOW_DIR)/10_route_shift_hold.sig: $(FLOW_DIR)/10_global_route.odb $(FLOW_SCRIPTS)/route_shift_hold.tcl $(FLOW_SHIFT_SDC) $(FLOW_COMMON) flow_force
+	$(call flow_signature,$(FLOW_OPENROAD_SETTINGS) $(FLOW_HOLD_MARGIN))
+
+$(FLOW_DIR)/10_route_shift_hold.odb: $(FLOW_DIR)/10_route_shift_hold.sig
+	$(call flow_openroad,route_shift_hold.tcl,10_route_shift_hold,FLOW_HOLD_MARGIN=$(FLOW_HOLD_MARGIN))
+	@cat $(FLOW_DIR)/reports/10_route_shift_hold.txt
+
+$(FLOW_DIR)/10_route_hold.sig: $(FLOW_DIR)/10_route_shift_hold.odb $(FLOW_SCRIPTS)/route_hold.tcl $(FLOW_COMMON) flow_force
+	$(call flow_signature,$(FLOW_OPENROAD_SETTINGS) $(FLOW_HOLD_MARGIN))
+
+$(FLOW_DIR)/10_route_hold.odb: $(FLOW_DIR)/10_route_hold.sig
+	$(call flow_openroad,route_hold.tcl,10_route_hold,FLOW_HOLD_MARGIN=$(FLOW_HOLD_MARGIN))
+	@cat $(FLOW_DIR)/reports/10_route_hold.txt
+
+$(FLOW_DIR)/11_detail_route.sig: $(FLOW_DIR)/10_route_hold.odb $(FLOW_SCRIPTS)/detail_route.tcl $(FLOW_COMMON) flow_force
 	$(call flow_signature,$(FLOW_OPENROAD_SETTINGS))
 
 $(FLOW_DIR)/11_detail_route.odb: $(FLOW_DIR)/11_detail_route.sig

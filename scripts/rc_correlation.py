@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Tabulate scripts/rc_correlation.tcl's value files against extraction as reStructuredText."""
 import argparse
+import math
 import re
 import statistics
 import sys
@@ -20,8 +21,10 @@ def read_values(path):
                 source, rest = ' '.join(words[:2]).strip('{}'), words[2:]
             else:
                 sys.exit(f'{path}: cannot read line: {line.strip()}')
-            if rest[0] == 'worst':
+            if rest[0] == 'worst' and len(rest) == 2:
                 values[(source, 'worst')] = float(rest[1])
+            elif rest[0] == 'worst_hold' and len(rest) == 3:
+                values[(source, 'worst_hold', rest[1])] = float(rest[2])
             elif len(rest) == 4:
                 kind, corner, pin, value = rest
                 # a load is printed as a range over the pin capacitance, low-high, and the high end is taken
@@ -42,6 +45,40 @@ def table(header, rows):
     return '\n'.join(lines + [rule])
 
 
+def percentile(values, share):
+    """nearest rank: the smallest value with at least share of the values at or below it"""
+    ordered = sorted(values)
+    return ordered[max(math.ceil(share * len(ordered)) - 1, 0)]
+
+
+def hold_tables(values, estimates, count):
+    corners = [corner for corner in ('slow', 'typ', 'fast') if ('extraction', 'worst_hold', corner) in values]
+    rows = []
+    for corner in corners:
+        slacks = sorted((value, key[3]) for key, value in values.items()
+                        if key[0] == 'extraction' and key[1] == 'hold' and key[2] == corner)
+        endpoints = [pin for value, pin in slacks[:count]]
+        if not endpoints:
+            sys.exit(f'no hold endpoints at {corner}')
+        reference = [values[('extraction', 'hold', corner, pin)] for pin in endpoints]
+        rows.append(['extraction', corner, len(endpoints), f"{values[('extraction', 'worst_hold', corner)]:.3f}",
+                     f'{reference[0]:.3f}', '', '', '', '', ''])
+        for source in estimates:
+            differences = []
+            for pin, slack in zip(endpoints, reference):
+                key = (source, 'hold', corner, pin)
+                if key not in values:
+                    sys.exit(f'{source}: no hold slack for {pin} at {corner}')
+                differences.append(values[key] - slack)
+            rows.append([source, corner, len(endpoints), f"{values[(source, 'worst_hold', corner)]:.3f}",
+                         f"{values[(source, 'hold', corner, endpoints[0])]:.3f}", f'{statistics.mean(differences):+.3f}',
+                         f'{percentile(differences, 0.75):+.3f}', f'{percentile(differences, 0.9):+.3f}',
+                         f'{max(differences):+.3f}', sum(difference > 0 for difference in differences)])
+    print(f'Hold over the {count} worst endpoints of extraction at each corner (ns)\n')
+    print(table(['source', 'corner', 'endpoints', 'design worst', 'extraction worst endpoint', 'mean difference',
+                 '75th percentile', '90th percentile', 'largest difference', 'optimistic'], rows))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('files', nargs='+')
@@ -50,11 +87,14 @@ def main():
     values = {}
     for path in arguments.files:
         values.update(read_values(path))
-    if ('extraction', 'worst') not in values:
-        sys.exit('no extraction values')
     estimates = sorted({key[0] for key in values if key[0] != 'extraction'})
     if not estimates:
         sys.exit('no estimate values')
+    if any(key[:2] == ('extraction', 'worst_hold') for key in values):
+        hold_tables(values, estimates, arguments.endpoints)
+        return
+    if ('extraction', 'worst') not in values:
+        sys.exit('no extraction values')
 
     endpoints = sorted((value, key[3]) for key, value in values.items() if key[0] == 'extraction' and key[1] == 'slack')
     endpoints = [pin for value, pin in endpoints[:arguments.endpoints]]
