@@ -28,7 +28,9 @@ adopt_cells
 detailed_placement
 check_placement -verbose -report_file_name $reports/check_placement_$eco_out.txt
 
-# Every net whose pins changed in the round loses its wires and is routed again.
+# Every net whose pins changed in the round loses its wires and is routed again, and every other net keeps
+# its wiring. An incremental route that ends congested stops the round: routing every net again changes
+# every net, and such a round was always worse (runs/closure.rst, ECO round).
 lassign [changed_nets $flow_dir/${eco_out}_snapshot.txt] nets moved
 foreach net $nets {
   set wire [$net getWire]
@@ -38,31 +40,10 @@ foreach net $nets {
 }
 puts $handle "nets routed again [llength $nets]"
 
-# The incremental router takes every detailed route that it keeps as a fixed blockage, so the cells that
-# a round adds among them can leave overflow that only moving those routes would clear. In a clean build
-# of the 1.0 flow it stopped on it (GRT-0232), and on a 1.0 database with the round's repairs it failed
-# (GRT-0183) or, allowed to end congested, left guides that the detailed router refused after antenna
-# repair (DRT-0352). Where the incremental route fails, the round routes every signal net again from a
-# global route of the whole design, which the global route stage shows to be free of overflow.
 foreach inst $moved {
   $inst setLocation {*}[$inst getLocation]
 }
-if {[catch {global_route -end_incremental -congestion_report_file $reports/congestion_$eco_out.rpt} message]} {
-  puts $handle "incremental route failed: $message"
-  puts $handle "every signal net routed again"
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  set_route_adjustments
-  global_route -congestion_iterations 100 -congestion_report_file $reports/congestion_$eco_out.rpt
-  without_fences { repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 }
-  global_route -start_incremental
-  adopt_cells
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/congestion_${eco_out}_antenna.rpt
-}
+global_route -end_incremental -congestion_report_file $reports/congestion_$eco_out.rpt
 
 set_thread_count $::env(FLOW_THREADS)
 detailed_route -output_drc $reports/${eco_out}_drc.rpt -verbose 1
@@ -77,7 +58,32 @@ check_antennas -report_file $reports/antenna_$eco_out.txt
 set drc [open $reports/${eco_out}_drc.rpt]
 puts $handle "router violations [regexp -all -line {^violation type} [read $drc]]"
 close $drc
+
+# nets whose wiring changed, against the nets that the round routed again and those of its antenna diodes
+lassign [changed_nets $flow_dir/${eco_out}_snapshot.txt] nets -
+set meant {}
+foreach net $nets {
+  dict set meant [$net getName] 1
+}
+set outside {}
+set removed 0
+set block [ord::get_db_block]
+set rewired [rewired_nets $flow_dir/${eco_out}_wires.txt]
+foreach name $rewired {
+  if {[$block findNet $name] eq "NULL"} {
+    incr removed
+  } elseif {![dict exists $meant $name]} {
+    lappend outside $name
+  }
+}
+puts $handle "nets meant to change [dict size $meant] and removed $removed"
+puts $handle "nets with changed wiring [llength $rewired], outside the round [llength $outside]"
 close $handle
+set list [open $reports/${eco_out}_wires.txt w]
+foreach name $rewired {
+  puts $list "$name [expr {[dict exists $meant $name] ? "routed again" : [$block findNet $name] eq "NULL" ? "removed" : "outside the round"}]"
+}
+close $list
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect

@@ -17,10 +17,11 @@ set_propagated_clock [all_clocks]
 
 remove_fillers
 write_placement_snapshot $flow_dir/${eco_out}_snapshot.txt
+write_wire_checksums $flow_dir/${eco_out}_wires.txt
 
 # A net that a repair creates or changes is timed by its global route, with the calibrated wire values,
 # until the next extraction. Every other net keeps its extracted network.
-set_route_adjustments
+set_kept_route_adjustments
 global_route -start_incremental
 estimate_parasitics -global_routing
 read_extracted_parasitics $flow_dir/$eco_in {}
