@@ -189,7 +189,7 @@ define flow_eco
 	$(MAKE) --no-print-directory -f flow/flow.mk FLOW_DIR=$(FLOW_DIR) flow_eco_round FLOW_ECO_IN=$(1) FLOW_ECO_OUT=$(2)
 endef
 
-.PHONY: flow_eco_round flow_eco_repair flow_eco_reject
+.PHONY: flow_eco_round flow_eco_sessions flow_eco_repair flow_eco_reject
 flow_eco_round:
 	$(call flow_openroad,extract.tcl,$(FLOW_ECO_OUT)_extract_before,FLOW_EXTRACT_DB=$(FLOW_DIR)/$(FLOW_ECO_IN).odb FLOW_EXTRACT_SPEF=$(FLOW_DIR)/$(FLOW_ECO_IN).spef)
 	@rm -f $(FLOW_DIR)/reports/$(FLOW_ECO_OUT)_before.txt $(FLOW_DIR)/reports/$(FLOW_ECO_OUT)_after.txt
@@ -202,10 +202,21 @@ flow_eco_round:
 	  exit $$?; fi; \
 	$(MAKE) --no-print-directory -f flow/flow.mk FLOW_DIR=$(FLOW_DIR) flow_eco_repair
 
-flow_eco_repair:
+# A round whose sessions stop, such as on an incremental route that ends congested, is rejected like a
+# worse one, and its report says where it stopped.
+flow_eco_sessions:
 	$(call flow_openroad,eco_design.tcl,$(FLOW_ECO_OUT)_design,FLOW_ECO_IN=$(FLOW_ECO_IN) FLOW_ECO_OUT=$(FLOW_ECO_OUT))
 	$(call flow_openroad,eco_shift.tcl,$(FLOW_ECO_OUT)_shift,FLOW_ECO_IN=$(FLOW_ECO_IN) FLOW_ECO_OUT=$(FLOW_ECO_OUT))
 	$(call flow_openroad,eco.tcl,$(FLOW_ECO_OUT),FLOW_ECO_IN=$(FLOW_ECO_IN) FLOW_ECO_OUT=$(FLOW_ECO_OUT))
+
+flow_eco_repair:
+	@if ! $(MAKE) --no-print-directory -f flow/flow.mk FLOW_DIR=$(FLOW_DIR) flow_eco_sessions; then \
+	  echo "ECO round FAIL: stopped before it was routed, see logs/$(FLOW_ECO_OUT)*.log" | tee $(FLOW_DIR)/reports/$(FLOW_ECO_OUT)_judge.txt; \
+	  echo "$(FLOW_ECO_OUT): round rejected, $(FLOW_ECO_IN) goes on in its place"; \
+	  rm -f $(FLOW_DIR)/$(FLOW_ECO_OUT).odb; \
+	  $(MAKE) --no-print-directory -f flow/flow.mk FLOW_DIR=$(FLOW_DIR) flow_eco_reject && touch $(FLOW_DIR)/$(FLOW_ECO_OUT).rejected; \
+	  exit $$?; \
+	fi
 	$(call flow_openroad,extract.tcl,$(FLOW_ECO_OUT)_extract_after,FLOW_EXTRACT_DB=$(FLOW_DIR)/$(FLOW_ECO_OUT).odb FLOW_EXTRACT_SPEF=$(FLOW_DIR)/$(FLOW_ECO_OUT).spef)
 	$(call flow_openroad,eco_report.tcl,$(FLOW_ECO_OUT)_after_func,FLOW_REPORT_MODE=func FLOW_REPORT_DB=$(FLOW_ECO_OUT) FLOW_REPORT_FILE=$(FLOW_ECO_OUT)_after.txt)
 	$(call flow_openroad,eco_report.tcl,$(FLOW_ECO_OUT)_after_shift,FLOW_REPORT_MODE=shift FLOW_REPORT_DB=$(FLOW_ECO_OUT) FLOW_REPORT_FILE=$(FLOW_ECO_OUT)_after.txt)
