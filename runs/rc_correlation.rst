@@ -100,3 +100,73 @@ Not checked
 The typical corner of ``flow/rc.tcl`` was not exercised, because these sessions define slow and fast
 only. No flow stage was run again with the new values, so their effect on repair is not measured.
 Hold was not compared.
+
+Hold
+----
+
+Hold at global route was compared with extraction on r12a2, a rebuild of release 1.2 (runs/closure.rst, Rebuilds of release 1.2). The estimate is
+``10_global_route.odb`` with ``estimate_parasitics -global_routing`` on the routes read back from the
+database. Extraction is the filled database with its nets renamed as in the final database, extracted
+by ``flow/extract.tcl``. In each session the SDC is read after the parasitics, as sign-off reads it.
+The 100 worst endpoints of extraction in each mode and corner are listed. A difference is estimate
+minus extraction, so a positive difference is an estimate that is too optimistic::
+
+    RC_CHECK=hold RC_MODE=shift RC_SOURCE=extraction RC_DB=12_fill_renamed.odb RC_SPEF=12_fill_renamed \
+      RC_PINS=shift_pins.txt RC_OUT=shift_extraction.txt openroad -no_init -exit scripts/rc_correlation.tcl
+    RC_CHECK=hold RC_MODE=shift RC_SOURCE=estimate RC_DB=10_global_route.odb \
+      RC_PINS=shift_pins.txt RC_OUT=shift_estimate.txt openroad -no_init -exit scripts/rc_correlation.tcl
+    scripts/rc_correlation.py shift_extraction.txt shift_estimate.txt
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - extraction worst (ns)
+     - mean difference (ns)
+     - 90th percentile (ns)
+     - largest difference (ns)
+   * - ``shift`` slow
+     - +0.117
+     - +0.027
+     - +0.062
+     - +0.423
+   * - ``shift`` typical
+     - +0.068
+     - +0.021
+     - +0.059
+     - +0.249
+   * - ``shift`` fast
+     - -0.002
+     - +0.015
+     - +0.061
+     - +0.141
+   * - ``func`` slow
+     - +0.198
+     - +0.022
+     - +0.054
+     - +0.109
+   * - ``func`` typical
+     - +0.109
+     - +0.012
+     - +0.034
+     - +0.111
+   * - ``func`` fast
+     - +0.025
+     - +0.009
+     - +0.026
+     - +0.069
+
+The setup use of the script gave, on the same pair, -0.104 ns in extraction (as sign-off) and a
+largest setup optimism of 0.450 ns at global route, on the writeback assembly. The extraction figures
+of hold equal sign-off's for r12a2 in every mode and corner, apart from the
+pixel input captures in ``shift``. There the session with three corners chooses another reference
+register than sign-off's sessions of one corner, and ``in_rgb[2]`` reads +0.117 / +0.068 ns at slow /
+typical against sign-off's +0.119 / +0.064 ns.
+
+The largest differences lie on the shift mode's pixel input captures (``u_filter.in_rgb[20]`` to
+``[26]``, captured below the pclk north tap) and on ``rd_data[25]``. They grow from fast to slow, as a
+clock-path error does. The margin is the largest difference at fast over both modes, 0.141 ns,
+rounded up to 0.15 ns. A percentile is not enough here, since no later step repairs hold against
+extraction and the worst tenth holds the endpoint that failed. At typical and slow the largest
+differences (0.249 and 0.423 ns) lie on endpoints whose estimate has more slack than that (0.374 and
+0.736 ns), and no endpoint of the 100 fails there.

@@ -31,3 +31,14 @@ c4,f942b27 (stages through placement shared with base),ECO round (stopped),-0.29
 eco-6,f942b27 with the incremental route allowed to end congested,ECO round (failed),,,,,0,,on c4's 12_fill: detailed route from the congested guides ended with 0 violations; 10 antenna nets; the detailed route after antenna repair refused the guides (DRT-0352); not kept
 r12a,f942b27 (clean checkout),whole sign-off run (release 1.2 run),-0.265,-0.265,-0.010,0,0,947178,SIGNOFF FAIL 27 passed: slack (1 setup 1 shift hold endpoint); electrical and record only on stale rows and 1.0's record; slew load fanout 0; ECO round rejected after a full reroute; own scripts pass
 r12d,f942b27 (clean checkout with one more variable in every session's environment),sign-off timing group (other draw),-0.111,-0.111,0.007,0,0,,placement differs from 5_global_place on; filled database slew 0 load 0 setup -0.14; ECO round rejected (full reroute); sign-off timing: 1 setup endpoint -0.111 ns hold met electrical 0
+r12a2,f942b27 (clean checkout on the machine of release 1.3),ECO round (rejected); sign-off timing on its final database,-0.104,-0.104,-0.002,GRT-0116,0,1692492,rebuild of the release 1.2 run: global route as the release run's (+0.203 ns); the ECO round read the filled database at -0.126 / -0.001 (trunk nets misread) and was rejected after a full reroute (-0.789 / -0.018); sign-off timing on final.odb (56bc66ce3f09baf4) setup -0.104 (writeback assembly) shift fast hold -0.002 (words[1][25] to rd_data[25]); the release run read -0.265 / -0.010
+r12d2,f942b27 with FLOW_DRAW=other (clean checkout on the machine of release 1.3),filled database,-0.033,,-0.008,0,0,1692530,rebuild of r12d: filled database setup -0.033 (r12d -0.140) shift fast hold -0.008 as the ECO round read them; stopped during its ECO round
+e1,a9417eb's enable register alone (working tree),global route,0.205,0,,0,,1689112,assembly[41] +3.535 at global route (r12a2 +0.346); no writeback endpoint among the 300 worst
+e2,e1 with the channel feeder rule (working tree),global route,0.203,0,,0,,1689800,28 encoder paths into the assembly at +0.21 to +0.32 with 2.2 to 3.1 mm of pin-to-pin distance; the rule split the encoder across the lower strip
+e3,a9417eb (enable and codes registered and feeder rule) with 512f4d0's fill,ECO round's extraction,0.464,0,-0.142,0,0,1688118,assembly[41] +4.215 at global route and +4.171 in extraction; filled database setup +0.464 func fast hold -0.034 shift hold -0.142 / -0.059 / -0.055 (pix_rgb[3] on the west tap); ECO round of the 1.2 scripts stopped by hand
+grt-1,f942b27 last ECO session rerun on r12a2's round,ECO routing diagnosis,,,,GRT-0115,,,same repairs as r12a2 (legalized HPWL 2880555.1 um); incremental route at the flow's adjustments allowed to end congested; the incremental router wrote no congestion report
+grt-2,f942b27 last ECO session rerun with its incremental route at adjustment 0,ECO routing diagnosis,,,,0,,,same repairs as r12a2; incremental route passed
+grt-3,global route of r12a2's 423 unrouted nets against the kept wiring,ECO routing diagnosis,,,,975,,,first pass overflow 975 in 956 gcells (Metal2 566 Metal3 35 Metal4 374) on 45 nets; 915 gcells with no vertical capacity over the srams and along their pin rows; 917 without kept wiring; 970 at adjustment 0; 0 after 7 extra iterations at the flow's adjustments
+eco-7,be72379 ECO scripts (before their comments were reworded) on r12a2's 12_fill,ECO round (passed),0.349,0.000,0.005,0,0,,make 13_eco at FLOW_THREADS=4 in 37 min; 413 nets routed again; 510 with changed wiring of which 101 outside the round (9 clock 8 reset tree 84 signal); 7 diodes; setup -0.126 to +0.349 and shift fast hold -0.001 to +0.005; sign-off timing setup +0.349 hold +0.0045 (fails only on the two stale pending rows); 14_eco found nothing to repair
+eco-7b,be72379 on r12a2's 12_fill (build folder build/flow_b),ECO round (passed),0.349,0.000,0.005,0,0,,make 13_eco at FLOW_THREADS=4 in 37 min with the committed scripts; 13_eco.odb equal to eco-7's (0395fa0b19a7e24e); same figures and same 510 changed nets
+hold-1,62f0504 from r12a2's 9_shift_hold (FLOW_THREADS=4),filled database passed on without ECO; sign-off slack and electrical,-0.451,-0.565,0.038,0,0,,hold margin 0.15 in both modes at slow typ fast at global route; hold met everywhere (shift fast +0.038 pix_rgb[21]); slew load fanout 0; setup -0.451 on 2 writeback assembly endpoints (same cells as rebuild with longer wires); pending shift hold row now stale

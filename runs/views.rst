@@ -250,3 +250,191 @@ hold misses, so the two read the budget's reference arrival differently for
 this output in ``shift``. The cause was not found. The ``shift`` SDC and the
 ``shift`` Liberty views of this release are therefore not consistent with
 sign-off on output hold, and the ``func`` views are.
+
+Shift-mode budgets (views-4)
+----------------------------
+
+Run views-4 built the hand-off views of a rebuild of release 1.2 (commit
+f942b27, database sha256 ``56bc66ce3f09``) and read them back against a
+sign-off timing run of that database. The rebuild is not the database of
+views-3 (``abcb832fc00b``), but it repeats the failure: with the scripts of
+views-3 the timing read-back failed on ``shift`` hold at all three corners, at
+``scan_out[1]`` each time.
+
+Cause
+~~~~~
+
+Each port budget counts from the clock arrival at one register, named by
+``-reference_pin``. The timer reads that arrival on the side of the data path,
+late for a ``-max`` budget and early for a ``-min`` budget, at outputs as well
+as at inputs. It removes no clock reconvergence pessimism between the reference
+and the register of the path. ``flow/views_sdc.tcl`` read an output from the
+capture side instead, early for ``-max`` and late for ``-min``. A minimum output
+delay thus became more negative than the timer makes it, by the spread between
+the late and the early arrival at the reference register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - reference register (shift)
+     - early (ns)
+     - late (ns)
+   * - slow
+     - ``u_pixel_path.u_solver.g_iteration[1].u_iteration.u_predict.state_out[17]``
+     - 2.8644
+     - 3.1825
+   * - typical
+     - ``u_pixel_path.u_solver.g_iteration[0].u_iteration.state_f[37]``
+     - 1.7699
+     - 1.9698
+   * - fast
+     - ``u_pixel_path.u_writeback.drain_last_group[3]``
+     - 1.1534
+     - 1.2807
+
+The views and sign-off chose the same register at each corner. The hold check
+of ``scan_out[1]`` at fast, timed on the committed constraints in a session set
+up as sign-off's (``report_checks -path_delay min -format
+full_clock_expanded``), ends::
+
+   0.0019    0.0019 ^ scan_clk (in)
+   0.2469    0.2487 ^ input17259/X (sg13g2_buf_1)
+   0.1671    0.4158 ^ u_pclk_mux.u_cell/X (sg13g2_mux2_2)
+   ...
+   0.0014    1.1534 ^ u_pixel_path.u_writeback.drain_last_group[3]/CLK (sg13g2_sdfrbpq_1)
+   0.0500    1.2034   clock uncertainty
+   0.0000    1.2034   clock reconvergence pessimism
+   0.0000    1.2034   output external delay
+             1.2034   data required time
+            -1.2285   data arrival time
+             0.0251   slack (MET)
+
+The launching register ``u_oclk_reset.count[4]`` is clocked through the same
+``input17259`` at its early delay of 0.2469 ns, and the pessimism row is zero.
+The standalone SDC of views-3 gave the same port ``-min -1.280651``, a required
+time of 1.3307 ns and a slack of -0.1021 ns. Input budgets were read as the timer reads them, and
+their figures agreed. The same reading also made the ``func`` output hold
+slack 0.05 to 0.12 ns worse than sign-off's, which the read-back did not show,
+because a register path sets the combined ``func`` hold figure.
+
+Fix
+~~~
+
+``flow/views_sdc.tcl`` takes the late arrival for every ``-max`` budget and the
+early arrival for every ``-min`` budget, so that the standalone SDC reproduces
+the timer's reading. At an output this reading is not the capture side, which
+would be the cautious one. It is kept so that the views state the same port
+requirements that sign-off judged. The fast ``shift`` SDC now gives
+``scan_out[1]`` ``-min -1.153443`` and ``-max 14.719349``.
+
+The timer's reading of an output reference is optimistic. The budgets are
+defined against the mean clock arrival, midway between early and late. Read
+from the mean, ``scan_out[1]`` holds by +0.0911 ns at slow and misses by
+0.0044 ns at typical and 0.0386 ns at fast. Read from the capture side, with
+the shared buffer credited at the derates, it would miss by about 0.08 ns at
+fast. The views follow
+the timer, and the output hold margin in ``shift`` stays open until the timer
+reads the reference differently or the margin is built in.
+
+``flow/views_check_timing.py`` also compares the worst ``output_setup`` and
+``output_hold`` slack of each mode and corner with the sign-off items of the
+same name. With the scripts of views-3 it now reports 14 failures on this
+database, among them ``func`` output hold at every corner (1.0610 ns against
+1.1816 ns at slow).
+
+Results
+~~~~~~~
+
+The command was::
+
+    make -o build/flow/final.gds views VIEWS_SIGNOFF=<sign-off timing run>
+
+with ``FLOW_DIR`` and ``VIEWS_ODB`` on the rebuilt database. It took 7 min 14 s
+from an empty ``build/views`` with three threads. The layout read-back passed
+with 0 differences, and the timing read-back passed all 36 figures, each
+within 0.01 % of sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS (ns)
+     - hold WNS (ns)
+     - output hold WNS (ns)
+     - hold WNS, views-3 scripts (ns)
+   * - func
+     - slow
+     - -0.1038 (sign-off -0.1038)
+     - +0.1979 (+0.1979)
+     - +1.1816 (+1.1816)
+     - +0.1979
+   * - func
+     - typical
+     - +2.2728 (+2.2728)
+     - +0.1091 (+0.1091)
+     - +0.7146 (+0.7146)
+     - +0.1091
+   * - func
+     - fast
+     - +3.0956 (+3.0956)
+     - +0.0250 (+0.0250)
+     - +0.4589 (+0.4589)
+     - +0.0250
+   * - shift
+     - slow
+     - +18.2945 (+18.2945)
+     - +0.1194 (+0.1194)
+     - +0.2502 (+0.2502)
+     - -0.0679
+   * - shift
+     - typical
+     - +20.1298 (+20.1298)
+     - +0.0642 (+0.0642)
+     - +0.0956 (+0.0956)
+     - -0.1043
+   * - shift
+     - fast
+     - +21.1917 (+21.1917)
+     - -0.0020 (-0.0020)
+     - +0.0251 (+0.0251)
+     - -0.1021
+
+The worst ``shift`` hold path is ``pix_rgb[2]`` to
+``u_pixel_path.u_filter.in_rgb[2]`` at slow and typical and
+``u_read_port.u_fifo.words[1][25]`` to ``u_read_port.u_fifo.rd_data[25]`` at
+fast, in the views as in sign-off. Every setup and hold TNS is 0 apart from
+``func`` slow setup (-0.1038 ns) and ``shift`` fast hold (-0.0020 ns), both
+equal to sign-off's.
+
+Liberty models
+~~~~~~~~~~~~~~
+
+``flow/views_liberty.tcl`` reads the libraries of one corner in a session of
+its own, and make starts one session for each model, so no model carries
+another corner's delays. The ``shift`` models give ``scan_clk`` to
+``scan_out[0]`` as 3.7329 ns at slow, 2.2805 ns at typical and 1.4631 ns at
+fast. The flat netlist at the same corner gives 3.9429 ns at slow and 1.5433 ns
+at fast, about 5 % more, which is the size of the late derate. The models were
+identical before and after the fix, since port delays do not enter them.
+
+Failure on a bad input
+~~~~~~~~~~~~~~~~~~~~~~
+
+In a copy of the views, the ``-min`` output delay of ``scan_out[1]`` in the
+fast ``shift`` SDC was set back to the capture-side figure (-1.280651 ns), and
+``make views`` was run on that copy. make rebuilt the fast ``shift`` model and
+read-back and stopped with 3 failures: ``shift`` fast hold WNS -0.1021 ns and
+TNS -0.1041 ns against -0.0020 ns, and output hold -0.1021 ns against
++0.0251 ns.
+
+Not done
+~~~~~~~~
+
+Inputs get no credit for the clock path that they share with the capturing
+register (0.19 ns of spread on ``pix_rgb[2]`` at slow), which is pessimistic
+and was left alone.
+The views of the original release 1.2 database were not rebuilt. The Liberty
+models were not used to time a chip, and the 5 % difference from the flat
+netlist was not examined further.

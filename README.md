@@ -90,6 +90,7 @@ own record.
 | a2c107c | each line-buffer pair's pixel is registered at its channel mouth | setup missed by 0.80 ns on the pair selection between two mouths 400 um apart (one cycle of latency, 30 of the 48 allowed) |
 | 8903505 | each line pair has its own address, control and write-data registers, and each channel its own reset stage flop | 169 nets ran from one line channel round a strip end to the other, with the hold, slew and load misses of release 1.0 on them |
 | ae626ed | registers at the writeback mouth, at the write FIFO's input and on the fetch's geometry | setup paths of -1.76, -1.73 and -0.55 ns at global route carried 1.9 to 2.3 mm of wire |
+| a9417eb | the writeback's entry register holds the 2:1 codes, and each assembly word loads on an enable registered a cycle ahead | release 1.2's setup miss (-0.290 ns in extraction) ran from the entry register through a load multiplexer placed across a strip from its flop, whose nets went round the strip end; the assembly path reads +4.2 ns after it (runs/closure.rst, Writeback assembly path) |
 
 ## Using the repository
 
