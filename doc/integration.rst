@@ -9,11 +9,11 @@ slice. The video receiver must therefore send each copy its own 960 columns.
 The 3 x 3 window replicates the edge column, and a visible seam at a quarter
 boundary is possible where the back target changes sharply across it.
 
-The slice is not signed off. The release 1.2 run, ``make signoff`` in a clean
-checkout of commit f942b27, ends in SIGNOFF FAIL on one setup and one hold
-endpoint, three stale open-item rows and six figures that differ from the record
-(section Status). Every figure below is from that run unless another run is
-named.
+The slice is not signed off. The release 1.3 run, ``make signoff`` in a clean
+checkout of commit 3f7493d, ends in SIGNOFF FAIL on one figure that differs from
+the record, and the project's reset report fails on the spread of the PCLK
+datapath release at the slow corner (sections Resets and Status). Every figure
+below is from that run unless another run is named.
 
 Outline and placement
 ---------------------
@@ -48,7 +48,7 @@ Coordinates are in um from the origin at the southwest corner.
      - 0
      - 1,468.8
 
-The bounding box is 3,451,797.5 um2 (``die_area_um2`` of the release 1.2 run)
+The bounding box is 3,451,797.5 um2 (``die_area_um2`` of the release 1.3 run)
 and the notched outline covers 2,991,557.8 um2. Standard-cell rows end 10.08 um
 inside the west edge, the east edge and the inner edge of the notch, 11.34 um
 above the south edge, 9.72 um above the top edge of the notch and 13.5 um below
@@ -64,7 +64,7 @@ therefore places no cell and routes no wire inside the outline.
 Around each copy the chip must leave routing room for the port groups on the
 west, north and south edges and in the notch, and room on the west and east
 edges to join the supply straps. The east edge above the notch carries no
-signal pin. The slice's DRC was run on the block alone (the release 1.2 run),
+signal pin. The slice's DRC was run on the block alone (the release 1.3 run),
 and the spacing between copies and to other blocks is set by the chip's own
 DRC.
 
@@ -84,7 +84,7 @@ moves it by up to half a pitch. The tables give the step before snapping, so
 neighbouring pins lie the step apart to within one pitch (0.42 um on Metal3,
 0.48 um on Metal2). The positions are pin centres, drawn by
 ``flow/floorplan.tcl`` of commit c873402 and read from the final DEF of the
-release 1.2 run.
+release 1.3 run.
 
 West edge (x = 0), Metal3, from south to north:
 
@@ -190,7 +190,7 @@ The slice has one supply pair, ``VDD`` and ``VSS``. The SRAM array supply is
 joined to ``VDD`` inside the slice. Both nets are pinned on horizontal TopMetal2
 straps, 2.2 um wide, and each strap is a pin over its whole length. The figures
 below are set by ``flow/pdn.tcl`` and read from the final DEF of the release
-1.2 run.
+1.3 run.
 
 .. list-table::
    :header-rows: 1
@@ -220,10 +220,10 @@ only.
 
 The slice's static drop limit is 2 %, measured from its TopMetal2 pins. The
 chip's grid from the pads to those pins is budgeted separately, and its drop
-adds to the slice's. Sign-off's power check of the release 1.2 run gave 87.0 mW
+adds to the slice's. Sign-off's power check of the release 1.3 run gave 86.7 mW
 for one copy on the ``workload`` bench run in ``func`` at the typical corner,
-which puts 348 mW on the chip's grid for four copies. Its static drop check gave
-0.305 % (3.66 mV) on ``VSS`` and 0.269 % (3.22 mV) on ``VDD``.
+which puts 347 mW on the chip's grid for four copies. Its static drop check gave
+0.236 % (2.83 mV) on ``VSS`` and 0.260 % (3.11 mV) on ``VDD``.
 
 Clocks
 ------
@@ -240,7 +240,7 @@ register or SRAM clock pin, from the clock pin of the slice. The skew is that
 arrival minus the earliest one. The stages are the clock mux, buffers,
 inverters and gates from the clock pin to a sink, and the fanout is the largest
 number of loads on one net of the tree, antenna diodes aside. The figures come
-from ``scripts/clock_report.py`` on the final database of the release 1.2 run, with
+from ``scripts/clock_report.py`` on the final database of the release 1.3 run, with
 sign-off's extraction, at the slow, typical and fast corners. ``scan_clk`` is
 not measured by it.
 
@@ -255,34 +255,31 @@ not measured by it.
      - largest fanout
    * - ``pclk``
      - 6,107
-     - 2.397 / 1.606 / 1.150
-     - 0.474 / 0.361 / 0.296
-     - 11 to 19
+     - 2.362 / 1.510 / 1.082
+     - 0.475 / 0.282 / 0.231
+     - 11 to 20
      - 8
    * - ``oclk``
      - 105
-     - 1.131 / 0.716 / 0.476
-     - 0.049 / 0.034 / 0.027
+     - 1.102 / 0.692 / 0.457
+     - 0.069 / 0.037 / 0.028
      - 4
      - 8
    * - ``mclk``
      - 646
-     - 1.390 / 0.887 / 0.605
-     - 0.059 / 0.052 / 0.050
+     - 1.253 / 0.808 / 0.551
+     - 0.060 / 0.051 / 0.047
      - 5
      - 8
    * - ``rclk``
      - 121
-     - 1.224 / 0.803 / 0.560
-     - 0.081 / 0.077 / 0.079
+     - 1.392 / 0.896 / 0.616
+     - 0.085 / 0.056 / 0.047
      - 4
      - 8
 
 All four trees meet both limits at every corner, and no tree net drives more
-than 8 pins. The report of the release run itself counted antenna diodes as
-loads (10 on ``clknet_5_19__leaf_pclk_fetch_tap``, eight clock pins and two
-diodes); the fanout column is from the same script without them, run again on
-the same database.
+than 8 pins.
 
 The port budgets count from the mean clock arrival at the port registers.
 Sign-off's clock check of the same run gave the means below, with the largest
@@ -299,32 +296,32 @@ distance of a port register's arrival from its mean. ``scan_clk`` is timed in
      - limit (ns)
    * - ``pclk``
      - 33
-     - 2.013 / 1.307 / 0.906
-     - 0.114 / 0.075 / 0.062
+     - 1.988 / 1.297 / 0.905
+     - 0.244 / 0.117 / 0.071
      - 0.5
    * - ``oclk``
      - 52
-     - 1.043 / 0.661 / 0.440
-     - 0.029 / 0.018 / 0.014
+     - 0.995 / 0.631 / 0.420
+     - 0.035 / 0.013 / 0.014
      - 0.5
    * - ``mclk``
      - 602
-     - 1.289 / 0.815 / 0.547
-     - 0.031 / 0.028 / 0.028
+     - 1.157 / 0.737 / 0.494
+     - 0.032 / 0.030 / 0.029
      - 0.5
    * - ``rclk``
      - 87
-     - 1.122 / 0.725 / 0.497
-     - 0.040 / 0.037 / 0.040
+     - 1.275 / 0.827 / 0.569
+     - 0.034 / 0.030 / 0.027
      - 1.2
    * - ``scan_clk``
-     - 805
-     - 3.028 / 1.868 / 1.215
-     - 0.828 / 0.529 / 0.370
+     - 806
+     - 2.822 / 1.757 / 1.161
+     - 0.755 / 0.496 / 0.357
      - 1.2
 
-The worst clock slew is 133.8 ps at the typical corner, at
-``u_read_port.u_fifo.rd_data[29]``, against the limit of 150 ps.
+The worst clock slew is 98.3 ps at the typical corner, at
+``u_mclk_lost_capture.request``, against the limit of 150 ps.
 
 Connections and port timing
 ---------------------------
@@ -359,7 +356,7 @@ rules of every port are in the interface specification.
 
 A drive word leaves the slice one input line period plus 30 PCLK cycles after
 its pixel arrived, against the limit of 48 cycles, and a line of 960 pixels is
-taken in 960 PCLK cycles (bench run ``workload`` of the release 1.2 run). The
+taken in 960 PCLK cycles (bench run ``workload`` of the release 1.3 run). The
 filter's register at the line-buffer channel mouths (commit a2c107c) added one
 cycle to the 29 measured before it (record Function checks: bench, coverage and
 mutants).
@@ -487,9 +484,9 @@ Inside the slice the release flop of each reset drives one stage flop per
 region, and each stage flop drives its own buffer tree, so that every region
 leaves reset in the same cycle. ``scripts/reset_report.py`` measured the
 release's arrival at every asynchronous pin on the final database of the release
-1.2 run, with sign-off's extraction. The spread is the latest arrival minus the
-earliest, and is held to 2.0 ns. Recovery is checked at the slow corner and
-removal at the fast corner.
+1.3 run, with sign-off's extraction. The spread is the latest arrival minus the
+earliest, and the specification holds it to 2.0 ns at every corner. Recovery is
+checked at the slow corner and removal at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -497,44 +494,55 @@ removal at the fast corner.
    * - reset
      - stage flops
      - pins
-     - spread, slow / fast (ns)
+     - spread, slow / typical / fast (ns)
      - recovery slack, slow (ns)
      - removal slack, fast (ns)
    * - PCLK configuration
      - 1
      - 588
-     - 0.123 / 0.052
-     - 4.966
-     - 0.469
+     - 0.184 / 0.110 / 0.070
+     - 4.902
+     - 0.448
    * - PCLK datapath
      - 10
      - 4,230
-     - 0.957 / 0.335
-     - 4.488
-     - 0.368
+     - 2.300 / 1.395 / 0.871
+     - 3.209
+     - 0.389
    * - MCLK
      - 1
      - 99
-     - 0.167 / 0.064
-     - 8.030
-     - 0.420
+     - 0.206 / 0.127 / 0.081
+     - 8.040
+     - 0.417
    * - OCLK
      - 2
      - 89
-     - 0.215 / 0.073
-     - 5.600
-     - 0.351
+     - 0.190 / 0.121 / 0.082
+     - 5.665
+     - 0.345
    * - RCLK
      - 1
      - 65
-     - 0.049 / 0.018
-     - 37.402
-     - 0.432
+     - 0.127 / 0.075 / 0.044
+     - 37.381
+     - 0.405
 
-Every release meets the spread limit at every corner. Over the whole design the
-worst recovery slack is 3.748 ns at the slow corner
-(``u_read_port.u_fifo.rd_data[37]``) and the worst removal slack 0.197 ns at the
-fast corner (``u_mclk_activity.phase[0]``).
+The PCLK datapath release fails the spread limit at the slow corner, with
+2.300 ns against 2.0 ns, and the reset report of the release 1.3 run therefore
+fails. The typical (1.395 ns) and fast (0.871 ns) spreads pass. The latest
+arrivals are in the release tree of solver iteration 1, whose 1,356 pins see
+3.643 to 5.525 ns at slow, while the other nine regions of the domain end by
+4.561 ns.
+Slew repair at global route had put ``sg13g2_buf_1`` cells into that tree, one
+of them driving 163 fF at 1.0 ns of slew. Recovery and removal are met on every
+pin of the domain. A flow change that sizes the buffers on the release trees for
+their load (commit 0b19ff0) follows the release and is not in it. Every other
+release meets the spread limit at every corner.
+
+Over the whole design the worst recovery slack is 3.103 ns at the slow corner
+(``u_pclk_reset.stage_q[2]``) and the worst removal slack 0.202 ns at the fast
+corner (``u_mclk_activity.phase[1]``).
 
 The slice takes pixels from the first ``pix_frame_start`` after the PCLK
 datapath leaves reset. That frame uses settled state and is written back from
@@ -544,7 +552,7 @@ and MCLK are released.
 
 The four-state reset simulation (odp_slice verification, section Four-state
 reset simulation) asserted every port for 160 ns and released them in the order
-PCLK, MCLK, OCLK, RCLK. In the release 1.2 run none of the 12,600 samples of
+PCLK, MCLK, OCLK, RCLK. In the release 1.3 run none of the 12,600 samples of
 the nine control outputs over the 400 RCLK cycles after the last release was
 unknown. No other release order was simulated with four-state values.
 
@@ -592,7 +600,7 @@ must run whenever a loss is to be detected. OCLK and RCLK are not watched.
 
 A monitor declares its clock lost after 32 OCLK cycles without an activity edge.
 By design a stop is detected within 39 OCLK cycles for PCLK and 41 for MCLK,
-against the required 64. The restart simulation of the release 1.2 run detected
+against the required 64. The restart simulation of the release 1.3 run detected
 every PCLK stop 32 to 35 and every MCLK stop 30 to 33 OCLK cycles after the last
 edge. A loss resets the domain's datapath, sets ``PCLK_LOST`` or ``MCLK_LOST``
 in ``STATUS`` and raises ``reg_irq`` if it is enabled. The loss status is
@@ -631,7 +639,7 @@ only clears the loss bits. To have the panel restart at a frame start after an
 OCLK stop, the chip asserts ``oclk_rst_n`` while OCLK is stopped and releases it
 once OCLK runs again.
 
-The restart simulation of the release 1.2 run (seed 1) ran once on the RTL and
+The restart simulation of the release 1.3 run (seed 1) ran once on the RTL and
 once on the final netlist. Each run stopped PCLK 12 times (7 long, 2 of them
 with OCLK stopped), MCLK 12 times (6 long) and RCLK 12 times under traffic, and
 the two runs gave the same figures:
@@ -693,7 +701,7 @@ Of the 6,971 flops, 6,846 are scan flops on eight chains from ``scan_in[n]`` to
 ``scan_out[n]``, and each chain stays within one clock domain. The other 125
 belong to the synchronizers and event captures, stay plain flops and are on no
 chain, and no chain ends on one of them. The scan shift simulation of the
-release 1.2 run shifted 3,259 cycles at 40 ns through every chain of the final
+release 1.3 run shifted 3,259 cycles at 40 ns through every chain of the final
 netlist with 0 errors. Every measured length equalled the chain table below, and
 none of the 6,971 set and reset pins went low during shift.
 
@@ -732,17 +740,29 @@ unchanged. Otherwise it repairs slew, load and setup in ``func``, then hold in
 ``shift`` and last hold in ``func``, routes the nets it touched and fills
 again. The result is extracted and timed once more, and a round whose figures
 come out worse in either mode is rejected, so that its input goes on in its
-place. A round whose input was passed on unchanged is passed over. Each round
+place. A round whose incremental route ends congested stops and is rejected in
+the same way. A round whose input was passed on unchanged is passed over. Each round
 also writes ``final.odb``, ``final.def`` and ``final.v``, the GDS is streamed
 from that ``final.def``, and the views are built by ``make views`` from
 ``final.odb``.
 
-In the release 1.2 run the filled database missed setup in ``func`` at the slow
-corner (-0.290 ns) and hold in ``shift`` at the fast corner (-0.007 ns) in the
-round's own timing. Round ``13_eco`` left them at -0.909 ns and -0.067 ns, with
-one slew and two load misses in each mode where there had been none, and was
-rejected. ``14_eco`` was passed over, so the final database is the filled
-database of stage ``12_fill``, passed on unchanged.
+In the release 1.3 run the round's own extraction and timing found no slack,
+slew or load miss in the filled database in either mode. Round ``13_eco``
+passed it on unchanged and ``14_eco`` was passed over, so the final database is
+the filled database of stage ``12_fill``. The final files of the run have these
+digests:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - sha256, first 16 digits
+   * - ``final.odb``
+     - ``dd11099502be55a9``
+   * - ``final.gds``
+     - ``23355125b2048f30``
+   * - ``final.v``
+     - ``1e7432d790cb2381``
 
 .. list-table::
    :header-rows: 1
@@ -772,43 +792,92 @@ no ``scan_clk`` arc because ``scan_mode`` is held at 0 in that mode.
 
 The constraint files of the repository call ``at_mean_arrival``, a procedure of
 the sign-off environment, and the standalone SDC files need no such procedure.
+In them each port budget counts from the clock arrival at one register of its
+clock (``-reference_pin``). That arrival is taken as the timer takes it, late
+for a ``-max`` budget and early for a ``-min`` budget, at outputs as well as at
+inputs, so that the views state the port requirements that sign-off judged.
+Note that at an output this reading is optimistic against the mean arrival that
+defines the budgets (record Hand-off views of route-3, section Shift-mode
+budgets (views-4)).
+
 ``make views`` reads the views back and compares their timing with the sign-off
 run of the same database, and it stops when the database differs from the one
 that the sign-off run timed. Views are built only from a database that a
 sign-off run has timed. ``make views`` was run on the database of the release
-1.2 run in the same checkout. Its layout read-back passed, with 0 differences
-between the LEF and the GDS. Its timing read-back failed on hold in ``shift``
-and wrote no report, and the read-back figures of the views are in
-runs/views.rst. The views are handed over with the failed items below, since
-the database is not signed off.
+1.3 run in the same checkout, and both read-backs passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - read-back
+     - result
+   * - LEF against GDS
+     - 0 differences. Both give 2,350.08 x 1,468.8 um, one outline polygon of
+       2,991,557.8 um2, 283 signal pins (199 on Metal2, 84 on Metal3) and
+       supply shapes on TopMetal2 (50 ``VDD``, 49 ``VSS``).
+   * - timing, both modes at three corners
+     - 0 failures. Setup, hold and output WNS and TNS, 36 figures, each within
+       0.01 % of sign-off.
+   * - Liberty, ``func``
+     - 137 clock-to-output, 143 setup and 127 hold arcs at each corner.
+       ``oclk`` to ``drv_valid`` is 2.601 / 1.646 / 1.112 ns at slow / typical
+       / fast.
+   * - Liberty, ``shift``
+     - 137 clock-to-output, 139 setup and 139 hold arcs at each corner.
+       ``scan_clk`` to ``scan_out[0]`` is 3.711 / 2.268 / 1.461 ns at slow /
+       typical / fast.
+
+The views are handed over with the failed items below, since the database is not
+signed off.
 
 Status
 ------
 
-The release 1.2 run is ``make signoff`` in a clean checkout of commit f942b27:
+The release 1.3 run is ``make signoff`` in a clean checkout of commit 3f7493d:
 every stage of the flow to the GDS, the whole sign-off run in both modes at the
 slow, typical and fast corners, and the project's own checks on the final
 database. The sign-off run ended in::
 
-    SIGNOFF FAIL odp_slice (not signed off): 27 passed; failed: slack,
-    electrical, record; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL odp_slice (not signed off): 29 passed; failed: record;
+    not applicable: frozen, rebuilt, levels, faults
 
 The checks ``lock``, ``design``, ``size``, ``structure``, ``antenna``,
 ``grid``, ``equiv``, ``routing``, ``placement``, ``macros``, ``crossings``,
-``parasitics``, ``corners``, ``lvs``, ``bench``, ``coverage``, ``power``,
-``gatesim``, ``clocks``, ``constrained``, ``exceptions``, ``sdc``, ``ir``,
-``rtl``, ``mutants``, ``drc`` and ``goals`` passed. DRC ran 862 rules with 0
-markers, LVS compared 148,184 instances, 55,914 nets and 285 ports, and every
-bench run passed on the RTL and on both netlists. The mutants check caught 28 of
-30 mutants in all and 19 of 20 in the control logic. Every slew, load and
-fanout figure of the electrical check is within its limit in both modes and at
-every corner. The slice has 40,769 cells with buffers and ties aside and 6,971
-flops, and 56,450 cells are placed. Utilization of the notched core, counted
-over the synthesized netlist's cells, is 51.5 % on the placed database against
-53 %. Counted over every cell, it is 54.1 % on the placed database and 58.3 %
-on the routed one (``scripts/check_floorplan.py``).
+``parasitics``, ``electrical``, ``corners``, ``slack``, ``lvs``, ``bench``,
+``coverage``, ``power``, ``gatesim``, ``clocks``, ``constrained``,
+``exceptions``, ``sdc``, ``ir``, ``rtl``, ``mutants``, ``drc`` and ``goals``
+passed. DRC ran 862 rules with 0 markers, LVS compared 147,371 instances,
+55,981 nets and 285 ports, and every bench run passed on the RTL and on both
+netlists. The mutants check caught 28 of 30 mutants in all and 19 of 20 in the
+control logic. Every slew, load and fanout figure of the electrical check is
+within its limit in both modes and at every corner. The slice has 40,776 cells
+with buffers and ties aside and 6,971 flops, and 56,556 cells are placed.
+Utilization of the notched core, counted over the synthesized netlist's cells,
+is 51.5 % on the placed database against 53 %. Counted over every cell, it is
+53.9 % on the placed database and 58.4 % on the routed one
+(``scripts/check_floorplan.py``).
 
-These items fail in the release 1.2 run. None is open.
+Setup and hold are met in both modes at every corner. The worst slacks are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup, slow / typical / fast (ns)
+     - hold, slow / typical / fast (ns)
+   * - ``func``
+     - +0.440 / +2.229 / +2.957
+     - +0.178 / +0.097 / +0.038
+   * - ``shift``
+     - +18.124 / +20.010 / +21.084
+     - +0.178 / +0.097 / +0.038
+
+The worst setup endpoint is
+``u_pixel_path.u_solver.g_iteration[1].u_iteration.drive_out[6]`` in ``func``
+at the slow corner, and the worst hold endpoint is ``u_pclk_error_sync.q`` at
+the fast corner in both modes.
+
+These items fail in the release 1.3 run.
 
 .. list-table::
    :header-rows: 1
@@ -816,49 +885,20 @@ These items fail in the release 1.2 run. None is open.
    * - check and item
      - result
      - limit
-   * - slack, setup, ``func``, slow
-     - -0.265 ns on 1 of 14,445 endpoints, from
-       ``u_pixel_path.u_writeback.in_valid`` to
-       ``u_pixel_path.u_writeback.assembly[41]``
-     - 0
-   * - slack, hold, ``shift``, fast
-     - -0.010 ns on 1 of 14,443 endpoints, from
-       ``u_read_port.u_fifo.words[1][25]`` to
-       ``u_read_port.u_fifo.rd_data[25]``
-     - 0
-   * - electrical, open-item row for slew
-     - nothing fails under it, so the row must be removed
-     - no stale row
-   * - electrical, open-item row for capacitance
-     - nothing fails under it, so the row must be removed
-     - no stale row
-   * - electrical, open-item row for fanout
-     - nothing fails under it, so the row must be removed
-     - no stale row
-   * - record, ``cell_area_um2``
-     - 947,178, recorded as 903,796
-     - within 18,100
-   * - record, ``excepted_endpoints``
-     - 598, recorded as 608
-     - within 0.02
-   * - record, ``power_mw``
-     - 87.002, recorded as 83.006
-     - within 1.66
-   * - record, ``setup_slack_ns``
-     - -0.265, recorded as -1.542
+   * - sign-off, record, ``setup_slack_ns``
+     - 0.440, recorded as -0.265
      - within 0.145
-   * - record, ``synth_cells``
-     - 52,349, recorded as 51,150
-     - within 1,020
-   * - record, ``timed_endpoints``
-     - 34,424, recorded as 32,709
-     - within 654
+   * - reset report, PCLK datapath release spread, slow
+     - 2.300 ns, in the release tree of solver iteration 1
+     - 2.0 ns
 
-The record items compare the run's figures with those recorded in
-``runs/signoff.csv`` at commit f942b27, which are the release 1.0 run's.
-The restart simulation on the RTL and the final netlist, the four-state reset
-simulation, the floorplan checks of the placed and routed databases, the clock
-and reset reports and the scan shift simulation passed.
+The record item compares the run's figures with those recorded in
+``runs/signoff.csv`` at commit 3f7493d, which are the release 1.2 run's. The
+other 16 items of the record check pass. The release verdict is given
+in the README. The spread of the PCLK datapath release is open in this release
+(section Resets). The restart simulation on the RTL and the final netlist, the
+four-state reset simulation, the floorplan checks of the placed and routed
+databases, the clock report and the scan shift simulation passed.
 
 Not measured: insertion delay and skew of ``scan_clk``, and layout density,
 which sign-off's DRC did not check. Not simulated: a stop of OCLK alone, and a

@@ -157,3 +157,51 @@ of the flow: global route reads it about 0.4 ns optimistic, and the ECO round th
 against extraction does not keep its figures (runs/closure.rst). The electrical closure held in both
 draws. Both runs' electrical check also failed on the rows of ``signoff/pending`` that the release 1.1
 run had left, since removed.
+
+The release 1.3 commit and its other draw
+-----------------------------------------
+
+The release 1.3 run (r13a) and a second clean checkout of the same commit built with
+``FLOW_DRAW=other`` in every session's environment (r13d, ``make final`` with 8 threads as r12d was)
+ran at the same time on one machine. Build e3, from the files of commit a9417eb with the fill of
+512f4d0, shares every stage up to ``9_shift_hold`` with r13a, since the flow changed only after it.
+Digests (sha256, first 16 digits):
+
+=========================  ==================  ==================  ==================
+stage                      r13a                r13d                e3
+=========================  ==================  ==================  ==================
+1_synth.v                  b9a99e708be50188    b9a99e708be50188    b9a99e708be50188
+2_floorplan.odb            a0abc09cc3a0c61c    a0abc09cc3a0c61c    a0abc09cc3a0c61c
+5_global_place.odb         d5248a49c7d77a4a    c4d046651602adcc    d5248a49c7d77a4a
+7_detail_place.odb         80092689aa1b7925    0f62e32947661162    80092689aa1b7925
+8_cts.odb                  e114dd693a86db06    a9519206a835bd5a    e114dd693a86db06
+9_shift_hold.odb           484e7d3362e58d55    ef5c14452cfe3d57    484e7d3362e58d55
+10_global_route.odb        18f63b5c4932e1bd    ea50a77eca04a084    (older flow)
+10_route_shift_hold.odb    811bd55c2ede284c    df64b9c7295cac25
+10_route_hold.odb          1fec74211cc76fc0    6172be47d75379ff
+11_detail_route.odb        a4482a33f8ad06aa    09f974d8fca9b5ae
+12_fill.odb, final.odb     dd11099502be55a9    410e09e121a1cb49
+final.gds                  23355125b2048f30    e0c24495e2d56dfe
+final.v                    1e7432d790cb2381    28b56f27faa0cc6b
+=========================  ==================  ==================  ==================
+
+Both filled databases had no miss in the ECO round's extraction (``ECO round CLEAN``), so neither ran
+a round. Sign-off's timing and electrical groups on r13d (``signoff run signoff/odp_slice.toml --only
+timing,electrical --out build/signoff/draw``) passed all eight checks, and ``scripts/reset_report.py``
+on its final database with that run's extraction was run beside it:
+
+==========================================  ======================  ======================
+figure                                      release run (r13a)      other draw (r13d)
+==========================================  ======================  ======================
+setup func, slow / typical / fast (ns)      +0.440 / +2.229 /       +0.472 / +2.248 /
+                                            +2.957                  +2.938
+hold func and shift, slow / typical / fast  +0.178 / +0.097 /       +0.178 / +0.098 /
+(ns)                                        +0.038                  +0.039
+``assembly[41]`` in the round's extraction  +4.273                  +4.434
+slew, load, fanout pins                     0, 0, 0                 0, 0, 0
+PCLK datapath release spread, slow / fast   **2.300** / 0.871       **2.165** / 0.833
+(ns)
+==========================================  ======================  ======================
+
+The release spread misses the specification's 2.0 ns at slow in both draws. This is a weakness of
+the flow, not of one draw (runs/closure.rst, Release 1.3 run).

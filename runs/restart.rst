@@ -68,17 +68,19 @@ Sources
      - seeds
      - build, run
    * - RTL
-     - ``rtl`` of the release 1.2 commit f942b27 (unchanged since ae626ed)
-     - 1 (in the release 1.2 run), 2 to 10 (beside it)
-     - 13 to 19 s, 1 s each
+     - ``rtl`` of the release 1.3 commit 3f7493d (the writeback changed by a9417eb)
+     - 1 (in the release 1.3 run), 2 to 10 (beside it)
+     - 11 to 16 s once, 1 s each
    * - netlist
-     - ``final.v`` of the release 1.2 run (``make signoff`` in a clean checkout of
-       f942b27), sha256 11e128278573c71e
-     - 1 (in the release 1.2 run), 2 and 3 (beside it)
-     - 125 to 139 s, 3 s each
+     - ``final.v`` of the release 1.3 run (``make signoff`` in a clean checkout of
+       3f7493d), sha256 1e7432d790cb2381
+     - 1 (in the release 1.3 run), 2 and 3 (beside it)
+     - 116 s once, 2 to 6 s each
 
 Every RTL change after the freeze is in both: the netlist was synthesized from
-the same RTL.
+the same RTL. Every seed gave the same figures as on release 1.2's RTL and
+netlist, since commit a9417eb moves the writeback's encoder and enables within
+the same cycle count.
 
 Results
 -------

@@ -42,3 +42,5 @@ grt-3,global route of r12a2's 423 unrouted nets against the kept wiring,ECO rout
 eco-7,be72379 ECO scripts (before their comments were reworded) on r12a2's 12_fill,ECO round (passed),0.349,0.000,0.005,0,0,,make 13_eco at FLOW_THREADS=4 in 37 min; 413 nets routed again; 510 with changed wiring of which 101 outside the round (9 clock 8 reset tree 84 signal); 7 diodes; setup -0.126 to +0.349 and shift fast hold -0.001 to +0.005; sign-off timing setup +0.349 hold +0.0045 (fails only on the two stale pending rows); 14_eco found nothing to repair
 eco-7b,be72379 on r12a2's 12_fill (build folder build/flow_b),ECO round (passed),0.349,0.000,0.005,0,0,,make 13_eco at FLOW_THREADS=4 in 37 min with the committed scripts; 13_eco.odb equal to eco-7's (0395fa0b19a7e24e); same figures and same 510 changed nets
 hold-1,62f0504 from r12a2's 9_shift_hold (FLOW_THREADS=4),filled database passed on without ECO; sign-off slack and electrical,-0.451,-0.565,0.038,0,0,,hold margin 0.15 in both modes at slow typ fast at global route; hold met everywhere (shift fast +0.038 pix_rgb[21]); slew load fanout 0; setup -0.451 on 2 writeback assembly endpoints (same cells as rebuild with longer wires); pending shift hold row now stale
+r13a,3f7493d (clean checkout),whole sign-off run (release 1.3 run),0.440,0,0.038,0,0,951361,SIGNOFF FAIL 29 passed: record only (release 1.2's record); slack 42/42 electrical 19/19; ECO round CLEAN (no round); own scripts pass except the reset report: PCLK datapath release spread 2.300 ns at slow (limit 2.0); views read-backs pass
+r13d,3f7493d with FLOW_DRAW=other (clean checkout),sign-off timing and electrical (other draw),0.472,0,0.039,0,0,,placement differs from 5_global_place on; ECO round CLEAN; timing and electrical 8 of 8 checks pass; reset report PCLK datapath spread 2.165 ns at slow (missed)

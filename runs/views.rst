@@ -438,3 +438,31 @@ and was left alone.
 The views of the original release 1.2 database were not rebuilt. The Liberty
 models were not used to time a chip, and the 5 % difference from the flat
 netlist was not examined further.
+
+Views of the release 1.3 database (views-5)
+-------------------------------------------
+
+``make views`` in the clean checkout of the release 1.3 run (commit 3f7493d, database sha256
+``dd11099502be``) built every view and read them back against that run's sign-off report in
+``build/signoff/full``. Both read-backs passed: the layout with 0 differences (283 signal pins, 199
+on Metal2 and 84 on Metal3, supply shapes on TopMetal2 50 VDD and 49 VSS), and the timing with 0
+failures over 36 figures, each within 0.01 % of sign-off.
+
+==========  =======  =============  ============  ===================  ====================
+mode        corner   setup WNS      hold WNS      output hold WNS      output setup WNS
+==========  =======  =============  ============  ===================  ====================
+``func``    slow     +0.4402        +0.1783       +1.5172              +1.6885
+``func``    typical  +2.2295        +0.0967       +0.9357              +2.8507
+``func``    fast     +2.9571        +0.0381       +0.5940              +3.4819
+``shift``   slow     +18.1241       +0.1783       +0.3692              +20.6802
+``shift``   typical  +20.0102       +0.0967       +0.2282              +21.6116
+``shift``   fast     +21.0839       +0.0381       +0.1436              +22.1229
+==========  =======  =============  ============  ===================  ====================
+
+Figures in ns, the views' own (sign-off's equal them to the digits shown). The Liberty models carry
+137 clock-to-output, 143 setup and 127 hold arcs in ``func`` and 137, 139 and 139 in ``shift`` at
+each corner; ``oclk`` to ``drv_valid`` reads 2.6005 / 1.6459 / 1.1119 ns and ``scan_clk`` to
+``scan_out[0]`` 3.7113 / 2.2682 / 1.4606 ns at slow / typical / fast. The ``shift`` output hold
+margin of 0.144 ns at fast is larger than the half spread of the reference register's early and late
+arrival that the timer's reading leaves out (views-4), but that difference was not computed for this
+database.

@@ -13,20 +13,20 @@ and the fetch and writeback rows.
 
 ![routed slice](doc/images/routed.png)
 
-The slice is **not signed off**. The release 1.2 run, `make signoff` in a
-clean checkout of commit f942b27 (23 December 2026, build/signoff/full), ended
-in SIGNOFF FAIL with 27 checks passed. One setup endpoint misses at the slow
-corner in `func` (-0.265 ns) and one hold endpoint at the fast corner in
-`shift` (-0.010 ns). Slew, load and fanout are met at every corner in both
-modes, and DRC, LVS, antennas, equivalence, gate-level simulation, clocks,
-crossings, IR drop and power pass. The project's own scripts all pass.
-Electrical and record failed in that run only on rows of `signoff/pending` and
-a record from release 1.0. With both rewritten, `signoff run --release` on the
-same database failed only on slack (section Release 1.2).
+The slice is **not signed off**, because one of the specification's targets
+that the project's own scripts measure is missed. The release 1.3 run, `make
+signoff` in a clean checkout of commit 3f7493d (24 December 2026,
+build/signoff/full), met setup and hold in both modes at every corner, every
+slew, load and fanout limit, DRC, LVS, antennas, equivalence, gate-level
+simulation, clocks, crossings, IR drop and power. Sign-off's own verdict there
+was SIGNOFF FAIL with 29 checks passed, failing only on record against release
+1.2's `runs/signoff.csv`, and VERDICT_LINE The PCLK datapath's reset
+release arrivals spread over 2.300 ns at the slow corner, against 2.0 ns
+(`scripts/reset_report.py`), and that item stands in `signoff/pending`.
 
 ## Targets and results
 
-Figures from the release 1.2 run (commit f942b27) unless named otherwise.
+Figures from the release 1.3 run (commit 3f7493d) unless named otherwise.
 The restart seeds 2 to 10 on the RTL and 2 and 3 on its netlist were run beside
 it (runs/restart.rst).
 
@@ -34,46 +34,62 @@ it (runs/restart.rst).
 | --- | --- | --- | --- |
 | pixel throughput, cycles a 960-pixel line | 960 | 960 | bench run `workload` |
 | pixel arrival to drive word, beyond one line | at most 48 cycles | 30 | bench run `workload` |
-| setup, func, slow / typical / fast, 5 % OCV | WNS 0 | **-0.265** (1 endpoint, TNS -0.265) / +2.280 / +3.089 ns | sign-off slack |
-| setup, shift, slow / typical / fast | WNS 0 | +18.33 / +20.15 / +21.20 ns | sign-off slack |
-| hold, func, slow / typical / fast | WNS 0 | +0.196 / +0.107 / +0.025 ns | sign-off slack |
-| hold, shift, slow / typical / fast | WNS 0 | +0.118 / +0.063 / **-0.010** ns (1 endpoint) | sign-off slack |
+| setup, func, slow / typical / fast, 5 % OCV | WNS 0 | +0.440 / +2.229 / +2.957 ns | sign-off slack |
+| setup, shift, slow / typical / fast | WNS 0 | +18.124 / +20.010 / +21.084 ns | sign-off slack |
+| hold, func, slow / typical / fast | WNS 0 | +0.178 / +0.097 / +0.038 ns | sign-off slack |
+| hold, shift, slow / typical / fast | WNS 0 | +0.178 / +0.097 / +0.038 ns | sign-off slack |
 | setup and hold uncertainty, port budgets | as specified | pass | sign-off sdc |
 | slew, load and fanout | no pin over | none over, every corner and mode | sign-off electrical |
 | clock tree fanout | at most 8 | 8 at most, antenna diodes aside | `scripts/clock_report.py` |
-| clock skew, slow / typical / fast | at most 0.6 ns | pclk 0.474 / 0.361 / 0.296; oclk 0.049 / 0.034 / 0.027; mclk 0.059 / 0.052 / 0.050; rclk 0.081 / 0.077 / 0.079 ns | `scripts/clock_report.py` |
-| clock insertion delay, slow / typical / fast | at most 2.7 ns | pclk 2.397 / 1.606 / 1.150; oclk 1.131 / 0.716 / 0.476; mclk 1.390 / 0.887 / 0.605; rclk 1.224 / 0.803 / 0.560 ns | `scripts/clock_report.py` |
-| reset release spread, slow / fast | within 2.0 ns | PCLK datapath 0.957 / 0.335; configuration 0.123 / 0.052; MCLK 0.167 / 0.064; OCLK 0.215 / 0.073; RCLK 0.049 / 0.018 ns | `scripts/reset_report.py` |
-| recovery at slow, removal at fast | met | +3.748 ns, +0.197 ns worst | `scripts/reset_report.py` |
+| clock skew, slow / typical / fast | at most 0.6 ns | pclk 0.475 / 0.282 / 0.231; oclk 0.069 / 0.037 / 0.028; mclk 0.060 / 0.051 / 0.047; rclk 0.085 / 0.056 / 0.047 ns | `scripts/clock_report.py` |
+| clock insertion delay, slow / typical / fast | at most 2.7 ns | pclk 2.362 / 1.510 / 1.082; oclk 1.102 / 0.692 / 0.457; mclk 1.253 / 0.808 / 0.551; rclk 1.392 / 0.896 / 0.616 ns | `scripts/clock_report.py` |
+| reset release spread, slow / fast | within 2.0 ns | PCLK datapath **2.300** / 0.871 (1.395 typical); configuration 0.184 / 0.070; MCLK 0.206 / 0.081; OCLK 0.190 / 0.082; RCLK 0.127 / 0.044 ns | `scripts/reset_report.py` |
+| recovery at slow, removal at fast | met | +3.103 ns, +0.202 ns worst | `scripts/reset_report.py` |
 | reset release after a clock returns | at most 300 cycles | 263 cycles on every PCLK and MCLK return | `scripts/run_restart.py`, RTL and routed netlist |
 | loss of PCLK or MCLK detected | within 64 OCLK cycles | 30 to 35 OCLK cycles | `scripts/run_restart.py`, RTL and routed netlist |
 | restart simulation | no lost, duplicated or corrupt word | 12 stops each of PCLK, MCLK, RCLK, 5,317 drive and 1,004 state words, 0 errors (seed 1) | `scripts/run_restart.py`, RTL and routed netlist |
-| static IR drop | at most 2 % per rail | 0.305 % (3.66 mV) | sign-off ir |
-| power, `workload` run, typical | not a target | 87.0 mW | sign-off power |
-| utilization of the notched core, placed | 53 % | 51.5 % (synthesized cells; 58.3 % routed with every cell, not a target) | `scripts/check_floorplan.py` |
-| cells | about 31,000 in the requirements; sign-off's ceiling 62,000 | 40,769 logic cells, 6,971 flops, 56,450 placed | sign-off size |
+| static IR drop | at most 2 % per rail | 0.260 % (3.11 mV) | sign-off ir |
+| power, `workload` run, typical | not a target | 86.7 mW | sign-off power |
+| utilization of the notched core, placed | 53 % | 51.5 % (synthesized cells; 58.4 % routed with every cell, not a target) | `scripts/check_floorplan.py` |
+| cells | about 31,000 in the requirements; sign-off's ceiling 62,000 | 40,776 logic cells, 6,971 flops, 56,556 placed | sign-off size |
 | die | about 1.6:1 with the southeast notch | 2,350.08 x 1,468.8 um, 3,451,797.5 um2 bounding box | sign-off placement |
 | DRC, LVS, antennas | clean | pass (drc 3 of 3, lvs 10 of 10, antenna 1 of 1) | sign-off |
 | scan shift through every chain | no error | 8 chains (617, 79, 4 x 1,210, 1,211, 99), 0 errors | `scripts/run_scan_shift.py` |
 | no control output unknown after reset | none | none | `scripts/run_reset_x.py` |
-| placement draw | not a target | another draw of f942b27: setup -0.111 ns, hold +0.007 ns, no electrical item | runs/repeatability.rst |
+| placement draw | not a target | another draw of 3f7493d: setup +0.472 ns, hold +0.039 ns, no electrical item; PCLK datapath release spread 2.165 ns at slow | runs/repeatability.rst |
 
 ## What is closed and what is open
 
-Closed in release 1.2 (runs/closure.rst, section Release 1.2): every slew, load
-and fanout item. Global route now repairs slew and load with a margin of 35 %,
-taken from the correlation of the nets that came near a limit, and repairs every
-limit once more after the routes of the repaired cells. Every clock net drives
-at most 8 pins. The PCLK tree is 11 to 19 stages deep from the port, the other
-trees 4 or 5.
+Closed in release 1.3 (runs/closure.rst, section Release 1.3):
 
-Open (in `signoff/pending`): setup at slow on one writeback assembly endpoint
-(-0.265 ns), which global route read at +0.2 ns, and shift hold at fast on one
-read FIFO endpoint (-0.010 ns). Both were left to the ECO round, which ended its
-incremental route congested, fell back to routing every net again and came out
-worse, so the flow rejected it and the filled database stands. Two attempts at
-the round's routing are recorded (eco-5, eco-6); a third, different attempt was
-not made, so these items stand as open, not as exhausted.
+- Setup at slow. The writeback assembly path of release 1.2 ran through a load
+  multiplexer placed across a strip from its flop. The writeback's entry
+  register now holds the 2:1 codes and each assembly word loads on a registered
+  enable, and the path reads +4.2 ns in extraction. The design's worst setup is
+  +0.440 ns.
+- Hold in both modes. Global route repairs hold in `func` and, in a session of
+  its own, in `shift` at every corner, with a margin of 0.15 ns taken from the
+  correlation of hold paths. The filled database met hold with no ECO round.
+- The ECO round routes only the nets it changed, with its incremental routes
+  read against the kept wiring, and counts the nets whose wiring changed. It
+  closed both release 1.2 endpoints on a rebuild of that database (run eco-7).
+- The hand-off views' `shift` budgets agree with sign-off at every corner.
+
+Open (in `signoff/pending`): the PCLK datapath's reset release spread at slow,
+2.300 ns against 2.0 ns. Slew repair at global route put `buf_1` cells into the
+release tree of solver iteration 1, one of them driving 163 fF at 1.0 ns of
+slew. Commit 0b19ff0 sizes every buffer of the release trees for its load before
+the last hold repair; it came after the release commit and is not in the
+release (CANDIDATE_NOTE).
+
+Noticed and not changed: sign-off reads a `-reference_pin` port budget from the
+reference register's arrival on the side of the data path, so an output's
+minimum budget counts from the early arrival. Counted from the mean arrival that
+the budgets are defined against, `scan_out[1]` missed hold by 0.039 ns at fast
+on a rebuild of release 1.2 where sign-off passed it (runs/views.rst, views-4).
+No sign-off item fails on it, so it has no row in `signoff/pending`. Runs of one
+commit repeat exactly on one machine, and not across machines
+(runs/closure.rst, Rebuilds of release 1.2).
 
 ## RTL freeze
 
@@ -119,6 +135,25 @@ Documents: the slice specification (`doc/specification.rst`), the interface
 specification (`doc/interface.rst`), the design review
 (`doc/design_review.rst`), verification (`doc/verification.rst`) and the
 integration notes (`doc/integration.rst`). Runs are recorded in `runs/`.
+
+## Release 1.3
+
+Release 1.3 is commit 3f7493d; the repository has no tag for it. Its database is
+that of the release 1.3 run, `make signoff` in a clean checkout of 3f7493d, and
+the commits after it change documents, records, `signoff/pending`,
+`runs/signoff.csv`, and the flow in commit 0b19ff0 (release tree buffers) and
+in comments. In the same checkout `signoff run signoff/odp_slice.toml --record`
+wrote `runs/signoff.csv`, and `signoff run signoff/odp_slice.toml --release`,
+with the `signoff/pending` row of the release spread, then ended in:
+
+    RELEASE_LINE
+
+`make views` built the hand-off views there, and both read-backs passed
+(runs/views.rst, views-5). What the release carries is the routed GDS with
+timing met in both modes at every corner, every electrical limit, DRC, LVS,
+antennas, equivalence, gate-level simulation and IR drop passing, the netlist,
+the constraints, the views and the restart results (runs/restart.rst), with the
+PCLK datapath's reset release spread at slow (2.300 ns against 2.0 ns) open.
 
 ## Release 1.2
 
