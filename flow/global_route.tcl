@@ -78,8 +78,9 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 # The setup margin is the global route's optimism against extraction at its 75th percentile over the 100
 # worst endpoints of route-4 (0.18 ns, runs/rc_correlation.rst). The worst tenth, 0.51 to 0.92 ns, lay on
 # nets round strip ends and is left to the ECO, which times against extraction. The hold margin is the
-# largest hold optimism over the 100 worst endpoints of either mode at fast in r12a (0.141 ns, shift mode,
-# pixel input capture), since no later step repairs hold (Wire parasitics against extraction, hold).
+# largest hold optimism over the 100 worst endpoints of either mode at fast on a rebuild of release 1.2
+# (0.141 ns, a shift-mode pixel input), since no later step repairs hold (Wire parasitics against
+# extraction, hold).
 set hold_margin $::env(FLOW_HOLD_MARGIN)
 without_fences { repair_timing -setup -setup_margin 0.2 -repair_tns 100 }
 without_fences { repair_timing -hold -hold_margin $hold_margin }
