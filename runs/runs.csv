@@ -44,3 +44,4 @@ eco-7b,be72379 on r12a2's 12_fill (build folder build/flow_b),ECO round (passed)
 hold-1,62f0504 from r12a2's 9_shift_hold (FLOW_THREADS=4),filled database passed on without ECO; sign-off slack and electrical,-0.451,-0.565,0.038,0,0,,hold margin 0.15 in both modes at slow typ fast at global route; hold met everywhere (shift fast +0.038 pix_rgb[21]); slew load fanout 0; setup -0.451 on 2 writeback assembly endpoints (same cells as rebuild with longer wires); pending shift hold row now stale
 r13a,3f7493d (clean checkout),whole sign-off run (release 1.3 run),0.440,0,0.038,0,0,951361,SIGNOFF FAIL 29 passed: record only (release 1.2's record); slack 42/42 electrical 19/19; ECO round CLEAN (no round); own scripts pass except the reset report: PCLK datapath release spread 2.300 ns at slow (limit 2.0); views read-backs pass
 r13d,3f7493d with FLOW_DRAW=other (clean checkout),sign-off timing and electrical (other draw),0.472,0,0.039,0,0,,placement differs from 5_global_place on; ECO round CLEAN; timing and electrical 8 of 8 checks pass; reset report PCLK datapath spread 2.165 ns at slow (missed)
+c5,0b19ff0 on r13a's stages up to 10_route_shift_hold,sign-off timing and electrical; reset report,0.449,0,0.038,0,0,,22 of 850 release tree buffers resized; timing and electrical 8 of 8 checks pass; ECO round CLEAN; PCLK datapath release spread 1.459 / 0.913 / 0.600 ns (release run 2.300 at slow); recovery +4.045 removal +0.202; not a clean checkout

@@ -80,7 +80,10 @@ Open (in `signoff/pending`): the PCLK datapath's reset release spread at slow,
 release tree of solver iteration 1, one of them driving 163 fF at 1.0 ns of
 slew. Commit 0b19ff0 sizes every buffer of the release trees for its load before
 the last hold repair; it came after the release commit and is not in the
-release (CANDIDATE_NOTE).
+release. Build c5, the release run's stages with that change from the last global
+route session on, met the spread at 1.459 ns at slow with timing and every
+electrical limit still met (runs/closure.rst, Release 1.3 run); it is not a
+release run.
 
 Noticed and not changed: sign-off reads a `-reference_pin` port budget from the
 reference register's arrival on the side of the data path, so an output's
