@@ -135,6 +135,7 @@ holds every result and can be deleted.
 | `python3 scripts/run_restart.py [--netlist FILE]` | the restart simulation on the RTL or a netlist |
 | `python3 scripts/run_reset_x.py` | the four-state reset simulation |
 | `python3 scripts/run_scan_shift.py` | the scan shift simulation of the netlist |
+| `openroad -exit scripts/path_detail.tcl` | one setup path stage by stage, with places, routed lengths and layers (settings in the script's first lines) |
 
 Documents: the slice specification (`doc/specification.rst`), the interface
 specification (`doc/interface.rst`), the design review
