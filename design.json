@@ -21,8 +21,10 @@
     "rtl/odp_register_port.sv",
     "rtl/odp_reset_ctrl.sv",
     "rtl/odp_reset_sync.sv",
+    "rtl/odp_revision_bit.sv",
     "rtl/odp_solver.sv",
     "rtl/odp_solver_iteration.sv",
+    "rtl/odp_spare_cluster.sv",
     "rtl/odp_sram_256x64.sv",
     "rtl/odp_sync_2ff.sv",
     "rtl/odp_tables.sv",

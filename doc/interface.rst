@@ -307,7 +307,7 @@ Register map
      - rclk
      - read
      - 0x0D51
-     - identification
+     - [15:4] device, 0x0D5; [3:0] ``REVISION``
    * - 0x01
      - ``STATUS``
      - rclk
@@ -396,6 +396,10 @@ Register map
      - read, write (window)
      - 128
      - [7:0] front response fraction, entry ``addr - 0x60``
+
+``REVISION`` counts the layouts of the slice. Release 1.4 reads 1. Each bit
+comes from a tie cell, with a tie cell of the other rail beside it, so that a
+later revision made on metal alone can give any bit either value.
 
 Unused bits read 0 and ignore writes. Registers 0x10 to 0x7F keep their values
 through a PCLK loss and through ``rclk_rst_n``; only ``pclk_rst_n`` resets them.

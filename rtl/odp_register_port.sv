@@ -24,7 +24,8 @@ module odp_register_port (
   input  logic        link_err
 );
 
-  localparam logic [15:0] ID_VALUE      = 16'h0D51;
+  localparam logic [11:0] ID_DEVICE     = 12'h0D5;
+  localparam logic [3:0]  REVISION      = 4'h1;
   localparam logic [15:0] TIMEOUT_RESET = 16'd8192;
 
   logic        waiting;
@@ -43,6 +44,13 @@ module odp_register_port (
   logic        local_error;
   logic        local_write;
   logic [15:0] local_rdata;
+  logic [3:0]  revision;
+
+  // revision field, one tie pair a bit
+  odp_revision_bit #(.VALUE(REVISION[0])) u_revision_0 (.value(revision[0]));
+  odp_revision_bit #(.VALUE(REVISION[1])) u_revision_1 (.value(revision[1]));
+  odp_revision_bit #(.VALUE(REVISION[2])) u_revision_2 (.value(revision[2]));
+  odp_revision_bit #(.VALUE(REVISION[3])) u_revision_3 (.value(revision[3]));
 
   // decode
   assign request      = reg_req & ~reg_ack & ~waiting;
@@ -56,7 +64,7 @@ module odp_register_port (
 
   always_comb begin
     case (reg_addr[1:0])
-      2'd0:    local_rdata = ID_VALUE;
+      2'd0:    local_rdata = {ID_DEVICE, revision};
       2'd1:    local_rdata = status;
       2'd2:    local_rdata = {12'd0, irq_enable};
       default: local_rdata = timeout;

@@ -63,6 +63,9 @@ module odp_slice #(
   localparam int MONITORS    = 0;
   localparam int OUTPUT_PORT = 1;
 
+  // grid points of the floorplan, 180 um apart, that lie clear of the srams and the notch
+  localparam int SPARE_GRID_CLUSTERS = 39;
+
   logic                    pclk_muxed;
   logic                    oclk_muxed;
   logic                    mclk_muxed;
@@ -554,6 +557,23 @@ module odp_slice #(
     .cfg_err        (cfg_err),
     .cfg_rdata      (cfg_rdata)
   );
+
+  // Spare cells for changes on metal alone: larger clusters beside each domain's control logic and one
+  // on every grid point of the standard-cell area. The floorplan places them by these names.
+  odp_spare_cluster #(.CONTROL(1'b1)) u_spare_rclk_0 (.scan_mode(scan_mode));
+  odp_spare_cluster #(.CONTROL(1'b1)) u_spare_rclk_1 (.scan_mode(scan_mode));
+  odp_spare_cluster #(.CONTROL(1'b1)) u_spare_oclk (.scan_mode(scan_mode));
+  odp_spare_cluster #(.CONTROL(1'b1)) u_spare_pclk_reset (.scan_mode(scan_mode));
+  odp_spare_cluster #(.CONTROL(1'b1)) u_spare_mclk_reset (.scan_mode(scan_mode));
+  odp_spare_cluster #(.CONTROL(1'b1)) u_spare_fetch (.scan_mode(scan_mode));
+  odp_spare_cluster #(.CONTROL(1'b1)) u_spare_writeback (.scan_mode(scan_mode));
+  odp_spare_cluster #(.CONTROL(1'b1)) u_spare_config (.scan_mode(scan_mode));
+
+  for (genvar index = 0; index < SPARE_GRID_CLUSTERS; index++) begin : g_spare_grid
+    odp_spare_cluster u_cluster (
+      .scan_mode (scan_mode)
+    );
+  end
 
   // chains are stitched after synthesis
   assign scan_out = 8'd0;
