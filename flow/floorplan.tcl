@@ -28,6 +28,10 @@ make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_flow_options
 
+# spare cells and revision ties stay as the rtl has them
+source $::env(FLOW_SCRIPTS)/spares.tcl
+spare_keep
+
 # synthesis buffers go, repair rebuilds what the placement needs
 remove_buffers
 

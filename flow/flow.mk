@@ -84,7 +84,7 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.sig
 	  yosys -q -l $(FLOW_DIR)/logs/1_synth.log -c $(FLOW_SCRIPTS)/synth.tcl > /dev/null
 	@cat $(FLOW_DIR)/reports/synth_cells.txt
 
-$(FLOW_DIR)/2_floorplan.sig: $(FLOW_DIR)/1_synth.v $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_COMMON) flow_force
+$(FLOW_DIR)/2_floorplan.sig: $(FLOW_DIR)/1_synth.v $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/spares.tcl $(FLOW_COMMON) flow_force
 	$(call flow_signature,$(FLOW_OPENROAD_SETTINGS))
 
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.sig
@@ -92,7 +92,7 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.sig
 
 $(FLOW_DIR)/1_synth_wrappers.txt: $(FLOW_DIR)/1_synth.v ;
 
-$(FLOW_DIR)/3_scan_replace.sig: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/1_synth_wrappers.txt $(FLOW_SCRIPTS)/scan_replace.tcl $(FLOW_COMMON) flow_force
+$(FLOW_DIR)/3_scan_replace.sig: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/1_synth_wrappers.txt $(FLOW_SCRIPTS)/scan_replace.tcl $(FLOW_SCRIPTS)/spares.tcl $(FLOW_COMMON) flow_force
 	$(call flow_signature,$(FLOW_OPENROAD_SETTINGS))
 
 $(FLOW_DIR)/3_scan_replace.odb: $(FLOW_DIR)/3_scan_replace.sig
@@ -116,7 +116,7 @@ $(FLOW_DIR)/6_resize.sig: $(FLOW_DIR)/5_global_place.odb $(FLOW_SCRIPTS)/resize.
 $(FLOW_DIR)/6_resize.odb: $(FLOW_DIR)/6_resize.sig
 	$(call flow_openroad,resize.tcl,6_resize)
 
-$(FLOW_DIR)/7_detail_place.sig: $(FLOW_DIR)/6_resize.odb $(FLOW_SCRIPTS)/detail_place.tcl $(FLOW_COMMON) flow_force
+$(FLOW_DIR)/7_detail_place.sig: $(FLOW_DIR)/6_resize.odb $(FLOW_SCRIPTS)/detail_place.tcl $(FLOW_SCRIPTS)/spares.tcl $(FLOW_COMMON) flow_force
 	$(call flow_signature,$(FLOW_OPENROAD_SETTINGS))
 
 $(FLOW_DIR)/7_detail_place.odb: $(FLOW_DIR)/7_detail_place.sig

@@ -33,11 +33,19 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 
+# spare flops stay plain and off the chains, with their clocks tied
+source $::env(FLOW_SCRIPTS)/spares.tcl
+
 set replaced 0
 set kept 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![dict exists $twins $master]} {
+    continue
+  }
+  if {[spare_cluster_of [$inst getName]] ne ""} {
+    incr spares
     continue
   }
   if {[dict exists $crossing_flops [string map {\\ {}} [$inst getName]]]} {
@@ -68,7 +76,7 @@ set plain {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isSequential] && ![$master isBlock] && ![string match sg13g2_sdf* [$master getName]] && [$master getName] ne "sg13g2_slgcp_1"
-      && ![dict exists $crossing_flops [string map {\\ {}} [$inst getName]]]} {
+      && ![dict exists $crossing_flops [string map {\\ {}} [$inst getName]]] && [spare_cluster_of [$inst getName]] eq ""} {
     lappend plain [$inst getName]
   }
 }
@@ -79,6 +87,7 @@ if {[llength $plain]} {
 set handle [open $reports/scan_replace.txt w]
 puts $handle "scan flops $replaced"
 puts $handle "crossing flops $kept"
+puts $handle "spare flops $spares"
 close $handle
 
 save_stage 3_scan_replace

@@ -46,6 +46,9 @@ if {![dict size $wrapper_module]} {
 }
 setattr -unset init
 setattr -set keep 1 t:RM_IHPSG13_*
+
+# kit cells that the rtl places by hand: clock gates, spare cells and revision ties, whose outputs may be open
+setattr -set keep 1 t:sg13g2_*
 hierarchy -check -top $top
 
 synth -flatten -top $top -booth -run :fine

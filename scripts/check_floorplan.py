@@ -267,6 +267,15 @@ else:
           f"{utilization:.1f}%")
     check(placed <= arguments.max_utilization, "utilization", f"{placed:.1f}% (at most {arguments.max_utilization:g}%)")
 
+# Spare cells and revision ties are fixed where the floorplan put them, and count in the utilization above.
+SPARE = re.compile(r"^(u_spare_\w+|g_spare_grid\[\d+\]\.u_cluster|u_register_port\.u_revision_\d)\.")
+spares = [inst for inst in cells if SPARE.match(plain_name(inst))]
+check(spares, "spare cells and revision ties in the database", "none found")
+loose = [plain_name(inst) for inst in spares if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER")]
+check(not loose, "spare cells and revision ties fixed", f"{len(loose)} not fixed, first {loose[:3]}")
+spare_area = sum(microns(inst.getMaster().getWidth()) * microns(inst.getMaster().getHeight()) for inst in spares)
+print(f"      spare cells and revision ties {len(spares)}, {spare_area:.0f} um2, {100 * spare_area / core_area:.2f}% of the notched core")
+
 # pins
 
 
@@ -344,8 +353,10 @@ registers = {plain_name(inst): inst for inst in instances if inst.getMaster().is
              and "lgcp" not in inst.getMaster().getName()}
 absent = [flop for flop in wrapper_of if flop not in registers]
 check(not absent, "flops of the crossing wrappers in the database", f"{len(absent)} of {len(wrapper_of)} missing, first {absent[:3]}")
-plain = [name for name, inst in registers.items() if inst.getName() not in flops and name not in wrapper_of]
-check(not plain, "every flop outside the crossing wrappers is a scan flop", f"{len(plain)} plain, first {plain[:3]}")
+plain = [name for name, inst in registers.items() if inst.getName() not in flops and name not in wrapper_of and not SPARE.match(name)]
+check(not plain, "every flop outside the crossing wrappers and the spares is a scan flop", f"{len(plain)} plain, first {plain[:3]}")
+scanned_spares = [name for name, inst in registers.items() if inst.getName() in flops and SPARE.match(name)]
+check(not scanned_spares, "spare flops stay off the chains", f"{len(scanned_spares)}, first {scanned_spares[:3]}")
 domain = {name: clock_root(inst.findITerm("CLK")) for name, inst in flops.items()}
 untraced = [name for name, root in domain.items() if root not in CLOCK_PORTS - {"scan_clk"}]
 check(not untraced, "every scan flop on a functional clock", f"{len(untraced)}, first {untraced[:3]}")
