@@ -295,8 +295,35 @@ proc adopt_cells {} {
 # that it puts beside an sram pin in mid-channel is then a stranger to the fence, whose ends lie beyond the
 # legalizer's reach (DPL-0036). Repairs run with the fences lifted; the fences come back with their cells
 # and adopt the new ones.
+# The release trees stay as flow/reset_tree.tcl built them, as the clock trees stay as built: repair may
+# neither buffer their nets nor resize or remove their buffers, because slew repair once put buf_1 cells
+# into a tree and that domain's release arrivals spread past the specification's limit. Antenna repair must
+# still reach their nets, since odb refuses a diode on a dont_touch net (ODB-0373), so the trees are held
+# only around the other repairs.
+proc hold_release_trees {hold} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match reset_tree_* [$inst getName]]} {
+      continue
+    }
+    $inst setDoNotTouch $hold
+    foreach pin {A X} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        $net setDoNotTouch $hold
+      }
+    }
+    incr count
+  }
+  return $count
+}
+
 proc without_fences {body} {
   set block [ord::get_db_block]
+  set trees [expr {![string match repair_antennas* [string trim $body]]}]
+  if {$trees} {
+    hold_release_trees 1
+  }
   set saved {}
   foreach region [$block getRegions] {
     set group [lindex [$region getGroups] 0]
@@ -310,6 +337,9 @@ proc without_fences {body} {
     odb::dbRegion_destroy $region
   }
   uplevel 1 $body
+  if {$trees} {
+    hold_release_trees 0
+  }
 
   # Repair's own legalization may have moved a cell across a fence's edge, so membership follows the
   # cells' places now: whatever lies inside a fence joins it, a member moved out leaves it.

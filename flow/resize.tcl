@@ -20,8 +20,8 @@ without_fences { repair_design }
 estimate_parasitics -placement
 without_fences { repair_timing -setup -repair_tns 100 }
 
-# The trees meet the fanout and slew limits, so later repairs leave them alone. Their nets must not stay
-# dont_touch, because odb refuses the antenna diodes that global routing connects to them (ODB-0373).
+# Their nets must not stay dont_touch, because odb refuses the antenna diodes that global routing connects
+# to them (ODB-0373). Every later repair holds the trees for its own duration (without_fences).
 foreach net $reset_tree_nets {
   $net setDoNotTouch 0
 }

@@ -1,11 +1,9 @@
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/setup.tcl
 
-# Slew repair sizes the buffers that it puts on a release tree for the slew limit alone: on one build a
-# buf_1 drove 163 fF of a datapath release net at 1.0 ns of slew, and that domain's release arrivals then
-# spread over 2.3 ns at slow against the specification's 2.0 ns (runs/closure.rst, Release spread). Every
-# buffer between a stage flop and the asynchronous pins gets the smallest size that drives its load at
-# about 0.4 ns of slew, and none is made smaller.
+# The release trees were sized for placement estimates, and repair leaves them alone. On the global routes
+# every buffer between a stage flop and the asynchronous pins gets the smallest size that drives its load
+# at about 0.4 ns of slew, and none is made smaller, so that the tree's stages stay even.
 proc strengthen_release_buffers {} {
   set block [ord::get_db_block]
   set scene [sta::find_scene slow]

@@ -85,6 +85,62 @@ foreach controller {%(controllers)s} {
     }
   }
 }
+# each stage flop's tree at slow: cells passed, depth in cells, and the stage with the slowest output
+set scene [sta::find_scene slow]
+foreach controller {%(controllers)s} {
+  foreach flop [get_cells -quiet "$controller.stage_q*"] {
+    set name [get_full_name $flop]
+    set queue [list [list [get_nets -of_objects [get_pins $name/Q]] 0]]
+    set seen {}
+    set cells 0
+    set depth 0
+    set worst {"" 0.0 0.0}
+    while {[llength $queue]} {
+      lassign [lindex $queue 0] net level
+      set queue [lrange $queue 1 end]
+      if {[dict exists $seen [get_full_name $net]]} {
+        continue
+      }
+      dict set seen [get_full_name $net] 1
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        set master [get_property $cell ref_name]
+        if {[get_property $load lib_pin_name] in {RESET_B SET_B}} {
+          set depth [expr {max($depth, $level)}]
+          continue
+        }
+        if {![regexp {^sg13g2_(buf|inv|nand|nor|and|or|a21|o21)} $master]} {
+          continue
+        }
+        foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+          set next [get_nets -quiet -of_objects $output]
+          if {$next eq "" || [dict exists $seen [get_full_name $next]]} {
+            continue
+          }
+          set onward 0
+          foreach next_load [get_pins -quiet -of_objects $next -filter "direction == input"] {
+            if {[get_property $next_load lib_pin_name] in {RESET_B SET_B} ||
+                [regexp {^sg13g2_(buf|inv|nand|nor|and|or|a21|o21)} [get_property [get_cells -of_objects $next_load] ref_name]]} {
+              set onward 1
+            }
+          }
+          if {!$onward} {
+            continue
+          }
+          incr cells
+          set slew [get_property $output slew_max]
+          if {$slew > [lindex $worst 1]} {
+            set worst [list "[get_full_name $cell] $master" $slew [expr {[$next capacitance $scene max] * 1e15}]]
+          }
+          lappend queue [list $next [expr {$level + 1}]]
+        }
+      }
+    }
+    lassign $worst stage slew load
+    puts "TREE $controller $name/Q $cells $depth [format %%.3f $slew] [format %%.1f $load] $stage"
+  }
+}
+
 foreach corner {slow fast} delay {max min} {
   set path [lindex [find_timing_paths -corner $corner -path_delay $delay -path_group asynchronous -sort_by_slack -group_path_count 1] 0]
   if {$path ne ""} {
@@ -167,9 +223,10 @@ def main():
     recovery = {}
     removal = {}
     worst = {}
+    trees = []
     for line in lines:
         words = line.split()
-        if not words or words[0] not in ("PARASITICS", "FLOPS", "ARRIVAL", "REMOVAL", "WORST"):
+        if not words or words[0] not in ("PARASITICS", "FLOPS", "ARRIVAL", "REMOVAL", "WORST", "TREE"):
             continue
         try:
             if words[0] == "PARASITICS":
@@ -186,6 +243,9 @@ def main():
                 controller, corner, pin, slack = words[1], words[2], words[3], float(words[4])
                 if asynchronous(pin):
                     removal.setdefault(controller, []).append((slack, pin))
+            elif words[0] == "TREE":
+                controller, start, cells, depth, slew, load, stage, master = words[1:9]
+                trees.append((controller, region(controller, start), int(cells), int(depth), float(slew), float(load), stage, master))
             else:
                 worst[(words[1], words[2])] = (float(words[4]), words[3])
         except (IndexError, ValueError):
@@ -226,6 +286,14 @@ def main():
                         f"{max(times):>9.3f} {spread:>6.3f} {worst_recovery[0]:>9.3f} {worst_removal[0]:>8.3f}  "
                         f"{'pass' if good else 'FAIL'}")
 
+    if not trees:
+        fail("the session gave no release tree")
+    tree_rows = []
+    for reset, (controller, clock) in RESETS.items():
+        for entry in sorted(entry for entry in trees if entry[0] == controller):
+            _, name, cells, depth, slew, load, stage, master = entry
+            tree_rows.append(f"{reset:<19} {name:<19} {cells:>5} {depth:>5} {slew:>6.3f} {load:>7.1f}  {stage} ({master})")
+
     design = []
     for (corner, delay), check in (("slow", "max"), "recovery"), (("fast", "min"), "removal"):
         if (corner, delay) not in worst:
@@ -243,6 +311,11 @@ def main():
         f"{'reset':<19} {'region':<19} {'clock':<5} {'corner':<8} {'stages':>6} {'pins':>5} {'earliest':>9} {'latest':>9} {'spread':>6} "
         f"{'recovery':>9} {'removal':>8}",
         *rows,
+        "",
+        "release trees at the slow corner: cells from the stage flop to the asynchronous pins, depth in cells, and the",
+        "stage with the slowest output (slew in ns, load in fF)",
+        f"{'reset':<19} {'region':<19} {'cells':>5} {'depth':>5} {'slew':>6} {'load':>7}  stage",
+        *tree_rows,
         "",
         *design,
         "",
