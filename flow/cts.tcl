@@ -169,8 +169,9 @@ foreach port {oclk mclk rclk} {
   lappend tree_nets [[[[port_mux $port] findITerm X] getNet] getName]
 }
 
-# Liberty's fanout limit of 8 binds the tree too, at the leaves and along the root.
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+# Liberty's fanout limit of 8 binds the tree too, at the leaves and along the root. Leaves take at most 7
+# sinks, so that every leaf keeps a slot for a flop that a change on metal alone joins to it.
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 7 -sink_clustering_max_diameter 60 \
   -distance_between_buffers $::env(FLOW_CTS_BUFFER_DISTANCE) -apply_ndr none -repair_clock_nets \
   -clk_nets [join $tree_nets]
 
