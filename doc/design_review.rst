@@ -201,3 +201,57 @@ tb/odp_slice_tb.sv.
      - bench runs, with ``line_cycles`` 960 and ``latency_excess_cycles`` 30,
        coverage and mutants, and the restart simulation on the RTL (1,004 state
        words, 0 errors). Setup waits for the next routed run.
+
+Spare-cell base and metal-only changes
+--------------------------------------
+
+A review of the base for changes made on metal alone (spare cells, revision
+ties and an ECO round that rewires only its own nets) and of the first such
+change read the requirements, the plan, the interface specification and the
+integration notes. Its findings on the base are R21 to R23. In the review's own
+numbering (Design review of the slice plan, section Review of the spare-cell
+base and the metal-only change) they are R14, R16 and R18.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R21
+     - A flow file that grows by one procedure, or a larger environment,
+       moves legalization from global placement on. A change made on such a
+       rebuild of the base passes its frozen check against that rebuild and
+       still describes other masks than the released ones.
+     - critical
+     - The base release records the digests of its final database, GDS and
+       netlist, and names the files that a rebuild of the base reads. A change
+       must stop unless its rebuilt base matches those digests, and its code
+       goes only in files that no session of the base reads.
+     - the release 1.4 record of digests (README, section Release 1.4, and
+       runs/repeatability.rst); the comparison itself belongs to the first
+       change's own run
+   * - R22
+     - A trial round that joins two spare cells with new nets in free tracks
+       shows nothing about rip-up. A real change reroutes RCLK leaf nets, the
+       RCLK reset tree, register-port nets, tie nets and revision bits in the
+       dense south band.
+     - serious
+     - The trial joins a spare flop to an RCLK clock leaf and to the RCLK
+       reset tree, moves a spare gate's input from its tie onto a register-port
+       net, and moves a revision bit to its other tie. No clock or reset net
+       outside the round may change.
+     - the trial round on the release 1.4 database with sign-off's frozen
+       check and its count of rewired nets (runs/closure.rst, section ECO
+       trial)
+   * - R23
+     - With one tie cell for each revision bit, revision 3 needs a second
+       tie-high, which no Metal1 or Metal2 change can reach from revision 1.
+     - moderate
+     - Each bit of ``REVISION`` has a tie-high and a tie-low beside it, and
+       the unused one's output stays open.
+     - ``scripts/spare_report.py`` (both ties of every bit side by side, one
+       of them read) and the trial's revision swap
