@@ -201,12 +201,13 @@ proc spare_place_cluster {insts x y} {
   }
 }
 
+# Cells in a channel fence serve the srams, not the unit's control, so they are left out.
 proc spare_centroid {pattern} {
   set x 0.0
   set y 0.0
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp $pattern [$inst getName]] && [spare_cluster_of [$inst getName]] eq "" && [$inst isPlaced]} {
+    if {[regexp $pattern [$inst getName]] && [spare_cluster_of [$inst getName]] eq "" && [$inst isPlaced] && [$inst getGroup] eq "NULL"} {
       lassign [$inst getLocation] cell_x cell_y
       set x [expr {$x + $cell_x}]
       set y [expr {$y + $cell_y}]

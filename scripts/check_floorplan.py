@@ -270,7 +270,7 @@ else:
 # Spare cells and revision ties are fixed where the floorplan put them, and count in the utilization above.
 SPARE = re.compile(r"^(u_spare_\w+|g_spare_grid\[\d+\]\.u_cluster|u_register_port\.u_revision_\d)\.")
 spares = [inst for inst in cells if SPARE.match(plain_name(inst))]
-check(spares, "spare cells and revision ties in the database", "none found")
+check(spares, "spare cells and revision ties in the database", f"{len(spares)}")
 loose = [plain_name(inst) for inst in spares if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER")]
 check(not loose, "spare cells and revision ties fixed", f"{len(loose)} not fixed, first {loose[:3]}")
 spare_area = sum(microns(inst.getMaster().getWidth()) * microns(inst.getMaster().getHeight()) for inst in spares)
