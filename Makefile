@@ -66,5 +66,6 @@ signoff: final
 	$(PYTHON) scripts/check_floorplan.py --routed $(FLOW_DIR)/final.odb || status=1; \
 	$(PYTHON) scripts/clock_report.py $(FLOW_DIR)/final.odb || status=1; \
 	$(PYTHON) scripts/reset_report.py $(FLOW_DIR)/final.odb || status=1; \
+	openroad -python -no_init -no_splash -exit scripts/spare_report.py $(FLOW_DIR)/final.odb || status=1; \
 	$(PYTHON) scripts/run_scan_shift.py $(FLOW_DIR)/final.odb || status=1; \
 	exit $$status
