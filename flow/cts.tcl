@@ -663,9 +663,21 @@ estimate_parasitics -placement
 
 # Case analysis holds the test inputs constant, which hides their nets from repair. Their fanout is
 # repaired with it lifted, as the shift mode needs the enable's tree anyway.
+# The spare clusters' scan_mode taps are dont_touch, and this repair must move them onto the new
+# buffers of scan_mode (RSZ-3006 otherwise), so they are kept again only after it.
+set scan_taps {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match *.u_scan_mode [$inst getName]]} {
+    $inst setDoNotTouch 0
+    lappend scan_taps $inst
+  }
+}
 unset_case_analysis [get_ports {scan_mode scan_en}]
 without_fences { repair_design }
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
+foreach inst $scan_taps {
+  $inst setDoNotTouch 1
+}
 
 estimate_parasitics -placement
 without_fences { repair_timing -setup -setup_margin 0.1 -repair_tns 100 }
