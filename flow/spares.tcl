@@ -10,6 +10,7 @@ set spare_row_width 24.0
 set spare_sites {
   u_spare_rclk_0      {^u_register_port\.}
   u_spare_rclk_1      {^u_register_port\.}
+  u_spare_rclk_2      {^u_register_port\.}
   u_spare_oclk        {^u_(pclk|mclk)_monitor\.|^u_oclk_reset\.}
   u_spare_pclk_reset  {^u_pclk_reset\.(?!stage_q)}
   u_spare_mclk_reset  {^u_mclk_reset\.(?!stage_q)}
@@ -247,15 +248,16 @@ proc spare_place {} {
     dict set places $cluster [list grid {*}$point]
   }
 
-  # control clusters beside their logic; a second cluster of one site goes on the far side of the first
+  # control clusters beside their logic; more clusters of one site go 30 um to either side of the first
   set taken {}
   dict for {cluster pattern} $spare_sites {
     if {![dict exists $cells $cluster]} {
       error "no spare cluster $cluster"
     }
     lassign [spare_centroid $pattern] x y
-    set offset [expr {[dict exists $taken $pattern] ? 30.0 : 0.0}]
-    dict set taken $pattern 1
+    dict incr taken $pattern
+    set count [dict get $taken $pattern]
+    set offset [expr {($count / 2) * 30.0 * ($count % 2 ? -1 : 1)}]
     lassign [spare_nearest [expr {$x + $offset}] $y $keepouts] x y
     spare_place_cluster [dict get $cells $cluster] $x $y
     dict set places $cluster [list control $x $y]

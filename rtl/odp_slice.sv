@@ -562,6 +562,7 @@ module odp_slice #(
   // on every grid point of the standard-cell area. The floorplan places them by these names.
   odp_spare_cluster #(.CONTROL(1'b1)) u_spare_rclk_0 (.scan_mode(scan_mode));
   odp_spare_cluster #(.CONTROL(1'b1)) u_spare_rclk_1 (.scan_mode(scan_mode));
+  odp_spare_cluster #(.CONTROL(1'b1)) u_spare_rclk_2 (.scan_mode(scan_mode));
   odp_spare_cluster #(.CONTROL(1'b1)) u_spare_oclk (.scan_mode(scan_mode));
   odp_spare_cluster #(.CONTROL(1'b1)) u_spare_pclk_reset (.scan_mode(scan_mode));
   odp_spare_cluster #(.CONTROL(1'b1)) u_spare_mclk_reset (.scan_mode(scan_mode));

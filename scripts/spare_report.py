@@ -18,6 +18,7 @@ REVISION = re.compile(r"^u_register_port\.u_revision_(\d)\.u_(high|low)$")
 NEEDS = {
     "u_spare_rclk_0": ["rclk"],
     "u_spare_rclk_1": ["rclk"],
+    "u_spare_rclk_2": ["rclk"],
     "u_spare_oclk": ["oclk"],
     "u_spare_pclk_reset": ["pclk"],
     "u_spare_mclk_reset": ["mclk"],
