@@ -3,12 +3,12 @@ source $::env(FLOW_SCRIPTS)/spares.tcl
 
 open_stage 6_resize
 
-# spare clusters on their grid points and beside the logic they serve, then fixed where legalized
-set spare_places [spare_place]
-
 # The global placer leaves a few cells under the channels' soft blockages. Their legal place lies at a
 # channel mouth, beyond the legalizer's default reach.
 adopt_cells
+
+# spare clusters on their grid points and beside the logic they serve, then fixed where legalized
+set spare_places [spare_place]
 detailed_placement -max_displacement {1000 400}
 optimize_mirroring
 check_placement -verbose -report_file_name $reports/check_placement.txt
