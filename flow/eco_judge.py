@@ -7,7 +7,8 @@ import re
 import sys
 
 SLACK = re.compile(r"^(?P<mode>func|shift) (?P<corner>\w+) setup (?P<setup>\S+) hold (?P<hold>\S+)$")
-COUNTS = re.compile(r"^(?P<mode>func|shift) slew (?P<slew>\d+) capacitance (?P<load>\d+)$")
+COUNTS = re.compile(r"^(?P<mode>func|shift) (?P<corner>\w+) slew (?P<slew>\d+) capacitance (?P<load>\d+)$")
+CORNERS = ("slow", "typ", "fast")
 
 
 def read_figures(path):
@@ -17,22 +18,26 @@ def read_figures(path):
             line = line.strip()
             if not line:
                 continue
-            slack = SLACK.match(line)
-            counts = COUNTS.match(line)
-            if slack:
-                for check in ("setup", "hold"):
-                    value = slack.group(check)
-                    # a check with no path has nothing to miss
-                    figures[(slack.group("mode"), slack.group("corner"), check)] = 0.0 if value == "none" else min(float(value), 0.0)
-            elif counts:
-                figures[(counts.group("mode"), "all", "slew")] = int(counts.group("slew"))
-                figures[(counts.group("mode"), "all", "load")] = int(counts.group("load"))
-            else:
+            found = SLACK.match(line) or COUNTS.match(line)
+            if not found:
                 sys.exit(f"{path}: unparsed line: {line}")
+            if found.re is SLACK:
+                # a check with no path has nothing to miss
+                values = {check: 0.0 if found.group(check) == "none" else min(float(found.group(check)), 0.0) for check in ("setup", "hold")}
+            else:
+                values = {"slew": int(found.group("slew")), "load": int(found.group("load"))}
+            for check, value in values.items():
+                key = (found.group("mode"), found.group("corner"), check)
+                # a session that ran twice into one report would hide the other's figure
+                if key in figures:
+                    sys.exit(f"{path}: {' '.join(key)} given twice")
+                figures[key] = value
+    # every mode and corner comes from a session of its own, and a missing one fails
     for mode in ("func", "shift"):
-        for check in ("slew", "load"):
-            if (mode, "all", check) not in figures:
-                sys.exit(f"{path}: no {mode} {check} figure")
+        for corner in CORNERS:
+            for check in ("setup", "hold", "slew", "load"):
+                if (mode, corner, check) not in figures:
+                    sys.exit(f"{path}: no {mode} {corner} {check} figure")
     return figures
 
 

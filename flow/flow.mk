@@ -189,13 +189,25 @@ define flow_eco
 	$(MAKE) --no-print-directory -f flow/flow.mk FLOW_DIR=$(FLOW_DIR) flow_eco_round FLOW_ECO_IN=$(1) FLOW_ECO_OUT=$(2)
 endef
 
+# Sign-off times each mode and corner in a session of its own, and so does the round's report. $(1) is the
+# database, $(2) the report's name.
+define flow_eco_report
+	@rm -f $(FLOW_DIR)/reports/$(2).txt $(FLOW_DIR)/reports/$(2)_ports.txt
+	$(call flow_openroad,eco_report.tcl,$(2)_func_slow,FLOW_REPORT_MODE=func FLOW_REPORT_CORNER=slow FLOW_REPORT_DB=$(1) FLOW_REPORT_FILE=$(2).txt)
+	$(call flow_openroad,eco_report.tcl,$(2)_func_typ,FLOW_REPORT_MODE=func FLOW_REPORT_CORNER=typ FLOW_REPORT_DB=$(1) FLOW_REPORT_FILE=$(2).txt)
+	$(call flow_openroad,eco_report.tcl,$(2)_func_fast,FLOW_REPORT_MODE=func FLOW_REPORT_CORNER=fast FLOW_REPORT_DB=$(1) FLOW_REPORT_FILE=$(2).txt)
+	$(call flow_openroad,eco_report.tcl,$(2)_shift_slow,FLOW_REPORT_MODE=shift FLOW_REPORT_CORNER=slow FLOW_REPORT_DB=$(1) FLOW_REPORT_FILE=$(2).txt)
+	$(call flow_openroad,eco_report.tcl,$(2)_shift_typ,FLOW_REPORT_MODE=shift FLOW_REPORT_CORNER=typ FLOW_REPORT_DB=$(1) FLOW_REPORT_FILE=$(2).txt)
+	$(call flow_openroad,eco_report.tcl,$(2)_shift_fast,FLOW_REPORT_MODE=shift FLOW_REPORT_CORNER=fast FLOW_REPORT_DB=$(1) FLOW_REPORT_FILE=$(2).txt)
+endef
+
 .PHONY: flow_eco_round flow_eco_sessions flow_eco_repair flow_eco_reject
 flow_eco_round:
 	$(call flow_openroad,extract.tcl,$(FLOW_ECO_OUT)_extract_before,FLOW_EXTRACT_DB=$(FLOW_DIR)/$(FLOW_ECO_IN).odb FLOW_EXTRACT_SPEF=$(FLOW_DIR)/$(FLOW_ECO_IN).spef)
-	@rm -f $(FLOW_DIR)/reports/$(FLOW_ECO_OUT)_before.txt $(FLOW_DIR)/reports/$(FLOW_ECO_OUT)_after.txt
-	$(call flow_openroad,eco_report.tcl,$(FLOW_ECO_OUT)_before_func,FLOW_REPORT_MODE=func FLOW_REPORT_DB=$(FLOW_ECO_IN) FLOW_REPORT_FILE=$(FLOW_ECO_OUT)_before.txt)
-	$(call flow_openroad,eco_report.tcl,$(FLOW_ECO_OUT)_before_shift,FLOW_REPORT_MODE=shift FLOW_REPORT_DB=$(FLOW_ECO_IN) FLOW_REPORT_FILE=$(FLOW_ECO_OUT)_before.txt)
-	@$(PYTHON) $(FLOW_SCRIPTS)/eco_judge.py $(FLOW_DIR)/reports/$(FLOW_ECO_OUT)_before.txt | tee $(FLOW_DIR)/reports/$(FLOW_ECO_OUT)_needed.txt
+	@rm -f $(FLOW_DIR)/reports/$(FLOW_ECO_OUT)_after.txt $(FLOW_DIR)/reports/$(FLOW_ECO_OUT)_after_ports.txt
+	$(call flow_eco_report,$(FLOW_ECO_IN),$(FLOW_ECO_OUT)_before)
+	@$(PYTHON) $(FLOW_SCRIPTS)/eco_judge.py $(FLOW_DIR)/reports/$(FLOW_ECO_OUT)_before.txt > $(FLOW_DIR)/reports/$(FLOW_ECO_OUT)_needed.txt
+	@cat $(FLOW_DIR)/reports/$(FLOW_ECO_OUT)_needed.txt
 	@if grep -q "^ECO round CLEAN" $(FLOW_DIR)/reports/$(FLOW_ECO_OUT)_needed.txt; then \
 	  echo "$(FLOW_ECO_OUT): nothing to repair, $(FLOW_ECO_IN) goes on in its place"; \
 	  $(MAKE) --no-print-directory -f flow/flow.mk FLOW_DIR=$(FLOW_DIR) flow_eco_reject && touch $(FLOW_DIR)/$(FLOW_ECO_OUT).clean; \
@@ -218,8 +230,7 @@ flow_eco_repair:
 	  exit $$?; \
 	fi
 	$(call flow_openroad,extract.tcl,$(FLOW_ECO_OUT)_extract_after,FLOW_EXTRACT_DB=$(FLOW_DIR)/$(FLOW_ECO_OUT).odb FLOW_EXTRACT_SPEF=$(FLOW_DIR)/$(FLOW_ECO_OUT).spef)
-	$(call flow_openroad,eco_report.tcl,$(FLOW_ECO_OUT)_after_func,FLOW_REPORT_MODE=func FLOW_REPORT_DB=$(FLOW_ECO_OUT) FLOW_REPORT_FILE=$(FLOW_ECO_OUT)_after.txt)
-	$(call flow_openroad,eco_report.tcl,$(FLOW_ECO_OUT)_after_shift,FLOW_REPORT_MODE=shift FLOW_REPORT_DB=$(FLOW_ECO_OUT) FLOW_REPORT_FILE=$(FLOW_ECO_OUT)_after.txt)
+	$(call flow_eco_report,$(FLOW_ECO_OUT),$(FLOW_ECO_OUT)_after)
 	@cat $(FLOW_DIR)/reports/$(FLOW_ECO_OUT).txt
 	@$(PYTHON) $(FLOW_SCRIPTS)/eco_judge.py $(FLOW_DIR)/reports/$(FLOW_ECO_OUT)_before.txt $(FLOW_DIR)/reports/$(FLOW_ECO_OUT)_after.txt \
 	  > $(FLOW_DIR)/reports/$(FLOW_ECO_OUT)_judge.txt; status=$$?; cat $(FLOW_DIR)/reports/$(FLOW_ECO_OUT)_judge.txt; \

@@ -64,6 +64,17 @@ proc open_stage {odb} {
   read_sdc $::env(FLOW_SDC)
 }
 
+# Each port budget counts from the register nearest the mean clock arrival when the SDC is read. Sign-off
+# reads the SDC once the parasitics are in, propagates the clocks and then reads the parasitics again, so
+# a session that repairs or judges port paths makes its parasitics first and passes the script that makes
+# them again. Read before the parasitics, the budgets of the release 1.3 database were up to 0.107 ns
+# apart from sign-off's.
+proc read_constraints {sdc parasitics} {
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  uplevel #0 $parasitics
+}
+
 proc save_stage {name} {
   global flow_dir
   write_db $flow_dir/$name.odb
