@@ -8,10 +8,13 @@ set eco_in $::env(FLOW_ECO_IN)
 set eco_out $::env(FLOW_ECO_OUT)
 read_db $flow_dir/${eco_out}_shift.odb
 set_flow_options
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+read_clocks $::env(FLOW_SDC)
 
-time_changed_nets $flow_dir/$eco_in $flow_dir/${eco_out}_snapshot.txt
+set changed [time_changed_nets $flow_dir/$eco_in $flow_dir/${eco_out}_snapshot.txt]
+read_constraints $::env(FLOW_SDC) {
+  estimate_parasitics -global_routing
+  read_extracted_parasitics $flow_dir/$eco_in $changed
+}
 
 # Hold is repaired last. Its delay cells are weak drivers, so where they leave a slew or load miss, that is
 # repaired and hold again after it.

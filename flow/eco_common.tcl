@@ -16,7 +16,7 @@ proc set_kept_route_adjustments {} {
 
 # Parasitics for a session that follows another of the same round: nets changed since the round's snapshot
 # lose their wires, which no longer reach every pin, and are timed by the global routes that the earlier
-# session saved. Every other net keeps its extracted network.
+# session saved. Every other net keeps its extracted network. Returns the changed nets.
 proc time_changed_nets {extraction snapshot} {
   lassign [changed_nets $snapshot] nets -
   foreach net $nets {
@@ -28,6 +28,7 @@ proc time_changed_nets {extraction snapshot} {
   global_route -start_incremental
   estimate_parasitics -global_routing
   read_extracted_parasitics $extraction $nets
+  return $nets
 }
 
 # A net's wiring as the checksum of its wire's opcodes and data. Comparing them before and after a round

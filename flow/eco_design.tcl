@@ -12,8 +12,7 @@ set eco_in $::env(FLOW_ECO_IN)
 set eco_out $::env(FLOW_ECO_OUT)
 read_db $flow_dir/$eco_in.odb
 set_flow_options
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+read_clocks $::env(FLOW_SDC)
 
 remove_fillers
 write_placement_snapshot $flow_dir/${eco_out}_snapshot.txt
@@ -25,6 +24,10 @@ set_kept_route_adjustments
 global_route -start_incremental
 estimate_parasitics -global_routing
 read_extracted_parasitics $flow_dir/$eco_in {}
+read_constraints $::env(FLOW_SDC) {
+  estimate_parasitics -global_routing
+  read_extracted_parasitics $flow_dir/$eco_in {}
+}
 
 # The margins stand for the difference between a repaired net's global-route estimate and its extraction
 # after routing (runs/closure.rst, electrical misses).

@@ -8,10 +8,13 @@ set eco_in $::env(FLOW_ECO_IN)
 set eco_out $::env(FLOW_ECO_OUT)
 read_db $flow_dir/${eco_out}_design.odb
 set_flow_options
-read_sdc $::env(FLOW_SHIFT_SDC)
-set_propagated_clock [all_clocks]
+read_clocks $::env(FLOW_SHIFT_SDC)
 
-time_changed_nets $flow_dir/$eco_in $flow_dir/${eco_out}_snapshot.txt
+set changed [time_changed_nets $flow_dir/$eco_in $flow_dir/${eco_out}_snapshot.txt]
+read_constraints $::env(FLOW_SHIFT_SDC) {
+  estimate_parasitics -global_routing
+  read_extracted_parasitics $flow_dir/$eco_in $changed
+}
 
 without_fences { repair_timing -hold -hold_margin 0.04 }
 

@@ -5,7 +5,7 @@ source $::env(FLOW_SCRIPTS)/setup.tcl
 read_libraries {slow typ fast}
 read_db $flow_dir/9_shift_hold.odb
 set_flow_options
-read_sdc $::env(FLOW_SDC)
+read_clocks $::env(FLOW_SDC)
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 
@@ -67,8 +67,8 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/congest
 # repaired again against the routes, and moved cells are routed again. The slew and load margins are the
 # global route's optimism against extraction on the nets that came near their limits (runs/closure.rst,
 # electrical misses).
-set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+read_constraints $::env(FLOW_SDC) {estimate_parasitics -global_routing}
 without_fences { repair_design -slew_margin 35 -cap_margin 35 }
 global_route -start_incremental
 adopt_cells

@@ -75,6 +75,17 @@ proc read_constraints {sdc parasitics} {
   uplevel #0 $parasitics
 }
 
+# The global router takes the clock nets from the timer, and its routes change when the clocks are missing
+# or ideal. A session that routes before its parasitics are made reads the SDC first for the propagated
+# clocks alone, with the port budgets counted from the clock edge until read_constraints reads it again.
+proc read_clocks {sdc} {
+  set built $::clock_tree_built
+  set ::clock_tree_built 0
+  read_sdc $sdc
+  set ::clock_tree_built $built
+  set_propagated_clock [all_clocks]
+}
+
 proc save_stage {name} {
   global flow_dir
   write_db $flow_dir/$name.odb

@@ -7,9 +7,8 @@ source $::env(FLOW_SCRIPTS)/setup.tcl
 read_libraries
 read_db $flow_dir/8_cts.odb
 set_flow_options
-read_sdc $::env(FLOW_SHIFT_SDC)
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_constraints $::env(FLOW_SHIFT_SDC) {estimate_parasitics -placement}
 
 without_fences { repair_timing -hold -hold_margin 0.05 }
 
