@@ -182,6 +182,20 @@ def main():
                      + f"  {'yes' if scan else 'NO':<9}  {nearest[2] + ' ' + format(math.dist(nearest[0], (x, y)), '.0f') + ' um' if nearest else '-'}")
     check(not scan_missing, "scan_mode reaches every cluster through its own buffer", ", ".join(scan_missing[:4]))
 
+    # for each control cluster, the nearest leaves and reset nets of every domain within reach
+    lines += ["", "control clusters: nearest clock leaves (free slots) and reset tree nets (free slots) within reach, by domain"]
+    for cluster in sorted(name for name in clusters if name in NEEDS):
+        points = [center(inst) for inst in clusters[cluster]]
+        x = sum(point[0] for point in points) / len(points)
+        y = sum(point[1] for point in points) / len(points)
+        for domain in sorted(CLOCK_PORTS):
+            near_leaves = sorted((math.dist(entry[0], (x, y)), entry[2], entry[1]) for entry in leaves[domain] if math.dist(entry[0], (x, y)) <= arguments.reach)
+            near_resets = sorted((math.dist(entry[0], (x, y)), entry[2], entry[1]) for entry in resets[domain] if math.dist(entry[0], (x, y)) <= arguments.reach)
+            if not near_leaves and not near_resets:
+                continue
+            lines.append(f"  {cluster} {domain}: clock " + (", ".join(f"{name} ({slots}, {distance:.0f} um)" for distance, name, slots in near_leaves[:3]) or "none")
+                         + "; reset " + (", ".join(f"{name} ({slots}, {distance:.0f} um)" for distance, name, slots in near_resets[:3]) or "none"))
+
     # revision ties: both rails beside each bit, one of them open
     lines += ["", "revision bit  value  high tie (x, y)  low tie (x, y)  distance um"]
     for bit in range(4):
