@@ -1,5 +1,5 @@
 Port budgets in the flow's sessions
------------------------------------
+===================================
 
 Every port budget in ``constraints/odp_slice_func.sdc`` and
 ``constraints/odp_slice_shift.sdc`` counts from the clock arrival at one
