@@ -336,9 +336,25 @@ proc without_fences {body} {
     odb::dbGroup_destroy $group
     odb::dbRegion_destroy $region
   }
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] && [$inst getPlacementStatus] eq "FIRM"} {
+      lappend fixed [list $inst [$inst getLocation]]
+    }
+  }
   uplevel 1 $body
   if {$trees} {
     hold_release_trees 0
+  }
+
+  # Antenna repair legalizes its diodes and has left a fixed spare cell marked as placed in its old place.
+  # Fixed cells must stay fixed, since a change on metal alone relies on them.
+  foreach entry $fixed {
+    lassign $entry inst location
+    if {[$inst getLocation] ne $location} {
+      error "[$inst getName] moved from $location to [$inst getLocation]"
+    }
+    $inst setPlacementStatus FIRM
   }
 
   # Repair's own legalization may have moved a cell across a fence's edge, so membership follows the
