@@ -68,3 +68,20 @@ signoff: final
 	$(PYTHON) scripts/reset_report.py $(FLOW_DIR)/final.odb || status=1; \
 	$(PYTHON) scripts/run_scan_shift.py $(FLOW_DIR)/final.odb || status=1; \
 	exit $$status
+
+# A metal-only change on a scratch copy of a routed, filled database, routed as an ECO round routes, then
+# sign-off's frozen check of the result against that database. ECO_TRIAL_EDITS=standin makes edits of the
+# same kinds on a database without spare cells.
+ECO_TRIAL_DB ?= $(FLOW_DIR)/12_fill.odb
+ECO_TRIAL_DIR ?= build/eco_trial
+ECO_TRIAL_EDITS ?= spare
+
+.PHONY: eco_trial
+eco_trial:
+	rm -rf $(ECO_TRIAL_DIR) && mkdir -p $(ECO_TRIAL_DIR)/logs
+	cp $(ECO_TRIAL_DB) $(ECO_TRIAL_DIR)/start.odb
+	$(FLOW_OPENROAD) $(FLOW_ENV) FLOW_DIR=$(ECO_TRIAL_DIR) FLOW_THREADS=$(FLOW_THREADS) ECO_TRIAL_DB=$(ECO_TRIAL_DB) \
+	  ECO_TRIAL_EDITS=$(ECO_TRIAL_EDITS) setarch $(shell uname -m) -R openroad -no_init -no_splash -exit -threads 1 \
+	  scripts/eco_trial.tcl > $(ECO_TRIAL_DIR)/logs/eco_trial.log 2>&1 || { tail -20 $(ECO_TRIAL_DIR)/logs/eco_trial.log; exit 1; }
+	@cat $(ECO_TRIAL_DIR)/reports/eco_trial.txt
+	signoff run $(ECO_TRIAL_DIR)/eco_trial.toml --only frozen --out build/signoff/$(notdir $(ECO_TRIAL_DIR))

@@ -75,3 +75,62 @@ proc rewired_nets {file} {
   }
   return [concat $rewired [dict keys $sums]]
 }
+
+# Every net whose pins changed since the snapshot loses its wires and is routed again, and every other net
+# keeps its wiring. An incremental route that ends congested stops the round: routing every net again
+# changes every net, and such a round was always worse (runs/closure.rst, ECO round).
+proc route_changed_nets {snapshot wires stage handle} {
+  global reports
+  lassign [changed_nets $snapshot] nets moved
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts $handle "nets routed again [llength $nets]"
+
+  foreach inst $moved {
+    $inst setLocation {*}[$inst getLocation]
+  }
+  global_route -end_incremental -congestion_report_file $reports/congestion_$stage.rpt
+
+  set_thread_count $::env(FLOW_THREADS)
+  detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
+  set rounds 0
+  while {[check_antennas] && $rounds < 3} {
+    without_fences { repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30 }
+    detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
+    incr rounds
+  }
+  check_antennas -report_file $reports/antenna_$stage.txt
+
+  set drc [open $reports/${stage}_drc.rpt]
+  puts $handle "router violations [regexp -all -line {^violation type} [read $drc]]"
+  close $drc
+
+  # nets whose wiring changed, against the nets that the round routed again and those of its antenna diodes
+  lassign [changed_nets $snapshot] nets -
+  set meant {}
+  foreach net $nets {
+    dict set meant [$net getName] 1
+  }
+  set outside {}
+  set removed 0
+  set block [ord::get_db_block]
+  set rewired [rewired_nets $wires]
+  foreach name $rewired {
+    if {[$block findNet $name] eq "NULL"} {
+      incr removed
+    } elseif {![dict exists $meant $name]} {
+      lappend outside $name
+    }
+  }
+  puts $handle "nets meant to change [dict size $meant] and removed $removed"
+  puts $handle "nets with changed wiring [llength $rewired], outside the round [llength $outside]"
+  set list [open $reports/${stage}_wires.txt w]
+  foreach name $rewired {
+    puts $list "$name [expr {[dict exists $meant $name] ? "routed again" : [$block findNet $name] eq "NULL" ? "removed" : "outside the round"}]"
+  }
+  close $list
+}
