@@ -84,14 +84,27 @@ proc expect_tie {iterm} {
   }
 }
 
+# Spare cells and ties are dont_touch, which odb enforces on every edit, so the mark is lifted for the edit
+# and put back after it.
 proc move_pin {iterm net} {
   global named notes
+  set inst [$iterm getInst]
   set old [$iterm getNet]
+  set marked {}
+  foreach object [list $inst $old $net] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend marked $object
+    }
+  }
   if {$old ne "NULL"} {
     dict set named [$old getName] 1
     $iterm disconnect
   }
   $iterm connect $net
+  foreach object $marked {
+    $object setDoNotTouch 1
+  }
   dict set named [$net getName] 1
   lappend notes "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]: [expr {$old eq "NULL" ? "open" : [$old getName]}] -> [$net getName]"
 }
@@ -263,7 +276,11 @@ proc spare_edits {} {
   if {$open ne "NULL"} {
     move_pin $high $open
   } else {
+    set inst [$high getInst]
+    $inst setDoNotTouch 0
+    dict set named [$bit getName] 1
     $high disconnect
+    $inst setDoNotTouch 1
   }
 }
 
@@ -338,7 +355,7 @@ proc wire_items {net} {
   if {$wire eq "NULL"} {
     return $items
   }
-  set decoder [odb::dbWireDecoder]
+  set decoder $::wire_decoder
   $decoder begin $wire
   set layer ""
   set last {}

@@ -130,6 +130,7 @@ holds every result and can be deleted.
 | `make check_floorplan` | the floorplan and scan targets on the placed database |
 | `make final` | clock trees, routing, fill, up to two ECO rounds and the GDS into `build/flow` |
 | `make signoff` | every stage from a clean checkout, the whole sign-off run and the project's own checks |
+| `make eco_trial ECO_TRIAL_DB=FILE` | a metal-only change on spare cells in a copy of a routed, filled database, routed as an ECO round routes, and sign-off's frozen check of it (`ECO_TRIAL_EDITS=standin` for a database without spare cells) |
 | `make views` | the hand-off views (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC per mode) into `build/views`, read back against the sign-off run in `build/signoff/full` |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `python3 scripts/run_restart.py [--netlist FILE]` | the restart simulation on the RTL or a netlist |
