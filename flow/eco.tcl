@@ -28,7 +28,12 @@ adopt_cells
 detailed_placement
 check_placement -verbose -report_file_name $reports/check_placement_$eco_out.txt
 
-route_changed_nets $flow_dir/${eco_out}_snapshot.txt $flow_dir/${eco_out}_wires.txt $eco_out $handle
+# a round that stops on its routes says why in its report
+if {[catch {route_changed_nets $flow_dir/${eco_out}_snapshot.txt $flow_dir/${eco_out}_wires.txt $eco_out $handle} message]} {
+  puts $handle $message
+  close $handle
+  error $message
+}
 close $handle
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -202,8 +202,8 @@ flow_eco_round:
 	  exit $$?; fi; \
 	$(MAKE) --no-print-directory -f flow/flow.mk FLOW_DIR=$(FLOW_DIR) flow_eco_repair
 
-# A round whose sessions stop, such as on an incremental route that ends congested, is rejected like a
-# worse one, and its report says where it stopped.
+# A round whose sessions stop, such as on an incremental route that ends congested or on a clock or reset
+# net in the way of its routes, is rejected like a worse one, and its report says where it stopped.
 flow_eco_sessions:
 	$(call flow_openroad,eco_design.tcl,$(FLOW_ECO_OUT)_design,FLOW_ECO_IN=$(FLOW_ECO_IN) FLOW_ECO_OUT=$(FLOW_ECO_OUT))
 	$(call flow_openroad,eco_shift.tcl,$(FLOW_ECO_OUT)_shift,FLOW_ECO_IN=$(FLOW_ECO_IN) FLOW_ECO_OUT=$(FLOW_ECO_OUT))
@@ -211,7 +211,7 @@ flow_eco_sessions:
 
 flow_eco_repair:
 	@if ! $(MAKE) --no-print-directory -f flow/flow.mk FLOW_DIR=$(FLOW_DIR) flow_eco_sessions; then \
-	  echo "ECO round FAIL: stopped before it was routed, see logs/$(FLOW_ECO_OUT)*.log" | tee $(FLOW_DIR)/reports/$(FLOW_ECO_OUT)_judge.txt; \
+	  echo "ECO round FAIL: stopped, see reports/$(FLOW_ECO_OUT).txt and logs/$(FLOW_ECO_OUT)*.log" | tee $(FLOW_DIR)/reports/$(FLOW_ECO_OUT)_judge.txt; \
 	  echo "$(FLOW_ECO_OUT): round rejected, $(FLOW_ECO_IN) goes on in its place"; \
 	  rm -f $(FLOW_DIR)/$(FLOW_ECO_OUT).odb; \
 	  $(MAKE) --no-print-directory -f flow/flow.mk FLOW_DIR=$(FLOW_DIR) flow_eco_reject && touch $(FLOW_DIR)/$(FLOW_ECO_OUT).rejected; \

@@ -408,7 +408,11 @@ puts $handle "edits $edits on [file normalize $::env(ECO_TRIAL_DB)]"
 foreach note $notes {
   puts $handle "  $note"
 }
-route_changed_nets $flow_dir/eco_trial_snapshot.txt $flow_dir/eco_trial_wires.txt eco_trial $handle
+if {[catch {route_changed_nets $flow_dir/eco_trial_snapshot.txt $flow_dir/eco_trial_wires.txt eco_trial $handle} message]} {
+  puts $handle $message
+  close $handle
+  error $message
+}
 
 set layers {}
 foreach name [dict keys $named] {
