@@ -1898,9 +1898,14 @@ module odp_slice_tb;
     t0 = $realtime;
     k = int'($ceil(160.0 / pclk_period)) + 2;
     t_release = t0 + k * pclk_period + pclk_period * ($urandom_range(400, 50) / 1000.0);
-    check_on = 1'b1;
+    // Checks start as the resets are asserted. Until then the slice runs from its random start
+    // state, which may still send words out.
     fork
       reset_at(ALL_RESETS, t_release - 160.0, t_release);
+      begin
+        #(t_release - 160.0 - $realtime);
+        check_on = 1'b1;
+      end
     join_none
     idle_pixels(1);
     ready_mode = 0;
