@@ -559,13 +559,14 @@ leaves it set and the release that follows is reported once.
 
 Revision 2 is built on metal alone from the spare cells of release 1.4. The
 request side uses the control clusters beside the reset controllers
-(``u_spare_pclk_reset``, ``u_spare_mclk_reset``), two flops and about ten gates
-each. The RCLK side uses the two register port clusters (``u_spare_rclk_0`` for
-PCLK, ``u_spare_rclk_1`` for MCLK), six flops and about twenty gates each,
-which is every flop of both clusters. Spare flops have only an asynchronous
-reset, so the capture flop is a ``sg13g2_dfrbp_1`` with its reset pin on the
-set net, its D pin tied high and its inverted output taken, as synthesis builds
-the other capture flops. The acknowledge flops have their reset pin tied high.
+(``u_spare_pclk_reset``, ``u_spare_mclk_reset``), two flops and about eight
+gates each. The RCLK side uses the two register port clusters
+(``u_spare_rclk_0`` for PCLK, ``u_spare_rclk_1`` for MCLK), six flops and about
+ten gates each, which is every flop of both clusters. Spare flops have only an
+asynchronous reset, so the capture flop is a ``sg13g2_dfrbp_1`` with its reset
+pin on the set net, its D pin tied high and its inverted output taken, in place
+of the inverters that synthesis puts around the other capture flops. The
+acknowledge flops have their reset pin tied high.
 
 Crossings
 ~~~~~~~~~
