@@ -23,6 +23,7 @@ bench: design-json check-model
 
 include flow/flow.mk
 include flow/views.mk
+include eco/eco.mk
 
 # the hand-off views of the final database, read back against the sign-off run of that database
 views: views_read_back

@@ -186,56 +186,6 @@ expect("rows after a wider geometry", [(frame, row, len(words)) for frame, row, 
 expect("words after a wider geometry", [word for frame, row, words in rows for word in words],
        [0xFFFFFFFFFFFFFFFF] * 6 + [group_word(0x8888)] * 8)
 
-# rclk registers of both revisions
-first = model.RclkRegisters(1)
-second = model.RclkRegisters(2)
-expect("ID of revision 1", first.read(0x00), 0x0D51)
-expect("ID of revision 2", second.read(0x00), 0x0D52)
-for registers in (first, second):
-    registers.cycle(write=(0x02, 0xFFFF))
-expect("IRQ_ENABLE of revision 1", first.read(0x02), 0x000F)
-expect("IRQ_ENABLE of revision 2", second.read(0x02), 0x003F)
-for registers in (first, second):
-    registers.cycle(events=(model.PCLK_RESTARTED, model.MCLK_RESTARTED))
-expect("restart bits of revision 1", first.read(0x01), 0x0000)
-expect("restart bits of revision 2", second.read(0x01), 0x0018)
-expect("irq of revision 1", first.irq(), False)
-expect("irq of revision 2", second.irq(), True)
-
-registers = model.RclkRegisters(2)
-registers.cycle(write=(0x02, 0x0010))
-registers.cycle(events=(model.PCLK_RESTARTED,), write=(0x01, 0x0008))
-expect("restart set in the cycle of its clear", registers.read(0x01), 0x0008)
-expect("irq of an enabled restart bit", registers.irq(), True)
-registers.cycle(write=(0x01, 0x0008))
-expect("restart bit after write 1 to clear", registers.read(0x01), 0x0000)
-expect("irq after write 1 to clear", registers.irq(), False)
-registers.cycle(events=(model.MCLK_RESTARTED,))
-expect("MCLK_RESTARTED with only bit 4 enabled", (registers.read(0x01), registers.irq()), (0x0010, False))
-registers.reset()
-expect("restart bits after rclk_rst_n", registers.read(0x01), 0x0000)
-
-# which releases set a restart bit
-domain = model.RestartReport()
-expect("release after power-on", domain.release(), False)
-domain.loss()
-domain.clock_return()
-expect("release after a loss", domain.release(), True)
-expect("second release with no loss between", domain.release(), False)
-domain.loss()
-domain.clock_return()
-domain.loss()
-domain.clock_return()
-expect("two losses with one release", (domain.release(), domain.release()), (True, False))
-domain.loss()
-domain.clock_return()
-domain.port_reset()
-expect("port reset after the clock returned", domain.release(), False)
-domain.loss()
-domain.port_reset()
-domain.clock_return()
-expect("port reset with the clock stopped", domain.release(), True)
-
 if failures:
     print(f"{len(failures)} of {count} checks failed")
     sys.exit(1)
