@@ -136,6 +136,23 @@ holds every result and can be deleted.
 | `python3 scripts/run_reset_x.py` | the four-state reset simulation |
 | `python3 scripts/run_scan_shift.py` | the scan shift simulation of the netlist |
 | `openroad -exit scripts/path_detail.tcl` | one setup path stage by stage, with places, routed lengths and layers (settings in the script's first lines) |
+| `make eco-source` | copies the base files into `build/eco/source`, applies `eco/restart_status.patch` there and writes the sign-off configuration that points at the copy; `ECO_RTL=base` keeps the base RTL |
+| `make eco-bench`, `make eco-function` | the bench runs, or the bench with coverage and mutants, on the copy (`ECO_OUT` names the folder under `build/signoff`) |
+| `make eco-restart SEED=N` | the restart simulation on the copy |
+| `make eco-patch` | writes the patch again from the copy after edits there |
+
+## Revision 2: restart status
+
+The next release changes release 1.4 on metal alone: `STATUS` gains
+`PCLK_RESTARTED` and `MCLK_RESTARTED`, `IRQ_ENABLE` their enables, and
+`REVISION` reads 2. Release 1.4's RTL, bench, model, scripts and documents stay
+as they are in this tree. The change to them, specification first, is kept as
+`eco/restart_status.patch`, which `make eco-source` applies to a copy in
+`build/eco/source`. Sign-off reads `design.json` from the configuration, so
+`eco/eco_config.py` writes `build/eco/odp_slice.toml`, a copy of
+`signoff/odp_slice.toml` whose `design` is a `design.json` that names the
+copy's sources. The runs on the copy and on release 1.4's RTL are recorded in
+`runs/restart_status.rst`.
 
 Documents: the slice specification (`doc/specification.rst`), the interface
 specification (`doc/interface.rst`), the design review
