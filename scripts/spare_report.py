@@ -100,6 +100,68 @@ def port_behind(iterm):
     return None
 
 
+def pin_boxes(iterm):
+    """The pin's Metal1 shapes, placed."""
+    transform = iterm.getInst().getTransform()
+    boxes = []
+    for mpin in iterm.getMTerm().getMPins():
+        for shape in mpin.getGeometry():
+            corners = [odb.Point(shape.xMin(), shape.yMin()), odb.Point(shape.xMax(), shape.yMax())]
+            for corner in corners:
+                transform.apply(corner)
+            boxes.append((min(corners[0].x(), corners[1].x()), min(corners[0].y(), corners[1].y()),
+                          max(corners[0].x(), corners[1].x()), max(corners[0].y(), corners[1].y())))
+    return boxes
+
+
+def net_class(net):
+    if CLUSTER.match(net.getName().replace("\\", "")):
+        return "spare"
+    if net.getSigType() == "CLOCK":
+        return "clock"
+    for iterm in net.getITerms():
+        if iterm.isInputSignal() and iterm.getMTerm().getName() == "CLK" and iterm.getInst().getMaster().isSequential():
+            return "clock"
+        if iterm.isInputSignal() and iterm.getMTerm().getName() in ("RESET_B", "SET_B"):
+            return "reset"
+    return "signal"
+
+
+def covered_pins(block, pins):
+    """Other nets' Metal1 and Metal2 wires over each pin: a change on Metal1 or Metal2 alone reaches
+    such a pin only by moving that wire."""
+    tile = 10000
+    buckets = defaultdict(list)
+    for key, (iterm, boxes) in pins.items():
+        for box in boxes:
+            for tx in range(box[0] // tile, box[2] // tile + 1):
+                for ty in range(box[1] // tile, box[3] // tile + 1):
+                    buckets[(tx, ty)].append((key, box, iterm.getNet()))
+    found = defaultdict(set)
+    path = odb.dbWirePath()
+    part = odb.dbWirePathShape()
+    for net in block.getNets():
+        wire = net.getWire()
+        if wire is None:
+            continue
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        while paths.getNextPath(path):
+            while paths.getNextShape(part):
+                shape = part.shape
+                if shape.isVia() or shape.getTechLayer().getName() not in ("Metal1", "Metal2"):
+                    continue
+                box = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+                for tx in range(box[0] // tile, box[2] // tile + 1):
+                    for ty in range(box[1] // tile, box[3] // tile + 1):
+                        for key, pin_box, own in buckets.get((tx, ty), ()):
+                            if own is not None and own.getId() == net.getId():
+                                continue
+                            if box[0] < pin_box[2] and pin_box[0] < box[2] and box[1] < pin_box[3] and pin_box[1] < box[3]:
+                                found[key].add((net.getName().replace("\\", ""), net_class(net), shape.getTechLayer().getName()))
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("odb", nargs="?", default="build/flow/final.odb")
@@ -210,6 +272,38 @@ def main():
         check(distance <= 10.0, f"revision bit {bit} ties side by side", f"{distance:.1f} um")
         value = {"high": 1, "low": 0}.get(used[0], "?") if len(used) == 1 else "?"
         lines.append(f"{bit:>12}  {value:>5}  ({high[0]:.1f}, {high[1]:.1f})  ({low[0]:.1f}, {low[1]:.1f})  {distance:.1f}")
+
+    # pins that a change on Metal1 or Metal2 alone must reach: every pin of a spare cell, and the open
+    # output of each revision bit's unused tie
+    pins = {}
+    for cluster, insts in clusters.items():
+        for inst in insts:
+            for iterm in inst.getITerms():
+                if iterm.getSigType() in ("POWER", "GROUND"):
+                    continue
+                pins[f"{name_of(inst)}/{iterm.getMTerm().getName()}"] = (iterm, pin_boxes(iterm))
+    for bit, pair in revision.items():
+        for side, inst in pair.items():
+            for iterm in inst.getITerms():
+                if iterm.isOutputSignal() and not (iterm.getNet() is not None and loads(iterm.getNet())):
+                    pins[f"{name_of(inst)}/{iterm.getMTerm().getName()}"] = (iterm, pin_boxes(iterm))
+    covered = covered_pins(block, pins)
+    worst = {}
+    for key, entries in covered.items():
+        kinds = {kind for _, kind, _ in entries}
+        worst[key] = next(kind for kind in ("clock", "reset", "signal", "spare") if kind in kinds)
+    by_class = Counter(worst.values())
+    lines += ["", f"pins of spare cells and open revision ties: {len(pins)}; under a Metal1 or Metal2 wire of another net: "
+              f"{len(covered)}, of which {by_class['clock']} under a clock net, {by_class['reset']} under a reset net, "
+              f"{by_class['signal']} under a signal net and {by_class['spare']} under a spare cluster's own tie net"]
+    for key in sorted(covered):
+        lines.append(f"  {key}: " + ", ".join(f"{name} ({kind}, {layer})" for name, kind, layer in sorted(covered[key])))
+    # A revision bit must reach its other tie on Metal1 or Metal2 without moving a clock or reset net.
+    for bit, pair in sorted(revision.items()):
+        keys = [key for key in pins if key.startswith(f"u_register_port.u_revision_{bit}.")]
+        held = [key for key in keys if worst.get(key) in ("clock", "reset")]
+        check(keys and not held, f"revision bit {bit}: the open tie's pin is clear of clock and reset wires",
+              ", ".join(f"{key} under {sorted(covered[key])}" for key in held))
 
     types = Counter(inst.getMaster().getName() for insts in clusters.values() for inst in insts)
     lines += ["", "spare cells by type: " + ", ".join(f"{name} {count}" for name, count in sorted(types.items())),
