@@ -18,6 +18,7 @@ TOP = "odp_scan_shift_tb"
 DATABASE = REPOSITORY / "build" / "flow" / "7_detail_place.odb"
 CHAIN_COUNT = 8
 MAX_CYCLES = 65536
+SPARE = re.compile(r"^(u_spare_\w+|g_spare_grid\[\d+\]\.u_cluster)\.")
 
 output_dir = BUILD
 
@@ -140,15 +141,21 @@ def write_reset_watch(text, path):
     nets = []
     tied_low = 0
     pins = 0
-    for match in re.finditer(r"\.(?:RESET_B|SET_B)\(\s*([^()]*?)\s*\)", text):
-        pins += 1
-        name = match.group(1)
-        if re.fullmatch(r"1'b1", name):
-            continue
-        if re.fullmatch(r"1'b0", name) or name == "":
-            tied_low += 1
-            continue
-        nets.append(name)
+    spare = 0
+    for instance in re.finditer(r"^\s*sg13g2_\w+\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*?)\);", text, re.MULTILINE | re.DOTALL):
+        for match in re.finditer(r"\.(?:RESET_B|SET_B)\(\s*([^()]*?)\s*\)", instance.group(2)):
+            pins += 1
+            # spare flops sit in reset through their ties, off the chains, until a change on metal uses them
+            if SPARE.match(instance.group(1).lstrip("\\")):
+                spare += 1
+                continue
+            name = match.group(1)
+            if re.fullmatch(r"1'b1", name):
+                continue
+            if re.fullmatch(r"1'b0", name) or name == "":
+                tied_low += 1
+                continue
+            nets.append(name)
     nets = sorted(set(nets))
     if not nets:
         fail("the netlist has no set or reset pins to watch")
@@ -186,7 +193,7 @@ def write_reset_watch(text, path):
         "endmodule",
     ]
     path.write_text("\n".join(lines) + "\n")
-    return nets, pins, tied_low
+    return nets, pins, tied_low, spare
 
 
 def read_capture(path, cycles):
@@ -277,7 +284,7 @@ def main():
     if missing:
         fail(f"no model for {' '.join(sorted(missing))}")
     watch = output_dir / "odp_scan_reset_watch.sv"
-    reset_nets, reset_pins, tied_low = write_reset_watch(text, watch)
+    reset_nets, reset_pins, tied_low, spare_pins = write_reset_watch(text, watch)
     if tied_low:
         problems.append(f"{tied_low} set or reset pins are tied low")
 
@@ -338,7 +345,8 @@ def main():
                             f"measured {measured if measured is not None else 'none'}")
         if errors or measured != length:
             passed = False
-    reset_line = f"set and reset pins {reset_pins} on {len(reset_nets)} nets, low during shift {reset_events}"
+    reset_line = (f"set and reset pins {reset_pins} on {len(reset_nets)} nets, low during shift {reset_events}; "
+                  f"{spare_pins} pins of spare flops held in reset by their ties, not watched")
     if first_low >= 0:
         reset_line += f", first {reset_nets[first_low]}"
     report_lines.append(reset_line)
