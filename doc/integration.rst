@@ -667,6 +667,225 @@ The register access figure includes the register port's RCLK synchronizer, and
 the spread of ``rd_ready`` is the wait for a frame start. A stop of OCLK alone
 was not simulated.
 
+Spare cells and revision
+------------------------
+
+A change made on metal alone cannot add, move or resize a cell. The slice
+therefore carries spare cells, placed and fixed in the base, and a revision
+field whose bits can be moved to either rail with Metal1 or Metal2 alone.
+
+Each spare cluster is one instance of ``odp_spare_cluster``. Its inputs are
+tied low through tie cells of its own, at most seven inputs on a tie, its
+outputs are open, and its flops are held in reset with their clocks tied low.
+A tie-high of its own is left open for a change that needs a constant one. Its
+``u_scan_mode`` buffer has its input on ``scan_mode`` and its output open, so a
+change can hold an asynchronous set or reset that it drives from logic inactive
+in scan shift, as the design's own are. The spare cells are kept from synthesis
+on (``keep`` in synthesis, ``dont_touch`` in every later stage), stay out of the
+scan chains, are fixed where the legalizer put them after placement, and pass
+equivalence, LVS and the electrical check as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - cells
+     - placed
+   * - ``g_spare_grid[0]`` to ``[38]``
+     - ``nand2``, ``and2``, ``nor2``, ``or2``, ``inv``, ``a21oi``, ``mux2``,
+       ``buf_1``, ``buf_4`` and one ``dfrbpq_1``; three ``tielo``, one
+       ``tiehi`` and the ``scan_mode`` buffer
+     - on every point of a 180 um grid over the standard-cell area that lies
+       at least 25 um clear of the SRAM pairs, their channels and the notch
+   * - ``u_spare_rclk_0`` to ``_2``, ``u_spare_oclk``,
+       ``u_spare_pclk_reset``, ``u_spare_mclk_reset``, ``u_spare_fetch``,
+       ``u_spare_writeback``, ``u_spare_config``
+     - the cells of a grid cluster, and ``nand2``, ``nor2``, two ``inv``,
+       ``o21ai``, ``a21oi``, ``mux2``, three ``dfrbpq_1`` and two
+       ``dfrbp_1`` (with ``Q_N``), with five more ``tielo``
+     - at the centroid of the cells that they serve outside the channel
+       fences: the register port (three clusters 30 um apart by the south
+       edge), the PCLK and MCLK monitors with the OCLK reset controller, the
+       PCLK and MCLK reset controllers, the fetch, the writeback and the
+       PCLK configuration registers
+
+Of the 51,295 placed standard cells outside the channel fences, 75 % lie
+within 100 um of a cluster's center and 87 % within 127 um (half the grid's
+diagonal). Most of the others are in the bands north of the two upper SRAM
+strips (y above 1,368 um), which hold the MCLK side of the stream FIFOs and are
+narrower than the grid's keep-out, so no grid point falls there. A change
+there must reach the nearest grid or MCLK cluster, up to about 880 um away
+(measured on the release 1.4 run r14a's database). The slice holds 873 spare cells in 48
+clusters: 492 gates and flops (1.2 % of the 41,159 logic cells), 144 buffers
+and 237 ties. Each control cluster has six flops, so the three register-port
+clusters hold 18 RCLK flops. The design's own crossings use only
+``dfrbpq_1``, and an asynchronous set is made with inverters round it, as
+synthesis maps the event captures. A ``dfrbp_1`` gives ``Q_N`` for that use
+without an inverter. With the spare cells and the revision ties, the
+synthesized cells and the SRAMs fill 51.9 % of the notched core at placement
+(53 % allowed); the spare cells alone take 0.40 %.
+
+``build/flow/reports/spare_cells.txt`` lists every spare cell with its
+cluster, its place and its type, and ``scripts/spare_report.py`` gives, for each
+cluster, the clock leaves and reset nets within 100 um that have a free slot
+under the fanout limit of 8 (``build/flow/reports/spare_reach.txt``). Every
+leaf of every clock tree takes at most seven sinks, so that each keeps a slot.
+The layout picture (``doc/images/placement.png``) marks the clusters.
+
+Joining a spare flop
+~~~~~~~~~~~~~~~~~~~~
+
+A change on metal alone takes a spare flop as follows. Its clock pin leaves its
+tie for the output net of a leaf buffer of the flop's domain with a free slot.
+Its reset pin leaves its tie for a reset net of that domain with a free slot
+(the domain's release tree, or the controller's own synchronized reset for a
+flop that must be reset from the source side). Its D input leaves its tie for
+the logic that drives it. A flop whose asynchronous set or reset is driven from
+logic must have that pin held inactive by ``scan_mode``, which the cluster's
+``u_scan_mode`` output gives. Only the changed nets are routed. The clock
+report must then be run again, since the new sink changes the leaf's load and
+the domain's skew.
+
+For each control cluster of the release 1.4 database, the nearest leaves and
+reset nets with free slots:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster (center, um)
+     - domain
+     - nearest clock leaf (free slots, distance)
+     - nearest reset net (free slots, distance)
+   * - ``u_spare_config`` (1135.4, 385.4)
+     - PCLK
+     - ``clkbuf_leaf_39_pclk_registers_tap`` (3, 29 um)
+     - ``reset_tree_net_641`` (1, 28 um)
+   * - ``u_spare_fetch`` (872.5, 1174.2)
+     - MCLK
+     - none
+     - ``net20210`` (7, 87 um)
+   * - ``u_spare_fetch`` (872.5, 1174.2)
+     - PCLK
+     - ``clkbuf_leaf_269_pclk_registers_tap`` (1, 29 um)
+     - ``reset_tree_net_275`` (1, 21 um)
+   * - ``u_spare_mclk_reset`` (996.1, 1181.0)
+     - MCLK
+     - ``clkbuf_leaf_95_mclk_muxed`` (4, 40 um)
+     - ``_00353_`` (7, 18 um)
+   * - ``u_spare_mclk_reset`` (996.1, 1181.0)
+     - PCLK
+     - ``clkbuf_leaf_259_pclk_registers_tap`` (1, 24 um)
+     - ``reset_tree_net_287`` (1, 27 um)
+   * - ``u_spare_oclk`` (914.5, 1021.3)
+     - MCLK
+     - ``clkbuf_leaf_97_mclk_muxed`` (3, 32 um)
+     - ``mclk_port_sync_rst_n`` (5, 23 um)
+   * - ``u_spare_oclk`` (914.5, 1021.3)
+     - OCLK
+     - ``clkbuf_4_6__f_oclk_muxed`` (1, 61 um)
+     - ``net14371`` (2, 16 um)
+   * - ``u_spare_oclk`` (914.5, 1021.3)
+     - PCLK
+     - ``clkbuf_leaf_225_pclk_registers_tap`` (5, 34 um)
+     - ``net19332`` (7, 22 um)
+   * - ``u_spare_oclk`` (914.5, 1021.3)
+     - RCLK
+     - none
+     - ``net18651`` (7, 17 um)
+   * - ``u_spare_pclk_reset`` (991.9, 1028.8)
+     - MCLK
+     - ``clkbuf_leaf_94_mclk_muxed`` (5, 63 um)
+     - ``net18648`` (7, 66 um)
+   * - ``u_spare_pclk_reset`` (991.9, 1028.8)
+     - OCLK
+     - ``clkbuf_4_7__f_oclk_muxed`` (1, 21 um)
+     - ``pclk_release_rst_n`` (4, 48 um)
+   * - ``u_spare_pclk_reset`` (991.9, 1028.8)
+     - PCLK
+     - ``clkbuf_leaf_235_pclk_registers_tap`` (1, 19 um)
+     - ``net14368`` (4, 26 um)
+   * - ``u_spare_pclk_reset`` (991.9, 1028.8)
+     - RCLK
+     - none
+     - ``net19336`` (7, 28 um)
+   * - ``u_spare_rclk_0`` (1142.7, 37.3)
+     - PCLK
+     - ``clkbuf_leaf_755_pclk_registers_tap`` (1, 39 um)
+     - none
+   * - ``u_spare_rclk_0`` (1142.7, 37.3)
+     - RCLK
+     - ``clkbuf_5_0__f_rclk_muxed`` (4, 29 um)
+     - ``reset_tree_net_834`` (2, 28 um)
+   * - ``u_spare_rclk_1`` (1186.2, 23.4)
+     - PCLK
+     - ``clkbuf_leaf_755_pclk_registers_tap`` (1, 33 um)
+     - none
+   * - ``u_spare_rclk_1`` (1186.2, 23.4)
+     - RCLK
+     - ``clkbuf_5_1__f_rclk_muxed`` (4, 11 um)
+     - ``reset_tree_net_834`` (2, 21 um)
+   * - ``u_spare_rclk_2`` (1109.4, 26.0)
+     - PCLK
+     - ``clkbuf_leaf_756_pclk_registers_tap`` (1, 33 um)
+     - none
+   * - ``u_spare_rclk_2`` (1109.4, 26.0)
+     - RCLK
+     - ``clkbuf_5_0__f_rclk_muxed`` (4, 22 um)
+     - ``reset_tree_net_833`` (1, 14 um)
+   * - ``u_spare_writeback`` (1518.6, 1067.4)
+     - PCLK
+     - ``clkbuf_leaf_390_pclk_registers_tap`` (3, 22 um)
+     - ``reset_tree_net_314`` (1, 30 um)
+
+Revision
+~~~~~~~~
+
+``ID`` [3:0] is ``REVISION`` (interface specification, Register map). Each of
+its bits is read from one of two tie cells that sit side by side beside the
+register port's read multiplexer, a tie-high (``u_revision_K.u_high``) and a
+tie-low (``u_revision_K.u_low``). The unused one's output is open. A later
+revision moves a bit by cutting its net from one tie and joining it to the
+other with Metal1 or Metal2 alone, so any later revision can give any bit
+either value. Release 1.4 reads revision 1 (``ID`` 0x0D51).
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - release 1.4 reads
+     - tie-high at (um)
+     - tie-low at (um)
+   * - 0
+     - 1 (tie-high)
+     - (1000.8, 13.2)
+     - (1002.7, 13.2)
+   * - 1
+     - 0 (tie-low)
+     - (1071.4, 13.2)
+     - (1073.3, 13.2)
+   * - 2
+     - 0 (tie-low)
+     - (1033.4, 24.6)
+     - (1033.4, 17.0)
+   * - 3
+     - 0 (tie-low)
+     - (1050.2, 13.2)
+     - (1052.2, 13.2)
+
+What a change on metal alone can and cannot do
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+It can rewire any net, use the spare gates and flops, join a spare flop to a
+clock leaf and a reset net with a free slot, and move a revision bit. It
+cannot add, move, resize or remove a cell, fill included, so it cannot add a
+buffer to a clock or release tree, resize a driver to meet a new load, or
+repair a timing miss other than with spares and wiring. Every margin of the
+base is the margin that such a change has: setup, hold, slew and load, and the
+reset release spread, whose trees no later change can resize. The ECO round
+that routes a change rewires only the nets it names (runs/closure.rst, ECO
+routing of named nets). A change must be made on exactly the release
+database, whose digests the README gives.
+
 Test
 ----
 

@@ -415,16 +415,19 @@ if {[catch {route_changed_nets $flow_dir/eco_trial_snapshot.txt $flow_dir/eco_tr
 }
 
 set layers {}
+set rewired {}
 foreach name [dict keys $named] {
   set old [dict get $before $name]
   set new [wire_items [$block findNet $name]]
   foreach item [concat $old $new] {
     if {($item in $old) != ($item in $new)} {
       dict set layers [lindex $item 0] 1
+      dict set rewired $name 1
     }
   }
 }
 puts $handle "nets named [dict size $named]: [lsort [dict keys $named]]"
+puts $handle "nets named and rewired [dict size $rewired]: [lsort [dict keys $rewired]]"
 puts $handle "layers changed: [lsort [dict keys $layers]]"
 close $handle
 
@@ -437,8 +440,10 @@ set handle [open signoff/odp_slice.toml]
 set text [read $handle]
 close $handle
 set text [regsub {\[files\].*?\n\n} $text "\[files\]\nsynth = \"[file dirname $::env(ECO_TRIAL_DB)]/1_synth.v\"\nodb = \"$flow_dir/eco_trial.odb\"\ndef = \"$flow_dir/eco_trial.def\"\ngds = \"$flow_dir/eco_trial.gds\"\n\n"]
+# A named net that kept its wiring, such as a tie's open net, is no change, and the check refuses an
+# exception that matches none.
 set names {}
-foreach name [lsort [dict keys $named]] {
+foreach name [lsort [dict keys $rewired]] {
   lappend names "\"[string map {\\ \\\\ \" \\\"} $name]\""
 }
 append text "
@@ -452,7 +457,7 @@ keep = \[\"base_layers\", \"placement\", \"pins\", \"pin_order\", \"outline\", \
 # edits name may change on them, so any other net that the router moved fails the check.
 layers = \[\"Metal1\", \"Via1\", \"Metal2\", \"Via2\", \"Metal3\", \"Via3\", \"Metal4\", \"Via4\", \"Metal5\", \"TopVia1\", \"TopMetal1\", \"TopVia2\", \"TopMetal2\"\]
 except = \[[join $names {, }]\]
-reason = \"the nets that the trial's edits name, which the round routes again\"
+reason = \"the nets that the trial's edits name and the round routes again\"
 "
 set handle [open $flow_dir/eco_trial.toml w]
 puts -nonewline $handle $text
