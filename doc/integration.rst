@@ -9,11 +9,13 @@ slice. The video receiver must therefore send each copy its own 960 columns.
 The 3 x 3 window replicates the edge column, and a visible seam at a quarter
 boundary is possible where the back target changes sharply across it.
 
-The slice is not signed off. The release 1.3 run, ``make signoff`` in a clean
-checkout of commit 3f7493d, ends in SIGNOFF FAIL on one figure that differs from
-the record, and the project's reset report fails on the spread of the PCLK
-datapath release at the slow corner (sections Resets and Status). Every figure
-below is from that run unless another run is named.
+Release 1.4 is signed off (section Status). Its database is that of the
+release 1.4 run r14b, ``make signoff`` in a clean checkout of commit 4c4a77a
+(README, section Release 1.4), and every figure below is from that run unless
+another run is named. The first release 1.4 run, r14a, built the same placement,
+clock trees and routes, and its database differs from r14b's only in the
+placement status of one fixed spare cell, so the figures that come from r14a's
+own scripts are those of the release database too.
 
 Outline and placement
 ---------------------
@@ -48,7 +50,7 @@ Coordinates are in um from the origin at the southwest corner.
      - 0
      - 1,468.8
 
-The bounding box is 3,451,797.5 um2 (``die_area_um2`` of the release 1.3 run)
+The bounding box is 3,451,797.5 um2 (``die_area_um2`` of the release 1.4 run)
 and the notched outline covers 2,991,557.8 um2. Standard-cell rows end 10.08 um
 inside the west edge, the east edge and the inner edge of the notch, 11.34 um
 above the south edge, 9.72 um above the top edge of the notch and 13.5 um below
@@ -64,7 +66,7 @@ therefore places no cell and routes no wire inside the outline.
 Around each copy the chip must leave routing room for the port groups on the
 west, north and south edges and in the notch, and room on the west and east
 edges to join the supply straps. The east edge above the notch carries no
-signal pin. The slice's DRC was run on the block alone (the release 1.3 run),
+signal pin. The slice's DRC was run on the block alone (the release 1.4 run),
 and the spacing between copies and to other blocks is set by the chip's own
 DRC.
 
@@ -84,7 +86,7 @@ moves it by up to half a pitch. The tables give the step before snapping, so
 neighbouring pins lie the step apart to within one pitch (0.42 um on Metal3,
 0.48 um on Metal2). The positions are pin centres, drawn by
 ``flow/floorplan.tcl`` of commit c873402 and read from the final DEF of the
-release 1.3 run.
+release 1.4 run.
 
 West edge (x = 0), Metal3, from south to north:
 
@@ -220,10 +222,10 @@ only.
 
 The slice's static drop limit is 2 %, measured from its TopMetal2 pins. The
 chip's grid from the pads to those pins is budgeted separately, and its drop
-adds to the slice's. Sign-off's power check of the release 1.3 run gave 86.7 mW
+adds to the slice's. Sign-off's power check of the release 1.4 run gave 86.9 mW
 for one copy on the ``workload`` bench run in ``func`` at the typical corner,
-which puts 347 mW on the chip's grid for four copies. Its static drop check gave
-0.236 % (2.83 mV) on ``VSS`` and 0.260 % (3.11 mV) on ``VDD``.
+which puts 348 mW on the chip's grid for four copies. Its static drop check gave
+0.361 % (4.33 mV) on ``VSS`` and 0.192 % (2.31 mV) on ``VDD``.
 
 Clocks
 ------
@@ -240,7 +242,7 @@ register or SRAM clock pin, from the clock pin of the slice. The skew is that
 arrival minus the earliest one. The stages are the clock mux, buffers,
 inverters and gates from the clock pin to a sink, and the fanout is the largest
 number of loads on one net of the tree, antenna diodes aside. The figures come
-from ``scripts/clock_report.py`` on the final database of the release 1.3 run, with
+from ``scripts/clock_report.py`` on the final database of the release 1.4 run, with
 sign-off's extraction, at the slow, typical and fast corners. ``scan_clk`` is
 not measured by it.
 
@@ -255,31 +257,33 @@ not measured by it.
      - largest fanout
    * - ``pclk``
      - 6,107
-     - 2.362 / 1.510 / 1.082
-     - 0.475 / 0.282 / 0.231
+     - 2.358 / 1.530 / 1.077
+     - 0.447 / 0.294 / 0.226
      - 11 to 20
      - 8
    * - ``oclk``
      - 105
-     - 1.102 / 0.692 / 0.457
-     - 0.069 / 0.037 / 0.028
+     - 1.131 / 0.713 / 0.472
+     - 0.061 / 0.040 / 0.028
      - 4
      - 8
    * - ``mclk``
      - 646
-     - 1.253 / 0.808 / 0.551
-     - 0.060 / 0.051 / 0.047
-     - 5
+     - 1.277 / 0.831 / 0.572
+     - 0.247 / 0.182 / 0.143
+     - 4 to 5
      - 8
    * - ``rclk``
      - 121
-     - 1.392 / 0.896 / 0.616
-     - 0.085 / 0.056 / 0.047
+     - 1.344 / 0.858 / 0.593
+     - 0.071 / 0.046 / 0.051
      - 4
      - 8
 
 All four trees meet both limits at every corner, and no tree net drives more
-than 8 pins.
+than 8 pins. Every leaf takes at most 7 sinks, so that a change on metal alone
+can join a spare flop to it (section Spare cells and revision). The MCLK skew
+grew from 0.060 ns in release 1.3 to 0.247 ns at slow with the smaller leaves.
 
 The port budgets count from the mean clock arrival at the port registers.
 Sign-off's clock check of the same run gave the means below, with the largest
@@ -296,32 +300,32 @@ distance of a port register's arrival from its mean. ``scan_clk`` is timed in
      - limit (ns)
    * - ``pclk``
      - 33
-     - 1.988 / 1.297 / 0.905
-     - 0.244 / 0.117 / 0.071
+     - 2.033 / 1.322 / 0.918
+     - 0.206 / 0.110 / 0.077
      - 0.5
    * - ``oclk``
      - 52
-     - 0.995 / 0.631 / 0.420
-     - 0.035 / 0.013 / 0.014
+     - 1.029 / 0.652 / 0.435
+     - 0.041 / 0.024 / 0.014
      - 0.5
    * - ``mclk``
      - 602
-     - 1.157 / 0.737 / 0.494
-     - 0.032 / 0.030 / 0.029
+     - 1.138 / 0.725 / 0.486
+     - 0.073 / 0.064 / 0.057
      - 0.5
    * - ``rclk``
      - 87
-     - 1.275 / 0.827 / 0.569
-     - 0.034 / 0.030 / 0.027
+     - 1.230 / 0.791 / 0.538
+     - 0.025 / 0.023 / 0.025
      - 1.2
    * - ``scan_clk``
-     - 806
-     - 2.822 / 1.757 / 1.161
-     - 0.755 / 0.496 / 0.357
+     - 805
+     - 2.914 / 1.808 / 1.189
+     - 0.808 / 0.522 / 0.355
      - 1.2
 
-The worst clock slew is 98.3 ps at the typical corner, at
-``u_mclk_lost_capture.request``, against the limit of 150 ps.
+The worst clock slew is 132.5 ps at the typical corner, at
+``u_pixel_path.u_solver.g_iteration[1].u_iteration.drive_e[21]``, against the limit of 150 ps.
 
 Connections and port timing
 ---------------------------
@@ -356,7 +360,7 @@ rules of every port are in the interface specification.
 
 A drive word leaves the slice one input line period plus 30 PCLK cycles after
 its pixel arrived, against the limit of 48 cycles, and a line of 960 pixels is
-taken in 960 PCLK cycles (bench run ``workload`` of the release 1.3 run). The
+taken in 960 PCLK cycles (bench run ``workload`` of the release 1.4 run). The
 filter's register at the line-buffer channel mouths (commit a2c107c) added one
 cycle to the 29 measured before it (record Function checks: bench, coverage and
 mutants).
@@ -500,49 +504,45 @@ checked at the slow corner and removal at the fast corner.
    * - PCLK configuration
      - 1
      - 588
-     - 0.184 / 0.110 / 0.070
-     - 4.902
-     - 0.448
+     - 0.119 / 0.067 / 0.044
+     - 5.082
+     - 0.441
    * - PCLK datapath
      - 10
      - 4,230
-     - 2.300 / 1.395 / 0.871
-     - 3.209
-     - 0.389
+     - 0.981 / 0.556 / 0.341
+     - 4.289
+     - 0.335
    * - MCLK
      - 1
      - 99
-     - 0.206 / 0.127 / 0.081
-     - 8.040
-     - 0.417
+     - 0.105 / 0.067 / 0.043
+     - 8.011
+     - 0.411
    * - OCLK
      - 2
      - 89
-     - 0.190 / 0.121 / 0.082
-     - 5.665
-     - 0.345
+     - 0.114 / 0.069 / 0.046
+     - 5.622
+     - 0.346
    * - RCLK
      - 1
      - 65
-     - 0.127 / 0.075 / 0.044
-     - 37.381
-     - 0.405
+     - 0.066 / 0.037 / 0.022
+     - 37.225
+     - 0.467
 
-The PCLK datapath release fails the spread limit at the slow corner, with
-2.300 ns against 2.0 ns, and the reset report of the release 1.3 run therefore
-fails. The typical (1.395 ns) and fast (0.871 ns) spreads pass. The latest
-arrivals are in the release tree of solver iteration 1, whose 1,356 pins see
-3.643 to 5.525 ns at slow, while the other nine regions of the domain end by
-4.561 ns.
-Slew repair at global route had put ``sg13g2_buf_1`` cells into that tree, one
-of them driving 163 fF at 1.0 ns of slew. Recovery and removal are met on every
-pin of the domain. A flow change that sizes the buffers on the release trees for
-their load (commit 0b19ff0) follows the release and is not in it. Every other
-release meets the spread limit at every corner.
+Every release meets the spread limit at every corner. The PCLK datapath's
+latest arrivals at slow are in the fetch region (3.778 to 4.375 ns) and its
+earliest in the filter (from 3.394 ns). The release trees are built by
+flow/reset_tree.tcl and held as built through every later repair, and the last
+global route session sizes their buffers for the routed load. No change on
+metal alone can resize them, so the spread of this base is that of every later
+revision unless a change adds loads to a tree.
 
-Over the whole design the worst recovery slack is 3.103 ns at the slow corner
-(``u_pclk_reset.stage_q[2]``) and the worst removal slack 0.202 ns at the fast
-corner (``u_mclk_activity.phase[1]``).
+Over the whole design the worst recovery slack is 4.067 ns at the slow corner
+(``u_read_port.u_fifo.rd_data[44]``) and the worst removal slack 0.179 ns at the
+fast corner (``u_register_handshake.u_rclk_up_sync.meta``).
 
 The slice takes pixels from the first ``pix_frame_start`` after the PCLK
 datapath leaves reset. That frame uses settled state and is written back from
@@ -552,7 +552,7 @@ and MCLK are released.
 
 The four-state reset simulation (odp_slice verification, section Four-state
 reset simulation) asserted every port for 160 ns and released them in the order
-PCLK, MCLK, OCLK, RCLK. In the release 1.3 run none of the 12,600 samples of
+PCLK, MCLK, OCLK, RCLK. In the release 1.4 run none of the 12,600 samples of
 the nine control outputs over the 400 RCLK cycles after the last release was
 unknown. No other release order was simulated with four-state values.
 
@@ -600,7 +600,7 @@ must run whenever a loss is to be detected. OCLK and RCLK are not watched.
 
 A monitor declares its clock lost after 32 OCLK cycles without an activity edge.
 By design a stop is detected within 39 OCLK cycles for PCLK and 41 for MCLK,
-against the required 64. The restart simulation of the release 1.3 run detected
+against the required 64. The restart simulation of the release 1.4 run detected
 every PCLK stop 32 to 35 and every MCLK stop 30 to 33 OCLK cycles after the last
 edge. A loss resets the domain's datapath, sets ``PCLK_LOST`` or ``MCLK_LOST``
 in ``STATUS`` and raises ``reg_irq`` if it is enabled. The loss status is
@@ -639,7 +639,7 @@ only clears the loss bits. To have the panel restart at a frame start after an
 OCLK stop, the chip asserts ``oclk_rst_n`` while OCLK is stopped and releases it
 once OCLK runs again.
 
-The restart simulation of the release 1.3 run (seed 1) ran once on the RTL and
+The restart simulation of the release 1.4 run (seed 1) ran once on the RTL and
 once on the final netlist. Each run stopped PCLK 12 times (7 long, 2 of them
 with OCLK stopped), MCLK 12 times (6 long) and RCLK 12 times under traffic, and
 the two runs gave the same figures:
@@ -920,7 +920,7 @@ Of the 6,971 flops, 6,846 are scan flops on eight chains from ``scan_in[n]`` to
 ``scan_out[n]``, and each chain stays within one clock domain. The other 125
 belong to the synchronizers and event captures, stay plain flops and are on no
 chain, and no chain ends on one of them. The scan shift simulation of the
-release 1.3 run shifted 3,259 cycles at 40 ns through every chain of the final
+release 1.4 run shifted 3,259 cycles at 40 ns through every chain of the final
 netlist with 0 errors. Every measured length equalled the chain table below, and
 none of the 6,971 set and reset pins went low during shift.
 
@@ -965,7 +965,7 @@ also writes ``final.odb``, ``final.def`` and ``final.v``, the GDS is streamed
 from that ``final.def``, and the views are built by ``make views`` from
 ``final.odb``.
 
-In the release 1.3 run the round's own extraction and timing found no slack,
+In the release 1.4 run the round's own extraction and timing found no slack,
 slew or load miss in the filled database in either mode. Round ``13_eco``
 passed it on unchanged and ``14_eco`` was passed over, so the final database is
 the filled database of stage ``12_fill``. The final files of the run have these
@@ -977,11 +977,11 @@ digests:
    * - file
      - sha256, first 16 digits
    * - ``final.odb``
-     - ``dd11099502be55a9``
+     - ``4f9b0d9251ff02dd``
    * - ``final.gds``
-     - ``23355125b2048f30``
+     - ``322a35b83dbab111``
    * - ``final.v``
-     - ``1e7432d790cb2381``
+     - ``f6a5bef96428b17b``
 
 .. list-table::
    :header-rows: 1
@@ -1052,28 +1052,23 @@ signed off.
 Status
 ------
 
-The release 1.3 run is ``make signoff`` in a clean checkout of commit 3f7493d:
-every stage of the flow to the GDS, the whole sign-off run in both modes at the
-slow, typical and fast corners, and the project's own checks on the final
-database. The sign-off run ended in::
+The release 1.4 run is ``make signoff`` in a clean checkout (r14b, commit
+4c4a77a): every stage of the flow to the GDS, the whole sign-off run in both
+modes at the slow, typical and fast corners, and the project's own checks on the
+final database. The sign-off run ended in::
 
-    SIGNOFF FAIL odp_slice (not signed off): 29 passed; failed: record;
-    not applicable: frozen, rebuilt, levels, faults
+    @STATUS_VERDICT@
 
-The checks ``lock``, ``design``, ``size``, ``structure``, ``antenna``,
-``grid``, ``equiv``, ``routing``, ``placement``, ``macros``, ``crossings``,
-``parasitics``, ``electrical``, ``corners``, ``slack``, ``lvs``, ``bench``,
-``coverage``, ``power``, ``gatesim``, ``clocks``, ``constrained``,
-``exceptions``, ``sdc``, ``ir``, ``rtl``, ``mutants``, ``drc`` and ``goals``
-passed. DRC ran 862 rules with 0 markers, LVS compared 147,371 instances,
-55,981 nets and 285 ports, and every bench run passed on the RTL and on both
-netlists. The mutants check caught 28 of 30 mutants in all and 19 of 20 in the
-control logic. Every slew, load and fanout figure of the electrical check is
-within its limit in both modes and at every corner. The slice has 40,776 cells
-with buffers and ties aside and 6,971 flops, and 56,556 cells are placed.
-Utilization of the notched core, counted over the synthesized netlist's cells,
-is 51.5 % on the placed database against 53 %. Counted over every cell, it is
-53.9 % on the placed database and 58.4 % on the routed one
+DRC ran 862 rules with 0 markers, LVS found no open, short or port fault, and
+every bench run passed on the RTL and on both netlists. The mutants check caught
+28 of 30 mutants in all and 19 of 20 in the control logic, and coverage was
+99.3 % of lines and 98.7 % of branches. Every slew, load and fanout figure of
+the electrical check is within its limit in both modes and at every corner. The
+slice has 41,150 cells with buffers and ties aside (492 of them spare gates and
+flops) and 7,064 flops, and 57,621 cells are placed. Utilization of the notched
+core, counted over the synthesized netlist's cells, is 51.9 % on the placed
+database against 53 %, and 51.5 % without the spare cells and revision ties.
+Counted over every cell, it is 58.9 % on the routed database
 (``scripts/check_floorplan.py``).
 
 Setup and hold are met in both modes at every corner. The worst slacks are:
@@ -1085,39 +1080,16 @@ Setup and hold are met in both modes at every corner. The worst slacks are:
      - setup, slow / typical / fast (ns)
      - hold, slow / typical / fast (ns)
    * - ``func``
-     - +0.440 / +2.229 / +2.957
-     - +0.178 / +0.097 / +0.038
+     - +0.514 / +2.230 / +2.957
+     - +0.289 / +0.154 / +0.074
    * - ``shift``
-     - +18.124 / +20.010 / +21.084
-     - +0.178 / +0.097 / +0.038
+     - +17.624 / +19.767 / +20.937
+     - +0.289 / +0.144 / +0.057
 
-The worst setup endpoint is
-``u_pixel_path.u_solver.g_iteration[1].u_iteration.drive_out[6]`` in ``func``
-at the slow corner, and the worst hold endpoint is ``u_pclk_error_sync.q`` at
-the fast corner in both modes.
-
-These items fail in the release 1.3 run.
-
-.. list-table::
-   :header-rows: 1
-
-   * - check and item
-     - result
-     - limit
-   * - sign-off, record, ``setup_slack_ns``
-     - 0.440, recorded as -0.265
-     - within 0.145
-   * - reset report, PCLK datapath release spread, slow
-     - 2.300 ns, in the release tree of solver iteration 1
-     - 2.0 ns
-
-The record item compares the run's figures with those recorded in
-``runs/signoff.csv`` at commit 3f7493d, which are the release 1.2 run's. The
-other 16 items of the record check pass. The release verdict is given
-in the README. The spread of the PCLK datapath release is open in this release
-(section Resets). The restart simulation on the RTL and the final netlist, the
-four-state reset simulation, the floorplan checks of the placed and routed
-databases, the clock report and the scan shift simulation passed.
+The restart simulation on the RTL and the final netlist, the four-state reset
+simulation, the floorplan checks of the placed and routed databases, the clock
+report, the reset report, the spare report and the scan shift simulation
+passed. The release verdict is given in the README.
 
 Not measured: insertion delay and skew of ``scan_clk``, and layout density,
 which sign-off's DRC did not check. Not simulated: a stop of OCLK alone, and a

@@ -13,87 +13,101 @@ and the fetch and writeback rows.
 
 ![routed slice](doc/images/routed.png)
 
-Release 1.3 (commit 3f7493d) is signed off by the sign-off command:
+Release 1.4 (commit 4c4a77a) is signed off by the sign-off command:
 `signoff run signoff/odp_slice.toml --release` on the database of the release
-1.3 run, `make signoff` in a clean checkout of that commit (24 December 2026),
-ended in **SIGNOFF PASS** with 30 checks passed. Setup and hold are met in both
-modes at every corner, and every slew, load and fanout limit, DRC, LVS,
-antennas, equivalence, gate-level simulation, clocks, crossings, IR drop and
-power pass. One target of the specification that the project's own scripts
-measure is **missed**: the PCLK datapath's reset release arrivals spread over
-2.300 ns at the slow corner, against 2.0 ns (`scripts/reset_report.py`). That
-item stands in `signoff/pending`, so the release does not meet every target;
-a flow change after the release met it on a build that is not a release run
-(section What is closed and what is open).
+1.4 run, `make signoff` in a clean checkout (24 December 2026, run r14b), ended
+in **@VERDICT@**. Setup and hold are met in both modes at every corner, and
+every slew, load and fanout limit, DRC, LVS, antennas, equivalence, gate-level
+simulation, clocks, crossings, IR drop and power pass. Every target that the
+project's own scripts measure is met, the reset release spread among them (PCLK
+datapath 0.981 ns at slow against 2.0 ns), and nothing stands in
+`signoff/pending`. The base now carries spare cells and a metal-programmable
+revision field for changes made on metal alone, and its digests are recorded
+(section Release 1.4). Section What is closed and what is open lists what such
+a change still cannot reach.
 
 ## Targets and results
 
-Figures from the release 1.3 run (commit 3f7493d) unless named otherwise.
-The restart seeds 2 to 10 on the RTL and 2 and 3 on its netlist were run beside
-it (runs/restart.rst).
+Figures from the release 1.4 run (r14b, commit 4c4a77a) unless named otherwise.
 
 | target | required | measured | from |
 | --- | --- | --- | --- |
 | pixel throughput, cycles a 960-pixel line | 960 | 960 | bench run `workload` |
 | pixel arrival to drive word, beyond one line | at most 48 cycles | 30 | bench run `workload` |
-| setup, func, slow / typical / fast, 5 % OCV | WNS 0 | +0.440 / +2.229 / +2.957 ns | sign-off slack |
-| setup, shift, slow / typical / fast | WNS 0 | +18.124 / +20.010 / +21.084 ns | sign-off slack |
-| hold, func, slow / typical / fast | WNS 0 | +0.178 / +0.097 / +0.038 ns | sign-off slack |
-| hold, shift, slow / typical / fast | WNS 0 | +0.178 / +0.097 / +0.038 ns | sign-off slack |
+| setup, func, slow / typical / fast, 5 % OCV | WNS 0 | +0.514 / +2.230 / +2.957 ns | sign-off slack |
+| setup, shift, slow / typical / fast | WNS 0 | +17.624 / +19.767 / +20.937 ns | sign-off slack |
+| hold, func, slow / typical / fast | WNS 0 | +0.289 / +0.154 / +0.074 ns | sign-off slack |
+| hold, shift, slow / typical / fast | WNS 0 | +0.289 / +0.144 / +0.057 ns | sign-off slack |
 | setup and hold uncertainty, port budgets | as specified | pass | sign-off sdc |
 | slew, load and fanout | no pin over | none over, every corner and mode | sign-off electrical |
-| clock tree fanout | at most 8 | 8 at most, antenna diodes aside | `scripts/clock_report.py` |
-| clock skew, slow / typical / fast | at most 0.6 ns | pclk 0.475 / 0.282 / 0.231; oclk 0.069 / 0.037 / 0.028; mclk 0.060 / 0.051 / 0.047; rclk 0.085 / 0.056 / 0.047 ns | `scripts/clock_report.py` |
-| clock insertion delay, slow / typical / fast | at most 2.7 ns | pclk 2.362 / 1.510 / 1.082; oclk 1.102 / 0.692 / 0.457; mclk 1.253 / 0.808 / 0.551; rclk 1.392 / 0.896 / 0.616 ns | `scripts/clock_report.py` |
-| reset release spread, slow / fast | within 2.0 ns | PCLK datapath **2.300** / 0.871 (1.395 typical); configuration 0.184 / 0.070; MCLK 0.206 / 0.081; OCLK 0.190 / 0.082; RCLK 0.127 / 0.044 ns | `scripts/reset_report.py` |
-| recovery at slow, removal at fast | met | +3.103 ns, +0.202 ns worst | `scripts/reset_report.py` |
+| clock tree fanout | at most 8 | 8 at most, antenna diodes aside; every leaf at most 7 sinks | `scripts/clock_report.py` |
+| clock skew, slow / typical / fast | at most 0.6 ns | pclk 0.447 / 0.294 / 0.226; oclk 0.061 / 0.040 / 0.028; mclk 0.247 / 0.182 / 0.143; rclk 0.071 / 0.046 / 0.051 ns | `scripts/clock_report.py` |
+| clock insertion delay, slow / typical / fast | at most 2.7 ns | pclk 2.358 / 1.530 / 1.077; oclk 1.131 / 0.713 / 0.472; mclk 1.277 / 0.831 / 0.572; rclk 1.344 / 0.858 / 0.593 ns | `scripts/clock_report.py` |
+| reset release spread, slow / fast | within 2.0 ns (the flow aims at 1.6 ns) | PCLK datapath 0.981 / 0.341 (0.556 typical); configuration 0.119 / 0.044; MCLK 0.105 / 0.043; OCLK 0.114 / 0.046; RCLK 0.066 / 0.022 ns | `scripts/reset_report.py` |
+| recovery at slow, removal at fast | met | +4.067 ns, +0.179 ns worst | `scripts/reset_report.py` |
 | reset release after a clock returns | at most 300 cycles | 263 cycles on every PCLK and MCLK return | `scripts/run_restart.py`, RTL and routed netlist |
 | loss of PCLK or MCLK detected | within 64 OCLK cycles | 30 to 35 OCLK cycles | `scripts/run_restart.py`, RTL and routed netlist |
 | restart simulation | no lost, duplicated or corrupt word | 12 stops each of PCLK, MCLK, RCLK, 5,317 drive and 1,004 state words, 0 errors (seed 1) | `scripts/run_restart.py`, RTL and routed netlist |
-| static IR drop | at most 2 % per rail | 0.260 % (3.11 mV) | sign-off ir |
-| power, `workload` run, typical | not a target | 86.7 mW | sign-off power |
-| utilization of the notched core, placed | 53 % | 51.5 % (synthesized cells; 58.4 % routed with every cell, not a target) | `scripts/check_floorplan.py` |
-| cells | about 31,000 in the requirements; sign-off's ceiling 62,000 | 40,776 logic cells, 6,971 flops, 56,556 placed | sign-off size |
+| static IR drop | at most 2 % per rail | 0.361 % (4.33 mV) | sign-off ir |
+| power, `workload` run, typical | not a target | 86.9 mW | sign-off power |
+| utilization of the notched core, placed | 53 % | 51.9 % with the spare cells and revision ties, 51.5 % without (synthesized cells); 58.9 % routed with every cell, not a target | `scripts/check_floorplan.py` |
+| cells | about 31,000 in the requirements; sign-off's ceiling 62,000 | 41,150 logic cells (492 of them spare gates and flops), 7,064 flops, 57,621 placed | sign-off size |
+| spare cells | about 1 to 2 % of the logic cells | 873 in 48 clusters, of which 492 gates and flops (1.2 % of the logic cells); 8 revision ties | `scripts/spare_report.py` |
 | die | about 1.6:1 with the southeast notch | 2,350.08 x 1,468.8 um, 3,451,797.5 um2 bounding box | sign-off placement |
 | DRC, LVS, antennas | clean | pass (drc 3 of 3, lvs 10 of 10, antenna 1 of 1) | sign-off |
 | scan shift through every chain | no error | 8 chains (617, 79, 4 x 1,210, 1,211, 99), 0 errors | `scripts/run_scan_shift.py` |
 | no control output unknown after reset | none | none | `scripts/run_reset_x.py` |
-| placement draw | not a target | another draw of 3f7493d: setup +0.472 ns, hold +0.039 ns, no electrical item; PCLK datapath release spread 2.165 ns at slow | runs/repeatability.rst |
+| placement draw | not a target | @DRAW@ | runs/repeatability.rst |
 
 ## What is closed and what is open
 
-Closed in release 1.3 (runs/closure.rst, section Release 1.3):
+Closed in release 1.4 (runs/closure.rst, section Release 1.4):
 
-- Setup at slow. The writeback assembly path of release 1.2 ran through a load
-  multiplexer placed across a strip from its flop. The writeback's entry
-  register now holds the 2:1 codes and each assembly word loads on a registered
-  enable, and the path reads +4.2 ns in extraction. The design's worst setup is
-  +0.440 ns.
-- Hold in both modes. Global route repairs hold in `func` and, in a session of
-  its own, in `shift` at every corner, with a margin of 0.15 ns taken from the
-  correlation of hold paths. The filled database met hold with no ECO round.
-- The ECO round routes only the nets it changed, with its incremental routes
-  read against the kept wiring, and counts the nets whose wiring changed. It
-  closed both release 1.2 endpoints on a rebuild of that database (run eco-7).
-- The hand-off views' `shift` budgets agree with sign-off at every corner.
+- The reset release spread. Repair was free to change the release trees after
+  flow/reset_tree.tcl built them, and slew repair at global route had put
+  `buf_1` cells into one of them. Every repair now holds the trees as built,
+  and the last global route session sizes their buffers for the routed load.
+  The PCLK datapath spread fell from 2.300 ns to 0.981 ns at slow.
+- Spare cells and a metal-programmable revision. 48 spare clusters (39 on a
+  180 um grid, nine beside control logic) and a tie of each rail beside each
+  `REVISION` bit are placed, fixed and signed off as they are; every clock leaf
+  keeps a free slot (integration notes, Spare cells and revision).
+- The ECO round rewires only the nets it names. The detailed router's repair
+  passes ripped up any kept net named in a violation; a round now holds the
+  kept wiring fixed, and stops rather than move a clock or reset net
+  (runs/closure.rst, ECO routing of named nets).
+- The flow's sessions read the port budgets after their parasitics, as
+  sign-off does, and the ECO judge equals sign-off's port slack
+  (runs/port_budgets.rst).
 
-Open (in `signoff/pending`): the PCLK datapath's reset release spread at slow,
-2.300 ns against 2.0 ns. Slew repair at global route put `buf_1` cells into the
-release tree of solver iteration 1, one of them driving 163 fF at 1.0 ns of
-slew. Commit 0b19ff0 sizes every buffer of the release trees for its load before
-the last hold repair; it came after the release commit and is not in the
-release. Build c5, the release run's stages with that change from the last global
-route session on, met the spread at 1.459 ns at slow with timing and every
-electrical limit still met (runs/closure.rst, Release 1.3 run); it is not a
-release run.
+Open and noticed, none of them a sign-off item or a target of the
+specification:
+
+- Spare pins under other nets' wiring. Of the 2,173 pins of spare cells and
+  open revision ties in the release database, 367 lie under a Metal1 or Metal2
+  wire of another net: 23 under a clock net, 13 under a reset net, 175 under a
+  signal net and 156 under a spare cluster's own tie net
+  (`scripts/spare_report.py`). A change that needs one of the 36 under a clock
+  or reset wire must move that wire, which the ECO round refuses. The open tie
+  of every `REVISION` bit is clear. Keeping clock and reset wiring off spare pins
+  at routing was not tried.
+- No spare cluster lies in the bands north of the two upper SRAM strips, which
+  hold the MCLK side of the stream FIFOs. 87 % of the standard cells lie within
+  127 um of a cluster's center, and the farthest about 880 um away.
+- An ECO round that adds or moves a cell under a clock or reset wire now stops
+  and is rejected, since it may not move that wire. Keeping a round's new cells
+  off such wiring was not tried.
+- The flow's repair sessions hold every corner and choose one reference
+  register per clock, within 0.011 ns of sign-off's port budgets.
+- In another draw of the spare-cell flow (r14d) the PCLK datapath spread was
+  1.557 ns at slow, close to the flow's aim of 1.6 ns. Its latest arrivals are
+  in line pair 1's tree, whose root gate (`nand2b_1`) shows 0.58 ns of output
+  slew into 22.8 fF; the cause was not analysed, and no repair may resize it.
 
 Noticed and not changed: sign-off reads a `-reference_pin` port budget from the
 reference register's arrival on the side of the data path, so an output's
-minimum budget counts from the early arrival. Counted from the mean arrival that
-the budgets are defined against, `scan_out[1]` missed hold by 0.039 ns at fast
-on a rebuild of release 1.2 where sign-off passed it (runs/views.rst, views-4).
-No sign-off item fails on it, so it has no row in `signoff/pending`. Runs of one
-commit repeat exactly on one machine, and not across machines
+minimum budget counts from the early arrival (runs/views.rst, views-4). Runs of
+one commit repeat exactly on one machine, and not across machines
 (runs/closure.rst, Rebuilds of release 1.2).
 
 ## RTL freeze
@@ -112,6 +126,7 @@ own record.
 | 8903505 | each line pair has its own address, control and write-data registers, and each channel its own reset stage flop | 169 nets ran from one line channel round a strip end to the other, with the hold, slew and load misses of release 1.0 on them |
 | ae626ed | registers at the writeback mouth, at the write FIFO's input and on the fetch's geometry | setup paths of -1.76, -1.73 and -0.55 ns at global route carried 1.9 to 2.3 mm of wire |
 | a9417eb | the writeback's entry register holds the 2:1 codes, and each assembly word loads on an enable registered a cycle ahead | release 1.2's setup miss (-0.290 ns in extraction) ran from the entry register through a load multiplexer placed across a strip from its flop, whose nets went round the strip end; the assembly path reads +4.2 ns after it (runs/closure.rst, Writeback assembly path) |
+| cbe0a4a, 3220500 | spare cell clusters (`odp_spare_cluster`, library cells with tied inputs and open outputs) and the `REVISION` field of `ID` from a tie pair per bit (`odp_revision_bit`); `ID` still reads 0x0D51 | a base for changes made on metal alone (runs/closure.rst, Spare cells and revision ties) |
 
 ## Using the repository
 
@@ -136,6 +151,7 @@ holds every result and can be deleted.
 | `python3 scripts/run_restart.py [--netlist FILE]` | the restart simulation on the RTL or a netlist |
 | `python3 scripts/run_reset_x.py` | the four-state reset simulation |
 | `python3 scripts/run_scan_shift.py` | the scan shift simulation of the netlist |
+| `openroad -python -no_init -no_splash -exit scripts/spare_report.py [DB]` | the spare clusters with the clock leaves and reset nets within reach that have a free slot, the revision ties, and the spare pins under other nets' wires |
 | `openroad -exit scripts/path_detail.tcl` | one setup path stage by stage, with places, routed lengths and layers (settings in the script's first lines) |
 | `make eco-source` | copies the base files into `build/eco/source`, applies `eco/restart_status.patch` there and writes the sign-off configuration that points at the copy; `ECO_RTL=base` keeps the base RTL |
 | `make eco-bench`, `make eco-function` | the bench runs, or the bench with coverage and mutants, on the copy (`ECO_OUT` names the folder under `build/signoff`) |
@@ -159,6 +175,49 @@ Documents: the slice specification (`doc/specification.rst`), the interface
 specification (`doc/interface.rst`), the design review
 (`doc/design_review.rst`), verification (`doc/verification.rst`) and the
 integration notes (`doc/integration.rst`). Runs are recorded in `runs/`.
+
+## Release 1.4
+
+Release 1.4 is commit 4c4a77a; the repository has no tag for it. Its database
+is that of the release 1.4 run r14b, `make signoff` in a clean checkout made at
+commit dd86ffe and moved to 4c4a77a while its detailed router ran. The commits
+between the two change only the bench (`tb/odp_slice_tb.sv`, the `resets` run's
+first checks), the project's report scripts (`scripts/run_scan_shift.py`,
+`scripts/spare_report.py`), `eco/`, records and documents, which no stage of the
+flow reads, so make went on with the stages it had. The commits after 4c4a77a
+change documents, records, `signoff/pending`, `runs/signoff.csv` and
+`scripts/eco_trial.tcl`. In the same checkout `signoff run
+signoff/odp_slice.toml --record` wrote `runs/signoff.csv`, and `signoff run
+signoff/odp_slice.toml --release`, with nothing in `signoff/pending`, ended in:
+
+    @RELEASE_LINE@
+
+`make views` built the hand-off views there, and both read-backs passed
+(runs/views.rst, views-6). The pictures in `doc/images` are drawn from the
+release database.
+
+A change made on metal alone must be made on exactly this database. Its
+digests (sha256, first 16 digits) are:
+
+| file | digest |
+| --- | --- |
+| `build/flow/final.odb` | 4f9b0d9251ff02dd |
+| `build/flow/final.gds` | 322a35b83dbab111 |
+| `build/flow/final.v` | f6a5bef96428b17b |
+
+A rebuild that gives other digests is another base. The files that a rebuild of
+the base reads, and why a change to one of them, even one that only makes a
+sourced script larger, can move legalization, are listed in
+runs/repeatability.rst (section The release 1.4 base). Revision 2, the first
+such change, is prepared in `eco/` (section Revision 2: restart status).
+
+The first release 1.4 run (r14a, commit a9fbf74) built the same placement,
+clock trees and global routes, and ended in SIGNOFF FAIL on gate-level
+simulation: the bench's `resets` run checked the drive words of the slice's
+random start state before the first reset. The project's routed floorplan check
+and scan shift simulation failed on it as well: antenna repair had left one
+fixed spare cell marked placed, and the scan check watched the spare flops'
+tied resets (runs/closure.rst, Release 1.4). Each was fixed before r14b.
 
 ## Release 1.3
 
