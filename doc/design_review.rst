@@ -231,9 +231,10 @@ base and the metal-only change) they are R14, R16 and R18.
        netlist, and names the files that a rebuild of the base reads. A change
        must stop unless its rebuilt base matches those digests, and its code
        goes only in files that no session of the base reads.
-     - the release 1.4 record of digests (README, section Release 1.4, and
-       runs/repeatability.rst); the comparison itself belongs to the first
-       change's own run
+     - the release 1.4 record of digests and of the files that a rebuild of
+       the base reads (README, section Release 1.4, and runs/repeatability.rst,
+       The release 1.4 base); the comparison itself belongs to the first
+       change's own run, which has not been made
    * - R22
      - A trial round that joins two spare cells with new nets in free tracks
        shows nothing about rip-up. A real change reroutes RCLK leaf nets, the
@@ -245,8 +246,9 @@ base and the metal-only change) they are R14, R16 and R18.
        net, and moves a revision bit to its other tie. No clock or reset net
        outside the round may change.
      - the trial round on the release 1.4 database with sign-off's frozen
-       check and its count of rewired nets (runs/closure.rst, section ECO
-       trial)
+       check and its count of rewired nets: 7 nets rewired, none outside the
+       round, frozen check passed (runs/closure.rst, section ECO trial on the
+       release database)
    * - R23
      - With one tie cell for each revision bit, revision 3 needs a second
        tie-high, which no Metal1 or Metal2 change can reach from revision 1.
@@ -254,4 +256,5 @@ base and the metal-only change) they are R14, R16 and R18.
      - Each bit of ``REVISION`` has a tie-high and a tie-low beside it, and
        the unused one's output stays open.
      - ``scripts/spare_report.py`` (both ties of every bit side by side, one
-       of them read) and the trial's revision swap
+       of them read, and the open one clear of clock and reset wires) and the
+       trial's revision swap of bit 0

@@ -205,3 +205,86 @@ PCLK datapath release spread, slow / fast   **2.300** / 0.871       **2.165** / 
 
 The release spread misses the specification's 2.0 ns at slow in both draws. This is a weakness of
 the flow, not of one draw (runs/closure.rst, Release 1.3 run).
+
+The release 1.4 base
+--------------------
+
+A change made on metal alone is made on exactly the release 1.4 database. A rebuild of the base
+reads these files, and a change to any of them, even one that only makes a sourced script larger,
+can move legalization from global placement on and give another database:
+
+* ``rtl/*.sv`` (synthesis reads every file of the folder);
+* ``flow/flow.mk`` (its settings and the stage rules), ``flow/fixed_run.sh``, ``flow/synth.tcl``,
+  ``flow/abc.script``, ``flow/setup.tcl``, ``flow/rc.tcl``, ``flow/regions.tcl``,
+  ``flow/spares.tcl``, ``flow/floorplan.tcl``, ``flow/scan_replace.tcl``, ``flow/pdn.tcl``,
+  ``flow/global_place.tcl``, ``flow/scan_stitch.tcl``, ``flow/resize.tcl``, ``flow/reset_tree.tcl``,
+  ``flow/detail_place.tcl``, ``flow/cts.tcl``, ``flow/shift_hold.tcl``, ``flow/global_route.tcl``,
+  ``flow/route_shift_hold.tcl``, ``flow/route_hold.tcl``, ``flow/detail_route.tcl``,
+  ``flow/fill.tcl``;
+* the ECO round's files, ``flow/extract.tcl``, ``flow/eco_report.tcl``, ``flow/eco_judge.py``,
+  ``flow/eco_common.tcl``, ``flow/eco_design.tcl``, ``flow/eco_shift.tcl``, ``flow/eco.tcl`` and
+  ``flow/eco_reject.tcl``, which judged the release database clean, so no round ran;
+* ``flow/stream.py`` and ``flow/final_image.tcl`` for the GDS and the picture;
+* ``constraints/odp_slice_func.sdc``, ``constraints/odp_slice_shift.sdc`` and the sign-off
+  command's ``/opt/signoff/sdc.tcl``, which they source;
+* the installed tools and kit, on a machine of this kind, with ``FLOW_THREADS=8`` (the default).
+
+Every session runs through ``flow/fixed_run.sh``, with the checkout bound to ``/mnt``, an empty
+environment and address randomization off, so the folder's name and the caller's environment do not
+enter. The ECO round's files are read only after the filled database exists. A rebuild in which they
+differ judges that database again and passes it on if the judge finds it clean.
+
+The release 1.4 runs
+--------------------
+
+The first release 1.4 run (r14a, commit a9fbf74) and the release run (r14b, a clean checkout made at
+commit dd86ffe and moved to 4c4a77a during detailed routing) differ in ``flow/regions.tcl``, which
+grew by a loop that keeps fixed cells fixed through every repair, and in the ECO round's files. Their
+stages were equal up to global route, and the final databases differ only in the placement status of
+one spare cell (``g_spare_grid[35].u_cluster.u_scan_mode``, PLACED in r14a and FIXED in r14b, at the
+same place). The GDS and the netlist are equal. The growth of ``flow/regions.tcl`` did not move
+legalization here, which is no promise for another change. Digests (sha256, first 16 digits):
+
+=========================  ==================  ==================
+stage                      r14a                r14b (release)
+=========================  ==================  ==================
+1_synth.v                  cc629ffd530e4b30    cc629ffd530e4b30
+5_global_place.odb         ab45e4d735a633d2    ab45e4d735a633d2
+7_detail_place.odb         ac0542190076b5a9    ac0542190076b5a9
+8_cts.odb                  334d3512aaa12260    334d3512aaa12260
+10_route_hold.odb          685fccb3fe28d75d    685fccb3fe28d75d
+11_detail_route.odb        437648d3866f3a2a    757d819a44127554
+12_fill.odb, final.odb     ff8f865f4e7b9bb6    4f9b0d9251ff02dd
+final.gds                  322a35b83dbab111    322a35b83dbab111
+final.v                    f6a5bef96428b17b    f6a5bef96428b17b
+=========================  ==================  ==================
+
+The other draw of the release flow (r14e) is a clean checkout of commit dd86ffe, whose flow files are
+the release commit's, built with ``FLOW_DRAW=other`` in every session's environment as r13d was
+(``make final`` with 8 threads), and run at the same time as the release run. An earlier draw of
+commit a9fbf74 (r14d) gave the same placement, routes, GDS and netlist; its database differs from
+r14e's only in the one spare cell's placement status, as r14a's does from r14b's. Both filled
+databases had no miss in the ECO round's extraction, so neither ran a round. Sign-off's timing and
+electrical groups (``signoff run signoff/odp_slice.toml --only timing,electrical --out
+build/signoff/draw``) passed all eight checks on r14e, and ``scripts/reset_report.py`` on its final
+database with that run's extraction passed:
+
+==========================================  ======================  ======================
+figure                                      release run (r14b)      other draw (r14e)
+==========================================  ======================  ======================
+5_global_place.odb                          ab45e4d735a633d2        defe6e11f8ba6caf
+final.gds                                   322a35b83dbab111        8cc0ed44ecb6d3b9
+setup func, slow / typical / fast (ns)      +0.514 / +2.230 /       +0.398 / +2.236 /
+                                            +2.957                  +2.952
+hold func and shift, slow / typical / fast  +0.289 / +0.144 /       +0.313 / +0.156 /
+(ns)                                        +0.057                  +0.064
+slew, load, fanout pins                     0, 0, 0                 0, 0, 0
+PCLK datapath release spread, slow /        0.981 / 0.556 / 0.341   1.557 / 0.932 / 0.574
+typical / fast (ns)
+worst recovery at slow, removal at fast     +4.067, +0.179          +3.944, +0.178
+(ns)
+==========================================  ======================  ======================
+
+The release spread meets the specification's 2.0 ns and the flow's aim of 1.6 ns in both draws, in
+r14e by 0.043 ns. Its latest arrivals are in line pair 1's tree (4.719 to 4.956 ns at slow), whose root
+gate (``nand2b_1``) reads 0.58 ns of output slew into 22.8 fF, and the cause was not analysed.

@@ -45,3 +45,12 @@ hold-1,62f0504 from r12a2's 9_shift_hold (FLOW_THREADS=4),filled database passed
 r13a,3f7493d (clean checkout),whole sign-off run (release 1.3 run),0.440,0,0.038,0,0,951361,SIGNOFF FAIL 29 passed: record only (release 1.2's record); slack 42/42 electrical 19/19; ECO round CLEAN (no round); own scripts pass except the reset report: PCLK datapath release spread 2.300 ns at slow (limit 2.0); views read-backs pass
 r13d,3f7493d with FLOW_DRAW=other (clean checkout),sign-off timing and electrical (other draw),0.472,0,0.039,0,0,,placement differs from 5_global_place on; ECO round CLEAN; timing and electrical 8 of 8 checks pass; reset report PCLK datapath spread 2.165 ns at slow (missed)
 c5,0b19ff0 on r13a's stages up to 10_route_shift_hold,sign-off timing and electrical; reset report,0.449,0,0.038,0,0,,22 of 850 release tree buffers resized; timing and electrical 8 of 8 checks pass; ECO round CLEAN; PCLK datapath release spread 1.459 / 0.913 / 0.600 ns (release run 2.300 at slow); recovery +4.045 removal +0.202; not a clean checkout
+s1,cbe0a4a..0d05704 (spare cells; CTS of 52a6236; ECO judge of 6dcc1ec),whole sign-off run (development build),0.503,0,0.044,0,0,,flow resumed by hand at CTS after the RSZ-3006 fix; ECO round CLEAN; sign-off FAIL: grid (1698 spare supply pins on no net) and ir and record; slack 42/42 electrical 19/19 lvs 10/10 gatesim 24/24; reset report PCLK datapath spread 0.973 / 0.561 / 0.338 ns; fetch and writeback clusters placed across their strips
+r14a,a9fbf74 (clean checkout),whole sign-off run (first release 1.4 run),0.514,0,0.057,0,0,,ECO round CLEAN; sign-off FAIL on gatesim (synthesized netlist test=resets from seed 2: three drive words checked before the first reset) and record; slack 42/42 electrical 19/19 grid 7/7 lvs 10/10; routed floorplan check failed: one spare scan_mode tap marked PLACED by antenna repair
+r14d,a9fbf74 with FLOW_DRAW=other (clean checkout),sign-off timing and electrical (other draw of r14a),0.398,0,0.064,0,0,,timing and electrical 8 of 8 pass; PCLK datapath release spread 1.557 ns at slow (line pair 1 latest)
+budget-1,68a0543 from r13a's 9_shift_hold (FLOW_THREADS=4),sign-off timing,0.439,0,0.039,0,0,,port budgets read after parasitics in every session; first global route equal to r13a's; ECO round CLEAN; judge equal to sign-off in every port group
+eco-7r,dd86ffe's round on eco-7's 13_eco_shift (FLOW_THREADS=4),ECO round routing (stopped),,,,,36,,kept wiring held fixed: first route 1643 -> 36 violations (Metal2 shorts at 19 places; 18 on pins of cells the round added or moved under kept wires); 5 clock and 2 reset nets named; round stops and is rejected
+trial-s,dd86ffe's trial on a copy of r13a's 12_fill (stand-in edits),ECO trial and frozen check,,,,,0,,10 nets named and rewired; 0 outside the round; frozen PASS 20 of 20 (cells_added 0 cells_moved 0 nets_rerouted 10)
+trial-1,dd86ffe's trial on build s1's filled database,ECO trial (stopped),,,,,,,8 nets named; revision bit 0's tie-low pin under a Metal2 wire of reset_tree_net_833; round stops; without the revision edit 6 nets rewired and frozen PASS
+trial-a,6abf306's trial on r14a's final database,ECO trial and frozen check,,,,,0,,8 nets named (clock leaf; reset net; register-port net; spare tie nets; revision bit 0); 7 rewired and 0 outside the round; layers Metal1-4 Via1-3; frozen PASS 20 of 20 (cells_added 0 cells_moved 0 nets_rerouted 7) after the exception kept only rewired nets
+gs,2d1d9f3's bench on r14a's netlists,sign-off bench and gatesim,,,,,,,bench 19 of 19 on the RTL; gatesim 24 of 24 (the resets run checks from the reset assertion on)

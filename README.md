@@ -57,7 +57,7 @@ Figures from the release 1.4 run (r14b, commit 4c4a77a) unless named otherwise.
 | DRC, LVS, antennas | clean | pass (drc 3 of 3, lvs 10 of 10, antenna 1 of 1) | sign-off |
 | scan shift through every chain | no error | 8 chains (617, 79, 4 x 1,210, 1,211, 99), 0 errors | `scripts/run_scan_shift.py` |
 | no control output unknown after reset | none | none | `scripts/run_reset_x.py` |
-| placement draw | not a target | @DRAW@ | runs/repeatability.rst |
+| placement draw | not a target | another draw of the release flow (r14e, commit dd86ffe, whose flow files are the release commit's): setup +0.398 ns, hold +0.064 ns, no electrical item; PCLK datapath release spread 1.557 ns at slow | runs/repeatability.rst |
 
 ## What is closed and what is open
 
@@ -99,10 +99,11 @@ specification:
   off such wiring was not tried.
 - The flow's repair sessions hold every corner and choose one reference
   register per clock, within 0.011 ns of sign-off's port budgets.
-- In another draw of the spare-cell flow (r14d) the PCLK datapath spread was
-  1.557 ns at slow, close to the flow's aim of 1.6 ns. Its latest arrivals are
-  in line pair 1's tree, whose root gate (`nand2b_1`) shows 0.58 ns of output
-  slew into 22.8 fF; the cause was not analysed, and no repair may resize it.
+- In the other draw of the release flow (r14e) the PCLK datapath spread is
+  1.557 ns at slow, within the flow's aim of 1.6 ns by 0.043 ns. Its latest
+  arrivals are in line pair 1's tree, whose root gate (`nand2b_1`) shows 0.58 ns
+  of output slew into 22.8 fF; the cause was not analysed, and no repair may
+  resize that gate.
 
 Noticed and not changed: sign-off reads a `-reference_pin` port budget from the
 reference register's arrival on the side of the data path, so an output's
