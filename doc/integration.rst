@@ -281,8 +281,11 @@ not measured by it.
      - 8
 
 All four trees meet both limits at every corner, and no tree net drives more
-than 8 pins. Every leaf takes at most 7 sinks, so that a change on metal alone
-can join a spare flop to it (section Spare cells and revision). The MCLK skew
+than 8 pins. The tree builder puts at most 7 sinks on a leaf, so that a change
+on metal alone can join a spare flop to it (section Spare cells and revision).
+The SRAM clock pins and repair bring 26 PCLK and 3 MCLK leaves to 8, and every
+other leaf has a free slot: 1,041 of 1,067 for PCLK, 96 of 99 for MCLK, and all
+16 of OCLK and 32 of RCLK. The MCLK skew
 grew from 0.060 ns in release 1.3 to 0.247 ns at slow with the smaller leaves.
 
 The port budgets count from the mean clock arrival at the port registers.
@@ -728,8 +731,9 @@ synthesized cells and the SRAMs fill 51.9 % of the notched core at placement
 ``build/flow/reports/spare_cells.txt`` lists every spare cell with its
 cluster, its place and its type, and ``scripts/spare_report.py`` gives, for each
 cluster, the clock leaves and reset nets within 100 um that have a free slot
-under the fanout limit of 8 (``build/flow/reports/spare_reach.txt``). Every
-leaf of every clock tree takes at most seven sinks, so that each keeps a slot.
+under the fanout limit of 8 (``build/flow/reports/spare_reach.txt``). The
+clock tree builder puts at most seven sinks on a leaf, so that nearly every
+leaf keeps a slot (section Clocks).
 The layout picture (``doc/images/placement.png``) marks the clusters.
 
 Joining a spare flop

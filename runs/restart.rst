@@ -76,9 +76,20 @@ Sources
        3f7493d), sha256 1e7432d790cb2381
      - 1 (in the release 1.3 run), 2 and 3 (beside it)
      - 116 s once, 2 to 6 s each
+   * - RTL
+     - ``rtl`` of the release 1.4 commit 4c4a77a (spare clusters and the
+       revision field added)
+     - 1 (in the release 1.4 run r14b)
+     - 14 s, 1 s
+   * - netlist
+     - ``final.v`` of the release 1.4 run, sha256 f6a5bef96428b17b
+     - 1 (in the release 1.4 run r14b)
+     - 110 s, 2 s
 
 Every RTL change after the freeze is in both: the netlist was synthesized from
-the same RTL. Every seed gave the same figures as on release 1.2's RTL and
+the same RTL. The release 1.4 runs gave seed 1's figures of release 1.3 on the
+RTL and on the netlist, since the spare cells and the revision field change no
+function. Every seed gave the same figures as on release 1.2's RTL and
 netlist, since commit a9417eb moves the writeback's encoder and enables within
 the same cycle count.
 

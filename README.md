@@ -40,7 +40,7 @@ Figures from the release 1.4 run (r14b, commit 4c4a77a) unless named otherwise.
 | hold, shift, slow / typical / fast | WNS 0 | +0.289 / +0.144 / +0.057 ns | sign-off slack |
 | setup and hold uncertainty, port budgets | as specified | pass | sign-off sdc |
 | slew, load and fanout | no pin over | none over, every corner and mode | sign-off electrical |
-| clock tree fanout | at most 8 | 8 at most, antenna diodes aside; every leaf at most 7 sinks | `scripts/clock_report.py` |
+| clock tree fanout | at most 8 | 8 at most, antenna diodes aside; 1,185 of 1,214 leaves keep a free slot | `scripts/clock_report.py` |
 | clock skew, slow / typical / fast | at most 0.6 ns | pclk 0.447 / 0.294 / 0.226; oclk 0.061 / 0.040 / 0.028; mclk 0.247 / 0.182 / 0.143; rclk 0.071 / 0.046 / 0.051 ns | `scripts/clock_report.py` |
 | clock insertion delay, slow / typical / fast | at most 2.7 ns | pclk 2.358 / 1.530 / 1.077; oclk 1.131 / 0.713 / 0.472; mclk 1.277 / 0.831 / 0.572; rclk 1.344 / 0.858 / 0.593 ns | `scripts/clock_report.py` |
 | reset release spread, slow / fast | within 2.0 ns (the flow aims at 1.6 ns) | PCLK datapath 0.981 / 0.341 (0.556 typical); configuration 0.119 / 0.044; MCLK 0.105 / 0.043; OCLK 0.114 / 0.046; RCLK 0.066 / 0.022 ns | `scripts/reset_report.py` |
@@ -70,8 +70,9 @@ Closed in release 1.4 (runs/closure.rst, section Release 1.4):
   The PCLK datapath spread fell from 2.300 ns to 0.981 ns at slow.
 - Spare cells and a metal-programmable revision. 48 spare clusters (39 on a
   180 um grid, nine beside control logic) and a tie of each rail beside each
-  `REVISION` bit are placed, fixed and signed off as they are; every clock leaf
-  keeps a free slot (integration notes, Spare cells and revision).
+  `REVISION` bit are placed, fixed and signed off as they are; the clock tree
+  builder puts at most 7 sinks on a leaf, so nearly every leaf keeps a free slot
+  (integration notes, Spare cells and revision).
 - The ECO round rewires only the nets it names. The detailed router's repair
   passes ripped up any kept net named in a violation; a round now holds the
   kept wiring fixed, and stops rather than move a clock or reset net
