@@ -16,7 +16,7 @@ and the fetch and writeback rows.
 Release 1.4 (commit 4c4a77a) is signed off by the sign-off command:
 `signoff run signoff/odp_slice.toml --release` on the database of the release
 1.4 run, `make signoff` in a clean checkout (24 December 2026, run r14b), ended
-in **@VERDICT@**. Setup and hold are met in both modes at every corner, and
+in **SIGNOFF PASS** with 30 checks passed. Setup and hold are met in both modes at every corner, and
 every slew, load and fanout limit, DRC, LVS, antennas, equivalence, gate-level
 simulation, clocks, crossings, IR drop and power pass. Every target that the
 project's own scripts measure is met, the reset release spread among them (PCLK
@@ -192,7 +192,7 @@ change documents, records, `signoff/pending`, `runs/signoff.csv` and
 signoff/odp_slice.toml --record` wrote `runs/signoff.csv`, and `signoff run
 signoff/odp_slice.toml --release`, with nothing in `signoff/pending`, ended in:
 
-    @RELEASE_LINE@
+    SIGNOFF PASS odp_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 `make views` built the hand-off views there, and both read-backs passed
 (runs/views.rst, views-6). The pictures in `doc/images` are drawn from the
