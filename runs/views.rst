@@ -466,3 +466,27 @@ each corner; ``oclk`` to ``drv_valid`` reads 2.6005 / 1.6459 / 1.1119 ns and ``s
 margin of 0.144 ns at fast is larger than the half spread of the reference register's early and late
 arrival that the timer's reading leaves out (views-4), but that difference was not computed for this
 database.
+
+Views of the release 1.4 database (views-6)
+-------------------------------------------
+
+``make views`` in the checkout of the release 1.4 run r14b (database sha256 ``4f9b0d9251ff``) built
+every view and read them back against that run's sign-off report in ``build/signoff/full``. Both
+read-backs passed: the layout with 0 differences (283 signal pins, 199 on Metal2 and 84 on Metal3),
+and the timing with 0 failures over 36 figures, each within 0.01 % of sign-off.
+
+==========  =======  =============  ============  ===================  ====================
+mode        corner   setup WNS      hold WNS      output hold WNS      output setup WNS
+==========  =======  =============  ============  ===================  ====================
+``func``    slow     +0.5145        +0.2894       +1.3328              +2.1720
+``func``    typical  +2.2300        +0.1541       +0.7904              +3.0622
+``func``    fast     +2.9568        +0.0744       +0.4917              +3.5424
+``shift``   slow     +17.6240       +0.2894       +0.5808              +21.4213
+``shift``   typical  +19.7675       +0.1439       +0.2916              +22.0284
+``shift``   fast     +20.9367       +0.0567       +0.1444              +22.3422
+==========  =======  =============  ============  ===================  ====================
+
+Figures in ns, the views' own. The Liberty models carry 137 clock-to-output, 143 setup and 127 hold
+arcs in ``func`` and 137, 139 and 139 in ``shift`` at each corner; ``oclk`` to ``drv_valid`` reads
+2.2942 / 1.4456 / 0.9643 ns and ``scan_clk`` to ``scan_out[0]`` 3.6608 / 2.2219 / 1.4193 ns at slow /
+typical / fast. The spare cells add no port and no arc.
