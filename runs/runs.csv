@@ -54,3 +54,6 @@ trial-s,dd86ffe's trial on a copy of r13a's 12_fill (stand-in edits),ECO trial a
 trial-1,dd86ffe's trial on build s1's filled database,ECO trial (stopped),,,,,,,8 nets named; revision bit 0's tie-low pin under a Metal2 wire of reset_tree_net_833; round stops; without the revision edit 6 nets rewired and frozen PASS
 trial-a,6abf306's trial on r14a's final database,ECO trial and frozen check,,,,,0,,8 nets named (clock leaf; reset net; register-port net; spare tie nets; revision bit 0); 7 rewired and 0 outside the round; layers Metal1-4 Via1-3; frozen PASS 20 of 20 (cells_added 0 cells_moved 0 nets_rerouted 7) after the exception kept only rewired nets
 gs,2d1d9f3's bench on r14a's netlists,sign-off bench and gatesim,,,,,,,bench 19 of 19 on the RTL; gatesim 24 of 24 (the resets run checks from the reset assertion on)
+r14b,4c4a77a (clean checkout made at dd86ffe and moved to 4c4a77a during detailed routing),whole sign-off run (release 1.4 run),0.514,0,0.057,0,0,964807,SIGNOFF PASS 30 passed in the run (record against release 1.3's csv passed); ECO round CLEAN; every own script passes; PCLK datapath release spread 0.981 / 0.556 / 0.341 ns; stages equal to r14a's up to global route; final database differs from r14a's only in one spare cell's placement status; views read-backs pass
+r14e,dd86ffe with FLOW_DRAW=other (clean checkout),sign-off timing and electrical (other draw of the release flow),0.398,0,0.064,0,0,,timing and electrical 8 of 8 pass; ECO round CLEAN; PCLK datapath release spread 1.557 / 0.932 / 0.574 ns; GDS and netlist equal to r14d's
+trial-b,6abf306's trial on r14b's final database,ECO trial and frozen check,,,,,0,,8 nets named and 7 rewired; 0 outside the round; 0 neighbours; frozen PASS 20 of 20 (cells_added 0 cells_moved 0 cells_resized 0 nets_rerouted 7)
