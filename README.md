@@ -171,7 +171,10 @@ as they are in this tree. The change to them, specification first, is kept as
 `eco/eco_config.py` writes `build/eco/odp_slice.toml`, a copy of
 `signoff/odp_slice.toml` whose `design` is a `design.json` that names the
 copy's sources. The runs on the copy and on release 1.4's RTL are recorded in
-`runs/restart_status.rst`.
+`runs/restart_status.rst`. The change has not yet been made on the release 1.4
+database: the ECO stage that maps it onto spare cells, its own sign-off
+configuration with a `[frozen]` table, and the release 1.5 run are still to
+come, so revision 2 is not signed off.
 
 Documents: the slice specification (`doc/specification.rst`), the interface
 specification (`doc/interface.rst`), the design review
