@@ -244,3 +244,22 @@ changed. The output budgets stay read from the reference's early or late
 arrival on the data side, as the README notes. Each ECO extraction now takes
 six report sessions, and the round above took 3 min 31 s with its extraction
 and the rejection session.
+
+On the release 1.4 database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.4 run (r14b) judged its filled database with the changed report before its ECO round
+(``reports/13_eco_before_ports.txt``). Each group's worst slack there, compared with the worst slack
+of the same ports in sign-off's ``sta.tsv`` of that run (``build/signoff/full/timing``), endpoints and
+startpoints taken by port name, differs by less than 0.1 ps in every one of the 78 figures:
+
+=========================  =====================  =====================  =====================
+mode, corner               worst port setup (ns)  worst port hold (ns)   groups compared
+=========================  =====================  =====================  =====================
+func, slow / typ / fast    0.6739 / 2.2300 /      0.4648 / 0.2613 /      drv, pix, reg,
+                           2.9568                 0.1309                 reset, scan, stream
+shift, slow / typ / fast   17.6240 / 19.7675 /    0.3225 / 0.1439 /      drv, pix, reg,
+                           20.9367                0.0567                 reset, scan, stream
+=========================  =====================  =====================  =====================
+
+The comparison was made with a short scratch script outside the repository, on the run's own files.
