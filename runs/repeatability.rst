@@ -243,7 +243,10 @@ grew by a loop that keeps fixed cells fixed through every repair, and in the ECO
 stages were equal up to global route, and the final databases differ only in the placement status of
 one spare cell (``g_spare_grid[35].u_cluster.u_scan_mode``, PLACED in r14a and FIXED in r14b, at the
 same place). The GDS and the netlist are equal. The growth of ``flow/regions.tcl`` did not move
-legalization here, which is no promise for another change. Digests (sha256, first 16 digits):
+legalization here, which is no promise for another change. A third clean checkout, of commit 03f5644
+(r14c, whose flow files are 4c4a77a's), started after r14b had ended, gave r14b's files again at every
+stage compared: 1_synth.v, 5_global_place.odb, 7_detail_place.odb, 8_cts.odb, 9_shift_hold.odb, and
+final.odb ``4f9b0d9251ff02dd``, final.gds ``322a35b83dbab111`` and final.v ``f6a5bef96428b17b``. Digests (sha256, first 16 digits):
 
 =========================  ==================  ==================
 stage                      r14a                r14b (release)
