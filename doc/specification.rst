@@ -437,11 +437,11 @@ its centroid. Every pin of a controller lies the same number of buffers below
 its gate, the depth that the controller's largest release net needs, so a
 small region gets a chain of single buffers. Buffers start at
 ``sg13g2_buf_1`` and are upsized until every output slew is under 0.2 ns at
-the slow corner with placement parasitics. The tree nets are dont_touch
-during the resize stage's repairs, which would otherwise rebuffer them by
-fanout, and are released at the end of that stage. Once released, the nets
-already meet the fanout and slew limits that later repairs work to, and
-antenna diodes can be connected to them after global routing.
+the slow corner with placement parasitics. Every later repair holds the tree
+buffers and their nets as built, as the clock trees are held, so no repair
+buffers, resizes or removes them. Antenna repair is the one exception, because
+a diode cannot join a dont_touch net. The last global route session sizes every
+tree buffer for its routed load, to about 0.4 ns of slew, and never smaller.
 
 In shift mode ``scan_mode`` holds every release net inactive at its gate, so
 the trees are idle and need no shift-mode timing.
@@ -529,8 +529,8 @@ The crossings use only these structures:
 Scan
 ----
 
-Every flop is a scan flop except the synchronizer and event-capture flops, and
-the scan flops form eight chains. Each chain stays within one clock domain, so
+Every flop is a scan flop except the synchronizer and event-capture flops and
+the spare flops, and the scan flops form eight chains. Each chain stays within one clock domain, so
 that no shift path crosses from one domain's tree to another, and chains of one
 domain are balanced by length. The flops of the synchronizers (both flops of
 every ``odp_sync_2ff`` and ``odp_reset_sync``, the Gray pointer stages of
@@ -539,7 +539,8 @@ flop of an event capture (``odp_event_capture``) are plain flops outside the
 chains. A scan path through them would give a synchronizer stage a second load
 beside its next stage, so they are neither loaded nor observed by the shift.
 Synthesis lists them by wrapper instance, and scan insertion and the floorplan
-check read that list. Clock gates are ``sg13g2_slgcp_1`` with the test enable on
+check read that list. The spare flops are found by their cluster's name, and
+their clocks, data and resets stay tied. Clock gates are ``sg13g2_slgcp_1`` with the test enable on
 ``scan_en``. Each functional clock passes one clock mux that selects
 ``scan_clk`` while ``scan_mode`` is 1.
 
@@ -586,7 +587,8 @@ placed database, so that the port, tie and repair buffers and the reset trees
 that placement adds stay out. At the freeze it counted every placed cell, 52.8 %;
 counted by the netlist, the 1.0 placement reads 50.5 % (52.9 % with every placed
 cell). The line pair, writeback and channel reset registers added after the
-freeze raise it to 51.5 % (54.1 % with every placed cell, run c2a). The routed
+freeze raise it to 51.5 % (54.1 % with every placed cell, run c2a), and the
+spare cells and revision ties of release 1.4 to 51.9 %. The routed
 figure, with everything that the later stages add, is reported beside it and is
 not a target. The regions below keep the
 first floorplan's coordinates, except that the writeback pair sits at x 1,545
