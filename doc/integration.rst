@@ -10,9 +10,9 @@ The 3 x 3 window replicates the edge column, and a visible seam at a quarter
 boundary is possible where the back target changes sharply across it.
 
 Release 1.4 is signed off (section Status). Its database is that of the
-release 1.4 run r14b, ``make signoff`` in a clean checkout of commit 4c4a77a
-(README, section Release 1.4), and every figure below is from that run unless
-another run is named. The first release 1.4 run, r14a, built the same placement,
+release 1.4 run r14c, ``make signoff`` in a clean checkout of commit 03f5644
+(README, section Release 1.4), which rebuilt the database of the run r14b file
+for file. Every figure below is from those runs unless another run is named. The first release 1.4 run, r14a, built the same placement,
 clock trees and routes, and its database differs from r14b's only in the
 placement status of one fixed spare cell, so the figures that come from r14a's
 own scripts are those of the release database too.
@@ -1056,8 +1056,8 @@ signed off.
 Status
 ------
 
-The release 1.4 run is ``make signoff`` in a clean checkout (r14b, commit
-4c4a77a): every stage of the flow to the GDS, the whole sign-off run in both
+The release 1.4 run is ``make signoff`` in a clean checkout (r14c, commit
+03f5644, with the same database as r14b): every stage of the flow to the GDS, the whole sign-off run in both
 modes at the slow, typical and fast corners, and the project's own checks on the
 final database. The sign-off run ended in::
 

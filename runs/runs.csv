@@ -57,3 +57,4 @@ gs,2d1d9f3's bench on r14a's netlists,sign-off bench and gatesim,,,,,,,bench 19 
 r14b,4c4a77a (clean checkout made at dd86ffe and moved to 4c4a77a during detailed routing),whole sign-off run (release 1.4 run),0.514,0,0.057,0,0,964807,SIGNOFF PASS 30 passed in the run (record against release 1.3's csv passed); ECO round CLEAN; every own script passes; PCLK datapath release spread 0.981 / 0.556 / 0.341 ns; stages equal to r14a's up to global route; final database differs from r14a's only in one spare cell's placement status; views read-backs pass
 r14e,dd86ffe with FLOW_DRAW=other (clean checkout),sign-off timing and electrical (other draw of the release flow),0.398,0,0.064,0,0,,timing and electrical 8 of 8 pass; ECO round CLEAN; PCLK datapath release spread 1.557 / 0.932 / 0.574 ns; GDS and netlist equal to r14d's
 trial-b,6abf306's trial on r14b's final database,ECO trial and frozen check,,,,,0,,8 nets named and 7 rewired; 0 outside the round; 0 neighbours; frozen PASS 20 of 20 (cells_added 0 cells_moved 0 cells_resized 0 nets_rerouted 7)
+r14c,03f5644 (clean checkout),whole sign-off run (release 1.4 run) and --release,0.514,0,0.057,0,0,964807,make signoff without a stop: SIGNOFF PASS 30 passed and every own script passes; final.odb final.gds final.v equal to r14b's (4f9b0d9251ff02dd 322a35b83dbab111 f6a5bef96428b17b); --release in its checkout moved to 65a8fb9 (records and documents): SIGNOFF PASS 30 passed with nothing in signoff/pending

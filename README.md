@@ -13,9 +13,10 @@ and the fetch and writeback rows.
 
 ![routed slice](doc/images/routed.png)
 
-Release 1.4 (commit 4c4a77a) is signed off by the sign-off command:
+Release 1.4 (commit 03f5644) is signed off by the sign-off command:
 `signoff run signoff/odp_slice.toml --release` on the database of the release
-1.4 run, `make signoff` in a clean checkout (24 December 2026, run r14b), ended
+1.4 run, `make signoff` in a clean checkout of that commit (24 December 2026,
+run r14c, which rebuilt the database of the earlier run r14b file for file), ended
 in **SIGNOFF PASS** with 30 checks passed. Setup and hold are met in both modes at every corner, and
 every slew, load and fanout limit, DRC, LVS, antennas, equivalence, gate-level
 simulation, clocks, crossings, IR drop and power pass. Every target that the
@@ -28,7 +29,7 @@ a change still cannot reach.
 
 ## Targets and results
 
-Figures from the release 1.4 run (r14b, commit 4c4a77a) unless named otherwise.
+Figures from the release 1.4 runs (r14c, commit 03f5644, and r14b, whose database is the same file for file) unless named otherwise.
 
 | target | required | measured | from |
 | --- | --- | --- | --- |
@@ -183,23 +184,24 @@ integration notes (`doc/integration.rst`). Runs are recorded in `runs/`.
 
 ## Release 1.4
 
-Release 1.4 is commit 4c4a77a; the repository has no tag for it. Its database
-is that of the release 1.4 run r14b, `make signoff` in a clean checkout made at
-commit dd86ffe and moved to 4c4a77a while its detailed router ran. The commits
-between the two change only the bench (`tb/odp_slice_tb.sv`, the `resets` run's
-first checks), the project's report scripts (`scripts/run_scan_shift.py`,
-`scripts/spare_report.py`), `eco/`, records and documents, which no stage of the
-flow reads, so make went on with the stages it had. The commits after 4c4a77a
-change documents, records, `signoff/pending`, `runs/signoff.csv` and
-`scripts/eco_trial.tcl`. In the same checkout `signoff run
-signoff/odp_slice.toml --record` wrote `runs/signoff.csv`, and `signoff run
-signoff/odp_slice.toml --release`, with nothing in `signoff/pending`, ended in:
+Release 1.4 is commit 03f5644; the repository has no tag for it. Its database
+is that of the release 1.4 run r14c, `make signoff` in a clean checkout of
+03f5644, which ran without a stop and passed every sign-off check and every
+project script. It rebuilt the database of the earlier run r14b file for file
+(the digests below are both runs'). r14b was a clean checkout made at commit
+dd86ffe and moved to 4c4a77a while its detailed router ran, which changed only
+the bench, the project's report scripts, `eco/` and documents; its `make
+signoff` also ended in SIGNOFF PASS. In r14b's checkout `signoff run
+signoff/odp_slice.toml --record` wrote `runs/signoff.csv` and `make views`
+built the hand-off views, with both read-backs passing (runs/views.rst,
+views-6). In r14c's checkout, moved after its run to the commit that holds that
+record, `signoff run signoff/odp_slice.toml --release`, with nothing in
+`signoff/pending`, ended in:
 
     SIGNOFF PASS odp_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-`make views` built the hand-off views there, and both read-backs passed
-(runs/views.rst, views-6). The pictures in `doc/images` are drawn from the
-release database.
+The commits after 03f5644 change only records and documents. The pictures in
+`doc/images` are drawn from the release database.
 
 A change made on metal alone must be made on exactly this database. Its
 digests (sha256, first 16 digits) are:
