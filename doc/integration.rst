@@ -1061,7 +1061,7 @@ The release 1.4 run is ``make signoff`` in a clean checkout (r14c, commit
 modes at the slow, typical and fast corners, and the project's own checks on the
 final database. The sign-off run ended in::
 
-    @STATUS_VERDICT@
+    SIGNOFF PASS odp_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 DRC ran 862 rules with 0 markers, LVS found no open, short or port fault, and
 every bench run passed on the RTL and on both netlists. The mutants check caught
