@@ -2,10 +2,11 @@ VIEWS_DIR ?= build/views
 VIEWS_SIGNOFF ?= build/signoff/full
 VIEWS_THREADS ?= 4
 VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-VIEWS_ODB := $(FLOW_DIR)/final.odb
+VIEWS_ODB ?= $(FLOW_DIR)/final.odb
+VIEWS_LAYOUT ?= $(FLOW_DIR)/final.gds
 
 # final.gds has the flow built first. final.odb is written by the ECO stage and has no rule of its own.
-VIEWS_DATABASE = $(FLOW_DIR)/final.gds $(wildcard $(VIEWS_ODB))
+VIEWS_DATABASE = $(VIEWS_LAYOUT) $(wildcard $(VIEWS_ODB))
 VIEWS_SETUP = $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/views_setup.tcl
 VIEWS_ENV = FLOW_SCRIPTS=$(FLOW_SCRIPTS) FLOW_TOP=$(FLOW_TOP) FLOW_DIR=$(VIEWS_DIR)/work VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(VIEWS_ODB)
 
@@ -37,9 +38,9 @@ $(VIEWS_DIGEST): $(VIEWS_DATABASE)
 	sha256sum $(VIEWS_ODB) > $@
 
 # views
-$(VIEWS_GDS): $(FLOW_DIR)/final.gds $(VIEWS_DIGEST)
+$(VIEWS_GDS): $(VIEWS_LAYOUT) $(VIEWS_DIGEST)
 	@mkdir -p $(@D)
-	cp $(FLOW_DIR)/final.gds $@
+	cp $(VIEWS_LAYOUT) $@
 
 $(VIEWS_LEF) $(VIEWS_NETLISTS) &: $(VIEWS_DIGEST) $(FLOW_SCRIPTS)/views_export.tcl $(VIEWS_SETUP)
 	$(call views_tool,openroad,views_export.tcl,export)
