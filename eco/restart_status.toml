@@ -1,18 +1,19 @@
 # revision 2 (restart status), read by eco/eco_config.py after the base's configuration
 
-# Event capture of the restart status, on the spare flops that carry it: the request (PCLK or MCLK) sets the
-# capture flop (RCLK), and the synchronized acknowledge clears the request. The capture flop then passes a
-# two-flop synchronizer. As for the loss captures, the set and the clear act with the other clock stopped.
+# Event capture of the restart status: the request (PCLK or MCLK) sets the capture flop (RCLK), and the
+# synchronized acknowledge clears the request. The capture flop then passes a two-flop synchronizer. As for
+# the loss captures, the set and the clear act with the other clock stopped. The flops go by the nets that
+# the change names, since the spare cells that carry them depend on which pins are free.
 [[crossing]]
 scheme = "other"
-from = ["u_spare_pclk_reset.g_control.u_flop_3", "u_spare_mclk_reset.g_control.u_flop_3"]
-to = ["u_spare_rclk_0.g_control.u_flop_3", "u_spare_rclk_1.g_control.u_flop_3"]
+from = ["u_pclk_restart_capture.request_n", "u_mclk_restart_capture.request_n"]
+to = ["u_pclk_restart_capture.capture", "u_mclk_restart_capture.capture"]
 reason = "restart event capture: the request sets the capture flop asynchronously, so the release is caught while RCLK is stopped"
 
 [[crossing]]
 scheme = "other"
-from = ["u_spare_rclk_0.g_control.u_flop_4", "u_spare_rclk_1.g_control.u_flop_4"]
-to = ["u_spare_pclk_reset.g_control.u_flop_3", "u_spare_mclk_reset.g_control.u_flop_3"]
+from = ["u_pclk_restart_capture.ack_sync", "u_mclk_restart_capture.ack_sync"]
+to = ["u_pclk_restart_capture.request_n", "u_mclk_restart_capture.request_n"]
 reason = "restart event capture: the synchronized acknowledge clears the request asynchronously, so the request also clears with its clock stopped"
 
 # a metal-only change adds, moves, resizes and removes no cell
