@@ -208,9 +208,10 @@ Spare-cell base and metal-only changes
 A review of the base for changes made on metal alone (spare cells, revision
 ties and an ECO round that rewires only its own nets) and of the first such
 change read the requirements, the plan, the interface specification and the
-integration notes. Its findings on the base are R21 to R23. In the review's own
-numbering (Design review of the slice plan, section Review of the spare-cell
-base and the metal-only change) they are R14, R16 and R18.
+integration notes. Its findings on the base are R21 to R23, and those on the
+first change R24 and R25. In the review's own numbering (Design review of the
+slice plan, section Review of the spare-cell base and the metal-only change)
+they are R14, R16, R18, R15 and R17.
 
 .. list-table::
    :header-rows: 1
@@ -233,8 +234,11 @@ base and the metal-only change) they are R14, R16 and R18.
        goes only in files that no session of the base reads.
      - the release 1.4 record of digests and of the files that a rebuild of
        the base reads (README, section Release 1.4, and runs/repeatability.rst,
-       The release 1.4 base); the comparison itself belongs to the first
-       change's own run, which has not been made
+       The release 1.4 base); ``make eco-layout`` compares the base with
+       ``eco/base_digests.txt`` before any edit, and stopped on the other
+       draw's database (r14e) and passed on r14c's (runs/restart_status.rst,
+       Change on metal); the change's own ``make signoff`` in a clean checkout
+       has not been run
    * - R22
      - A trial round that joins two spare cells with new nets in free tracks
        shows nothing about rip-up. A real change reroutes RCLK leaf nets, the
@@ -258,3 +262,35 @@ base and the metal-only change) they are R14, R16 and R18.
      - ``scripts/spare_report.py`` (both ties of every bit side by side, one
        of them read, and the open one clear of clock and reset wires) and the
        trial's revision swap of bit 0
+   * - R24
+     - A restart capture made of RCLK spares alone cannot work. A restart
+       while RCLK is stopped is a one-cycle PCLK or MCLK event that no RCLK
+       flop sees, an RCLK edge detector on ``PCLK_READY`` reads 1 before and
+       after, and a set made of gates alone holds the bit against a write of
+       1 or glitches at the loss.
+     - serious
+     - The request side of an event capture, and a flop that remembers a loss
+       so that the power-on release sets nothing, go on spares beside the PCLK
+       and MCLK reset controllers, clocked by their leaves and reset by their
+       port resets. The capture, acknowledge, sticky and enable flops go on
+       spares beside the register port. Every asynchronous set that the change
+       drives is held inactive by ``scan_mode``.
+     - the restart simulation of the revision 2 RTL with RCLK stopped across a
+       PCLK and an MCLK release, seeds 1 to 3, and the bench's
+       ``clock_stops`` run (runs/restart_status.rst); sign-off's equivalence
+       check of an unrouted change against the resynthesized RTL. The restart
+       and scan shift simulations of a routed change have not been run, since
+       no routed change has passed its stage yet
+   * - R25
+     - "The bit sets once after every return" fails a correct design. A stop
+       too short to be detected releases nothing, a second stop within the
+       release count gives two losses and one release, and restarts during an
+       RCLK stop merge into one set.
+     - moderate
+     - The restart simulation checks, for each detected loss, that the bit is
+       set exactly once between the loss and the domain's next release, as
+       read once RCLK runs, that a short stop leaves it clear, and that
+       ``reg_irq`` follows its enable, and it clears the bit after each check.
+     - the restart simulation of the revision 2 RTL, seeds 1 to 3: 8 of 8
+       PCLK and 7 of 7 MCLK releases read once, 0 of 11 short stops reported
+       (runs/restart_status.rst); on a routed change it has not been run

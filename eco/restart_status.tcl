@@ -276,9 +276,10 @@ proc wire_items {net} {
   return $items
 }
 
-# An open output pin of a spare cell that lies under another net's Metal2 wire has no room left for the via
-# of its new net, and the detailed router did not move such a wire to make room (runs/restart_status.rst),
-# so a cell whose output is covered is not taken. The base's Metal2 wires are indexed by 10 um column.
+# An open output pin of a spare cell that lies under or beside another net's Metal2 wire has no room left
+# for the via of its new net, and the detailed router did not move such a wire to make room
+# (runs/restart_status.rst), so a cell whose output is covered is not taken. Each wire is widened by 0.3 um,
+# its half width and the Metal2 spacing, and indexed by 10 um column.
 proc wire_over {iterm} {
   global metal2
   if {![info exists metal2]} {
@@ -292,8 +293,8 @@ proc wire_over {iterm} {
           continue
         }
         lassign $item layer x1 y1 x2 y2
-        set segment [list [expr {min($x1, $x2) - 100}] [expr {min($y1, $y2) - 100}] \
-          [expr {max($x1, $x2) + 100}] [expr {max($y1, $y2) + 100}] [$net getName]]
+        set segment [list [expr {min($x1, $x2) - 300}] [expr {min($y1, $y2) - 300}] \
+          [expr {max($x1, $x2) + 300}] [expr {max($y1, $y2) + 300}] [$net getName]]
         for {set column [expr {[lindex $segment 0] / 10000}]} {$column <= [lindex $segment 2] / 10000} {incr column} {
           dict lappend metal2 $column $segment
         }
@@ -332,9 +333,9 @@ proc is_spare_tie_net {name} {
   return [expr {$driver ne "NULL" && [is_tie [$driver getInst]] && [is_spare [[$driver getInst] getName]]}]
 }
 
-# why a spare cell cannot be taken, or nothing if it can: every input still on a tie, every output open
-# and clear of other nets' wires
-proc not_free {inst} {
+# why a spare cell cannot be taken, or nothing if it can: every input still on a tie, every output open,
+# and the outputs that the role uses (all if none are named) clear of other nets' wires
+proc not_free {inst {outputs {}}} {
   if {$inst in [dict values $::used]} {
     return "taken already"
   }
@@ -350,11 +351,15 @@ proc not_free {inst} {
     if {[$iterm isOutputSignal] && $net ne "NULL"} {
       return "$pin drives [$net getName]: taken already"
     }
-    if {[$iterm isOutputSignal] && [set over [wire_over $iterm]] ne ""} {
+    if {[$iterm isOutputSignal] && ($outputs eq "" || $pin in $outputs) && [set over [wire_over $iterm]] ne ""} {
       return "$pin under $over"
     }
   }
   return ""
+}
+
+proc free_for {outputs inst} {
+  return [not_free $inst $outputs]
 }
 
 proc is_spare {name} {
@@ -387,7 +392,7 @@ proc nearest_spare {inst masters test} {
 # A spare cell taken for a role. The named cell is taken if it is free; otherwise the nearest free cell of
 # its type or of the alternatives given, and the named one is listed as skipped with the reason. A cell is
 # never taken twice.
-proc take {role name master {alternatives {}}} {
+proc take {role name master {alternatives {}} {outputs {}}} {
   global used edits
   set inst [find_inst $name]
   if {[[$inst getMaster] getName] ne $master} {
@@ -396,9 +401,9 @@ proc take {role name master {alternatives {}}} {
   if {![is_spare $name]} {
     eco_error "$name is not a spare cell"
   }
-  set reason [not_free $inst]
+  set reason [not_free $inst $outputs]
   if {$reason ne ""} {
-    set other [nearest_spare $inst [list $master {*}$alternatives] not_free]
+    set other [nearest_spare $inst [list $master {*}$alternatives] [list free_for $outputs]]
     if {$other eq "NULL"} {
       eco_error "$name cannot be taken for $role ($reason), and no free [join [list $master {*}$alternatives] { or }] lies within 400 um"
     }
@@ -468,8 +473,9 @@ proc tie_usable {inst} {
   if {![string match *.u_tie_high [$inst getName]]} {
     return "not a spare tie-high"
   }
+  # the base leaves a tie-high on a net of its own with no load, which counts as open
   set iterm [find_pin $inst L_HI]
-  if {[$iterm getNet] ne "NULL"} {
+  if {[$iterm getNet] ne "NULL" && [llength [net_loads [$iterm getNet]]]} {
     return [expr {[llength [net_loads [$iterm getNet]]] < 7 ? "" : "L_HI drives 7 inputs"}]
   }
   if {[set over [wire_over $iterm]] ne ""} {
@@ -508,7 +514,7 @@ proc tap_usable {inst} {
     return "A is not on scan_mode or a buffered repeat of it"
   }
   set iterm [find_pin $inst X]
-  if {[$iterm getNet] ne "NULL"} {
+  if {[$iterm getNet] ne "NULL" && [llength [net_loads [$iterm getNet]]]} {
     return [expr {[llength [net_loads [$iterm getNet]]] < $::fanout_limit ? "" : "X drives $::fanout_limit inputs"}]
   }
   if {[set over [wire_over $iterm]] ne ""} {
@@ -535,8 +541,8 @@ proc reset_pin {role reset} {
 proc source_side {domain cluster released port_reset capture ack_far} {
   set c $cluster
   set g $cluster.g_control
-  take ${domain}_held $g.u_flop_0 sg13g2_dfrbpq_1
-  take ${domain}_request $g.u_flop_3 sg13g2_dfrbp_1
+  take ${domain}_held $g.u_flop_0 sg13g2_dfrbpq_1 {} Q
+  take ${domain}_request $g.u_flop_3 sg13g2_dfrbp_1 {} Q_N
   take ${domain}_loss $c.u_nor2 sg13g2_nor2_1
   take ${domain}_released_n $c.u_inv sg13g2_inv_1
   take ${domain}_held_n $c.u_aoi sg13g2_a21oi_1
@@ -607,9 +613,9 @@ proc source_side {domain cluster released port_reset capture ack_far} {
 proc destination_side {domain cluster request_far ack_far write_status_n wdata_n sticky_role} {
   set c $cluster
   set g $cluster.g_control
-  take ${domain}_capture $g.u_flop_3 sg13g2_dfrbp_1
+  take ${domain}_capture $g.u_flop_3 sg13g2_dfrbp_1 {} Q_N
   take ${domain}_ack_meta $g.u_flop_0 sg13g2_dfrbpq_1
-  take ${domain}_ack_sync $g.u_flop_4 sg13g2_dfrbp_1
+  take ${domain}_ack_sync $g.u_flop_4 sg13g2_dfrbp_1 sg13g2_dfrbpq_1
   take ${domain}_ack_last $g.u_flop_1 sg13g2_dfrbpq_1
   take $sticky_role $g.u_flop_2 sg13g2_dfrbpq_1
   take ${domain}_set $c.u_mux sg13g2_mux2_1
@@ -630,7 +636,14 @@ proc destination_side {domain cluster request_far ack_far write_status_n wdata_n
   set meta [drive ${domain}_ack_meta Q u_${domain}_restart_capture.ack_meta]
   join_pin ${domain}_ack_meta D $capture
   set sync [drive ${domain}_ack_sync Q u_${domain}_restart_capture.ack_sync]
-  set sync_n [drive ${domain}_ack_sync Q_N u_${domain}_restart_capture.ack_sync_n]
+  # a dfrbpq_1 taken for want of a free dfrbp_1 has no Q_N, and an inverter gives it
+  if {[[[cell ${domain}_ack_sync] getMaster] getName] eq "sg13g2_dfrbp_1"} {
+    set sync_n [drive ${domain}_ack_sync Q_N u_${domain}_restart_capture.ack_sync_n]
+  } else {
+    take ${domain}_ack_sync_n $c.u_inv sg13g2_inv_1
+    set sync_n [drive ${domain}_ack_sync_n Y u_${domain}_restart_capture.ack_sync_n]
+    join_pin ${domain}_ack_sync_n A $sync
+  }
   join_pin ${domain}_ack_sync D $meta
   set last [drive ${domain}_ack_last Q u_${domain}_restart_capture.ack_last]
   join_pin ${domain}_ack_last D $sync
@@ -876,6 +889,25 @@ proc spare_table {} {
 # As an ECO round routes (flow/eco_common.tcl), but a metal-only change adds no antenna diode: a violation
 # that the router leaves stops the stage instead. Every other net is held FIXED, so the router cannot move
 # it; a held signal net in a violation is released and named, a clock or reset net stops the stage.
+# The global router takes up in its incremental mode only nets whose connections changed, so one load of
+# the net is disconnected and joined again.
+proc touch_net {net} {
+  set iterm [lindex [net_loads $net] 0]
+  set inst [$iterm getInst]
+  set marked {}
+  foreach object [list $inst $net] {
+    if {[$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend marked $object
+    }
+  }
+  $iterm disconnect
+  $iterm connect $net
+  foreach object $marked {
+    $object setDoNotTouch 1
+  }
+}
+
 proc route_change {snapshot wires handle} {
   global reports
   lassign [changed_nets $snapshot] nets drivers
@@ -894,9 +926,7 @@ proc route_change {snapshot wires handle} {
     set net [[ord::get_db_block] findNet $name]
     if {$net ni $nets} {
       lappend nets $net
-      set iterm [lindex [net_loads $net] 0]
-      $iterm disconnect
-      $iterm connect $net
+      touch_net $net
     }
   }
   puts $handle "spare tie nets routed again for room at a taken cell's output [llength [lsort -unique $::covering_ties]]"
@@ -955,9 +985,12 @@ proc route_change {snapshot wires handle} {
     detailed_route -output_drc $drc -verbose 1 -droute_end_iter 20
   }
   set neighbours {}
+  foreach name [lsort -unique $::covering_ties] {
+    dict set neighbours $name "spare tie net over the output of a taken cell, routed again"
+  }
   foreach name [rewired_nets $wires] {
     set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL" || [dict exists $meant $name]} {
+    if {$net eq "NULL" || [dict exists $meant $name] || [dict exists $neighbours $name]} {
       continue
     }
     if {[dict exists $blocking $name]} {

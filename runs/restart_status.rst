@@ -154,12 +154,66 @@ survivors (``u_pclk_reset.stage_q`` never reset,
 ``u_register_handshake.u_rclk_up_sync.q`` stuck at 1,
 ``u_pclk_monitor.idle_count`` never reset) are outside the change.
 
+Change on metal
+---------------
+
+``make eco-layout`` makes the change on a copy of release 1.4's final database
+with ``eco/restart_status.tcl``. It first compares the base with
+``eco/base_digests.txt`` and stops on any difference: on the database of the
+other draw of the release flow (r14e) it stopped with both files failed, and on
+the release 1.4 database (r14c) both matched. The patched RTL is synthesized by
+the base's synthesis script into 40,926 logic cells and 7,080 flops, 16 flops
+more than the base. ``eco/eco_nets.py`` finds the base nets that the register
+port's new logic reads (the read and write strobes of ``STATUS`` and
+``IRQ_ENABLE``, and write data bits 3 to 5) by their function in release 1.4's
+netlist, simulated on 16,384 random vectors with the kit's Liberty functions,
+since synthesis numbered them.
+
+Sign-off's equivalence check of an unrouted change against the resynthesized
+RTL passed (6 of 6 items), with the 16 new flops matched to spare flops. Its
+crossings check found the four new crossings of the two restart captures, and
+passed 14 of 14 once the change's configuration listed them by the nets that
+the stage names (``u_pclk_restart_capture.request_n`` and so on), since the
+spare flop that carries each of them depends on which pins are free.
+
+The routed change took several runs (``runs/runs.csv``, rev2-eco-1 to
+rev2-eco-9). Every violation that the detailed router left was a Metal2 short
+or spacing error at the output pin of a spare cell, where a kept net's Metal2
+wire ran over or beside the pin. An output pin that is open in the base holds
+no access via, so the base's router used the track freely. One such wire
+(rev2-eco-1) was a PCLK reset tree net over the PCLK cluster's spare inverter,
+which the change may not move. Releasing only the signal wires in the
+violations, with or without new guides for them, and then releasing every
+signal net, left 60, 37 and 44 violations (rev2-eco-2 to rev2-eco-4).
+The stage now takes no spare cell whose used output lies within 0.3 um of
+another net's Metal2 wire, and takes the nearest free cell of the type instead,
+within 400 um, listing the skipped one with its reason. Spare tie nets over a
+taken output are routed again with the change.
+
+Rev2-eco-2 also showed the antenna ratios of a change without diodes: the two
+acknowledge nets from the register port to the reset controllers reached 387.9
+and 404.2 on Metal4 against 200, the inverted ``scan_mode`` net that the loss
+term used 205.6, and ``mclk_released``, routed again for its new loads, 209.8 on
+Metal3. The loss term now takes ``scan_mode`` from the cluster's own tap and the
+capture's complement from beside the capture, and each of the four long nets
+has a grid cluster's buffer near its middle and ends on a multiplexer's select,
+its largest input.
+
+The last runs stopped in the edits, for want of a free flop of the right type
+within 400 um once each wire was widened (rev2-eco-7 and rev2-eco-8). The stage
+now checks only the outputs that a flop's role uses, and takes a ``dfrbpq_1``
+and a spare inverter where no ``dfrbp_1`` is free for an acknowledge
+synchronizer. Rev2-eco-9 then took 66 spare cells, 37 of them in place of named
+ones, and its first detailed route left two shorts, between the MCLK cluster's
+tie-high and a signal net whose Metal2 wire crosses it. The base gives every
+spare tie-high a net of its own without loads, which the stage had counted as
+a used net, so it never tested the pin.
+
 Not run
 -------
 
-Synthesis, the flow, gate-level simulation and the restart simulation of a
-netlist were not run on revision 2, and neither was the change on metal. The
-sign-off configuration lists each event capture by instance under
-``[[crossing]]``, and ``u_pclk_restart_capture`` and
-``u_mclk_restart_capture`` are not in it, so the crossings check of a revision
-2 netlist needs those rows first.
+No routed change has passed the stage, so the change's sign-off run, gate-level
+simulation, the restart and scan shift simulations of its netlist, the clock
+and reset reports of its database and the views have not been run, and the
+spares used, the nets rewired and the frozen check's figures are not known.
+Release 1.5 has not been made.

@@ -58,3 +58,14 @@ r14b,4c4a77a (clean checkout made at dd86ffe and moved to 4c4a77a during detaile
 r14e,dd86ffe with FLOW_DRAW=other (clean checkout),sign-off timing and electrical (other draw of the release flow),0.398,0,0.064,0,0,,timing and electrical 8 of 8 pass; ECO round CLEAN; PCLK datapath release spread 1.557 / 0.932 / 0.574 ns; GDS and netlist equal to r14d's
 trial-b,6abf306's trial on r14b's final database,ECO trial and frozen check,,,,,0,,8 nets named and 7 rewired; 0 outside the round; 0 neighbours; frozen PASS 20 of 20 (cells_added 0 cells_moved 0 cells_resized 0 nets_rerouted 7)
 r14c,03f5644 (clean checkout),whole sign-off run (release 1.4 run) and --release,0.514,0,0.057,0,0,964807,make signoff without a stop: SIGNOFF PASS 30 passed and every own script passes; final.odb final.gds final.v equal to r14b's (4f9b0d9251ff02dd 322a35b83dbab111 f6a5bef96428b17b); --release in its checkout moved to 65a8fb9 (records and documents): SIGNOFF PASS 30 passed with nothing in signoff/pending
+rev2-equiv-1,working tree on 22959eb (unrouted change on r14c's database),sign-off structure and equiv,,,,,,,structure 6 of 6 and equiv 6 of 6 against the resynthesized revision 2 RTL; the 16 new flops matched on spare flops
+rev2-eco-1,working tree on 22959eb,ECO stage detailed route,,,,,23,,stopped: 23 Metal2 violations at spare cells' pins; two against reset net reset_tree_net_227 over the spare inverter's output pin and the rest against signal wires
+rev2-eco-2,working tree on 22959eb,ECO stage detailed route,,,,,60,,inverter taken clear of clock and reset wires; releasing the blocking signal nets without guides left 60 violations after three passes; 5 antenna violations (mclk_released Metal3 209.8; inverted scan_mode net21047 Metal3 205.3 and Metal4 205.6; both acknowledge nets Metal4 387.9 and 404.2 against 200)
+rev2-eco-3,working tree on 22959eb,ECO stage detailed route (stopped),,,,,37,,loss from the capture's complement and the cluster's scan_mode tap; long nets on mux selects with a grid buffer halfway; released neighbours re-guided: the same neighbours stayed in 37 violations; stopped
+rev2-eco-4,working tree on 22959eb,ECO stage detailed route (stopped),,,,,44,,every signal net released after the first route: 44 violations stayed over the iterations; stopped
+rev2-crossings-1,working tree on 22959eb (unrouted change),sign-off crossings and equiv,,,,,,,equiv 6 of 6; crossings 11 of 14 (the capture rows named spare instances that the stage had replaced); 14 of 14 with the rows naming the flops' nets
+rev2-eco-5,working tree on 746116b,ECO stage edits,,,,,,,stopped in the edits: the tie net of a covered tie-high could not be disconnected from a dont_touch spare (ODB-0370)
+rev2-eco-6,working tree on 287a19b,ECO stage detailed route (stopped),,,,,2,,spare cells with covered outputs not taken; 2 violations left after the first route at the MCLK cluster's tie-high beside a signal wire; stopped
+rev2-eco-7,working tree on 287a19b,ECO stage edits,,,,,,,stopped in the edits: with wires widened by 0.3 um no free dfrbp_1 lay within 400 um of the MCLK controller for the request (its unused Q counted as covered)
+rev2-eco-8,working tree on 287a19b,ECO stage edits,,,,,,,stopped in the edits: no dfrbp_1 with both outputs clear within 400 um for the MCLK acknowledge synchronizer
+rev2-eco-9,working tree on 287a19b,ECO stage detailed route (stopped),,,,,2,,66 spare cells taken (37 in place of named ones); first route left 2 shorts between the MCLK cluster's tie-high net and signal net _43159_: the tie-high sat on a base net without loads that the stage took for a used one; stopped

@@ -82,6 +82,10 @@ Closed in release 1.4 (runs/closure.rst, section Release 1.4):
   sign-off does, and the ECO judge equals sign-off's port slack
   (runs/port_budgets.rst).
 
+Open: release 1.5, revision 2 made on metal alone on the release 1.4 base,
+has no routed change that passes its stage yet, so neither its sign-off nor
+its release run has been made (section Revision 2: restart status).
+
 Open and noticed, none of them a sign-off item or a target of the
 specification:
 
@@ -92,7 +96,9 @@ specification:
   (`scripts/spare_report.py`). A change that needs one of the 36 under a clock
   or reset wire must move that wire, which the ECO round refuses. The open tie
   of every `REVISION` bit is clear. Keeping clock and reset wiring off spare pins
-  at routing was not tried.
+  at routing was not tried. The revision 2 change found signal wires there just
+  as hard to move: the detailed router did not move them to make room, so its
+  stage skips 37 of the 66 spare cells that it names for covered outputs.
 - No spare cluster lies in the bands north of the two upper SRAM strips, which
   hold the MCLK side of the stream FIFOs. 87 % of the standard cells lie within
   127 um of a cluster's center, and the farthest about 880 um away.
@@ -160,22 +166,42 @@ holds every result and can be deleted.
 | `make eco-bench`, `make eco-function` | the bench runs, or the bench with coverage and mutants, on the copy (`ECO_OUT` names the folder under `build/signoff`) |
 | `make eco-restart SEED=N` | the restart simulation on the copy |
 | `make eco-patch` | writes the patch again from the copy after edits there |
+| `make eco-layout` | compares `build/flow/final.odb` and `final.gds` with `eco/base_digests.txt` (release 1.4) and stops on a difference, synthesizes the patched RTL into `build/eco/flow`, and makes the change on a copy of the base with `eco/restart_status.tcl` (`eco.odb`, `eco.def`, `eco.v`, `eco.gds`, edits and rewired nets in `build/eco/flow/reports`) |
+| `make eco-signoff` | the change's sign-off run (`build/eco/odp_slice_rev2.toml`, written by `eco/eco_config.py` from the base's configuration and `eco/restart_status.toml`) and the project's own scripts on the changed database; `make signoff` runs it after the base |
+| `make eco-views` | the hand-off views of the changed database into `build/views_rev2`, read back against `build/signoff/rev2` |
 
 ## Revision 2: restart status
 
 The next release changes release 1.4 on metal alone: `STATUS` gains
 `PCLK_RESTARTED` and `MCLK_RESTARTED`, `IRQ_ENABLE` their enables, and
-`REVISION` reads 2. Release 1.4's RTL, bench, model, scripts and documents stay
-as they are in this tree. The change to them, specification first, is kept as
+`REVISION` reads 2. Release 1.4's RTL, bench, model, flow and scripts stay as
+they are in this tree. The change to them, specification first, is kept as
 `eco/restart_status.patch`, which `make eco-source` applies to a copy in
-`build/eco/source`. Sign-off reads `design.json` from the configuration, so
-`eco/eco_config.py` writes `build/eco/odp_slice.toml`, a copy of
-`signoff/odp_slice.toml` whose `design` is a `design.json` that names the
-copy's sources. The runs on the copy and on release 1.4's RTL are recorded in
-`runs/restart_status.rst`. The change has not yet been made on the release 1.4
-database: the ECO stage that maps it onto spare cells, its own sign-off
-configuration with a `[frozen]` table, and the release 1.5 run are still to
-come, so revision 2 is not signed off.
+`build/eco/source`; the runs on that copy and on release 1.4's RTL are recorded
+in `runs/restart_status.rst`.
+
+`make eco-layout` makes the change on the base. It stops unless the base's
+final database and GDS match `eco/base_digests.txt`, the digests of release
+1.4, then synthesizes the patched RTL and runs `eco/restart_status.tcl` on a
+copy of the base. The script takes spare cells by name and by query, moves
+their pins from their ties onto new and existing nets, joins the new flops to
+clock leaves and reset nets with a free slot, swaps revision bits 0 and 1 to
+their other ties, and routes only the changed nets, with every other clock and
+reset net held. It lists every edit in `build/eco/flow/reports`. The change's
+own sign-off configuration, `build/eco/odp_slice_rev2.toml`, is the base's with
+the copy's sources, the changed layout, goals of no cell added, removed, moved
+or resized, crossing rows for the two restart captures and a `[frozen]` table
+that starts from the base and keeps its base layers, placement, pins and
+outline (`eco/restart_status.toml`, read by `eco/eco_config.py`).
+
+Revision 2 is not signed off, and release 1.5 has not been made. No routed
+change has yet passed the stage: the last run (rev2-eco-9) took 66 spare cells,
+37 of them in place of named ones whose output pins lay under other nets'
+Metal2 wires, and its first detailed route ended with two shorts between the
+MCLK cluster's tie-high net and a kept signal net beside it
+(runs/restart_status.rst, Change on metal). An unrouted change passed
+sign-off's equivalence check against the resynthesized RTL and its crossings
+check.
 
 Documents: the slice specification (`doc/specification.rst`), the interface
 specification (`doc/interface.rst`), the design review
