@@ -209,10 +209,60 @@ tie-high and a signal net whose Metal2 wire crosses it. The base gives every
 spare tie-high a net of its own without loads, which the stage had counted as
 a used net, so it never tested the pin.
 
+With that fixed, rev2-eco-10 took 66 spare cells (38 in place of named ones,
+and grid cluster 33's tie-high for the MCLK cluster's), made 70 nets and 223
+pin edits, and its first detailed route ended with no violation. The stage
+then stopped on six antenna violations, which a change on metal alone cannot
+repair with diodes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - gate
+     - layer
+     - cumulative ratio (limit 200)
+   * - ``u_register_port.irq_enable_4_d``
+     - ``g_spare_grid[4].u_cluster.u_flop_0/D``
+     - Metal3
+     - 701.9
+   * - ``_19473_`` (``IRQ_ENABLE`` selected)
+     - ``g_spare_grid[10].u_cluster.u_nand2/A``
+     - Metal4
+     - 402.5
+   * - ``u_pclk_restart_capture.ack_sync_n_near``
+     - ``g_spare_grid[22].u_cluster.u_buf_large/A``
+     - Metal4
+     - 388.6
+   * - ``u_register_port.irq_enable_5_d``
+     - ``u_spare_config.g_control.u_flop_2/D``
+     - Metal3
+     - 336.2
+   * - ``u_mclk_restart_capture.request_n_near``
+     - ``g_spare_grid[12].u_cluster.u_buf_large/A``
+     - Metal4
+     - 250.6
+   * - ``mclk_released``
+     - ``u_mclk_reset.count[3]/SCD``
+     - Metal3
+     - 229.2
+
+Each of the first five ends on a cell that the stage took in place of a
+covered one near the register port or the reset controllers, up to 400 um
+away, and the halfway buffers moved with them. The register-port clusters
+hold too few cells with clear outputs for this change, and what the stage
+takes instead lies beyond the antenna reach of a small gate. ``mclk_released``
+is a base net routed again for its two new loads. The next step is to bound
+the substitute's distance by the antenna ratio of the gate that it feeds and
+to put a repeater on a longer net, or to take the covered cell and release the
+covering signal wire by hand. Keeping spare output pins clear of other wiring
+in the base would need a new base.
+
 Not run
 -------
 
-No routed change has passed the stage, so the change's sign-off run, gate-level
+No routed change has passed the stage (rev2-eco-10 stopped on its antenna
+check), so the change's sign-off run, gate-level
 simulation, the restart and scan shift simulations of its netlist, the clock
 and reset reports of its database and the views have not been run, and the
 spares used, the nets rewired and the frozen check's figures are not known.

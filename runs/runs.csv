@@ -69,3 +69,4 @@ rev2-eco-6,working tree on 287a19b,ECO stage detailed route (stopped),,,,,2,,spa
 rev2-eco-7,working tree on 287a19b,ECO stage edits,,,,,,,stopped in the edits: with wires widened by 0.3 um no free dfrbp_1 lay within 400 um of the MCLK controller for the request (its unused Q counted as covered)
 rev2-eco-8,working tree on 287a19b,ECO stage edits,,,,,,,stopped in the edits: no dfrbp_1 with both outputs clear within 400 um for the MCLK acknowledge synchronizer
 rev2-eco-9,working tree on 287a19b,ECO stage detailed route (stopped),,,,,2,,66 spare cells taken (37 in place of named ones); first route left 2 shorts between the MCLK cluster's tie-high net and signal net _43159_: the tie-high sat on a base net without loads that the stage took for a used one; stopped
+rev2-eco-10,working tree on 1965278,ECO stage detailed route and antenna check,,,,,0,,66 spare cells taken (38 in place of named ones; the MCLK cluster's tie-high replaced by grid cluster 33's); 70 nets made and 223 pin edits; first detailed route 0 violations; stopped on 6 antenna violations: u_register_port.irq_enable_4_d Metal3 701.9 and irq_enable_5_d 336.2 (substitute flops in grid cluster 4 and u_spare_config); _19473_ Metal4 402.5; u_pclk_restart_capture.ack_sync_n_near Metal4 388.6; u_mclk_restart_capture.request_n_near Metal4 250.6; mclk_released Metal3 229.2 (limit 200)

@@ -98,7 +98,7 @@ specification:
   of every `REVISION` bit is clear. Keeping clock and reset wiring off spare pins
   at routing was not tried. The revision 2 change found signal wires there just
   as hard to move: the detailed router did not move them to make room, so its
-  stage skips 37 of the 66 spare cells that it names for covered outputs.
+  stage skips 38 of the 66 spare cells that it names for covered outputs.
 - No spare cluster lies in the bands north of the two upper SRAM strips, which
   hold the MCLK side of the stream FIFOs. 87 % of the standard cells lie within
   127 um of a cluster's center, and the farthest about 880 um away.
@@ -195,10 +195,11 @@ that starts from the base and keeps its base layers, placement, pins and
 outline (`eco/restart_status.toml`, read by `eco/eco_config.py`).
 
 Revision 2 is not signed off, and release 1.5 has not been made. No routed
-change has yet passed the stage: the last run (rev2-eco-9) took 66 spare cells,
-37 of them in place of named ones whose output pins lay under other nets'
-Metal2 wires, and its first detailed route ended with two shorts between the
-MCLK cluster's tie-high net and a kept signal net beside it
+change has yet passed the stage. The last run (rev2-eco-10) took 66 spare
+cells, 38 of them in place of named ones whose output pins lay under other
+nets' Metal2 wires, and routed with no DRC violation, but stopped on six
+antenna violations (ratios of 229 to 702 against 200), five of them on nets to
+substitute cells up to 400 um from the logic that they join
 (runs/restart_status.rst, Change on metal). An unrouted change passed
 sign-off's equivalence check against the resynthesized RTL and its crossings
 check.
