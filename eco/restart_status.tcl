@@ -908,6 +908,80 @@ proc touch_net {net} {
   }
 }
 
+# --- antenna-safe guides for the changed nets that run far ------------------------------------------------
+# A metal-only change adds no antenna diode, so the route itself must keep each gate clear of a long wire
+# that is not yet joined to its driver's diffusion when that layer is etched. Run rev2-eco-10 routed the
+# change as the global router guided it and left six gates whose Metal3 or Metal4 wire reached the driver
+# only through a higher layer (cumulative ratios 229 to 702 against 200). A net whose load lies more than
+# five gcells from its driver is therefore guided so: a stack Metal1 to Metal3 at the driver, a Metal4 trunk
+# in the driver's column, and for each load a Metal5 branch in the load's row and a stack Metal1 to Metal5
+# in the load's gcell. Up to Metal4 a load's gate then sees only its own stack, and the Metal4 trunk is
+# joined to the driver; on Metal5 the whole net is joined. Clock nets and nets of more than eight loads keep
+# the global router's guides.
+proc gcell_index {grid value} {
+  set index 0
+  for {set i 0} {$i < [llength $grid]} {incr i} {
+    if {[lindex $grid $i] <= $value} { set index $i } else { break }
+  }
+  return $index
+}
+proc gcell_span {grid i j limit} {
+  if {$i > $j} { lassign [list $j $i] i j }
+  set lo [lindex $grid $i]
+  set hi [expr {$j + 1 < [llength $grid] ? [lindex $grid [expr {$j + 1}]] : $limit}]
+  return [list $lo $hi]
+}
+proc add_guide {net layer via cx1 cy1 cx2 cy2 {term 0}} {
+  global gx gy
+  set tech [[ord::get_db] getTech]
+  set die [[ord::get_db_block] getDieArea]
+  lassign [gcell_span $gx $cx1 $cx2 [$die xMax]] x1 x2
+  lassign [gcell_span $gy $cy1 $cy2 [$die yMax]] y1 y2
+  set g [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] [odb::new_Rect $x1 $y1 $x2 $y2] 0]
+  if {$term} { $g setIsConnectedToTerm 1 }
+}
+proc antenna_guides {net handle} {
+  global gx gy
+  set grid [[ord::get_db_block] getGCellGrid]
+  set gx [$grid getGridX]
+  set gy [$grid getGridY]
+  set driver [net_driver $net]
+  set loads [net_loads $net]
+  if {$driver eq "NULL" || ![llength $loads] || [llength $loads] > 8} { return 0 }
+  if {[net_class $net] eq "clock"} { return 0 }
+  lassign [pin_location $driver] x y
+  set dx [gcell_index $gx $x]; set dy [gcell_index $gy $y]
+  set far 0
+  set places {}
+  foreach load $loads {
+    lassign [pin_location $load] x y
+    set sx [gcell_index $gx $x]; set sy [gcell_index $gy $y]
+    lappend places [list $sx $sy]
+    if {abs($sx - $dx) + abs($sy - $dy) > 5} { set far 1 }
+  }
+  if {!$far} { return 0 }
+  foreach g [$net getGuides] { odb::dbGuide_destroy $g }
+  add_guide $net Metal1 Metal2 $dx $dy $dx $dy 1
+  add_guide $net Metal2 Metal3 $dx $dy $dx $dy
+  add_guide $net Metal3 Metal4 $dx $dy $dx $dy
+  set ylo $dy; set yhi $dy
+  foreach place $places {
+    lassign $place sx sy
+    add_guide $net Metal1 Metal2 $sx $sy $sx $sy 1
+    add_guide $net Metal2 Metal3 $sx $sy $sx $sy
+    add_guide $net Metal3 Metal4 $sx $sy $sx $sy
+    add_guide $net Metal4 Metal5 $sx $sy $sx $sy
+    if {$sx != $dx} {
+      add_guide $net Metal5 Metal5 $sx $sy $dx $sy
+      add_guide $net Metal4 Metal5 $dx $sy $dx $sy
+    }
+    set ylo [expr {min($ylo, $sy)}]; set yhi [expr {max($yhi, $sy)}]
+  }
+  add_guide $net Metal4 Metal4 $dx $ylo $dx $yhi
+  puts $handle "antenna guides [$net getName] driver ($dx $dy) loads $places"
+  return 1
+}
+
 proc route_change {snapshot wires handle} {
   global reports
   lassign [changed_nets $snapshot] nets drivers
@@ -945,6 +1019,13 @@ proc route_change {snapshot wires handle} {
     $inst setLocation {*}[$inst getLocation]
   }
   global_route -end_incremental -congestion_report_file $reports/congestion_eco_restart_status.rpt
+  set guided 0
+  foreach net $nets {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      incr guided [antenna_guides $net $handle]
+    }
+  }
+  puts $handle "nets given antenna guides $guided"
 
   set held {}
   foreach net [[ord::get_db_block] getNets] {
@@ -984,6 +1065,11 @@ proc route_change {snapshot wires handle} {
     puts $handle "nets still held (clock and reset) [dict size $held]"
     detailed_route -output_drc $drc -verbose 1 -droute_end_iter 20
   }
+  # The held nets are ROUTED again before the wires are compared, since the wire type is part of a wire's
+  # checksum and every held net would otherwise count as moved.
+  dict for {name net} $held {
+    set_wire_type $net ROUTED
+  }
   set neighbours {}
   foreach name [lsort -unique $::covering_ties] {
     dict set neighbours $name "spare tie net over the output of a taken cell, routed again"
@@ -1000,9 +1086,6 @@ proc route_change {snapshot wires handle} {
     }
   }
   set antennas [check_antennas -report_file $reports/antenna_eco_restart_status.txt]
-  dict for {name net} $held {
-    set_wire_type $net ROUTED
-  }
   puts $handle "router violations [violation_count $drc]"
   puts $handle "antenna violations $antennas"
   if {[violation_count $drc]} {
