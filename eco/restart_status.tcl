@@ -711,6 +711,54 @@ proc base_net {role} {
   return [find_net $name $master]
 }
 
+# A base net that the change's loads take over the fanout limit of 8 reaches them through a spare buffer near
+# its driver, taken after every other cell so that it changes no other choice. Where the buffer itself would
+# be the ninth load, the base loads nearest the buffer move behind it too. Rev2-dev-1 found write_enable_n
+# (8 loads in the base) at 10 and select_status (7) at 9.
+proc fanout_repair {role} {
+  global fanout_limit used edits
+  set net [base_net $role]
+  set loads [net_loads $net]
+  if {[llength $loads] <= $fanout_limit} {
+    return
+  }
+  set taken [dict values $used]
+  set added {}
+  set kept {}
+  foreach iterm $loads {
+    if {[$iterm getInst] in $taken} {
+      lappend added $iterm
+    } else {
+      lappend kept $iterm
+    }
+  }
+  set driver [[net_driver $net] getInst]
+  set buffer [nearest_spare $driver {sg13g2_buf_1 sg13g2_buf_4} [list free_for X]]
+  if {$buffer eq "NULL"} {
+    eco_error "$role: [$net getName] drives [llength $loads] loads, and no free spare buffer lies within 400 um of [$driver getName]"
+  }
+  dict set used ${role}_buffer $buffer
+  lappend edits [list spare [$buffer getName] [[$buffer getMaster] getName] ${role}_buffer]
+  set copy [drive ${role}_buffer X u_register_port.${role}_buffered]
+  foreach iterm $added {
+    move_pin $iterm $copy
+  }
+  join_pin ${role}_buffer A $net
+  set over [expr {[llength $kept] + 1 - $fanout_limit}]
+  if {$over > 0} {
+    set by_distance {}
+    foreach iterm $kept {
+      lappend by_distance [list [distance $iterm [find_pin $buffer A]] $iterm]
+    }
+    foreach entry [lrange [lsort -integer -index 0 $by_distance] 0 [expr {$over - 1}]] {
+      move_pin [lindex $entry 1] $copy
+    }
+  }
+  if {[llength [net_loads $copy]] > $fanout_limit || [llength [net_loads $net]] > $fanout_limit} {
+    eco_error "$role: no room under the fanout limit behind [$buffer getName]"
+  }
+}
+
 write_placement_snapshot $flow_dir/eco_snapshot.txt
 write_wire_checksums $flow_dir/eco_wires.txt
 set_kept_route_adjustments
@@ -863,6 +911,11 @@ proc swap_revision {bit from to} {
     dict set named [$open getName] 1
   }
 }
+# --- fanout of the base nets that the change reads --------------------------------------------------------
+foreach role {write_status_n write_enable_n read_n select_status select_enable wdata_n_3 wdata_n_4 wdata_4 wdata_5} {
+  fanout_repair $role
+}
+
 swap_revision 0 u_high u_low
 swap_revision 1 u_low u_high
 

@@ -70,3 +70,6 @@ rev2-eco-7,working tree on 287a19b,ECO stage edits,,,,,,,stopped in the edits: w
 rev2-eco-8,working tree on 287a19b,ECO stage edits,,,,,,,stopped in the edits: no dfrbp_1 with both outputs clear within 400 um for the MCLK acknowledge synchronizer
 rev2-eco-9,working tree on 287a19b,ECO stage detailed route (stopped),,,,,2,,66 spare cells taken (37 in place of named ones); first route left 2 shorts between the MCLK cluster's tie-high net and signal net _43159_: the tie-high sat on a base net without loads that the stage took for a used one; stopped
 rev2-eco-10,working tree on 1965278,ECO stage detailed route and antenna check,,,,,0,,66 spare cells taken (38 in place of named ones; the MCLK cluster's tie-high replaced by grid cluster 33's); 70 nets made and 223 pin edits; first detailed route 0 violations; stopped on 6 antenna violations: u_register_port.irq_enable_4_d Metal3 701.9 and irq_enable_5_d 336.2 (substitute flops in grid cluster 4 and u_spare_config); _19473_ Metal4 402.5; u_pclk_restart_capture.ack_sync_n_near Metal4 388.6; u_mclk_restart_capture.request_n_near Metal4 250.6; mclk_released Metal3 229.2 (limit 200)
+rev2-eco-11,working tree on a26c71b,ECO stage detailed route (stopped),,,,,,,the global router's antenna repair with jumpers only (repair_antennas -jumper_only) after the incremental global route: it found 4 violations on the global routes and inserted no cell; it left wires made from the global routes on the changed nets and the detailed router stopped on a pin without an access point (DRT-1231); given up
+rev2-eco-12,working tree on a26c71b,route trial from an unrouted change (stopped),,,,,,,a route-only trial that reloaded an unrouted change (ECO_ROUTE=0) to try routings faster; the incremental global router took up none of the new nets and the detailed router stopped on pins without guides (DRT-0222); given up
+rev2-eco-13,working tree on a26c71b (the routing of 167888d),ECO stage complete,,,,,0,,antenna-safe guides on the 77 changed nets that run more than five gcells; 66 spare cells taken (38 in place of named ones); detailed route 690 violations after the first iteration and 0 after the fourth; 0 antenna violations; 163 nets with changed wiring of which 4 spare tie nets outside the round (routed again for room); sign-off of its database in rev2-dev-1
