@@ -558,6 +558,8 @@ proc source_side {domain cluster released port_reset capture ack_far} {
 
   set held [drive ${domain}_held Q ${domain}_loss_held]
   set request_n [drive ${domain}_request Q_N u_${domain}_restart_capture.request_n]
+  # the flop's Q, on a net without loads that carries the RTL register's name
+  drive ${domain}_request Q u_${domain}_restart_capture.request
   set loss [drive ${domain}_loss Y ${domain}_restart_loss]
   join_pin ${domain}_loss A $capture_n
   join_pin ${domain}_loss B [scan_tap $c]
@@ -658,7 +660,10 @@ proc destination_side {domain cluster request_far ack_far write_status_n wdata_n
   join_pin ${domain}_status_event_n A $sync_n
   join_pin ${domain}_status_event_n B $last
 
-  set sticky [drive $sticky_role Q u_register_port.${domain}_restarted]
+  # Each new register's output net takes the RTL's name for it (sticky[3] and [4] for the restart bits), so
+  # that sign-off's check against the RTL pairs the spare flop with its register (rev2-dev-1 and the trials
+  # rev2-rtl-1 and rev2-rtl-2).
+  set sticky [drive $sticky_role Q [dict get {pclk {u_register_port.sticky\[3\]} mclk {u_register_port.sticky\[4\]}} $domain]]
   set keep_n [drive ${domain}_sticky_keep_n Y u_register_port.${domain}_restarted_keep_n]
   join_pin ${domain}_sticky_keep_n A1 $write_status_n
   join_pin ${domain}_sticky_keep_n A2 $wdata_n
@@ -794,7 +799,7 @@ set r u_spare_rclk_2
 foreach {bit flop mux} [list 4 $r.g_control.u_flop_0 $r.u_mux 5 $r.g_control.u_flop_1 $r.g_control.u_mux] {
   take enable_$bit $flop sg13g2_dfrbpq_1
   take enable_${bit}_d $mux sg13g2_mux2_1
-  set enable($bit) [drive enable_$bit Q u_register_port.irq_enable_$bit]
+  set enable($bit) [drive enable_$bit Q "u_register_port.irq_enable\\\[$bit\\\]"]
   set d [drive enable_${bit}_d X u_register_port.irq_enable_${bit}_d]
   join_pin enable_${bit}_d A0 [base_net wdata_$bit]
   join_pin enable_${bit}_d A1 $enable($bit)
@@ -910,6 +915,12 @@ proc swap_revision {bit from to} {
   if {$open ne "NULL"} {
     dict set named [$open getName] 1
   }
+  # The tie left unused keeps a net of its own without loads, as the base gives the unused tie of each bit,
+  # so that the netlist still holds it: a tie with no connection at all reads as a removed cell
+  # (rev2-dev-1: cells_removed 2).
+  set own [new_net $prefix.[string range $from 2 end]]
+  dict set named [$own getName] 1
+  move_pin $source $own
 }
 # --- fanout of the base nets that the change reads --------------------------------------------------------
 foreach role {write_status_n write_enable_n read_n select_status select_enable wdata_n_3 wdata_n_4 wdata_4 wdata_5} {

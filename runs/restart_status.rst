@@ -249,14 +249,37 @@ repair with diodes:
 
 Each of the first five ends on a cell that the stage took in place of a
 covered one near the register port or the reset controllers, up to 400 um
-away, and the halfway buffers moved with them. The register-port clusters
-hold too few cells with clear outputs for this change, and what the stage
-takes instead lies beyond the antenna reach of a small gate. ``mclk_released``
-is a base net routed again for its two new loads. The next step is to bound
-the substitute's distance by the antenna ratio of the gate that it feeds and
-to put a repeater on a longer net, or to take the covered cell and release the
-covering signal wire by hand. Keeping spare output pins clear of other wiring
-in the base would need a new base.
+away, and the halfway buffers moved with them. ``mclk_released`` is a base net
+routed again for its two new loads. In each case the gate's Metal3 or Metal4
+wire reached the driver only through a higher layer, so that the gate saw the
+whole lower wire without the driver's diffusion when that layer was etched.
+
+The global router's own antenna repair with jumpers alone (rev2-eco-11) found
+four violations on the global routes, but it left wires made from those routes
+on the changed nets, and the detailed router then stopped on a pin without an
+access point. A route-only trial that reloaded an unrouted change to try
+routings faster (rev2-eco-12) stopped because the incremental global router
+took up none of the reloaded nets.
+
+The stage now gives each changed net whose load lies more than five gcells
+(36 um) from its driver guides of its own: a stack from Metal1 to Metal3 at the
+driver, a Metal4 trunk in the driver's column, and for each load a Metal5
+branch in the load's row and a stack from Metal1 to Metal5 in the load's gcell.
+Up to Metal4 a load's gate then sees only its own stack, the trunk is joined to
+the driver, and on Metal5 the whole net is joined. In rev2-eco-13, 77 of the 165
+nets routed again had such guides; the detailed router's first iteration left
+690 violations and the fourth none, and the antenna check found none. The
+stage changed the wiring of 163 nets: the 159 that it names and four spare tie
+nets that it routed again for room at a taken cell's output.
+
+Sign-off of that database (rev2-dev-1) passed its frozen check (20 of 20 items,
+with the 163 nets as the exception), structure, placement, crossings (14 of
+14), antennas, LVS, parasitics, corners and slack (42 of 42), and failed the
+fanout limit at every corner and mode on two base nets that the new logic
+reads: ``write_enable_n`` (8 loads in the base) drove 10 and ``select_status``
+(7) drove 9. The stage now takes a spare buffer near such a net's driver,
+after every other cell, moves the change's loads behind it, and where the
+buffer would be the ninth load moves the nearest base loads behind it too.
 
 Not run
 -------
