@@ -237,8 +237,11 @@ they are R14, R16, R18, R15 and R17.
        The release 1.4 base); ``make eco-layout`` compares the base with
        ``eco/base_digests.txt`` before any edit, and stopped on the other
        draw's database (r14e) and passed on r14c's (runs/restart_status.rst,
-       Change on metal); the change's own ``make signoff`` in a clean checkout
-       has not been run
+       Change on metal); in run r15d, ``make signoff`` in a clean checkout made
+       at commit c0cf866 (moved to 682c9fd before the change's stage), the
+       rebuilt base matched both digests before the change was made
+       (runs/runs.csv, r15d); the release run of the change
+       has not been made
    * - R22
      - A trial round that joins two spare cells with new nets in free tracks
        shows nothing about rip-up. A real change reroutes RCLK leaf nets, the
@@ -278,9 +281,10 @@ they are R14, R16, R18, R15 and R17.
      - the restart simulation of the revision 2 RTL with RCLK stopped across a
        PCLK and an MCLK release, seeds 1 to 3, and the bench's
        ``clock_stops`` run (runs/restart_status.rst); sign-off's equivalence
-       check of an unrouted change against the resynthesized RTL. The restart
-       and scan shift simulations of a routed change have not been run, since
-       no routed change has passed its stage yet
+       check of the routed change against the resynthesized RTL and sign-off's
+       check against the RTL (run rev2-dev-2); the restart simulation of the
+       routed change's netlist (rev2-eco-13), with 8 of 8 PCLK and 7 of 7 MCLK
+       releases read once, one of each with RCLK stopped
    * - R25
      - "The bit sets once after every return" fails a correct design. A stop
        too short to be detected releases nothing, a second stop within the
@@ -293,4 +297,6 @@ they are R14, R16, R18, R15 and R17.
        ``reg_irq`` follows its enable, and it clears the bit after each check.
      - the restart simulation of the revision 2 RTL, seeds 1 to 3: 8 of 8
        PCLK and 7 of 7 MCLK releases read once, 0 of 11 short stops reported
-       (runs/restart_status.rst); on a routed change it has not been run
+       (runs/restart_status.rst); on the routed change's netlist (rev2-eco-13,
+       seed 1): 8 of 8 PCLK and 7 of 7 MCLK releases read once, 0 of 11 short
+       stops reported, ``reg_irq`` checked in 750 ``STATUS`` reads

@@ -9,7 +9,9 @@ slice. The video receiver must therefore send each copy its own 960 columns.
 The 3 x 3 window replicates the edge column, and a visible seam at a quarter
 boundary is possible where the back target changes sharply across it.
 
-Release 1.4 is signed off (section Status). Its database is that of the
+Release 1.4 is signed off (section Status). Revision 2, release 1.4 changed on
+metal alone, is described in section Revision 2 (release 1.5); it is not yet
+signed off as a release. Its database is that of the
 release 1.4 run r14c, ``make signoff`` in a clean checkout of commit 03f5644
 (README, section Release 1.4), which rebuilt the database of the run r14b file
 for file. Every figure below is from those runs unless another run is named. The first release 1.4 run, r14a, built the same placement,
@@ -1052,6 +1054,88 @@ sign-off run has timed. ``make views`` was run on the database of the release
 
 The views are handed over with the failed items below, since the database is not
 signed off.
+
+Revision 2 (release 1.5)
+------------------------
+
+Release 1.5 is release 1.4 changed on metal alone (revision 2). Its cells,
+their places, the fill, the pins and the outline are those of release 1.4, and
+only the nets that the change names were routed again (``runs/restart_status.rst``,
+Change on metal). Its hand-off views are written from the changed database by
+``make eco-views`` into ``build/views_rev2``.
+
+For software, revision 2 differs as follows (interface specification, sections
+Register map and Restart status, in revision 2):
+
+- ``ID`` reads 0x0D52, since ``REVISION`` reads 2.
+- ``STATUS`` [3] ``PCLK_RESTARTED`` and [4] ``MCLK_RESTARTED`` are sticky. Each
+  is set every time that domain's datapath is released from reset after a
+  detected loss, and is cleared by a write of 1 (a set in the same RCLK cycle
+  wins) and by ``rclk_rst_n``. The releases after power-on and after a port
+  reset set neither. A release while RCLK is stopped is reported once RCLK
+  runs again. A loss still sets ``PCLK_LOST`` or ``MCLK_LOST`` when it is
+  detected, so software that reads both bits set knows that the domain runs
+  again, without polling ``PCLK_READY`` or ``MCLK_READY``.
+- ``IRQ_ENABLE`` [5:4] enable ``reg_irq`` for ``STATUS`` bits 3 and 4. They
+  reset to 0. In revision 1 these bits were unused, so software written for
+  revision 1 that writes 0 there sees no difference other than ``ID``.
+
+The change adds no port and moves no pin. Its new paths are inside the slice;
+sign-off of the changed database (run rev2-dev-2) found the same worst setup
+slack as release 1.4 in the func mode and a smaller worst hold, +0.053 ns at
+fast against +0.074 ns, on a path of the change (``runs/restart_status.rst``,
+Change on metal).
+
+Spare capacity left
+~~~~~~~~~~~~~~~~~~~
+
+Revision 2 took 68 spare cells (``eco/spare_use.py`` on the change's database,
+run rev2-eco-15). What is left, counting a cell as free when every input is
+still on a tie and every output open (whether another net's wire covers a free
+cell's output is listed by ``scripts/spare_report.py``, not here):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - taken by revision 2
+     - left free, gates / flops
+   * - ``u_spare_config``
+     - 2
+     - 15 / 5
+   * - ``u_spare_fetch``
+     - 1
+     - 15 / 6
+   * - ``u_spare_mclk_reset``
+     - 7
+     - 11 / 4
+   * - ``u_spare_oclk``
+     - 3
+     - 13 / 6
+   * - ``u_spare_pclk_reset``
+     - 7
+     - 11 / 4
+   * - ``u_spare_rclk_0``
+     - 12
+     - 8 / 2
+   * - ``u_spare_writeback``
+     - 0
+     - 16 / 6
+   * - ``u_spare_rclk_1``
+     - 13
+     - 7 / 2
+   * - ``u_spare_rclk_2``
+     - 6
+     - 11 / 5
+   * - grid clusters ``g_spare_grid[0]`` to ``[38]``
+     - 17, in ``g_spare_grid[4]`` (2), ``g_spare_grid[5]`` (2), ``g_spare_grid[6]`` (3), ``g_spare_grid[8]`` (1), ``g_spare_grid[9]`` (1), ``g_spare_grid[10]`` (1), ``g_spare_grid[12]`` (1), ``g_spare_grid[13]`` (1), ``g_spare_grid[22]`` (1), ``g_spare_grid[30]`` (1), ``g_spare_grid[33]`` (3)
+     - 336 / 37
+
+The three register-port clusters keep 26 gates and 9 flops between them, and
+``u_spare_rclk_0`` and ``u_spare_rclk_1`` no longer reach an RCLK reset tree net
+with a free slot within 100 um (``scripts/spare_report.py`` on the changed
+database), so a later change that adds an RCLK flop with a reset there must take
+a slot farther away. 443 gates and 77 flops are free in all.
 
 Status
 ------

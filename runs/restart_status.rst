@@ -281,12 +281,347 @@ reads: ``write_enable_n`` (8 loads in the base) drove 10 and ``select_status``
 after every other cell, moves the change's loads behind it, and where the
 buffer would be the ninth load moves the nearest base loads behind it too.
 
+The same run failed sign-off's check against the RTL (``rtl``, 3 of 6 items):
+the acknowledge synchronizers of both restart captures differed in next state
+and reset, the sticky bits had no partner, and 276 other RTL registers were left
+unpaired. The check pairs registers by the names of their instances or output
+nets, and the spare flops carry the spare cells' instance names. A copy of that
+database with the two acknowledge nets renamed failed as well (rev2-rtl-1, with
+the captures' resets and 22 SRAM inputs now differing), and a copy whose new
+output nets carried the RTL's register names passed 7 of 7 items, with 276 of
+24,175 compare points resting on random cycles as in the base (rev2-rtl-2). The
+stage now names the sticky bits' outputs ``u_register_port.sticky[3]`` and
+``[4]``, the enables' ``u_register_port.irq_enable[4]`` and ``[5]``, and puts
+each request flop's unused Q on a net of its own named as the RTL register.
+
+Its goals failed on ``cells_removed`` 2: the revision tie that a bit leaves was
+left with no connection, and the netlist comparison counts such a cell as
+removed, though placement and base layers were unchanged. The tie left unused
+now keeps a net of its own without loads, as the base gives each bit's unused
+tie.
+
+The spare report (``scripts/spare_report.py``) judges a base's readiness for a
+change. On rev2-dev-1's database it failed two items: ``u_spare_rclk_0`` and
+``u_spare_rclk_1`` no longer reach an RCLK reset tree net with a free slot
+within 100 um, since the change took those slots. ``make eco-signoff`` lists
+such items as capacity that the change used; any other failure of the report,
+or a report that did not finish, fails the target.
+
+Rev2-eco-15 ran the stage with these fixes on release 1.4's database. It took
+68 spare cells (two of them the fanout buffers), gave 81 of the 172 nets that it
+routed again antenna guides, and its detailed route and antenna check ended
+with no violation. Sign-off of that database with the configuration then in use
+(rev2-dev-2) passed 29 checks, among them equiv (7,161 registers proved),
+rtl (7 of 7 items), structure, crossings (14 of 14), placement, antenna, DRC
+(862 rules, 0 markers), LVS, slack (42 of 42), electrical (19 of 19, no pin
+over its slew, load or fanout limit at any corner or mode), clocks, gatesim,
+bench, coverage, mutants and goals (cells added, removed, moved and resized 0;
+nets rerouted 166). It failed two: ``record``, since ``runs/signoff.csv`` held
+no row for the change's configuration yet, and ``frozen`` (19 of 20), whose
+exception named four nets that the change made without wiring (each request
+flop's Q net and the two revision ties left unused) and so matched no change.
+``eco/eco_config.py`` now leaves such nets out, reading them from the stage's
+list of named nets. With that exception the frozen check of the same database
+passed 20 of 20 items, base layers, placement, pins, pin order, outline, ports
+and every metal and via layer outside the exception unchanged.
+
+The worst slacks of rev2-dev-2, against release 1.4's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup, slow / typical / fast (ns)
+     - hold, slow / typical / fast (ns)
+   * - ``func``, revision 2
+     - +0.514 / +2.230 / +2.957
+     - +0.198 / +0.106 / +0.053
+   * - ``func``, release 1.4
+     - +0.514 / +2.230 / +2.957
+     - +0.289 / +0.154 / +0.074
+   * - ``shift``, revision 2
+     - +16.059 / +18.971 / +20.547
+     - +0.198 / +0.106 / +0.053
+   * - ``shift``, release 1.4
+     - +17.624 / +19.767 / +20.937
+     - +0.289 / +0.144 / +0.057
+
+The worst hold at the slow and fast corners is now a path of the change, from
+the MCLK capture's first acknowledge flop to the second (sign-off's slack item
+at slow, ``eco/new_paths.py`` at fast); the worst setup paths are the base's.
+
+Spare cells used
+~~~~~~~~~~~~~~~~
+
+By cluster and type (``eco/spare_use.py`` on rev2-eco-15's database; the
+farthest pin is the distance, along x plus y, from the taken cell to the
+farthest other pin on its signal nets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - taken
+     - by type
+     - farthest pin (um)
+     - left free (gates / flops)
+   * - ``u_spare_config``
+     - 2
+     - dfrbpq_1 1, nand2_1 1
+     - 607
+     - 15 / 5
+   * - ``u_spare_fetch``
+     - 1
+     - a21oi_1 1
+     - 162
+     - 15 / 6
+   * - ``u_spare_mclk_reset``
+     - 7
+     - dfrbp_1 1, dfrbpq_1 1, inv_1 2, mux2_1 1, nand2_1 1, nor2_1 1
+     - 1090
+     - 11 / 4
+   * - ``u_spare_oclk``
+     - 3
+     - buf_1 1, inv_1 2
+     - 888
+     - 13 / 6
+   * - ``u_spare_pclk_reset``
+     - 7
+     - a21oi_1 1, dfrbp_1 1, dfrbpq_1 1, mux2_1 1, nand2_1 2, nor2_1 1
+     - 814
+     - 11 / 4
+   * - ``u_spare_rclk_0``
+     - 12
+     - a21oi_1 1, buf_1 1, dfrbp_1 1, dfrbpq_1 3, inv_1 1, mux2_1 1, nand2_1 1, nor2_1 1, o21ai_1 1, or2_1 1
+     - 395
+     - 8 / 2
+   * - ``u_spare_rclk_1``
+     - 13
+     - buf_1 1, dfrbp_1 1, dfrbpq_1 3, inv_1 1, mux2_1 2, nand2_1 2, nor2_1 1, o21ai_1 1, or2_1 1
+     - 451
+     - 7 / 2
+   * - ``u_spare_rclk_2``
+     - 6
+     - and2_1 1, buf_4 1, dfrbpq_1 1, nand2_1 2, or2_1 1
+     - 906
+     - 11 / 5
+   * - ``g_spare_grid[4].u_cluster``
+     - 2
+     - dfrbpq_1 1, mux2_1 1
+     - 710
+     - 8 / 0
+   * - ``g_spare_grid[5].u_cluster``
+     - 2
+     - buf_4 1, nand2_1 1
+     - 1090
+     - 7 / 1
+   * - ``g_spare_grid[6].u_cluster``
+     - 3
+     - buf_1 1, nor2_1 1, or2_1 1
+     - 540
+     - 6 / 1
+   * - ``g_spare_grid[8].u_cluster``
+     - 1
+     - buf_4 1
+     - 843
+     - 8 / 1
+   * - ``g_spare_grid[9].u_cluster``
+     - 1
+     - dfrbpq_1 1
+     - 364
+     - 9 / 0
+   * - ``g_spare_grid[10].u_cluster``
+     - 1
+     - nand2_1 1
+     - 710
+     - 8 / 1
+   * - ``g_spare_grid[12].u_cluster``
+     - 1
+     - buf_4 1
+     - 928
+     - 8 / 1
+   * - ``g_spare_grid[13].u_cluster``
+     - 1
+     - or2_1 1
+     - 600
+     - 8 / 1
+   * - ``g_spare_grid[22].u_cluster``
+     - 1
+     - buf_4 1
+     - 906
+     - 8 / 1
+   * - ``g_spare_grid[30].u_cluster``
+     - 1
+     - mux2_1 1
+     - 170
+     - 8 / 1
+   * - ``g_spare_grid[33].u_cluster``
+     - 3
+     - buf_1 1, mux2_1 1, nand2_1 1
+     - 928
+     - 6 / 1
+
+The cells farther than 400 um from a pin that they drive or read are the four
+halfway buffers of the capture nets (843 to 1,090 um end to end), the
+inverters and gates that read ``pclk_released`` and ``mclk_released`` (558 to
+888 um), and the register port's enables and read-data terms, for which the
+named cells beside the register port had covered outputs. 443 gates and 77 flops
+are left with every input on a tie and every output open.
+
+New paths
+~~~~~~~~~
+
+Worst slack (ns) of the paths to each new flop's D and from its clock pin, in
+the func mode with sign-off's parasitics of rev2-dev-2 (``eco/new_paths.py``;
+"none": no timed path, as the captures' inputs cross from PCLK or MCLK):
+
+.. list-table::
+   :header-rows: 1
+
+   * - flop (role)
+     - to D, setup slow / fast
+     - to D, hold slow / fast
+     - from clock, setup slow / fast
+     - from clock, hold slow / fast
+   * - pclk_held
+     - 4.842 / 6.307
+     - 0.743 / 0.238
+     - 5.988 / 6.673
+     - 0.421 / 0.136
+   * - pclk_request
+     - 5.465 / 6.497
+     - 0.421 / 0.136
+     - 4.923 / 6.422
+     - 0.518 / 0.169
+   * - mclk_held
+     - 7.226 / 8.774
+     - 1.033 / 0.331
+     - 8.348 / 9.226
+     - 0.676 / 0.210
+   * - mclk_request
+     - 8.248 / 9.186
+     - 0.428 / 0.137
+     - 4.984 / 6.449
+     - 0.428 / 0.137
+   * - pclk_capture
+     - none / none
+     - none / none
+     - 38.484 / 38.792
+     - 0.226 / 0.058
+   * - pclk_ack_meta
+     - 38.484 / 38.792
+     - 0.226 / 0.058
+     - 38.536 / 38.811
+     - 0.241 / 0.073
+   * - pclk_ack_sync
+     - 38.536 / 38.811
+     - 0.241 / 0.073
+     - 5.244 / 6.492
+     - 0.332 / 0.088
+   * - pclk_ack_last
+     - 38.334 / 38.745
+     - 0.332 / 0.088
+     - 38.063 / 38.645
+     - 0.593 / 0.186
+   * - pclk_restarted
+     - 16.913 / 19.578
+     - 0.593 / 0.186
+     - 37.248 / 38.379
+     - 0.673 / 0.220
+   * - mclk_capture
+     - none / none
+     - none / none
+     - 38.537 / 38.818
+     - 0.256 / 0.075
+   * - mclk_ack_meta
+     - 38.537 / 38.818
+     - 0.256 / 0.075
+     - 38.496 / 38.789
+     - 0.198 / 0.053
+   * - mclk_ack_sync
+     - 38.496 / 38.789
+     - 0.198 / 0.053
+     - 5.093 / 6.455
+     - 0.349 / 0.109
+   * - mclk_ack_last
+     - 38.346 / 38.740
+     - 0.349 / 0.109
+     - 37.658 / 38.543
+     - 0.933 / 0.297
+   * - mclk_restarted
+     - 16.496 / 19.449
+     - 0.933 / 0.297
+     - 36.141 / 38.025
+     - 1.481 / 0.470
+   * - enable_4
+     - 15.427 / 19.133
+     - 1.490 / 0.501
+     - 34.941 / 37.655
+     - 1.863 / 0.591
+   * - enable_5
+     - 15.201 / 19.051
+     - 1.746 / 0.585
+     - 34.124 / 37.419
+     - 1.952 / 0.631
+
+Run r15d
+~~~~~~~~
+
+Run r15d is ``make signoff`` in a clean checkout made at commit c0cf866 and
+moved to 682c9fd during the base's sign-off, before the change's stage; the
+commits between change only ``eco/eco_config.py``, which no stage of the base
+reads. It is therefore not a release run. It rebuilt release 1.4's database
+file for file (final database 4f9b0d9251ff02dd, GDS 322a35b83dbab111, netlist
+f6a5bef96428b17b), ``make eco-base`` found both digests equal, and the base's
+configuration passed on it: SIGNOFF PASS odp_slice, 30 passed. The change's
+stage then built the same database as rev2-eco-15 file for file (``eco.odb``
+210604d088009cbe, ``eco.v`` ff2d9d21bb077fcd; ``eco.gds`` 51e38b99924c9ec8).
+The change's sign-off ended in SIGNOFF FAIL odp_slice_rev2, 30 passed, failed
+only ``record``, since ``runs/signoff.csv`` had no row for the configuration;
+frozen passed 20 of 20 items with cells added, removed, moved and resized 0 and
+nets rerouted 166. Its figures are those of rev2-dev-2 above.
+
+The project's scripts on the changed database in that run:
+
+- the restart simulation on the patched RTL and on the change's netlist
+  passed (seed 1): PCLK 8 releases after a loss (1 with RCLK stopped), 8 read
+  once; MCLK 7 (1 with RCLK stopped), 7 read once; 11 short stops, none
+  reported; ``reg_irq`` checked in 750 ``STATUS`` reads; 0 errors;
+- the four-state reset simulation of the patched RTL passed;
+- the clock report passed. The domains that gained sinks, skew and insertion
+  at slow / typical / fast: PCLK 6,109 sinks, 0.446 / 0.294 / 0.226 and
+  2.358 / 1.530 / 1.077 ns; MCLK 648 sinks, 0.247 / 0.182 / 0.143 and
+  1.277 / 0.831 / 0.572 ns; RCLK 133 sinks, 0.071 / 0.045 / 0.050 and
+  1.345 / 0.858 / 0.592 ns (limits 0.6 and 2.7 ns);
+- the reset report passed. Release spread at slow / fast: PCLK datapath
+  0.981 / 0.341, configuration 0.127 / 0.044, MCLK 0.105 / 0.043, OCLK
+  0.115 / 0.046, RCLK 0.269 / 0.098 ns (limit 2.0 ns); RCLK's spread grew from
+  0.066 ns, since its release tree gained the new sticky and enable flops;
+  worst recovery 4.049 ns at slow, worst removal 0.178 ns at fast;
+- the spare report failed only the two capacity items that ``make
+  eco-signoff`` lists (``u_spare_rclk_0`` and ``u_spare_rclk_1`` reach no RCLK
+  reset tree net with a free slot), and its revision checks read bits 0 to 3
+  as 0, 1, 0, 0 (``REVISION`` 2), each bit on one tie with the other open;
+- two scripts failed, and ``make signoff`` ended with an error. The floorplan
+  check of the routed database looked for the crossing wrappers' flops by
+  instance name and missed the ten flops of the two restart captures, which
+  are spare cells named by their output nets; it now also pairs a flop by its
+  output nets, as sign-off does, and passes on the changed database and on the
+  base. The scan shift simulation looked for the chain table beside the
+  changed database; ``make eco-signoff`` now gives it the base's table, since
+  the change leaves the chains as they are, and with it the simulation passed
+  on the changed database (SCAN PASS). Both fixes came after r15d and have not
+  yet run inside a ``make signoff``.
+
+In r15d's checkout ``signoff run build/eco/odp_slice_rev2.toml --record`` and
+``make eco-views`` were started after the run; see runs/runs.csv for their
+outcome.
+
 Not run
 -------
 
-No routed change has passed the stage (rev2-eco-10 stopped on its antenna
-check), so the change's sign-off run, gate-level
-simulation, the restart and scan shift simulations of its netlist, the clock
-and reset reports of its database and the views have not been run, and the
-spares used, the nets rewired and the frozen check's figures are not known.
-Release 1.5 has not been made.
+Release 1.5 has not been made. Its release run, ``make signoff`` in a clean
+checkout of the release commit followed in that checkout by ``signoff run
+build/eco/odp_slice_rev2.toml --record`` and ``--release`` and ``make
+eco-views``, has not been run: each stage of the change was fixed while r15d and
+the runs before it were going, and r15d's checkout was moved during its run.

@@ -73,3 +73,15 @@ rev2-eco-10,working tree on 1965278,ECO stage detailed route and antenna check,,
 rev2-eco-11,working tree on a26c71b,ECO stage detailed route (stopped),,,,,,,the global router's antenna repair with jumpers only (repair_antennas -jumper_only) after the incremental global route: it found 4 violations on the global routes and inserted no cell; it left wires made from the global routes on the changed nets and the detailed router stopped on a pin without an access point (DRT-1231); given up
 rev2-eco-12,working tree on a26c71b,route trial from an unrouted change (stopped),,,,,,,a route-only trial that reloaded an unrouted change (ECO_ROUTE=0) to try routings faster; the incremental global router took up none of the new nets and the detailed router stopped on pins without guides (DRT-0222); given up
 rev2-eco-13,working tree on a26c71b (the routing of 167888d),ECO stage complete,,,,,0,,antenna-safe guides on the 77 changed nets that run more than five gcells; 66 spare cells taken (38 in place of named ones); detailed route 690 violations after the first iteration and 0 after the fourth; 0 antenna violations; 163 nets with changed wiring of which 4 spare tie nets outside the round (routed again for room); sign-off of its database in rev2-dev-1
+rev2-dev-1,working tree on a26c71b (database of rev2-eco-13),sign-off of the change's configuration,,,,,0,,frozen 20 of 20 (cells_added 0; cells_removed 2; nets_rerouted 163); equiv 6 of 6; structure; crossings 14 of 14; antenna; lvs; drc; slack 42 of 42; gatesim; bench; failed: electrical (fanout: write_enable_n 10 and select_status 9 against 8 at every corner and mode); rtl 3 of 6 (registers; resets and macros; the acknowledge synchronizers of both restart captures differ and 276 RTL registers have no partner); goals (cells_removed 2: the revision ties left with no connection); record (no row yet); the restart simulation of its netlist passed
+rev2-rtl-1,working tree on a26c71b (copy of rev2-dev-1's database with the two ack_sync nets renamed),sign-off rtl alone,,,,,,,rtl 3 of 6: with the acknowledge nets unnamed the captures' resets and 22 SRAM inputs differ; the check pairs the spare flops by the names of their output nets
+rev2-rtl-2,working tree on a26c71b (copy of rev2-dev-1's database with the RTL's register names),sign-off rtl alone,,,,,,,rtl 7 of 7 once the sticky bits' and enables' output nets carry the RTL names (sticky[3] sticky[4] irq_enable[4] irq_enable[5]) and each request flop's Q a net named as the RTL register; 276 of 24175 compare points on random cycles as in the base
+rev2-eco-14,working tree on 167888d with the fanout repair of c6b09ac,ECO stage complete,,,,,0,,68 spare cells taken (two buffers for write_enable_n and select_status); 81 nets with antenna guides; detailed route 0 violations; 0 antenna violations; 166 nets with changed wiring; not signed off (superseded by c6b09ac's names)
+r15a,167888d (clean checkout),release 1.5 run (stopped),,,,,,,stopped during the base's global route when rev2-dev-1 found the fanout misses
+r15b,c6b09ac (clean checkout),release 1.5 run (stopped),,,,,,,stopped during the base's global route when rev2-dev-1 found the rtl and cells_removed misses
+r15c,a4ca0b9 (clean checkout),release 1.5 run (stopped),,,,,,,stopped during synthesis when the spare report's capacity items were found to fail make eco-signoff on the changed database
+rev2-eco-15,working tree on a26c71b with the stage of a4ca0b9,ECO stage complete,,,,,0,,68 spare cells taken (31 named; 35 in place of named ones with covered or taken outputs; 2 fanout buffers); 81 of 172 nets routed again on antenna guides; detailed route 0 violations; 0 antenna violations; 170 nets with changed wiring (4 of them new nets without wires; 4 spare tie nets outside the round)
+rev2-dev-2,working tree on c0cf866 (database of rev2-eco-15),sign-off of the change's configuration,0.514,0,0.053,,0,,SIGNOFF FAIL: 29 passed (equiv; rtl 7 of 7; electrical 19 of 19; slack 42 of 42; drc; lvs; antenna; crossings 14 of 14; goals: cells added/removed/moved/resized 0 and nets rerouted 166); failed frozen 19 of 20 (the exception named 4 nets without wiring) and record (no row for odp_slice_rev2); hold func slow/typ/fast +0.198/+0.106/+0.053 on a path of the change
+rev2-frozen-1,682c9fd (database of rev2-eco-15),sign-off frozen and goals alone,,,,,,,frozen 20 of 20 with the corrected exception; cells added/removed/moved/resized 0; nets rerouted 166
+r15d,c0cf866 moved to 682c9fd before the change's stage (clean checkout; not a release run),make signoff: base and change,0.514,0,0.053,,0,,base: final.odb final.gds final.v equal to release 1.4 (4f9b0d9251ff02dd 322a35b83dbab111 f6a5bef96428b17b) and SIGNOFF PASS odp_slice 30 passed; change: eco.odb equal to rev2-eco-15 (210604d088009cbe); SIGNOFF FAIL odp_slice_rev2 30 passed and record failed (no row); restart (RTL and netlist) reset_x clock_report reset_report passed; spare report: the 2 capacity items; check_floorplan --routed failed (10 wrapper flops looked up by instance name) and run_scan_shift failed (no chain table beside the changed database); make signoff exit 2
+rev2-scan-1,working tree on 682c9fd (r15d's changed database),scan shift and floorplan check with the fixes,,,,,,,run_scan_shift with the base's chain table: SCAN PASS; check_floorplan --routed with output-net names: 0 of 135 wrapper flops missing and every target met on the changed database and on the base

@@ -351,7 +351,11 @@ for inst in srams.values():
 flops = {inst.getName(): inst for inst in instances if inst.getMaster().getName().startswith("sg13g2_sdf")}
 registers = {plain_name(inst): inst for inst in instances if inst.getMaster().isSequential() and inst.getMaster().getType() != "BLOCK"
              and "lgcp" not in inst.getMaster().getName()}
-absent = [flop for flop in wrapper_of if flop not in registers]
+# A register also goes by the names of its output nets, as in sign-off's checks: a change on metal alone
+# makes a wrapper's flop of a spare cell, whose instance keeps the spare's name.
+aliases = {iterm.getNet().getName().replace("\\", ""): inst for inst in registers.values() for iterm in inst.getITerms()
+           if iterm.isOutputSignal() and iterm.getNet() is not None}
+absent = [flop for flop in wrapper_of if flop not in registers and flop not in aliases]
 check(not absent, "flops of the crossing wrappers in the database", f"{len(absent)} of {len(wrapper_of)} missing, first {absent[:3]}")
 plain = [name for name, inst in registers.items() if inst.getName() not in flops and name not in wrapper_of and not SPARE.match(name)]
 check(not plain, "every flop outside the crossing wrappers and the spares is a scan flop", f"{len(plain)} plain, first {plain[:3]}")

@@ -27,6 +27,13 @@ revision field for changes made on metal alone, and its digests are recorded
 (section Release 1.4). Section What is closed and what is open lists what such
 a change still cannot reach.
 
+Release 1.5, revision 2 made on metal alone on that base (restart status
+bits), is not yet signed off. Its change now passes its stage, and in run r15d
+its sign-off passed every check but `record`, which had no recorded row yet
+(section Revision 2: restart status); the release run itself, `make signoff` in
+a clean checkout of the release commit followed by `--release`, has not been
+made.
+
 ## Targets and results
 
 Figures from the release 1.4 runs (r14c, commit 03f5644, and r14b, whose database is the same file for file) unless named otherwise.
@@ -82,9 +89,11 @@ Closed in release 1.4 (runs/closure.rst, section Release 1.4):
   sign-off does, and the ECO judge equals sign-off's port slack
   (runs/port_budgets.rst).
 
-Open: release 1.5, revision 2 made on metal alone on the release 1.4 base,
-has no routed change that passes its stage yet, so neither its sign-off nor
-its release run has been made (section Revision 2: restart status).
+Open: release 1.5, revision 2 made on metal alone on the release 1.4 base.
+The change passes its stage and every sign-off check but `record` (run r15d);
+its release run and `--release` have not been made, and the fixed floorplan
+check and scan shift simulation have not yet run inside `make signoff` (section
+Revision 2: restart status).
 
 Open and noticed, none of them a sign-off item or a target of the
 specification:
@@ -169,6 +178,8 @@ holds every result and can be deleted.
 | `make eco-layout` | compares `build/flow/final.odb` and `final.gds` with `eco/base_digests.txt` (release 1.4) and stops on a difference, synthesizes the patched RTL into `build/eco/flow`, and makes the change on a copy of the base with `eco/restart_status.tcl` (`eco.odb`, `eco.def`, `eco.v`, `eco.gds`, edits and rewired nets in `build/eco/flow/reports`) |
 | `make eco-signoff` | the change's sign-off run (`build/eco/odp_slice_rev2.toml`, written by `eco/eco_config.py` from the base's configuration and `eco/restart_status.toml`) and the project's own scripts on the changed database; `make signoff` runs it after the base |
 | `make eco-views` | the hand-off views of the changed database into `build/views_rev2`, read back against `build/signoff/rev2` |
+| `openroad -python -no_init -no_splash -exit eco/spare_use.py DB EDITS --report FILE` | the spare cells that the change took, by cluster and type, with their distance from the logic they join, and the cells left free (EDITS: `build/eco/flow/reports/eco_restart_status_edits.txt`) |
+| `python3 eco/new_paths.py DB EDITS --parasitics DIR --report FILE` | setup and hold slack of the paths into and out of each flop that the change took, func mode, slow and fast, with sign-off's parasitics in DIR |
 
 ## Revision 2: restart status
 
@@ -194,15 +205,52 @@ or resized, crossing rows for the two restart captures and a `[frozen]` table
 that starts from the base and keeps its base layers, placement, pins and
 outline (`eco/restart_status.toml`, read by `eco/eco_config.py`).
 
-Revision 2 is not signed off, and release 1.5 has not been made. No routed
-change has yet passed the stage. The last run (rev2-eco-10) took 66 spare
-cells, 38 of them in place of named ones whose output pins lay under other
-nets' Metal2 wires, and routed with no DRC violation, but stopped on six
-antenna violations (ratios of 229 to 702 against 200), five of them on nets to
-substitute cells up to 400 um from the logic that they join
-(runs/restart_status.rst, Change on metal). An unrouted change passed
-sign-off's equivalence check against the resynthesized RTL and its crossings
-check.
+The stage routes each changed net that runs more than five gcells on guides of
+its own, so that no gate sees a long wire before its driver's diffusion joins
+it: a metal-only change may not add antenna diodes. It names each new
+register's output net as the RTL names the register, so that sign-off's check
+against the RTL pairs the spare flops, and buffers a base net that the change's
+loads would take over the fanout limit through a spare buffer.
+
+| revision 2, development runs rev2-eco-15 and rev2-dev-2 | required | measured |
+| --- | --- | --- |
+| cells added, removed, moved, resized | 0 | 0, 0, 0, 0 |
+| nets routed again | as few as the change needs | 166 (162 that the change names and 4 spare tie nets over taken outputs) |
+| spare cells taken | | 68: 31 named cells, 35 nearest free cells in place of named ones whose outputs were covered or taken, and 2 buffers found by query (runs/restart_status.rst) |
+| setup, func, slow / typical / fast | WNS 0 | +0.514 / +2.230 / +2.957 ns |
+| hold, func, slow / typical / fast | WNS 0 | +0.198 / +0.106 / +0.053 ns |
+| setup, shift, slow / typical / fast | WNS 0 | +16.059 / +18.971 / +20.547 ns |
+| hold, shift, slow / typical / fast | WNS 0 | +0.198 / +0.106 / +0.053 ns |
+| slew, load and fanout | no pin over | none over |
+| DRC, LVS, antennas | clean | pass |
+| equivalence with the resynthesized RTL, check against the RTL | proved | 7,161 registers proved; rtl 7 of 7 items |
+| frozen check | pass | 20 of 20 items in r15d (its exception corrected after rev2-dev-2, which listed four nets without wiring) |
+
+Run r15d (25 December 2026), `make signoff` in a clean checkout made at
+c0cf866 and moved to 682c9fd before the change's stage (only
+`eco/eco_config.py` between), rebuilt release 1.4's database with its digests,
+passed the base's sign-off (SIGNOFF PASS odp_slice, 30 passed), made the same
+changed database as rev2-eco-15 file for file, and ended the change's sign-off
+in SIGNOFF FAIL odp_slice_rev2 with 30 passed and only `record` failed, for want
+of a recorded row. The restart simulation of the change's netlist read every
+restart once (PCLK 8 of 8, MCLK 7 of 7, 11 short stops unreported), and the
+clock report (RCLK skew 0.071 ns, insertion 1.345 ns at slow), the reset report
+(RCLK spread 0.269 ns at slow) and the four-state reset simulation passed. The
+floorplan check and the scan shift simulation failed on the changed database
+for want of the spare flops' names and of the chain table; both are fixed since
+and have not yet run inside `make signoff` (runs/restart_status.rst, Run
+r15d).
+
+![revision 2 on metal](doc/images/revision2.png)
+
+The picture (drawn by `eco/change_picture.py` from r15d's changed database)
+shows the 68 spare cells taken and the wires of the nets routed again, coloured
+by layer.
+
+Revision 2 is not signed off, and release 1.5 has not been made: the release
+run, `make signoff` in a clean checkout of the release commit, then `signoff
+run build/eco/odp_slice_rev2.toml --record` and `--release` and `make
+eco-views` in that checkout, is still to be run.
 
 Documents: the slice specification (`doc/specification.rst`), the interface
 specification (`doc/interface.rst`), the design review
