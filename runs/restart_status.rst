@@ -613,9 +613,14 @@ The project's scripts on the changed database in that run:
   on the changed database (SCAN PASS). Both fixes came after r15d and have not
   yet run inside a ``make signoff``.
 
-In r15d's checkout ``signoff run build/eco/odp_slice_rev2.toml --record`` and
-``make eco-views`` were started after the run; see runs/runs.csv for their
-outcome.
+In r15d's checkout, after the run, ``signoff run build/eco/odp_slice_rev2.toml
+--record`` ended in SIGNOFF PASS odp_slice_rev2 with 30 checks passed and wrote
+the configuration's 15 figures to ``runs/signoff.csv`` (rev2-record-1), and
+``make eco-views`` built the hand-off views of the changed database with both
+read-backs passing: layout 0 differences, timing 0 failures (rev2-views-1).
+``--release`` was not run. Since the checkout was moved during its run, none of
+this is the release; the rows in ``runs/signoff.csv`` are those of r15d's
+database, which the change's stage rebuilt file for file in two runs.
 
 Not run
 -------

@@ -85,3 +85,5 @@ rev2-dev-2,working tree on c0cf866 (database of rev2-eco-15),sign-off of the cha
 rev2-frozen-1,682c9fd (database of rev2-eco-15),sign-off frozen and goals alone,,,,,,,frozen 20 of 20 with the corrected exception; cells added/removed/moved/resized 0; nets rerouted 166
 r15d,c0cf866 moved to 682c9fd before the change's stage (clean checkout; not a release run),make signoff: base and change,0.514,0,0.053,,0,,base: final.odb final.gds final.v equal to release 1.4 (4f9b0d9251ff02dd 322a35b83dbab111 f6a5bef96428b17b) and SIGNOFF PASS odp_slice 30 passed; change: eco.odb equal to rev2-eco-15 (210604d088009cbe); SIGNOFF FAIL odp_slice_rev2 30 passed and record failed (no row); restart (RTL and netlist) reset_x clock_report reset_report passed; spare report: the 2 capacity items; check_floorplan --routed failed (10 wrapper flops looked up by instance name) and run_scan_shift failed (no chain table beside the changed database); make signoff exit 2
 rev2-scan-1,working tree on 682c9fd (r15d's changed database),scan shift and floorplan check with the fixes,,,,,,,run_scan_shift with the base's chain table: SCAN PASS; check_floorplan --routed with output-net names: 0 of 135 wrapper flops missing and every target met on the changed database and on the base
+rev2-record-1,682c9fd (r15d's checkout and changed database; not a release run),signoff run build/eco/odp_slice_rev2.toml --record,0.514,0,0.053,,0,,SIGNOFF PASS odp_slice_rev2: 30 passed; not applicable: rebuilt levels faults record; 15 figures written to runs/signoff.csv as rows odp_slice_rev2 (committed); --release not run
+rev2-views-1,682c9fd (r15d's checkout and changed database),make eco-views,,,,,,,hand-off views of the changed database into build/views_rev2: layout read-back PASS 0 differences; timing read-back PASS 0 failures against build/signoff/rev2

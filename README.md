@@ -239,7 +239,10 @@ clock report (RCLK skew 0.071 ns, insertion 1.345 ns at slow), the reset report
 floorplan check and the scan shift simulation failed on the changed database
 for want of the spare flops' names and of the chain table; both are fixed since
 and have not yet run inside `make signoff` (runs/restart_status.rst, Run
-r15d).
+r15d). In r15d's checkout `signoff run build/eco/odp_slice_rev2.toml --record`
+then ended in SIGNOFF PASS odp_slice_rev2, 30 passed, and wrote the change's
+rows of `runs/signoff.csv`, and `make eco-views` built the views of the changed
+database with both read-backs passing; `--release` was not run.
 
 ![revision 2 on metal](doc/images/revision2.png)
 
