@@ -23,7 +23,6 @@ bench: design-json check-model
 
 include flow/flow.mk
 include flow/views.mk
-include eco/eco.mk
 
 # the hand-off views of the final database, read back against the sign-off run of that database
 views: views_read_back
@@ -57,8 +56,7 @@ bench-full: design-json check-model
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/function
 
 # The whole sign-off from a clean checkout: every stage of the flow to GDS, sign-off's checks, then the project's
-# own checks, then revision 2 made on that database and signed off (eco/eco.mk). A failing check does not stop
-# the others, so that every report is left; the target fails after.
+# own checks. A failing check does not stop the others, so that every report is left; the target fails after.
 signoff: final
 	@status=0; \
 	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/full || status=1; \
@@ -70,7 +68,6 @@ signoff: final
 	$(PYTHON) scripts/reset_report.py $(FLOW_DIR)/final.odb || status=1; \
 	openroad -python -no_init -no_splash -exit scripts/spare_report.py $(FLOW_DIR)/final.odb || status=1; \
 	$(PYTHON) scripts/run_scan_shift.py $(FLOW_DIR)/final.odb || status=1; \
-	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # A metal-only change on a scratch copy of a routed, filled database, routed as an ECO round routes, then

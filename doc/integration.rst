@@ -609,7 +609,10 @@ against the required 64. The restart simulation of the release 1.4 run detected
 every PCLK stop 32 to 35 and every MCLK stop 30 to 33 OCLK cycles after the last
 edge. A loss resets the domain's datapath, sets ``PCLK_LOST`` or ``MCLK_LOST``
 in ``STATUS`` and raises ``reg_irq`` if it is enabled. The loss status is
-captured even while RCLK is stopped.
+captured even while RCLK is stopped. In revision 2 the release after the loss
+sets ``PCLK_RESTARTED`` or ``MCLK_RESTARTED`` in the same way, while releases
+after power-on or a port reset set neither (interface specification, section
+Restart status).
 
 .. list-table::
    :header-rows: 1
@@ -640,9 +643,9 @@ captured even while RCLK is stopped.
 
 The release at 263 cycles is a figure of the design and meets the requirement of
 at most 300 cycles. The tables and PCLK registers survive a loss, and software
-only clears the loss bits. To have the panel restart at a frame start after an
-OCLK stop, the chip asserts ``oclk_rst_n`` while OCLK is stopped and releases it
-once OCLK runs again.
+only clears the loss and restart bits. To have the panel restart at a frame
+start after an OCLK stop, the chip asserts ``oclk_rst_n`` while OCLK is stopped
+and releases it once OCLK runs again.
 
 The restart simulation of the release 1.4 run (seed 1) ran once on the RTL and
 once on the final netlist. Each run stopped PCLK 12 times (7 long, 2 of them

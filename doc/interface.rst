@@ -306,22 +306,24 @@ Register map
      - ``ID``
      - rclk
      - read
-     - 0x0D51
+     - 0x0D52
      - [15:4] device, 0x0D5; [3:0] ``REVISION``
    * - 0x01
      - ``STATUS``
      - rclk
      - read, write 1 to clear
      - 0
-     - [0] ``PCLK_LOST``, [1] ``MCLK_LOST``, [2] ``ACCESS_TIMEOUT`` (sticky);
-       [8] ``PCLK_READY``, [9] ``MCLK_READY``, [10] ``PCLK_ERROR`` (live, read
+     - [0] ``PCLK_LOST``, [1] ``MCLK_LOST``, [2] ``ACCESS_TIMEOUT``, [3]
+       ``PCLK_RESTARTED``, [4] ``MCLK_RESTARTED`` (sticky); [8]
+       ``PCLK_READY``, [9] ``MCLK_READY``, [10] ``PCLK_ERROR`` (live, read
        only)
    * - 0x02
      - ``IRQ_ENABLE``
      - rclk
      - read, write
      - 0
-     - [3:0] enable ``reg_irq`` for ``STATUS`` bits 0, 1, 2 and 10
+     - [3:0] enable ``reg_irq`` for ``STATUS`` bits 0, 1, 2 and 10; [5:4]
+       for ``STATUS`` bits 3 and 4
    * - 0x03
      - ``TIMEOUT``
      - rclk
@@ -397,18 +399,58 @@ Register map
      - 128
      - [7:0] front response fraction, entry ``addr - 0x60``
 
-``REVISION`` counts the layouts of the slice. Release 1.4 reads 1. Each bit
-comes from a tie cell, with a tie cell of the other rail beside it, so that a
-later revision made on metal alone can give any bit either value.
+``REVISION`` counts the layouts of the slice. Each bit comes from a tie cell,
+with a tie cell of the other rail beside it, so that a later revision made on
+metal alone can give any bit either value. The map above is that of revision 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - layout
+     - ``ID``
+     - differences
+   * - 1
+     - release 1.4
+     - 0x0D51
+     - ``STATUS`` bits 3 and 4 and ``IRQ_ENABLE`` bits 5 and 4 are unused
+   * - 2
+     - release 1.4 changed on metal alone
+     - 0x0D52
+     - restart status in ``STATUS`` bits 3 and 4, with their enables
 
 Unused bits read 0 and ignore writes. Registers 0x10 to 0x7F keep their values
 through a PCLK loss and through ``rclk_rst_n``; only ``pclk_rst_n`` resets them.
 ``PSTATUS`` is cleared by any PCLK datapath reset. A write to ``PSTATUS`` is not
 held for the window.
 
-``reg_irq`` is high while any ``STATUS`` bit 0, 1, 2 or 10 is set with its
-enable. ``PCLK_ERROR`` is the OR of the sticky ``PSTATUS`` bits, seen through a
-synchronizer.
+``reg_irq`` is high while any ``STATUS`` bit 0, 1, 2, 3, 4 or 10 is set with
+its enable. ``PCLK_ERROR`` is the OR of the sticky ``PSTATUS`` bits, seen
+through a synchronizer.
+
+Restart status
+--------------
+
+``PCLK_RESTARTED`` is set each time the PCLK datapath is released from reset
+after a PCLK loss, and ``MCLK_RESTARTED`` each time the MCLK domain is released
+after an MCLK loss. A loss sets ``PCLK_LOST`` or ``MCLK_LOST`` when it is
+detected, and the restart bit follows at the release (slice specification,
+section Restart). Software that reads both bits set therefore knows that the
+domain runs again. Like the other sticky bits, each is cleared by a write of 1
+and by ``rclk_rst_n``.
+
+The release after power-on or after a port reset does not set either bit, so
+both read 0 after reset whatever order the resets are released in. Each domain
+remembers a detected loss in its own clock domain from the clock's first edge
+after the loss until the release that follows. ``pclk_rst_n`` or ``mclk_rst_n``
+clears that memory, so a port reset that ends after the clock has returned
+leaves the next release unreported. A port reset that ends while the clock is
+still stopped does not, because the loss flag is taken when the clock returns.
+
+A release is an event of the PCLK or MCLK side and is reported even when RCLK is
+stopped at that moment. The bit is then set at the third rising RCLK edge after
+RCLK returns. A release that reaches the RCLK side while the RCLK domain is in
+reset is not reported.
 
 Where requests meet
 -------------------
@@ -440,6 +482,17 @@ Where requests meet
        next window, because the PCLK registers are not on ``rclk_rst_n``
    * - ``PCLK_LOST`` set by a loss while software writes 1 to clear it
      - the bit stays set; setting wins
+   * - ``PCLK_RESTARTED`` or ``MCLK_RESTARTED`` set by a release in the RCLK
+       cycle of a write 1 to clear
+     - the bit stays set; setting wins
+   * - a release while RCLK is stopped
+     - the restart bit is set soon after RCLK returns (section Restart
+       status), and ``reg_irq`` follows if the bit is enabled
+   * - a stop too short to be detected
+     - no loss and no restart is reported, and nothing is reset
+   * - two losses with one release (the clock returns and stops again within
+       the release count)
+     - the loss bit is set by each loss, the restart bit once, at the release
    * - a ``PSTATUS`` event in the cycle of a write 1 to clear
      - the bit stays set; setting wins
    * - an access in the first cycle after a domain leaves reset

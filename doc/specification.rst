@@ -347,14 +347,16 @@ cycle. Assertion passes through the whole chain asynchronously.
      - reaches
    * - PCLK configuration
      - ``pclk_rst_n``
-     - response tables, PCLK registers, the PCLK activity toggle
+     - response tables, PCLK registers, the PCLK activity toggle, the PCLK
+       loss memory and restart request
    * - PCLK datapath
      - ``pclk_rst_n``, PCLK loss flag
      - line buffer, fetch, each solver iteration, writeback, output FIFO write
        side
    * - MCLK
      - ``mclk_rst_n``, MCLK loss flag
-     - stream ports, the MCLK activity toggle runs on ``mclk_rst_n`` alone
+     - stream ports; the MCLK activity toggle, loss memory and restart
+       request run on ``mclk_rst_n`` alone
    * - OCLK
      - ``oclk_rst_n``
      - monitors, output port
@@ -467,8 +469,8 @@ Event capture
 ~~~~~~~~~~~~~
 
 Events whose destination clock may be stopped use an asynchronous event capture:
-loss events, clock-loss status to the register port, and the frame start to the
-MCLK side. The source raises a request flop. The request sets the destination's
+loss events, clock-loss and restart status to the register port, and the frame
+start to the MCLK side. The source raises a request flop. The request sets the destination's
 capture flop asynchronously, so the event takes effect with the destination
 clock stopped. The destination clock clears the capture flop, and its
 acknowledge, through a two-flop synchronizer, clears the request asynchronously.
@@ -515,6 +517,57 @@ access to a PCLK resource while the PCLK datapath is in reset or lost ends with
 ``reg_err`` too. The handshake then stays busy, with its payload unchanged, until
 PCLK answers or both ends are reset.
 
+Restart status
+~~~~~~~~~~~~~~
+
+Revision 2 reports each release that follows a loss in ``STATUS`` (interface
+specification, section Restart status). The PCLK datapath and the MCLK domain
+each have a loss memory flop and a request flop beside their reset controller,
+clocked by the domain's clock and reset by its port reset through the port
+reset synchronizer, never by the loss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flop
+     - clock
+     - set
+     - cleared
+   * - ``pclk_loss_held``, ``mclk_loss_held``
+     - pclk, mclk
+     - at an edge with the domain's loss flag high
+     - at the edge after the release flop rises, or by the port reset
+   * - ``u_pclk_restart_capture.request``, ``u_mclk_restart_capture.request``
+     - pclk, mclk
+     - at the edge after the release flop rises with the loss memory set
+     - asynchronously by the acknowledge, or by the port reset
+   * - capture and acknowledge flops of the same captures
+     - rclk
+     - as for every event capture
+     - as for every event capture
+   * - ``PCLK_RESTARTED``, ``MCLK_RESTARTED``
+     - rclk
+     - by the capture's event pulse
+     - by a write of 1 or ``rclk_rst_n``; setting wins
+
+The loss flag is raised while the clock is stopped and is cleared by that clock
+three cycles after it returns, so the loss memory samples it as a steady level.
+A loss that is raised as the clock returns can leave the first sample
+metastable, and the two edges that follow still see the flag high. The loss
+memory is not on the datapath reset, so a second loss within the release count
+leaves it set and the release that follows is reported once.
+
+Revision 2 is built on metal alone from the spare cells of release 1.4. The
+request side uses the control clusters beside the reset controllers
+(``u_spare_pclk_reset``, ``u_spare_mclk_reset``), two flops and about eight
+gates each. The RCLK side uses the two register port clusters
+(``u_spare_rclk_0`` for PCLK, ``u_spare_rclk_1`` for MCLK), six flops and about
+ten gates each, which is every flop of both clusters. Spare flops have only an
+asynchronous reset, so the capture flop is a ``sg13g2_dfrbp_1`` with its reset
+pin on the set net, its D pin tied high and its inverted output taken, in place
+of the inverters that synthesis puts around the other capture flops. The
+acknowledge flops have their reset pin tied high.
+
 Crossings
 ~~~~~~~~~
 
@@ -524,7 +577,8 @@ The crossings use only these structures:
   copies in OCLK);
 - a toggle handshake with a busy flag for register accesses to PCLK;
 - Gray-coded pointers in the three asynchronous FIFOs;
-- asynchronous event capture for loss events, loss status and the frame start.
+- asynchronous event capture for loss events, loss and restart status and the
+  frame start.
 
 Scan
 ----
@@ -540,7 +594,9 @@ chains. A scan path through them would give a synchronizer stage a second load
 beside its next stage, so they are neither loaded nor observed by the shift.
 Synthesis lists them by wrapper instance, and scan insertion and the floorplan
 check read that list. The spare flops are found by their cluster's name, and
-their clocks, data and resets stay tied. Clock gates are ``sg13g2_slgcp_1`` with the test enable on
+their clocks, data and resets stay tied until a metal-only change takes them. The
+restart status of revision 2 is made of spare flops, which are plain flops, and
+stays outside the chains as well. Clock gates are ``sg13g2_slgcp_1`` with the test enable on
 ``scan_en``. Each functional clock passes one clock mux that selects
 ``scan_clk`` while ``scan_mode`` is 1.
 

@@ -199,3 +199,96 @@ def write_stream_rows(frames):
         for row in range(count):
             rows.append((number, row, words[row * groups:(row + 1) * groups]))
     return rows
+
+
+# rclk registers of each revision
+
+DEVICE = 0x0D5
+STATUS_ADDRESS = 0x01
+IRQ_ENABLE_ADDRESS = 0x02
+TIMEOUT_ADDRESS = 0x03
+TIMEOUT_RESET = 8192
+PCLK_LOST, MCLK_LOST, ACCESS_TIMEOUT, PCLK_RESTARTED, MCLK_RESTARTED = 0, 1, 2, 3, 4
+PCLK_READY, MCLK_READY, PCLK_ERROR = 8, 9, 10
+
+# revision: sticky STATUS bits, and the STATUS bit that each IRQ_ENABLE bit enables
+REVISIONS = {
+    1: ((PCLK_LOST, MCLK_LOST, ACCESS_TIMEOUT), (PCLK_LOST, MCLK_LOST, ACCESS_TIMEOUT, PCLK_ERROR)),
+    2: ((PCLK_LOST, MCLK_LOST, ACCESS_TIMEOUT, PCLK_RESTARTED, MCLK_RESTARTED),
+        (PCLK_LOST, MCLK_LOST, ACCESS_TIMEOUT, PCLK_ERROR, PCLK_RESTARTED, MCLK_RESTARTED)),
+}
+# revision 3, the layout of the mended RTL, has revision 2's register map
+REVISIONS[3] = REVISIONS[2]
+
+
+class RclkRegisters:
+    """ID, STATUS, IRQ_ENABLE and TIMEOUT, one RCLK cycle at a time."""
+
+    def __init__(self, revision=3):
+        if revision not in REVISIONS:
+            raise ValueError(f"revision {revision} is not defined")
+        self.revision = revision
+        self.sticky_bits, self.irq_sources = REVISIONS[revision]
+        self.reset()
+
+    def reset(self):
+        self.sticky = 0
+        self.irq_enable = 0
+        self.timeout = TIMEOUT_RESET
+        self.live = 0
+
+    # A bit that an event sets in the cycle of a write 1 to clear stays set.
+    def cycle(self, events=(), write=None):
+        sticky_mask = sum(1 << bit for bit in self.sticky_bits)
+        setting = sum(1 << bit for bit in events) & sticky_mask
+        clearing = 0
+        if write is not None:
+            address, data = write
+            if address == STATUS_ADDRESS:
+                clearing = data & sticky_mask
+            elif address == IRQ_ENABLE_ADDRESS:
+                self.irq_enable = data & ((1 << len(self.irq_sources)) - 1)
+            elif address == TIMEOUT_ADDRESS:
+                self.timeout = data & 0xFFFF
+            else:
+                raise ValueError(f"address {address:#04x} is not a writable RCLK register")
+        self.sticky = setting | (self.sticky & ~clearing)
+
+    def read(self, address):
+        if address == 0x00:
+            return DEVICE << 4 | self.revision
+        if address == STATUS_ADDRESS:
+            return self.live | self.sticky
+        if address == IRQ_ENABLE_ADDRESS:
+            return self.irq_enable
+        if address == TIMEOUT_ADDRESS:
+            return self.timeout
+        raise ValueError(f"address {address:#04x} is not an RCLK register")
+
+    def irq(self):
+        status = self.read(STATUS_ADDRESS)
+        return any(self.irq_enable >> n & 1 and status >> bit & 1 for n, bit in enumerate(self.irq_sources))
+
+
+class RestartReport:
+    """Whether a release of the PCLK datapath or the MCLK domain sets its restart bit."""
+
+    def __init__(self):
+        self.loss_flag = False
+        self.loss_held = False
+
+    # the loss flag is raised with the clock stopped and taken at the clock's return
+    def loss(self):
+        self.loss_flag = True
+
+    def clock_return(self):
+        self.loss_held = self.loss_held or self.loss_flag
+        self.loss_flag = False
+
+    def port_reset(self):
+        self.loss_held = False
+
+    def release(self):
+        reported = self.loss_held
+        self.loss_held = False
+        return reported

@@ -16,6 +16,8 @@ module odp_register_port (
   input  logic        pclk_error,
   input  logic        pclk_lost,
   input  logic        mclk_lost,
+  input  logic        pclk_restarted,
+  input  logic        mclk_restarted,
 
   output logic        link_start,
   input  logic        link_up,
@@ -25,17 +27,17 @@ module odp_register_port (
 );
 
   localparam logic [11:0] ID_DEVICE     = 12'h0D5;
-  localparam logic [3:0]  REVISION      = 4'h1;
+  localparam logic [3:0]  REVISION      = 4'h3;
   localparam logic [15:0] TIMEOUT_RESET = 16'd8192;
 
   logic        waiting;
   logic [21:0] wait_count;
   logic [15:0] timeout_limit;
   logic        expired;
-  logic [2:0]  sticky;
-  logic [2:0]  sticky_set;
-  logic [2:0]  sticky_clear;
-  logic [3:0]  irq_enable;
+  logic [4:0]  sticky;
+  logic [4:0]  sticky_set;
+  logic [4:0]  sticky_clear;
+  logic [5:0]  irq_enable;
   logic [15:0] timeout;
   logic [15:0] status;
   logic        request;
@@ -60,13 +62,13 @@ module odp_register_port (
   assign local_write  = request & local_access & reg_write & ~local_error;
   assign link_start   = request & pclk_access & pclk_ready & link_up & ~link_busy;
 
-  assign status = {5'd0, pclk_error, mclk_ready, pclk_ready, 5'd0, sticky};
+  assign status = {5'd0, pclk_error, mclk_ready, pclk_ready, 3'd0, sticky};
 
   always_comb begin
     case (reg_addr[1:0])
       2'd0:    local_rdata = {ID_DEVICE, revision};
       2'd1:    local_rdata = status;
-      2'd2:    local_rdata = {12'd0, irq_enable};
+      2'd2:    local_rdata = {10'd0, irq_enable};
       default: local_rdata = timeout;
     endcase
   end
@@ -122,8 +124,8 @@ module odp_register_port (
   end
 
   // registers
-  assign sticky_set   = {waiting & link_up & link_busy & expired, mclk_lost, pclk_lost};
-  assign sticky_clear = (local_write && reg_addr[1:0] == 2'd1) ? reg_wdata[2:0] : 3'd0;
+  assign sticky_set   = {mclk_restarted, pclk_restarted, waiting & link_up & link_busy & expired, mclk_lost, pclk_lost};
+  assign sticky_clear = (local_write && reg_addr[1:0] == 2'd1) ? reg_wdata[4:0] : 5'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -133,9 +135,9 @@ module odp_register_port (
       reg_irq    <= 1'b0;
     end else begin
       sticky  <= sticky_set | (sticky & ~sticky_clear);
-      reg_irq <= |({pclk_error, sticky} & irq_enable);
+      reg_irq <= |({sticky[4:3], pclk_error, sticky[2:0]} & irq_enable);
       if (local_write && reg_addr[1:0] == 2'd2) begin
-        irq_enable <= reg_wdata[3:0];
+        irq_enable <= reg_wdata[5:0];
       end
       if (local_write && reg_addr[1:0] == 2'd3) begin
         timeout <= reg_wdata;

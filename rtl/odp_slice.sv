@@ -109,6 +109,12 @@ module odp_slice #(
   logic                    mclk_lost_event;
   logic                    pclk_lost_status;
   logic                    mclk_lost_status;
+  logic                    pclk_loss_held;
+  logic                    mclk_loss_held;
+  logic                    pclk_restart;
+  logic                    mclk_restart;
+  logic                    pclk_restart_status;
+  logic                    mclk_restart_status;
   logic                    frame_start;
   logic                    frame_event;
 
@@ -367,6 +373,47 @@ module odp_slice #(
     .dst_event (mclk_lost_status)
   );
 
+  // A loss is held from the clock's return to the release after it. The loss flag is set with the clock
+  // stopped and stays up for the first three edges after it returns, so it is sampled as a steady level.
+  always_ff @(posedge pclk_muxed or negedge pclk_port_rst_n) begin
+    if (!pclk_port_rst_n) begin
+      pclk_loss_held <= 1'b0;
+    end else begin
+      pclk_loss_held <= pclk_loss | (pclk_loss_held & ~pclk_released);
+    end
+  end
+
+  always_ff @(posedge mclk_muxed or negedge mclk_port_sync_rst_n) begin
+    if (!mclk_port_sync_rst_n) begin
+      mclk_loss_held <= 1'b0;
+    end else begin
+      mclk_loss_held <= mclk_loss | (mclk_loss_held & ~mclk_released);
+    end
+  end
+
+  assign pclk_restart = pclk_loss_held & pclk_released;
+  assign mclk_restart = mclk_loss_held & mclk_released;
+
+  odp_event_capture u_pclk_restart_capture (
+    .src_clk   (pclk_muxed),
+    .src_rst_n (pclk_port_rst_n),
+    .src_event (pclk_restart),
+    .dst_clk   (rclk_muxed),
+    .scan_mode (scan_mode),
+    .dst_flag  (),
+    .dst_event (pclk_restart_status)
+  );
+
+  odp_event_capture u_mclk_restart_capture (
+    .src_clk   (mclk_muxed),
+    .src_rst_n (mclk_port_sync_rst_n),
+    .src_event (mclk_restart),
+    .dst_clk   (rclk_muxed),
+    .scan_mode (scan_mode),
+    .dst_flag  (),
+    .dst_event (mclk_restart_status)
+  );
+
   odp_event_capture u_frame_capture (
     .src_clk   (pclk_muxed),
     .src_rst_n (pclk_stage_rst_n[FILTER]),
@@ -513,26 +560,28 @@ module odp_slice #(
 
   // register port
   odp_register_port u_register_port (
-    .clk        (rclk_muxed),
-    .rst_n      (rclk_stage_rst_n),
-    .reg_req    (reg_req),
-    .reg_ack    (reg_ack),
-    .reg_write  (reg_write),
-    .reg_addr   (reg_addr),
-    .reg_wdata  (reg_wdata),
-    .reg_rdata  (reg_rdata),
-    .reg_err    (reg_err),
-    .reg_irq    (reg_irq),
-    .pclk_ready (pclk_ready_rclk),
-    .mclk_ready (mclk_ready_rclk),
-    .pclk_error (pclk_error_rclk),
-    .pclk_lost  (pclk_lost_status),
-    .mclk_lost  (mclk_lost_status),
-    .link_start (link_start),
-    .link_up    (link_up),
-    .link_busy  (link_busy),
-    .link_rdata (link_rdata),
-    .link_err   (link_err)
+    .clk            (rclk_muxed),
+    .rst_n          (rclk_stage_rst_n),
+    .reg_req        (reg_req),
+    .reg_ack        (reg_ack),
+    .reg_write      (reg_write),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_rdata      (reg_rdata),
+    .reg_err        (reg_err),
+    .reg_irq        (reg_irq),
+    .pclk_ready     (pclk_ready_rclk),
+    .mclk_ready     (mclk_ready_rclk),
+    .pclk_error     (pclk_error_rclk),
+    .pclk_lost      (pclk_lost_status),
+    .mclk_lost      (mclk_lost_status),
+    .pclk_restarted (pclk_restart_status),
+    .mclk_restarted (mclk_restart_status),
+    .link_start     (link_start),
+    .link_up        (link_up),
+    .link_busy      (link_busy),
+    .link_rdata     (link_rdata),
+    .link_err       (link_err)
   );
 
   odp_register_handshake u_register_handshake (

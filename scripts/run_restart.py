@@ -215,6 +215,9 @@ FIGURES = {
     "PCLK release": "PCLK " + RELEASE,
     "MCLK release": "MCLK " + RELEASE,
     "RCLK": r"RCLK: (\d+) returns, RCLK domain reset (\d+) times",
+    "restart status": r"restart status: PCLK (\d+) releases after a loss \((\d+) with RCLK stopped\), (\d+) read once; "
+                      r"MCLK (\d+) releases after a loss \((\d+) with RCLK stopped\), (\d+) read once; "
+                      r"short stops (\d+), (\d+) reported; reg_irq checked in (\d+) STATUS reads, high in (\d+)",
     "configuration": r"configuration writes (\d+), the last acknowledged at (\d+) ns, first stop at (\d+) ns",
     "traffic": r"traffic time (\d+) ns \((\d+) PCLK periods, budget (\d+)\)",
     "errors": r"errors (\d+)",
@@ -253,6 +256,17 @@ def check_figures(summary, release_limit, detection_limit):
             problems.append(f"{name} reset release up to cycle {most}, limit {release_limit}")
     if figures["RCLK"][1] != 0:
         problems.append(f"the RCLK domain was reset {figures['RCLK'][1]} times")
+    restarts = figures["restart status"]
+    for name, (releases, held, once) in (("PCLK", restarts[0:3]), ("MCLK", restarts[3:6])):
+        if releases != long_stops[name] or once != releases:
+            problems.append(f"{once} of {releases} {name} releases read once in STATUS, {long_stops[name]} long stops")
+        if held < 1:
+            problems.append(f"no {name} release with RCLK stopped")
+    short_stops, short_reported, irq_reads, irq_high = restarts[6:]
+    if short_stops != pclk + mclk - long_stops["PCLK"] - long_stops["MCLK"] or short_reported != 0:
+        problems.append(f"{short_reported} restarts reported for {short_stops} short stops")
+    if irq_reads == 0 or irq_high == 0:
+        problems.append(f"reg_irq high in {irq_high} of {irq_reads} STATUS reads")
     writes, last_write, first_stop = figures["configuration"]
     if writes == 0 or last_write >= first_stop:
         problems.append("configuration not written once before the first stop")

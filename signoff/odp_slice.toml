@@ -72,12 +72,12 @@ reason = "handshake payload and answer, held by the busy flag and taken after th
 # event capture: asynchronous set of the capture flop and asynchronous clear of the request
 [[crossing]]
 scheme = "other"
-from = ["u_pclk_loss_capture.request", "u_mclk_loss_capture.request"]
-to = ["u_pclk_loss_capture.capture", "u_mclk_loss_capture.capture"]
+from = ["u_pclk_loss_capture.request", "u_mclk_loss_capture.request", "u_pclk_restart_capture.request", "u_mclk_restart_capture.request"]
+to = ["u_pclk_loss_capture.capture", "u_mclk_loss_capture.capture", "u_pclk_restart_capture.capture", "u_mclk_restart_capture.capture"]
 reason = "event capture: the request sets the capture flop asynchronously so that the event acts while the destination clock is stopped; the capture flop then passes a two-flop synchronizer"
 
 [[crossing]]
 scheme = "other"
-from = ["u_pclk_loss_capture.ack_sync", "u_mclk_loss_capture.ack_sync", "u_pclk_lost_capture.ack_sync", "u_mclk_lost_capture.ack_sync", "u_frame_capture.ack_sync"]
-to = ["u_pclk_loss_capture.request", "u_mclk_loss_capture.request", "u_pclk_lost_capture.request", "u_mclk_lost_capture.request", "u_frame_capture.request"]
+from = ["u_pclk_loss_capture.ack_sync", "u_mclk_loss_capture.ack_sync", "u_pclk_lost_capture.ack_sync", "u_mclk_lost_capture.ack_sync", "u_pclk_restart_capture.ack_sync", "u_mclk_restart_capture.ack_sync", "u_frame_capture.ack_sync"]
+to = ["u_pclk_loss_capture.request", "u_mclk_loss_capture.request", "u_pclk_lost_capture.request", "u_mclk_lost_capture.request", "u_pclk_restart_capture.request", "u_mclk_restart_capture.request", "u_frame_capture.request"]
 reason = "event capture: the synchronized acknowledge clears the request asynchronously, so the request also clears with the source clock stopped"

@@ -14,6 +14,7 @@ module odp_slice_tb;
   localparam int R = 3;
 
   localparam logic [3:0] ALL_RESETS = 4'b1111;
+  localparam logic [15:0] ID_VALUE = 16'h0d53;
 
   localparam logic [7:0] A_ID          = 8'h00;
   localparam logic [7:0] A_STATUS      = 8'h01;
@@ -348,7 +349,7 @@ module odp_slice_tb;
 
   function automatic logic [15:0] reg_default(input logic [7:0] a);
     case (a)
-      8'h00: return 16'h0d51;
+      8'h00: return ID_VALUE;
       8'h03: return 16'd8192;
       8'h10: return 16'd2160;
       8'h11: return 16'd240;
@@ -362,7 +363,7 @@ module odp_slice_tb;
 
   function automatic logic [15:0] reg_mask(input logic [7:0] a);
     case (a)
-      8'h02: return 16'h000f;
+      8'h02: return 16'h003f;
       8'h03: return 16'hffff;
       8'h10: return 16'h0fff;
       8'h11: return 16'h00ff;
@@ -1524,10 +1525,10 @@ module odp_slice_tb;
     #(200.0);
     release_resets(ALL_RESETS);
     reg_access(1'b0, A_ID, 16'h0000, q, e, 400);
-    if (e || q != 16'h0d51) fail($sformatf("ID after reset reads 0x%04h, err %0d", q, e));
+    if (e || q != ID_VALUE) fail($sformatf("ID after reset reads 0x%04h, err %0d", q, e));
     wait_until(unsure_to[M]);
     reg_read_ok(A_STATUS, q);
-    if (q[10:8] != 3'b011 || q[2:0] != 3'b000) begin
+    if (q[10:8] != 3'b011 || q[4:0] != 5'b00000) begin
       fail($sformatf("STATUS after reset is 0x%04h, expected both ready flags and no status bit", q));
     end
     pclk_ready_check = 1'b0;
@@ -1918,7 +1919,7 @@ module odp_slice_tb;
     join_none
     reg_wait(q, e, 400);
     reg_end();
-    if (e || q != 16'h0d51) fail($sformatf("ID read held over the reset returned 0x%04h, err %0d", q, e));
+    if (e || q != ID_VALUE) fail($sformatf("ID read held over the reset returned 0x%04h, err %0d", q, e));
     if ($realtime - t_release < 256.0 * rclk_period) begin
       fail($sformatf("register read served %0.1f ns after rclk_rst_n release, inside the release count", $realtime - t_release));
     end
@@ -1926,7 +1927,7 @@ module odp_slice_tb;
     idle_pixels(4);
     if (slot_taken[0]) fail("bench: the frame sent in the release count was counted as taken");
     reg_read_ok(A_STATUS, q);
-    if (q[2:0] != 3'b000) fail($sformatf("STATUS after all resets is 0x%04h, a sticky bit is set", q));
+    if (q[4:0] != 5'b00000) fail($sformatf("STATUS after all resets is 0x%04h, a sticky bit is set", q));
     expect_pstatus_clean("PSTATUS after all resets");
     send_frame(1);
     send_frame(2);
@@ -2041,7 +2042,7 @@ module odp_slice_tb;
     send_frame(0);
     drain(3000.0);
     reg_read_ok(A_STATUS, q);
-    if (q[1:0] != 2'b00) fail($sformatf("STATUS is 0x%04h after port resets: a loss was reported", q));
+    if (q[4:3] != 2'b00 || q[1:0] != 2'b00) fail($sformatf("STATUS is 0x%04h after port resets: a loss or a restart was reported", q));
     finish_run();
   endtask
 
@@ -2292,7 +2293,39 @@ module odp_slice_tb;
     send_frame(7);
     drain(2000.0);
     reg_read_ok(A_STATUS, q);
-    if (q[1:0] != 2'b11) fail($sformatf("STATUS at the end is 0x%04h, expected PCLK_LOST and MCLK_LOST set", q));
+    if (q[4:3] != 2'b11 || q[1:0] != 2'b11) fail($sformatf("STATUS at the end is 0x%04h, expected both LOST and both RESTARTED bits set", q));
+
+    // MCLK released while RCLK is stopped. The restart bit sets at the third RCLK edge after the return,
+    // and a write 1 to clear lands at edge 2, 3 or 4, so only the write at edge 4 clears it.
+    reg_write_ok(A_STATUS, 16'h001b);
+    reg_write_ok(A_IRQ_ENABLE, 16'h0020);
+    irq_enable = 16'h0020;
+    for (int k = 2; k <= 4; k++) begin
+      stop_clock(M, 1'b1);
+      #(60.0 * oclk_period);
+      reg_expect(A_STATUS, 16'h0002, 16'h001b, "STATUS after an MCLK loss");
+      reg_write_ok(A_STATUS, 16'h0002);
+      reg_get_lock();
+      @(negedge rclk);
+      stop_clock(R, 1'b0);
+      #(500.0);
+      start_clock(M, 1'b1);
+      #(300.0 * mclk_period);
+      start_clock(R, 1'b0);
+      repeat (k - 1) @(posedge rclk);
+      @(negedge rclk);
+      reg_begin(1'b1, A_STATUS, 16'h0010);
+      reg_wait(q, e, 20);
+      reg_end();
+      if (e) fail("write 1 to clear MCLK_RESTARTED ended with reg_err");
+      reg_expect(A_STATUS, k <= 3 ? 16'h0010 : 16'h0000, 16'h001b,
+                 $sformatf("STATUS after an MCLK release with RCLK stopped and a clear at RCLK edge %0d", k));
+      repeat (2) @(negedge rclk);
+      if (reg_irq != (k <= 3)) fail($sformatf("reg_irq is %0d with MCLK_RESTARTED %s and enabled", reg_irq, pick(k <= 3, "set", "clear")));
+      reg_write_ok(A_STATUS, 16'h0010);
+      repeat (2) @(negedge rclk);
+      if (reg_irq) fail("reg_irq still high after MCLK_RESTARTED was cleared");
+    end
     finish_run();
   endtask
 
@@ -2368,9 +2401,10 @@ module odp_slice_tb;
     start_run("small", 300000.0);
     oclk_phase = pclk_period * 0.17;
     init_run(1'b1);
-    reg_write_ok(A_IRQ_ENABLE, 16'h0007);
-    irq_enable = 16'h0007;
+    reg_write_ok(A_IRQ_ENABLE, 16'h0037);
+    irq_enable = 16'h0037;
     irq_must_stay_low = 1'b1;
+    reg_expect(A_IRQ_ENABLE, 16'h0037, 16'hffff, "IRQ_ENABLE with the restart enables");
     send_frame(0);
 
     assert_resets(4'b0001);
@@ -2395,7 +2429,7 @@ module odp_slice_tb;
     send_frame(3);
     drain(2000.0);
     reg_read_ok(A_STATUS, q);
-    if (q[2:0] != 3'b000 || q[9:8] != 2'b11) fail($sformatf("STATUS after the long resets is 0x%04h", q));
+    if (q[4:0] != 5'b00000 || q[9:8] != 2'b11) fail($sformatf("STATUS after the long resets is 0x%04h", q));
     finish_run();
   endtask
 
@@ -2424,8 +2458,8 @@ module odp_slice_tb;
     if (reg_irq) fail("reg_irq high after reset");
 
     // unused bits
-    reg_write_ok(A_IRQ_ENABLE, 16'hfff5);
-    reg_expect(A_IRQ_ENABLE, 16'h0005, 16'hffff, "IRQ_ENABLE unused bits");
+    reg_write_ok(A_IRQ_ENABLE, 16'hffd5);
+    reg_expect(A_IRQ_ENABLE, 16'h0015, 16'hffff, "IRQ_ENABLE unused bits");
     reg_write_ok(A_IRQ_ENABLE, 16'h0000);
     reg_write_ok(A_TIMEOUT, 16'h1234);
     reg_expect(A_TIMEOUT, 16'h1234, 16'hffff, "TIMEOUT write");
@@ -2448,20 +2482,20 @@ module odp_slice_tb;
       reg_expect_err(1'b1, unmapped[k], 16'hffff, 12, $sformatf("write of unmapped 0x%02h", unmapped[k]));
     end
     reg_expect_err(1'b1, A_ID, 16'h1234, 6, "write of ID");
-    reg_expect(A_ID, 16'h0d51, 16'hffff, "ID after a write");
+    reg_expect(A_ID, ID_VALUE, 16'hffff, "ID after a write");
     reg_expect(A_IRQ_ENABLE, 16'h0000, 16'hffff, "IRQ_ENABLE after unmapped writes");
     reg_expect(A_TIMEOUT, 16'h1234, 16'hffff, "TIMEOUT after unmapped writes");
     reg_expect(A_FRAME_ROWS, 16'h0006, 16'hffff, "FRAME_ROWS after unmapped writes");
     reg_expect(A_BACK_TABLE + 8'd5, 16'h00a5, 16'hffff, "BACK_TABLE after unmapped writes");
     reg_expect(A_BACK_TABLE + 8'd63 - 8'd32, 16'd128, 16'hffff, "BACK_TABLE after unmapped writes");
-    reg_expect(A_STATUS, 16'h0300, 16'h0707, "STATUS after unmapped writes");
+    reg_expect(A_STATUS, 16'h0300, 16'h071f, "STATUS after unmapped writes");
 
     // back-to-back accesses, each starting in the cycle after the previous reg_ack
     reg_get_lock();
     @(negedge rclk);
     reg_begin(1'b0, A_ID, 16'h0000);
     reg_wait(q, e, 20);
-    if (e || q != 16'h0d51) fail("back-to-back ID read");
+    if (e || q != ID_VALUE) fail("back-to-back ID read");
     reg_begin(1'b0, A_FRAME_ROWS, 16'h0000);
     reg_wait(q, e, 100);
     if (e || q != 16'h0006) fail($sformatf("back-to-back FRAME_ROWS read returned 0x%04h", q));
@@ -2482,7 +2516,7 @@ module odp_slice_tb;
     reg_write_ok(A_IRQ_ENABLE, 16'h0001);
     stop_clock(P, 1'b1);
     #(60.0 * oclk_period);
-    reg_expect(A_STATUS, 16'h0001, 16'h0103, "STATUS while PCLK is lost");
+    reg_expect(A_STATUS, 16'h0001, 16'h011b, "STATUS while PCLK is lost (no restart before the release)");
     if (!reg_irq) fail("reg_irq low although PCLK_LOST is set and enabled");
     reg_expect_err(1'b0, A_FRAME_ROWS, 16'h0000, 12, "read of FRAME_ROWS while PCLK is lost");
     reg_expect_err(1'b0, A_PSTATUS, 16'h0000, 12, "read of PSTATUS while PCLK is lost");
@@ -2490,13 +2524,44 @@ module odp_slice_tb;
     #(500.0);
     start_clock(P, 1'b1);
     wait_until(unsure_to[P] + 10.0);
-    reg_expect(A_STATUS, 16'h0101, 16'h0101, "STATUS after PCLK returned");
+    reg_expect(A_STATUS, 16'h0109, 16'h011b, "STATUS after PCLK returned (PCLK_LOST and PCLK_RESTARTED)");
     reg_expect(A_BACK_TABLE, 16'd128, 16'hffff, "table entry written while PCLK was lost");
     reg_expect(A_FRAME_ROWS, 16'h0006, 16'hffff, "FRAME_ROWS kept through a PCLK loss");
     reg_write_ok(A_STATUS, 16'h0001);
-    reg_expect(A_STATUS, 16'h0100, 16'h0101, "STATUS after clearing PCLK_LOST");
+    reg_expect(A_STATUS, 16'h0108, 16'h011b, "STATUS after clearing PCLK_LOST");
     repeat (2) @(negedge rclk);
     if (reg_irq) fail("reg_irq still high after PCLK_LOST was cleared");
+
+    // each restart bit raises reg_irq through its own enable only
+    reg_write_ok(A_IRQ_ENABLE, 16'h0020);
+    repeat (2) @(negedge rclk);
+    if (reg_irq) fail("reg_irq high with PCLK_RESTARTED set and only the MCLK_RESTARTED enable");
+    reg_write_ok(A_IRQ_ENABLE, 16'h0010);
+    repeat (2) @(negedge rclk);
+    if (!reg_irq) fail("reg_irq low although PCLK_RESTARTED is set and enabled");
+    reg_write_ok(A_STATUS, 16'h0008);
+    reg_expect(A_STATUS, 16'h0100, 16'h011b, "STATUS after clearing PCLK_RESTARTED");
+    repeat (2) @(negedge rclk);
+    if (reg_irq) fail("reg_irq still high after PCLK_RESTARTED was cleared");
+
+    // two losses with one release: the clock returns and stops again within the release count
+    stop_clock(P, 1'b1);
+    #(60.0 * oclk_period);
+    reg_expect(A_STATUS, 16'h0001, 16'h011b, "STATUS after the first of two losses");
+    reg_write_ok(A_STATUS, 16'h0001);
+    start_clock(P, 1'b1);
+    #(60.0 * pclk_period);
+    stop_clock(P, 1'b1);
+    #(60.0 * oclk_period);
+    reg_expect(A_STATUS, 16'h0001, 16'h011b, "STATUS after the second loss, before any release");
+    #(400.0);
+    start_clock(P, 1'b1);
+    wait_until(unsure_to[P] + 10.0);
+    reg_expect(A_STATUS, 16'h0109, 16'h011b, "STATUS after two losses and one release");
+    reg_write_ok(A_STATUS, 16'h0009);
+    #(300.0 * pclk_period);
+    reg_expect(A_STATUS, 16'h0100, 16'h011b, "STATUS some time after the one release was cleared");
+    reg_write_ok(A_IRQ_ENABLE, 16'h0000);
 
     // pclk stopped after oclk, so that no loss is seen and the access times out
     reg_write_ok(A_TIMEOUT, 16'd1);

@@ -38,6 +38,9 @@ module odp_restart_tb;
   localparam int MCLK_SHORT = 3;
   localparam int MCLK_LONG = 4;
   localparam int RCLK_STOP = 5;
+  localparam int PCLK_LONG_RCLK = 6;
+  localparam int MCLK_LONG_RCLK = 7;
+  localparam int KINDS = 8;
 
   localparam bit [1:0] FETCHED = 2'b01;
   localparam bit [1:0] SETTLED = 2'b10;
@@ -271,6 +274,7 @@ module odp_restart_tb;
   int      stop_domain [0:MAX_STOPS-1];
   bit      stop_long [0:MAX_STOPS-1];
   bit      stop_oclk [0:MAX_STOPS-1];
+  bit      stop_held_rclk [0:MAX_STOPS-1];
   int      stop_cycles [0:MAX_STOPS-1];
   realtime stop_time [0:MAX_STOPS-1];
   realtime stop_return [0:MAX_STOPS-1];
@@ -286,6 +290,7 @@ module odp_restart_tb;
   int      detection_cycles [0:MAX_STOPS-1];
   bit      release_seen [0:MAX_STOPS-1];
   int      release_cycles [0:MAX_STOPS-1];
+  realtime release_time [0:MAX_STOPS-1];
 
   // pixel source, paused with its clock
   realtime pclk_edges [$];
@@ -421,6 +426,7 @@ module odp_restart_tb;
   // register port
   int      configuration_writes;
   realtime last_configuration_write;
+  bit      irq_sample;
 
   task automatic register_access(input bit write, input logic [7:0] address, input logic [15:0] data,
                                  output bit error, output logic [15:0] read_data, output realtime start);
@@ -438,6 +444,7 @@ module odp_restart_tb;
     end
     error = reg_err;
     read_data = reg_rdata;
+    irq_sample = reg_irq;
     if (write && address >= 8'h10) begin
       configuration_writes++;
       last_configuration_write = $realtime;
@@ -462,6 +469,12 @@ module odp_restart_tb;
   int      register_errors;
   realtime loss_time [$];
   logic [1:0] loss_bits [$];
+  realtime status_time [$];
+  logic [1:0] status_restarts [$];
+  logic [1:0] status_enables [$];
+  bit      status_irq [$];
+  logic [15:0] irq_enable_cycle [0:3] = '{16'h0030, 16'h0010, 16'h0020, 16'h0000};
+  int      irq_enable_index;
 
   initial begin : poller
     bit         error;
@@ -477,12 +490,27 @@ module odp_restart_tb;
         if (data[2]) begin
           report_error("ACCESS_TIMEOUT set");
         end
+        status_time.push_back($realtime);
+        status_restarts.push_back(data[4:3]);
+        status_enables.push_back(irq_enable_cycle[irq_enable_index][5:4]);
+        status_irq.push_back(irq_sample);
         if (data[1:0] != 2'd0) begin
           loss_time.push_back($realtime);
           loss_bits.push_back(data[1:0]);
-          register_access(1'b1, 8'h01, {14'd0, data[1:0]}, error, data, start);
+        end
+        if (data[4:3] != 2'd0 || data[1:0] != 2'd0) begin
+          register_access(1'b1, 8'h01, {11'd0, data[4:3], 1'b0, data[1:0]}, error, data, start);
           if (error) begin
             report_error("STATUS write ended with reg_err");
+          end
+        end
+
+        // every restart report moves reg_irq to the next enable
+        if (status_restarts[status_restarts.size() - 1] != 2'd0) begin
+          irq_enable_index = (irq_enable_index + 1) % 4;
+          register_access(1'b1, 8'h02, irq_enable_cycle[irq_enable_index], error, data, start);
+          if (error) begin
+            report_error("IRQ_ENABLE write ended with reg_err");
           end
         end
       end
@@ -522,12 +550,29 @@ module odp_restart_tb;
     return index;
   endfunction
 
-  task automatic stop_pclk(input int cycles, input bit long_stop, input bit with_oclk);
+  // RCLK stops 0 to 60 OCLK cycles after the clock under test and returns 280 to 400 cycles of that clock
+  // after its return, past the release
+  int rclk_held_stop = -1;
+
+  initial begin : rclk_holder
+    forever begin
+      wait (rclk_held_stop >= 0);
+      #(random_range(0, 60) * OCLK_PERIOD);
+      rclk_hold = 1'b1;
+      wait (stop_return[rclk_held_stop] > 0.0);
+      #(random_range(280, 400) * (stop_domain[rclk_held_stop] == PCLK_DOMAIN ? PCLK_PERIOD : MCLK_PERIOD));
+      rclk_hold = 1'b0;
+      rclk_held_stop = -1;
+    end
+  end
+
+  task automatic stop_pclk(input int cycles, input bit long_stop, input bit with_oclk, input bit with_rclk);
     int index;
     int waited;
     int started;
     index = new_stop(PCLK_DOMAIN, cycles, long_stop);
     stop_oclk[index] = with_oclk;
+    stop_held_rclk[index] = with_rclk;
     if (long_stop) begin
       pclk_long_stops++;
       pclk_measure_stop = index;
@@ -536,6 +581,9 @@ module odp_restart_tb;
       pclk_restart_pending = 1'b1;
     end
     pclk_hold = 1'b1;
+    if (with_rclk) begin
+      rclk_held_stop = index;
+    end
     if (with_oclk) begin
       #(random_range(60, 100) * OCLK_PERIOD);
       oclk_hold = 1'b1;
@@ -578,11 +626,15 @@ module odp_restart_tb;
     end
   endtask
 
-  task automatic stop_mclk(input int cycles, input bit long_stop);
+  task automatic stop_mclk(input int cycles, input bit long_stop, input bit with_rclk);
     int index;
     int waited;
     index = new_stop(MCLK_DOMAIN, cycles, long_stop);
+    stop_held_rclk[index] = with_rclk;
     mclk_hold = 1'b1;
+    if (with_rclk) begin
+      rclk_held_stop = index;
+    end
     #(cycles * MCLK_PERIOD + random_range(0, 99) * 0.01 * MCLK_PERIOD);
     stop_edge[index] = mclk_edges.size() - 1;
     stop_first_edge[index] = mclk_edges.size();
@@ -617,7 +669,7 @@ module odp_restart_tb;
   // schedule of stops in random order at random points of the frame
   bit schedule_on;
   bit schedule_done;
-  int stops_per_kind [0:5] = '{5, 5, 2, 6, 6, 12};
+  int stops_per_kind [0:KINDS-1] = '{5, 5, 2, 6, 6, 12, 1, 1};
 
   initial begin : scheduler
     int kinds [$];
@@ -627,9 +679,9 @@ module odp_restart_tb;
     realtime frame_time;
     wait (schedule_on);
     if ($test$plusargs("no_stops")) begin
-      stops_per_kind = '{0, 0, 0, 0, 0, 0};
+      stops_per_kind = '{0, 0, 0, 0, 0, 0, 0, 0};
     end
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < KINDS; k++) begin
       for (int i = 0; i < stops_per_kind[k]; i++) begin
         kinds.push_back(k);
       end
@@ -645,14 +697,17 @@ module odp_restart_tb;
       kind = kinds[i];
       #(random_range(0, (rows + 2) * line_period) * PCLK_PERIOD);
       case (kind)
-        PCLK_SHORT: stop_pclk(random_range(2, 20), 1'b0, 1'b0);
-        PCLK_LONG: stop_pclk(random_range(64, 600), 1'b1, 1'b0);
-        PCLK_LONG_OCLK: stop_pclk(random_range(200, 600), 1'b1, 1'b1);
-        MCLK_SHORT: stop_mclk(random_range(2, 14), 1'b0);
-        MCLK_LONG: stop_mclk(random_range(50, 600), 1'b1);
+        PCLK_SHORT: stop_pclk(random_range(2, 20), 1'b0, 1'b0, 1'b0);
+        PCLK_LONG: stop_pclk(random_range(64, 600), 1'b1, 1'b0, 1'b0);
+        PCLK_LONG_OCLK: stop_pclk(random_range(200, 600), 1'b1, 1'b1, 1'b0);
+        PCLK_LONG_RCLK: stop_pclk(random_range(64, 600), 1'b1, 1'b0, 1'b1);
+        MCLK_SHORT: stop_mclk(random_range(2, 14), 1'b0, 1'b0);
+        MCLK_LONG: stop_mclk(random_range(50, 600), 1'b1, 1'b0);
+        MCLK_LONG_RCLK: stop_mclk(random_range(50, 600), 1'b1, 1'b1);
         default: stop_rclk(random_range(2, random_range(2, 300)));
       endcase
-      if (kind == PCLK_LONG || kind == PCLK_LONG_OCLK || kind == MCLK_LONG) begin
+      if (kind == PCLK_LONG || kind == PCLK_LONG_OCLK || kind == PCLK_LONG_RCLK || kind == MCLK_LONG ||
+          kind == MCLK_LONG_RCLK) begin
         #(2 * frame_time);
       end
     end
@@ -733,6 +788,7 @@ module odp_restart_tb;
     end
     release_seen[i] = 1'b1;
     release_cycles[i] = edges_until(domain, $realtime) - stop_first_edge[i];
+    release_time[i] = $realtime;
   endfunction
 
   always @(negedge probe_pclk_raw_rst_n) begin
@@ -1276,7 +1332,10 @@ module odp_restart_tb;
       if (!stop_long[i] || !restart_done[i]) begin
         continue;
       end
-      if (stop_domain[i] == PCLK_DOMAIN) begin
+      if (stop_domain[i] == PCLK_DOMAIN && stop_held_rclk[i]) begin
+        $display("PCLK return %0d after %0d cycles stopped, RCLK stopped across the release: restart time not measured",
+                 i, stop_cycles[i]);
+      end else if (stop_domain[i] == PCLK_DOMAIN) begin
         cycles = pclk_edges_until(restart_time[i]) - stop_first_edge[i] + 1;
         pclk_returns++;
         pclk_restart_least = cycles < pclk_restart_least ? cycles : pclk_restart_least;
@@ -1336,6 +1395,75 @@ module odp_restart_tb;
     for (int i = 0; i < stop_count; i++) begin
       if (stop_long[i] && !loss_seen[i]) begin
         report_error($sformatf("stop %0d of %0d cycles was not reported as a loss", i, stop_cycles[i]));
+      end
+    end
+  endfunction
+
+  // Each STATUS read that shows a restart bit belongs to the domain's latest stop before it. That stop must be
+  // long and already released, and every long stop must be read so exactly once. reg_irq must follow the
+  // enable in every read.
+  int restart_releases [0:1];
+  int restart_held [0:1];
+  int restart_reported [0:1];
+  int short_stops;
+  int short_reported;
+  int irq_reads;
+  int irq_high;
+
+  function automatic void check_restart_status();
+    int reads [0:MAX_STOPS-1];
+    int owner;
+    for (int domain = PCLK_DOMAIN; domain <= MCLK_DOMAIN; domain++) begin
+      for (int i = 0; i < stop_count; i++) begin
+        reads[i] = 0;
+      end
+      for (int k = 0; k < status_time.size(); k++) begin
+        if (!status_restarts[k][domain]) begin
+          continue;
+        end
+        owner = -1;
+        for (int i = 0; i < stop_count; i++) begin
+          if (stop_domain[i] == domain && stop_time[i] < status_time[k]) begin
+            owner = i;
+          end
+        end
+        if (owner < 0) begin
+          report_error($sformatf("%s_RESTARTED read at %0.1f ns before any stop", domain_name(domain), status_time[k]));
+        end else if (!stop_long[owner]) begin
+          short_reported++;
+          report_error($sformatf("%s_RESTARTED read at %0.1f ns after short stop %0d", domain_name(domain),
+                                 status_time[k], owner));
+        end else if (!release_seen[owner] || status_time[k] < release_time[owner]) begin
+          report_error($sformatf("%s_RESTARTED read at %0.1f ns, before the release of stop %0d", domain_name(domain),
+                                 status_time[k], owner));
+        end else begin
+          reads[owner]++;
+        end
+      end
+      for (int i = 0; i < stop_count; i++) begin
+        if (stop_domain[i] != domain) begin
+          continue;
+        end
+        if (!stop_long[i]) begin
+          short_stops++;
+          continue;
+        end
+        restart_releases[domain]++;
+        restart_held[domain] += stop_held_rclk[i];
+        if (reads[i] == 1) begin
+          restart_reported[domain]++;
+        end else begin
+          report_error($sformatf("stop %0d: the %s release after the loss was read in STATUS %0d times, expected once",
+                                 i, domain_name(domain), reads[i]));
+        end
+      end
+    end
+    for (int k = 0; k < status_time.size(); k++) begin
+      irq_reads++;
+      irq_high += status_irq[k];
+      if (status_irq[k] != |(status_restarts[k] & status_enables[k])) begin
+        report_error($sformatf("reg_irq %0d with restart bits %b and their enables %b at %0.1f ns", status_irq[k],
+                               status_restarts[k], status_enables[k], status_time[k]));
       end
     end
   endfunction
@@ -1566,7 +1694,11 @@ module odp_restart_tb;
     if (tries >= 200) begin
       report_error("PCLK_READY and MCLK_READY not set after reset");
     end
-    register_access(1'b1, 8'h01, 16'h0007, error, data, start);
+    register_access(1'b1, 8'h01, 16'h001f, error, data, start);
+    register_access(1'b1, 8'h02, irq_enable_cycle[0], error, data, start);
+    if (error) begin
+      report_error("IRQ_ENABLE write ended with reg_err");
+    end
     for (int i = 0; i < MAX_REGISTERS && register_list[i] != 24'hffffff; i++) begin
       tries = 0;
       do begin
@@ -1604,6 +1736,7 @@ module odp_restart_tb;
     check_restarts();
     check_losses();
     check_probes();
+    check_restart_status();
     if (end_time > CYCLE_BUDGET * PCLK_PERIOD) begin
       report_error($sformatf("traffic ran for %0.0f ns, more than %0d PCLK periods", end_time, CYCLE_BUDGET));
     end
@@ -1652,6 +1785,9 @@ module odp_restart_tb;
                domain_name(domain), releases[domain], release_least[domain], release_most[domain], release_limit);
     end
     $display("SUMMARY RCLK: %0d returns, RCLK domain reset %0d times", counts[2], rclk_resets);
+    $display("SUMMARY restart status: PCLK %0d releases after a loss (%0d with RCLK stopped), %0d read once; MCLK %0d releases after a loss (%0d with RCLK stopped), %0d read once; short stops %0d, %0d reported; reg_irq checked in %0d STATUS reads, high in %0d",
+             restart_releases[0], restart_held[0], restart_reported[0], restart_releases[1], restart_held[1],
+             restart_reported[1], short_stops, short_reported, irq_reads, irq_high);
     $display("SUMMARY configuration writes %0d, the last acknowledged at %0.0f ns, first stop at %0.0f ns",
              configuration_writes, last_configuration_write, stop_count > 0 ? stop_time[0] : 0.0);
     $display("SUMMARY traffic time %0.0f ns (%0d PCLK periods, budget %0d)", end_time, int'(end_time / PCLK_PERIOD),
