@@ -306,7 +306,7 @@ Register map
      - ``ID``
      - rclk
      - read
-     - 0x0D52
+     - 0x0D53
      - [15:4] device, 0x0D5; [3:0] ``REVISION``
    * - 0x01
      - ``STATUS``
@@ -401,7 +401,8 @@ Register map
 
 ``REVISION`` counts the layouts of the slice. Each bit comes from a tie cell,
 with a tie cell of the other rail beside it, so that a later revision made on
-metal alone can give any bit either value. The map above is that of revision 2.
+metal alone can give any bit either value. This specification describes
+revision 3, whose map is above.
 
 .. list-table::
    :header-rows: 1
@@ -418,6 +419,10 @@ metal alone can give any bit either value. The map above is that of revision 2.
      - release 1.4 changed on metal alone
      - 0x0D52
      - restart status in ``STATUS`` bits 3 and 4, with their enables
+   * - 3
+     - new layout
+     - 0x0D53
+     - register map as revision 2
 
 Unused bits read 0 and ignore writes. Registers 0x10 to 0x7F keep their values
 through a PCLK loss and through ``rclk_rst_n``; only ``pclk_rst_n`` resets them.

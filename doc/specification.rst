@@ -520,7 +520,7 @@ PCLK answers or both ends are reset.
 Restart status
 ~~~~~~~~~~~~~~
 
-Revision 2 reports each release that follows a loss in ``STATUS`` (interface
+The slice reports each release that follows a loss in ``STATUS`` (interface
 specification, section Restart status). The PCLK datapath and the MCLK domain
 each have a loss memory flop and a request flop beside their reset controller,
 clocked by the domain's clock and reset by its port reset through the port
@@ -557,17 +557,6 @@ metastable, and the two edges that follow still see the flag high. The loss
 memory is not on the datapath reset, so a second loss within the release count
 leaves it set and the release that follows is reported once.
 
-Revision 2 is built on metal alone from the spare cells of release 1.4. The
-request side uses the control clusters beside the reset controllers
-(``u_spare_pclk_reset``, ``u_spare_mclk_reset``), two flops and about eight
-gates each. The RCLK side uses the two register port clusters
-(``u_spare_rclk_0`` for PCLK, ``u_spare_rclk_1`` for MCLK), six flops and about
-ten gates each, which is every flop of both clusters. Spare flops have only an
-asynchronous reset, so the capture flop is a ``sg13g2_dfrbp_1`` with its reset
-pin on the set net, its D pin tied high and its inverted output taken, in place
-of the inverters that synthesis puts around the other capture flops. The
-acknowledge flops have their reset pin tied high.
-
 Crossings
 ~~~~~~~~~
 
@@ -594,9 +583,7 @@ chains. A scan path through them would give a synchronizer stage a second load
 beside its next stage, so they are neither loaded nor observed by the shift.
 Synthesis lists them by wrapper instance, and scan insertion and the floorplan
 check read that list. The spare flops are found by their cluster's name, and
-their clocks, data and resets stay tied until a metal-only change takes them. The
-restart status of revision 2 is made of spare flops, which are plain flops, and
-stays outside the chains as well. Clock gates are ``sg13g2_slgcp_1`` with the test enable on
+their clocks, data and resets stay tied until a metal-only change takes them. Clock gates are ``sg13g2_slgcp_1`` with the test enable on
 ``scan_en``. Each functional clock passes one clock mux that selects
 ``scan_clk`` while ``scan_mode`` is 1.
 
