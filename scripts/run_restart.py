@@ -17,6 +17,7 @@ CLOCK_GATE = REPOSITORY / "tests" / "scan" / "sg13g2_slgcp_1.v"
 TOP = "odp_restart_tb"
 JOBS = 3
 
+RESTARTS_LEAST = 10
 STOPS_LEAST = 10
 CYCLE_BUDGET = 50000
 RELEASE_LIMIT = 300
@@ -236,9 +237,14 @@ def check_figures(summary, release_limit, detection_limit):
     problems = []
     pclk, _, oclk_stopped, mclk, _, rclk = figures["stops"]
     long_stops = {"PCLK": figures["stops"][1], "MCLK": figures["stops"][4]}
-    for name, count in (("PCLK", pclk), ("MCLK", mclk), ("RCLK", rclk)):
-        if count < STOPS_LEAST:
-            problems.append(f"{count} stops of {name}, at least {STOPS_LEAST} required")
+
+    # a restart is a loss flagged and a reset released inside the slice, which a short stop never causes
+    for name in ("PCLK", "MCLK"):
+        restarts = min(figures[f"{name} detection"][0], figures[f"{name} release"][0])
+        if restarts < RESTARTS_LEAST:
+            problems.append(f"{restarts} restarts of {name}, at least {RESTARTS_LEAST} required")
+    if rclk < STOPS_LEAST:
+        problems.append(f"{rclk} stops of RCLK, at least {STOPS_LEAST} required")
     if oclk_stopped < 1:
         problems.append("no PCLK loss with OCLK stopped")
     if min(figures["words"]) == 0:

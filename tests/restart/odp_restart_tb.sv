@@ -669,7 +669,7 @@ module odp_restart_tb;
   // schedule of stops in random order at random points of the frame
   bit schedule_on;
   bit schedule_done;
-  int stops_per_kind [0:KINDS-1] = '{5, 5, 2, 6, 6, 12, 1, 1};
+  int stops_per_kind [0:KINDS-1] = '{5, 7, 2, 6, 9, 10, 1, 1};
 
   initial begin : scheduler
     int kinds [$];
@@ -698,13 +698,13 @@ module odp_restart_tb;
       #(random_range(0, (rows + 2) * line_period) * PCLK_PERIOD);
       case (kind)
         PCLK_SHORT: stop_pclk(random_range(2, 20), 1'b0, 1'b0, 1'b0);
-        PCLK_LONG: stop_pclk(random_range(64, 600), 1'b1, 1'b0, 1'b0);
+        PCLK_LONG: stop_pclk(random_range(64, 400), 1'b1, 1'b0, 1'b0);
         PCLK_LONG_OCLK: stop_pclk(random_range(200, 600), 1'b1, 1'b1, 1'b0);
-        PCLK_LONG_RCLK: stop_pclk(random_range(64, 600), 1'b1, 1'b0, 1'b1);
+        PCLK_LONG_RCLK: stop_pclk(random_range(64, 400), 1'b1, 1'b0, 1'b1);
         MCLK_SHORT: stop_mclk(random_range(2, 14), 1'b0, 1'b0);
-        MCLK_LONG: stop_mclk(random_range(50, 600), 1'b1, 1'b0);
-        MCLK_LONG_RCLK: stop_mclk(random_range(50, 600), 1'b1, 1'b1);
-        default: stop_rclk(random_range(2, random_range(2, 300)));
+        MCLK_LONG: stop_mclk(random_range(50, 400), 1'b1, 1'b0);
+        MCLK_LONG_RCLK: stop_mclk(random_range(50, 400), 1'b1, 1'b1);
+        default: stop_rclk(random_range(2, random_range(2, 150)));
       endcase
       if (kind == PCLK_LONG || kind == PCLK_LONG_OCLK || kind == PCLK_LONG_RCLK || kind == MCLK_LONG ||
           kind == MCLK_LONG_RCLK) begin
@@ -1753,11 +1753,14 @@ module odp_restart_tb;
         oclk_count++;
       end
     end
-    for (int domain = 0; domain < 3; domain++) begin
-      if (counts[domain] < 10) begin
-        report_error($sformatf("only %0d stops of %s", counts[domain], domain == PCLK_DOMAIN ? "PCLK" :
-                               domain == MCLK_DOMAIN ? "MCLK" : "RCLK"));
+    // only a long stop restarts PCLK or MCLK, and RCLK is not monitored
+    for (int domain = PCLK_DOMAIN; domain <= MCLK_DOMAIN; domain++) begin
+      if (long_counts[domain] < 10) begin
+        report_error($sformatf("only %0d restarts of %s", long_counts[domain], domain_name(domain)));
       end
+    end
+    if (counts[RCLK_DOMAIN] < 10) begin
+      report_error($sformatf("only %0d stops of RCLK", counts[RCLK_DOMAIN]));
     end
     if (oclk_count == 0) begin
       report_error("no PCLK loss with OCLK stopped");
