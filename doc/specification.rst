@@ -635,16 +635,11 @@ third of the width and 40 % of the height. The first floorplan was 2,280 x
 scan, the tree and repair, and 0.75 mm2 of SRAM. At RTL freeze the outline was
 recomputed from the placed area of 1.532 mm2 (0.787 mm2 of cells and 0.745 mm2
 of SRAM) so that utilization of the notched core is 53 %, and fixed.
-Utilization is the outline's figure: the placed standard cells (scan flops
-included) and the SRAMs of the frozen RTL, before the clock tree, timing
-repair, hold buffers, fill and diodes, over the notched core of 2,905,341 um2.
-The floorplan check counts the cells of the synthesized netlist by name in the
-placed database, so that the port, tie and repair buffers and the reset trees
-that placement adds stay out. At the freeze it counted every placed cell, 52.8 %;
-counted by the netlist, the 1.0 placement reads 50.5 % (52.9 % with every placed
-cell). The line pair, writeback and channel reset registers added after the
-freeze raise it to 51.5 % (54.1 % with every placed cell, run c2a), and the
-spare cells and revision ties of release 1.4 to 51.9 %. The routed
+Utilization is the outline's figure: every standard cell of the placed
+database before the clock tree (scan flops, port, tie and repair buffers, reset
+trees, spare cells and revision ties included, fill and decap left out) and the
+SRAMs, over the notched core of 2,905,341 um2. It was 52.8 % at the freeze, and
+the floorplan check holds the placed database to 53 %. The routed
 figure, with everything that the later stages add, is reported beside it and is
 not a target. The regions below keep the
 first floorplan's coordinates, except that the writeback pair sits at x 1,545

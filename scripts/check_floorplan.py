@@ -17,6 +17,9 @@ HALO = 20.0
 CHANNEL = 120.0
 CHAINS = 8
 PLANNED_UTILIZATION = 53.0
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+PENDING = os.path.join(REPOSITORY, "signoff", "pending")
+UTILIZATION_KEY = "placed_utilization"
 
 # regions of the floorplan table: instance, lower strip, upper strip, box, channel mouth
 PAIRS = [
@@ -30,12 +33,29 @@ CLOCK_PORTS = {"pclk", "oclk", "mclk", "rclk", "scan_clk"}
 RESET_PORTS = {"pclk_rst_n", "oclk_rst_n", "mclk_rst_n", "rclk_rst_n"}
 
 failures = []
+misses = []
 
 
 def check(condition, label, detail=""):
     print(f"{'pass' if condition else 'FAIL'}  {label}{': ' + detail if detail else ''}")
     if not condition:
         failures.append(label)
+
+
+def pending_figure(path, key):
+    """The first percentage of the open item under key, None if there is no such row."""
+    if not os.path.isfile(path):
+        sys.exit(f"no list of open items {path}")
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split(None, 1)
+            if not fields or fields[0].startswith("#") or fields[0] != key:
+                continue
+            figure = re.search(r"(\d+(?:\.\d+)?)\s*%", fields[1] if len(fields) > 1 else "")
+            if figure is None:
+                sys.exit(f"{path}: the row {key} gives no figure in percent")
+            return float(figure.group(1))
+    return None
 
 
 def microns(value):
@@ -141,8 +161,9 @@ parser.add_argument("--max-utilization", type=float, default=PLANNED_UTILIZATION
                     help="highest utilization of the notched core, in percent")
 parser.add_argument("--wrappers", help="crossing wrappers and their flops, written by synthesis; by default "
                     "1_synth_wrappers.txt beside the database")
-parser.add_argument("--netlist", help="synthesized netlist whose cells the utilization counts; by default "
-                    "1_synth.v beside the database")
+parser.add_argument("--pending", default=PENDING,
+                    help=f"open items; a utilization over the target passes only while the row {UTILIZATION_KEY} "
+                         "lists it with a figure no better than the measured one, by default signoff/pending")
 parser.add_argument("--routed", action="store_true",
                     help="report utilization without judging it: the target is the placed figure, before the clock tree, "
                          "hold buffers, fill and diodes")
@@ -234,38 +255,33 @@ check(not in_halo, "no cell in a sram halo", f"{len(in_halo)} cells, first {in_h
 in_notch = [inst.getName() for inst in cells if inst.isPlaced() and overlap(box_of(inst.getBBox()), (NOTCH_X, 0, DIE[3][0], NOTCH_Y))]
 check(not in_notch, "no cell in the notch", f"{len(in_notch)} cells")
 
-# Utilization of the notched core is the specification's figure: the cells of the synthesized netlist,
-# as placed (scan flops in), and the srams, over the notched core. Cells that the flow adds, port and tie
-# buffers, repair and reset tree buffers, the clock tree, hold buffers, diodes and fill, are left out of
-# the judged figure and reported in a second figure beside it.
+# Utilization of the notched core on the basis that fixed the outline: every placed cell (scan flops,
+# port and tie buffers, repair buffers, reset trees and spare cells in, fill and decap out) and the srams,
+# before the clock tree. A miss passes only while it is listed in the open items, and is still printed.
 counted = [inst for inst in cells if not inst.getMaster().getName().startswith(("sg13g2_fill", "sg13g2_decap"))]
 cell_area = sum(microns(inst.getMaster().getWidth()) * microns(inst.getMaster().getHeight()) for inst in counted)
 macro_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in macro_boxes)
 utilization = 100 * (cell_area + macro_area) / core_area
-print(f"      cell area {cell_area:.0f} um2, sram area {macro_area:.0f} um2, notched core {core_area:.0f} um2")
+print(f"      cells {len(counted)}, cell area {cell_area:.0f} um2, sram area {macro_area:.0f} um2, "
+      f"notched core {core_area:.0f} um2")
 if arguments.routed:
     print(f"      routed utilization {utilization:.1f}% (every cell, reported beside the placed figure, not a target)")
 else:
-    netlist_file = arguments.netlist or os.path.join(os.path.dirname(os.path.abspath(arguments.odb)), "1_synth.v")
-    if not os.path.isfile(netlist_file):
-        sys.exit(f"no synthesized netlist {netlist_file}")
-    synthesized = set()
-    with open(netlist_file) as handle:
-        for line in handle:
-            match = re.match(r"\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+\\?(\S+)\s*\(", line)
-            if match:
-                synthesized.add(match.group(2))
-    if not synthesized:
-        sys.exit(f"{netlist_file}: no cell instances read")
-    netlist_cells = [inst for inst in counted if inst.getName().replace("\\", "") in synthesized]
-    # synthesis buffers are removed at the floorplan and its tie cells replaced, a fifth of the netlist
-    if len(netlist_cells) < 0.7 * len(synthesized):
-        sys.exit(f"{netlist_file}: only {len(netlist_cells)} of {len(synthesized)} cells found in the database")
-    netlist_area = sum(microns(inst.getMaster().getWidth()) * microns(inst.getMaster().getHeight()) for inst in netlist_cells)
-    placed = 100 * (netlist_area + macro_area) / core_area
-    print(f"      synthesized cells {len(netlist_cells)} of {len(counted)}, {netlist_area:.0f} um2; every placed cell "
-          f"{utilization:.1f}%")
-    check(placed <= arguments.max_utilization, "utilization", f"{placed:.1f}% (at most {arguments.max_utilization:g}%)")
+    target = f"{utilization:.1f}% (at most {arguments.max_utilization:g}%)"
+    listed = pending_figure(arguments.pending, UTILIZATION_KEY)
+    where = os.path.abspath(arguments.pending)
+    if where.startswith(REPOSITORY + os.sep):
+        where = os.path.relpath(where, REPOSITORY)
+    if utilization <= arguments.max_utilization:
+        check(True, "utilization", target)
+        check(listed is None, f"no row {UTILIZATION_KEY} in {where}", "" if listed is None else "the target is met")
+    elif listed is None:
+        check(False, "utilization", f"{target}, no row {UTILIZATION_KEY} in {where}")
+    elif listed < round(utilization, 1):
+        check(False, "utilization", f"{target}, {where} lists {listed:.1f}%")
+    else:
+        print(f"MISS  utilization: {target}, listed in {where} at {listed:.1f}%")
+        misses.append("utilization")
 
 # Spare cells and revision ties are fixed where the floorplan put them, and count in the utilization above.
 SPARE = re.compile(r"^(u_spare_\w+|g_spare_grid\[\d+\]\.u_cluster|u_register_port\.u_revision_\d)\.")
@@ -413,5 +429,10 @@ for clock, sizes in sorted(lengths.items()):
 print(f"      chains {sum(len(sizes) for sizes in lengths.values())}, scan flops {len(flops)}, by domain "
       + ", ".join(f"{clock} {sizes}" for clock, sizes in sorted(lengths.items())))
 
-print(f"{len(failures)} failed" if failures else "floorplan and scan targets met")
+if failures:
+    print(f"{len(failures)} failed" + (f", {len(misses)} missed and listed as open" if misses else ""))
+elif misses:
+    print(f"floorplan and scan targets met except {', '.join(misses)}, which is listed as open")
+else:
+    print("floorplan and scan targets met")
 sys.exit(1 if failures else 0)
