@@ -186,8 +186,10 @@ high, the first marked by ``pix_line_start``. The port has no ready: the slice
 takes a pixel in every cycle. Lines may follow each other with no gap, but the
 drive-word contract below needs at least 16 cycles between the last pixel of a
 line and the next line start. A frame has ``FRAME_ROWS`` lines, and the next
-``pix_frame_start`` must come at least two line periods after the last line
-start, because the flush line runs in between.
+``pix_frame_start`` must come after the flush line has ended. The flush line
+starts one measured line period (the cycles between the last two line starts)
+after the last line start, or when the last line is complete if that is later,
+and lasts ``4 x LINE_GROUPS`` cycles.
 
 ``FRAME_ROWS`` and ``LINE_GROUPS`` may change between frames. Like the other
 window-held registers, a new value lands in the blanking window, and it applies
@@ -196,7 +198,10 @@ before the ``pix_frame_start`` of the first frame in the new geometry.
 
 A line start inside a line, or a gap in ``pix_valid`` within a line, sets the
 sticky status ``LINE_ERR``. The line that was cut short is completed with its
-last pixel, and the new line is taken as it comes. Lines after the
+last pixel, and the new line is taken as it comes. Pixels after a line's
+``4 x LINE_GROUPS`` pixels and before the next line start, and pixels that
+resume after a gap without a line start, are ignored and set no ``LINE_ERR``.
+Lines after the
 ``FRAME_ROWS``-th of a frame are ignored and set ``LINE_ERR``.
 
 Pixels are ignored while the PCLK datapath is in reset and, after it, until the
@@ -241,7 +246,9 @@ room. Words before the first ``rd_first`` are discarded. The read stream must
 deliver row *r* of a frame during input line *r*, or that row uses settled
 state and ``FETCH_LATE`` is set.
 
-``wr_valid`` is low under the same resets. The slice writes back every frame
+``wr_valid`` is low under the same resets. Once high, it stays high, with the
+word unchanged, until the word is taken, unless a reset of the MCLK domain or
+the PCLK datapath drops it. The slice writes back every frame
 that it solves with the MCLK domain ready from the frame start on. Ready means
 that the stream ports' MCLK sides are out of reset too, which after a PCLK
 datapath reset takes a few MCLK cycles beyond the PCLK release. A row's words
@@ -288,7 +295,7 @@ A timed-out access stays pending: its write still lands when PCLK answers, and
 Writes to the tables and to registers 0x10 to 0x17 wait for the blanking
 window (slice specification, Response tables and the blanking window) and are
 acknowledged when they land, so each lands entirely before or after a frame's
-solve. Other PCLK accesses are acknowledged within about eight RCLK cycles.
+solve. Other PCLK accesses are acknowledged within eight RCLK cycles.
 
 Register map
 ------------
@@ -329,7 +336,7 @@ Register map
      - rclk
      - read, write
      - 8192
-     - PCLK access timeout in units of 64 RCLK cycles; 0 acts as 1
+     - [15:0] PCLK access timeout in units of 64 RCLK cycles; 0 acts as 1
    * - 0x10
      - ``FRAME_ROWS``
      - pclk
@@ -384,8 +391,11 @@ Register map
      - read, write 1 to clear
      - 0
      - [0] ``FETCH_LATE``, [1] ``WB_LATE``, [2] ``FIFO_OVERFLOW``, [3]
-       ``LINE_ERR`` (sticky); [8] window open, [9] writeback on, [10] fetched
-       state in use (live, read only)
+       ``LINE_ERR`` (sticky); [8] blanking window open, [9] writeback on, [10]
+       fetched state in use (live, read only). ``FETCH_LATE`` is set only in a
+       frame that uses fetched state. [9] and [10] are the current frame's
+       decisions, taken at each frame start and cleared as soon as the frame
+       stops being written back or using fetched state
    * - 0x40 to 0x5F
      - ``BACK_TABLE``
      - pclk
@@ -496,7 +506,10 @@ Where requests meet
    * - a ``PSTATUS`` event in the cycle of a write 1 to clear
      - the bit stays set; setting wins
    * - an access in the first cycle after a domain leaves reset
-     - served normally
+     - served normally for an RCLK register; a PCLK register is served from
+       the RCLK cycle in which ``PCLK_READY`` reads 1, at most three RCLK
+       cycles after the PCLK datapath's release, and an access before that
+       cycle ends with ``reg_err``
    * - ``rd_first`` inside a row being filled
      - the stream position restarts at row 0 of a new frame; the partial row is
        discarded

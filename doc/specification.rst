@@ -509,7 +509,8 @@ previous frame was written back with the MCLK domain out of reset.
 
 An OCLK reset drops the words in the output FIFO. Once the OCLK side is ready
 again, the write side discards words until the next row 0, so the panel always
-receives whole frames.
+receives whole frames. An OCLK reset during a row can set ``FIFO_OVERFLOW``,
+because the write side holds the FIFO full while it is in reset.
 
 An RCLK stop resets nothing, and handshakes complete when it returns. A register
 access to a PCLK resource while the PCLK datapath is in reset or lost ends with
