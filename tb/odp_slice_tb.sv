@@ -338,6 +338,107 @@ module odp_slice_tb;
              name, lg, rows, nframes, n_reg_writes, n_table_writes);
   endtask
 
+  // uniform frames, appended to the case's vectors and computed here with the
+  // specification's arithmetic, the reset tables and the reset registers
+  int uniform_last = -1;
+
+  function automatic int clamp_pixel(input int value);
+    return (value < 0) ? 0 : (value > 1023) ? 1023 : value;
+  endfunction
+
+  // every table entry is 128 at reset
+  function automatic int predict_state(input int drive, input int state);
+    return clamp_pixel(state + (((drive - state) * 128) >>> 8));
+  endfunction
+
+  function automatic int state_code(input int state);
+    return (state + 8) / 17 > 15 ? 15 : (state + 8) / 17;
+  endfunction
+
+  function automatic int decode_state(input int code);
+    return (code * 17) * 4 + (code * 17) / 64;
+  endfunction
+
+  function automatic void solve_uniform(input int target [4], input int state [4], output int drive [4], output int code [4]);
+    int predicted [4];
+    int error;
+    drive = target;
+    for (int n = 0; n < dut.SOLVER_ITERATIONS; n++) begin
+      for (int c = 0; c < 4; c++) predicted[c] = predict_state(drive[c], state[c]);
+      for (int c = 0; c < 4; c++) begin
+        error = (c == 0) ? target[0] - predicted[0] : target[c] - ((predicted[0] * predicted[c]) >> 10);
+        drive[c] = clamp_pixel(drive[c] + ((error * 64) >>> 6));
+      end
+    end
+    for (int c = 0; c < 4; c++) code[c] = state_code(predict_state(drive[c], state[c]) >> 2);
+  endfunction
+
+  // A chained frame reads the fetched state words of the uniform frame before
+  // it, or its own settled ones if it is the first; other frames read random codes.
+  function automatic int append_uniform_frame(input int groups, input int height, input int red, input int green, input int blue, input bit chained);
+    int v;
+    int pixel_base;
+    int word_base;
+    int target [4];
+    int state [4];
+    int drive [4];
+    int code [4];
+    logic [15:0] field;
+    logic [63:0] settled_word;
+    logic [63:0] fetched_word;
+    logic [39:0] settled_drive;
+    v = nframes;
+    pixel_base = frame_pixel_base[v - 1] + 4 * frame_rows[v - 1] * frame_groups[v - 1];
+    word_base = frame_word_base[v - 1] + frame_rows[v - 1] * frame_groups[v - 1];
+    if (v >= MAX_FRAMES || word_base + groups * height > MAX_WORDS || pixel_base + 4 * groups * height > MAX_PIX) begin
+      fatal("bench: no room for another uniform frame");
+    end
+    if (chained && uniform_last >= 0 && frame_groups[uniform_last] * frame_rows[uniform_last] != groups * height) begin
+      fatal("bench: a chained uniform frame needs the geometry of the one before");
+    end
+    nframes++;
+    frame_groups[v] = groups;
+    frame_rows[v] = height;
+    frame_pixel_base[v] = pixel_base;
+    frame_word_base[v] = word_base;
+
+    target = '{(5 * red + 9 * green + 2 * blue) >> 4, red, green, blue};
+    solve_uniform(target, target, drive, code);
+    settled_drive = {10'(drive[0]), 10'(drive[1]), 10'(drive[2]), 10'(drive[3])};
+    field = {4'(code[0]), 4'(code[1]), 4'(code[2]), 4'(code[3])};
+    settled_word = {4{field}};
+    for (int k = 0; k < groups * height; k++) begin
+      if (chained && uniform_last >= 0) begin
+        rd_mem[word_base + k] = wrf_mem[frame_word_base[uniform_last] + k];
+      end else if (chained) begin
+        rd_mem[word_base + k] = settled_word;
+      end else begin
+        rd_mem[word_base + k] = {$urandom, $urandom};
+      end
+      wrs_mem[word_base + k] = settled_word;
+      for (int p = 0; p < 4; p++) begin
+        for (int c = 0; c < 4; c++) state[c] = decode_state(int'(rd_mem[word_base + k][16 * p + 12 - 4 * c +: 4]));
+        solve_uniform(target, state, drive, code);
+        fetched_word[16 * p +: 16] = {4'(code[0]), 4'(code[1]), 4'(code[2]), 4'(code[3])};
+        drvf_mem[pixel_base + 4 * k + p] = {10'(drive[0]), 10'(drive[1]), 10'(drive[2]), 10'(drive[3])};
+        drvs_mem[pixel_base + 4 * k + p] = settled_drive;
+        pix_mem[pixel_base + 4 * k + p] = {10'(red), 10'(green), 10'(blue)};
+      end
+      wrf_mem[word_base + k] = fetched_word;
+    end
+    if (chained) uniform_last = v;
+    return v;
+  endfunction
+
+  // the frames that follow use the reset registers in the uniform geometry
+  function automatic void use_uniform_config(input int groups, input int height);
+    lg = groups;
+    rows = height;
+    line_pixels = 4 * groups;
+    n_reg_writes = 0;
+    n_table_writes = 0;
+  endfunction
+
   // register map
   function automatic bit is_config(input logic [7:0] a);
     return (a >= 8'h10 && a <= 8'h17) || (a >= 8'h40 && a <= 8'h7f);
@@ -464,6 +565,7 @@ module odp_slice_tb;
   bit  slot_drop_ok [MAX_SLOTS];
   bit  slot_cut_ok [MAX_SLOTS];
   bit  slot_wb_cut_ok [MAX_SLOTS];
+  bit  slot_wb_loose [MAX_SLOTS];
   bit  slot_drv_done [MAX_SLOTS];
   bit  slot_wr_done [MAX_SLOTS];
   int  slot_pclk_epoch [MAX_SLOTS];
@@ -851,6 +953,7 @@ module odp_slice_tb;
   int  rd_ahead_v = -1;
   int  rd_ahead_index = 0;
   real rd_ahead_time = 0.0;
+  bit  rd_scripted = 1'b0;
 
   // a reset since the slot's frame start closes the port once the slice has seen it
   function automatic bit rd_allowed_for(input int s, input real t);
@@ -867,8 +970,9 @@ module odp_slice_tb;
            && t >= slot_last_line[s] + (2 * slot_line_pixels(s) + hblank + 16) * pclk_period;
   endfunction
 
-  always @(negedge mclk) begin
+  always @(negedge mclk) begin : rd_source
     real t;
+    if (rd_scripted) disable rd_source;
     t = $realtime + mclk_period / 2.0;
     if (!rd_filler && $realtime >= rd_filler_from) begin
       rd_filler = 1'b1;
@@ -962,6 +1066,31 @@ module odp_slice_tb;
       end
     end
   end
+
+  // read words offered by the run itself, in place of the memory model above
+  task automatic rd_script_start();
+    @(negedge mclk);
+    rd_scripted = 1'b1;
+    rd_valid = 1'b0;
+    rd_first = 1'b0;
+  endtask
+
+  // words first to first+count-1 of vector frame v; an MCLK reset ends the offer
+  task automatic rd_offer(input int v, input int first, input int count, output int taken);
+    taken = 0;
+    for (int k = first; k < first + count && mclk_rst_n; k++) begin
+      @(negedge mclk);
+      rd_valid = 1'b1;
+      rd_first = (k == 0);
+      rd_data = rd_mem[frame_word_base[v] + k];
+      while (!rd_ready && mclk_rst_n) @(negedge mclk);
+      if (rd_ready) taken++;
+    end
+    rd_taken += taken;
+    @(negedge mclk);
+    rd_valid = 1'b0;
+    rd_first = 1'b0;
+  endtask
 
   // state write stream
   int   wr_stall_pct = 0;
@@ -1080,6 +1209,12 @@ module odp_slice_tb;
     r = wb_pos / slot_groups[s];
     x = wb_pos % slot_groups[s];
     if (row_count_check) row_place(s, r, x);
+
+    // a frame with a late writeback row leaves short, so its words are only counted
+    if (slot_wb_loose[s]) begin
+      wb_pos++;
+      return;
+    end
     if (first != (wb_pos == 0)) begin
       fail($sformatf("wr_first wrong on word %0d of slot %0d", wb_pos, s));
     end
@@ -1617,6 +1752,39 @@ module odp_slice_tb;
     finish_run();
   endtask
 
+  // wr_ready held low across two solved-row markers of frame 2, so that a row
+  // of it is late and the frame after it must be settled
+  task automatic late_writeback_row();
+    int first;
+    rd_gap_pct = 0;
+    wr_stall_pct = 0;
+    hblank_spread = 0;
+    first = n_slots;
+    fork
+      begin
+        for (int v = 0; v < nframes; v++) begin
+          send_frame(v);
+        end
+        send_frame(0);
+      end
+      begin
+        wait (source_slot == first + 2 && source_line == 1 && source_x == line_pixels - 1);
+        slot_wb_loose[first + 2] = 1'b1;
+        slot_wb_cut_ok[first + 2] = 1'b1;
+        wr_stall_pct = 100;
+        wait (source_slot == first + 2 && source_line == 4);
+        #(70.0 * pclk_period);
+        wr_stall_pct = 0;
+        wait (n_slots == first + 4);
+        slot_fetched[first + 3] = 1'b0;
+      end
+    join
+    drain(3000.0);
+    reg_expect(A_PSTATUS, 16'h0002, 16'h000f, "PSTATUS after a late writeback row");
+    reg_write_ok(A_PSTATUS, 16'h000f);
+    if (!slot_fetched[first + 4]) fail("bench: the frame after the settled one is not fetched");
+  endtask
+
   task automatic run_frames();
     start_run("frames", 200000.0);
     oclk_phase = pclk_period * 0.53;
@@ -1633,6 +1801,7 @@ module odp_slice_tb;
     for (int s = 0; s < n_slots; s++) begin
       if (slot_fetched[s] != (s > 0)) fail($sformatf("bench: slot %0d has the wrong state variant", s));
     end
+    late_writeback_row();
     finish_run();
   endtask
 
@@ -1702,6 +1871,32 @@ module odp_slice_tb;
     reg_expect(a, d & reg_mask(a), 16'hffff, "table entry after its write");
   endtask
 
+  // a still grey image with the reset tables, each frame reading back the
+  // states that the one before wrote, then frames of other colours
+  task automatic still_grey();
+    int first;
+    int v;
+    config_auto = 1'b1;
+    hold_line1 = 1'b0;
+    vgap_extra = 8;
+    use_uniform_config(4, 4);
+    first = nframes;
+    for (int k = 0; k < 4; k++) begin
+      v = append_uniform_frame(4, 4, 544, 544, 544, 1'b1);
+    end
+    if (drvf_mem[frame_pixel_base[v]][39:30] != 10'd543) begin
+      fatal($sformatf("bench: the grey back drive settles at %0d, not at 543", drvf_mem[frame_pixel_base[v]][39:30]));
+    end
+    v = append_uniform_frame(4, 4, 200, 700, 400, 1'b1);
+    v = append_uniform_frame(4, 4, 900, 100, 620, 1'b1);
+    v = append_uniform_frame(4, 4, 330, 330, 330, 1'b1);
+    for (int k = first; k < nframes; k++) begin
+      send_frame(k);
+    end
+    drain(3000.0);
+    expect_pstatus_clean("PSTATUS after the grey frames");
+  endtask
+
   task automatic run_tables();
     start_run("tables", 300000.0);
     oclk_phase = pclk_period * 0.11;
@@ -1724,6 +1919,7 @@ module odp_slice_tb;
     join
     drain(3000.0);
     expect_pstatus_clean("PSTATUS after the table writes");
+    still_grey();
     finish_run();
   endtask
 
@@ -1745,6 +1941,52 @@ module odp_slice_tb;
         end
       end
     join
+  endtask
+
+  // Frame 2's read stream comes only after its last row swap and must be
+  // discarded; frame 3's follows at once and must be used.
+  task automatic late_stream();
+    int first;
+    int base;
+    int taken;
+    int colour [5][3] = '{'{120, 480, 860}, '{700, 300, 90}, '{512, 512, 512}, '{260, 940, 610}, '{880, 160, 430}};
+    config_auto = 1'b1;
+    hold_frame_start = 1'b0;
+    row_count_check = 1'b0;
+    rd_late_slot = -1;
+    vgap_extra = 8;
+    use_uniform_config(3, 2);
+    base = nframes;
+    for (int k = 0; k < 5; k++) begin
+      void'(append_uniform_frame(3, 2, colour[k][0], colour[k][1], colour[k][2], 1'b0));
+    end
+    rd_script_start();
+    first = n_slots;
+    fork
+      begin
+        for (int k = 0; k < 5; k++) begin
+          send_frame(base + k);
+        end
+      end
+      begin
+        wait (n_slots == first + 1);
+        rd_offer(base, 0, 6, taken);
+        wait (n_slots == first + 2);
+        rd_offer(base + 1, 0, 6, taken);
+        wait (n_slots == first + 3);
+        slot_fetched[first + 2] = 1'b0;
+        wait (source_line == 1);
+        wait_until(slot_last_line[first + 2] + 40.0 * pclk_period);
+        rd_offer(base + 2, 0, 6, taken);
+        rd_offer(base + 3, 0, 6, taken);
+        wait (n_slots == first + 5);
+        rd_offer(base + 4, 0, 6, taken);
+      end
+    join
+    drain(2000.0);
+    reg_expect(A_PSTATUS, 16'h0001, 16'h000f, "PSTATUS after a read stream that came after its frame");
+    reg_write_ok(A_PSTATUS, 16'h000f);
+    if (!slot_fetched[first + 3]) fail("bench: the frame after the late stream is not fetched");
   endtask
 
   task automatic run_geometry();
@@ -1819,6 +2061,7 @@ module odp_slice_tb;
     end
     if (rows_counted != expected_rows) fail($sformatf("%0d writeback rows counted, expected %0d", rows_counted, expected_rows));
     $display("%0d writeback rows counted", rows_counted);
+    late_stream();
     finish_run();
   endtask
 
@@ -2046,6 +2289,148 @@ module odp_slice_tb;
     finish_run();
   endtask
 
+  // Reset-tree skew at the RCLK end of the register handshake, which
+  // zero-delay simulation does not have. At the fall of that end's reset each
+  // flop group keeps its value for its own delay, shorter than an RCLK
+  // period, and is then cleared, as a flop whose clear arrives late would.
+  real skew_toggle = 0.0;
+  real skew_answer = 0.0;
+  real skew_up = 0.0;
+  bit  skew_on = 1'b0;
+  logic [4:0] skew_held = '0;
+
+  always @(dut.u_register_handshake.request_toggle or dut.u_register_handshake.u_answer_sync.meta
+           or dut.u_register_handshake.u_answer_sync.q or dut.u_register_handshake.u_pclk_up_sync.meta
+           or dut.u_register_handshake.u_pclk_up_sync.q) begin
+    if (dut.link_rclk_rst_n) begin
+      skew_held = {dut.u_register_handshake.request_toggle,
+                   dut.u_register_handshake.u_answer_sync.meta, dut.u_register_handshake.u_answer_sync.q,
+                   dut.u_register_handshake.u_pclk_up_sync.meta, dut.u_register_handshake.u_pclk_up_sync.q};
+    end
+  end
+
+  always @(negedge dut.link_rclk_rst_n) begin
+    if (skew_on) begin
+      fork
+        if (skew_toggle > 0.0) begin
+          if (skew_held[4]) force dut.u_register_handshake.request_toggle = 1'b1;
+          else force dut.u_register_handshake.request_toggle = 1'b0;
+          #(skew_toggle);
+          force dut.u_register_handshake.request_toggle = 1'b0;
+          release dut.u_register_handshake.request_toggle;
+        end
+        if (skew_answer > 0.0) begin
+          if (skew_held[3]) force dut.u_register_handshake.u_answer_sync.meta = 1'b1;
+          else force dut.u_register_handshake.u_answer_sync.meta = 1'b0;
+          if (skew_held[2]) force dut.u_register_handshake.u_answer_sync.q = 1'b1;
+          else force dut.u_register_handshake.u_answer_sync.q = 1'b0;
+          #(skew_answer);
+          force dut.u_register_handshake.u_answer_sync.meta = 1'b0;
+          force dut.u_register_handshake.u_answer_sync.q = 1'b0;
+          release dut.u_register_handshake.u_answer_sync.meta;
+          release dut.u_register_handshake.u_answer_sync.q;
+        end
+        if (skew_up > 0.0) begin
+          if (skew_held[1]) force dut.u_register_handshake.u_pclk_up_sync.meta = 1'b1;
+          else force dut.u_register_handshake.u_pclk_up_sync.meta = 1'b0;
+          if (skew_held[0]) force dut.u_register_handshake.u_pclk_up_sync.q = 1'b1;
+          else force dut.u_register_handshake.u_pclk_up_sync.q = 1'b0;
+          #(skew_up);
+          force dut.u_register_handshake.u_pclk_up_sync.meta = 1'b0;
+          force dut.u_register_handshake.u_pclk_up_sync.q = 1'b0;
+          release dut.u_register_handshake.u_pclk_up_sync.meta;
+          release dut.u_register_handshake.u_pclk_up_sync.q;
+        end
+      join_none
+    end
+  end
+
+  // PCLK stopped around the start of a PCLK register access, so that the
+  // loss clears the handshake while the access waits, at phases that step
+  // through the RCLK period, with the clears of the RCLK end skewed. Every
+  // access must end with reg_err and one reg_ack of one cycle, and change nothing.
+  task automatic skewed_handshake_clears();
+    real delays [6][3] = '{'{0.0, 0.0, 0.0}, '{0.0, 0.0, 0.3}, '{0.0, 0.0, 0.9}, '{0.6, 0.6, 0.0},
+                           '{0.4, 0.0, 0.9}, '{0.0, 0.4, 0.9}};
+    logic [7:0] a;
+    logic [15:0] old;
+    logic [15:0] value;
+    logic [15:0] q;
+    logic [15:0] q_ack;
+    bit   e_ack;
+    bit   w;
+    int   acks;
+    int   ack_cycles;
+    int   n;
+    real  t0;
+    n = 0;
+    for (int c = 0; c < 6; c++) begin
+      skew_toggle = delays[c][0] * rclk_period;
+      skew_answer = delays[c][1] * rclk_period;
+      skew_up = delays[c][2] * rclk_period;
+      for (int k = 0; k < 16; k++) begin
+        w = (k % 4 < 2);
+        a = A_BACK_TABLE + 8'(k);
+        old = shadow[a];
+        value = old ^ 16'h005a;
+
+        // an answered access first for odd k, so that both toggle parities meet the clear
+        if (k % 2 == 1) reg_read_ok(A_GAIN_BACK, q);
+
+        reg_get_lock();
+        @(negedge rclk);
+        t0 = $realtime;
+        skew_on = 1'b1;
+        fork
+          begin
+            #((k / 2) * 21.7 + 0.9);
+            stop_clock(P, 1'b1);
+          end
+        join_none
+        repeat (4) @(negedge rclk);
+        reg_begin(w, a, value);
+        acks = 0;
+        ack_cycles = 0;
+        for (int m = 0; m < 200 && (acks == 0 || ack_cycles < 6); m++) begin
+          @(negedge rclk);
+          if (acks > 0) ack_cycles++;
+          if (reg_ack) begin
+            if (acks == 0) begin
+              q_ack = reg_rdata;
+              e_ack = reg_err;
+              reg_end();
+              reg_lock = 1'b1;
+            end
+            acks++;
+          end
+        end
+        reg_end();
+        if (acks != 1) begin
+          fail($sformatf("skew %0d, access %0d: %s of 0x%02h with PCLK stopped %0.1f ns after an RCLK fall saw reg_ack high in %0d cycles",
+                         c, k, pick(w, "write", "read"), a, (k / 2) * 21.7 + 0.9, acks));
+        end
+        if (acks > 0 && !e_ack) begin
+          fail($sformatf("skew %0d, access %0d: %s of 0x%02h that met the handshake clear ended without reg_err (reg_rdata 0x%04h)",
+                         c, k, pick(w, "write", "read"), a, q_ack));
+        end
+        skew_on = 1'b0;
+        #(60.0 * oclk_period);
+        start_clock(P, 1'b1);
+        wait_until(unsure_to[P] + 10.0);
+        reg_read_ok(a, q);
+        if (acks > 0 && !e_ack && w && q != value) begin
+          fail($sformatf("skew %0d, access %0d: write of 0x%02h was reported done, but the entry reads 0x%04h", c, k, a, q));
+        end else if (q != old && !(acks > 0 && !e_ack && w)) begin
+          fail($sformatf("skew %0d, access %0d: entry 0x%02h reads 0x%04h after an access that failed, expected 0x%04h", c, k, a, q, old));
+        end
+        shadow[a] = q;
+        n++;
+      end
+    end
+    reg_write_ok(A_STATUS, 16'h0009);
+    $display("%0d PCLK register accesses met a skewed clear of the handshake", n);
+  endtask
+
   // resets asserted in every cycle of a PCLK register access
   task automatic run_reset_handshake();
     string outcome;
@@ -2058,7 +2443,7 @@ module odp_slice_tb;
     real t0;
     real offset;
     int n;
-    start_run("small", 600000.0);
+    start_run("small", 1000000.0);
     oclk_phase = pclk_period * 0.71;
     init_run(1'b1);
 
@@ -2157,6 +2542,7 @@ module odp_slice_tb;
     send_frame(0);
     send_frame(1);
     drain(2000.0);
+    skewed_handshake_clears();
     finish_run();
   endtask
 
@@ -2329,6 +2715,56 @@ module odp_slice_tb;
     finish_run();
   endtask
 
+  // The read stream queued for the next frame is lost to an MCLK reset in the
+  // flush line, and the first frame after the release gets no stream. The
+  // stream after it is offered from that frame's flush line on, before its
+  // last solved-row marker, and must be used whole.
+  task automatic early_stream();
+    int first;
+    int taken;
+    int lost_taken;
+    real t_reset;
+    rd_script_start();
+    first = n_slots;
+    t_reset = 1.0e18;
+    fork
+      begin
+        send_frame(0);
+        send_frame(1);
+        wait (domain_up_time[M] > t_reset);
+        wait_until(unsure_to[M] + 10.0);
+        send_frame(2);
+        send_frame(3);
+        send_frame(4);
+      end
+      begin
+        wait (n_slots == first + 1);
+        rd_offer(0, 0, frame_rows[0] * frame_groups[0], taken);
+        wait (n_slots == first + 2);
+        rd_offer(1, 0, frame_rows[1] * frame_groups[1], taken);
+        rd_offer(2, 0, frame_rows[2] * frame_groups[2], lost_taken);
+        wait (source_slot == first + 2 && source_line == frame_rows[2] - 1);
+        wait_until(slot_last_line[first + 2] + (line_pixels + hblank) * pclk_period);
+        rd_offer(3, 0, frame_rows[3] * frame_groups[3], taken);
+        wait (n_slots == first + 5);
+        rd_offer(4, 0, frame_rows[4] * frame_groups[4], taken);
+      end
+      begin
+        wait (source_slot == first + 1 && source_line == frame_rows[1] - 1);
+        wait_until(slot_last_line[first + 1] + (line_pixels + hblank + 4) * pclk_period);
+        t_reset = $realtime;
+        assert_resets(4'b0010);
+        #(160.0);
+        release_resets(4'b0010);
+      end
+    join
+    drain(2000.0);
+    $display("%0d read words of the stream queued ahead were taken before the MCLK reset", lost_taken);
+    if (!slot_wb[first + 2] || slot_fetched[first + 2] || !slot_fetched[first + 3]) begin
+      fail("bench: the frames around the lost read stream were not classified as planned");
+    end
+  endtask
+
   // an MCLK outage that spans a frame start
   task automatic run_mclk_outage();
     logic [15:0] q;
@@ -2393,6 +2829,7 @@ module odp_slice_tb;
     end
     reg_write_ok(A_STATUS, 16'h0002);
     reg_expect(A_STATUS, 16'h0200, 16'h0202, "STATUS after clearing MCLK_LOST");
+    early_stream();
     finish_run();
   endtask
 
