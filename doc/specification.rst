@@ -216,11 +216,14 @@ count by half, and the size check is judged under it.
 State code
 ~~~~~~~~~~
 
-States are stored 2:1 coded: each 8-bit state *s* becomes a 4-bit code and
-back::
+States are stored 2:1 coded: each 8-bit state *s* becomes the nearest 4-bit
+code and back, in integer division::
 
-    code = min(15, (s + 8) >> 4)
+    code = (s + 8) / 17
     s    = code * 17
+
+No state lies halfway between two codes, because 17 is odd, and 255 codes to
+15. A decoded state is coded back to the same code.
 
 The decoded 8-bit state is widened to 10 bits by repeating its top two bits,
 ``S = {s, s[7:6]}``. A settled state is the pixel's target, ``S = t`` for every

@@ -51,15 +51,19 @@ expect("luminance white", model.luminance(1023, 1023, 1023), 1023)
 expect("luminance mixed", model.luminance(100, 200, 300), 181)
 
 # state code
-expect("encode 7", model.encode_state(7), 0)
-expect("encode 8", model.encode_state(8), 1)
-expect("encode 191", model.encode_state(191), 12)
+expect("encode 8", model.encode_state(8), 0)
+expect("encode 9", model.encode_state(9), 1)
+expect("encode 136", model.encode_state(136), 8)
+expect("encode 191", model.encode_state(191), 11)
+expect("encode 246", model.encode_state(246), 14)
 expect("encode 247", model.encode_state(247), 15)
 expect("encode 255", model.encode_state(255), 15)
 expect("decode 1", model.decode_code(1), 68)
 expect("decode 8", model.decode_code(8), 546)
 expect("decode 12", model.decode_code(12), 819)
 expect("decode 15", model.decode_code(15), 1023)
+expect("codes read back unchanged", [model.encode_state(model.decode_code(code) >> 2) for code in range(16)], list(range(16)))
+expect("nearest code", [abs(17 * model.encode_state(state) - state) <= 8 for state in range(256)], [True] * 256)
 
 # register writes
 tables, registers = configuration(2, 2)
@@ -102,6 +106,14 @@ expect("falling front, 1 iteration", model.solve_pixel((600, 300, 300, 300), (60
 expect("falling front", model.solve_pixel((600, 300, 300, 300), (600, 1023, 1023, 1023), tables, registers, 2),
        ([600, 90, 90, 90], [150, 139, 139, 139]))
 
+# still grey pixel, reset tables: the back state is read back next to where it was stored
+tables, registers = configuration(2, 2)
+grey = (544, 544, 544, 544)
+stored = [model.encode_state(state) for state in model.solve_pixel(grey, grey, tables, registers)[1]]
+read_back = tuple(model.decode_code(code) for code in stored)
+expect("grey back state read back", read_back[0], 546)
+expect("grey back drive from the read-back state", model.solve_pixel(grey, read_back, tables, registers)[0][0], 543)
+
 # white settled: the front error of 1 is clamped away at 1023
 tables, registers = configuration(2, 2)
 drives, writeback = model.solve_frame(uniform_frame(2, 2, (1023, 1023, 1023)), None, tables, registers)
@@ -118,17 +130,17 @@ expect("grey writeback without gain", writeback, [group_word(0x8888)] * 4)
 tables, registers = configuration(2, 2)
 drives, writeback = model.solve_frame(uniform_frame(2, 2, (512, 512, 512)), None, tables, registers, 3)
 expect("grey drives, 3 iterations", drives, [drive(512, 1023, 1023, 1023)] * 16)
-expect("grey writeback, 3 iterations", writeback, [group_word(0x8CCC)] * 4)
+expect("grey writeback, 3 iterations", writeback, [group_word(0x8BBB)] * 4)
 
 drives, writeback = model.solve_frame(uniform_frame(2, 2, (512, 512, 512)), None, tables, registers, 2)
 expect("grey drives, 2 iterations", drives, [drive(512, 960, 960, 960)] * 16)
-expect("grey writeback, 2 iterations", writeback, [group_word(0x8CCC)] * 4)
+expect("grey writeback, 2 iterations", writeback, [group_word(0x8BBB)] * 4)
 
 # grey with front reach 900
 tables, registers = configuration(2, 2, FRONT_MAX=900)
 drives, writeback = model.solve_frame(uniform_frame(2, 2, (512, 512, 512)), None, tables, registers)
 expect("grey drives at front reach", drives, [drive(512, 900, 900, 900)] * 16)
-expect("grey writeback at front reach", writeback, [group_word(0x8BBB)] * 4)
+expect("grey writeback at front reach", writeback, [group_word(0x8AAA)] * 4)
 
 # black with a back reach floor of 100
 tables, registers = configuration(2, 2, BACK_MIN=100)
@@ -140,19 +152,19 @@ expect("black writeback at back floor", writeback, [group_word(0x1000)] * 4)
 tables, registers = configuration(2, 1, GAIN_BACK=0, GAIN_FRONT=0)
 drives, writeback = model.solve_frame(uniform_frame(2, 1, (0, 0, 0)), [0x4F2999990009F420] * 2, tables, registers)
 expect("black drives from fetched state", drives, [0] * 8)
-expect("black writeback from fetched state", writeback, [0x2815555500058210] * 2)
+expect("black writeback from fetched state", writeback, [0x2714444400047210] * 2)
 
 # black from white state, default gains: drives held at 0 by the floor
 tables, registers = configuration(2, 1)
 drives, writeback = model.solve_frame(uniform_frame(2, 1, (0, 0, 0)), [0xFFFFFFFFFFFFFFFF] * 2, tables, registers)
 expect("black drives from white state", drives, [0] * 8)
-expect("black writeback from white state", writeback, [group_word(0x8888)] * 2)
+expect("black writeback from white state", writeback, [group_word(0x7777)] * 2)
 
 # channel order, no gain
 tables, registers = configuration(2, 1, GAIN_BACK=0, GAIN_FRONT=0)
 drives, writeback = model.solve_frame(uniform_frame(2, 1, (1000, 600, 200)), None, tables, registers)
 expect("color drives", drives, [drive(675, 1000, 600, 200)] * 8)
-expect("color writeback", writeback, [group_word(0xBF93)] * 2)
+expect("color writeback", writeback, [group_word(0xAF93)] * 2)
 
 # column order, no gain
 ramp = [[(v, v, v) for v in (10, 20, 30, 40, 50, 60, 70, 80)], [(0, 0, 0)] * 7 + [(500, 500, 500)]]
@@ -161,7 +173,7 @@ drives, writeback = model.solve_frame(ramp, None, tables, registers)
 backs = [20, 30, 40, 50, 60, 70, 500, 500]
 expect("ramp drives row 0", drives[:8], [drive(b, v, v, v) for b, v in zip(backs, (10, 20, 30, 40, 50, 60, 70, 80))])
 expect("ramp drives row 1", drives[8:], [drive(b, 0, 0, 0) for b in backs[:7]] + [drive(500, 500, 500, 500)])
-expect("ramp writeback row 1 group 1", writeback[3], 0x8888800010001000)
+expect("ramp writeback row 1 group 1", writeback[3], 0x7777700010001000)
 
 # geometry change between frames: the earlier frame's rows, its last row included, keep its own length
 tables, first = configuration(2, 3, GAIN_FRONT=0)

@@ -85,8 +85,9 @@ def back_targets(pixels):
 
 # state code
 
+# nearest code; 17 is odd, so no state lies halfway between two codes
 def encode_state(state):
-    return min(15, (state + 8) >> 4)
+    return (state + 8) // 17
 
 
 def decode_code(code):

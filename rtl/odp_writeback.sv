@@ -20,13 +20,14 @@ module odp_writeback (
   // behind the register, the logic settled on both sides of a strip and its nets ran round the strip ends.
   logic [15:0] predict_codes;
 
+  // nearest code, decoded as 17 a code; (255 + 8) / 17 is 15, so no clamp is needed
   for (genvar c = 0; c < 4; c++) begin : g_encode
     logic [8:0] rounded;
-    logic [5:0] unused_bits;
+    logic [1:0] unused_bits;
 
     assign rounded = {1'b0, predict[10*c+2 +: 8]} + 9'd8;
-    assign predict_codes[4*c +: 4] = rounded[8] ? 4'd15 : rounded[7:4];
-    assign unused_bits = {rounded[3:0], predict[10*c +: 2]};
+    assign predict_codes[4*c +: 4] = 4'(rounded / 9'd17);
+    assign unused_bits = predict[10*c +: 2];
   end
 
   // entry register at the channel mouth
