@@ -329,6 +329,11 @@ last pixel has left the last iteration, and closes when input line 1 of the next
 frame arrives. It is also open from the release of the PCLK datapath reset until
 input line 1 of the first frame.
 
+In short frames input line 1 of the next frame can arrive before the flush
+line's last pixel has left the last iteration, and the flush lines of
+consecutive frames can then be in the pipeline together. The window does not
+open in such a blanking, and held writes wait for a later one.
+
 Domain control
 --------------
 

@@ -4,6 +4,7 @@ module odp_frame_ctrl (
   input  logic frame_start,
   input  logic line_one,
   input  logic rows_done,
+  input  logic flush_entry,
   input  logic frame_end,
   input  logic mclk_ready,
   output logic window_open,
@@ -39,13 +40,44 @@ module odp_frame_ctrl (
     end
   end
 
-  // blanking window, open from reset until input line 1
+  // Blanking window, open from reset until input line 1. Flush lines of short frames overlap in the
+  // pipeline, so the window opens only at the end of the last flush line in flight, and not at all if
+  // input line 1 of the next frame came after that flush line started. Flush lines are counted from
+  // their entry into the iterations, because a flush line cut short by a frame start never ends.
+  logic       flush_waiting;
+  logic [1:0] flushes;
+  logic       line_one_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_waiting <= 1'b0;
+      flushes <= '0;
+      line_one_seen <= 1'b0;
+    end else begin
+      if (rows_done) begin
+        flush_waiting <= 1'b1;
+      end else if (flush_entry) begin
+        flush_waiting <= 1'b0;
+      end
+      if (flush_entry && !frame_end) begin
+        flushes <= flushes + 2'd1;
+      end else if (frame_end && !flush_entry) begin
+        flushes <= flushes - 2'd1;
+      end
+      if (rows_done) begin
+        line_one_seen <= 1'b0;
+      end else if (line_one) begin
+        line_one_seen <= 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_open <= 1'b1;
     end else if (line_one) begin
       window_open <= 1'b0;
-    end else if (frame_end) begin
+    end else if (frame_end && (flushes == 2'd1) && !flush_entry && !flush_waiting && !rows_done && !line_one_seen) begin
       window_open <= 1'b1;
     end
   end

@@ -212,6 +212,7 @@ module odp_pixel_path #(
     .frame_start  (frame_start),
     .line_one     (line_one),
     .rows_done    (rows_done),
+    .flush_entry  (target_frame_end),
     .frame_end    (drive_tag[0] && drive_tag[4]),
     .mclk_ready   (mclk_ready),
     .window_open  (window_open),
