@@ -251,8 +251,20 @@ before the next marker, or the remaining words are dropped and ``WB_LATE`` is
 set.
 
 A frame is solved with fetched state only if every row of the previous frame was
-written back, with no reset of the PCLK datapath or the MCLK domain in between.
-Otherwise, and for each late row, the previous state is taken as settled.
+written back in time, with no reset of the PCLK datapath or the MCLK domain in
+between. Otherwise, and for each late row of the read stream, the previous
+state is taken as settled.
+
+The last rows of a frame are written back while the next frame is solved, so a
+late row or an MCLK reset can be reported after that frame has started. Fetched
+state is then turned off for the rest of the frame, and every line that starts
+from the report on is solved with settled state. A late row is reported 29 PCLK
+cycles after the start of the line that carries the solved-row marker two rows
+after it (slice specification, Rows and lines), at two solver iterations and 7
+cycles later for each further iteration. An MCLK reset acts as soon as PCLK sees
+it. A row that reads a row of the previous frame that was not written back in
+time therefore uses settled state if ``FRAME_ROWS - 2`` line periods last at
+least as long as that delay.
 
 A geometry change between frames does not reach the frame before it. Every row
 of that frame keeps the ``LINE_GROUPS`` words, and the frame keeps the

@@ -1,19 +1,47 @@
 module odp_frame_ctrl (
-  input  logic clk,
-  input  logic rst_n,
-  input  logic frame_start,
-  input  logic line_one,
-  input  logic rows_done,
-  input  logic flush_entry,
-  input  logic frame_end,
-  input  logic mclk_ready,
-  output logic window_open,
-  output logic fetch_on,
-  output logic writeback_on
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       frame_start,
+  input  logic       line_one,
+  input  logic       rows_done,
+  input  logic       flush_entry,
+  input  logic       frame_end,
+  input  logic       mclk_ready,
+  input  logic       writeback_late,
+  input  logic [1:0] late_frame,
+  output logic       window_open,
+  output logic       fetch_on,
+  output logic       writeback_on
 );
 
-  // a frame is written back when the mclk domain is ready from its start on,
-  // and the next frame fetches only if all its rows were solved that way
+  // The last rows of a frame drain while the next frame is solved, so a late row is charged to its frame
+  // by number. Frames are numbered at input line 1, where row 0 enters, and the writeback numbers them
+  // at row 0 the same way.
+  logic [1:0] frame_number;
+  logic       rows_started;
+  logic [1:0] late_age;
+  logic       late_current;
+  logic       late_previous;
+
+  assign late_age = frame_number - late_frame;
+  assign late_current = writeback_late && rows_started && (late_age == 2'd0);
+  assign late_previous = writeback_late && (late_age == (rows_started ? 2'd1 : 2'd0));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_number <= '0;
+      rows_started <= 1'b0;
+    end else if (frame_start) begin
+      rows_started <= 1'b0;
+    end else if (line_one) begin
+      frame_number <= frame_number + 2'd1;
+      rows_started <= 1'b1;
+    end
+  end
+
+  // A frame fetches only if every row of the previous frame was written back with the mclk domain
+  // ready. A late row or an mclk reset that comes after the frame start turns fetch off for the rows
+  // still to come, because they may read what the previous frame left unwritten.
   logic written;
   logic solved;
 
@@ -24,15 +52,19 @@ module odp_frame_ctrl (
       written <= 1'b0;
       solved <= 1'b0;
     end else if (frame_start) begin
-      fetch_on <= written && solved && mclk_ready;
+      fetch_on <= written && solved && mclk_ready && !late_current;
       writeback_on <= mclk_ready;
       written <= mclk_ready;
       solved <= 1'b0;
     end else begin
-      if (!mclk_ready) begin
+      if (!mclk_ready || late_previous) begin
         fetch_on <= 1'b0;
-        writeback_on <= 1'b0;
+      end
+      if (!mclk_ready || late_current) begin
         written <= 1'b0;
+      end
+      if (!mclk_ready) begin
+        writeback_on <= 1'b0;
       end
       if (rows_done) begin
         solved <= 1'b1;

@@ -62,6 +62,7 @@ module odp_pixel_path #(
   logic line_err;
   logic fetch_late;
   logic writeback_late;
+  logic [1:0] late_frame;
   logic fifo_overflow;
 
   odp_pclk_regs u_regs (
@@ -207,17 +208,19 @@ module odp_pixel_path #(
   );
 
   odp_frame_ctrl u_frame_ctrl (
-    .clk          (clk),
-    .rst_n        (filter_rst_n),
-    .frame_start  (frame_start),
-    .line_one     (line_one),
-    .rows_done    (rows_done),
-    .flush_entry  (target_frame_end),
-    .frame_end    (drive_tag[0] && drive_tag[4]),
-    .mclk_ready   (mclk_ready),
-    .window_open  (window_open),
-    .fetch_on     (fetch_on),
-    .writeback_on (writeback_on)
+    .clk            (clk),
+    .rst_n          (filter_rst_n),
+    .frame_start    (frame_start),
+    .line_one       (line_one),
+    .rows_done      (rows_done),
+    .flush_entry    (target_frame_end),
+    .frame_end      (drive_tag[0] && drive_tag[4]),
+    .mclk_ready     (mclk_ready),
+    .writeback_late (writeback_late),
+    .late_frame     (late_frame),
+    .window_open    (window_open),
+    .fetch_on       (fetch_on),
+    .writeback_on   (writeback_on)
   );
 
   // state writeback
@@ -239,7 +242,8 @@ module odp_pixel_path #(
     .wb_push              (wb_push),
     .wb_data              (wb_data),
     .wb_full              (wb_full),
-    .writeback_late       (writeback_late)
+    .writeback_late       (writeback_late),
+    .late_frame           (late_frame)
   );
 
   // drive packing

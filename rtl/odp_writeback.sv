@@ -12,7 +12,8 @@ module odp_writeback (
   output logic        wb_push,
   output logic [64:0] wb_data,
   input  logic        wb_full,
-  output logic        writeback_late
+  output logic        writeback_late,
+  output logic [1:0]  late_frame
 );
 
   // 2:1 encode of the predicted states
@@ -119,6 +120,8 @@ module odp_writeback (
   logic       drain_active;
   logic       drain_half;
   logic       drain_row0;
+  logic [1:0] row_frame;
+  logic [1:0] drain_frame;
   logic [7:0] row_last_group;
   logic [7:0] drain_last_group;
   logic [7:0] next_addr;
@@ -144,11 +147,15 @@ module odp_writeback (
       drain_active <= 1'b0;
       drain_half <= 1'b0;
       drain_row0 <= 1'b0;
+      row_frame <= '0;
+      drain_frame <= '0;
       row_last_group <= '0;
       drain_last_group <= '0;
       writeback_late <= 1'b0;
+      late_frame <= '0;
     end else begin
       writeback_late <= swap && drain_active;
+      late_frame <= drain_frame;
       if (swap) begin
         write_half <= !write_half;
         row_on <= in_writeback_on && mclk_ready;
@@ -156,6 +163,9 @@ module odp_writeback (
         drain_active <= row_on && mclk_ready;
         drain_half <= write_half;
         drain_row0 <= row_first;
+        // frames are numbered at row 0 as the frame control numbers them at input line 1
+        row_frame <= in_row0 ? row_frame + 2'd1 : row_frame;
+        drain_frame <= row_frame;
         // the last row of a frame drains after the window opens, so each row keeps its own length
         row_last_group <= line_groups - 8'd1;
         drain_last_group <= row_last_group;
