@@ -360,8 +360,12 @@ Connections and port timing
 The DRAM controller serves the ``rd_`` stream in row order from ``rd_first``,
 one frame ahead of the video, and takes the ``wr_`` stream into the next frame's
 buffer. After its own retraining or self-refresh it may restart the read stream
-from any frame start, because the slice realigns on ``rd_first``. The transfer
-rules of every port are in the interface specification.
+with the ``rd_first`` of the frame whose input lines are arriving, or, from that
+frame's last input line on, of the next frame. A stream that was delayed but not
+cut must go on with the next frame in order, because the slice gives it to that
+frame and discards it if it comes after the frame's rows (interface
+specification, section State streams). The transfer rules of every port are in
+the interface specification.
 
 A drive word leaves the slice one input line period plus 30 PCLK cycles after
 its pixel arrived, against the limit of 48 cycles, and a line of 960 pixels is

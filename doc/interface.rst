@@ -239,7 +239,27 @@ until the other domain's release is seen, and after that until the first frame
 start that the slice takes. The slice then accepts words as its fetch FIFO has
 room. Words before the first ``rd_first`` are discarded. The read stream must
 deliver row *r* of a frame during input line *r*, or that row uses settled
-state and ``FETCH_LATE`` is set.
+state and ``FETCH_LATE`` is set. Words of a later row wait in the FIFO until
+their row's input line, and row 0's words until the frame start, so an early
+stream holds ``rd_ready`` low once the FIFO is full. Words that arrive after
+their row's input line has ended are discarded. The last row's input line ends
+at the start of the flush line.
+
+The slice counts the read stream in frames of ``FRAME_ROWS x LINE_GROUPS``
+words and gives each stream frame to one frame of the video. A frame is being
+fetched from the flush line of the frame before it until its own flush line.
+
+- A stream frame that begins right after the last word of the previous one goes
+  to the frame after the previous one's, whether it arrives early or late, but
+  to no frame earlier than the one before the frame being fetched.
+- A stream frame that begins with the first ``rd_first`` after a reset, or with
+  an ``rd_first`` that cuts the previous stream frame short, goes to the frame
+  being fetched, or to the next frame if it begins from the start of the last
+  input line of the frame being fetched on.
+
+A stream frame given to the frame before the one being fetched is discarded
+whole. A stream that arrives one frame late is therefore discarded, and a stream
+frame that follows it without a break serves the next frame.
 
 ``wr_valid`` is low under the same resets. The slice writes back every frame
 that it solves with the MCLK domain ready from the frame start on. Ready means
@@ -498,8 +518,9 @@ Where requests meet
    * - an access in the first cycle after a domain leaves reset
      - served normally
    * - ``rd_first`` inside a row being filled
-     - the stream position restarts at row 0 of a new frame; the partial row is
-       discarded
+     - a new stream frame starts at row 0 of the frame being fetched, or of the
+       next frame from the last input line on (section State streams); the
+       words already written into the row are discarded
    * - a fetch row not complete at its swap
      - that row uses settled state; ``FETCH_LATE``
    * - an MCLK reset within a frame

@@ -239,13 +239,27 @@ words cross into PCLK in an 8-word asynchronous FIFO. The fetch ping-pong has
 two SRAMs, each holding one row. One half is filled from the FIFO while the
 decoder reads the other.
 
-The fetch control counts the stream's position from ``rd_first``. Words before
-the first ``rd_first`` are discarded. Row *r* is filled during input line *r*
-and read during input line *r+1*. At each solved-row marker the filled half
-becomes the read half, with a valid flag that is set only if all its words
-arrived, and the other half is assigned the next row. Late words of a row whose
-swap has passed are discarded. A row that is not complete at its swap sets the
-sticky status ``FETCH_LATE``, and its pixels use settled state.
+The fetch control counts the stream's position from ``rd_first`` in frames,
+rows and groups. Words before the first ``rd_first`` are discarded. Row *r* is
+filled during input line *r* and read during input line *r+1*. Row 0 is filled
+from the frame start, so that its words are counted in the frame's geometry. At
+each solved-row marker the filled half becomes the read half, and the other half
+is assigned the next row. The frame being filled moves on at the swap of its
+last row, or at a frame start that comes before that swap.
+
+The position's frame is kept relative to the frame being filled, as late,
+current or next, and is assigned by the rule of the interface specification
+(section State streams). A word of the current frame's fill row is written. A
+word of a later row of the current frame, or of the next frame, waits at the
+head of the FIFO until its row is filled, whatever the fill row has received.
+Late words of a row whose swap has passed are discarded, and so is every word of
+a late frame.
+
+The fill control counts the words written into the fill row since its swap, or
+since the last ``rd_first`` taken from the FIFO. The read half's valid flag is
+set only if the count reached ``LINE_GROUPS``, that is, if all its words
+arrived. A row that is not complete at its swap sets the sticky status
+``FETCH_LATE``, and its pixels use settled state.
 
 Writeback
 ~~~~~~~~~

@@ -37,9 +37,12 @@ module odp_fetch (
   // ping-pong, the ram selected by half is read and the other one filled
   logic        half;
   logic        swap;
+  logic        advance;
   logic [11:0] fill_row;
-  logic [11:0] fill_next_row;
+  logic [7:0]  fill_count;
   logic        fill_done;
+  logic        fill_open;
+  logic        fill_last;
   logic [11:0] row_now;
   logic        last_row;
   logic        row0_open;
@@ -47,45 +50,90 @@ module odp_fetch (
   logic        read_use;
 
   assign swap = tap_valid && tap_marker;
-  assign fill_next_row = (fill_row == last_row_index) ? 12'd0 : fill_row + 12'd1;
   assign row_now = tap_row0 ? 12'd0 : fill_row;
   assign last_row = row_now == last_row_index;
   assign read_ok = fill_done && (fill_row == row_now);
+  assign fill_open = (fill_row != 12'd0) || row0_open;
+  assign fill_last = fill_row == last_row_index;
 
-  // stream position counted from rd_first
+  // The frame being filled moves on at its last row's swap. A frame start that
+  // comes before that swap ends the cut frame there, so that its stream turns
+  // late and the next frame's row 0 can fill.
+  assign advance = (swap && last_row) || (frame_start && row0_open);
+
+  // stream position counted from rd_first, with its frame relative to the
+  // frame being filled: late, current or next
   logic        seen_first;
   logic [11:0] stream_row;
   logic [7:0]  stream_group;
+  logic        stream_late;
+  logic        stream_next;
+  logic        stream_boundary;
   logic        word_first;
   logic [11:0] word_row;
   logic [7:0]  word_group;
   logic        word_last_group;
+  logic        word_wrap;
+  logic        first_late;
+  logic        first_next;
+  logic        first_write;
+  logic        first_wait;
+  logic        other_write;
+  logic        other_wait;
   logic        stale;
-  logic        ahead;
-  logic        match;
-  logic        row0_held;
+  logic        word_late;
+  logic        word_wait;
   logic        fill_write;
+  logic        base_late;
+  logic        base_next;
+  logic [7:0]  count_base;
+
+  // An rd_first that follows a complete frame starts the frame after it. Any
+  // other rd_first restarts the stream at the frame being filled, or at the
+  // next one once the last row is being filled.
+  assign stream_boundary = seen_first && (stream_row == 12'd0) && (stream_group == 8'd0);
+  assign first_late = stream_boundary && stream_late;
+  assign first_next = stream_boundary ? stream_next : fill_last;
+  assign first_write = !first_late && !first_next && (fill_row == 12'd0) && row0_open;
+  assign first_wait = first_next || (!first_late && (fill_row == 12'd0) && !row0_open);
+
+  // words of a row ahead of the fill row wait, words of a passed row are dropped
+  assign other_write = seen_first && !stream_late && !stream_next && (stream_row == fill_row) && fill_open;
+  assign other_wait = seen_first && (stream_next || (!stream_late && ((stream_row > fill_row)
+                      || ((stream_row == fill_row) && !fill_open))));
 
   // the comparisons use registers only, the word's first flag selects late
   assign word_first = fetch_data[64];
   assign word_row = word_first ? 12'd0 : stream_row;
   assign word_group = word_first ? 8'd0 : stream_group;
   assign word_last_group = word_first ? (last_group_index == 8'd0) : (stream_group == last_group_index);
+  assign word_wrap = word_last_group && (word_row == last_row_index);
+  assign word_late = word_first ? first_late : stream_late;
+  assign word_wait = word_first ? first_wait : other_wait;
   assign stale = !seen_first && !word_first;
-  assign ahead = fill_done && (word_first ? (fill_next_row == 12'd0) : (stream_row == fill_next_row));
-  assign match = word_first ? (fill_row == 12'd0) : (stream_row == fill_row);
-  assign row0_held = !row0_open && (word_row == 12'd0);
 
-  // early words wait for their row, late words are dropped; no word is taken
-  // around a swap, so that the registered fill write never meets the read
-  assign fetch_pop = fetch_valid && !swap && !tap_marker_next && (stale || (!ahead && !row0_held));
-  assign fill_write = fetch_pop && !stale && match;
+  // no word is taken around a swap, so that the registered fill write never meets the read
+  assign fetch_pop = fetch_valid && !swap && !tap_marker_next && !word_wait;
+  assign fill_write = fetch_pop && (word_first ? first_write : other_write);
+
+  // a frame's last word moves the position on to the next frame
+  always_comb begin
+    if (fetch_pop && !stale) begin
+      base_late = word_late && !word_wrap;
+      base_next = !word_late && word_wrap;
+    end else begin
+      base_late = stream_late;
+      base_next = stream_next;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seen_first <= 1'b0;
       stream_row <= '0;
       stream_group <= '0;
+      stream_late <= 1'b0;
+      stream_next <= 1'b0;
     end else begin
       if (!mclk_ready) begin
         seen_first <= 1'b0;
@@ -95,19 +143,32 @@ module odp_fetch (
       if (fetch_pop && !stale) begin
         if (word_last_group) begin
           stream_group <= 8'd0;
-          stream_row <= (word_row == last_row_index) ? 12'd0 : word_row + 12'd1;
+          stream_row <= word_wrap ? 12'd0 : word_row + 12'd1;
         end else begin
           stream_group <= word_group + 8'd1;
           stream_row <= word_row;
         end
       end
+      // a stream is taken as at most one frame late
+      if (advance) begin
+        stream_late <= !base_next;
+        stream_next <= 1'b0;
+      end else begin
+        stream_late <= base_late;
+        stream_next <= base_next;
+      end
     end
   end
+
+  // words written into the fill row since its swap or the last rd_first taken;
+  // the row is valid once every group has been written
+  assign count_base = (fetch_pop && word_first) ? 8'd0 : fill_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       half <= 1'b0;
       fill_row <= '0;
+      fill_count <= '0;
       fill_done <= 1'b0;
       row0_open <= 1'b0;
       read_use <= 1'b0;
@@ -123,11 +184,22 @@ module odp_fetch (
       end
       if (swap) begin
         half <= !half;
-        fill_row <= last_row ? 12'd0 : row_now + 12'd1;
-        fill_done <= 1'b0;
         read_use <= read_ok && tap_fetch_on;
-      end else if (fill_write && word_last_group) begin
-        fill_done <= 1'b1;
+      end
+      if (advance) begin
+        fill_row <= 12'd0;
+      end else if (swap) begin
+        fill_row <= row_now + 12'd1;
+      end
+      if (advance || swap) begin
+        fill_count <= '0;
+        fill_done <= 1'b0;
+      end else if (fill_write) begin
+        fill_count <= count_base + 8'd1;
+        fill_done <= word_last_group && (count_base == last_group_index);
+      end else if (fetch_pop && word_first) begin
+        fill_count <= '0;
+        fill_done <= 1'b0;
       end
     end
   end
