@@ -190,14 +190,26 @@ line and the next line start. A frame has ``FRAME_ROWS`` lines, and the next
 start, because the flush line runs in between.
 
 ``FRAME_ROWS`` and ``LINE_GROUPS`` may change between frames. Like the other
-window-held registers, a new value lands in the blanking window, and it applies
-from input line 0 of the next frame. The write must therefore be acknowledged
-before the ``pix_frame_start`` of the first frame in the new geometry.
+window-held registers, a new value lands in the blanking window. The slice takes
+the geometry at each ``pix_frame_start``, and the frame keeps it to its end, so a
+value that lands during input line 0 applies from the next frame. The write must
+therefore be acknowledged before the ``pix_frame_start`` of the first frame in
+the new geometry.
 
 A line start inside a line, or a gap in ``pix_valid`` within a line, sets the
 sticky status ``LINE_ERR``. The line that was cut short is completed with its
-last pixel, and the new line is taken as it comes. Lines after the
-``FRAME_ROWS``-th of a frame are ignored and set ``LINE_ERR``.
+last pixel to ``4 x LINE_GROUPS`` pixels, and the row solved during it has all
+its words. Pixels that follow a gap without a line start are ignored. The
+completion takes one cycle a pixel, so a line start that comes before it ends
+waits, with the pixels behind it, in a queue of 16 pixels. The new line is then
+taken whole from the queue, and it and the lines after it are delayed until idle
+input cycles have made up the delay. A line start that comes during the flush
+line waits in the same way.
+
+A line that meets a full queue is cut after the pixels that the queue holds and
+is completed like any other cut line. A line start that meets a full queue is
+ignored together with its line. Lines after the ``FRAME_ROWS``-th of a frame are
+ignored and set ``LINE_ERR``.
 
 Pixels are ignored while the PCLK datapath is in reset and, after it, until the
 next ``pix_frame_start``.

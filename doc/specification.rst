@@ -79,8 +79,8 @@ Data path
      - content
    * - input and back-target filter
      - pclk
-     - input register, line buffer (four SRAMs), luminance, 3 x 3 maximum, edge
-       replication, flush line, row and frame tracking
+     - input register and queue, line buffer (four SRAMs), luminance, 3 x 3
+       maximum, edge replication, flush line, row and frame tracking
    * - state fetch
      - mclk, pclk
      - ``rd_`` port, 8-word asynchronous FIFO, fetch ping-pong (two SRAMs), 2:1
@@ -113,15 +113,20 @@ pixels (960 at reset). Pixels are grouped by four, so a line is
 frames; the hardware is sized for 960 x 2,160.
 
 The geometry registers are held for the blanking window like the other PCLK
-registers, so a new geometry applies from input line 0 of the next frame. Each
-row keeps the geometry of the frame it was solved with, on both output streams.
+registers, so a new geometry applies from input line 0 of the next frame. The
+filter copies both registers at each frame start, and the filter, the fetch and
+the writeback count the frame in that copy, so a write that lands during input
+line 0 waits for the next frame. The writeback takes the copy with row 0's
+marker, because the last row of the previous frame can still reach it after the
+next frame start. Each row keeps the geometry of the frame it was solved with,
+on both output streams.
 
 Row *r* of the output is centered on input line *r*. Its 3 x 3 windows need
 input line *r+1*, so row *r* is solved while input line *r+1* arrives. The last
 row has no following input line: the filter generates a flush line one measured
-line period after the last line start, and row ``FRAME_ROWS-1`` is solved
-during it. The measured line period is the number of cycles between the last
-two line starts of the frame.
+line period after the last line start, or as soon as the next line start is
+waiting, and row ``FRAME_ROWS-1`` is solved during it. The measured line period
+is the number of cycles between the last two line starts of the frame.
 
 A solved-row marker travels down the pipeline with the first pixel of each row.
 The marker, not the input line start, swaps both ping-pong pairs and counts
@@ -147,6 +152,17 @@ SRAMs are read at one address, and three cycles later the new group is written
 over the older line. The read of the next group follows one cycle after the
 write, so an SRAM never has two accesses in one cycle. The front targets of
 pixel (x, r) are its own R, G and B, read back from the line buffer.
+
+The line generator ahead of the line buffer emits one pixel a cycle,
+``4 x LINE_GROUPS`` for each input line and for the flush line. A line that is
+cut short by a gap or by a line start is completed with its last pixel, which is
+written into the line buffer and solved like a received pixel. A line start that
+comes while the generator still completes a line or runs the flush line waits in
+a 16-entry queue between the input register and the generator, together with
+the pixels that follow it. An entry holds a pixel, its line and frame starts,
+and a cut mark, which a gap or a full queue sets on the newest entry so that the
+generator completes the queued line from there. With the queue empty the input
+register feeds the generator directly, so the queue adds no latency.
 
 Each line pair has its own input registers (address, enable, read, write and
 the two write words), which drive its SRAM pins with no logic in between. They

@@ -6,10 +6,12 @@ module odp_filter (
   input  logic [29:0] pix_rgb,
   input  logic        pix_line_start,
   input  logic        pix_frame_start,
-  input  logic [11:0] frame_rows,
-  input  logic [7:0]  line_groups,
+  input  logic [11:0] rows_setting,
+  input  logic [7:0]  groups_setting,
   input  logic        fetch_on,
   input  logic        writeback_on,
+  output logic [11:0] frame_rows,
+  output logic [7:0]  line_groups,
   output logic        frame_start,
   output logic        line_one,
   output logic        rows_done,
@@ -69,6 +71,45 @@ module odp_filter (
     end
   end
 
+  // Pixels wait here while the line generator still completes a cut line or runs the flush line. A gap or
+  // a full queue ends the queued line at its newest pixel, which is marked so that the generator completes
+  // the line from there, as it does for a gap in the direct input.
+  localparam int QUEUE_DEPTH = 16;
+
+  logic [QUEUE_DEPTH-1:0] queue_frame_start;
+  logic [QUEUE_DEPTH-1:0] queue_line_start;
+  logic [QUEUE_DEPTH-1:0] queue_cut;
+  logic [29:0]            queue_rgb [QUEUE_DEPTH];
+  logic [3:0]             queue_read;
+  logic [3:0]             queue_write;
+  logic [3:0]             queue_tail;
+  logic [4:0]             queue_count;
+  logic                   queue_open;
+  logic                   queued;
+  logic                   consume;
+  logic                   pop;
+  logic                   room;
+  logic                   keep;
+  logic                   push;
+  logic                   mark_cut;
+
+  // generator input, the oldest queued pixel or else the input register
+  logic        head_valid;
+  logic        head_line_start;
+  logic        head_frame_start;
+  logic        head_cut;
+  logic [29:0] head_rgb;
+  logic        head_start;
+
+  assign queued = queue_count != 5'd0;
+  assign queue_tail = queue_write - 4'd1;
+  assign head_valid = queued || in_valid;
+  assign head_line_start = queued ? queue_line_start[queue_read] : in_line_start;
+  assign head_frame_start = queued ? queue_frame_start[queue_read] : in_frame_start;
+  assign head_cut = queued && (queue_cut[queue_read] || (mark_cut && queue_count == 5'd1));
+  assign head_rgb = queued ? queue_rgb[queue_read] : in_rgb;
+  assign head_start = head_valid && head_line_start;
+
   // line generator
   logic        taking;
   logic        accepting;
@@ -82,41 +123,97 @@ module odp_filter (
   logic [15:0] since_start;
   logic [15:0] period;
 
+  logic        live;
+  logic        take_start;
+  logic        take_pixel;
   logic        begin_frame;
   logic        begin_line;
   logic        extra_line;
   logic        begin_flush;
   logic        start;
-  logic        continuing;
   logic        gap;
+  logic        cut_after;
   logic        emit;
   logic [11:0] next_index;
   logic [11:0] emit_index;
   logic [9:0]  emit_column;
   logic [29:0] emit_rgb;
   logic [9:0]  last_column;
+  logic [11:0] start_rows;
   logic        last_line;
 
-  assign last_column = {line_groups - 8'd1, 2'b11};
-  assign begin_frame = in_valid && in_line_start && in_frame_start;
-  assign begin_line = in_valid && in_line_start && !in_frame_start && taking && accepting;
-  assign extra_line = in_valid && in_line_start && !in_frame_start && taking && !accepting;
-  assign begin_flush = flush_wait && !active && (since_start >= period) && !begin_frame;
+  // a line start is taken only by an idle generator, and the flush line goes ahead of a waiting one
+  assign live = active && !flush_line && !cut;
+  assign begin_flush = flush_wait && !active && ((since_start >= period) || head_start);
+  assign take_start = head_start && !active && !begin_flush;
+  assign begin_frame = take_start && head_frame_start;
+  assign begin_line = take_start && !head_frame_start && taking && accepting;
+  assign extra_line = take_start && !head_frame_start && taking && !accepting;
   assign start = begin_frame || begin_line;
-  assign continuing = active && !start;
-  assign gap = continuing && !flush_line && (!in_valid || in_line_start);
-  assign emit = start || begin_flush || continuing;
+  assign take_pixel = live && head_valid && !head_line_start;
+  assign gap = live && !take_pixel;
+  assign cut_after = head_cut && (start || (take_pixel && column != last_column));
+  assign emit = start || begin_flush || active;
   assign next_index = begin_frame ? 12'd0 : line_index + 12'd1;
   assign emit_index = (start || begin_flush) ? next_index : line_index;
   assign emit_column = (start || begin_flush) ? 10'd0 : column;
-  assign last_line = next_index == frame_rows - 12'd1;
+  assign last_column = {line_groups - 8'd1, 2'b11};
+  assign start_rows = begin_frame ? rows_setting : frame_rows;
+  assign last_line = next_index == start_rows - 12'd1;
 
-  // a line cut short by a gap is completed with its last pixel
-  always_comb begin
-    if (start || (continuing && !flush_line && !cut && !gap)) begin
-      emit_rgb = in_rgb;
+  // a cut line is completed with its last pixel
+  assign emit_rgb = (start || take_pixel) ? head_rgb : last_rgb;
+
+  // queue fill, pixels outside a line are dropped
+  assign consume = head_valid && (!head_line_start || take_start);
+  assign pop = queued && consume;
+  assign room = (queue_count != 5'(QUEUE_DEPTH)) || pop;
+  assign keep = in_valid && (in_line_start ? (queued || !take_start) : queue_open);
+  assign push = keep && room;
+  assign mark_cut = queue_open && !push;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_frame_start <= '0;
+      queue_line_start <= '0;
+      queue_cut <= '0;
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        queue_rgb[i] <= '0;
+      end
+      queue_read <= '0;
+      queue_write <= '0;
+      queue_count <= '0;
+      queue_open <= 1'b0;
     end else begin
-      emit_rgb = last_rgb;
+      if (push) begin
+        queue_frame_start[queue_write] <= in_frame_start;
+        queue_line_start[queue_write] <= in_line_start;
+        queue_cut[queue_write] <= 1'b0;
+        queue_rgb[queue_write] <= in_rgb;
+        queue_write <= queue_write + 4'd1;
+      end else if (mark_cut) begin
+        queue_cut[queue_tail] <= 1'b1;
+      end
+      if (pop) begin
+        queue_read <= queue_read + 4'd1;
+      end
+      queue_count <= queue_count + 5'(push) - 5'(pop);
+      if (push && in_line_start) begin
+        queue_open <= 1'b1;
+      end else if (mark_cut) begin
+        queue_open <= 1'b0;
+      end
+    end
+  end
+
+  // geometry of the frame in progress
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_rows <= 12'd2160;
+      line_groups <= 8'd240;
+    end else if (begin_frame) begin
+      frame_rows <= rows_setting;
+      line_groups <= groups_setting;
     end
   end
 
@@ -144,15 +241,15 @@ module odp_filter (
       if (start || begin_flush) begin
         active <= 1'b1;
         flush_line <= begin_flush;
-        cut <= 1'b0;
+        cut <= cut_after;
         column <= 10'd1;
         line_index <= next_index;
-      end else if (continuing) begin
+      end else if (active) begin
         column <= column + 10'd1;
         if (column == last_column) begin
           active <= 1'b0;
         end
-        if (gap) begin
+        if (gap || cut_after) begin
           cut <= 1'b1;
         end
       end
@@ -185,7 +282,7 @@ module odp_filter (
       frame_start <= begin_frame;
       line_one <= start && (next_index == 12'd1);
       rows_done <= begin_flush;
-      line_err <= (start && active) || (gap && !cut) || extra_line;
+      line_err <= gap || cut_after || extra_line;
     end
   end
 
@@ -204,7 +301,7 @@ module odp_filter (
       g_tag.produce <= emit_index != 12'd0;
       g_tag.first <= emit_column == 10'd0;
       g_tag.last <= emit_column == last_column;
-      g_tag.flush <= begin_flush || (continuing && flush_line);
+      g_tag.flush <= begin_flush || (active && flush_line);
       g_tag.parity <= emit_index[0];
       g_tag.older_same <= emit_index == 12'd1;
       g_tag.fetch_on <= fetch_on;

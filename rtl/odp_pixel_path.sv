@@ -44,8 +44,8 @@ module odp_pixel_path #(
   logic             table_write;
   logic [5:0]       table_index;
   logic [7:0]       table_data;
-  logic [11:0]      frame_rows;
-  logic [7:0]       line_groups;
+  logic [11:0]      rows_setting;
+  logic [7:0]       groups_setting;
   logic [9:0]       back_min;
   logic [9:0]       back_max;
   logic [9:0]       front_min;
@@ -88,8 +88,8 @@ module odp_pixel_path #(
     .table_write    (table_write),
     .table_index    (table_index),
     .table_data     (table_data),
-    .frame_rows     (frame_rows),
-    .line_groups    (line_groups),
+    .frame_rows     (rows_setting),
+    .line_groups    (groups_setting),
     .back_min       (back_min),
     .back_max       (back_max),
     .front_min      (front_min),
@@ -109,7 +109,9 @@ module odp_pixel_path #(
     .front_table  (front_table)
   );
 
-  // input and back-target filter
+  // input and back-target filter, which takes the geometry of each frame at its start
+  logic [11:0] frame_rows;
+  logic [7:0]  line_groups;
   logic        tap_marker_next;
   logic        tap_valid;
   logic        tap_marker;
@@ -130,10 +132,12 @@ module odp_pixel_path #(
     .pix_rgb             (pix_rgb),
     .pix_line_start      (pix_line_start),
     .pix_frame_start     (pix_frame_start),
-    .frame_rows          (frame_rows),
-    .line_groups         (line_groups),
+    .rows_setting        (rows_setting),
+    .groups_setting      (groups_setting),
     .fetch_on            (fetch_on),
     .writeback_on        (writeback_on),
+    .frame_rows          (frame_rows),
+    .line_groups         (line_groups),
     .frame_start         (frame_start),
     .line_one            (line_one),
     .rows_done           (rows_done),
@@ -220,15 +224,26 @@ module odp_pixel_path #(
   );
 
   // state writeback
-  logic unused_predict_frame_end;
+  logic       unused_predict_frame_end;
+  logic [7:0] writeback_line_groups;
 
   assign unused_predict_frame_end = predict_tag[4];
+
+  // The writeback takes the frame's row length with row 0's marker. The last row of the frame before can
+  // still enter it after the next frame start, and must keep its own length.
+  always_ff @(posedge clk or negedge writeback_rst_n) begin
+    if (!writeback_rst_n) begin
+      writeback_line_groups <= 8'd240;
+    end else if (predict_tag[0] && predict_tag[2]) begin
+      writeback_line_groups <= line_groups;
+    end
+  end
 
   odp_writeback u_writeback (
     .clk                  (clk),
     .rst_n                (writeback_rst_n),
     .channel_rst_n        (wb_ram_rst_n),
-    .line_groups          (line_groups),
+    .line_groups          (writeback_line_groups),
     .mclk_ready           (mclk_ready),
     .predict_valid        (predict_tag[0]),
     .predict_marker       (predict_tag[1]),
