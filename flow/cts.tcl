@@ -64,13 +64,24 @@ proc trunk_branch {name input x0 y0 x1 y1} {
   return $net
 }
 
-# the clock mux that a clock port feeds
+# The clock mux that a clock port feeds. Clock net repair can put a buffer between them, which is followed.
 proc port_mux {port} {
   global block
-  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "A0"} {
-      return [$iterm getInst]
+  set net [[$block findBTerm $port] getNet]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "A0"} {
+        return [$iterm getInst]
+      }
+      if {[$iterm isInputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm X] getNet]
+      }
     }
+    if {$next eq ""} {
+      break
+    }
+    set net $next
   }
   error "no clock mux on $port"
 }
