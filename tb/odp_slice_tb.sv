@@ -690,6 +690,9 @@ module odp_slice_tb;
   int  vgap_extra = 8;
   int  stall_line = -1;
   int  stall_cycles = 0;
+  int  cut_line = -1;
+  int  cut_pixels = 0;
+  int  cut_gap = 0;
   bit  hold_line1 = 1'b0;
   bit  hold_frame_start = 1'b0;
   int  table_writes_landed = 0;
@@ -770,6 +773,7 @@ module odp_slice_tb;
         end
       end
       for (int x = 0; x < width; x++) begin
+        if (r == cut_line && x == cut_pixels) break;
         @(negedge pclk);
         pix_valid = 1'b1;
         pix_rgb = pix_mem[base + r * width + x];
@@ -794,6 +798,10 @@ module odp_slice_tb;
       if (r == stall_line) begin
         blank += stall_cycles;
         stall_line = -1;
+      end
+      if (r == cut_line) begin
+        blank = cut_gap;
+        cut_line = -1;
       end
       if (r < height - 1) begin
         idle_pixels(blank);
@@ -1312,6 +1320,7 @@ module odp_slice_tb;
       2: ready = !(phase >= ready_offset && phase < ready_offset + ready_pause);
       3: ready = !(phase >= ready_offset && phase < ready_offset + ready_pause && drv_open
                    && drv_pos / slot_line_pixels(drv_slot) >= 1 && drv_pos / slot_line_pixels(drv_slot) <= slot_rows[drv_slot] - 3);
+      4: ready = !stall_due(t);
       default: ready = 1'b1;
     endcase
     if (check_on && drv_waiting && !domain_down[O] && !domain_down[P] && $realtime - last_down_time[O] > 3.0 * oclk_period
@@ -1591,7 +1600,7 @@ module odp_slice_tb;
   // runs
 
   task automatic run_workload();
-    start_run("workload", 400000.0);
+    start_run("workload", 600000.0);
     oclk_phase = pclk_period * 0.37;
     hblank = 16;
     init_run(1'b1);
@@ -1614,6 +1623,7 @@ module odp_slice_tb;
     if (figure_latency > 48) begin
       fail($sformatf("latency exceeds the input line period by %0d PCLK cycles, more than 48", figure_latency));
     end
+    cut_lines();
     finish_run();
   endtask
 
@@ -1819,6 +1829,7 @@ module odp_slice_tb;
     end
     if (rows_counted != expected_rows) fail($sformatf("%0d writeback rows counted, expected %0d", rows_counted, expected_rows));
     $display("%0d writeback rows counted", rows_counted);
+    line0_geometry_frames();
     finish_run();
   endtask
 
@@ -1841,6 +1852,7 @@ module odp_slice_tb;
     end
     drain(2000.0);
     reg_expect(A_PSTATUS, 16'h0000, 16'h000f, "PSTATUS after pauses of 8 cycles a line");
+    stalls_across_line_starts();
 
     // pauses far beyond that, in the middle rows only, so that frame starts survive
     ready_pause = ready_period - 8;
@@ -1865,6 +1877,228 @@ module odp_slice_tb;
     reg_expect(A_STATUS, 16'h0000, 16'h0400, "STATUS.PCLK_ERROR after PSTATUS was cleared");
     if (reg_irq) fail("reg_irq still high after PSTATUS was cleared");
     finish_run();
+  endtask
+
+  // drv_ready stalls, planned at each line start on pix_ for the period it
+  // opens. an interval one OCLK period long holds exactly one rising edge.
+  bit  stall_random = 1'b0;
+  int  stall_periods = 0;
+  int  stall_planned = 0;
+  int  stall_edges = 0;
+  int  stall_busy = 0;
+  real stall_from [$];
+  real stall_to [$];
+
+  function automatic bit stall_due(input real t);
+    while (stall_to.size() > 0 && stall_to[0] <= t) begin
+      void'(stall_from.pop_front());
+      void'(stall_to.pop_front());
+    end
+    if (stall_from.size() == 0 || t < stall_from[0]) return 1'b0;
+    stall_edges++;
+    if (drv_valid) stall_busy++;
+    return 1'b1;
+  endfunction
+
+  // the first and last edges of a period are left out, so that no interval
+  // reaches a line start
+  function automatic void plan_stalls(input real t, input int s, input int line);
+    real period;
+    int  edges;
+    int  j;
+    bit  picked [];
+    period = (slot_line_pixels(s) + hblank) * pclk_period;
+    if (stall_random) begin
+      edges = int'($floor(period / oclk_period)) - 1;
+      picked = new[edges];
+      for (int n = 0; n < 8; n++) begin
+        do j = int'($urandom_range(edges - 1, 1)); while (picked[j]);
+        picked[j] = 1'b1;
+      end
+      for (j = 1; j < edges; j++) begin
+        if (picked[j]) begin
+          stall_from.push_back(t + j * oclk_period);
+          stall_to.push_back(t + (j + 1) * oclk_period);
+        end
+      end
+      stall_periods++;
+      stall_planned += 8;
+    end else if (line % 2 == 1 && line + 1 < slot_rows[s]) begin
+      stall_from.push_back(t + period - 8.0 * oclk_period);
+      stall_to.push_back(t + period + 8.0 * oclk_period);
+      stall_periods += 2;
+      stall_planned += 16;
+    end
+  endfunction
+
+  always @(posedge pclk) begin
+    if (ready_mode == 4 && pix_valid && pix_line_start && source_slot >= 0 && source_line >= 0) begin
+      plan_stalls($realtime, source_slot, source_line);
+    end
+  end
+
+  task automatic stall_pass(input bit random_places, input int passes, input string what);
+    stall_random = random_places;
+    stall_periods = 0;
+    stall_planned = 0;
+    stall_edges = 0;
+    stall_busy = 0;
+    ready_mode = 4;
+    for (int k = 0; k < passes; k++) begin
+      for (int v = 0; v < nframes; v++) begin
+        send_frame(v);
+      end
+    end
+    drain(2000.0);
+    ready_mode = 0;
+    $display("%s: %0d line periods, %0d stalled OCLK cycles, %0d of them with a word waiting",
+             what, stall_periods, stall_edges, stall_busy);
+    if (stall_edges != stall_planned) begin
+      fail($sformatf("bench: %s: %0d OCLK cycles stalled, %0d planned", what, stall_edges, stall_planned));
+    end
+    if (!random_places && stall_busy != stall_edges) begin
+      fail($sformatf("bench: %s: only %0d of %0d stalled cycles met a waiting word", what, stall_busy, stall_edges));
+    end
+    reg_expect(A_PSTATUS, 16'h0000, 16'h000f, $sformatf("PSTATUS after %s", what));
+    reg_write_ok(A_PSTATUS, 16'h000f);
+  endtask
+
+  // 8 stalled cycles a line period, first 16 in a row across line starts
+  // while a row's words flow, then at random places
+  task automatic stalls_across_line_starts();
+    stall_pass(1'b0, 1, "16 stalled cycles across line starts");
+    stall_pass(1'b1, 3, "8 stalled cycles at random places in each line period");
+  endtask
+
+  // the line is cut at the first pixel of the run of equal pixels that ends
+  // it, so that the line completed with its last pixel is the vectors' own
+  task automatic cut_line_frame(input int v, input int line, input int gap);
+    int base;
+    int width;
+    int kept;
+    width = 4 * frame_groups[v];
+    base = frame_pixel_base[v] + line * width;
+    kept = width;
+    while (kept > 1 && pix_mem[base + kept - 2] == pix_mem[base + width - 1]) kept--;
+    if (width - kept <= gap || line + 2 >= frame_rows[v]) begin
+      fatal($sformatf("bench: line %0d of vector frame %0d cannot be cut with %0d missing pixels and a gap of %0d",
+                      line, v, width - kept, gap));
+    end
+    cut_line = line;
+    cut_pixels = kept;
+    cut_gap = gap;
+    send_frame(v);
+    $display("line %0d of slot %0d (vector frame %0d) cut after %0d of %0d pixels, %0d idle cycles before the next line start",
+             line, n_slots - 1, v, kept, width, gap);
+    reg_expect(A_PSTATUS, 16'h0008, 16'h000f,
+               $sformatf("PSTATUS after line %0d of slot %0d was cut after %0d of %0d pixels with a gap of %0d",
+                         line, n_slots - 1, kept, width, gap));
+    reg_write_ok(A_PSTATUS, 16'h0008);
+  endtask
+
+  // frame 0 leaves other pixels in the line buffer before the cut of line 0
+  task automatic cut_lines();
+    measure = 1'b0;
+    record_arrival = 1'b0;
+    cut_line_frame(1, 1, 16);
+    send_frame(0);
+    cut_line_frame(2, 0, 0);
+    cut_line_frame(1, 1, 0);
+    cut_line_frame(2, 1, 3);
+    drain(3000.0);
+    expect_pstatus_clean("PSTATUS after the cut lines");
+  endtask
+
+  // with 16-pixel lines, no blanking and the shortest vertical gap, line 1
+  // of each frame arrives before the previous flush line has left the
+  // solver, so a held write must wait until the stream ends
+  task automatic held_write_over_short_frames(input logic [7:0] a, input logic [15:0] d, input int frame, input int line);
+    logic [15:0] q;
+    bit e;
+    int first;
+    int last;
+    real t_open;
+    first = n_slots;
+    fork
+      for (int v = 0; v < nframes; v++) begin
+        send_frame(v);
+      end
+      begin
+        wait (source_slot == first + frame && source_line == line);
+        reg_access(1'b1, a, d, q, e, 20000);
+      end
+    join
+    last = n_slots - 1;
+    t_open = slot_last_line[last] + (slot_line_period[last] + slot_line_pixels(last)) * pclk_period;
+    if (e) begin
+      fail($sformatf("write 0x%02h <= 0x%04h held over short frames ended with reg_err", a, d));
+    end else if (reg_ack_time < t_open) begin
+      fail($sformatf("write 0x%02h <= 0x%04h issued in line %0d of slot %0d was acknowledged at %0.1f ns, before the flush line of slot %0d, the last of the stream, ended (%0.1f ns)",
+                     a, d, line, first + frame, reg_ack_time, last, t_open));
+    end
+    shadow[a] = d & reg_mask(a);
+    reg_expect(a, d & reg_mask(a), 16'hffff, "register written over short frames");
+  endtask
+
+  task automatic short_frames();
+    int saved_hblank;
+    int saved_vgap;
+    saved_hblank = hblank;
+    saved_vgap = vgap_extra;
+    reg_write_ok(A_TIMEOUT, 16'd8192);
+    ensure_config(0);
+    config_auto = 1'b0;
+    hblank = 0;
+    vgap_extra = 0;
+    held_write_over_short_frames(A_GAIN_BACK, 16'h0000, 1, 1);
+    ensure_config(0);
+    held_write_over_short_frames(A_GAIN_FRONT, 16'h0000, 4, 2);
+    ensure_config(0);
+    config_auto = 1'b1;
+    hblank = saved_hblank;
+    vgap_extra = saved_vgap;
+    drain(1000.0);
+    expect_pstatus_clean("PSTATUS after the short frames");
+  endtask
+
+  // write k lands in line 0 of frame k, which 200 idle cycles follow, and
+  // still applies from frame k+1 on
+  task automatic line0_geometry_write(input int k, input int s);
+    logic [7:0] a;
+    logic [15:0] d;
+    logic [15:0] q;
+    bit e;
+    a = table_write_mem[k][23:16];
+    d = table_write_mem[k][15:0];
+    wait (source_slot == s && source_line == 0 && source_x >= 2);
+    reg_access(1'b1, a, d, q, e, 2000);
+    if (e) fail($sformatf("geometry write %0d (0x%02h <= 0x%04h) in line 0 ended with reg_err", k, a, d));
+    if (source_slot != s || source_line != 0) begin
+      fail($sformatf("geometry write %0d issued in line 0 of slot %0d was acknowledged after line 1 started, so the window was shut in line 0", k, s));
+    end
+    $display("geometry write %0d (0x%02h <= 0x%04h) in line 0 of slot %0d acknowledged after %0d RCLK cycles",
+             k, a, d, s, reg_cycles);
+    shadow[a] = d & reg_mask(a);
+    table_writes_landed = k + 1;
+  endtask
+
+  task automatic line0_geometry_frames();
+    int first;
+    ensure_config(0);
+    first = n_slots;
+    table_writes_landed = 0;
+    fork
+      for (int v = 0; v < nframes; v++) begin
+        stall_line = 0;
+        stall_cycles = 200;
+        send_frame(v);
+      end
+      for (int k = 0; k < n_table_writes && k + 1 < nframes; k++) begin
+        line0_geometry_write(k, first + k);
+      end
+    join
+    drain(3000.0);
+    expect_pstatus_clean("PSTATUS after geometry writes in line 0");
   endtask
 
   // plans a reset of 160 ns whose release falls on pixel 2 of line 'line'
@@ -2621,6 +2855,7 @@ module odp_slice_tb;
     else if (q != 16'h002a) fail($sformatf("timed-out window-held write did not land: GAIN_BACK reads 0x%04h", q));
     shadow[A_GAIN_BACK] = 16'h002a;
     expect_pstatus_clean("PSTATUS after the register run");
+    short_frames();
     finish_run();
   endtask
 
