@@ -15,6 +15,7 @@ module odp_slice_tb;
 
   localparam logic [3:0] ALL_RESETS = 4'b1111;
   localparam logic [15:0] ID_VALUE = 16'h0d53;
+  localparam int SOLVER_ITERATIONS = 2;
 
   localparam logic [7:0] A_ID          = 8'h00;
   localparam logic [7:0] A_STATUS      = 8'h01;
@@ -363,7 +364,7 @@ module odp_slice_tb;
     int predicted [4];
     int error;
     drive = target;
-    for (int n = 0; n < dut.SOLVER_ITERATIONS; n++) begin
+    for (int n = 0; n < SOLVER_ITERATIONS; n++) begin
       for (int c = 0; c < 4; c++) predicted[c] = predict_state(drive[c], state[c]);
       for (int c = 0; c < 4; c++) begin
         error = (c == 0) ? target[0] - predicted[0] : target[c] - ((predicted[0] * predicted[c]) >> 10);
