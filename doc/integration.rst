@@ -634,8 +634,9 @@ Restart status).
        settled state and is written back from row 0, and the frame after uses
        fetched state.
    * - OCLK
-     - Nothing moves on ``drv_``. Once the 16-word output FIFO is full, further
-       words are dropped and ``FIFO_OVERFLOW`` is set. No loss is detected.
+     - Nothing moves on ``drv_``. Once the output FIFO is full, holding at least
+       32 words, further words are dropped and ``FIFO_OVERFLOW`` is set. No
+       loss is detected.
      - The held words are sent first, followed by the words after the drop.
    * - RCLK
      - Nothing is reset.

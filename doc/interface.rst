@@ -209,11 +209,12 @@ Each solved pixel gives one drive word, in row order, ``4 x LINE_GROUPS`` words
 a row. A word is transferred in a cycle with ``drv_valid`` and ``drv_ready``
 high. ``drv_valid`` stays high, with the word unchanged, until it is taken.
 
-The output FIFO holds 16 words. It absorbs the following, so that no word is
-lost:
+The output FIFO holds at least 30 words. It absorbs the following, so that no
+word is lost:
 
-- ``drv_ready`` low for at most 8 OCLK cycles in total in each input line
-  period;
+- ``drv_ready`` low for at most 8 OCLK cycles in total between two consecutive
+  line starts, so that up to 16 low cycles can fall in a row across a line
+  start;
 - OCLK no more than 200 ppm slower than PCLK;
 - at least 16 PCLK cycles between the last pixel of a line and the next line
   start.

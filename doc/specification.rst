@@ -98,7 +98,7 @@ Data path
        ``wr_`` port
    * - output crossing
      - pclk, oclk
-     - drive packing, 16-word asynchronous FIFO, ``drv_`` port
+     - drive packing, 32-word asynchronous FIFO, ``drv_`` port
    * - register port and domain control
      - rclk, oclk, all
      - RCLK registers, register handshake, reset controllers, clock-activity
@@ -275,11 +275,18 @@ therefore takes each row's length from the frame that the row belongs to.
 Output
 ~~~~~~
 
-Each drive word is written into a 16-word asynchronous FIFO two cycles after the
+Each drive word is written into a 32-word asynchronous FIFO two cycles after the
 last iteration, with a line marker on the first word of each row and a frame
 marker on the first word of row 0. A word that meets a full FIFO is dropped and
 sets the sticky status ``FIFO_OVERFLOW``. The interface specification gives the
 pause and clock offset that the FIFO absorbs.
+
+The read side has an output register in front of ``drv_``, so a stopped read
+side holds 32 or 33 words. The write side sees the read pointer three PCLK
+edges late, through two synchronizer flops and the registered full flag. A
+stall that starts while the FIFO is nearly full and being read can therefore
+drop a word with 30 words held, three of the 32 entries being read but not yet
+seen as free.
 
 Latency
 ~~~~~~~

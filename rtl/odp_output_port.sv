@@ -26,7 +26,7 @@ module odp_output_port (
   // the read side's output register drives the port
   odp_async_fifo #(
     .WIDTH (42),
-    .DEPTH (16)
+    .DEPTH (32)
   ) u_fifo (
     .wr_clk   (pclk),
     .wr_rst_n (pclk_rst_n),
