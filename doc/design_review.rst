@@ -137,16 +137,17 @@ tb/odp_slice_tb.sv.
        register access to PCLK waits for an answer forever and blocks the port.
      - serious
      - An RCLK timeout ends the access with ``reg_err``. The handshake stays
-       busy with its payload unchanged until PCLK answers or both ends are
-       reset.
+       busy with its payload unchanged until PCLK answers or the link reset
+       withdraws the request.
      - bench run ``registers``, case with OCLK stopped before PCLK
    * - R16
      - After an odd number of table writes, a reset of one end of the table
        handshake leaves the two toggles different, and a phantom write lands
        when PCLK returns.
      - serious
-     - Both ends of the handshake are reset together by ``pclk_rst_n``, a PCLK
-       loss or ``rclk_rst_n``, and requests wait until both are released.
+     - ``pclk_rst_n``, a PCLK loss or ``rclk_rst_n`` resets the PCLK end of
+       the handshake, and the RCLK end returns its toggle to the same value
+       when it sees that reset. Requests wait until both ends are released.
      - bench run ``clock_stops``, loss after an odd number of writes
    * - R17
      - An MCLK outage across a frame start lets writeback resume in the middle

@@ -572,7 +572,8 @@ A reset asserted alone acts as follows:
      - kept
    * - ``pclk_rst_n``
      - tables, registers 0x10 to 0x7F, the PCLK datapath, ``PSTATUS``, the
-       register handshake at both ends
+       PCLK end of the register handshake, whose RCLK end withdraws a pending
+       request
      - ``drv_valid``, ``rd_ready`` and ``wr_valid`` go low and PCLK accesses
        end with ``reg_err``. Output resumes at the first frame start after the
        release.

@@ -477,7 +477,8 @@ Where requests meet
      - ``reg_err``
    * - a PCLK loss with an access pending in the handshake
      - the access ends with ``reg_err`` (or has already timed out); the
-       handshake's ends are reset together, and a pending write does not land
+       handshake's PCLK end is reset and its RCLK end withdraws the request,
+       so a pending write does not land
    * - ``rclk_rst_n`` while a window-held write waits
      - the access ends without ``reg_ack``, and the write still lands in the
        next window, because the PCLK registers are not on ``rclk_rst_n``

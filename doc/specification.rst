@@ -369,7 +369,10 @@ cycle. Assertion passes through the whole chain asynchronously.
      - monitors, output port
    * - RCLK
      - ``rclk_rst_n``
-     - register port
+     - register port, RCLK end of the register handshake
+   * - register handshake link
+     - ``pclk_rst_n``, PCLK loss flag, ``rclk_rst_n``
+     - PCLK end of the register handshake
 
 The PCLK datapath reset has one stage flop per region,
 ``u_pclk_reset.stage_q[i]`` with the index below. Each SRAM channel is a region
@@ -412,9 +415,10 @@ round a strip.
 
 Each side of a crossing also resets with the far domain, and holds its port
 idle until it sees the far domain's release flop, through its own synchronizer,
-out of reset. The register handshake is reset at both ends together, by
-``pclk_rst_n``, a PCLK loss or ``rclk_rst_n``, so that its toggles always agree.
-Only the table contents and the PCLK registers are on the configuration reset.
+out of reset. The register handshake withdraws its request at the RCLK end
+when the link reset clears its PCLK end, so that its toggles always agree
+(section Crossings). Only the table contents and the PCLK registers are on the
+configuration reset.
 
 A reset port must stay asserted for at least 160 ns (four RCLK cycles). Every
 flop that a reset clears is cleared asynchronously, so the length only has to
@@ -522,7 +526,7 @@ An RCLK stop resets nothing, and handshakes complete when it returns. A register
 access to a PCLK resource while the PCLK datapath is in reset or lost ends with
 ``reg_err``. An access that PCLK does not answer within ``TIMEOUT`` ends with
 ``reg_err`` too. The handshake then stays busy, with its payload unchanged, until
-PCLK answers or both ends are reset.
+PCLK answers or the link reset withdraws the request.
 
 Restart status
 ~~~~~~~~~~~~~~
@@ -586,6 +590,61 @@ The crossings use only these structures:
 - Gray-coded pointers in the three asynchronous FIFOs;
 - asynchronous event capture for loss events, loss and restart status and the
   frame start.
+
+The register handshake carries one PCLK access at a time. The register port
+starts it by toggling ``request_toggle`` with the payload, and the access is
+busy while that toggle differs from ``answer_seen``, the RCLK copy of
+``answer_toggle``. The PCLK end answers by toggling ``answer_toggle`` and
+loading ``err`` and, for a read, ``rdata`` in the same edge.
+
+The register port decides only from RCLK flops and from ``rdata``. The RCLK
+flops are ``request_toggle``, the synchronizer outputs ``answer_seen``,
+``pclk_up_seen`` and ``link_released``, whose AND is ``link_up``, and
+``answer_err``, the RCLK sample of ``err``. ``rdata`` has no reset and holds
+its answer until the PCLK end takes the next request. ``pclk_rst_n`` and a
+PCLK loss clear none of these flops, and ``rclk_rst_n`` clears them only
+together with the register port, so the order in which a reset reaches the
+flops of either end does not matter to the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flops in ``u_register_handshake``
+     - clock
+     - cleared by
+   * - ``request_toggle``, payload, ``answer_err``, ``u_answer_sync``,
+       ``u_pclk_up_sync``, ``u_link_release_sync``
+     - rclk
+     - RCLK reset (``u_rclk_reset.sync_rst_n``); ``request_toggle`` also
+       synchronously while ``link_released`` is low
+   * - ``rclk_up``
+     - rclk
+     - link reset (``u_link_rclk_reset_sync``)
+   * - ``pclk_up``, ``answer_toggle``, ``err`` (set), ``active``, ``cfg_``
+       outputs, ``u_request_sync``, ``u_rclk_up_sync``
+     - pclk
+     - link reset (``u_link_pclk_reset_sync``)
+   * - ``rdata``
+     - pclk
+     - none
+
+The link reset (``link_raw_rst_n``) clears the PCLK end at once. The RCLK end learns of it through
+``u_link_rclk_reset_sync``, which holds a pulse of any length until two RCLK
+edges after its release, followed by the two-flop synchronizer
+``u_link_release_sync``. While ``link_released`` is low, ``link_up`` is low, so
+the register port ends a waiting access with ``reg_err``, and in the same edge
+``request_toggle`` returns to 0, the value to which ``answer_toggle`` is reset.
+A cleared ``answer_toggle`` can reach the RCLK end as an answer before
+``link_released`` falls. ``err`` is set in the same instant, and ``answer_err``
+samples it in every cycle, so that answer also ends with ``reg_err``. The
+register port reads ``answer_err`` only in the cycle after ``answer_seen`` has
+changed, which leaves one RCLK cycle for a sample taken as ``err`` changed to
+settle.
+
+``rclk_up``, which tells the PCLK end that the RCLK end is running, is cleared
+by the link reset at once and rises one RCLK edge after ``link_released``. The
+PCLK end therefore takes no request until the withdrawn toggle has passed
+``u_request_sync``, and a withdrawn write never lands.
 
 Scan
 ----

@@ -1,6 +1,7 @@
 module odp_register_handshake (
   input  logic        rclk,
   input  logic        rclk_rst_n,
+  input  logic        rclk_link_rst_n,
   input  logic        start,
   input  logic        write,
   input  logic [7:0]  addr,
@@ -8,7 +9,7 @@ module odp_register_handshake (
   output logic        link_up,
   output logic        busy,
   output logic [15:0] rdata,
-  output logic        err,
+  output logic        answer_err,
 
   input  logic        pclk,
   input  logic        pclk_rst_n,
@@ -22,6 +23,8 @@ module odp_register_handshake (
   input  logic [15:0] cfg_rdata
 );
 
+  logic        link_released;
+  logic        pclk_up_seen;
   logic        rclk_up;
   logic        request_toggle;
   logic        payload_write;
@@ -33,29 +36,19 @@ module odp_register_handshake (
   logic        request_seen;
   logic        rclk_up_seen;
   logic        answer_toggle;
+  logic        err;
   logic        active;
   logic        take;
   logic        datapath_up;
   logic        outstanding;
 
   // rclk end
-  always_ff @(posedge rclk or negedge rclk_rst_n) begin
-    if (!rclk_rst_n) begin
-      rclk_up        <= 1'b0;
-      request_toggle <= 1'b0;
-      payload_write  <= 1'b0;
-      payload_addr   <= '0;
-      payload_wdata  <= '0;
-    end else begin
-      rclk_up <= 1'b1;
-      if (start) begin
-        request_toggle <= ~request_toggle;
-        payload_write  <= write;
-        payload_addr   <= addr;
-        payload_wdata  <= wdata;
-      end
-    end
-  end
+  odp_sync_2ff u_link_release_sync (
+    .clk   (rclk),
+    .rst_n (rclk_rst_n),
+    .d     (rclk_link_rst_n),
+    .q     (link_released)
+  );
 
   odp_sync_2ff u_answer_sync (
     .clk   (rclk),
@@ -68,10 +61,49 @@ module odp_register_handshake (
     .clk   (rclk),
     .rst_n (rclk_rst_n),
     .d     (pclk_up),
-    .q     (link_up)
+    .q     (pclk_up_seen)
   );
 
-  assign busy = request_toggle ^ answer_seen;
+  // A link reset clears the pclk end at once but reaches this end only through u_link_release_sync,
+  // which clears the request here as the register port sees the link go down. Every input of the
+  // register port therefore changes on an rclk edge.
+  always_ff @(posedge rclk or negedge rclk_rst_n) begin
+    if (!rclk_rst_n) begin
+      request_toggle <= 1'b0;
+      payload_write  <= 1'b0;
+      payload_addr   <= '0;
+      payload_wdata  <= '0;
+    end else if (!link_released) begin
+      request_toggle <= 1'b0;
+    end else if (start) begin
+      request_toggle <= ~request_toggle;
+      payload_write  <= write;
+      payload_addr   <= addr;
+      payload_wdata  <= wdata;
+    end
+  end
+
+  // The link reset sets err at any time, so it is sampled here every cycle and read only when the
+  // toggle has passed its synchronizer, a cycle or more later.
+  always_ff @(posedge rclk or negedge rclk_rst_n) begin
+    if (!rclk_rst_n) begin
+      answer_err <= 1'b0;
+    end else begin
+      answer_err <= err;
+    end
+  end
+
+  // the pclk end takes no request until the cleared toggle has reached it
+  always_ff @(posedge rclk or negedge rclk_link_rst_n) begin
+    if (!rclk_link_rst_n) begin
+      rclk_up <= 1'b0;
+    end else begin
+      rclk_up <= link_released;
+    end
+  end
+
+  assign link_up = link_released & pclk_up_seen;
+  assign busy    = request_toggle ^ answer_seen;
 
   // pclk end
   odp_sync_2ff u_request_sync (
@@ -90,6 +122,8 @@ module odp_register_handshake (
 
   assign take = (request_seen ^ answer_toggle) & rclk_up_seen & ~active & ~outstanding;
 
+  // A reset that clears answer_toggle looks like an answer at the rclk end, and err set with it
+  // makes that answer fail.
   always_ff @(posedge pclk or negedge pclk_rst_n) begin
     if (!pclk_rst_n) begin
       pclk_up       <= 1'b0;
@@ -99,8 +133,7 @@ module odp_register_handshake (
       cfg_write     <= 1'b0;
       cfg_addr      <= '0;
       cfg_wdata     <= '0;
-      rdata         <= '0;
-      err           <= 1'b0;
+      err           <= 1'b1;
     end else begin
       pclk_up <= 1'b1;
       cfg_req <= take & datapath_up;
@@ -112,15 +145,20 @@ module odp_register_handshake (
       end
       if (take && !datapath_up) begin
         answer_toggle <= ~answer_toggle;
-        rdata         <= '0;
         err           <= 1'b1;
       end
       if (active && cfg_done) begin
         active        <= 1'b0;
         answer_toggle <= ~answer_toggle;
-        rdata         <= cfg_rdata;
         err           <= cfg_err;
       end
+    end
+  end
+
+  // read data has no reset, so that it changes only with an answer
+  always_ff @(posedge pclk) begin
+    if (active && cfg_done) begin
+      rdata <= cfg_rdata;
     end
   end
 

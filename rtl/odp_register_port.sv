@@ -113,7 +113,7 @@ module odp_register_port (
           waiting   <= 1'b0;
           reg_ack   <= 1'b1;
           reg_err   <= link_err;
-          reg_rdata <= link_rdata;
+          reg_rdata <= link_err ? 16'd0 : link_rdata;
         end else if (expired) begin
           waiting <= 1'b0;
           reg_ack <= 1'b1;

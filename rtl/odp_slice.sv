@@ -288,7 +288,7 @@ module odp_slice #(
   assign mclk_port_rst_n  = mclk_stage_rst_n & pclk_release_mclk_rst_n;
   assign oclk_port_rst_n  = oclk_stage_rst_n[OUTPUT_PORT] & pclk_release_oclk_rst_n;
 
-  // both ends of the register handshake reset together
+  // link reset of the register handshake, one copy in each clock
   odp_reset_sync u_link_rclk_reset_sync (
     .clk       (rclk_muxed),
     .raw_rst_n (link_raw_rst_n),
@@ -585,26 +585,27 @@ module odp_slice #(
   );
 
   odp_register_handshake u_register_handshake (
-    .rclk           (rclk_muxed),
-    .rclk_rst_n     (link_rclk_rst_n),
-    .start          (link_start),
-    .write          (reg_write),
-    .addr           (reg_addr),
-    .wdata          (reg_wdata),
-    .link_up        (link_up),
-    .busy           (link_busy),
-    .rdata          (link_rdata),
-    .err            (link_err),
-    .pclk           (pclk_muxed),
-    .pclk_rst_n     (link_pclk_rst_n),
-    .datapath_rst_n (pclk_stage_rst_n[FILTER]),
-    .cfg_req        (cfg_req),
-    .cfg_write      (cfg_write),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
-    .cfg_done       (cfg_done),
-    .cfg_err        (cfg_err),
-    .cfg_rdata      (cfg_rdata)
+    .rclk            (rclk_muxed),
+    .rclk_rst_n      (rclk_sync_rst_n),
+    .rclk_link_rst_n (link_rclk_rst_n),
+    .start           (link_start),
+    .write           (reg_write),
+    .addr            (reg_addr),
+    .wdata           (reg_wdata),
+    .link_up         (link_up),
+    .busy            (link_busy),
+    .rdata           (link_rdata),
+    .answer_err      (link_err),
+    .pclk            (pclk_muxed),
+    .pclk_rst_n      (link_pclk_rst_n),
+    .datapath_rst_n  (pclk_stage_rst_n[FILTER]),
+    .cfg_req         (cfg_req),
+    .cfg_write       (cfg_write),
+    .cfg_addr        (cfg_addr),
+    .cfg_wdata       (cfg_wdata),
+    .cfg_done        (cfg_done),
+    .cfg_err         (cfg_err),
+    .cfg_rdata       (cfg_rdata)
   );
 
   // Spare cells for changes on metal alone: larger clusters beside each domain's control logic and one
