@@ -576,7 +576,8 @@ A reset asserted alone acts as follows:
      - kept
    * - ``pclk_rst_n``
      - tables, registers 0x10 to 0x7F, the PCLK datapath, ``PSTATUS``, the
-       register handshake at both ends
+       PCLK end of the register handshake, whose RCLK end withdraws a pending
+       request
      - ``drv_valid``, ``rd_ready`` and ``wr_valid`` go low and PCLK accesses
        end with ``reg_err``. Output resumes at the first frame start after the
        release.
@@ -638,8 +639,9 @@ Restart status).
        settled state and is written back from row 0, and the frame after uses
        fetched state.
    * - OCLK
-     - Nothing moves on ``drv_``. Once the 16-word output FIFO is full, further
-       words are dropped and ``FIFO_OVERFLOW`` is set. No loss is detected.
+     - Nothing moves on ``drv_``. Once the output FIFO is full, holding at least
+       32 words, further words are dropped and ``FIFO_OVERFLOW`` is set. No
+       loss is detected.
      - The held words are sent first, followed by the words after the drop.
    * - RCLK
      - Nothing is reset.

@@ -224,11 +224,12 @@ Each solved pixel gives one drive word, in row order, ``4 x LINE_GROUPS`` words
 a row. A word is transferred in a cycle with ``drv_valid`` and ``drv_ready``
 high. ``drv_valid`` stays high, with the word unchanged, until it is taken.
 
-The output FIFO holds 16 words. It absorbs the following, so that no word is
-lost:
+The output FIFO holds at least 30 words. It absorbs the following, so that no
+word is lost:
 
-- ``drv_ready`` low for at most 8 OCLK cycles in total in each input line
-  period;
+- ``drv_ready`` low for at most 8 OCLK cycles in total between two consecutive
+  line starts, so that up to 16 low cycles can fall in a row across a line
+  start;
 - OCLK no more than 200 ppm slower than PCLK;
 - at least 16 PCLK cycles between the last pixel of a line and the next line
   start.
@@ -533,7 +534,8 @@ Where requests meet
      - ``reg_err``
    * - a PCLK loss with an access pending in the handshake
      - the access ends with ``reg_err`` (or has already timed out); the
-       handshake's ends are reset together, and a pending write does not land
+       handshake's PCLK end is reset and its RCLK end withdraws the request,
+       so a pending write does not land
    * - ``rclk_rst_n`` while a window-held write waits
      - the access ends without ``reg_ack``, and the write still lands in the
        next window, because the PCLK registers are not on ``rclk_rst_n``
