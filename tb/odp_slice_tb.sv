@@ -343,24 +343,32 @@ module odp_slice_tb;
   // specification's arithmetic, the reset tables and the reset registers
   int uniform_last = -1;
 
+  // These functions stay out of line: Verilator would inline and unroll them into every
+  // call, which made the bench's C++ too large to compile in reasonable time.
+
   function automatic int clamp_pixel(input int value);
+    /* verilator no_inline_task */
     return (value < 0) ? 0 : (value > 1023) ? 1023 : value;
   endfunction
 
   // every table entry is 128 at reset
   function automatic int predict_state(input int drive, input int state);
+    /* verilator no_inline_task */
     return clamp_pixel(state + (((drive - state) * 128) >>> 8));
   endfunction
 
   function automatic int state_code(input int state);
+    /* verilator no_inline_task */
     return (state + 8) / 17 > 15 ? 15 : (state + 8) / 17;
   endfunction
 
   function automatic int decode_state(input int code);
+    /* verilator no_inline_task */
     return (code * 17) * 4 + (code * 17) / 64;
   endfunction
 
   function automatic void solve_uniform(input int target [4], input int state [4], output int drive [4], output int code [4]);
+    /* verilator no_inline_task */
     int predicted [4];
     int error;
     drive = target;
