@@ -16,6 +16,7 @@ module odp_slice_tb;
   localparam logic [3:0] ALL_RESETS = 4'b1111;
   localparam logic [15:0] ID_VALUE = 16'h0d53;
   localparam int SOLVER_ITERATIONS = 2;
+  localparam int LINE_QUEUE = 16;
 
   localparam logic [7:0] A_ID          = 8'h00;
   localparam logic [7:0] A_STATUS      = 8'h01;
@@ -2222,8 +2223,10 @@ module odp_slice_tb;
     stall_pass(1'b1, 3, "8 stalled cycles at random places in each line period");
   endtask
 
-  // the line is cut at the first pixel of the run of equal pixels that ends
-  // it, so that the line completed with its last pixel is the vectors' own
+  // the line is cut inside the run of equal pixels that ends it, so that the
+  // line completed with its last pixel is the vectors' own, and late enough
+  // that the next line's pixels arriving during the completion fit the line
+  // queue, since a full queue cuts that line too
   task automatic cut_line_frame(input int v, input int line, input int gap);
     int base;
     int width;
@@ -2231,7 +2234,7 @@ module odp_slice_tb;
     width = 4 * frame_groups[v];
     base = frame_pixel_base[v] + line * width;
     kept = width;
-    while (kept > 1 && pix_mem[base + kept - 2] == pix_mem[base + width - 1]) kept--;
+    while (kept > 1 && kept > width - gap - LINE_QUEUE && pix_mem[base + kept - 2] == pix_mem[base + width - 1]) kept--;
     if (width - kept <= gap || line + 2 >= frame_rows[v]) begin
       fatal($sformatf("bench: line %0d of vector frame %0d cannot be cut with %0d missing pixels and a gap of %0d",
                       line, v, width - kept, gap));
