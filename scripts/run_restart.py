@@ -220,20 +220,21 @@ FIGURES = {
                       r"MCLK (\d+) releases after a loss \((\d+) with RCLK stopped\), (\d+) read once; "
                       r"short stops (\d+), (\d+) reported; reg_irq checked in (\d+) STATUS reads, high in (\d+)",
     "configuration": r"configuration writes (\d+), the last acknowledged at (\d+) ns, first stop at (\d+) ns",
+    "clears": r"link reset in an access: (\d+) accesses \((\d+) writes\), reset-tree skew (?:modelled in (\d+)|not modelled)",
     "traffic": r"traffic time (\d+) ns \((\d+) PCLK periods, budget (\d+)\)",
     "errors": r"errors (\d+)",
 }
 
 
 # The runner checks the figures again, so that a bench that prints a miss without counting it still fails.
-def check_figures(summary, release_limit, detection_limit):
+def check_figures(summary, release_limit, detection_limit, skew):
     figures = {}
     for key, pattern in FIGURES.items():
         found = [re.fullmatch(pattern, line) for line in summary]
         found = [match for match in found if match]
         if len(found) != 1:
             return [f"summary line '{key}' found {len(found)} times"]
-        figures[key] = [int(value) for value in found[0].groups()]
+        figures[key] = [int(value) if value is not None else None for value in found[0].groups()]
     problems = []
     pclk, _, oclk_stopped, mclk, _, rclk = figures["stops"]
     long_stops = {"PCLK": figures["stops"][1], "MCLK": figures["stops"][4]}
@@ -273,6 +274,15 @@ def check_figures(summary, release_limit, detection_limit):
         problems.append(f"{short_reported} restarts reported for {short_stops} short stops")
     if irq_reads == 0 or irq_high == 0:
         problems.append(f"reg_irq high in {irq_high} of {irq_reads} STATUS reads")
+    # one access meets the link reset at every long PCLK stop with RCLK running
+    accesses, clear_writes, skewed = figures["clears"]
+    if accesses != long_stops["PCLK"] - restarts[1] or clear_writes == 0 or clear_writes == accesses:
+        problems.append(f"{accesses} accesses ({clear_writes} writes) met the link reset, "
+                        f"{long_stops['PCLK'] - restarts[1]} long PCLK stops with RCLK running")
+    if skew and skewed != accesses:
+        problems.append(f"reset-tree skew modelled in {skewed} of {accesses} accesses at the link reset")
+    if not skew and skewed is not None:
+        problems.append("reset-tree skew modelled on a netlist")
     writes, last_write, first_stop = figures["configuration"]
     if writes == 0 or last_write >= first_stop:
         problems.append("configuration not written once before the first stop")
@@ -341,14 +351,20 @@ def main():
         references = write_probes(probes, text)
     source_lines.append("probes " + ", ".join(f"{port} = {reference.strip()}" for port, reference in references))
 
+    # The skew model forces flops of the handshake by their RTL names, so a netlist runs without it.
+    skew_note = None
+    if netlist is not None:
+        skew_note = ("reset-tree skew of the register handshake NOT RUN on a netlist: the skew model forces RTL flops, "
+                     "so the accesses at the link reset run with every flop cleared at once")
+        print(f"run_restart: {skew_note}")
+        source_lines.append(skew_note)
     objects = build_dir / "obj_dir"
     command = [
         "verilator", "--binary", "--timing", "-j", str(JOBS),
         "--top-module", TOP, "--Mdir", str(objects), "-o", TOP,
         "--timescale", "1ns/1ps", "-DFUNCTIONAL",
         "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "-Wno-MULTIDRIVEN",
-        str(BENCH), str(probes),
-    ] + [str(path) for path in design]
+    ] + (["-DHANDSHAKE_SKEW"] if netlist is None else []) + [str(BENCH), str(probes)] + [str(path) for path in design]
     build_seconds = run_step("build", command, arguments.timeout)
 
     # run
@@ -374,7 +390,7 @@ def main():
 
     lines = output.splitlines()
     summary = [line[len("SUMMARY "):] for line in lines if line.startswith("SUMMARY ")]
-    problems = check_figures(summary, arguments.release_limit, arguments.detection_limit)
+    problems = check_figures(summary, arguments.release_limit, arguments.detection_limit, netlist is None)
     if code != 0:
         problems.append(f"simulation exit code {code}")
     if "RESTART PASS" not in lines or "RESTART FAIL" in lines:
@@ -386,6 +402,8 @@ def main():
     (build_dir / "summary.txt").write_text("\n".join(report) + "\n")
     for problem in problems:
         print(f"run_restart: {problem}")
+    if skew_note is not None:
+        print(f"run_restart: {skew_note}")
     print(f"run_restart: build {build_seconds:.0f} s, run {run_seconds:.0f} s, {'pass' if passed else 'FAIL'}")
     sys.exit(0 if passed else 1)
 

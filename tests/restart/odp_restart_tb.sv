@@ -456,6 +456,15 @@ module odp_restart_tb;
     reg_wdata = '0;
   endtask
 
+  // the poller parks at its next access while the port is claimed
+  bit port_claimed;
+  bit poller_parked;
+
+  task automatic claim_port();
+    port_claimed = 1'b1;
+    wait (poller_parked);
+  endtask
+
   // poller: loss status and read-back of the PCLK registers, never a write to them
   bit      poller_on;
   bit      poller_stop;
@@ -482,6 +491,11 @@ module odp_restart_tb;
     realtime    start;
     wait (poller_on);
     while (!poller_stop) begin
+      if (port_claimed) begin
+        poller_parked = 1'b1;
+        wait (!port_claimed);
+        poller_parked = 1'b0;
+      end
       if (!pclk_restart_pending) begin
         register_access(1'b0, 8'h01, 16'd0, error, data, start);
         if (error) begin
@@ -538,6 +552,173 @@ module odp_restart_tb;
     poller_idle = 1'b1;
   end
 
+  // link reset during a PCLK access
+  int          clear_accesses;
+  int          clear_writes;
+  int          clear_skewed;
+  bit          clear_write;
+  logic [7:0]  clear_address;
+  logic [15:0] clear_old;
+  logic [15:0] clear_new;
+  bit          clear_done;
+
+`ifdef HANDSHAKE_SKEW
+  // The reset tree of the link reset reaches its flops at different times, which zero-delay simulation does
+  // not show. Each group keeps its flops at their values for its own delay after the fall of the reset that
+  // clears them, and then clears them. Delays are in RCLK periods, one setting per access in turn.
+  localparam int SKEW_GROUPS = 6;
+  localparam int SKEW_SETTINGS = 9;
+
+  real skew_table [SKEW_SETTINGS][SKEW_GROUPS] = '{
+    '{0.0, 0.0, 0.0, 0.0, 0.0, 0.0},
+    '{0.0, 0.9, 0.0, 0.0, 0.0, 0.0},
+    '{0.0, 0.0, 0.0, 0.0, 0.3, 0.9},
+    '{0.0, 0.0, 0.0, 0.9, 0.0, 0.0},
+    '{0.0, 0.0, 0.0, 0.0, 0.0, 0.9},
+    '{0.9, 0.0, 0.0, 0.0, 0.9, 0.0},
+    '{0.0, 0.3, 0.9, 0.3, 0.0, 0.6},
+    '{0.0, 0.6, 0.0, 0.9, 0.0, 0.9},
+    '{0.4, 0.9, 0.0, 0.6, 0.9, 0.3}
+  };
+  real skew_delay [SKEW_GROUPS];
+  bit  skew_on;
+
+`define LINK_CLEAR_SKEW(held, group, reset, flop, cleared) \
+  logic held; \
+  always @(flop) begin \
+    if (reset) held = flop; \
+  end \
+  always @(negedge reset) begin \
+    if (skew_on && skew_delay[group] > 0.0) begin \
+      if (held) force flop = 1'b1; \
+      else force flop = 1'b0; \
+      #(skew_delay[group] * RCLK_PERIOD); \
+      force flop = cleared; \
+      release flop; \
+    end \
+  end
+
+  // groups: RCLK reset synchronizer, rclk_up, then the PCLK flops that RCLK samples
+  `LINK_CLEAR_SKEW(held_meta, 0, dut.link_raw_rst_n, dut.u_link_rclk_reset_sync.meta, 1'b0)
+  `LINK_CLEAR_SKEW(held_sync, 1, dut.link_raw_rst_n, dut.u_link_rclk_reset_sync.sync, 1'b0)
+  `LINK_CLEAR_SKEW(held_rclk_up, 2, dut.link_rclk_rst_n, dut.u_register_handshake.rclk_up, 1'b0)
+  `LINK_CLEAR_SKEW(held_pclk_up, 3, dut.link_pclk_rst_n, dut.u_register_handshake.pclk_up, 1'b0)
+  `LINK_CLEAR_SKEW(held_answer, 4, dut.link_pclk_rst_n, dut.u_register_handshake.answer_toggle, 1'b0)
+  `LINK_CLEAR_SKEW(held_err, 5, dut.link_pclk_rst_n, dut.u_register_handshake.err, 1'b1)
+`endif
+
+  function automatic string access_kind();
+    return clear_write ? "write" : "read";
+  endfunction
+
+  // A table entry is written or read while PCLK stops, so that the access waits in the handshake until the
+  // loss clears the link. It must end with reg_err and one reg_ack of one cycle.
+  task automatic clear_access();
+    int   waited;
+    int   after;
+    int   acks;
+    bit   error;
+    logic [15:0] data;
+    repeat (3) @(negedge rclk);
+    reg_req = 1'b1;
+    reg_write = clear_write;
+    reg_addr = clear_address;
+    reg_wdata = clear_new;
+    waited = 0;
+    after = 0;
+    acks = 0;
+    while (waited < 400 && after < 6) begin
+      @(negedge rclk);
+      waited++;
+      if (acks > 0) begin
+        after++;
+      end
+      if (reg_ack) begin
+        if (acks == 0) begin
+          error = reg_err;
+          data = reg_rdata;
+          reg_req = 1'b0;
+          reg_write = 1'b0;
+          reg_addr = '0;
+          reg_wdata = '0;
+        end
+        acks++;
+      end
+    end
+    reg_req = 1'b0;
+    clear_done = acks > 0 && !error;
+    if (acks != 1) begin
+      report_error($sformatf("%s of 0x%02h at the link reset: reg_ack high in %0d cycles", access_kind(),
+                             clear_address, acks));
+    end
+    if (acks > 0 && !error) begin
+      report_error($sformatf("%s of 0x%02h at the link reset ended without reg_err, reg_rdata 0x%04h",
+                             access_kind(), clear_address, data));
+    end
+    if (acks > 0 && !error && !clear_write && data != clear_old) begin
+      report_error($sformatf("read of 0x%02h at the link reset returned 0x%04h, the entry holds 0x%04h", clear_address,
+                             data, clear_old));
+    end
+`ifdef HANDSHAKE_SKEW
+    skew_on = 1'b0;
+`endif
+    port_claimed = 1'b0;
+  endtask
+
+  // the port is claimed and the access parity set up before PCLK stops at a step of the RCLK period
+  task automatic clear_prepare();
+    int          access;
+    bit          error;
+    logic [15:0] data;
+    realtime     start;
+    claim_port();
+    access = clear_accesses;
+    clear_write = (access / 2) % 2 == 0;
+    clear_address = 8'h40 + 8'((access * 7) % 64);
+    for (int k = 0; k < poll_count; k++) begin
+      if (poll_address[k] == clear_address) begin
+        clear_old = poll_value[k];
+      end
+    end
+    clear_new = clear_old ^ 16'h005a;
+`ifdef HANDSHAKE_SKEW
+    // an answered access first when needed, so that both toggle parities meet the reset
+    if (dut.u_register_handshake.request_toggle != 1'(access % 2)) begin
+      register_access(1'b0, clear_address, 16'd0, error, data, start);
+      if (error || data != clear_old) begin
+        report_error($sformatf("read of 0x%02h before a PCLK stop returned 0x%04h, reg_err %0d", clear_address, data,
+                               error));
+      end
+    end
+    skew_delay = skew_table[access % SKEW_SETTINGS];
+    skew_on = 1'b1;
+    clear_skewed++;
+`endif
+    clear_accesses++;
+    clear_writes += clear_write;
+    @(negedge rclk);
+    #((access % 8) * 21.7 + 0.9);
+  endtask
+
+  // read back after the restart, the entry must hold the old value unless the write was reported done
+  task automatic clear_check();
+    bit          error;
+    logic [15:0] data;
+    realtime     start;
+    claim_port();
+    register_access(1'b0, clear_address, 16'd0, error, data, start);
+    port_claimed = 1'b0;
+    if (error) begin
+      report_error($sformatf("read-back of 0x%02h after the restart ended with reg_err", clear_address));
+    end else if (clear_write && clear_done && data != clear_new) begin
+      report_error($sformatf("write of 0x%04h to 0x%02h was reported done at the link reset, but the entry reads 0x%04h",
+                             clear_new, clear_address, data));
+    end else if (!(clear_write && clear_done) && data != clear_old) begin
+      report_error($sformatf("entry 0x%02h reads 0x%04h after a %s that failed at the link reset, expected 0x%04h",
+                             clear_address, data, access_kind(), clear_old));
+    end
+  endtask
+
   // clock stops
   function automatic int new_stop(input int domain, input int cycles, input bit long_stop);
     int index;
@@ -570,6 +751,11 @@ module odp_restart_tb;
     int index;
     int waited;
     int started;
+    bit clearing;
+    clearing = long_stop && !with_rclk;
+    if (clearing) begin
+      clear_prepare();
+    end
     index = new_stop(PCLK_DOMAIN, cycles, long_stop);
     stop_oclk[index] = with_oclk;
     stop_held_rclk[index] = with_rclk;
@@ -581,6 +767,11 @@ module odp_restart_tb;
       pclk_restart_pending = 1'b1;
     end
     pclk_hold = 1'b1;
+    if (clearing) begin
+      fork
+        clear_access();
+      join_none
+    end
     if (with_rclk) begin
       rclk_held_stop = index;
     end
@@ -610,6 +801,9 @@ module odp_restart_tb;
         pclk_restart_pending = 1'b0;
         pclk_down = 1'b0;
       end
+    end
+    if (clearing) begin
+      clear_check();
     end
 
     // OCLK returns early in a frame, so that frame is the first one sent
@@ -1793,6 +1987,13 @@ module odp_restart_tb;
              restart_reported[1], short_stops, short_reported, irq_reads, irq_high);
     $display("SUMMARY configuration writes %0d, the last acknowledged at %0.0f ns, first stop at %0.0f ns",
              configuration_writes, last_configuration_write, stop_count > 0 ? stop_time[0] : 0.0);
+`ifdef HANDSHAKE_SKEW
+    $display("SUMMARY link reset in an access: %0d accesses (%0d writes), reset-tree skew modelled in %0d",
+             clear_accesses, clear_writes, clear_skewed);
+`else
+    $display("SUMMARY link reset in an access: %0d accesses (%0d writes), reset-tree skew not modelled",
+             clear_accesses, clear_writes);
+`endif
     $display("SUMMARY traffic time %0.0f ns (%0d PCLK periods, budget %0d)", end_time, int'(end_time / PCLK_PERIOD),
              CYCLE_BUDGET);
     $display("SUMMARY errors %0d", error_count);
