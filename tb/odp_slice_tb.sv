@@ -2524,6 +2524,53 @@ module odp_slice_tb;
     finish_run();
   endtask
 
+  // pclk_rst_n just after a table write enters the handshake, with RCLK stopped until the PCLK datapath is
+  // released, so that the PCLK end runs again before the RCLK end withdraws the request. The write must end
+  // with reg_err and one reg_ack, and must not land after the reset.
+  task automatic withdrawn_write(input bit answered_first);
+    logic [7:0] a;
+    logic [15:0] value;
+    logic [15:0] q;
+    bit e;
+    int acks;
+    real t0;
+    a = A_BACK_TABLE + 8'd12;
+    value = (shadow[a] ^ 16'h0033) & reg_mask(a);
+    if (answered_first) reg_read_ok(A_GAIN_BACK, q);
+    reg_get_lock();
+    @(negedge rclk);
+    reg_begin(1'b1, a, value);
+    @(posedge rclk);
+    #(1.5);
+    t0 = $realtime;
+    assert_resets(4'b0001);
+    stop_clock(R, 1'b0);
+    #(160.0);
+    release_resets(4'b0001);
+    wait_until(unsure_to[P] + 10.0);
+    start_clock(R, 1'b0);
+    acks = 0;
+    for (int m = 0; m < 40 && (acks == 0 || m < 12); m++) begin
+      @(negedge rclk);
+      if (reg_ack) begin
+        if (acks == 0) begin
+          e = reg_err;
+          reg_req = 1'b0;
+        end
+        acks++;
+      end
+    end
+    reg_end();
+    if (acks != 1) begin
+      fail($sformatf("write of 0x%02h with pclk_rst_n and RCLK stopped saw reg_ack high in %0d cycles", a, acks));
+    end else if (!e) begin
+      fail($sformatf("write of 0x%02h met pclk_rst_n in the handshake and ended without reg_err", a));
+    end
+    reg_expect(a, shadow[a], 16'hffff, $sformatf("entry 0x%02h after a write withdrawn by pclk_rst_n", a));
+    $display("write withdrawn by pclk_rst_n at %0.1f ns, %s answered access before it", t0,
+             pick(answered_first, "one", "no"));
+  endtask
+
   // resets asserted in every cycle of a PCLK register access
   task automatic run_reset_handshake();
     string outcome;
@@ -2635,6 +2682,10 @@ module odp_slice_tb;
     send_frame(0);
     send_frame(1);
     drain(2000.0);
+
+    // both toggle parities meet the withdrawal
+    withdrawn_write(1'b0);
+    withdrawn_write(1'b1);
     finish_run();
   endtask
 
