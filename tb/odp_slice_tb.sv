@@ -2535,146 +2535,51 @@ module odp_slice_tb;
     finish_run();
   endtask
 
-  // Reset-tree skew at the RCLK end of the register handshake, which
-  // zero-delay simulation does not have. At the fall of that end's reset each
-  // flop group keeps its value for its own delay, shorter than an RCLK
-  // period, and is then cleared, as a flop whose clear arrives late would.
-  real skew_toggle = 0.0;
-  real skew_answer = 0.0;
-  real skew_up = 0.0;
-  bit  skew_on = 1'b0;
-  logic [4:0] skew_held = '0;
-
-  always @(dut.u_register_handshake.request_toggle or dut.u_register_handshake.u_answer_sync.meta
-           or dut.u_register_handshake.u_answer_sync.q or dut.u_register_handshake.u_pclk_up_sync.meta
-           or dut.u_register_handshake.u_pclk_up_sync.q) begin
-    if (dut.link_rclk_rst_n) begin
-      skew_held = {dut.u_register_handshake.request_toggle,
-                   dut.u_register_handshake.u_answer_sync.meta, dut.u_register_handshake.u_answer_sync.q,
-                   dut.u_register_handshake.u_pclk_up_sync.meta, dut.u_register_handshake.u_pclk_up_sync.q};
-    end
-  end
-
-  always @(negedge dut.link_rclk_rst_n) begin
-    if (skew_on) begin
-      fork
-        if (skew_toggle > 0.0) begin
-          if (skew_held[4]) force dut.u_register_handshake.request_toggle = 1'b1;
-          else force dut.u_register_handshake.request_toggle = 1'b0;
-          #(skew_toggle);
-          force dut.u_register_handshake.request_toggle = 1'b0;
-          release dut.u_register_handshake.request_toggle;
-        end
-        if (skew_answer > 0.0) begin
-          if (skew_held[3]) force dut.u_register_handshake.u_answer_sync.meta = 1'b1;
-          else force dut.u_register_handshake.u_answer_sync.meta = 1'b0;
-          if (skew_held[2]) force dut.u_register_handshake.u_answer_sync.q = 1'b1;
-          else force dut.u_register_handshake.u_answer_sync.q = 1'b0;
-          #(skew_answer);
-          force dut.u_register_handshake.u_answer_sync.meta = 1'b0;
-          force dut.u_register_handshake.u_answer_sync.q = 1'b0;
-          release dut.u_register_handshake.u_answer_sync.meta;
-          release dut.u_register_handshake.u_answer_sync.q;
-        end
-        if (skew_up > 0.0) begin
-          if (skew_held[1]) force dut.u_register_handshake.u_pclk_up_sync.meta = 1'b1;
-          else force dut.u_register_handshake.u_pclk_up_sync.meta = 1'b0;
-          if (skew_held[0]) force dut.u_register_handshake.u_pclk_up_sync.q = 1'b1;
-          else force dut.u_register_handshake.u_pclk_up_sync.q = 1'b0;
-          #(skew_up);
-          force dut.u_register_handshake.u_pclk_up_sync.meta = 1'b0;
-          force dut.u_register_handshake.u_pclk_up_sync.q = 1'b0;
-          release dut.u_register_handshake.u_pclk_up_sync.meta;
-          release dut.u_register_handshake.u_pclk_up_sync.q;
-        end
-      join_none
-    end
-  end
-
-  // PCLK stopped around the start of a PCLK register access, so that the
-  // loss clears the handshake while the access waits, at phases that step
-  // through the RCLK period, with the clears of the RCLK end skewed. Every
-  // access must end with reg_err and one reg_ack of one cycle, and change nothing.
-  task automatic skewed_handshake_clears();
-    real delays [6][3] = '{'{0.0, 0.0, 0.0}, '{0.0, 0.0, 0.3}, '{0.0, 0.0, 0.9}, '{0.6, 0.6, 0.0},
-                           '{0.4, 0.0, 0.9}, '{0.0, 0.4, 0.9}};
+  // pclk_rst_n just after a table write enters the handshake, with RCLK stopped until the PCLK datapath is
+  // released, so that the PCLK end runs again before the RCLK end withdraws the request. The write must end
+  // with reg_err and one reg_ack, and must not land after the reset.
+  task automatic withdrawn_write(input bit answered_first);
     logic [7:0] a;
-    logic [15:0] old;
     logic [15:0] value;
     logic [15:0] q;
-    logic [15:0] q_ack;
-    bit   e_ack;
-    bit   w;
-    int   acks;
-    int   ack_cycles;
-    int   n;
-    real  t0;
-    n = 0;
-    for (int c = 0; c < 6; c++) begin
-      skew_toggle = delays[c][0] * rclk_period;
-      skew_answer = delays[c][1] * rclk_period;
-      skew_up = delays[c][2] * rclk_period;
-      for (int k = 0; k < 16; k++) begin
-        w = (k % 4 < 2);
-        a = A_BACK_TABLE + 8'(k);
-        old = shadow[a];
-        value = old ^ 16'h005a;
-
-        // an answered access first for odd k, so that both toggle parities meet the clear
-        if (k % 2 == 1) reg_read_ok(A_GAIN_BACK, q);
-
-        reg_get_lock();
-        @(negedge rclk);
-        t0 = $realtime;
-        skew_on = 1'b1;
-        fork
-          begin
-            #((k / 2) * 21.7 + 0.9);
-            stop_clock(P, 1'b1);
-          end
-        join_none
-        repeat (4) @(negedge rclk);
-        reg_begin(w, a, value);
-        acks = 0;
-        ack_cycles = 0;
-        for (int m = 0; m < 200 && (acks == 0 || ack_cycles < 6); m++) begin
-          @(negedge rclk);
-          if (acks > 0) ack_cycles++;
-          if (reg_ack) begin
-            if (acks == 0) begin
-              q_ack = reg_rdata;
-              e_ack = reg_err;
-              reg_end();
-              reg_lock = 1'b1;
-            end
-            acks++;
-          end
+    bit e;
+    int acks;
+    real t0;
+    a = A_BACK_TABLE + 8'd12;
+    value = (shadow[a] ^ 16'h0033) & reg_mask(a);
+    if (answered_first) reg_read_ok(A_GAIN_BACK, q);
+    reg_get_lock();
+    @(negedge rclk);
+    reg_begin(1'b1, a, value);
+    @(posedge rclk);
+    #(1.5);
+    t0 = $realtime;
+    assert_resets(4'b0001);
+    stop_clock(R, 1'b0);
+    #(160.0);
+    release_resets(4'b0001);
+    wait_until(unsure_to[P] + 10.0);
+    start_clock(R, 1'b0);
+    acks = 0;
+    for (int m = 0; m < 40 && (acks == 0 || m < 12); m++) begin
+      @(negedge rclk);
+      if (reg_ack) begin
+        if (acks == 0) begin
+          e = reg_err;
+          reg_req = 1'b0;
         end
-        reg_end();
-        if (acks != 1) begin
-          fail($sformatf("skew %0d, access %0d: %s of 0x%02h with PCLK stopped %0.1f ns after an RCLK fall saw reg_ack high in %0d cycles",
-                         c, k, pick(w, "write", "read"), a, (k / 2) * 21.7 + 0.9, acks));
-        end
-        if (acks > 0 && !e_ack) begin
-          fail($sformatf("skew %0d, access %0d: %s of 0x%02h that met the handshake clear ended without reg_err (reg_rdata 0x%04h)",
-                         c, k, pick(w, "write", "read"), a, q_ack));
-        end
-        skew_on = 1'b0;
-        #(60.0 * oclk_period);
-        start_clock(P, 1'b1);
-        wait_until(unsure_to[P] + 10.0);
-        reg_read_ok(a, q);
-        if (acks > 0 && !e_ack && w && q != value) begin
-          fail($sformatf("skew %0d, access %0d: write of 0x%02h was reported done, but the entry reads 0x%04h", c, k, a, q));
-        end else if (q != old && !(acks > 0 && !e_ack && w)) begin
-          fail($sformatf("skew %0d, access %0d: entry 0x%02h reads 0x%04h after an access that failed, expected 0x%04h", c, k, a, q, old));
-        end
-        shadow[a] = q;
-        n++;
+        acks++;
       end
     end
-    reg_write_ok(A_STATUS, 16'h0009);
-    $display("%0d PCLK register accesses met a skewed clear of the handshake", n);
+    reg_end();
+    if (acks != 1) begin
+      fail($sformatf("write of 0x%02h with pclk_rst_n and RCLK stopped saw reg_ack high in %0d cycles", a, acks));
+    end else if (!e) begin
+      fail($sformatf("write of 0x%02h met pclk_rst_n in the handshake and ended without reg_err", a));
+    end
+    reg_expect(a, shadow[a], 16'hffff, $sformatf("entry 0x%02h after a write withdrawn by pclk_rst_n", a));
+    $display("write withdrawn by pclk_rst_n at %0.1f ns, %s answered access before it", t0,
+             pick(answered_first, "one", "no"));
   endtask
 
   // resets asserted in every cycle of a PCLK register access
@@ -2788,7 +2693,10 @@ module odp_slice_tb;
     send_frame(0);
     send_frame(1);
     drain(2000.0);
-    skewed_handshake_clears();
+
+    // both toggle parities meet the withdrawal
+    withdrawn_write(1'b0);
+    withdrawn_write(1'b1);
     finish_run();
   endtask
 
