@@ -663,11 +663,12 @@ edges after its release, followed by the two-flop synchronizer
 the register port ends a waiting access with ``reg_err``, and in the same edge
 ``request_toggle`` returns to 0, the value to which ``answer_toggle`` is reset.
 A cleared ``answer_toggle`` can reach the RCLK end as an answer before
-``link_released`` falls. ``err`` is set in the same instant, and ``answer_err``
-samples it in every cycle, so that answer also ends with ``reg_err``. The
-register port reads ``answer_err`` only in the cycle after ``answer_seen`` has
-changed, which leaves one RCLK cycle for a sample taken as ``err`` changed to
-settle.
+``link_released`` falls. ``err`` is set in the same instant, so that answer
+also ends with ``reg_err``. ``answer_err`` samples ``err`` in every cycle of a
+busy access, the last time in the edge at which ``answer_seen`` changes. By
+then ``err`` has been steady for at least one RCLK cycle, since it changes with
+``answer_toggle``, and the register port reads ``answer_err`` only in the cycle
+after.
 
 ``rclk_up``, which tells the PCLK end that the RCLK end is running, is cleared
 by the link reset at once and rises one RCLK edge after ``link_released``. The

@@ -83,12 +83,12 @@ module odp_register_handshake (
     end
   end
 
-  // The link reset sets err at any time, so it is sampled here every cycle and read only when the
-  // toggle has passed its synchronizer, a cycle or more later.
+  // The link reset sets err at any time, so it is sampled in every cycle of an access, the last time
+  // in the edge at which the answer toggle leaves its synchronizer, a cycle or more after err settled.
   always_ff @(posedge rclk or negedge rclk_rst_n) begin
     if (!rclk_rst_n) begin
       answer_err <= 1'b0;
-    end else begin
+    end else if (busy) begin
       answer_err <= err;
     end
   end
