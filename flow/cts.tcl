@@ -113,7 +113,9 @@ foreach {name lower upper} {
 # Every sink in a channel box goes to the channel's tap, including register sinks placed there outside the
 # fence (filter assembly flops). The clock gates, the registers in the west corridor and the other
 # registers west of the junction, north and south of the trunk, have taps of their own: in a single
-# register tree the gates were 0.4 ns early and the others up to 0.4 ns late.
+# register tree the gates were 0.4 ns early and the others up to 0.4 ns late. The registers east of the
+# junction are split at the trunk as well: in one subtree of 5,129 sinks their arrivals spread over 0.65 ns
+# at slow, against 0.6 ns of skew allowed for the whole clock.
 proc sink_group {iterm} {
   global channels column east_x port_y
   if {[string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
@@ -132,7 +134,7 @@ proc sink_group {iterm} {
   if {$x < $east_x} {
     return [expr {$y > $port_y ? "north" : "south"}]
   }
-  return registers
+  return [expr {$y > $port_y ? "registers_north" : "registers"}]
 }
 
 set groups {}

@@ -87,3 +87,6 @@ r15d,c0cf866 moved to 682c9fd before the change's stage (clean checkout; not a r
 rev2-scan-1,working tree on 682c9fd (r15d's changed database),scan shift and floorplan check with the fixes,,,,,,,run_scan_shift with the base's chain table: SCAN PASS; check_floorplan --routed with output-net names: 0 of 135 wrapper flops missing and every target met on the changed database and on the base
 rev2-record-1,682c9fd (r15d's checkout and changed database; not a release run),signoff run build/eco/odp_slice_rev2.toml --record,0.514,0,0.053,,0,,SIGNOFF PASS odp_slice_rev2: 30 passed; not applicable: rebuilt levels faults record; 15 figures written to runs/signoff.csv as rows odp_slice_rev2 (committed); --release not run
 rev2-views-1,682c9fd (r15d's checkout and changed database),make eco-views,,,,,,,hand-off views of the changed database into build/views_rev2: layout read-back PASS 0 differences; timing read-back PASS 0 failures against build/signoff/rev2
+r3-dev1,58f7900 (clean clone),make signoff (stopped in the clock tree),,,,,,,release 1.4's RTL with the restart status change; placed utilization 54.2 % on every placed cell; the tree step stopped with 'no clock mux on rclk': clock net repair had buffered the 2 mm RCLK port net after the tree builder moved the mux to its sinks; eba5b37 follows the buffer
+r3-dev2,4bdd06e (clean clone),make signoff,0.200,0,0.070,0,0,,mended RTL: placed utilization 59.6 % (987455 um2 of cells); global route overflow 0; router violations 0; flow slack slow setup +0.200 and fast hold +0.070; sign-off: crossings failed (answer_err sampled err with no enable) and clocks failed (u_oclk_reset.u_reset_sync CLK slew 235.75 ps at typical against 150: the synchronizer sat at the west edge 1.6 mm from its leaves); slack 42 of 42; electrical 19 of 19; lvs; antenna; equiv; rtl pass; bench and gatesim not built (the bench still reached inside the design)
+r3a,d8e245b (clean clone),make signoff (stopped at global route),,,,,,,stopped when r3-dev2's sign-off found the crossings and clocks misses
