@@ -244,3 +244,110 @@ The draw of mutants depends on the RTL, so mutant 9 of this run is a different c
 mutant 9 above (here the writeback's address select, caught). No mutant was drawn in the new
 enable logic, whose function the ``workload``, ``geometry`` and reset runs exercise with every
 assembly word.
+
+Line queue
+----------
+
+``signoff run signoff/odp_slice.toml --only lock,design,bench,coverage,mutants``
+on the RTL and bench of commit d8e245b, in which the filter holds a line start
+that meets a busy line generator, and the pixels behind it, in the 16-pixel
+line queue, passed all five checks. It caught 28 of 30 mutants (93.3 %) and 17
+of 20 in the control logic (85 %), with lines and branches covered at 99.71 %
+and 99.11 %. Five mutants survived, three of them in the queue. The bench then
+queued lines only in the ``workload`` run's cut lines, with no frame start in
+the queue and no gap or full queue inside a queued line.
+
+The ``workload`` run now ends with three uniform frames in which the second
+frame's start waits in the queue behind the first frame's flush line (Sign-off
+bench). Line 0 of that frame fills the queue and line 1 is cut by a one-cycle
+gap with two pixels queued, and the pixels that the slice must ignore have
+another colour. Each mutant was applied by hand to a scratch copy of the RTL,
+and the new bench was run on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - result
+   * - 30
+     - bit 1 of the queue's read pointer inverted where the head's frame start
+       is read
+     - caught by ``workload``, 43 checks
+   * - 93
+     - condition of the cut mark inverted, so the newest entry is marked one
+       cycle after the gap or the full queue
+     - caught by ``workload``, 51 checks
+   * - 101
+     - ``taking`` stuck at 1 where a line starts
+     - survives in all twelve runs
+   * - 16
+     - stage flop of region ``LINE_RAMS`` in ``u_pclk_reset`` never reset
+     - survives in all twelve runs
+   * - 91
+     - PCLK monitor's timeout counter never reset
+     - survives in all twelve runs
+
+With mutant 30 the queued frame start is read from an entry that holds none,
+so the frame is taken as lines beyond ``FRAME_ROWS`` and ignored. With mutant
+93 the mark comes after the generator has read the entry, so line 1 takes the
+pixels that resume after the gap::
+
+  BENCH FAIL at 324111.30 ns: slice took only 9 of 24 state words of slot 9 (vector frame 4) before the next frame start
+  BENCH FAIL at 324673.62 ns: slot 9 (vector frame 4) never appeared at drv_
+
+  BENCH FAIL at 323365.02 ns: drive mismatch in slot 9 (vector frame 4) row 0 column 19: got b73ff90076, expected fetched 867ff98097 (other variant 543ff864ca)
+  slot 9 (vector frame 4, fetched): 39 of 96 drive words and 12 of 24 writeback words wrong
+
+Three survive. Mutant 91 is the same change as mutant 92 of the earlier
+draws. They are listed here as weaknesses of the tests, not as proofs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no port shows it
+   * - 101, ``taking`` stuck at 1 where a line starts
+     - ``accepting`` is cleared by the same reset as ``taking`` and is set
+       only when a line or a frame starts. After a reset the first start can
+       therefore only be a frame start, which sets ``taking``, so
+       ``accepting`` is low wherever ``taking`` is low and the mutated term
+       never changes. The mutant is equivalent to the design, which
+       sign-off's proof did not show within its conflict limit
+   * - 16, stage flop of region ``LINE_RAMS`` in ``u_pclk_reset`` never reset
+     - the region is channel 0 of the line buffer, its SRAM input registers
+       and read captures. The flop still follows the release flop one PCLK
+       edge later and leaves reset with the other regions, so a port reset
+       lets the channel make at most one more SRAM access of the abandoned
+       frame. During a PCLK loss nothing in the region is clocked, and the
+       first edge after the return clears it, 262 cycles before the release.
+       A line is read from the buffer only in the frame that wrote it
+   * - 91, PCLK monitor's timeout counter never reset
+     - while the OCLK domain is in reset the monitor's copy of the port reset
+       is low, which clears the counter on every OCLK edge of the 258-cycle
+       release, so the counter is 0 whenever the monitor leaves reset
+
+Each part of the new check was also run once on a bad input, in a scratch
+copy of the bench on the unchanged RTL, and failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - line 0 cut after its 16th pixel by the full queue
+     - the other colour from pixel 15 on
+     - drive mismatch in row 0 from column 14
+   * - line 1 cut by the gap with two pixels queued
+     - the other colour from pixel 19 on
+     - drive mismatch in row 0 from column 18
+   * - second frame start 446 cycles after the last line start
+     - frame start one cycle later
+     - ``bench: the frame start of slot 9 came 447.0 cycles after the last
+       line start before it, not 446``
+
+The ``LINE_ERR`` check after the three frames was not seen to fail on its own,
+and a line start that meets a full queue, which must be ignored with its line,
+is not tested. The new frames add 16 us to the ``workload`` run, 329 us
+against 313 us simulated.

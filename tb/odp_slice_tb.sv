@@ -805,6 +805,8 @@ module odp_slice_tb;
   int  cut_line = -1;
   int  cut_pixels = 0;
   int  cut_gap = 0;
+  int  pause_line = -1;
+  int  pause_pixels = 0;
   bit  hold_line1 = 1'b0;
   bit  hold_frame_start = 1'b0;
   int  table_writes_landed = 0;
@@ -886,6 +888,7 @@ module odp_slice_tb;
       end
       for (int x = 0; x < width; x++) begin
         if (r == cut_line && x == cut_pixels) break;
+        if (r == pause_line && x == pause_pixels) idle_pixels(1);
         @(negedge pclk);
         pix_valid = 1'b1;
         pix_rgb = pix_mem[base + r * width + x];
@@ -914,6 +917,9 @@ module odp_slice_tb;
       if (r == cut_line) begin
         blank = cut_gap;
         cut_line = -1;
+      end
+      if (r == pause_line) begin
+        pause_line = -1;
       end
       if (r < height - 1) begin
         idle_pixels(blank);
@@ -1769,6 +1775,7 @@ module odp_slice_tb;
       fail($sformatf("latency exceeds the input line period by %0d PCLK cycles, more than 48", figure_latency));
     end
     cut_lines();
+    queued_lines();
     finish_run();
   endtask
 
@@ -2262,6 +2269,53 @@ module odp_slice_tb;
     cut_line_frame(2, 1, 3);
     drain(3000.0);
     expect_pstatus_clean("PSTATUS after the cut lines");
+  endtask
+
+  // Three uniform frames of 3 lines of 32 pixels, in which the pixels that the slice must ignore
+  // take another colour. The frame start of the second frame comes 18 cycles before the flush line
+  // of the first ends, so its line 0 fills the line queue and is cut after 16 pixels. Line 1 then
+  // waits 2 cycles in the queue, and a one-cycle gap cuts it after 20 pixels with 2 of them queued.
+  // The first frame has long blanking, because the last row of the full-width frame before it is
+  // written back during one of its line periods.
+  task automatic queued_lines();
+    localparam logic [29:0] IGNORED_RGB = {10'd1023, 10'd0, 10'd1023};
+    localparam int FIRST_BLANK = 400;
+    localparam int WAIT = LINE_QUEUE + 2;
+    int first;
+    int base;
+    int width;
+    int expected;
+    real spacing;
+    use_uniform_config(8, 3);
+    width = 4 * 8;
+    hblank_spread = 0;
+    first = nframes;
+    void'(append_uniform_frame(8, 3, 300, 520, 760, 1'b0));
+    void'(append_uniform_frame(8, 3, 610, 240, 90, 1'b0));
+    void'(append_uniform_frame(8, 3, 450, 450, 450, 1'b0));
+    base = frame_pixel_base[first + 1];
+    for (int x = LINE_QUEUE; x < width; x++) pix_mem[base + x] = IGNORED_RGB;
+    for (int x = 20; x < width; x++) pix_mem[base + width + x] = IGNORED_RGB;
+
+    for (int k = 0; k < 3; k++) begin
+      hblank = (k == 0) ? FIRST_BLANK : 16;
+      vgap_extra = (k == 0) ? -(FIRST_BLANK + WAIT) : 8;
+      pause_line = (k == 1) ? 1 : -1;
+      pause_pixels = 20;
+      send_frame(first + k);
+    end
+
+    // the flush line ends a line period and a line after the last line start
+    expected = 2 * width + FIRST_BLANK - WAIT;
+    spacing = (slot_start[n_slots - 2] - slot_last_line[n_slots - 3]) / pclk_period;
+    if (spacing < expected - 0.5 || spacing > expected + 0.5) begin
+      fatal($sformatf("bench: the frame start of slot %0d came %0.1f cycles after the last line start before it, not %0d",
+                      n_slots - 2, spacing, expected));
+    end
+    drain(3000.0);
+    reg_expect(A_PSTATUS, 16'h0008, 16'h000f, "PSTATUS after lines cut by a full line queue and by a gap in the queue");
+    reg_write_ok(A_PSTATUS, 16'h0008);
+    expect_pstatus_clean("PSTATUS after the queued lines");
   endtask
 
   // with 16-pixel lines, no blanking and the shortest vertical gap, line 1
