@@ -90,3 +90,4 @@ rev2-views-1,682c9fd (r15d's checkout and changed database),make eco-views,,,,,,
 r3-dev1,58f7900 (clean clone),make signoff (stopped in the clock tree),,,,,,,release 1.4's RTL with the restart status change; placed utilization 54.2 % on every placed cell; the tree step stopped with 'no clock mux on rclk': clock net repair had buffered the 2 mm RCLK port net after the tree builder moved the mux to its sinks; eba5b37 follows the buffer
 r3-dev2,4bdd06e (clean clone),make signoff,0.200,0,0.070,0,0,,mended RTL: placed utilization 59.6 % (987455 um2 of cells); global route overflow 0; router violations 0; flow slack slow setup +0.200 and fast hold +0.070; sign-off: crossings failed (answer_err sampled err with no enable) and clocks failed (u_oclk_reset.u_reset_sync CLK slew 235.75 ps at typical against 150: the synchronizer sat at the west edge 1.6 mm from its leaves); slack 42 of 42; electrical 19 of 19; lvs; antenna; equiv; rtl pass; bench and gatesim not built (the bench still reached inside the design)
 r3a,d8e245b (clean clone),make signoff (stopped at global route),,,,,,,stopped when r3-dev2's sign-off found the crossings and clocks misses
+r3b,ae8240c (clean clone),make signoff (stopped after the ECO stage),-0.288,,0.073,0,0,,placed utilization 59.5 % (984234 um2), placed database equal to r3c's (918163d1916673cd); the OCLK and RCLK reset synchronizers moved beside their release flops; PCLK skew estimate after the tree 0.631 ns at slow (registers subtree 2.167 to 2.818 ns); route_hold: slow setup -0.031 before repair and -0.288 after the release tree buffers were sized for the global routes; router violations 0; ECO round needed (func slow setup and slew) and stopped in its shift session (12_fill_slow.spef: 579 changed nets named and 578 dropped), so it was rejected; stopped for r3c

@@ -24,12 +24,14 @@ RELEASE_LIMIT = 300
 DETECTION_LIMIT = 64
 
 # bench port of each probe and the signal it reads, by its name in odp_slice
+# Each probe names its RTL net and, for a netlist in which repair has merged that net into another,
+# a pin of a flop that the net reaches with the same value while scan_mode is 0.
 PROBES = [
-    ("pclk_raw_rst_n", "pclk_raw_rst_n"),
-    ("mclk_raw_rst_n", "mclk_raw_rst_n"),
-    ("pclk_stage_rst_n", "pclk_stage_rst_n[0]"),
-    ("mclk_port_rst_n", "mclk_port_rst_n"),
-    ("rclk_stage_rst_n", "rclk_stage_rst_n"),
+    ("pclk_raw_rst_n", "pclk_raw_rst_n", "u_pclk_reset.u_reset_sync.meta", "RESET_B"),
+    ("mclk_raw_rst_n", "mclk_raw_rst_n", "u_mclk_reset.u_reset_sync.meta", "RESET_B"),
+    ("pclk_stage_rst_n", "pclk_stage_rst_n[0]", "u_pclk_reset.stage_q[0]", "Q"),
+    ("mclk_port_rst_n", "mclk_port_rst_n", "u_read_port.ready", "RESET_B"),
+    ("rclk_stage_rst_n", "rclk_stage_rst_n", "u_rclk_reset.stage_q", "Q"),
 ]
 
 build_dir = REPOSITORY / "build" / "restart"
@@ -150,15 +152,29 @@ def netlist_reference(text, name):
     return reference
 
 
+# the net on a pin of an instance of the flattened netlist
+def pin_reference(text, instance, pin):
+    found = re.search(r"^\s*\w+\s+" + re.escape("\\" + instance + " ") + r"\s*\((.*?)\);", text,
+                      re.MULTILINE | re.DOTALL)
+    if found is None:
+        found = re.search(r"^\s*\w+\s+" + re.escape(instance) + r"\s*\((.*?)\);", text, re.MULTILINE | re.DOTALL)
+    if found is None:
+        return None
+    net = re.search(r"\." + pin + r"\(\s*(\\\S+ |[A-Za-z_][\w\[\]]*)\s*\)", found.group(1))
+    return net.group(1) if net else None
+
+
 def write_probes(path, text):
     references = []
-    for port, name in PROBES:
+    for port, name, instance, pin in PROBES:
         if text is None:
             references.append((port, name))
             continue
         reference = netlist_reference(text, name)
         if reference is None:
-            fail(f"net {name} is not in the netlist or reaches no pin")
+            reference = pin_reference(text, instance, pin)
+        if reference is None:
+            fail(f"net {name} is not in the netlist or reaches no pin, and {instance} has no {pin} pin there")
         references.append((port, reference))
     lines = ["module odp_restart_probes ("]
     lines += [f"  output logic {port}{',' if index < len(references) - 1 else ''}"
