@@ -9,15 +9,12 @@ slice. The video receiver must therefore send each copy its own 960 columns.
 The 3 x 3 window replicates the edge column, and a visible seam at a quarter
 boundary is possible where the back target changes sharply across it.
 
-Release 1.4 is signed off (section Status). Revision 2, release 1.4 changed on
-metal alone, is described in section Revision 2 (release 1.5); it is not yet
-signed off as a release. Its database is that of the
-release 1.4 run r14c, ``make signoff`` in a clean checkout of commit 03f5644
-(README, section Release 1.4), which rebuilt the database of the run r14b file
-for file. Every figure below is from those runs unless another run is named. The first release 1.4 run, r14a, built the same placement,
-clock trees and routes, and its database differs from r14b's only in the
-placement status of one fixed spare cell, so the figures that come from r14a's
-own scripts are those of the release database too.
+This layout is revision 3 of the slice (``ID`` 0x0D53), laid out from
+synthesis to GDS by ``make signoff``. Its RTL is that of release 1.4 with the
+restart status in ``STATUS`` bits 3 and 4 and their enables in ``IRQ_ENABLE``
+bits 5:4, and with nine defects mended (record Revision 3 runs). Release 1.4
+and revision 2, its change on metal alone, are described in the README. Every
+figure below is from the revision 3 run r3a unless another run is named.
 
 Outline and placement
 ---------------------
@@ -52,7 +49,7 @@ Coordinates are in um from the origin at the southwest corner.
      - 0
      - 1,468.8
 
-The bounding box is 3,451,797.5 um2 (``die_area_um2`` of the release 1.4 run)
+The bounding box is 3,451,797.5 um2 (``die_area_um2`` of the revision 3 run)
 and the notched outline covers 2,991,557.8 um2. Standard-cell rows end 10.08 um
 inside the west edge, the east edge and the inner edge of the notch, 11.34 um
 above the south edge, 9.72 um above the top edge of the notch and 13.5 um below
@@ -68,9 +65,8 @@ therefore places no cell and routes no wire inside the outline.
 Around each copy the chip must leave routing room for the port groups on the
 west, north and south edges and in the notch, and room on the west and east
 edges to join the supply straps. The east edge above the notch carries no
-signal pin. The slice's DRC was run on the block alone (the release 1.4 run),
-and the spacing between copies and to other blocks is set by the chip's own
-DRC.
+signal pin. The slice's DRC was run on the block alone, and the spacing
+between copies and to other blocks is set by the chip's own DRC.
 
 Signal pins lie on the slice's tracks, at multiples of 0.48 um in x on Metal2 and
 of 0.42 um in y on Metal3, counted from the origin. An origin placed on a
@@ -87,8 +83,7 @@ span to the other, and each pin is then snapped to the nearest track, which
 moves it by up to half a pitch. The tables give the step before snapping, so
 neighbouring pins lie the step apart to within one pitch (0.42 um on Metal3,
 0.48 um on Metal2). The positions are pin centres, drawn by
-``flow/floorplan.tcl`` of commit c873402 and read from the final DEF of the
-release 1.4 run.
+``flow/floorplan.tcl`` and read from the final DEF of the revision 3 run.
 
 West edge (x = 0), Metal3, from south to north:
 
@@ -193,8 +188,8 @@ Supply pins
 The slice has one supply pair, ``VDD`` and ``VSS``. The SRAM array supply is
 joined to ``VDD`` inside the slice. Both nets are pinned on horizontal TopMetal2
 straps, 2.2 um wide, and each strap is a pin over its whole length. The figures
-below are set by ``flow/pdn.tcl`` and read from the final DEF of the release
-1.3 run.
+below are set by ``flow/pdn.tcl`` and read from the final DEF of the revision
+3 run.
 
 .. list-table::
    :header-rows: 1
@@ -224,29 +219,29 @@ only.
 
 The slice's static drop limit is 2 %, measured from its TopMetal2 pins. The
 chip's grid from the pads to those pins is budgeted separately, and its drop
-adds to the slice's. Sign-off's power check of the release 1.4 run gave 86.9 mW
-for one copy on the ``workload`` bench run in ``func`` at the typical corner,
-which puts 348 mW on the chip's grid for four copies. Its static drop check gave
-0.361 % (4.33 mV) on ``VSS`` and 0.192 % (2.31 mV) on ``VDD``.
+adds to the slice's. Sign-off's power check gives the power of one copy on the
+``workload`` bench run in ``func`` at the typical corner, and its static drop
+check the drop on ``VDD`` and ``VSS`` from that power. Neither figure has been
+measured on this layout (section Status).
 
 Clocks
 ------
 
 The clock pins are on the west edge. Periods and uncertainties are given in the
 slice specification (section Clocks and modes). Inside the slice each clock has
-its own tree, balanced to at most 0.6 ns of skew and 2.7 ns of insertion delay,
-and the SRAM clock pins hang on the register tree. The chip balances its own
-trees to each copy's clock pins with the figures below, which are the same for
-every copy.
+its own tree, built to the specification's limits of 0.6 ns of skew and 2.7 ns
+of insertion delay, and the SRAM clock pins hang on the register tree. The
+chip balances its own trees to each copy's clock pins with the figures below,
+which are the same for every copy.
 
 The insertion delay is the late arrival of the rising edge at the latest
 register or SRAM clock pin, from the clock pin of the slice. The skew is that
 arrival minus the earliest one. The stages are the clock mux, buffers,
 inverters and gates from the clock pin to a sink, and the fanout is the largest
 number of loads on one net of the tree, antenna diodes aside. The figures come
-from ``scripts/clock_report.py`` on the final database of the release 1.4 run, with
-sign-off's extraction, at the slow, typical and fast corners. ``scan_clk`` is
-not measured by it.
+from ``scripts/clock_report.py`` on the final database, with sign-off's
+extraction, at the slow, typical and fast corners. ``scan_clk`` is not measured
+by it.
 
 .. list-table::
    :header-rows: 1
@@ -258,42 +253,47 @@ not measured by it.
      - stages
      - largest fanout
    * - ``pclk``
-     - 6,107
-     - 2.358 / 1.530 / 1.077
-     - 0.447 / 0.294 / 0.226
+     - 7,391
+     - 2.577 / 1.715 / 1.230
+     - 0.702 / 0.496 / 0.386
      - 11 to 20
      - 8
    * - ``oclk``
-     - 105
-     - 1.131 / 0.713 / 0.472
-     - 0.061 / 0.040 / 0.028
-     - 4
+     - 109
+     - 1.434 / 0.919 / 0.623
+     - 0.180 / 0.136 / 0.107
+     - 5
      - 8
    * - ``mclk``
-     - 646
-     - 1.277 / 0.831 / 0.572
-     - 0.247 / 0.182 / 0.143
-     - 4 to 5
+     - 648
+     - 2.010 / 1.328 / 0.929
+     - 0.481 / 0.369 / 0.293
+     - 6
      - 8
    * - ``rclk``
-     - 121
-     - 1.344 / 0.858 / 0.593
-     - 0.071 / 0.046 / 0.051
+     - 136
+     - 1.223 / 0.777 / 0.521
+     - 0.029 / 0.026 / 0.024
      - 4
      - 8
 
-All four trees meet both limits at every corner, and no tree net drives more
-than 8 pins. The tree builder puts at most 7 sinks on a leaf, so that a change
-on metal alone can join a spare flop to it (section Spare cells and revision).
-The SRAM clock pins and repair bring 26 PCLK and 3 MCLK leaves to 8, and every
-other leaf has a free slot: 1,041 of 1,067 for PCLK, 96 of 99 for MCLK, and all
-16 of OCLK and 32 of RCLK. The MCLK skew
-grew from 0.060 ns in release 1.3 to 0.247 ns at slow with the smaller leaves.
+Every tree meets the insertion limit at every corner. The PCLK skew misses its
+limit at the slow corner by 0.102 ns, between
+``u_pixel_path.u_drive_pack.packed_valid`` (earliest) and
+``u_read_port.u_fifo.rd_data[58]`` (latest), so the clock report fails. The
+other trees meet the skew limit at every corner, and PCLK meets it at the
+typical and fast corners. No tree net drives more than 8 pins.
+
+The tree builder puts at most 7 sinks on a leaf, so that a change on metal
+alone can join a spare flop to it (section Spare cells and revision).
+``scripts/spare_report.py`` counts the clock leaves with a free slot under the
+fanout limit of 8: 1,216 PCLK leaves with 2,113 free slots, 92 MCLK leaves with
+120, 12 OCLK leaves with 12 and 32 RCLK leaves with 93.
 
 The port budgets count from the mean clock arrival at the port registers.
-Sign-off's clock check of the same run gave the means below, with the largest
-distance of a port register's arrival from its mean. ``scan_clk`` is timed in
-``shift`` and the others in ``func``.
+Sign-off's clock check gave the means below, with the largest distance of a
+port register's arrival from its mean. ``scan_clk`` is timed in ``shift`` and
+the others in ``func``.
 
 .. list-table::
    :header-rows: 1
@@ -305,32 +305,34 @@ distance of a port register's arrival from its mean. ``scan_clk`` is timed in
      - limit (ns)
    * - ``pclk``
      - 33
-     - 2.033 / 1.322 / 0.918
-     - 0.206 / 0.110 / 0.077
+     - 2.055 / 1.339 / 0.935
+     - 0.286 / 0.154 / 0.100
      - 0.5
    * - ``oclk``
-     - 52
-     - 1.029 / 0.652 / 0.435
-     - 0.041 / 0.024 / 0.014
+     - 54
+     - 1.240 / 0.782 / 0.520
+     - 0.031 / 0.026 / 0.022
      - 0.5
    * - ``mclk``
      - 602
-     - 1.138 / 0.725 / 0.486
-     - 0.073 / 0.064 / 0.057
+     - 1.594 / 1.026 / 0.703
+     - 0.189 / 0.142 / 0.117
      - 0.5
    * - ``rclk``
-     - 87
-     - 1.230 / 0.791 / 0.538
-     - 0.025 / 0.023 / 0.025
+     - 91
+     - 1.145 / 0.723 / 0.482
+     - 0.016 / 0.015 / 0.013
      - 1.2
    * - ``scan_clk``
-     - 805
-     - 2.914 / 1.808 / 1.189
-     - 0.808 / 0.522 / 0.355
+     - 811
+     - 3.038 / 1.887 / 1.241
+     - 0.922 / 0.601 / 0.430
      - 1.2
 
-The worst clock slew is 132.5 ps at the typical corner, at
-``u_pixel_path.u_solver.g_iteration[1].u_iteration.drive_e[21]``, against the limit of 150 ps.
+The worst clock slew is 235.75 ps at the typical corner, at the clock pin of
+``u_oclk_reset.u_reset_sync.sync``, against the limit of 150 ps. Two of the
+8,276 clock pins are over the limit, so sign-off's clock check fails (section
+Status).
 
 Connections and port timing
 ---------------------------
@@ -367,12 +369,9 @@ frame and discards it if it comes after the frame's rows (interface
 specification, section State streams). The transfer rules of every port are in
 the interface specification.
 
-A drive word leaves the slice one input line period plus 30 PCLK cycles after
-its pixel arrived, against the limit of 48 cycles, and a line of 960 pixels is
-taken in 960 PCLK cycles (bench run ``workload`` of the release 1.4 run). The
-filter's register at the line-buffer channel mouths (commit a2c107c) added one
-cycle to the 29 measured before it (record Function checks: bench, coverage and
-mutants).
+A drive word leaves the slice at most one input line period plus 48 PCLK
+cycles after its pixel arrived (the specification's limit), and a line of 960
+pixels is taken in 960 PCLK cycles. The bench run ``workload`` measures both.
 
 The slice is timed against the port budgets below. They are set in the
 constraint files of the two modes and have not changed since commit 65c16a0.
@@ -496,10 +495,10 @@ registers. Earlier accesses end with ``reg_err``.
 Inside the slice the release flop of each reset drives one stage flop per
 region, and each stage flop drives its own buffer tree, so that every region
 leaves reset in the same cycle. ``scripts/reset_report.py`` measured the
-release's arrival at every asynchronous pin on the final database of the release
-1.3 run, with sign-off's extraction. The spread is the latest arrival minus the
-earliest, and the specification holds it to 2.0 ns at every corner. Recovery is
-checked at the slow corner and removal at the fast corner.
+release's arrival at every asynchronous pin on the final database, with
+sign-off's extraction. The spread is the latest arrival minus the earliest, and
+the specification holds it to 2.0 ns at every corner. Recovery is checked at
+the slow corner and removal at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -513,45 +512,45 @@ checked at the slow corner and removal at the fast corner.
    * - PCLK configuration
      - 1
      - 588
-     - 0.119 / 0.067 / 0.044
-     - 5.082
-     - 0.441
+     - 0.121 / 0.073 / 0.046
+     - 5.060
+     - 0.342
    * - PCLK datapath
      - 10
-     - 4,230
-     - 0.981 / 0.556 / 0.341
-     - 4.289
-     - 0.335
+     - 4,840
+     - 0.948 / 0.617 / 0.430
+     - 4.334
+     - 0.239
    * - MCLK
      - 1
      - 99
-     - 0.105 / 0.067 / 0.043
-     - 8.011
-     - 0.411
+     - 0.131 / 0.082 / 0.052
+     - 8.067
+     - 0.415
    * - OCLK
      - 2
-     - 89
-     - 0.114 / 0.069 / 0.046
-     - 5.622
-     - 0.346
+     - 93
+     - 0.328 / 0.199 / 0.127
+     - 5.369
+     - 0.391
    * - RCLK
      - 1
-     - 65
-     - 0.066 / 0.037 / 0.022
-     - 37.225
-     - 0.467
+     - 69
+     - 0.049 / 0.030 / 0.022
+     - 37.223
+     - 0.484
 
 Every release meets the spread limit at every corner. The PCLK datapath's
-latest arrivals at slow are in the fetch region (3.778 to 4.375 ns) and its
-earliest in the filter (from 3.394 ns). The release trees are built by
-flow/reset_tree.tcl and held as built through every later repair, and the last
-global route session sizes their buffers for the routed load. No change on
-metal alone can resize them, so the spread of this base is that of every later
-revision unless a change adds loads to a tree.
+latest arrivals at slow are in the filter (up to 4.274 ns) and fetch (up to
+4.271 ns) regions, and its earliest in the output region (from 3.326 ns). The
+release trees are built by flow/reset_tree.tcl and held as built through every
+later repair, and the last global route session sizes their buffers for the
+routed load. No change on metal alone can resize them, so the spread of this
+base is that of every later revision unless a change adds loads to a tree.
 
-Over the whole design the worst recovery slack is 4.067 ns at the slow corner
-(``u_read_port.u_fifo.rd_data[44]``) and the worst removal slack 0.179 ns at the
-fast corner (``u_register_handshake.u_rclk_up_sync.meta``).
+Over the whole design the worst recovery slack is 2.800 ns at the slow corner
+(``u_write_port.data_held[27]``) and the worst removal slack 0.173 ns at the
+fast corner (``u_register_handshake.cfg_wdata[0]``).
 
 The slice takes pixels from the first ``pix_frame_start`` after the PCLK
 datapath leaves reset. That frame uses settled state and is written back from
@@ -561,7 +560,7 @@ and MCLK are released.
 
 The four-state reset simulation (odp_slice verification, section Four-state
 reset simulation) asserted every port for 160 ns and released them in the order
-PCLK, MCLK, OCLK, RCLK. In the release 1.4 run none of the 12,600 samples of
+PCLK, MCLK, OCLK, RCLK. On the RTL of revision 3 none of the 12,600 samples of
 the nine control outputs over the 400 RCLK cycles after the last release was
 unknown. No other release order was simulated with four-state values.
 
@@ -610,14 +609,13 @@ must run whenever a loss is to be detected. OCLK and RCLK are not watched.
 
 A monitor declares its clock lost after 32 OCLK cycles without an activity edge.
 By design a stop is detected within 39 OCLK cycles for PCLK and 41 for MCLK,
-against the required 64. The restart simulation of the release 1.4 run detected
-every PCLK stop 32 to 35 and every MCLK stop 30 to 33 OCLK cycles after the last
-edge. A loss resets the domain's datapath, sets ``PCLK_LOST`` or ``MCLK_LOST``
-in ``STATUS`` and raises ``reg_irq`` if it is enabled. The loss status is
-captured even while RCLK is stopped. In revision 2 the release after the loss
-sets ``PCLK_RESTARTED`` or ``MCLK_RESTARTED`` in the same way, while releases
-after power-on or a port reset set neither (interface specification, section
-Restart status).
+against the required 64. A loss resets the domain's datapath, sets
+``PCLK_LOST`` or ``MCLK_LOST`` in ``STATUS`` and raises ``reg_irq`` if it is
+enabled. The loss status is captured even while RCLK is stopped. The release
+after the loss sets
+``PCLK_RESTARTED`` or ``MCLK_RESTARTED`` in the same way, while releases after
+power-on or a port reset set neither (interface specification, section Restart
+status).
 
 .. list-table::
    :header-rows: 1
@@ -640,7 +638,7 @@ Restart status).
        fetched state.
    * - OCLK
      - Nothing moves on ``drv_``. Once the output FIFO is full, holding at least
-       32 words, further words are dropped and ``FIFO_OVERFLOW`` is set. No
+       30 words, further words are dropped and ``FIFO_OVERFLOW`` is set. No
        loss is detected.
      - The held words are sent first, followed by the words after the drop.
    * - RCLK
@@ -653,33 +651,10 @@ only clears the loss and restart bits. To have the panel restart at a frame
 start after an OCLK stop, the chip asserts ``oclk_rst_n`` while OCLK is stopped
 and releases it once OCLK runs again.
 
-The restart simulation of the release 1.4 run (seed 1) ran once on the RTL and
-once on the final netlist. Each run stopped PCLK 12 times (7 long, 2 of them
-with OCLK stopped), MCLK 12 times (6 long) and RCLK 12 times under traffic, and
-the two runs gave the same figures:
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - result
-     - limit
-   * - drive words and state words checked
-     - 5,317 and 1,004, 0 errors
-     - no error
-   * - stage reset release after the clock returns
-     - 263 cycles on every PCLK and MCLK return
-     - 300 cycles
-   * - first PCLK register access accepted after PCLK returns
-     - PCLK cycle 276 to 283
-     - 328 cycles
-   * - ``rd_ready`` after MCLK returns
-     - MCLK cycle 312 to 497, at least 6 cycles inside the limit
-     - the first frame start from cycle 300 on, plus 12 cycles
-
-The register access figure includes the register port's RCLK synchronizer, and
-the spread of ``rd_ready`` is the wait for a frame start. A stop of OCLK alone
-was not simulated.
+The restart simulation (odp_slice verification, section Restart simulation)
+stops and restarts PCLK, MCLK and RCLK under traffic on the RTL and on the
+final netlist, and checks every drive and state word and the restart times at
+the ports against their limits. A stop of OCLK alone is not simulated.
 
 Spare cells and revision
 ------------------------
@@ -723,29 +698,25 @@ equivalence, LVS and the electrical check as they are.
        PCLK and MCLK reset controllers, the fetch, the writeback and the
        PCLK configuration registers
 
-Of the 51,295 placed standard cells outside the channel fences, 75 % lie
-within 100 um of a cluster's center and 87 % within 127 um (half the grid's
-diagonal). Most of the others are in the bands north of the two upper SRAM
-strips (y above 1,368 um), which hold the MCLK side of the stream FIFOs and are
-narrower than the grid's keep-out, so no grid point falls there. A change
-there must reach the nearest grid or MCLK cluster, up to about 880 um away
-(measured on the release 1.4 run r14a's database). The slice holds 873 spare cells in 48
-clusters: 492 gates and flops (1.2 % of the 41,159 logic cells), 144 buffers
-and 237 ties. Each control cluster has six flops, so the three register-port
-clusters hold 18 RCLK flops. The design's own crossings use only
-``dfrbpq_1``, and an asynchronous set is made with inverters round it, as
+No grid point falls in the bands north of the two upper SRAM strips (y above
+1,368 um), which hold the MCLK side of the stream FIFOs and are narrower than
+the grid's keep-out. A change there must reach the nearest grid cluster
+(``g_spare_grid[36]`` to ``[38]``, near y = 1,357 um). The slice holds 873
+spare cells in 48 clusters: 492 gates and flops (1.0 % of the 48,075 logic
+cells), 144 buffers and 237 ties. Each control cluster has six flops, so the
+three register-port clusters hold 18 RCLK flops. The design's own crossings use
+only ``dfrbpq_1``, and an asynchronous set is made with inverters round it, as
 synthesis maps the event captures. A ``dfrbp_1`` gives ``Q_N`` for that use
-without an inverter. With the spare cells and the revision ties, the
-synthesized cells and the SRAMs fill 51.9 % of the notched core at placement
-(53 % allowed); the spare cells alone take 0.40 %.
+without an inverter. The spare cells and the revision ties take 0.40 % of the
+notched core (``scripts/check_floorplan.py``).
 
 ``build/flow/reports/spare_cells.txt`` lists every spare cell with its
 cluster, its place and its type, and ``scripts/spare_report.py`` gives, for each
 cluster, the clock leaves and reset nets within 100 um that have a free slot
 under the fanout limit of 8 (``build/flow/reports/spare_reach.txt``). The
-clock tree builder puts at most seven sinks on a leaf, so that nearly every
-leaf keeps a slot (section Clocks).
-The layout picture (``doc/images/placement.png``) marks the clusters.
+clock tree builder puts at most seven sinks on a leaf, so that most leaves keep
+a slot (section Clocks). The layout picture (``doc/images/placement.png``,
+drawn from the placed database) marks the clusters.
 
 Joining a spare flop
 ~~~~~~~~~~~~~~~~~~~~
@@ -761,8 +732,8 @@ logic must have that pin held inactive by ``scan_mode``, which the cluster's
 report must then be run again, since the new sink changes the leaf's load and
 the domain's skew.
 
-For each control cluster of the release 1.4 database, the nearest leaves and
-reset nets with free slots:
+For each control cluster, the nearest leaves and reset nets with free slots
+within 100 um:
 
 .. list-table::
    :header-rows: 1
@@ -771,86 +742,94 @@ reset nets with free slots:
      - domain
      - nearest clock leaf (free slots, distance)
      - nearest reset net (free slots, distance)
-   * - ``u_spare_config`` (1135.4, 385.4)
+   * - ``u_spare_config`` (1178.6, 608.2)
      - PCLK
-     - ``clkbuf_leaf_39_pclk_registers_tap`` (3, 29 um)
-     - ``reset_tree_net_641`` (1, 28 um)
-   * - ``u_spare_fetch`` (872.5, 1174.2)
+     - ``clkbuf_4_10__f_pclk_clock_gates_tap`` (4, 22 um)
+     - ``reset_tree_net_585`` (1, 41 um)
+   * - ``u_spare_fetch`` (874.1, 1188.8)
      - MCLK
      - none
-     - ``net20210`` (7, 87 um)
-   * - ``u_spare_fetch`` (872.5, 1174.2)
+     - ``_086629_`` (7, 99 um)
+   * - ``u_spare_fetch`` (874.1, 1188.8)
      - PCLK
-     - ``clkbuf_leaf_269_pclk_registers_tap`` (1, 29 um)
-     - ``reset_tree_net_275`` (1, 21 um)
-   * - ``u_spare_mclk_reset`` (996.1, 1181.0)
+     - ``clkbuf_leaf_260_pclk_registers_tap`` (1, 34 um)
+     - ``reset_tree_net_291`` (1, 61 um)
+   * - ``u_spare_mclk_reset`` (818.4, 21.5)
      - MCLK
-     - ``clkbuf_leaf_95_mclk_muxed`` (4, 40 um)
-     - ``_00353_`` (7, 18 um)
-   * - ``u_spare_mclk_reset`` (996.1, 1181.0)
-     - PCLK
-     - ``clkbuf_leaf_259_pclk_registers_tap`` (1, 24 um)
-     - ``reset_tree_net_287`` (1, 27 um)
-   * - ``u_spare_oclk`` (914.5, 1021.3)
-     - MCLK
-     - ``clkbuf_leaf_97_mclk_muxed`` (3, 32 um)
-     - ``mclk_port_sync_rst_n`` (5, 23 um)
-   * - ``u_spare_oclk`` (914.5, 1021.3)
+     - ``clkbuf_leaf_99_mclk_muxed`` (5, 17 um)
+     - ``_088640_`` (7, 61 um)
+   * - ``u_spare_mclk_reset`` (818.4, 21.5)
      - OCLK
-     - ``clkbuf_4_6__f_oclk_muxed`` (1, 61 um)
-     - ``net14371`` (2, 16 um)
-   * - ``u_spare_oclk`` (914.5, 1021.3)
-     - PCLK
-     - ``clkbuf_leaf_225_pclk_registers_tap`` (5, 34 um)
-     - ``net19332`` (7, 22 um)
-   * - ``u_spare_oclk`` (914.5, 1021.3)
-     - RCLK
      - none
-     - ``net18651`` (7, 17 um)
-   * - ``u_spare_pclk_reset`` (991.9, 1028.8)
+     - ``reset_tree_net_122`` (1, 46 um)
+   * - ``u_spare_mclk_reset`` (818.4, 21.5)
+     - PCLK
+     - ``clkbuf_leaf_69_pclk_south_tap`` (1, 33 um)
+     - ``reset_tree_net_254`` (1, 30 um)
+   * - ``u_spare_mclk_reset`` (818.4, 21.5)
+     - RCLK
+     - ``clkbuf_5_0__f_rclk_muxed`` (3, 45 um)
+     - ``_086632_`` (7, 88 um)
+   * - ``u_spare_oclk`` (834.4, 145.5)
      - MCLK
-     - ``clkbuf_leaf_94_mclk_muxed`` (5, 63 um)
-     - ``net18648`` (7, 66 um)
-   * - ``u_spare_pclk_reset`` (991.9, 1028.8)
+     - ``clkbuf_leaf_97_mclk_muxed`` (1, 92 um)
+     - ``_066626_`` (6, 81 um)
+   * - ``u_spare_oclk`` (834.4, 145.5)
      - OCLK
-     - ``clkbuf_4_7__f_oclk_muxed`` (1, 21 um)
-     - ``pclk_release_rst_n`` (4, 48 um)
-   * - ``u_spare_pclk_reset`` (991.9, 1028.8)
+     - ``clkbuf_4_4__f_oclk_muxed`` (1, 37 um)
+     - ``reset_tree_net_136`` (7, 53 um)
+   * - ``u_spare_oclk`` (834.4, 145.5)
      - PCLK
-     - ``clkbuf_leaf_235_pclk_registers_tap`` (1, 19 um)
-     - ``net14368`` (4, 26 um)
-   * - ``u_spare_pclk_reset`` (991.9, 1028.8)
+     - ``clkbuf_leaf_46_pclk_south_tap`` (1, 22 um)
+     - ``reset_tree_net_274`` (1, 4 um)
+   * - ``u_spare_oclk`` (834.4, 145.5)
      - RCLK
-     - none
-     - ``net19336`` (7, 28 um)
-   * - ``u_spare_rclk_0`` (1142.7, 37.3)
+     - ``clkbuf_5_2__f_rclk_muxed`` (3, 69 um)
+     - ``net22050`` (7, 59 um)
+   * - ``u_spare_pclk_reset`` (852.2, 113.5)
+     - MCLK
+     - ``clkbuf_leaf_97_mclk_muxed`` (1, 56 um)
+     - ``_066626_`` (6, 44 um)
+   * - ``u_spare_pclk_reset`` (852.2, 113.5)
+     - OCLK
+     - ``clkbuf_4_4__f_oclk_muxed`` (1, 64 um)
+     - ``reset_tree_net_136`` (7, 31 um)
+   * - ``u_spare_pclk_reset`` (852.2, 113.5)
      - PCLK
-     - ``clkbuf_leaf_755_pclk_registers_tap`` (1, 39 um)
-     - none
-   * - ``u_spare_rclk_0`` (1142.7, 37.3)
+     - ``clkbuf_leaf_50_pclk_south_tap`` (1, 29 um)
+     - ``net21500`` (7, 23 um)
+   * - ``u_spare_pclk_reset`` (852.2, 113.5)
      - RCLK
-     - ``clkbuf_5_0__f_rclk_muxed`` (4, 29 um)
-     - ``reset_tree_net_834`` (2, 28 um)
-   * - ``u_spare_rclk_1`` (1186.2, 23.4)
+     - ``clkbuf_5_1__f_rclk_muxed`` (3, 59 um)
+     - ``_086632_`` (7, 72 um)
+   * - ``u_spare_rclk_0`` (1104.8, 30.0)
      - PCLK
-     - ``clkbuf_leaf_755_pclk_registers_tap`` (1, 33 um)
-     - none
-   * - ``u_spare_rclk_1`` (1186.2, 23.4)
+     - ``clkbuf_leaf_835_pclk_registers_tap`` (2, 31 um)
+     - ``net20953`` (7, 18 um)
+   * - ``u_spare_rclk_0`` (1104.8, 30.0)
      - RCLK
-     - ``clkbuf_5_1__f_rclk_muxed`` (4, 11 um)
-     - ``reset_tree_net_834`` (2, 21 um)
-   * - ``u_spare_rclk_2`` (1109.4, 26.0)
+     - ``clkbuf_5_16__f_rclk_muxed`` (3, 11 um)
+     - ``reset_tree_net_953`` (1, 32 um)
+   * - ``u_spare_rclk_1`` (1151.0, 25.3)
      - PCLK
-     - ``clkbuf_leaf_756_pclk_registers_tap`` (1, 33 um)
-     - none
-   * - ``u_spare_rclk_2`` (1109.4, 26.0)
+     - ``clkbuf_leaf_834_pclk_registers_tap`` (1, 35 um)
+     - ``net20827`` (7, 24 um)
+   * - ``u_spare_rclk_1`` (1151.0, 25.3)
      - RCLK
-     - ``clkbuf_5_0__f_rclk_muxed`` (4, 22 um)
-     - ``reset_tree_net_833`` (1, 14 um)
-   * - ``u_spare_writeback`` (1518.6, 1067.4)
+     - ``clkbuf_5_31__f_rclk_muxed`` (3, 13 um)
+     - ``reset_tree_net_953`` (1, 22 um)
+   * - ``u_spare_rclk_2`` (1071.9, 25.2)
      - PCLK
-     - ``clkbuf_leaf_390_pclk_registers_tap`` (3, 22 um)
-     - ``reset_tree_net_314`` (1, 30 um)
+     - ``clkbuf_leaf_835_pclk_registers_tap`` (2, 39 um)
+     - ``net21963`` (7, 30 um)
+   * - ``u_spare_rclk_2`` (1071.9, 25.2)
+     - RCLK
+     - ``clkbuf_5_30__f_rclk_muxed`` (3, 13 um)
+     - ``reset_tree_net_951`` (1, 7 um)
+   * - ``u_spare_writeback`` (1516.5, 1054.4)
+     - PCLK
+     - ``clkbuf_leaf_412_pclk_registers_tap`` (2, 20 um)
+     - ``reset_tree_net_705`` (1, 28 um)
 
 Revision
 ~~~~~~~~
@@ -861,31 +840,32 @@ register port's read multiplexer, a tie-high (``u_revision_K.u_high``) and a
 tie-low (``u_revision_K.u_low``). The unused one's output is open. A later
 revision moves a bit by cutting its net from one tie and joining it to the
 other with Metal1 or Metal2 alone, so any later revision can give any bit
-either value. Release 1.4 reads revision 1 (``ID`` 0x0D51).
+either value. Revision 3 reads 3 (``ID`` 0x0D53). The tie positions are
+cell centres from ``scripts/spare_report.py``.
 
 .. list-table::
    :header-rows: 1
 
    * - bit
-     - release 1.4 reads
+     - revision 3 reads
      - tie-high at (um)
      - tie-low at (um)
    * - 0
      - 1 (tie-high)
-     - (1000.8, 13.2)
-     - (1002.7, 13.2)
+     - (1041.6, 32.1)
+     - (1045.0, 35.9)
    * - 1
-     - 0 (tie-low)
-     - (1071.4, 13.2)
-     - (1073.3, 13.2)
+     - 1 (tie-high)
+     - (1031.5, 35.9)
+     - (1033.4, 35.9)
    * - 2
      - 0 (tie-low)
-     - (1033.4, 24.6)
-     - (1033.4, 17.0)
+     - (1021.9, 28.4)
+     - (1023.8, 28.4)
    * - 3
      - 0 (tie-low)
-     - (1050.2, 13.2)
-     - (1052.2, 13.2)
+     - (1065.1, 35.9)
+     - (1062.2, 32.1)
 
 What a change on metal alone can and cannot do
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -931,13 +911,14 @@ held inactive. No capture mode is constrained or verified.
      - as in operation
      - idle
 
-Of the 6,971 flops, 6,846 are scan flops on eight chains from ``scan_in[n]`` to
-``scan_out[n]``, and each chain stays within one clock domain. The other 125
-belong to the synchronizers and event captures, stay plain flops and are on no
-chain, and no chain ends on one of them. The scan shift simulation of the
-release 1.4 run shifted 3,259 cycles at 40 ns through every chain of the final
-netlist with 0 errors. Every measured length equalled the chain table below, and
-none of the 6,971 set and reset pins went low during shift.
+Of the 8,276 flops of the design, 8,135 are scan flops on eight chains from
+``scan_in[n]`` to ``scan_out[n]``, and each chain stays within one clock
+domain. The other 141 belong to the synchronizers and event captures, stay
+plain flops and are on no chain, and no chain ends on one of them. The 93 spare
+flops are on no chain either. The scan shift simulation shifted 3,515 cycles at
+40 ns through every chain of the final netlist with 0 errors. Every measured
+length equalled the chain table below, and none of the 8,276 set and reset pins
+of the design's flops went low during shift.
 
 .. list-table::
    :header-rows: 1
@@ -947,19 +928,19 @@ none of the 6,971 set and reset pins went low during shift.
      - flops
    * - 0
      - ``mclk``
-     - 617
+     - 618
    * - 1
      - ``oclk``
-     - 79
-   * - 2 to 5
+     - 81
+   * - 2, 3 and 5
      - ``pclk``
-     - 1,210 each
-   * - 6
+     - 1,466 each
+   * - 4 and 6
      - ``pclk``
-     - 1,211
+     - 1,467 each
    * - 7
      - ``rclk``
-     - 99
+     - 104
 
 The SRAMs' BIST ports are tied inactive inside the slice and cannot be reached
 from the chip.
@@ -980,7 +961,7 @@ also writes ``final.odb``, ``final.def`` and ``final.v``, the GDS is streamed
 from that ``final.def``, and the views are built by ``make views`` from
 ``final.odb``.
 
-In the release 1.4 run the round's own extraction and timing found no slack,
+In the revision 3 run the round's own extraction and timing found no slack,
 slew or load miss in the filled database in either mode. Round ``13_eco``
 passed it on unchanged and ``14_eco`` was passed over, so the final database is
 the filled database of stage ``12_fill``. The final files of the run have these
@@ -992,11 +973,11 @@ digests:
    * - file
      - sha256, first 16 digits
    * - ``final.odb``
-     - ``4f9b0d9251ff02dd``
+     - ``3f56e5021b2c6de4``
    * - ``final.gds``
-     - ``322a35b83dbab111``
+     - ``4078d1bcee6ca7f1``
    * - ``final.v``
-     - ``f6a5bef96428b17b``
+     - ``1f0d13eaa7d33bbe``
 
 .. list-table::
    :header-rows: 1
@@ -1034,139 +1015,60 @@ Note that at an output this reading is optimistic against the mean arrival that
 defines the budgets (record Hand-off views of route-3, section Shift-mode
 budgets (views-4)).
 
-``make views`` reads the views back and compares their timing with the sign-off
-run of the same database, and it stops when the database differs from the one
-that the sign-off run timed. Views are built only from a database that a
-sign-off run has timed. ``make views`` was run on the database of the release
-1.3 run in the same checkout, and both read-backs passed:
-
-.. list-table::
-   :header-rows: 1
-
-   * - read-back
-     - result
-   * - LEF against GDS
-     - 0 differences. Both give 2,350.08 x 1,468.8 um, one outline polygon of
-       2,991,557.8 um2, 283 signal pins (199 on Metal2, 84 on Metal3) and
-       supply shapes on TopMetal2 (50 ``VDD``, 49 ``VSS``).
-   * - timing, both modes at three corners
-     - 0 failures. Setup, hold and output WNS and TNS, 36 figures, each within
-       0.01 % of sign-off.
-   * - Liberty, ``func``
-     - 137 clock-to-output, 143 setup and 127 hold arcs at each corner.
-       ``oclk`` to ``drv_valid`` is 2.601 / 1.646 / 1.112 ns at slow / typical
-       / fast.
-   * - Liberty, ``shift``
-     - 137 clock-to-output, 139 setup and 139 hold arcs at each corner.
-       ``scan_clk`` to ``scan_out[0]`` is 3.711 / 2.268 / 1.461 ns at slow /
-       typical / fast.
-
-The views are handed over with the failed items below, since the database is not
-signed off.
-
-Revision 2 (release 1.5)
-------------------------
-
-Release 1.5 is release 1.4 changed on metal alone (revision 2). Its cells,
-their places, the fill, the pins and the outline are those of release 1.4, and
-only the nets that the change names were routed again (``runs/restart_status.rst``,
-Change on metal). Its hand-off views are written from the changed database by
-``make eco-views`` into ``build/views_rev2``.
-
-For software, revision 2 differs as follows (interface specification, sections
-Register map and Restart status, in revision 2):
-
-- ``ID`` reads 0x0D52, since ``REVISION`` reads 2.
-- ``STATUS`` [3] ``PCLK_RESTARTED`` and [4] ``MCLK_RESTARTED`` are sticky. Each
-  is set every time that domain's datapath is released from reset after a
-  detected loss, and is cleared by a write of 1 (a set in the same RCLK cycle
-  wins) and by ``rclk_rst_n``. The releases after power-on and after a port
-  reset set neither. A release while RCLK is stopped is reported once RCLK
-  runs again. A loss still sets ``PCLK_LOST`` or ``MCLK_LOST`` when it is
-  detected, so software that reads both bits set knows that the domain runs
-  again, without polling ``PCLK_READY`` or ``MCLK_READY``.
-- ``IRQ_ENABLE`` [5:4] enable ``reg_irq`` for ``STATUS`` bits 3 and 4. They
-  reset to 0. In revision 1 these bits were unused, so software written for
-  revision 1 that writes 0 there sees no difference other than ``ID``.
-
-The change adds no port and moves no pin. Its new paths are inside the slice;
-sign-off of the changed database (run rev2-dev-2) found the same worst setup
-slack as release 1.4 in the func mode and a smaller worst hold, +0.053 ns at
-fast against +0.074 ns, on a path of the change (``runs/restart_status.rst``,
-Change on metal).
-
-Spare capacity left
-~~~~~~~~~~~~~~~~~~~
-
-Revision 2 took 68 spare cells (``eco/spare_use.py`` on the change's database,
-run rev2-eco-15). What is left, counting a cell as free when every input is
-still on a tie and every output open (whether another net's wire covers a free
-cell's output is listed by ``scripts/spare_report.py``, not here):
-
-.. list-table::
-   :header-rows: 1
-
-   * - cluster
-     - taken by revision 2
-     - left free, gates / flops
-   * - ``u_spare_config``
-     - 2
-     - 15 / 5
-   * - ``u_spare_fetch``
-     - 1
-     - 15 / 6
-   * - ``u_spare_mclk_reset``
-     - 7
-     - 11 / 4
-   * - ``u_spare_oclk``
-     - 3
-     - 13 / 6
-   * - ``u_spare_pclk_reset``
-     - 7
-     - 11 / 4
-   * - ``u_spare_rclk_0``
-     - 12
-     - 8 / 2
-   * - ``u_spare_writeback``
-     - 0
-     - 16 / 6
-   * - ``u_spare_rclk_1``
-     - 13
-     - 7 / 2
-   * - ``u_spare_rclk_2``
-     - 6
-     - 11 / 5
-   * - grid clusters ``g_spare_grid[0]`` to ``[38]``
-     - 17, in ``g_spare_grid[4]`` (2), ``g_spare_grid[5]`` (2), ``g_spare_grid[6]`` (3), ``g_spare_grid[8]`` (1), ``g_spare_grid[9]`` (1), ``g_spare_grid[10]`` (1), ``g_spare_grid[12]`` (1), ``g_spare_grid[13]`` (1), ``g_spare_grid[22]`` (1), ``g_spare_grid[30]`` (1), ``g_spare_grid[33]`` (3)
-     - 336 / 37
-
-The three register-port clusters keep 26 gates and 9 flops between them, and
-``u_spare_rclk_0`` and ``u_spare_rclk_1`` no longer reach an RCLK reset tree net
-with a free slot within 100 um (``scripts/spare_report.py`` on the changed
-database), so a later change that adds an RCLK flop with a reset there must take
-a slot farther away. 443 gates and 77 flops are free in all.
+``make views`` writes the views of this layout from the final database and
+reads them back. It compares the LEF with the GDS (outline, signal pins and
+supply shapes) and the timing of the Liberty views with the sign-off run of the
+same database, in both modes at the three corners. It stops when the database
+differs from the one that the sign-off run timed, so views are built only from
+a database that a sign-off run has timed.
 
 Status
 ------
 
-The release 1.4 run is ``make signoff`` in a clean checkout (r14c, commit
-03f5644, with the same database as r14b): every stage of the flow to the GDS, the whole sign-off run in both
-modes at the slow, typical and fast corners, and the project's own checks on the
-final database. The sign-off run ended in::
+The revision 3 run is ``make signoff``: every stage of the flow to the GDS, the
+whole sign-off run in both modes at the slow, typical and fast corners, and the
+project's own checks on the final database. The figures of this section come
+from a development run of the same RTL and flow files as run r3a. The verdict
+of the release run r3a is given in the README.
 
-    SIGNOFF PASS odp_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+The sign-off run of the development run ended in ``FAIL``, with 19 checks
+passed, 4 not applicable (frozen, rebuilt, levels, faults) and these not passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``clocks``
+     - fail. The clock slew at the typical corner is 235.75 ps at
+       ``u_oclk_reset.u_reset_sync.sync/CLK`` against 150 ps, with 2 of 8,276
+       clock pins over, in both modes. Every port-register arrival is within
+       its limit (section Clocks).
+   * - ``crossings``
+     - fail. ``u_register_handshake.answer_err`` takes
+       ``u_register_handshake.err`` with no select, enable or clock gate that
+       follows from a listed synchronizer out of PCLK.
+   * - ``record``
+     - fail. The figures of this layout differ from those recorded for
+       release 1.4 (cell area, synthesized cells, wire length, timed and
+       excepted endpoints), and the bench and power figures were not measured.
+   * - ``design``, ``bench``, ``coverage``, ``mutants``, ``gatesim``,
+       ``power``, ``ir``, ``goals``
+     - not run or failed because the testbench did not build in that run
+       (it reaches ``dut.u_register_handshake`` by name), so no bench,
+       coverage, mutant, gate-level, power or static drop figure was measured.
 
 DRC ran 862 rules with 0 markers, LVS found no open, short or port fault, and
-every bench run passed on the RTL and on both netlists. The mutants check caught
-28 of 30 mutants in all and 19 of 20 in the control logic, and coverage was
-99.3 % of lines and 98.7 % of branches. Every slew, load and fanout figure of
-the electrical check is within its limit in both modes and at every corner. The
-slice has 41,150 cells with buffers and ties aside (492 of them spare gates and
-flops) and 7,064 flops, and 57,621 cells are placed. Utilization of the notched
-core, counted over the synthesized netlist's cells, is 51.9 % on the placed
-database against 53 %, and 51.5 % without the spare cells and revision ties.
-Counted over every cell, it is 58.9 % on the routed database
-(``scripts/check_floorplan.py``).
+both equivalence checks passed. Against the RTL, 295 of 28,042 compare points
+rest on 20,000 random cycles rather than on a proof. Every slew, load and fanout figure of the electrical check is within
+its limit in both modes and at every corner. The slice has 48,075 cells with
+buffers and ties aside (492 of them spare gates and flops) and 8,369 flops, and
+66,445 cells are placed (sign-off size and placement). Utilization of the
+notched core, counted over every cell placed before the clock tree with the
+SRAMs, is 59.6 % on the placed database against the specification's 53 %. The
+miss is listed as open in ``signoff/pending``, since the outline stays as fixed
+at RTL freeze. Counted over every cell, utilization is 64.7 % on the routed
+database (``scripts/check_floorplan.py``).
 
 Setup and hold are met in both modes at every corner. The worst slacks are:
 
@@ -1177,18 +1079,20 @@ Setup and hold are met in both modes at every corner. The worst slacks are:
      - setup, slow / typical / fast (ns)
      - hold, slow / typical / fast (ns)
    * - ``func``
-     - +0.514 / +2.230 / +2.957
-     - +0.289 / +0.154 / +0.074
+     - +0.385 / +2.102 / +2.936
+     - +0.223 / +0.124 / +0.066
    * - ``shift``
-     - +17.624 / +19.767 / +20.937
-     - +0.289 / +0.144 / +0.057
+     - +17.559 / +19.722 / +20.914
+     - +0.203 / +0.113 / +0.061
 
-The restart simulation on the RTL and the final netlist, the four-state reset
-simulation, the floorplan checks of the placed and routed databases, the clock
-report, the reset report, the spare report and the scan shift simulation
-passed. The release verdict is given in the README.
+The floorplan checks of the placed and routed databases (with the utilization
+miss as listed), the reset report, the spare report and the scan shift
+simulation passed on the final database, and the four-state reset simulation
+passed on the RTL. The clock report failed on the PCLK skew at the slow corner
+(section Clocks).
 
-Not measured: insertion delay and skew of ``scan_clk``, and layout density,
-which sign-off's DRC did not check. Not simulated: a stop of OCLK alone, and a
-reset release order other than PCLK, MCLK, OCLK, RCLK with four-state values.
-No assembly of four copies has been checked.
+Not measured: insertion delay and skew of ``scan_clk``, layout density, which
+sign-off's DRC did not check, and the power and static drop of this layout.
+Not simulated: a stop of OCLK alone, and a reset release order other than
+PCLK, MCLK, OCLK, RCLK with four-state values. No assembly of four copies has
+been checked.
