@@ -14,7 +14,7 @@ synthesis to GDS by ``make signoff``. Its RTL is that of release 1.4 with the
 restart status in ``STATUS`` bits 3 and 4 and their enables in ``IRQ_ENABLE``
 bits 5:4, and with nine defects mended (record Revision 3 runs). Release 1.4
 and revision 2, its change on metal alone, are described in the README. Every
-figure below is from the revision 3 run r3a unless another run is named.
+figure below is from the revision 3 run r3c unless another run is named.
 
 Outline and placement
 ---------------------
@@ -221,8 +221,10 @@ The slice's static drop limit is 2 %, measured from its TopMetal2 pins. The
 chip's grid from the pads to those pins is budgeted separately, and its drop
 adds to the slice's. Sign-off's power check gives the power of one copy on the
 ``workload`` bench run in ``func`` at the typical corner, and its static drop
-check the drop on ``VDD`` and ``VSS`` from that power. Neither figure has been
-measured on this layout (section Status).
+check the drop on ``VDD`` and ``VSS`` from that power. On this layout the power
+is 105.4 mW, with glitch power left out because the activity comes from a
+simulation without cell delays. The worst drop is 2.35 mV (0.20 %) on ``VDD``
+and 2.52 mV (0.21 %) on ``VSS``.
 
 Clocks
 ------
@@ -254,41 +256,40 @@ by it.
      - largest fanout
    * - ``pclk``
      - 7,391
-     - 2.577 / 1.715 / 1.230
-     - 0.702 / 0.496 / 0.386
-     - 11 to 20
+     - 2.476 / 1.663 / 1.206
+     - 0.565 / 0.436 / 0.362
+     - 12 to 18
      - 8
    * - ``oclk``
      - 109
-     - 1.434 / 0.919 / 0.623
-     - 0.180 / 0.136 / 0.107
-     - 5
+     - 1.196 / 0.763 / 0.519
+     - 0.044 / 0.044 / 0.043
+     - 4
      - 8
    * - ``mclk``
      - 648
-     - 2.010 / 1.328 / 0.929
-     - 0.481 / 0.369 / 0.293
-     - 6
+     - 1.596 / 1.047 / 0.727
+     - 0.426 / 0.304 / 0.230
+     - 5 to 6
      - 8
    * - ``rclk``
      - 136
-     - 1.223 / 0.777 / 0.521
-     - 0.029 / 0.026 / 0.024
+     - 1.226 / 0.778 / 0.523
+     - 0.029 / 0.031 / 0.033
      - 4
      - 8
 
-Every tree meets the insertion limit at every corner. The PCLK skew misses its
-limit at the slow corner by 0.102 ns, between
-``u_pixel_path.u_drive_pack.packed_valid`` (earliest) and
-``u_read_port.u_fifo.rd_data[58]`` (latest), so the clock report fails. The
-other trees meet the skew limit at every corner, and PCLK meets it at the
-typical and fast corners. No tree net drives more than 8 pins.
+Every tree meets the insertion and skew limits at every corner. The largest
+skew is that of PCLK at the slow corner, 0.565 ns, between
+``u_pixel_path.u_solver.g_iteration[1].u_iteration.u_predict.g_channel[0].diff_a[4]``
+(earliest) and ``u_read_port.u_fifo.rd_data[25]`` (latest). No tree net drives
+more than 8 pins.
 
 The tree builder puts at most 7 sinks on a leaf, so that a change on metal
 alone can join a spare flop to it (section Spare cells and revision).
 ``scripts/spare_report.py`` counts the clock leaves with a free slot under the
-fanout limit of 8: 1,216 PCLK leaves with 2,113 free slots, 92 MCLK leaves with
-120, 12 OCLK leaves with 12 and 32 RCLK leaves with 93.
+fanout limit of 8: 1,159 PCLK leaves with 1,897 free slots, 94 MCLK leaves with
+115, 11 OCLK leaves with 11 and 32 RCLK leaves with 92.
 
 The port budgets count from the mean clock arrival at the port registers.
 Sign-off's clock check gave the means below, with the largest distance of a
@@ -305,34 +306,33 @@ the others in ``func``.
      - limit (ns)
    * - ``pclk``
      - 33
-     - 2.055 / 1.339 / 0.935
-     - 0.286 / 0.154 / 0.100
+     - 2.006 / 1.295 / 0.898
+     - 0.142 / 0.068 / 0.041
      - 0.5
    * - ``oclk``
      - 54
-     - 1.240 / 0.782 / 0.520
-     - 0.031 / 0.026 / 0.022
+     - 1.115 / 0.708 / 0.477
+     - 0.022 / 0.024 / 0.025
      - 0.5
    * - ``mclk``
      - 602
-     - 1.594 / 1.026 / 0.703
-     - 0.189 / 0.142 / 0.117
+     - 1.328 / 0.855 / 0.583
+     - 0.221 / 0.151 / 0.111
      - 0.5
    * - ``rclk``
      - 91
-     - 1.145 / 0.723 / 0.482
-     - 0.016 / 0.015 / 0.013
+     - 1.150 / 0.723 / 0.480
+     - 0.014 / 0.014 / 0.015
      - 1.2
    * - ``scan_clk``
      - 811
-     - 3.038 / 1.887 / 1.241
-     - 0.922 / 0.601 / 0.430
+     - 2.868 / 1.775 / 1.169
+     - 0.861 / 0.554 / 0.381
      - 1.2
 
-The worst clock slew is 235.75 ps at the typical corner, at the clock pin of
-``u_oclk_reset.u_reset_sync.sync``, against the limit of 150 ps. Two of the
-8,276 clock pins are over the limit, so sign-off's clock check fails (section
-Status).
+The worst clock slew is 126.94 ps at the typical corner, at the clock pin of
+``u_read_port.u_fifo.rd_data[27]``, against the limit of 150 ps. None of the
+8,276 clock pins is over the limit.
 
 Connections and port timing
 ---------------------------
@@ -512,45 +512,45 @@ the slow corner and removal at the fast corner.
    * - PCLK configuration
      - 1
      - 588
-     - 0.121 / 0.073 / 0.046
-     - 5.060
-     - 0.342
+     - 0.143 / 0.088 / 0.056
+     - 4.927
+     - 0.504
    * - PCLK datapath
      - 10
      - 4,840
-     - 0.948 / 0.617 / 0.430
-     - 4.334
-     - 0.239
+     - 1.047 / 0.639 / 0.403
+     - 4.321
+     - 0.254
    * - MCLK
      - 1
      - 99
-     - 0.131 / 0.082 / 0.052
-     - 8.067
-     - 0.415
+     - 0.111 / 0.073 / 0.047
+     - 8.112
+     - 0.407
    * - OCLK
      - 2
      - 93
-     - 0.328 / 0.199 / 0.127
-     - 5.369
-     - 0.391
+     - 0.343 / 0.198 / 0.120
+     - 5.325
+     - 0.384
    * - RCLK
      - 1
      - 69
-     - 0.049 / 0.030 / 0.022
-     - 37.223
-     - 0.484
+     - 0.113 / 0.065 / 0.037
+     - 37.405
+     - 0.410
 
 Every release meets the spread limit at every corner. The PCLK datapath's
-latest arrivals at slow are in the filter (up to 4.274 ns) and fetch (up to
-4.271 ns) regions, and its earliest in the output region (from 3.326 ns). The
+latest arrivals at slow are in the writeback (up to 4.402 ns) and fetch (up to
+4.311 ns) regions, and its earliest in the output region (from 3.355 ns). The
 release trees are built by flow/reset_tree.tcl and held as built through every
 later repair, and the last global route session sizes their buffers for the
 routed load. No change on metal alone can resize them, so the spread of this
 base is that of every later revision unless a change adds loads to a tree.
 
-Over the whole design the worst recovery slack is 2.800 ns at the slow corner
-(``u_write_port.data_held[27]``) and the worst removal slack 0.173 ns at the
-fast corner (``u_register_handshake.cfg_wdata[0]``).
+Over the whole design the worst recovery slack is 2.801 ns at the slow corner
+(``u_write_port.data_held[44]``) and the worst removal slack 0.190 ns at the
+fast corner (``u_register_handshake.u_request_sync.meta``).
 
 The slice takes pixels from the first ``pix_frame_start`` after the PCLK
 datapath leaves reset. That frame uses settled state and is written back from
@@ -654,7 +654,11 @@ and releases it once OCLK runs again.
 The restart simulation (odp_slice verification, section Restart simulation)
 stops and restarts PCLK, MCLK and RCLK under traffic on the RTL and on the
 final netlist, and checks every drive and state word and the restart times at
-the ports against their limits. A stop of OCLK alone is not simulated.
+the ports against their limits. A stop of OCLK alone is not simulated. In run
+r3c it passed on the RTL with 0 errors and failed on the final netlist, where it
+stopped before simulating because it did not find the net ``pclk_raw_rst_n``,
+which it probes, in the netlist. The restart has therefore not been simulated
+on the netlist of this layout.
 
 Spare cells and revision
 ------------------------
@@ -701,8 +705,8 @@ equivalence, LVS and the electrical check as they are.
 No grid point falls in the bands north of the two upper SRAM strips (y above
 1,368 um), which hold the MCLK side of the stream FIFOs and are narrower than
 the grid's keep-out. A change there must reach the nearest grid cluster
-(``g_spare_grid[36]`` to ``[38]``, near y = 1,357 um). The slice holds 873
-spare cells in 48 clusters: 492 gates and flops (1.0 % of the 48,075 logic
+(``g_spare_grid[36]`` to ``[38]``, near y = 1,358 um). The slice holds 873
+spare cells in 48 clusters: 492 gates and flops (1.0 % of the 48,055 logic
 cells), 144 buffers and 237 ties. Each control cluster has six flops, so the
 three register-port clusters hold 18 RCLK flops. The design's own crossings use
 only ``dfrbpq_1``, and an asynchronous set is made with inverters round it, as
@@ -742,94 +746,94 @@ within 100 um:
      - domain
      - nearest clock leaf (free slots, distance)
      - nearest reset net (free slots, distance)
-   * - ``u_spare_config`` (1178.6, 608.2)
+   * - ``u_spare_config`` (1199.4, 602.6)
      - PCLK
-     - ``clkbuf_4_10__f_pclk_clock_gates_tap`` (4, 22 um)
-     - ``reset_tree_net_585`` (1, 41 um)
-   * - ``u_spare_fetch`` (874.1, 1188.8)
+     - ``clkbuf_leaf_139_pclk_registers_tap`` (1, 22 um)
+     - ``reset_tree_net_585`` (1, 25 um)
+   * - ``u_spare_fetch`` (873.8, 1078.1)
      - MCLK
      - none
-     - ``_086629_`` (7, 99 um)
-   * - ``u_spare_fetch`` (874.1, 1188.8)
+     - ``_086413_`` (7, 100 um)
+   * - ``u_spare_fetch`` (873.8, 1078.1)
      - PCLK
-     - ``clkbuf_leaf_260_pclk_registers_tap`` (1, 34 um)
-     - ``reset_tree_net_291`` (1, 61 um)
-   * - ``u_spare_mclk_reset`` (818.4, 21.5)
+     - ``clkbuf_leaf_24_pclk_registers_north_tap`` (1, 38 um)
+     - ``reset_tree_net_290`` (1, 27 um)
+   * - ``u_spare_mclk_reset`` (888.6, 211.8)
      - MCLK
-     - ``clkbuf_leaf_99_mclk_muxed`` (5, 17 um)
-     - ``_088640_`` (7, 61 um)
-   * - ``u_spare_mclk_reset`` (818.4, 21.5)
+     - ``clkbuf_leaf_97_mclk_muxed`` (1, 36 um)
+     - ``net15993`` (2, 10 um)
+   * - ``u_spare_mclk_reset`` (888.6, 211.8)
      - OCLK
-     - none
-     - ``reset_tree_net_122`` (1, 46 um)
-   * - ``u_spare_mclk_reset`` (818.4, 21.5)
+     - ``clkbuf_4_3__f_oclk_muxed`` (1, 31 um)
+     - ``reset_tree_net_124`` (1, 29 um)
+   * - ``u_spare_mclk_reset`` (888.6, 211.8)
      - PCLK
-     - ``clkbuf_leaf_69_pclk_south_tap`` (1, 33 um)
-     - ``reset_tree_net_254`` (1, 30 um)
-   * - ``u_spare_mclk_reset`` (818.4, 21.5)
+     - ``clkbuf_leaf_45_pclk_registers_tap`` (1, 51 um)
+     - ``reset_tree_net_279`` (1, 19 um)
+   * - ``u_spare_mclk_reset`` (888.6, 211.8)
      - RCLK
-     - ``clkbuf_5_0__f_rclk_muxed`` (3, 45 um)
-     - ``_086632_`` (7, 88 um)
-   * - ``u_spare_oclk`` (834.4, 145.5)
+     - ``clkbuf_5_4__f_rclk_muxed`` (2, 37 um)
+     - ``_086420_`` (7, 34 um)
+   * - ``u_spare_oclk`` (869.3, 224.6)
      - MCLK
-     - ``clkbuf_leaf_97_mclk_muxed`` (1, 92 um)
-     - ``_066626_`` (6, 81 um)
-   * - ``u_spare_oclk`` (834.4, 145.5)
+     - ``clkbuf_leaf_99_mclk_muxed`` (4, 36 um)
+     - ``_066698_`` (6, 15 um)
+   * - ``u_spare_oclk`` (869.3, 224.6)
      - OCLK
-     - ``clkbuf_4_4__f_oclk_muxed`` (1, 37 um)
-     - ``reset_tree_net_136`` (7, 53 um)
-   * - ``u_spare_oclk`` (834.4, 145.5)
+     - ``clkbuf_4_3__f_oclk_muxed`` (1, 51 um)
+     - ``reset_tree_net_124`` (1, 34 um)
+   * - ``u_spare_oclk`` (869.3, 224.6)
      - PCLK
-     - ``clkbuf_leaf_46_pclk_south_tap`` (1, 22 um)
-     - ``reset_tree_net_274`` (1, 4 um)
-   * - ``u_spare_oclk`` (834.4, 145.5)
+     - ``clkbuf_leaf_45_pclk_registers_tap`` (1, 47 um)
+     - ``reset_tree_net_279`` (1, 15 um)
+   * - ``u_spare_oclk`` (869.3, 224.6)
      - RCLK
-     - ``clkbuf_5_2__f_rclk_muxed`` (3, 69 um)
-     - ``net22050`` (7, 59 um)
-   * - ``u_spare_pclk_reset`` (852.2, 113.5)
+     - ``clkbuf_5_4__f_rclk_muxed`` (2, 55 um)
+     - ``_086420_`` (7, 56 um)
+   * - ``u_spare_pclk_reset`` (909.3, 247.1)
      - MCLK
-     - ``clkbuf_leaf_97_mclk_muxed`` (1, 56 um)
-     - ``_066626_`` (6, 44 um)
-   * - ``u_spare_pclk_reset`` (852.2, 113.5)
+     - ``clkbuf_leaf_99_mclk_muxed`` (4, 16 um)
+     - ``net23633`` (5, 8 um)
+   * - ``u_spare_pclk_reset`` (909.3, 247.1)
      - OCLK
-     - ``clkbuf_4_4__f_oclk_muxed`` (1, 64 um)
-     - ``reset_tree_net_136`` (7, 31 um)
-   * - ``u_spare_pclk_reset`` (852.2, 113.5)
+     - ``clkbuf_4_3__f_oclk_muxed`` (1, 65 um)
+     - ``reset_tree_net_133`` (7, 21 um)
+   * - ``u_spare_pclk_reset`` (909.3, 247.1)
      - PCLK
-     - ``clkbuf_leaf_50_pclk_south_tap`` (1, 29 um)
-     - ``net21500`` (7, 23 um)
-   * - ``u_spare_pclk_reset`` (852.2, 113.5)
+     - ``clkbuf_leaf_45_pclk_registers_tap`` (1, 21 um)
+     - ``_066693_`` (5, 23 um)
+   * - ``u_spare_pclk_reset`` (909.3, 247.1)
      - RCLK
-     - ``clkbuf_5_1__f_rclk_muxed`` (3, 59 um)
-     - ``_086632_`` (7, 72 um)
-   * - ``u_spare_rclk_0`` (1104.8, 30.0)
+     - ``clkbuf_5_10__f_rclk_muxed`` (3, 37 um)
+     - ``_066602_`` (6, 46 um)
+   * - ``u_spare_rclk_0`` (1052.3, 36.0)
      - PCLK
-     - ``clkbuf_leaf_835_pclk_registers_tap`` (2, 31 um)
-     - ``net20953`` (7, 18 um)
-   * - ``u_spare_rclk_0`` (1104.8, 30.0)
+     - ``clkbuf_leaf_521_pclk_registers_tap`` (1, 40 um)
+     - ``net20962`` (7, 23 um)
+   * - ``u_spare_rclk_0`` (1052.3, 36.0)
      - RCLK
-     - ``clkbuf_5_16__f_rclk_muxed`` (3, 11 um)
-     - ``reset_tree_net_953`` (1, 32 um)
-   * - ``u_spare_rclk_1`` (1151.0, 25.3)
+     - ``clkbuf_5_18__f_rclk_muxed`` (3, 4 um)
+     - ``reset_tree_net_953`` (1, 17 um)
+   * - ``u_spare_rclk_1`` (1089.4, 24.0)
      - PCLK
-     - ``clkbuf_leaf_834_pclk_registers_tap`` (1, 35 um)
-     - ``net20827`` (7, 24 um)
-   * - ``u_spare_rclk_1`` (1151.0, 25.3)
+     - ``clkbuf_leaf_521_pclk_registers_tap`` (1, 39 um)
+     - ``net21046`` (7, 34 um)
+   * - ``u_spare_rclk_1`` (1089.4, 24.0)
      - RCLK
-     - ``clkbuf_5_31__f_rclk_muxed`` (3, 13 um)
-     - ``reset_tree_net_953`` (1, 22 um)
-   * - ``u_spare_rclk_2`` (1071.9, 25.2)
+     - ``clkbuf_5_19__f_rclk_muxed`` (3, 21 um)
+     - ``reset_tree_net_954`` (1, 18 um)
+   * - ``u_spare_rclk_2`` (1018.0, 26.6)
      - PCLK
-     - ``clkbuf_leaf_835_pclk_registers_tap`` (2, 39 um)
-     - ``net21963`` (7, 30 um)
-   * - ``u_spare_rclk_2`` (1071.9, 25.2)
+     - ``clkbuf_leaf_527_pclk_registers_tap`` (2, 36 um)
+     - ``net20798`` (7, 37 um)
+   * - ``u_spare_rclk_2`` (1018.0, 26.6)
      - RCLK
-     - ``clkbuf_5_30__f_rclk_muxed`` (3, 13 um)
-     - ``reset_tree_net_951`` (1, 7 um)
-   * - ``u_spare_writeback`` (1516.5, 1054.4)
+     - ``clkbuf_5_28__f_rclk_muxed`` (3, 18 um)
+     - ``reset_tree_net_951`` (1, 14 um)
+   * - ``u_spare_writeback`` (1517.6, 1054.4)
      - PCLK
-     - ``clkbuf_leaf_412_pclk_registers_tap`` (2, 20 um)
-     - ``reset_tree_net_705`` (1, 28 um)
+     - ``clkbuf_leaf_217_pclk_registers_north_tap`` (1, 8 um)
+     - ``reset_tree_net_894`` (1, 44 um)
 
 Revision
 ~~~~~~~~
@@ -852,20 +856,20 @@ cell centres from ``scripts/spare_report.py``.
      - tie-low at (um)
    * - 0
      - 1 (tie-high)
-     - (1041.6, 32.1)
-     - (1045.0, 35.9)
+     - (989.8, 35.9)
+     - (995.0, 35.9)
    * - 1
      - 1 (tie-high)
-     - (1031.5, 35.9)
-     - (1033.4, 35.9)
+     - (1005.1, 43.5)
+     - (1007.0, 43.5)
    * - 2
      - 0 (tie-low)
-     - (1021.9, 28.4)
-     - (1023.8, 28.4)
+     - (1015.7, 39.7)
+     - (1019.5, 39.7)
    * - 3
      - 0 (tie-low)
-     - (1065.1, 35.9)
-     - (1062.2, 32.1)
+     - (1004.6, 35.9)
+     - (1006.6, 35.9)
 
 What a change on metal alone can and cannot do
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -973,11 +977,11 @@ digests:
    * - file
      - sha256, first 16 digits
    * - ``final.odb``
-     - ``3f56e5021b2c6de4``
+     - ``2689b5ccf2cccd8d``
    * - ``final.gds``
-     - ``4078d1bcee6ca7f1``
+     - ``45bcec7704e15f64``
    * - ``final.v``
-     - ``1f0d13eaa7d33bbe``
+     - ``b72b46148e58bdd2``
 
 .. list-table::
    :header-rows: 1
@@ -1028,46 +1032,26 @@ Status
 The revision 3 run is ``make signoff``: every stage of the flow to the GDS, the
 whole sign-off run in both modes at the slow, typical and fast corners, and the
 project's own checks on the final database. The figures of this section come
-from a development run of the same RTL and flow files as run r3a. The verdict
-of the release run r3a is given in the README.
+from run r3c. The README gives the release verdict.
 
-The sign-off run of the development run ended in ``FAIL``, with 19 checks
-passed, 4 not applicable (frozen, rebuilt, levels, faults) and these not passed:
-
-.. list-table::
-   :header-rows: 1
-
-   * - check
-     - result
-   * - ``clocks``
-     - fail. The clock slew at the typical corner is 235.75 ps at
-       ``u_oclk_reset.u_reset_sync.sync/CLK`` against 150 ps, with 2 of 8,276
-       clock pins over, in both modes. Every port-register arrival is within
-       its limit (section Clocks).
-   * - ``crossings``
-     - fail. ``u_register_handshake.answer_err`` takes
-       ``u_register_handshake.err`` with no select, enable or clock gate that
-       follows from a listed synchronizer out of PCLK.
-   * - ``record``
-     - fail. The figures of this layout differ from those recorded for
-       release 1.4 (cell area, synthesized cells, wire length, timed and
-       excepted endpoints), and the bench and power figures were not measured.
-   * - ``design``, ``bench``, ``coverage``, ``mutants``, ``gatesim``,
-       ``power``, ``ir``, ``goals``
-     - not run or failed because the testbench did not build in that run
-       (it reaches ``dut.u_register_handshake`` by name), so no bench,
-       coverage, mutant, gate-level, power or static drop figure was measured.
+The sign-off run of r3c ended in ``FAIL``, with 29 checks passed, 4 not
+applicable (frozen, rebuilt, levels, faults) and one failed, ``record``: the
+figures of this layout differ from those recorded for release 1.4 in cell area,
+synthesized cells, wire length, timed and excepted endpoints, power (105.4 mW
+against 86.9 mW) and worst setup slack (0.264 ns against 0.515 ns). The bench,
+coverage, mutant, gate-level simulation, crossing, clock, power and static drop
+checks passed.
 
 DRC ran 862 rules with 0 markers, LVS found no open, short or port fault, and
 both equivalence checks passed. Against the RTL, 295 of 28,042 compare points
 rest on 20,000 random cycles rather than on a proof. Every slew, load and fanout figure of the electrical check is within
-its limit in both modes and at every corner. The slice has 48,075 cells with
+its limit in both modes and at every corner. The slice has 48,055 cells with
 buffers and ties aside (492 of them spare gates and flops) and 8,369 flops, and
-66,445 cells are placed (sign-off size and placement). Utilization of the
+66,141 cells are placed (sign-off size and placement). Utilization of the
 notched core, counted over every cell placed before the clock tree with the
-SRAMs, is 59.6 % on the placed database against the specification's 53 %. The
+SRAMs, is 59.5 % on the placed database against the specification's 53 %. The
 miss is listed as open in ``signoff/pending``, since the outline stays as fixed
-at RTL freeze. Counted over every cell, utilization is 64.7 % on the routed
+at RTL freeze. Counted over every cell, utilization is 64.5 % on the routed
 database (``scripts/check_floorplan.py``).
 
 Setup and hold are met in both modes at every corner. The worst slacks are:
@@ -1079,20 +1063,20 @@ Setup and hold are met in both modes at every corner. The worst slacks are:
      - setup, slow / typical / fast (ns)
      - hold, slow / typical / fast (ns)
    * - ``func``
-     - +0.385 / +2.102 / +2.936
-     - +0.223 / +0.124 / +0.066
+     - +0.264 / +2.152 / +2.886
+     - +0.331 / +0.191 / +0.101
    * - ``shift``
-     - +17.559 / +19.722 / +20.914
-     - +0.203 / +0.113 / +0.061
+     - +18.227 / +20.046 / +21.096
+     - +0.331 / +0.186 / +0.084
 
 The floorplan checks of the placed and routed databases (with the utilization
-miss as listed), the reset report, the spare report and the scan shift
-simulation passed on the final database, and the four-state reset simulation
-passed on the RTL. The clock report failed on the PCLK skew at the slow corner
-(section Clocks).
+miss as listed), the clock report, the reset report, the spare report and the
+scan shift simulation passed on the final database, and the four-state reset
+simulation passed on the RTL. The restart simulation passed on the RTL and
+failed on the final netlist (section Clock stop and restart).
 
-Not measured: insertion delay and skew of ``scan_clk``, layout density, which
-sign-off's DRC did not check, and the power and static drop of this layout.
-Not simulated: a stop of OCLK alone, and a reset release order other than
-PCLK, MCLK, OCLK, RCLK with four-state values. No assembly of four copies has
+Not measured: insertion delay and skew of ``scan_clk``, and layout density,
+which sign-off's DRC did not check. Not simulated: a stop of OCLK alone, a
+clock stop and restart on the final netlist, and a reset release order other
+than PCLK, MCLK, OCLK, RCLK with four-state values. No assembly of four copies has
 been checked.
