@@ -655,10 +655,11 @@ The restart simulation (odp_slice verification, section Restart simulation)
 stops and restarts PCLK, MCLK and RCLK under traffic on the RTL and on the
 final netlist, and checks every drive and state word and the restart times at
 the ports against their limits. A stop of OCLK alone is not simulated. In run
-r3c it passed on the RTL with 0 errors and failed on the final netlist, where it
-stopped before simulating because it did not find the net ``pclk_raw_rst_n``,
-which it probes, in the netlist. The restart has therefore not been simulated
-on the netlist of this layout.
+r3c it passed on the RTL with 0 errors. On the final netlist it stopped there,
+because repair had merged the probed net ``pclk_raw_rst_n`` into an unnamed
+one. With the probe taken from a flop's pin (commit 2ba1b8c), it passed on
+r3c's final netlist with 0 errors: 6,399 drive and 1,132 state words checked,
+loss detection after 30 to 35 OCLK cycles and every release in cycle 263.
 
 Spare cells and revision
 ------------------------
@@ -1072,11 +1073,12 @@ Setup and hold are met in both modes at every corner. The worst slacks are:
 The floorplan checks of the placed and routed databases (with the utilization
 miss as listed), the clock report, the reset report, the spare report and the
 scan shift simulation passed on the final database, and the four-state reset
-simulation passed on the RTL. The restart simulation passed on the RTL and
-failed on the final netlist (section Clock stop and restart).
+simulation passed on the RTL. The restart simulation passed on the RTL, and
+on the final netlist once its probes were taken from flop pins (section Clock
+stop and restart).
 
 Not measured: insertion delay and skew of ``scan_clk``, and layout density,
-which sign-off's DRC did not check. Not simulated: a stop of OCLK alone, a
-clock stop and restart on the final netlist, and a reset release order other
+which sign-off's DRC did not check. Not simulated: a stop of OCLK alone, and a
+reset release order other
 than PCLK, MCLK, OCLK, RCLK with four-state values. No assembly of four copies has
 been checked.
