@@ -76,3 +76,92 @@ Defects and their checks
      - the restart simulation's handshake phase, which skews the asynchronous
        clear of the handshake flops: on the delivered RTL a write of 0x48 that
        met the clear ended without ``reg_err`` and the entry kept its old value
+
+Layout runs
+-----------
+
+Every run below is ``make signoff`` in a clean clone of the commit named, with
+``FLOW_THREADS`` 8, on one machine; runs/runs.csv has a row for each.
+
+r3-dev1 (commit 58f7900, release 1.4's RTL with the restart status change)
+stopped in the clock tree step::
+
+    Error: cts.tcl, 525 no clock mux on rclk
+
+The tree builder had moved the RCLK mux to the centre of its sinks, and clock
+net repair then buffered the 2 mm port net to it, so the script no longer found
+the mux on the port's net. The script now follows such a buffer (commit
+eba5b37). Its placed utilization, every placed cell, was 54.2 %.
+
+r3-dev2 (commit 4bdd06e, the mended RTL) ran to the end. The placed design had
+987,455 um2 of cells, 59.6 % of the notched core, and global routing had no
+overflow. Sign-off failed two layout items besides the bench, which did not
+build while it still reached inside the design:
+
+- ``crossings``: ``u_register_handshake.answer_err takes
+  u_register_handshake.err with no select, enable or clock gate that follows
+  from a listed synchroniser out of pclk``. ``answer_err`` now loads only while
+  an access is busy (commit ae8240c); the crossing check of the synthesized
+  netlist then passed 12 of 12.
+- ``clocks``: ``235.75 ps (at most 150), u_oclk_reset.u_reset_sync.sync/CLK``
+  at the typical corner. The global placer had put the OCLK reset
+  synchronizer at the west edge beside its port, 1.6 mm from every OCLK leaf.
+  A reset synchronizer more than 200 um from its release flop is now placed
+  beside it before legalization (commit ae8240c).
+
+The project's clock report of r3-dev2 also read 0.702 ns of PCLK skew at slow
+against 0.6 ns.
+
+r3a (commit d8e245b) was stopped at global route when r3-dev2's sign-off found
+those misses. r3b (commit ae8240c) placed 984,234 um2 of cells (59.5 %). Its
+PCLK skew, estimated after the tree, was 0.631 ns at slow, and most of it lay
+inside the register subtree east of the junction: 5,129 sinks from 2.167 to
+2.818 ns. In its last global route session the release tree buffers, sized for
+the routed load, left slow setup at -0.288 ns, and its ECO round stopped in its
+shift session (``579 changed nets named, 578 dropped``). It was stopped for
+r3c.
+
+r3c (commit 1c3c0bd) gives the registers east of the junction two taps, north
+and south of the trunk. On r3b's placed database, which r3c rebuilt file for
+file, the estimate fell to 0.375 ns. Its figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r3-dev2
+     - r3c
+   * - setup, func, slow / typical / fast (ns)
+     - +0.385 / +2.102 / +2.936
+     - +0.264 / +2.152 / +2.886
+   * - hold, func, slow / typical / fast (ns)
+     - +0.223 / +0.124 / +0.066
+     - +0.331 / +0.191 / +0.101
+   * - PCLK skew, slow (ns), clock report
+     - 0.702
+     - 0.565
+   * - OCLK skew, slow (ns), clock report
+     - 0.180
+     - 0.044
+   * - worst clock slew (ps), sign-off clocks
+     - 235.75
+     - 126.94
+   * - sign-off
+     - crossings, clocks and record failed
+     - 29 passed, record failed
+
+The ECO rounds of r3c found nothing to repair. ``make signoff`` took 98
+minutes and exited with 2: sign-off failed ``record`` alone, since the recorded
+figures were release 1.4's (cell area 1.1297e+06 um2 against 9.6481e+05, power
+105.4 mW against 86.9 mW, setup slack 0.264 ns against 0.515 ns), and the
+restart simulation of the final netlist stopped before simulating::
+
+    run_restart: net pclk_raw_rst_n is not in the netlist or reaches no pin
+
+Repair had merged that net, and the other probed nets, into unnamed ones. The
+runner now takes a probe from a pin of a flop that the net reaches (commit
+2ba1b8c), and on r3c's final netlist it passed: 10 detected restarts each of
+PCLK and MCLK, 6,399 drive and 1,132 state words, 0 errors. Every other
+project script passed on r3c, utilization as a listed miss (59.5 % placed,
+64.5 % routed). ``make views`` built the views with both read-backs passing
+(layout 0 differences, timing 0 failures).

@@ -91,3 +91,6 @@ r3-dev1,58f7900 (clean clone),make signoff (stopped in the clock tree),,,,,,,rel
 r3-dev2,4bdd06e (clean clone),make signoff,0.200,0,0.070,0,0,,mended RTL: placed utilization 59.6 % (987455 um2 of cells); global route overflow 0; router violations 0; flow slack slow setup +0.200 and fast hold +0.070; sign-off: crossings failed (answer_err sampled err with no enable) and clocks failed (u_oclk_reset.u_reset_sync CLK slew 235.75 ps at typical against 150: the synchronizer sat at the west edge 1.6 mm from its leaves); slack 42 of 42; electrical 19 of 19; lvs; antenna; equiv; rtl pass; bench and gatesim not built (the bench still reached inside the design)
 r3a,d8e245b (clean clone),make signoff (stopped at global route),,,,,,,stopped when r3-dev2's sign-off found the crossings and clocks misses
 r3b,ae8240c (clean clone),make signoff (stopped after the ECO stage),-0.288,,0.073,0,0,,placed utilization 59.5 % (984234 um2), placed database equal to r3c's (918163d1916673cd); the OCLK and RCLK reset synchronizers moved beside their release flops; PCLK skew estimate after the tree 0.631 ns at slow (registers subtree 2.167 to 2.818 ns); route_hold: slow setup -0.031 before repair and -0.288 after the release tree buffers were sized for the global routes; router violations 0; ECO round needed (func slow setup and slew) and stopped in its shift session (12_fill_slow.spef: 579 changed nets named and 578 dropped), so it was rejected; stopped for r3c
+r3c,1c3c0bd (clean clone; revision 3 run),make signoff,0.264,0,0.084,0,0,1129709,placed utilization 59.5 % (placed database equal to r3b's); global route overflow 0; router violations 0; ECO rounds clean; sign-off SIGNOFF FAIL 29 passed and record failed (release 1.4's figures recorded); clock report pass (PCLK skew 0.565 ns slow); reset report pass (PCLK datapath spread 1.047 ns slow); restart simulation RTL pass and netlist stopped on a merged probe net; other own scripts pass; final.odb 2689b5ccf2cccd8d final.gds 45bcec7704e15f64 final.v b72b46148e58bdd2
+r3c-restart-netlist,2ba1b8c (r3c's final.v),python3 scripts/run_restart.py --netlist,,,,,,,RESTART PASS with probes from flop pins: PCLK and MCLK 10 detected restarts each; 6399 drive and 1132 state words; 0 errors
+r3c-views,1c3c0bd (r3c's checkout and database),make views,,,,,,,layout read-back PASS 0 differences; timing read-back PASS 0 failures against build/signoff/full

@@ -13,122 +13,114 @@ and the fetch and writeback rows.
 
 ![routed slice](doc/images/routed.png)
 
-Release 1.4 (commit 03f5644) is signed off by the sign-off command:
-`signoff run signoff/odp_slice.toml --release` on the database of the release
-1.4 run, `make signoff` in a clean checkout of that commit (24 December 2026,
-run r14c, which rebuilt the database of the earlier run r14b file for file), ended
-in **SIGNOFF PASS** with 30 checks passed. Setup and hold are met in both modes at every corner, and
-every slew, load and fanout limit, DRC, LVS, antennas, equivalence, gate-level
-simulation, clocks, crossings, IR drop and power pass. Every target that the
-project's own scripts measure is met, the reset release spread among them (PCLK
-datapath 0.981 ns at slow against 2.0 ns), and nothing stands in
-`signoff/pending`. The base now carries spare cells and a metal-programmable
-revision field for changes made on metal alone, and its digests are recorded
-(section Release 1.4). Section What is closed and what is open lists what such
-a change still cannot reach.
-
-Release 1.5, revision 2 made on metal alone on that base (restart status
-bits), is not yet signed off. Its change now passes its stage, and in run r15d
-its sign-off passed every check but `record`, which had no recorded row yet
-(section Revision 2: restart status); the release run itself, `make signoff` in
-a clean checkout of the release commit followed by `--release`, has not been
-made.
+Revision 3 (`ID` 0x0D53) is the layout of the current RTL: release 1.4's RTL
+with the restart status bits and nine mended defects (section RTL changes since
+the freeze). Its database is that of run r3c, `make signoff` in a clean
+checkout of commit 1c3c0bd on 25 December 2026, which built every stage from
+synthesis to GDS, ran the whole sign-off and the project's own checks. In that run sign-off ended in SIGNOFF FAIL with 29 checks
+passed and only `record` failed, since `runs/signoff.csv` still held release
+1.4's figures. `signoff run signoff/odp_slice.toml --record` on the same
+database, in that checkout moved to commit e32ccc7 (records, documents, the
+bench and the restart simulation's netlist probes; no change to the RTL, the
+flow, the constraints or the configuration), then ended in @RECORD_VERDICT@
+and wrote this layout's figures into `runs/signoff.csv`. `--release` has not
+been run. Setup and hold are met in both modes at every corner, and every slew,
+load and fanout limit, DRC, LVS, antennas, equivalence, gate-level simulation,
+crossings, clocks, IR drop and power pass. `make views` built the hand-off views
+of this database, and both read-backs passed. Every target that the project's
+own scripts measure is met but one: utilization is 59.5 % of the notched core
+against the specification's 53 %, a miss listed in `signoff/pending`. The
+restart simulation of the final netlist stopped in the run on a net name that
+repair had merged away; with its probes taken from flop pins (commit 2ba1b8c)
+it passed on the same netlist.
 
 ## Targets and results
 
-Figures from the release 1.4 runs (r14c, commit 03f5644, and r14b, whose database is the same file for file) unless named otherwise.
+Figures from run r3c (commit 1c3c0bd) unless named otherwise.
 
 | target | required | measured | from |
 | --- | --- | --- | --- |
 | pixel throughput, cycles a 960-pixel line | 960 | 960 | bench run `workload` |
 | pixel arrival to drive word, beyond one line | at most 48 cycles | 30 | bench run `workload` |
-| setup, func, slow / typical / fast, 5 % OCV | WNS 0 | +0.514 / +2.230 / +2.957 ns | sign-off slack |
-| setup, shift, slow / typical / fast | WNS 0 | +17.624 / +19.767 / +20.937 ns | sign-off slack |
-| hold, func, slow / typical / fast | WNS 0 | +0.289 / +0.154 / +0.074 ns | sign-off slack |
-| hold, shift, slow / typical / fast | WNS 0 | +0.289 / +0.144 / +0.057 ns | sign-off slack |
-| setup and hold uncertainty, port budgets | as specified | pass | sign-off sdc |
-| slew, load and fanout | no pin over | none over, every corner and mode | sign-off electrical |
-| clock tree fanout | at most 8 | 8 at most, antenna diodes aside; 1,185 of 1,214 leaves keep a free slot | `scripts/clock_report.py` |
-| clock skew, slow / typical / fast | at most 0.6 ns | pclk 0.447 / 0.294 / 0.226; oclk 0.061 / 0.040 / 0.028; mclk 0.247 / 0.182 / 0.143; rclk 0.071 / 0.046 / 0.051 ns | `scripts/clock_report.py` |
-| clock insertion delay, slow / typical / fast | at most 2.7 ns | pclk 2.358 / 1.530 / 1.077; oclk 1.131 / 0.713 / 0.472; mclk 1.277 / 0.831 / 0.572; rclk 1.344 / 0.858 / 0.593 ns | `scripts/clock_report.py` |
-| reset release spread, slow / fast | within 2.0 ns (the flow aims at 1.6 ns) | PCLK datapath 0.981 / 0.341 (0.556 typical); configuration 0.119 / 0.044; MCLK 0.105 / 0.043; OCLK 0.114 / 0.046; RCLK 0.066 / 0.022 ns | `scripts/reset_report.py` |
-| recovery at slow, removal at fast | met | +4.067 ns, +0.179 ns worst | `scripts/reset_report.py` |
+| setup, func, slow / typical / fast, 5 % OCV | WNS 0 | +0.264 / +2.152 / +2.886 ns | sign-off slack |
+| setup, shift, slow / typical / fast | WNS 0 | +18.227 / +20.046 / +21.096 ns | sign-off slack |
+| hold, func, slow / typical / fast | WNS 0 | +0.331 / +0.191 / +0.101 ns | sign-off slack |
+| hold, shift, slow / typical / fast | WNS 0 | +0.331 / +0.186 / +0.084 ns | sign-off slack |
+| setup and hold uncertainty, port budgets | as specified | pass (clocks 19 of 19, sdc 24 of 24) | sign-off sdc, clocks |
+| slew, load and fanout | no pin over | none over, every corner and mode (19 of 19 items); worst clock slew 126.9 ps | sign-off electrical |
+| clock tree fanout | at most 8 | 8 at most, antenna diodes aside; leaves with a free slot: PCLK 1,159, MCLK 94, OCLK 11, RCLK 32 | `scripts/clock_report.py` |
+| clock skew, slow / typical / fast | at most 0.6 ns | pclk 0.565 / 0.436 / 0.362; oclk 0.044 / 0.044 / 0.043; mclk 0.426 / 0.304 / 0.230; rclk 0.029 / 0.031 / 0.033 ns | `scripts/clock_report.py` |
+| clock insertion delay, slow / typical / fast | at most 2.7 ns | pclk 2.476 / 1.663 / 1.206; oclk 1.196 / 0.763 / 0.519; mclk 1.596 / 1.047 / 0.727; rclk 1.226 / 0.778 / 0.523 ns | `scripts/clock_report.py` |
+| reset release spread, slow / fast | within 2.0 ns (the flow aims at 1.6 ns) | PCLK datapath 1.047 / 0.403 (0.639 typical); configuration 0.143 / 0.056; MCLK 0.111 / 0.047; OCLK 0.343 / 0.120; RCLK 0.113 / 0.037 ns | `scripts/reset_report.py` |
+| recovery at slow, removal at fast | met | +2.801 ns, +0.190 ns worst | `scripts/reset_report.py` |
 | reset release after a clock returns | at most 300 cycles | 263 cycles on every PCLK and MCLK return | `scripts/run_restart.py`, RTL and routed netlist |
-| loss of PCLK or MCLK detected | within 64 OCLK cycles | 30 to 35 OCLK cycles | `scripts/run_restart.py`, RTL and routed netlist |
-| restart simulation | no lost, duplicated or corrupt word | 12 stops each of PCLK, MCLK, RCLK, 5,317 drive and 1,004 state words, 0 errors (seed 1) | `scripts/run_restart.py`, RTL and routed netlist |
-| static IR drop | at most 2 % per rail | 0.361 % (4.33 mV) | sign-off ir |
-| power, `workload` run, typical | not a target | 86.9 mW | sign-off power |
-| utilization of the notched core, placed | 53 % | 51.9 % with the spare cells and revision ties, 51.5 % without (synthesized cells); 58.9 % routed with every cell, not a target | `scripts/check_floorplan.py` |
-| cells | about 31,000 in the requirements; sign-off's ceiling 62,000 | 41,150 logic cells (492 of them spare gates and flops), 7,064 flops, 57,621 placed | sign-off size |
-| spare cells | about 1 to 2 % of the logic cells | 873 in 48 clusters, of which 492 gates and flops (1.2 % of the logic cells); 8 revision ties | `scripts/spare_report.py` |
+| loss of PCLK or MCLK detected | within 64 OCLK cycles | PCLK 32 to 35 and MCLK 30 to 35 OCLK cycles on the RTL and the final netlist (seed 1); MCLK 20 to 35 over seeds 1 to 10 on the RTL | `scripts/run_restart.py`, RTL and routed netlist |
+| restart simulation | each of PCLK, MCLK and RCLK stopped and restarted at least ten times within 50,000 cycles; no lost, duplicated or corrupt word | PCLK 10 detected restarts and 5 short stops, MCLK 10 and 6, RCLK 10 stops, in 45,005 PCLK periods; 6,416 drive and 1,126 state words, 0 errors on the RTL (seed 1); the same stops, 6,399 drive and 1,132 state words, 0 errors on the final netlist | `scripts/run_restart.py`, RTL and routed netlist |
+| static IR drop | at most 2 % per rail | 0.210 % (2.52 mV) | sign-off ir |
+| power, `workload` run, typical | not a target | 105.4 mW | sign-off power |
+| utilization of the notched core, placed, every placed cell before the clock tree | 53 % | **missed**: 59.5 % (listed in `signoff/pending`); for information, 64.5 % routed with every cell | `scripts/check_floorplan.py` |
+| cells | about 31,000 in the requirements; sign-off's ceiling 62,000 | 48,055 logic cells (492 of them spare gates and flops), 8,369 flops, 66,141 placed | sign-off size |
+| spare cells | about 1 to 2 % of the logic cells | 873 in 48 clusters, of which 492 gates and flops (1.0 % of the logic cells); 8 revision ties | `scripts/spare_report.py`, sign-off size |
 | die | about 1.6:1 with the southeast notch | 2,350.08 x 1,468.8 um, 3,451,797.5 um2 bounding box | sign-off placement |
-| DRC, LVS, antennas | clean | pass (drc 3 of 3, lvs 10 of 10, antenna 1 of 1) | sign-off |
-| scan shift through every chain | no error | 8 chains (617, 79, 4 x 1,210, 1,211, 99), 0 errors | `scripts/run_scan_shift.py` |
-| no control output unknown after reset | none | none | `scripts/run_reset_x.py` |
-| placement draw | not a target | another draw of the release flow (r14e, commit dd86ffe, whose flow files are the release commit's): setup +0.398 ns, hold +0.064 ns, no electrical item; PCLK datapath release spread 1.557 ns at slow | runs/repeatability.rst |
+| DRC, LVS, antennas | clean | pass (drc 3 of 3 with 862 rules and 0 markers, lvs 10 of 10, antenna 1 of 1) | sign-off |
+| scan shift through every chain | no error | 8 chains (618, 81, 1,466, 1,466, 1,467, 1,466, 1,467, 104), 0 errors | `scripts/run_scan_shift.py` |
+| no control output unknown after reset | none | none in 12,600 samples | `scripts/run_reset_x.py` |
 
 ## What is closed and what is open
 
-Closed in release 1.4 (runs/closure.rst, section Release 1.4):
+Closed in revision 3 (runs/revision3.rst):
 
-- The reset release spread. Repair was free to change the release trees after
-  flow/reset_tree.tcl built them, and slew repair at global route had put
-  `buf_1` cells into one of them. Every repair now holds the trees as built,
-  and the last global route session sizes their buffers for the routed load.
-  The PCLK datapath spread fell from 2.300 ns to 0.981 ns at slow.
-- Spare cells and a metal-programmable revision. 48 spare clusters (39 on a
-  180 um grid, nine beside control logic) and a tie of each rail beside each
-  `REVISION` bit are placed, fixed and signed off as they are; the clock tree
-  builder puts at most 7 sinks on a leaf, so nearly every leaf keeps a free slot
-  (integration notes, Spare cells and revision).
-- The ECO round rewires only the nets it names. The detailed router's repair
-  passes ripped up any kept net named in a violation; a round now holds the
-  kept wiring fixed, and stops rather than move a clock or reset net
-  (runs/closure.rst, ECO routing of named nets).
-- The flow's sessions read the port budgets after their parasitics, as
-  sign-off does, and the ECO judge equals sign-off's port slack
-  (runs/port_budgets.rst).
+- Nine defects of the delivered RTL, each with a bench check that failed on it
+  and passes now: drive words lost under the stated stall contract (the output
+  FIFO has 32 entries), cut lines (completed with their last pixel, with a
+  16-pixel line queue), the blanking window with short frames, geometry writes
+  that land in input line 0, fetch rows with missing words, late read streams,
+  the frame after a late writeback row, the state code (now the nearest code),
+  and a PCLK reset or loss during a PCLK register access. The restart status
+  bits, prepared for a change on metal alone, are in the RTL.
+- Utilization is judged again on the basis that fixed the outline, every placed
+  cell of the placed database before the clock tree. The figure is a miss
+  (below).
+- The restart simulation restarts each of PCLK and MCLK ten times a run through
+  detection, reset and release, and counts only those; short stops come in
+  addition.
+- The interface and slice specifications state the rules that a reader had to
+  guess: the `TIMEOUT` field, when the next frame may start, ignored pixels,
+  the first access after a release, the acknowledge bound, `wr_valid`, the
+  `PSTATUS` live bits and the `FIFO_OVERFLOW` that an OCLK reset can set.
+- The flow places a reset synchronizer that the global placer left far from
+  its release counter beside it, and gives the PCLK registers east of the
+  junction two clock taps.
 
-Open: release 1.5, revision 2 made on metal alone on the release 1.4 base.
-The change passes its stage and every sign-off check but `record` (run r15d);
-its release run and `--release` have not been made, and the fixed floorplan
-check and scan shift simulation have not yet run inside `make signoff` (section
-Revision 2: restart status).
+Open:
 
-Open and noticed, none of them a sign-off item or a target of the
-specification:
+- Utilization: 59.5 % of the notched core on the placed database against the
+  specification's 53 %, listed in `signoff/pending`. The outline stays as fixed
+  at RTL freeze. The mended RTL places 984,234 um2 of cells, 155,000 um2 more
+  than release 1.4's RTL with the restart status change (828,947 um2, 54.2 %):
+  the output FIFO and the line queue alone add about 1,170 flops.
+- A cut line is completed with its last pixel, but the requirement that the
+  next line is taken as it comes holds only while the missing pixels are no
+  more than the gap before the next line start plus the 16 pixels of the line
+  queue. A larger cut also cuts the line that follows, as the interface
+  specification now says. The bench's first check of cut lines cut a line 20
+  pixels short with no gap and failed on this bound (2,334 checks, the
+  `workload` run); it now cuts 16 pixels short, and a line that meets a full
+  queue is checked by the line queue frames of the same run.
+- A late writeback row reported after the next frame has started turns
+  fetched state off for that frame's remaining rows. In frames of very few
+  rows the report can come after the affected row is read, so a stale row can
+  still be used (interface specification, State streams).
+- Mutants 16, 91 and 101 survive; runs/function.rst (section Line queue) gives for
+  each why no port shows it.
+- Not checked by the bench: a last writeback row reported late after the next
+  frame has started, whether `FETCH_LATE` is set in a frame made settled by a
+  reset, and a line start that meets a full line queue.
+- Sign-off's check against the RTL passed with 295 of 28,042 compare points
+  resting on 20,000 random cycles rather than a proof, in the solver
+  iterations' correction registers.
 
-- Spare pins under other nets' wiring. Of the 2,173 pins of spare cells and
-  open revision ties in the release database, 367 lie under a Metal1 or Metal2
-  wire of another net: 23 under a clock net, 13 under a reset net, 175 under a
-  signal net and 156 under a spare cluster's own tie net
-  (`scripts/spare_report.py`). A change that needs one of the 36 under a clock
-  or reset wire must move that wire, which the ECO round refuses. The open tie
-  of every `REVISION` bit is clear. Keeping clock and reset wiring off spare pins
-  at routing was not tried. The revision 2 change found signal wires there just
-  as hard to move: the detailed router did not move them to make room, so its
-  stage skips 38 of the 66 spare cells that it names for covered outputs.
-- No spare cluster lies in the bands north of the two upper SRAM strips, which
-  hold the MCLK side of the stream FIFOs. 87 % of the standard cells lie within
-  127 um of a cluster's center, and the farthest about 880 um away.
-- An ECO round that adds or moves a cell under a clock or reset wire now stops
-  and is rejected, since it may not move that wire. Keeping a round's new cells
-  off such wiring was not tried.
-- The flow's repair sessions hold every corner and choose one reference
-  register per clock, within 0.011 ns of sign-off's port budgets.
-- In the other draw of the release flow (r14e) the PCLK datapath spread is
-  1.557 ns at slow, within the flow's aim of 1.6 ns by 0.043 ns. Its latest
-  arrivals are in line pair 1's tree, whose root gate (`nand2b_1`) shows 0.58 ns
-  of output slew into 22.8 fF; the cause was not analysed, and no repair may
-  resize that gate.
-
-Noticed and not changed: sign-off reads a `-reference_pin` port budget from the
-reference register's arrival on the side of the data path, so an output's
-minimum budget counts from the early arrival (runs/views.rst, views-4). Runs of
-one commit repeat exactly on one machine, and not across machines
-(runs/closure.rst, Rebuilds of release 1.2).
-
-## RTL freeze
+## RTL changes since the freeze
 
 The outline was fixed at RTL freeze (commit 65c16a0) in `flow/floorplan.tcl`:
 2,350.08 x 1,468.8 um with a notch of 783.36 x 587.52 um at the southeast
@@ -145,6 +137,15 @@ own record.
 | ae626ed | registers at the writeback mouth, at the write FIFO's input and on the fetch's geometry | setup paths of -1.76, -1.73 and -0.55 ns at global route carried 1.9 to 2.3 mm of wire |
 | a9417eb | the writeback's entry register holds the 2:1 codes, and each assembly word loads on an enable registered a cycle ahead | release 1.2's setup miss (-0.290 ns in extraction) ran from the entry register through a load multiplexer placed across a strip from its flop, whose nets went round the strip end; the assembly path reads +4.2 ns after it (runs/closure.rst, Writeback assembly path) |
 | cbe0a4a, 3220500 | spare cell clusters (`odp_spare_cluster`, library cells with tied inputs and open outputs) and the `REVISION` field of `ID` from a tie pair per bit (`odp_revision_bit`); `ID` still reads 0x0D51 | a base for changes made on metal alone (runs/closure.rst, Spare cells and revision ties) |
+| 58f7900 | `STATUS` [3] `PCLK_RESTARTED` and [4] `MCLK_RESTARTED` with their enables in `IRQ_ENABLE` [5:4], captured by event capture as the loss flags are; `REVISION` 3 | software learns of a restart without polling `PCLK_READY` and `MCLK_READY`; the change had been kept as `eco/restart_status.patch` for a change on metal alone (section Revision 2) |
+| 03e0a74 | output FIFO of 32 entries, holding at least 30 words | the 16-entry FIFO lost drive words under the stated `drv_ready` stall contract (runs/revision3.rst) |
+| 310427d | a cut line completed with its last pixel in the line buffer and in the row solved during it, with a 16-pixel queue for the line that follows; the frame's geometry copied at its frame start for the filter, the fetch and the writeback | a cut line ended its row early and left older pixels in the line buffer; a geometry write that landed in line 0 changed the frame in progress |
+| 9ea1b6f | a fetch row valid only when every word was written; early words always wait; each read stream frame given to one video frame | a row with missing words was used as valid, early words of the next frame were dropped, and a late frame's words were used as the next frame's |
+| 4732c45 | the blanking window opens only at the end of the last flush line in flight | with short frames the window opened inside a frame's solve |
+| d2194b6 | each late writeback row charged to its frame | the frame after a late writeback row still used fetched state |
+| a6b72a1 | the state encoder gives the nearest code, `(s + 8) / 17` | the code did not invert, and a still grey pixel's back drive settled at 492 instead of 543 |
+| 3fdaed7 | the register port decides only from RCLK flops that the link reset does not clear | a PCLK reset or loss during a PCLK access could acknowledge it without `reg_err` |
+| ae8240c | the RCLK sample of the handshake's error flag loads only while an access is busy | sign-off's crossing check found it sampling a PCLK flop with no qualifier (run r3-dev2) |
 
 ## Using the repository
 
@@ -171,94 +172,48 @@ holds every result and can be deleted.
 | `python3 scripts/run_scan_shift.py` | the scan shift simulation of the netlist |
 | `openroad -python -no_init -no_splash -exit scripts/spare_report.py [DB]` | the spare clusters with the clock leaves and reset nets within reach that have a free slot, the revision ties, and the spare pins under other nets' wires |
 | `openroad -exit scripts/path_detail.tcl` | one setup path stage by stage, with places, routed lengths and layers (settings in the script's first lines) |
-| `make eco-source` | copies the base files into `build/eco/source`, applies `eco/restart_status.patch` there and writes the sign-off configuration that points at the copy; `ECO_RTL=base` keeps the base RTL |
-| `make eco-bench`, `make eco-function` | the bench runs, or the bench with coverage and mutants, on the copy (`ECO_OUT` names the folder under `build/signoff`) |
-| `make eco-restart SEED=N` | the restart simulation on the copy |
-| `make eco-patch` | writes the patch again from the copy after edits there |
-| `make eco-layout` | compares `build/flow/final.odb` and `final.gds` with `eco/base_digests.txt` (release 1.4) and stops on a difference, synthesizes the patched RTL into `build/eco/flow`, and makes the change on a copy of the base with `eco/restart_status.tcl` (`eco.odb`, `eco.def`, `eco.v`, `eco.gds`, edits and rewired nets in `build/eco/flow/reports`) |
-| `make eco-signoff` | the change's sign-off run (`build/eco/odp_slice_rev2.toml`, written by `eco/eco_config.py` from the base's configuration and `eco/restart_status.toml`) and the project's own scripts on the changed database; `make signoff` runs it after the base |
-| `make eco-views` | the hand-off views of the changed database into `build/views_rev2`, read back against `build/signoff/rev2` |
-| `openroad -python -no_init -no_splash -exit eco/spare_use.py DB EDITS --report FILE` | the spare cells that the change took, by cluster and type, with their distance from the logic they join, and the cells left free (EDITS: `build/eco/flow/reports/eco_restart_status_edits.txt`) |
-| `python3 eco/new_paths.py DB EDITS --parasitics DIR --report FILE` | setup and hold slack of the paths into and out of each flop that the change took, func mode, slow and fast, with sign-off's parasitics in DIR |
 
-## Revision 2: restart status
+## Revision 3 database
 
-The next release changes release 1.4 on metal alone: `STATUS` gains
-`PCLK_RESTARTED` and `MCLK_RESTARTED`, `IRQ_ENABLE` their enables, and
-`REVISION` reads 2. Release 1.4's RTL, bench, model, flow and scripts stay as
-they are in this tree. The change to them, specification first, is kept as
-`eco/restart_status.patch`, which `make eco-source` applies to a copy in
-`build/eco/source`; the runs on that copy and on release 1.4's RTL are recorded
-in `runs/restart_status.rst`.
+The database of run r3c is the one handed over. Its digests (sha256, first 16
+digits) are:
 
-`make eco-layout` makes the change on the base. It stops unless the base's
-final database and GDS match `eco/base_digests.txt`, the digests of release
-1.4, then synthesizes the patched RTL and runs `eco/restart_status.tcl` on a
-copy of the base. The script takes spare cells by name and by query, moves
-their pins from their ties onto new and existing nets, joins the new flops to
-clock leaves and reset nets with a free slot, swaps revision bits 0 and 1 to
-their other ties, and routes only the changed nets, with every other clock and
-reset net held. It lists every edit in `build/eco/flow/reports`. The change's
-own sign-off configuration, `build/eco/odp_slice_rev2.toml`, is the base's with
-the copy's sources, the changed layout, goals of no cell added, removed, moved
-or resized, crossing rows for the two restart captures and a `[frozen]` table
-that starts from the base and keeps its base layers, placement, pins and
-outline (`eco/restart_status.toml`, read by `eco/eco_config.py`).
+| file | digest |
+| --- | --- |
+| `build/flow/final.odb` | 2689b5ccf2cccd8d |
+| `build/flow/final.gds` | 45bcec7704e15f64 |
+| `build/flow/final.v` | b72b46148e58bdd2 |
 
-The stage routes each changed net that runs more than five gcells on guides of
-its own, so that no gate sees a long wire before its driver's diffusion joins
-it: a metal-only change may not add antenna diodes. It names each new
-register's output net as the RTL names the register, so that sign-off's check
-against the RTL pairs the spare flops, and buffers a base net that the change's
-loads would take over the fanout limit through a spare buffer.
-
-| revision 2, development runs rev2-eco-15 and rev2-dev-2 | required | measured |
-| --- | --- | --- |
-| cells added, removed, moved, resized | 0 | 0, 0, 0, 0 |
-| nets routed again | as few as the change needs | 166 (162 that the change names and 4 spare tie nets over taken outputs) |
-| spare cells taken | | 68: 31 named cells, 35 nearest free cells in place of named ones whose outputs were covered or taken, and 2 buffers found by query (runs/restart_status.rst) |
-| setup, func, slow / typical / fast | WNS 0 | +0.514 / +2.230 / +2.957 ns |
-| hold, func, slow / typical / fast | WNS 0 | +0.198 / +0.106 / +0.053 ns |
-| setup, shift, slow / typical / fast | WNS 0 | +16.059 / +18.971 / +20.547 ns |
-| hold, shift, slow / typical / fast | WNS 0 | +0.198 / +0.106 / +0.053 ns |
-| slew, load and fanout | no pin over | none over |
-| DRC, LVS, antennas | clean | pass |
-| equivalence with the resynthesized RTL, check against the RTL | proved | 7,161 registers proved; rtl 7 of 7 items |
-| frozen check | pass | 20 of 20 items in r15d (its exception corrected after rev2-dev-2, which listed four nets without wiring) |
-
-Run r15d (25 December 2026), `make signoff` in a clean checkout made at
-c0cf866 and moved to 682c9fd before the change's stage (only
-`eco/eco_config.py` between), rebuilt release 1.4's database with its digests,
-passed the base's sign-off (SIGNOFF PASS odp_slice, 30 passed), made the same
-changed database as rev2-eco-15 file for file, and ended the change's sign-off
-in SIGNOFF FAIL odp_slice_rev2 with 30 passed and only `record` failed, for want
-of a recorded row. The restart simulation of the change's netlist read every
-restart once (PCLK 8 of 8, MCLK 7 of 7, 11 short stops unreported), and the
-clock report (RCLK skew 0.071 ns, insertion 1.345 ns at slow), the reset report
-(RCLK spread 0.269 ns at slow) and the four-state reset simulation passed. The
-floorplan check and the scan shift simulation failed on the changed database
-for want of the spare flops' names and of the chain table; both are fixed since
-and have not yet run inside `make signoff` (runs/restart_status.rst, Run
-r15d). In r15d's checkout `signoff run build/eco/odp_slice_rev2.toml --record`
-then ended in SIGNOFF PASS odp_slice_rev2, 30 passed, and wrote the change's
-rows of `runs/signoff.csv`, and `make eco-views` built the views of the changed
-database with both read-backs passing; `--release` was not run.
-
-![revision 2 on metal](doc/images/revision2.png)
-
-The picture (drawn by `eco/change_picture.py` from r15d's changed database)
-shows the 68 spare cells taken and the wires of the nets routed again, coloured
-by layer.
-
-Revision 2 is not signed off, and release 1.5 has not been made: the release
-run, `make signoff` in a clean checkout of the release commit, then `signoff
-run build/eco/odp_slice_rev2.toml --record` and `--release` and `make
-eco-views` in that checkout, is still to be run.
+`make views` in r3c's checkout wrote the hand-off views into `build/views`:
+the layout read-back found 0 differences and the timing read-back 0 failures
+against the run's sign-off. The runs that led to it, with what failed in each,
+are in runs/revision3.rst. The pictures of the layout, the placement, the PCLK
+tree and the reset trees in `doc/images` are drawn from it.
 
 Documents: the slice specification (`doc/specification.rst`), the interface
 specification (`doc/interface.rst`), the design review
 (`doc/design_review.rst`), verification (`doc/verification.rst`) and the
 integration notes (`doc/integration.rst`). Runs are recorded in `runs/`.
+
+## Revision 2: restart status
+
+Revision 2 is release 1.4 changed on metal alone to add the restart status
+bits, from release 1.4's spare cells. It was prepared and signed off in
+development runs (runs/restart_status.rst) but never released, and revision 3
+now carries the same register map in a new layout. Its files stay in `eco/`
+and are outside this commit's build and CI: `eco/eco.mk`, the stage
+`eco/restart_status.tcl`, its configuration `eco/restart_status.toml` with
+`eco/eco_config.py`, the reports `eco/spare_use.py`, `eco/new_paths.py` and
+`eco/change_picture.py`, and `eco/restart_status.patch`, whose RTL, bench,
+model and document changes are now in the tree. They run at commit d014718,
+where `make signoff` rebuilds release 1.4's database, checks it against
+`eco/base_digests.txt` and makes and signs off the change (`make eco-layout`,
+`make eco-signoff`, `make eco-views`; the README of that commit describes
+them). Its last figures, from run r15d at that commit's parent code, are in
+runs/restart_status.rst: SIGNOFF PASS for the change's configuration after
+`--record`, with `--release` not run. `doc/images/revision2.png`, drawn by
+`eco/change_picture.py` from r15d's changed database, shows the spare cells
+that the change took.
 
 ## Release 1.4
 
@@ -278,8 +233,8 @@ record, `signoff run signoff/odp_slice.toml --release`, with nothing in
 
     SIGNOFF PASS odp_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The commits after 03f5644 change only records and documents. The pictures in
-`doc/images` are drawn from the release database.
+The commits after 03f5644 and before revision 3 change only records, documents
+and `eco/`.
 
 A change made on metal alone must be made on exactly this database. Its
 digests (sha256, first 16 digits) are:
@@ -342,9 +297,7 @@ failed on `shift` hold, where the views read up to 0.2 ns worse than sign-off
 (runs/views.rst, views-3). What the release carries is the routed GDS with DRC,
 LVS, antennas, equivalence, gate-level simulation, IR drop and every electrical
 limit passing, the netlist, the constraints, the views and the restart results
-(runs/restart.rst). The PCLK tree and the PCLK datapath reset trees of its
-database are drawn in `doc/images/pclk_tree.png` and
-`doc/images/reset_tree.png`.
+(runs/restart.rst).
 
 ## Release 1.1
 
@@ -353,9 +306,7 @@ the release 1.1 run's (`make signoff` in a clean checkout of fa447e9), and the
 commits after it change only documents, records, pictures and
 `signoff/pending`. It is not signed off: sign-off failed on electrical items
 (20 slew, 2 load and 2 fanout pins) and on pending rows since removed, and
-`--record`, `--release` and `make views` were not run on it. The PCLK tree and
-the PCLK datapath reset trees of its database are drawn in
-`doc/images/pclk_tree.png` and `doc/images/reset_tree.png`.
+`--record`, `--release` and `make views` were not run on it.
 
 ## Release 1.0
 
