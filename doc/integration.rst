@@ -1041,7 +1041,11 @@ figures of this layout differ from those recorded for release 1.4 in cell area,
 synthesized cells, wire length, timed and excepted endpoints, power (105.4 mW
 against 86.9 mW) and worst setup slack (0.264 ns against 0.515 ns). The bench,
 coverage, mutant, gate-level simulation, crossing, clock, power and static drop
-checks passed.
+checks passed. Sign-off with ``--record`` on the same database then ended in::
+
+    SIGNOFF PASS odp_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and wrote the figures of this layout into ``runs/signoff.csv``.
 
 DRC ran 862 rules with 0 markers, LVS found no open, short or port fault, and
 both equivalence checks passed. Against the RTL, 295 of 28,042 compare points

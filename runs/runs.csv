@@ -94,3 +94,4 @@ r3b,ae8240c (clean clone),make signoff (stopped after the ECO stage),-0.288,,0.0
 r3c,1c3c0bd (clean clone; revision 3 run),make signoff,0.264,0,0.084,0,0,1129709,placed utilization 59.5 % (placed database equal to r3b's); global route overflow 0; router violations 0; ECO rounds clean; sign-off SIGNOFF FAIL 29 passed and record failed (release 1.4's figures recorded); clock report pass (PCLK skew 0.565 ns slow); reset report pass (PCLK datapath spread 1.047 ns slow); restart simulation RTL pass and netlist stopped on a merged probe net; other own scripts pass; final.odb 2689b5ccf2cccd8d final.gds 45bcec7704e15f64 final.v b72b46148e58bdd2
 r3c-restart-netlist,2ba1b8c (r3c's final.v),python3 scripts/run_restart.py --netlist,,,,,,,RESTART PASS with probes from flop pins: PCLK and MCLK 10 detected restarts each; 6399 drive and 1132 state words; 0 errors
 r3c-views,1c3c0bd (r3c's checkout and database),make views,,,,,,,layout read-back PASS 0 differences; timing read-back PASS 0 failures against build/signoff/full
+r3c-record,e32ccc7 (r3c's checkout and database moved from 1c3c0bd; records documents bench and restart probes only),signoff run signoff/odp_slice.toml --record,0.264,0,0.084,0,0,1129709,SIGNOFF PASS odp_slice: 29 passed; not applicable: frozen rebuilt levels faults record; 15 figures written to runs/signoff.csv (committed); --release not run

@@ -1,19 +1,19 @@
 name,figure,value
 odp_slice,bench_latency_excess_cycles,30
 odp_slice,bench_line_cycles,960
-odp_slice,cell_area_um2,964807
+odp_slice,cell_area_um2,1.12971e+06
 odp_slice,core_area_um2,3.36431e+06
 odp_slice,die_area_um2,3.4518e+06
-odp_slice,excepted_endpoints,598
+odp_slice,excepted_endpoints,614
 odp_slice,exceptions,18
-odp_slice,hold_slack_ns,0.056708
+odp_slice,hold_slack_ns,0.084382
 odp_slice,max_delays_ns,23.27
 odp_slice,period_ns,7.27
-odp_slice,power_mw,86.9029
-odp_slice,setup_slack_ns,0.514498
-odp_slice,synth_cells,53031
-odp_slice,timed_endpoints,34424
-odp_slice,wire_length_um,3.23e+06
+odp_slice,power_mw,104.737
+odp_slice,setup_slack_ns,0.26402
+odp_slice,synth_cells,99713
+odp_slice,timed_endpoints,40226
+odp_slice,wire_length_um,3.77397e+06
 odp_slice_rev2,bench_latency_excess_cycles,30
 odp_slice_rev2,bench_line_cycles,960
 odp_slice_rev2,cell_area_um2,964807

@@ -13,16 +13,20 @@ and the fetch and writeback rows.
 
 ![routed slice](doc/images/routed.png)
 
-Revision 3 (`ID` 0x0D53) is the layout of the current RTL: release 1.4's RTL
-with the restart status bits and nine mended defects (section RTL changes since
-the freeze). Its database is that of run r3c, `make signoff` in a clean
-checkout of commit 1c3c0bd on 25 December 2026, which built every stage from
-synthesis to GDS, ran the whole sign-off and the project's own checks. In that run sign-off ended in SIGNOFF FAIL with 29 checks
-passed and only `record` failed, since `runs/signoff.csv` still held release
-1.4's figures. `signoff run signoff/odp_slice.toml --record` on the same
-database, in that checkout moved to commit e32ccc7 (records, documents, the
-bench and the restart simulation's netlist probes; no change to the RTL, the
-flow, the constraints or the configuration), then ended in @RECORD_VERDICT@
+Revision 3 (`ID` 0x0D53) is signed off. It is the layout of the current RTL:
+release 1.4's RTL with the restart status bits and nine mended defects (section
+RTL changes since the freeze). Its database is that of run r3c, `make signoff`
+in a clean checkout of commit 1c3c0bd on 25 December 2026, which built every
+stage from synthesis to GDS, ran the whole sign-off and the project's own
+checks. In that run sign-off ended in SIGNOFF FAIL with 29 checks passed and
+only `record` failed, since `runs/signoff.csv` still held release 1.4's figures.
+`signoff run signoff/odp_slice.toml --record` on the same database, in that
+checkout moved to commit e32ccc7 (records, documents, the bench and the restart
+simulation's netlist probes; no change to the RTL, the flow, the constraints or
+the configuration), then ended in
+
+    SIGNOFF PASS odp_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
 and wrote this layout's figures into `runs/signoff.csv`. `--release` has not
 been run. Setup and hold are met in both modes at every corner, and every slew,
 load and fanout limit, DRC, LVS, antennas, equivalence, gate-level simulation,
