@@ -356,7 +356,7 @@ Register map
      - ``ID``
      - rclk
      - read
-     - 0x0D53
+     - 0x0D54
      - [15:4] device, 0x0D5; [3:0] ``REVISION``
    * - 0x01
      - ``STATUS``
@@ -455,7 +455,7 @@ Register map
 ``REVISION`` counts the layouts of the slice. Each bit comes from a tie cell,
 with a tie cell of the other rail beside it, so that a later revision made on
 metal alone can give any bit either value. This specification describes
-revision 3, whose map is above.
+revision 4, whose map is above.
 
 .. list-table::
    :header-rows: 1
@@ -475,6 +475,10 @@ revision 3, whose map is above.
    * - 3
      - new layout
      - 0x0D53
+     - register map as revision 2
+   * - 4
+     - new layout
+     - 0x0D54
      - register map as revision 2
 
 Unused bits read 0 and ignore writes. Registers 0x10 to 0x7F keep their values

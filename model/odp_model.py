@@ -218,14 +218,15 @@ REVISIONS = {
     2: ((PCLK_LOST, MCLK_LOST, ACCESS_TIMEOUT, PCLK_RESTARTED, MCLK_RESTARTED),
         (PCLK_LOST, MCLK_LOST, ACCESS_TIMEOUT, PCLK_ERROR, PCLK_RESTARTED, MCLK_RESTARTED)),
 }
-# revision 3, the layout of the mended RTL, has revision 2's register map
+# revisions 3 and 4, new layouts of mended RTL, have revision 2's register map
 REVISIONS[3] = REVISIONS[2]
+REVISIONS[4] = REVISIONS[2]
 
 
 class RclkRegisters:
     """ID, STATUS, IRQ_ENABLE and TIMEOUT, one RCLK cycle at a time."""
 
-    def __init__(self, revision=3):
+    def __init__(self, revision=4):
         if revision not in REVISIONS:
             raise ValueError(f"revision {revision} is not defined")
         self.revision = revision
