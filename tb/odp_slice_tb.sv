@@ -1776,6 +1776,7 @@ module odp_slice_tb;
     end
     cut_lines();
     queued_lines();
+    full_queue_line_starts();
     finish_run();
   endtask
 
@@ -2316,6 +2317,134 @@ module odp_slice_tb;
     reg_expect(A_PSTATUS, 16'h0008, 16'h000f, "PSTATUS after lines cut by a full line queue and by a gap in the queue");
     reg_write_ok(A_PSTATUS, 16'h0008);
     expect_pstatus_clean("PSTATUS after the queued lines");
+  endtask
+
+  // Uniform frames of 6 rows of 8 groups, in which frames 1 and 3 have their lines back to back with
+  // no idle cycle. In frame 1, line 1 has one pixel and line 2 has 17, so line 2 fills the line queue
+  // while line 1 is completed and is cut after 16 pixels, and line 3's start meets the full queue. It
+  // waits until line 2 is taken, and line 3 is completed with its first pixel. Line 4 is cut after 16
+  // pixels in the same way, and line 5's start waits as line 3's did. In frame 3, lines 3 and 4 have one
+  // pixel, so the starts of lines 4 and 5 come while line 3's waits, and their lines repeat line 3.
+  // Frame 2 starts two line periods after frame 1's last line start and frame 4 six after frame 3's,
+  // once frame 3's flush line has ended. The pixels that the slice must ignore take another colour.
+  localparam int FULL_QUEUE_FRAMES = 5;
+
+  bit full_queue_watch = 1'b0;
+  int full_queue_drv_frame = -1;
+  int full_queue_wr_frame = -1;
+  int full_queue_drv_words [FULL_QUEUE_FRAMES];
+  int full_queue_drv_rows [FULL_QUEUE_FRAMES];
+  int full_queue_wr_words [FULL_QUEUE_FRAMES];
+
+  task automatic send_damaged_frame(input int v, input int length [6], input int kept [6], input int periods_after);
+    localparam logic [29:0] IGNORED_RGB = {10'd0, 10'd1023, 10'd0};
+    int base;
+    int width;
+    int s;
+    width = 4 * frame_groups[v];
+    base = frame_pixel_base[v];
+    for (int r = 0; r < 6; r++) begin
+      for (int x = kept[r]; x < width; x++) pix_mem[base + r * width + x] = IGNORED_RGB;
+    end
+    frame_gate(v);
+    s = -1;
+    for (int r = 0; r < 6; r++) begin
+      for (int x = 0; x < length[r]; x++) begin
+        @(negedge pclk);
+        pix_valid = 1'b1;
+        pix_rgb = pix_mem[base + r * width + x];
+        pix_line_start = (x == 0);
+        pix_frame_start = (r == 0 && x == 0);
+        if (r == 0 && x == 0) begin
+          s = open_slot(v, $realtime + pclk_period / 2.0);
+          rd_next_slot = s;
+        end
+        if (r == 5 && x == 0) slot_last_line[s] = $realtime + pclk_period / 2.0;
+        source_slot = s;
+        source_frame = v;
+        source_line = r;
+        source_x = x;
+      end
+    end
+    slot_line_period[s] = length[4];
+    idle_pixels(1);
+    source_line = -1;
+    idle_pixels(periods_after * width - length[5] - 1);
+  endtask
+
+  task automatic full_queue_line_starts();
+    int single_wait [6] = '{32, 1, 17, 32, 32, 32};
+    int single_kept [6] = '{32, 1, 16, 1, 16, 1};
+    int many_wait [6] = '{32, 1, 17, 1, 1, 32};
+    int many_kept [6] = '{32, 1, 16, 1, 0, 0};
+    int periods [FULL_QUEUE_FRAMES] = '{0, 2, 0, 6, 0};
+    int first;
+    int first_slot;
+    real spacing;
+    use_uniform_config(8, 6);
+    hblank = 16;
+    hblank_spread = 0;
+    vgap_extra = 8;
+    first = nframes;
+    first_slot = n_slots;
+    void'(append_uniform_frame(8, 6, 820, 410, 130, 1'b0));
+    void'(append_uniform_frame(8, 6, 240, 690, 900, 1'b0));
+    void'(append_uniform_frame(8, 6, 560, 560, 300, 1'b0));
+    void'(append_uniform_frame(8, 6, 130, 900, 470, 1'b0));
+    void'(append_uniform_frame(8, 6, 700, 350, 610, 1'b0));
+
+    // words and rows of each frame at the ports
+    full_queue_watch = 1'b1;
+    fork
+      while (full_queue_watch) begin
+        @(posedge oclk);
+        if (drv_valid && drv_ready) begin
+          if (drv_frame_start) full_queue_drv_frame++;
+          if (full_queue_drv_frame >= 0 && full_queue_drv_frame < FULL_QUEUE_FRAMES) begin
+            full_queue_drv_words[full_queue_drv_frame]++;
+            if (drv_line_start) full_queue_drv_rows[full_queue_drv_frame]++;
+          end
+        end
+      end
+      while (full_queue_watch) begin
+        @(posedge mclk);
+        if (wr_valid && wr_ready) begin
+          if (wr_first) full_queue_wr_frame++;
+          if (full_queue_wr_frame >= 0 && full_queue_wr_frame < FULL_QUEUE_FRAMES) full_queue_wr_words[full_queue_wr_frame]++;
+        end
+      end
+    join_none
+
+    send_frame(first);
+    send_damaged_frame(first + 1, single_wait, single_kept, 2);
+    send_frame(first + 2);
+    send_damaged_frame(first + 3, many_wait, many_kept, 6);
+    send_frame(first + 4);
+    for (int k = 1; k < FULL_QUEUE_FRAMES; k += 2) begin
+      spacing = (slot_start[first_slot + k + 1] - slot_last_line[first_slot + k]) / pclk_period;
+      if (spacing < periods[k] * 32 - 0.5 || spacing > periods[k] * 32 + 0.5) begin
+        fatal($sformatf("bench: the frame start of slot %0d came %0.1f cycles after the last line start before it, not %0d",
+                        first_slot + k + 1, spacing, periods[k] * 32));
+      end
+    end
+    drain(3000.0);
+    full_queue_watch = 1'b0;
+
+    for (int k = 1; k < FULL_QUEUE_FRAMES; k += 2) begin
+      $display("slot %0d with line starts at a full line queue: %0d rows of drive words (%0d words), %0d writeback words",
+               first_slot + k, full_queue_drv_rows[k], full_queue_drv_words[k], full_queue_wr_words[k]);
+      if (full_queue_drv_rows[k] != 6 || full_queue_drv_words[k] != 6 * 32) begin
+        fail($sformatf("slot %0d, whose line starts met a full line queue, left %0d rows of drive words (%0d words), expected 6 rows of 32",
+                       first_slot + k, full_queue_drv_rows[k], full_queue_drv_words[k]));
+      end
+      if (full_queue_wr_words[k] != 6 * 8) begin
+        fail($sformatf("slot %0d, whose line starts met a full line queue, left %0d writeback words, expected 6 rows of 8",
+                       first_slot + k, full_queue_wr_words[k]));
+      end
+    end
+    reg_expect(A_PSTATUS, 16'h0008, 16'h000f, "PSTATUS after line starts that met a full line queue");
+    reg_write_ok(A_PSTATUS, 16'h0008);
+    expect_pstatus_clean("PSTATUS after the frames with line starts at a full line queue");
   endtask
 
   // with 16-pixel lines, no blanking and the shortest vertical gap, line 1
