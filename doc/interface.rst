@@ -210,8 +210,11 @@ the lines after it are delayed until idle input cycles have made up the delay.
 A line start that comes during the flush line waits in the same way.
 
 A line that meets a full queue is cut after the pixels that the queue holds and
-is completed like any other cut line. A line start that meets a full queue is
-ignored together with its line. Lines after the ``FRAME_ROWS``-th of a frame are
+is completed like any other cut line. A line start that meets a full queue waits
+with its own pixel until the queue has room, and the rest of its line is
+ignored, so the line is completed with its first pixel. Line starts that come
+while one waits are kept behind it, and each of their lines repeats the line
+ahead of it. Lines after the ``FRAME_ROWS``-th of a frame are
 ignored and set ``LINE_ERR``.
 
 Pixels are ignored while the PCLK datapath is in reset and, after it, until the

@@ -161,8 +161,12 @@ comes while the generator still completes a line or runs the flush line waits in
 a 16-entry queue between the input register and the generator, together with
 the pixels that follow it. An entry holds a pixel, its line and frame starts,
 and a cut mark, which a gap or a full queue sets on the newest entry so that the
-generator completes the queued line from there. With the queue empty the input
-register feeds the generator directly, so the queue adds no latency.
+generator completes the queued line from there. A line start that finds the
+queue full is held beside it with its pixel, and the line starts that come while
+it waits are counted (12 bits). They enter the queue in order, one as each entry
+comes free, every one as a single entry with the cut mark set. With the queue
+empty the input register feeds the generator directly, so the queue adds no
+latency.
 
 Each line pair has its own input registers (address, enable, read, write and
 the two write words), which drive its SRAM pins with no logic in between. They

@@ -90,8 +90,20 @@ module odp_filter (
   logic                   pop;
   logic                   room;
   logic                   keep;
+  logic                   admit;
   logic                   push;
   logic                   mark_cut;
+
+  // A line start that finds the queue full waits here with its pixel, so that its row is not lost, and
+  // the rest of its line is dropped. It enters as soon as an entry is free, as a line cut at that pixel.
+  // Line starts that come while one waits are counted and enter after it, each as a line of the same
+  // pixel, because their own pixels never had room.
+  logic [11:0]            waiting;
+  logic [29:0]            waiting_rgb;
+  logic                   waiting_frame_start;
+  logic                   behind;
+  logic                   hold;
+  logic                   enter;
 
   // generator input, the oldest queued pixel or else the input register
   logic        head_valid;
@@ -169,7 +181,11 @@ module odp_filter (
   assign pop = queued && consume;
   assign room = (queue_count != 5'(QUEUE_DEPTH)) || pop;
   assign keep = in_valid && (in_line_start ? (queued || !take_start) : queue_open);
-  assign push = keep && room;
+  assign behind = waiting != 12'd0;
+  assign hold = keep && in_line_start && (behind || !room);
+  assign enter = behind && room;
+  assign admit = keep && room && !behind;
+  assign push = enter || admit;
   assign mark_cut = queue_open && !push;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -186,10 +202,10 @@ module odp_filter (
       queue_open <= 1'b0;
     end else begin
       if (push) begin
-        queue_frame_start[queue_write] <= in_frame_start;
-        queue_line_start[queue_write] <= in_line_start;
-        queue_cut[queue_write] <= 1'b0;
-        queue_rgb[queue_write] <= in_rgb;
+        queue_frame_start[queue_write] <= behind ? waiting_frame_start : in_frame_start;
+        queue_line_start[queue_write] <= behind || in_line_start;
+        queue_cut[queue_write] <= behind;
+        queue_rgb[queue_write] <= behind ? waiting_rgb : in_rgb;
         queue_write <= queue_write + 4'd1;
       end else if (mark_cut) begin
         queue_cut[queue_tail] <= 1'b1;
@@ -198,10 +214,31 @@ module odp_filter (
         queue_read <= queue_read + 4'd1;
       end
       queue_count <= queue_count + 5'(push) - 5'(pop);
-      if (push && in_line_start) begin
+      if (admit && in_line_start) begin
         queue_open <= 1'b1;
       end else if (mark_cut) begin
         queue_open <= 1'b0;
+      end
+    end
+  end
+
+  // line starts waiting for an entry
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting <= '0;
+      waiting_rgb <= '0;
+      waiting_frame_start <= 1'b0;
+    end else begin
+      if (hold && !enter) begin
+        waiting <= waiting + 12'd1;
+      end else if (enter && !hold) begin
+        waiting <= waiting - 12'd1;
+      end
+      if (hold && !behind) begin
+        waiting_rgb <= in_rgb;
+        waiting_frame_start <= in_frame_start;
+      end else if (enter) begin
+        waiting_frame_start <= 1'b0;
       end
     end
   end
