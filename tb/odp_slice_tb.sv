@@ -15,7 +15,7 @@ module odp_slice_tb;
 
   localparam logic [3:0] ALL_RESETS = 4'b1111;
   localparam logic [15:0] ID_VALUE = 16'h0d53;
-  localparam int SOLVER_ITERATIONS = 2;
+  parameter int SOLVER_ITERATIONS = 2;
   localparam int LINE_QUEUE = 16;
 
   localparam logic [7:0] A_ID          = 8'h00;
@@ -71,7 +71,7 @@ module odp_slice_tb;
   logic [7:0]  scan_in = '0;
   logic [7:0]  scan_out;
 
-  odp_slice dut (.*);
+  odp_slice #(.SOLVER_ITERATIONS(SOLVER_ITERATIONS)) dut (.*);
 
   // run state
   string test_name = "";
@@ -585,6 +585,7 @@ module odp_slice_tb;
   int  slot_rd_ahead [MAX_SLOTS];
   real slot_rd_ahead_time [MAX_SLOTS];
   int  slot_late_row [MAX_SLOTS];
+  int  slot_settled_row [MAX_SLOTS];
   int  rd_late_slot = -1;
   bit  lossy_frames = 1'b0;
 
@@ -789,6 +790,7 @@ module odp_slice_tb;
     slot_rd_ahead[s] = 0;
     slot_rd_ahead_time[s] = 1.0e18;
     slot_late_row[s] = (s == rd_late_slot) ? frame_rows[v] - 1 : -1;
+    slot_settled_row[s] = -1;
     return s;
   endfunction
 
@@ -1118,6 +1120,7 @@ module odp_slice_tb;
 
   // state write stream
   int   wr_stall_pct = 0;
+  int   wr_first_slot = -1;
   int   wr_words = 0;
   bit   wr_waiting = 1'b0;
   logic [64:0] wr_waiting_word = '0;
@@ -1197,7 +1200,8 @@ module odp_slice_tb;
       wr_close("cut by a reset");
     end
     if (first) begin
-      s = find_slot(t);
+      s = (wr_first_slot >= 0) ? wr_first_slot : find_slot(t);
+      wr_first_slot = -1;
       wr_close("next wr_first");
       if (s < 0) begin
         fail("wr_first before any frame was sent");
@@ -1246,7 +1250,7 @@ module odp_slice_tb;
       wb_may_fetched = slot_fetched[s];
       wb_may_settled = 1'b1;
     end
-    if (r == slot_late_row[s] && x == 0) begin
+    if ((r == slot_late_row[s] || r == slot_settled_row[s]) && x == 0) begin
       wb_may_fetched = 1'b0;
       wb_may_settled = 1'b1;
     end
@@ -1416,7 +1420,7 @@ module odp_slice_tb;
         drv_may_fetched = slot_fetched[s];
         drv_may_settled = 1'b1;
       end
-      if (r == slot_late_row[s] && x == 0) begin
+      if ((r == slot_late_row[s] || r == slot_settled_row[s]) && x == 0) begin
         drv_may_fetched = 1'b0;
         drv_may_settled = 1'b1;
       end
@@ -1812,6 +1816,119 @@ module odp_slice_tb;
     if (!slot_fetched[first + 4]) fail("bench: the frame after the settled one is not fetched");
   endtask
 
+  // a check that tells the state variants apart needs drive words that differ between them
+  function automatic void expect_variants_differ(input int v, input int row);
+    int base;
+    int width;
+    base = frame_pixel_base[v] + row * 4 * frame_groups[v];
+    width = 4 * frame_groups[v];
+    for (int x = 0; x < width; x++) begin
+      if (drvf_mem[base + x] != drvs_mem[base + x]) return;
+    end
+    fatal($sformatf("bench: row %0d of vector frame %0d drives the same words with fetched and settled state", row, v));
+  endfunction
+
+  // Frames of two 48-pixel rows, the next frame start two line periods after the last line start. Row 1 of
+  // frame 2 leaves from frame 3's line 1 with wr_ready low and is cut. Row 1 of frame 3, solved in the flush
+  // line ahead of the late report, reads that row, so it must use settled state.
+  task automatic late_row_in_two_row_frames();
+    localparam int GROUPS = 12;
+    localparam int BLANK = 16;
+    int first;
+    int slot;
+    int period;
+    period = 4 * GROUPS + BLANK;
+    rd_gap_pct = 0;
+    wr_stall_pct = 0;
+    hblank = BLANK;
+    hblank_spread = 0;
+    vgap_extra = 0;
+    use_uniform_config(GROUPS, 2);
+    uniform_last = -1;
+    first = nframes;
+    void'(append_uniform_frame(GROUPS, 2, 300, 520, 760, 1'b1));
+    void'(append_uniform_frame(GROUPS, 2, 610, 240, 90, 1'b1));
+    void'(append_uniform_frame(GROUPS, 2, 450, 450, 450, 1'b1));
+    void'(append_uniform_frame(GROUPS, 2, 900, 100, 500, 1'b1));
+    void'(append_uniform_frame(GROUPS, 2, 200, 800, 300, 1'b1));
+    expect_variants_differ(first + 3, 1);
+    slot = n_slots;
+    fork
+      for (int k = 0; k < 5; k++) begin
+        send_frame(first + k);
+      end
+      begin
+        wait (n_slots == slot + 4);
+        slot_wb_loose[slot + 2] = 1'b1;
+        slot_wb_cut_ok[slot + 2] = 1'b1;
+        slot_settled_row[slot + 3] = 1;
+        wait_until(slot_start[slot + 3] + (period - 2) * pclk_period);
+        wr_stall_pct = 100;
+        wait (source_slot == slot + 3 && source_line == 1);
+        wait_until(slot_last_line[slot + 3] + (period + 70) * pclk_period);
+        wr_stall_pct = 0;
+      end
+    join
+    drain(3000.0);
+    reg_expect(A_PSTATUS, 16'h0002, 16'h000f, "PSTATUS after a late writeback row in two-row frames");
+    reg_write_ok(A_PSTATUS, 16'h000f);
+    vgap_extra = 8;
+  endtask
+
+  // Three-row frames whose line period is shorter than the delay of the late report. wr_ready goes low at
+  // frame 1's line 1, so frame 1's row 0 fits into the write FIFO and row 1 is cut. Row 1 of frame 2, solved
+  // from line 2 on, reads the cut row before its report, so it and row 2 must use settled state.
+  task automatic late_row_in_short_lines();
+    localparam int GROUPS = 5;
+    int blank;
+    int spread;
+    int first;
+    int slot;
+    // the report comes 7 cycles later for each iteration beyond two, and so may the line period
+    blank = 2 + 7 * (SOLVER_ITERATIONS - 2);
+    spread = (SOLVER_ITERATIONS >= 4) ? 7 : 4;
+    rd_gap_pct = 0;
+    wr_stall_pct = 0;
+    hblank = blank;
+    hblank_spread = spread;
+    vgap_extra = 8;
+    use_uniform_config(GROUPS, 3);
+    uniform_last = -1;
+    first = nframes;
+    void'(append_uniform_frame(GROUPS, 3, 300, 520, 760, 1'b1));
+    void'(append_uniform_frame(GROUPS, 3, 610, 240, 90, 1'b1));
+    void'(append_uniform_frame(GROUPS, 3, 900, 100, 500, 1'b1));
+    void'(append_uniform_frame(GROUPS, 3, 200, 800, 300, 1'b1));
+    expect_variants_differ(first + 2, 1);
+    slot = n_slots;
+    fork
+      for (int k = 0; k < 4; k++) begin
+        send_frame(first + k);
+      end
+      // Frame 1's rows leave once frame 2 has started, so the bench is told whose wr_first comes next. wr_ready
+      // comes back at the late report of row 1, and frame 2's rows leave whole.
+      begin
+        wait (source_slot == slot + 1 && source_line == 1);
+        wr_stall_pct = 100;
+        wr_first_slot = slot + 1;
+        wait (source_slot == slot + 2 && source_line == 1);
+        #((30 + 7 * (SOLVER_ITERATIONS - 2)) * pclk_period);
+        wr_stall_pct = 0;
+      end
+      for (int k = 1; k < 4; k++) begin
+        wait (n_slots == slot + k + 1);
+        slot_wb_loose[slot + k] = 1'b1;
+        slot_wb_cut_ok[slot + k] = 1'b1;
+        if (k == 2) slot_settled_row[slot + k] = 1;
+        if (k == 3) slot_rowwise[slot + k] = 1'b1;
+      end
+    join
+    drain(3000.0);
+    reg_expect(A_PSTATUS, 16'h0002, 16'h000f, "PSTATUS after late writeback rows in short lines");
+    reg_write_ok(A_PSTATUS, 16'h000f);
+    hblank_spread = 0;
+  endtask
+
   task automatic run_frames();
     start_run("frames", 200000.0);
     oclk_phase = pclk_period * 0.53;
@@ -1829,6 +1946,7 @@ module odp_slice_tb;
       if (slot_fetched[s] != (s > 0)) fail($sformatf("bench: slot %0d has the wrong state variant", s));
     end
     late_writeback_row();
+    late_row_in_two_row_frames();
     finish_run();
   endtask
 
@@ -1843,6 +1961,7 @@ module odp_slice_tb;
     end
     drain(3000.0);
     expect_pstatus_clean("PSTATUS after back-to-back lines");
+    late_row_in_short_lines();
     finish_run();
   endtask
 
