@@ -293,16 +293,24 @@ written back in time, with no reset of the PCLK datapath or the MCLK domain in
 between. Otherwise, and for each late row of the read stream, the previous
 state is taken as settled.
 
-The last rows of a frame are written back while the next frame is solved, so a
-late row or an MCLK reset can be reported after that frame has started. Fetched
-state is then turned off for the rest of the frame, and every line that starts
-from the report on is solved with settled state. A late row is reported 29 PCLK
-cycles after the start of the line that carries the solved-row marker two rows
-after it (slice specification, Rows and lines), at two solver iterations and 7
-cycles later for each further iteration. An MCLK reset acts as soon as PCLK sees
-it. A row that reads a row of the previous frame that was not written back in
-time therefore uses settled state if ``FRAME_ROWS - 2`` line periods last at
-least as long as that delay.
+The last rows of a frame are written back while the next frame is solved, so
+each row decides at the start of its solve whether it uses fetched state. Row
+*r* is solved from 7 PCLK cycles after the start of input line *r+1* (the flush
+line for the last row), later if that line waited in the line queue. It uses
+fetched state only if its frame does and row *r* of the previous frame was
+complete in the write FIFO 2 PCLK cycles before that point. Words enter the FIFO
+before they are offered on ``wr_``, so a row whose words were all taken by then
+counts as written back, and a row with a late word never does. A row that reads
+a row still being written back uses settled state, even if that row is written
+back in time later.
+
+A late row or an MCLK reset can also be reported after the next frame has
+started. Fetched state is then turned off for the rest of the frame, and every
+row whose solve starts 2 PCLK cycles after the report or later uses settled
+state. A late row is reported 29 PCLK cycles after the start of the line that
+carries the solved-row marker two rows after it (slice specification, Rows and
+lines), at two solver iterations and 7 cycles later for each further iteration.
+An MCLK reset is reported as soon as PCLK sees it.
 
 A geometry change between frames does not reach the frame before it. Every row
 of that frame keeps the ``LINE_GROUPS`` words, and the frame keeps the

@@ -280,6 +280,20 @@ set only if the count reached ``LINE_GROUPS``, that is, if all its words
 arrived. A row that is not complete at its swap sets the sticky status
 ``FETCH_LATE``, and its pixels use settled state.
 
+The frame control also decides at each swap whether the previous frame's row
+that the new read half holds has been written back. It counts the open rows,
+from their swap in the fetch until they leave the writeback: the rows in the
+solver, the row in the writeback's assembly half and the row being drained.
+A row reads the previous frame's row of the same number, which swapped exactly
+that frame's ``FRAME_ROWS`` swaps earlier. Rows leave in order, so that row is
+still open if at least that many rows are open. The read half is then not used,
+and the row takes settled state. A row cut
+by the writeback stays open in the cycle of its late report, until fetched state
+is off. The count takes 4 bits, and so do the last row numbers of the frame
+and of the frame before it, held at 15, because the pipeline holds at most 8
+open rows (four iterations, 8-pixel lines). The decision is registered, so it
+sees the count and the frame's fetched-state flag of two cycles before the swap.
+
 Writeback
 ~~~~~~~~~
 

@@ -14,6 +14,7 @@ module odp_fetch (
   input  logic        tap_marker,
   input  logic        tap_row0,
   input  logic        tap_fetch_on,
+  input  logic        row_fetch_on,
   output logic [39:0] state,
   output logic        state_valid,
   output logic        fetch_late
@@ -184,7 +185,7 @@ module odp_fetch (
       end
       if (swap) begin
         half <= !half;
-        read_use <= read_ok && tap_fetch_on;
+        read_use <= read_ok && tap_fetch_on && row_fetch_on;
       end
       if (advance) begin
         fill_row <= 12'd0;
@@ -214,7 +215,7 @@ module odp_fetch (
   assign column_now = tap_marker ? 10'd0 : column_next;
   assign read_enable = tap_valid && (column_now[1:0] == 2'd0);
   assign read_half = swap ? !half : half;
-  assign use_now = swap ? (read_ok && tap_fetch_on) : read_use;
+  assign use_now = swap ? (read_ok && tap_fetch_on && row_fetch_on) : read_use;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

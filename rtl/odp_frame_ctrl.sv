@@ -9,9 +9,14 @@ module odp_frame_ctrl (
   input  logic       mclk_ready,
   input  logic       writeback_late,
   input  logic [1:0] late_frame,
+  input  logic [11:0] frame_rows,
+  input  logic       row_fetched,
+  input  logic       row_entered,
+  input  logic       row_draining,
   output logic       window_open,
   output logic       fetch_on,
-  output logic       writeback_on
+  output logic       writeback_on,
+  output logic       row_fetch_on
 );
 
   // The last rows of a frame drain while the next frame is solved, so a late row is charged to its frame
@@ -69,6 +74,34 @@ module odp_frame_ctrl (
       if (rows_done) begin
         solved <= 1'b1;
       end
+    end
+  end
+
+  // A row reads the row of the previous frame that swapped FRAME_ROWS of that frame's swaps before it. Rows
+  // leave the writeback in order, so that row is not yet written back while that many rows are open: in the
+  // solver, in the writeback's assembly half or still draining. A row cut short stays open in the cycle of
+  // its late report, until fetch_on falls.
+  logic [3:0] rows_solving;
+  logic [3:0] rows_last;
+  logic [3:0] previous_last;
+  logic [4:0] rows_open;
+
+  assign rows_open = 5'd1 + 5'(rows_solving) + 5'(row_draining) + 5'(writeback_late);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rows_solving <= '0;
+      rows_last <= '0;
+      previous_last <= '0;
+      row_fetch_on <= 1'b0;
+    end else begin
+      rows_solving <= rows_solving + 4'(row_fetched) - 4'(row_entered);
+      // last row index of this frame and of the frame before, held at 15, above the open rows possible
+      if (line_one) begin
+        rows_last <= (frame_rows[11:4] != 8'd0) ? 4'd15 : frame_rows[3:0] - 4'd1;
+        previous_last <= rows_last;
+      end
+      row_fetch_on <= fetch_on && (rows_open <= 5'(previous_last));
     end
   end
 

@@ -63,6 +63,9 @@ module odp_pixel_path #(
   logic fetch_late;
   logic writeback_late;
   logic [1:0] late_frame;
+  logic row_fetch_on;
+  logic row_entered;
+  logic row_draining;
   logic fifo_overflow;
 
   odp_pclk_regs u_regs (
@@ -176,6 +179,7 @@ module odp_pixel_path #(
     .tap_marker      (tap_marker),
     .tap_row0        (tap_row0),
     .tap_fetch_on    (tap_fetch_on),
+    .row_fetch_on    (row_fetch_on),
     .state           (fetched_state),
     .state_valid     (fetched_valid),
     .fetch_late      (fetch_late)
@@ -222,9 +226,14 @@ module odp_pixel_path #(
     .mclk_ready     (mclk_ready),
     .writeback_late (writeback_late),
     .late_frame     (late_frame),
+    .frame_rows     (frame_rows),
+    .row_fetched    (tap_valid && tap_marker),
+    .row_entered    (row_entered),
+    .row_draining   (row_draining),
     .window_open    (window_open),
     .fetch_on       (fetch_on),
-    .writeback_on   (writeback_on)
+    .writeback_on   (writeback_on),
+    .row_fetch_on   (row_fetch_on)
   );
 
   // state writeback
@@ -258,7 +267,9 @@ module odp_pixel_path #(
     .wb_data              (wb_data),
     .wb_full              (wb_full),
     .writeback_late       (writeback_late),
-    .late_frame           (late_frame)
+    .late_frame           (late_frame),
+    .row_entered          (row_entered),
+    .row_draining         (row_draining)
   );
 
   // drive packing

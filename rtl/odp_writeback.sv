@@ -13,7 +13,9 @@ module odp_writeback (
   output logic [64:0] wb_data,
   input  logic        wb_full,
   output logic        writeback_late,
-  output logic [1:0]  late_frame
+  output logic [1:0]  late_frame,
+  output logic        row_entered,
+  output logic        row_draining
 );
 
   // 2:1 encode of the predicted states
@@ -259,6 +261,8 @@ module odp_writeback (
     end
   end
 
+  assign row_entered = swap;
+  assign row_draining = drain_active;
   assign wb_push = push;
   assign wb_data = {drain_row0 && (word_addr == 8'd0), drain_half ? capture[1] : capture[0]};
 
