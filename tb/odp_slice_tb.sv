@@ -15,7 +15,7 @@ module odp_slice_tb;
 
   localparam logic [3:0] ALL_RESETS = 4'b1111;
   localparam logic [15:0] ID_VALUE = 16'h0d53;
-  parameter int SOLVER_ITERATIONS = 2;
+  localparam int SOLVER_ITERATIONS = 2;
   localparam int LINE_QUEUE = 16;
 
   localparam logic [7:0] A_ID          = 8'h00;
@@ -71,7 +71,7 @@ module odp_slice_tb;
   logic [7:0]  scan_in = '0;
   logic [7:0]  scan_out;
 
-  odp_slice #(.SOLVER_ITERATIONS(SOLVER_ITERATIONS)) dut (.*);
+  odp_slice dut (.*);
 
   // run state
   string test_name = "";
