@@ -978,6 +978,7 @@ module odp_slice_tb;
   int  rd_ahead_index = 0;
   real rd_ahead_time = 0.0;
   bit  rd_scripted = 1'b0;
+  bit  rd_abort = 1'b0;
 
   // a reset since the slot's frame start closes the port once the slice has seen it
   function automatic bit rd_allowed_for(input int s, input real t);
@@ -1099,15 +1100,15 @@ module odp_slice_tb;
     rd_first = 1'b0;
   endtask
 
-  // words first to first+count-1 of vector frame v; an MCLK reset ends the offer
+  // words first to first+count-1 of vector frame v; an MCLK reset or rd_abort ends the offer
   task automatic rd_offer(input int v, input int first, input int count, output int taken);
     taken = 0;
-    for (int k = first; k < first + count && mclk_rst_n; k++) begin
+    for (int k = first; k < first + count && mclk_rst_n && !rd_abort; k++) begin
       @(negedge mclk);
       rd_valid = 1'b1;
       rd_first = (k == 0);
       rd_data = rd_mem[frame_word_base[v] + k];
-      while (!rd_ready && mclk_rst_n) @(negedge mclk);
+      while (!rd_ready && mclk_rst_n && !rd_abort) @(negedge mclk);
       if (rd_ready) taken++;
     end
     rd_taken += taken;
@@ -2973,6 +2974,102 @@ module odp_slice_tb;
     end
   endtask
 
+  // A memory one frame ahead stops the streams of frames 2, 4 and 6 after the
+  // first word of row 3. Frame 2's restarts in input line 1, behind that word,
+  // and must still serve frame 2's row 3. Frame 4's restarts at the second MCLK
+  // edge after its last input line begins, 8 PCLK cycles after the line start,
+  // and must serve frame 4, whose longer lines give row 3 time to fill. Frame
+  // 7's rd_first cuts frame 6's stream at the fourth edge and must serve frame 7.
+  task automatic restarted_stream();
+    int first;
+    int words;
+    int taken;
+    bit offered;
+    real line_start [4];
+    real last_line_seen [2] = '{0.0, 0.0};
+    real restart_time [3];
+    int  restart_v [3] = '{2, 4, 7};
+    rd_script_start();
+    first = n_slots;
+    words = frame_rows[0] * frame_groups[0];
+    offered = 1'b0;
+    fork
+      begin
+        for (int v = 0; v < 8; v++) begin
+          hblank = (v == 4) ? 48 : 16;
+          hblank_spread = (v == 4) ? 0 : 7;
+          send_frame(v);
+        end
+        drain(2000.0);
+        if (!offered) begin
+          fail($sformatf("the read stream still waits at rd_ after frame 7, %0d read words taken", rd_taken));
+          rd_abort = 1'b1;
+        end
+      end
+      begin
+        for (int r = 0; r < 4; r++) begin
+          wait (source_slot == first + 2 && source_line == r);
+          line_start[r] = $realtime + pclk_period / 2.0;
+        end
+        for (int k = 1; k < 3; k++) begin
+          wait (source_slot == first + 2 * k + 2 && source_line == frame_rows[0] - 1);
+          last_line_seen[k - 1] = $realtime + 8.5 * pclk_period;
+        end
+      end
+      begin
+        wait (n_slots == first + 1);
+        rd_offer(0, 0, words, taken);
+        rd_offer(1, 0, words, taken);
+        rd_offer(2, 0, 3 * frame_groups[2] + 1, taken);
+        rd_offer(2, 0, 1, taken);
+        restart_time[0] = $realtime - mclk_period / 2.0;
+        rd_offer(2, 1, words - 1, taken);
+        rd_offer(3, 0, words, taken);
+        rd_offer(4, 0, 3 * frame_groups[4] + 1, taken);
+        for (int k = 1; k < 3; k++) begin
+          wait (last_line_seen[k - 1] > 0.0 || rd_abort);
+          wait_until(last_line_seen[k - 1] + 0.01);
+          for (int e = 1; e < 2 * k; e++) @(posedge mclk);
+          rd_offer(restart_v[k], 0, 1, taken);
+          restart_time[k] = $realtime - mclk_period / 2.0;
+          rd_offer(restart_v[k], 1, words - 1, taken);
+          if (k == 1) begin
+            rd_offer(5, 0, words, taken);
+            rd_offer(6, 0, 3 * frame_groups[6] + 1, taken);
+          end
+        end
+        offered = 1'b1;
+      end
+      begin
+        wait (n_slots == first + 7);
+        slot_late_row[first + 6] = frame_rows[6] - 1;
+      end
+      begin
+        wait (n_slots == first + 4);
+        reg_expect(A_PSTATUS, 16'h0000, 16'h0001, "PSTATUS after frame 2, whose stream restarted in input line 1");
+        wait (n_slots == first + 6);
+        reg_expect(A_PSTATUS, 16'h0000, 16'h0001, "PSTATUS after frame 4, whose stream restarted just before its last input line");
+      end
+    join
+    rd_abort = 1'b0;
+    hblank = 16;
+    hblank_spread = 0;
+    $display("frame 2's stream restarted at %0.1f ns, its input lines 1 and 2 start at %0.1f and %0.1f ns",
+             restart_time[0], line_start[1], line_start[2]);
+    if (restart_time[0] < line_start[1] || restart_time[0] > line_start[2]) begin
+      fail("bench: the restart of frame 2's stream was not transferred during its input line 1");
+    end
+    for (int k = 1; k < 3; k++) begin
+      $display("frame %0d's rd_first restarts the stream at MCLK edge %0d after frame %0d's last input line began",
+               restart_v[k], int'($ceil((restart_time[k] - last_line_seen[k - 1]) / mclk_period)), 2 * k + 2);
+      if (restart_time[k] - last_line_seen[k - 1] < (2 * k - 1) * mclk_period || restart_time[k] - last_line_seen[k - 1] > (2 * k) * mclk_period) begin
+        fail($sformatf("bench: frame %0d's rd_first was not transferred at MCLK edge %0d after the last input line began", restart_v[k], 2 * k));
+      end
+    end
+    reg_expect(A_PSTATUS, 16'h0001, 16'h000f, "PSTATUS after frame 6, whose stream restarted in its last input line with frame 7's");
+    reg_write_ok(A_PSTATUS, 16'h000f);
+  endtask
+
   // an MCLK outage that spans a frame start
   task automatic run_mclk_outage();
     logic [15:0] q;
@@ -3038,6 +3135,7 @@ module odp_slice_tb;
     reg_write_ok(A_STATUS, 16'h0002);
     reg_expect(A_STATUS, 16'h0200, 16'h0202, "STATUS after clearing MCLK_LOST");
     early_stream();
+    restarted_stream();
     finish_run();
   endtask
 
