@@ -270,8 +270,18 @@ fetched from the flush line of the frame before it until its own flush line.
   to no frame earlier than the one before the frame being fetched.
 - A stream frame that begins with the first ``rd_first`` after a reset, or with
   an ``rd_first`` that cuts the previous stream frame short, goes to the frame
-  being fetched, or to the next frame if it begins from the start of the last
-  input line of the frame being fetched on.
+  being fetched when it begins, or to the next frame if it begins from the
+  start of the last input line of the frame being fetched on.
+
+A stream frame begins at the MCLK edge that transfers its ``rd_first`` at the
+``rd_`` port, and it keeps its frame however long its words then wait in the
+fetch FIFO. For the second rule the last input line starts at the eighth PCLK
+edge after the one that takes its ``pix_line_start``, later if the line waited
+in the line queue, and this moment reaches MCLK through a two-flop
+synchronizer. An ``rd_first`` transferred at one of the first two MCLK edges
+after it still goes to the frame being fetched, and one transferred from the
+fourth MCLK edge on goes to the next frame. At the third edge it can go to
+either.
 
 A stream frame given to the frame before the one being fetched is discarded
 whole. A stream that arrives one frame late is therefore discarded, and a stream
@@ -560,9 +570,10 @@ Where requests meet
        cycles after the PCLK datapath's release, and an access before that
        cycle ends with ``reg_err``
    * - ``rd_first`` inside a row being filled
-     - a new stream frame starts at row 0 of the frame being fetched, or of the
-       next frame from the last input line on (section State streams); the
-       words already written into the row are discarded
+     - a new stream frame starts at row 0 of the frame being fetched when the
+       ``rd_first`` was transferred, or of the next frame from that frame's
+       last input line on (section State streams); the words already written
+       into the row are discarded
    * - a fetch row not complete at its swap
      - that row uses settled state; ``FETCH_LATE``
    * - an MCLK reset within a frame

@@ -274,6 +274,15 @@ head of the FIFO until its row is filled, whatever the fill row has received.
 Late words of a row whose swap has passed are discarded, and so is every word of
 a late frame.
 
+An ``rd_first`` that does not follow a complete stream frame brings its frame
+with it. The fetch control counts the frames being filled modulo 4. The frame
+that such an ``rd_first`` goes to, which is the frame being filled or, from the
+swap that starts its last row on, the one after it, is sent to MCLK in Gray
+code. The read port synchronizes it with two-flop synchronizers and writes it
+into the FIFO with every word. At the head of the FIFO an ``rd_first`` that
+carries the frame being filled is current, one that carries the frame after it
+is next, and one that carries any other frame is late.
+
 The fill control counts the words written into the fill row since its swap, or
 since the last ``rd_first`` taken from the FIFO. The read half's valid flag is
 set only if the count reached ``LINE_GROUPS``, that is, if all its words
@@ -613,7 +622,7 @@ Crossings
 The crossings use only these structures:
 
 - two-flop synchronizers for levels (ready flags, reset status, port reset
-  copies in OCLK);
+  copies in OCLK) and for the Gray-coded frame count of the fetch;
 - a toggle handshake with a busy flag for register accesses to PCLK;
 - Gray-coded pointers in the three asynchronous FIFOs;
 - asynchronous event capture for loss events, loss and restart status and the

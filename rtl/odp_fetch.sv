@@ -6,8 +6,9 @@ module odp_fetch (
   input  logic [7:0]  line_groups,
   input  logic        mclk_ready,
   input  logic        fetch_valid,
-  input  logic [64:0] fetch_data,
+  input  logic [66:0] fetch_data,
   output logic        fetch_pop,
+  output logic [1:0]  restart_frame,
   input  logic        frame_start,
   input  logic        tap_marker_next,
   input  logic        tap_valid,
@@ -61,6 +62,32 @@ module odp_fetch (
   // late and the next frame's row 0 can fill.
   assign advance = (swap && last_row) || (frame_start && row0_open);
 
+  // Frames are counted modulo 4. A restarting rd_first goes to the frame being
+  // filled, or to the next one from its last row's swap on. That frame crosses
+  // to MCLK in Gray code and returns with the word, so that a word held in the
+  // FIFO keeps the frame it was transferred for.
+  logic [1:0]  fill_frame;
+  logic [1:0]  target_frame;
+  logic [1:0]  word_frame;
+  logic [1:0]  word_distance;
+
+  assign target_frame = fill_frame + {1'b0, fill_last};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_frame <= '0;
+      restart_frame <= '0;
+    end else begin
+      if (advance) begin
+        fill_frame <= fill_frame + 2'd1;
+      end
+      restart_frame <= target_frame ^ (target_frame >> 1);
+    end
+  end
+
+  assign word_frame = fetch_data[66:65];
+  assign word_distance = word_frame - fill_frame;
+
   // stream position counted from rd_first, with its frame relative to the
   // frame being filled: late, current or next
   logic        seen_first;
@@ -88,12 +115,11 @@ module odp_fetch (
   logic        base_next;
   logic [7:0]  count_base;
 
-  // An rd_first that follows a complete frame starts the frame after it. Any
-  // other rd_first restarts the stream at the frame being filled, or at the
-  // next one once the last row is being filled.
+  // an rd_first that follows a complete frame starts the frame after it, any
+  // other one restarts the stream at the frame it carries
   assign stream_boundary = seen_first && (stream_row == 12'd0) && (stream_group == 8'd0);
-  assign first_late = stream_boundary && stream_late;
-  assign first_next = stream_boundary ? stream_next : fill_last;
+  assign first_late = stream_boundary ? stream_late : word_distance[1];
+  assign first_next = stream_boundary ? stream_next : (word_distance == 2'd1);
   assign first_write = !first_late && !first_next && (fill_row == 12'd0) && row0_open;
   assign first_wait = first_next || (!first_late && (fill_row == 12'd0) && !row0_open);
 

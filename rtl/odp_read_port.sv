@@ -11,13 +11,16 @@ module odp_read_port (
   input  logic        pclk,
   input  logic        pclk_rst_n,
   input  logic        fetch_pop,
+  input  logic [1:0]  restart_frame,
   output logic        fetch_valid,
-  output logic [64:0] fetch_data
+  output logic [66:0] fetch_data
 );
 
-  logic frame_seen;
-  logic full;
-  logic push;
+  logic       frame_seen;
+  logic       full;
+  logic       push;
+  logic [1:0] frame_gray;
+  logic [1:0] frame;
 
   // closed until the first frame start after the reset
   always_ff @(posedge mclk or negedge mclk_rst_n) begin
@@ -35,14 +38,26 @@ module odp_read_port (
   assign rd_ready = frame_seen & ~full;
   assign push     = rd_valid & rd_ready;
 
+  // frame that a restarting rd_first goes to, stored with every word
+  for (genvar b = 0; b < 2; b++) begin : g_frame_sync
+    odp_sync_2ff u_sync (
+      .clk   (mclk),
+      .rst_n (mclk_rst_n),
+      .d     (restart_frame[b]),
+      .q     (frame_gray[b])
+    );
+  end
+
+  assign frame = {frame_gray[1], frame_gray[1] ^ frame_gray[0]};
+
   odp_async_fifo #(
-    .WIDTH (65),
+    .WIDTH (67),
     .DEPTH (8)
   ) u_fifo (
     .wr_clk   (mclk),
     .wr_rst_n (mclk_rst_n),
     .wr_push  (push),
-    .wr_data  ({rd_first, rd_data}),
+    .wr_data  ({frame, rd_first, rd_data}),
     .wr_full  (full),
     .rd_clk   (pclk),
     .rd_rst_n (pclk_rst_n),

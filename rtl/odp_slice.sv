@@ -119,8 +119,9 @@ module odp_slice #(
   logic                    frame_event;
 
   logic                    fetch_valid;
-  logic [64:0]             fetch_data;
+  logic [66:0]             fetch_data;
   logic                    fetch_pop;
+  logic [1:0]              restart_frame;
   logic                    wb_push;
   logic [64:0]             wb_data;
   logic                    wb_full;
@@ -446,6 +447,7 @@ module odp_slice #(
     .fetch_valid     (fetch_valid),
     .fetch_data      (fetch_data),
     .fetch_pop       (fetch_pop),
+    .restart_frame   (restart_frame),
     .wb_push         (wb_push),
     .wb_data         (wb_data),
     .wb_full         (wb_full),
@@ -467,19 +469,20 @@ module odp_slice #(
 
   // stream and output crossings
   odp_read_port u_read_port (
-    .mclk        (mclk_muxed),
-    .mclk_rst_n  (mclk_port_rst_n),
-    .frame_event (frame_event),
-    .rd_valid    (rd_valid),
-    .rd_ready    (rd_ready),
-    .rd_data     (rd_data),
-    .rd_first    (rd_first),
-    .ready       (mclk_port_ready),
-    .pclk        (pclk_muxed),
-    .pclk_rst_n  (fetch_read_rst_n),
-    .fetch_pop   (fetch_pop),
-    .fetch_valid (fetch_valid),
-    .fetch_data  (fetch_data)
+    .mclk          (mclk_muxed),
+    .mclk_rst_n    (mclk_port_rst_n),
+    .frame_event   (frame_event),
+    .rd_valid      (rd_valid),
+    .rd_ready      (rd_ready),
+    .rd_data       (rd_data),
+    .rd_first      (rd_first),
+    .ready         (mclk_port_ready),
+    .pclk          (pclk_muxed),
+    .pclk_rst_n    (fetch_read_rst_n),
+    .fetch_pop     (fetch_pop),
+    .restart_frame (restart_frame),
+    .fetch_valid   (fetch_valid),
+    .fetch_data    (fetch_data)
   );
 
   odp_write_port u_write_port (

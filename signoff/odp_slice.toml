@@ -45,6 +45,11 @@ scheme = "synchroniser"
 from = ["u_register_handshake.request_toggle", "u_register_handshake.answer_toggle"]
 reason = "toggle handshake between RCLK and PCLK; the busy flag holds the payload while a toggle is in flight"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pixel_path.u_fetch.restart_frame"]
+reason = "Gray-coded count of the frame that a restarting rd_first goes to, one bit changing at the start of a frame's last input line or at the frame start that ends a cut frame"
+
 # port resets reach only reset synchronizers
 [[crossing]]
 scheme = "reset"
