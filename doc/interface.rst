@@ -284,8 +284,10 @@ fourth MCLK edge on goes to the next frame. At the third edge it can go to
 either.
 
 A stream frame given to the frame before the one being fetched is discarded
-whole. A stream that arrives one frame late is therefore discarded, and a stream
-frame that follows it without a break serves the next frame.
+whole. A stream that arrives one frame late is therefore discarded, and so is a
+restart that waits in the fetch FIFO behind early words of the next frame until
+its own frame has passed. A stream frame that follows either without a break
+serves the next frame.
 
 ``wr_valid`` is low under the same resets. Once high, it stays high, with the
 word unchanged, until the word is taken, unless a reset of the MCLK domain or

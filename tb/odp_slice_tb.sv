@@ -3070,6 +3070,67 @@ module odp_slice_tb;
     reg_write_ok(A_PSTATUS, 16'h000f);
   endtask
 
+  // Frames of 2 groups and 4 rows, with 48 idle cycles after each line. The
+  // memory sends frame 1 and then frame 2 ahead up to the first word of row 2,
+  // and restarts with frame 1's rd_first in frame 1's input line 2. The restart
+  // goes to frame 1, but waits behind frame 2's rows until frame 1 has passed,
+  // so it must be discarded whole and frame 2 must be served by its own stream.
+  task automatic late_restart();
+    int first;
+    int base;
+    int taken;
+    real line_start [4];
+    real restart_time;
+    bit  offered;
+    base = nframes;
+    for (int k = 0; k < 4; k++) begin
+      void'(append_uniform_frame(2, 4, 200 + 150 * k, 700 - 120 * k, 300 + 90 * k, 1'b0));
+    end
+    use_uniform_config(2, 4);
+    rd_script_start();
+    hblank = 48;
+    first = n_slots;
+    offered = 1'b0;
+    fork
+      begin
+        for (int k = 0; k < 4; k++) begin
+          send_frame(base + k);
+        end
+        drain(2000.0);
+        if (!offered) begin
+          fail($sformatf("the read stream still waits at rd_ after the last frame, %0d read words taken", rd_taken));
+          rd_abort = 1'b1;
+        end
+      end
+      begin
+        for (int r = 2; r < 4; r++) begin
+          wait (source_slot == first + 1 && source_line == r);
+          line_start[r] = $realtime + pclk_period / 2.0;
+        end
+      end
+      begin
+        wait (n_slots == first + 1);
+        rd_offer(base, 0, 8, taken);
+        rd_offer(base + 1, 0, 8, taken);
+        rd_offer(base + 2, 0, 5, taken);
+        rd_offer(base + 1, 0, 1, taken);
+        restart_time = $realtime - mclk_period / 2.0;
+        rd_offer(base + 1, 1, 7, taken);
+        rd_offer(base + 2, 0, 8, taken);
+        rd_offer(base + 3, 0, 8, taken);
+        offered = 1'b1;
+      end
+    join
+    rd_abort = 1'b0;
+    hblank = 16;
+    $display("frame 1's stream restarted at %0.1f ns, its input lines 2 and 3 start at %0.1f and %0.1f ns",
+             restart_time, line_start[2], line_start[3]);
+    if (restart_time < line_start[2] || restart_time > line_start[3]) begin
+      fail("bench: the restart of frame 1's stream was not transferred during its input line 2");
+    end
+    expect_pstatus_clean("PSTATUS after a restart that waited past its frame");
+  endtask
+
   // an MCLK outage that spans a frame start
   task automatic run_mclk_outage();
     logic [15:0] q;
@@ -3136,6 +3197,7 @@ module odp_slice_tb;
     reg_expect(A_STATUS, 16'h0200, 16'h0202, "STATUS after clearing MCLK_LOST");
     early_stream();
     restarted_stream();
+    late_restart();
     finish_run();
   endtask
 
