@@ -363,7 +363,11 @@ The DRAM controller serves the ``rd_`` stream in row order from ``rd_first``,
 one frame ahead of the video, and takes the ``wr_`` stream into the next frame's
 buffer. After its own retraining or self-refresh it may restart the read stream
 with the ``rd_first`` of the frame whose input lines are arriving, or, from that
-frame's last input line on, of the next frame. A stream that was delayed but not
+frame's last input line on, of the next frame. The slice judges a restart by the
+MCLK edge that transfers its ``rd_first``, and the start of the last input line
+reaches MCLK through a synchronizer, so a restart with the next frame's
+``rd_first`` must wait until the fourth MCLK edge after that start (interface
+specification, section State streams). A stream that was delayed but not
 cut must go on with the next frame in order, because the slice gives it to that
 frame and discards it if it comes after the frame's rows (interface
 specification, section State streams). The transfer rules of every port are in
