@@ -351,3 +351,41 @@ The ``LINE_ERR`` check after the three frames was not seen to fail on its own,
 and a line start that meets a full queue, which must be ignored with its line,
 is not tested. The new frames add 16 us to the ``workload`` run, 329 us
 against 313 us simulated.
+
+Revision 4
+----------
+
+``signoff run signoff/odp_slice.toml --only lock,design,bench,coverage,mutants -j 5``
+on commit db60ca5, the RTL and bench of revision 4, passed all five checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - commit db60ca5
+   * - bench
+     - 12 runs pass (19 of 19 items, 424 s); ``line_cycles`` 960,
+       ``latency_excess_cycles`` 30
+   * - coverage, lines
+     - 99.72 % (1,050 of 1,053)
+   * - coverage, branches
+     - 98.95 % (471 of 476)
+   * - mutants, all modules
+     - 29 of 30 caught (96.7 %), one proved equivalent; 12 and 31 set aside by
+       sign-off's rule and redrawn
+   * - mutants, control logic
+     - 18 of 20 caught (90 %)
+   * - survivors
+     - 16, 91, 102
+
+Mutant 102 is the change that was mutant 101 above (``taking`` stuck at 1
+where a line starts), renumbered by the larger filter, and 16 and 91 are the
+same changes as before, so the reasons given above stand for all three. No
+survivor lies in the logic that revision 4 adds.
+
+A line start that meets a full queue now waits beside it, and the
+``workload`` run checks it (Sign-off bench). The branches left uncovered
+include a new one: the frame control's count of open rows holds the last
+row number at 15 for frames of 16 rows or more, and no bench run has a frame
+that tall, so that branch is reached only by reasoning. The three checks of
+revision 4 were each seen to fail on revision 3's RTL (runs/revision4.rst).
