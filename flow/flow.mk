@@ -173,6 +173,13 @@ $(FLOW_DIR)/12_fill.sig: $(FLOW_DIR)/11_detail_route.odb $(FLOW_SCRIPTS)/fill.tc
 $(FLOW_DIR)/12_fill.odb: $(FLOW_DIR)/12_fill.sig
 	$(call flow_openroad,fill.tcl,12_fill)
 
+$(FLOW_DIR)/12_skew.sig: $(FLOW_DIR)/12_fill.odb $(FLOW_SCRIPTS)/skew.tcl $(FLOW_SCRIPTS)/eco_common.tcl $(FLOW_COMMON) flow_force
+	$(call flow_signature,$(FLOW_OPENROAD_SETTINGS))
+
+$(FLOW_DIR)/12_skew.odb: $(FLOW_DIR)/12_skew.sig
+	$(call flow_openroad,skew.tcl,12_skew)
+	@cat $(FLOW_DIR)/reports/12_skew.txt
+
 # An ECO round extracts the filled database as sign-off extracts it and times it in both modes. With
 # nothing missed it passes its input on. Otherwise it repairs slew, load and setup in the functional mode,
 # then hold in the shift mode and last in the functional mode, routes the nets it touched and fills again.
@@ -248,11 +255,11 @@ FLOW_ECO_SCRIPTS = $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_reject.tcl $(
   $(FLOW_SHIFT_SDC) $(FLOW_COMMON)
 
 # The first round leaves a few items that its own rerouting made; the second takes them.
-$(FLOW_DIR)/13_eco.sig: $(FLOW_DIR)/12_fill.odb $(FLOW_ECO_SCRIPTS) flow_force
+$(FLOW_DIR)/13_eco.sig: $(FLOW_DIR)/12_skew.odb $(FLOW_ECO_SCRIPTS) flow_force
 	$(call flow_signature,$(FLOW_OPENROAD_SETTINGS))
 
 $(FLOW_DIR)/13_eco.odb: $(FLOW_DIR)/13_eco.sig
-	$(call flow_eco,12_fill,13_eco)
+	$(call flow_eco,12_skew,13_eco)
 
 $(FLOW_DIR)/14_eco.sig: $(FLOW_DIR)/13_eco.odb $(FLOW_ECO_SCRIPTS) flow_force
 	$(call flow_signature,$(FLOW_OPENROAD_SETTINGS))
