@@ -9,12 +9,15 @@ slice. The video receiver must therefore send each copy its own 960 columns.
 The 3 x 3 window replicates the edge column, and a visible seam at a quarter
 boundary is possible where the back target changes sharply across it.
 
-This layout is revision 3 of the slice (``ID`` 0x0D53), laid out from
-synthesis to GDS by ``make signoff``. Its RTL is that of release 1.4 with the
-restart status in ``STATUS`` bits 3 and 4 and their enables in ``IRQ_ENABLE``
-bits 5:4, and with nine defects mended (record Revision 3 runs). Release 1.4
-and revision 2, its change on metal alone, are described in the README. Every
-figure below is from the revision 3 run r3c unless another run is named.
+This layout is revision 4 of the slice (``ID`` 0x0D54). Its RTL is that of
+revision 3, which added the restart status in ``STATUS`` bits 3 and 4 and their
+enables in ``IRQ_ENABLE`` bits 5:4 to release 1.4 and mended nine defects
+(record Revision 3 runs), with three more defects mended (record Revision 4
+runs). Release 1.4 and revision 2, its change on metal alone, are described in
+the README. The layout is that of run r4 up to the filled database and of run
+r4s from there (section Status). Every figure below is from run r4s unless
+another run is named, and the placement figures are from r4's placed database,
+which r4s shares.
 
 Outline and placement
 ---------------------
@@ -49,7 +52,7 @@ Coordinates are in um from the origin at the southwest corner.
      - 0
      - 1,468.8
 
-The bounding box is 3,451,797.5 um2 (``die_area_um2`` of the revision 3 run)
+The bounding box is 3,451,797.5 um2 (``die_area_um2`` of run r4s)
 and the notched outline covers 2,991,557.8 um2. Standard-cell rows end 10.08 um
 inside the west edge, the east edge and the inner edge of the notch, 11.34 um
 above the south edge, 9.72 um above the top edge of the notch and 13.5 um below
@@ -83,7 +86,7 @@ span to the other, and each pin is then snapped to the nearest track, which
 moves it by up to half a pitch. The tables give the step before snapping, so
 neighbouring pins lie the step apart to within one pitch (0.42 um on Metal3,
 0.48 um on Metal2). The positions are pin centres, drawn by
-``flow/floorplan.tcl`` and read from the final DEF of the revision 3 run.
+``flow/floorplan.tcl`` and read from the final DEF of run r4s.
 
 West edge (x = 0), Metal3, from south to north:
 
@@ -188,8 +191,7 @@ Supply pins
 The slice has one supply pair, ``VDD`` and ``VSS``. The SRAM array supply is
 joined to ``VDD`` inside the slice. Both nets are pinned on horizontal TopMetal2
 straps, 2.2 um wide, and each strap is a pin over its whole length. The figures
-below are set by ``flow/pdn.tcl`` and read from the final DEF of the revision
-3 run.
+below are set by ``flow/pdn.tcl`` and read from the final DEF of run r4s.
 
 .. list-table::
    :header-rows: 1
@@ -222,9 +224,9 @@ chip's grid from the pads to those pins is budgeted separately, and its drop
 adds to the slice's. Sign-off's power check gives the power of one copy on the
 ``workload`` bench run in ``func`` at the typical corner, and its static drop
 check the drop on ``VDD`` and ``VSS`` from that power. On this layout the power
-is 105.4 mW, with glitch power left out because the activity comes from a
-simulation without cell delays. The worst drop is 2.35 mV (0.20 %) on ``VDD``
-and 2.52 mV (0.21 %) on ``VSS``.
+is 104.6 mW, with glitch power left out because the activity comes from a
+simulation without cell delays. The worst drop is 2.76 mV (0.23 %) on ``VDD``
+and 2.54 mV (0.21 %) on ``VSS``.
 
 Clocks
 ------
@@ -255,41 +257,47 @@ by it.
      - stages
      - largest fanout
    * - ``pclk``
-     - 7,391
-     - 2.476 / 1.663 / 1.206
-     - 0.565 / 0.436 / 0.362
-     - 12 to 18
+     - 7,453
+     - 2.577 / 1.750 / 1.272
+     - 0.575 / 0.462 / 0.395
+     - 13 to 19
      - 8
    * - ``oclk``
      - 109
-     - 1.196 / 0.763 / 0.519
-     - 0.044 / 0.044 / 0.043
+     - 1.389 / 0.895 / 0.609
+     - 0.057 / 0.041 / 0.032
      - 4
      - 8
    * - ``mclk``
-     - 648
-     - 1.596 / 1.047 / 0.727
-     - 0.426 / 0.304 / 0.230
+     - 668
+     - 1.623 / 1.069 / 0.740
+     - 0.400 / 0.290 / 0.215
      - 5 to 6
      - 8
    * - ``rclk``
      - 136
-     - 1.226 / 0.778 / 0.523
-     - 0.029 / 0.031 / 0.033
+     - 1.271 / 0.800 / 0.530
+     - 0.031 / 0.021 / 0.015
      - 4
      - 8
 
 Every tree meets the insertion and skew limits at every corner. The largest
-skew is that of PCLK at the slow corner, 0.565 ns, between
-``u_pixel_path.u_solver.g_iteration[1].u_iteration.u_predict.g_channel[0].diff_a[4]``
-(earliest) and ``u_read_port.u_fifo.rd_data[25]`` (latest). No tree net drives
-more than 8 pins.
+skew is that of PCLK at the slow corner, 0.575 ns, between
+``u_pixel_path.u_solver.g_iteration[0].u_iteration.state_out[4]`` (earliest)
+and ``u_write_port.u_fifo.words[7][44]`` (latest). No tree net drives more than
+8 pins.
+
+The tree builder hangs a few PCLK registers on branch nets, a buffer stage or
+more ahead of every leaf, where they would set the early end of the skew. After
+fill, stage ``12_skew`` of the flow moves each of them to the nearest leaf net
+of its subtree that has room and routes the changed nets again. On this layout
+it moved 7 registers and routed 14 nets again with no router violation.
 
 The tree builder puts at most 7 sinks on a leaf, so that a change on metal
 alone can join a spare flop to it (section Spare cells and revision).
 ``scripts/spare_report.py`` counts the clock leaves with a free slot under the
-fanout limit of 8: 1,159 PCLK leaves with 1,897 free slots, 94 MCLK leaves with
-115, 11 OCLK leaves with 11 and 32 RCLK leaves with 92.
+fanout limit of 8: 1,152 PCLK leaves with 1,856 free slots, 98 MCLK leaves with
+139, 11 OCLK leaves with 11 and 32 RCLK leaves with 93.
 
 The port budgets count from the mean clock arrival at the port registers.
 Sign-off's clock check gave the means below, with the largest distance of a
@@ -306,33 +314,33 @@ the others in ``func``.
      - limit (ns)
    * - ``pclk``
      - 33
-     - 2.006 / 1.295 / 0.898
-     - 0.142 / 0.068 / 0.041
+     - 2.002 / 1.291 / 0.893
+     - 0.245 / 0.138 / 0.093
      - 0.5
    * - ``oclk``
      - 54
-     - 1.115 / 0.708 / 0.477
-     - 0.022 / 0.024 / 0.025
+     - 1.276 / 0.820 / 0.557
+     - 0.040 / 0.029 / 0.021
      - 0.5
    * - ``mclk``
-     - 602
-     - 1.328 / 0.855 / 0.583
-     - 0.221 / 0.151 / 0.111
+     - 618
+     - 1.391 / 0.899 / 0.614
+     - 0.153 / 0.117 / 0.090
      - 0.5
    * - ``rclk``
      - 91
-     - 1.150 / 0.723 / 0.480
-     - 0.014 / 0.014 / 0.015
+     - 1.191 / 0.750 / 0.497
+     - 0.016 / 0.010 / 0.008
      - 1.2
    * - ``scan_clk``
-     - 811
-     - 2.868 / 1.775 / 1.169
-     - 0.861 / 0.554 / 0.381
+     - 828
+     - 2.969 / 1.831 / 1.196
+     - 0.853 / 0.549 / 0.385
      - 1.2
 
-The worst clock slew is 126.94 ps at the typical corner, at the clock pin of
-``u_read_port.u_fifo.rd_data[27]``, against the limit of 150 ps. None of the
-8,276 clock pins is over the limit.
+The worst clock slew is 91.38 ps at the typical corner, at the clock pin of
+``u_read_port.ready``, against the limit of 150 ps. None of the 8,358 clock
+pins is over the limit.
 
 Connections and port timing
 ---------------------------
@@ -516,45 +524,45 @@ the slow corner and removal at the fast corner.
    * - PCLK configuration
      - 1
      - 588
-     - 0.143 / 0.088 / 0.056
-     - 4.927
-     - 0.504
+     - 0.200 / 0.123 / 0.077
+     - 4.888
+     - 0.489
    * - PCLK datapath
      - 10
-     - 4,840
-     - 1.047 / 0.639 / 0.403
-     - 4.321
-     - 0.254
+     - 4,902
+     - 1.197 / 0.777 / 0.535
+     - 4.138
+     - 0.259
    * - MCLK
      - 1
-     - 99
-     - 0.111 / 0.073 / 0.047
-     - 8.112
-     - 0.407
+     - 103
+     - 0.121 / 0.072 / 0.041
+     - 8.050
+     - 0.398
    * - OCLK
      - 2
      - 93
-     - 0.343 / 0.198 / 0.120
-     - 5.325
-     - 0.384
+     - 0.359 / 0.215 / 0.130
+     - 5.327
+     - 0.377
    * - RCLK
      - 1
      - 69
-     - 0.113 / 0.065 / 0.037
-     - 37.405
-     - 0.410
+     - 0.059 / 0.036 / 0.022
+     - 37.395
+     - 0.448
 
 Every release meets the spread limit at every corner. The PCLK datapath's
-latest arrivals at slow are in the writeback (up to 4.402 ns) and fetch (up to
-4.311 ns) regions, and its earliest in the output region (from 3.355 ns). The
-release trees are built by flow/reset_tree.tcl and held as built through every
-later repair, and the last global route session sizes their buffers for the
-routed load. No change on metal alone can resize them, so the spread of this
+latest arrivals at slow are in the filter (up to 4.616 ns) and fetch (up to
+4.264 ns) regions, and its earliest in the writeback channel (from 3.420 ns).
+The release trees are built by flow/reset_tree.tcl and held as built through
+every later repair, and the last global route session sizes their buffers for
+the routed load. No change on metal alone can resize them, so the spread of this
 base is that of every later revision unless a change adds loads to a tree.
 
-Over the whole design the worst recovery slack is 2.801 ns at the slow corner
-(``u_write_port.data_held[44]``) and the worst removal slack 0.190 ns at the
-fast corner (``u_register_handshake.u_request_sync.meta``).
+Over the whole design the worst recovery slack is 3.034 ns at the slow corner
+(``u_pclk_reset.stage_q[0]``) and the worst removal slack 0.148 ns at the fast
+corner (``u_register_handshake.rclk_up``).
 
 The slice takes pixels from the first ``pix_frame_start`` after the PCLK
 datapath leaves reset. That frame uses settled state and is written back from
@@ -564,7 +572,7 @@ and MCLK are released.
 
 The four-state reset simulation (odp_slice verification, section Four-state
 reset simulation) asserted every port for 160 ns and released them in the order
-PCLK, MCLK, OCLK, RCLK. On the RTL of revision 3 none of the 12,600 samples of
+PCLK, MCLK, OCLK, RCLK. On the RTL of revision 4 none of the 12,600 samples of
 the nine control outputs over the 400 RCLK cycles after the last release was
 unknown. No other release order was simulated with four-state values.
 
@@ -659,11 +667,11 @@ The restart simulation (odp_slice verification, section Restart simulation)
 stops and restarts PCLK, MCLK and RCLK under traffic on the RTL and on the
 final netlist, and checks every drive and state word and the restart times at
 the ports against their limits. A stop of OCLK alone is not simulated. In run
-r3c it passed on the RTL with 0 errors. On the final netlist it stopped there,
-because repair had merged the probed net ``pclk_raw_rst_n`` into an unnamed
-one. With the probe taken from a flop's pin (commit 2ba1b8c), it passed on
-r3c's final netlist with 0 errors: 6,399 drive and 1,132 state words checked,
-loss detection after 30 to 35 OCLK cycles and every release in cycle 263.
+r4s it passed with 0 errors on the RTL and on the final netlist. The RTL run
+checked 6,416 drive and 1,126 state words, and the netlist run 6,399 and 1,132.
+Both runs lost and released PCLK ten times and MCLK ten times, detected every
+loss 30 to 35 OCLK cycles after the last edge, and released every domain in
+cycle 263.
 
 Spare cells and revision
 ------------------------
@@ -702,16 +710,16 @@ equivalence, LVS and the electrical check as they are.
        ``o21ai``, ``a21oi``, ``mux2``, three ``dfrbpq_1`` and two
        ``dfrbp_1`` (with ``Q_N``), with five more ``tielo``
      - at the centroid of the cells that they serve outside the channel
-       fences: the register port (three clusters 30 um apart by the south
-       edge), the PCLK and MCLK monitors with the OCLK reset controller, the
+       fences: the register port (three clusters 35 to 60 um apart by the
+       south edge), the PCLK and MCLK monitors with the OCLK reset controller, the
        PCLK and MCLK reset controllers, the fetch, the writeback and the
        PCLK configuration registers
 
 No grid point falls in the bands north of the two upper SRAM strips (y above
 1,368 um), which hold the MCLK side of the stream FIFOs and are narrower than
 the grid's keep-out. A change there must reach the nearest grid cluster
-(``g_spare_grid[36]`` to ``[38]``, near y = 1,358 um). The slice holds 873
-spare cells in 48 clusters: 492 gates and flops (1.0 % of the 48,055 logic
+(``g_spare_grid[36]`` to ``[38]``, at y = 1,357 to 1,361 um). The slice holds
+873 spare cells in 48 clusters: 492 gates and flops (1.0 % of the 47,850 logic
 cells), 144 buffers and 237 ties. Each control cluster has six flops, so the
 three register-port clusters hold 18 RCLK flops. The design's own crossings use
 only ``dfrbpq_1``, and an asynchronous set is made with inverters round it, as
@@ -751,94 +759,86 @@ within 100 um:
      - domain
      - nearest clock leaf (free slots, distance)
      - nearest reset net (free slots, distance)
-   * - ``u_spare_config`` (1199.4, 602.6)
+   * - ``u_spare_config`` (1187.5, 590.2)
      - PCLK
-     - ``clkbuf_leaf_139_pclk_registers_tap`` (1, 22 um)
-     - ``reset_tree_net_585`` (1, 25 um)
-   * - ``u_spare_fetch`` (873.8, 1078.1)
+     - ``clkbuf_leaf_134_pclk_registers_tap`` (1, 17 um)
+     - ``reset_tree_net_739`` (1, 14 um)
+   * - ``u_spare_fetch`` (872.4, 1233.2)
      - MCLK
      - none
-     - ``_086413_`` (7, 100 um)
-   * - ``u_spare_fetch`` (873.8, 1078.1)
+     - ``_004992_`` (7, 54 um)
+   * - ``u_spare_fetch`` (872.4, 1233.2)
      - PCLK
-     - ``clkbuf_leaf_24_pclk_registers_north_tap`` (1, 38 um)
-     - ``reset_tree_net_290`` (1, 27 um)
-   * - ``u_spare_mclk_reset`` (888.6, 211.8)
+     - ``clkbuf_leaf_78_pclk_registers_north_tap`` (1, 33 um)
+     - ``reset_tree_net_366`` (1, 20 um)
+   * - ``u_spare_mclk_reset`` (850.8, 104.2)
      - MCLK
-     - ``clkbuf_leaf_97_mclk_muxed`` (1, 36 um)
-     - ``net15993`` (2, 10 um)
-   * - ``u_spare_mclk_reset`` (888.6, 211.8)
+     - ``clkbuf_leaf_103_mclk_muxed`` (3, 22 um)
+     - ``_065442_`` (6, 10 um)
+   * - ``u_spare_mclk_reset`` (850.8, 104.2)
      - OCLK
-     - ``clkbuf_4_3__f_oclk_muxed`` (1, 31 um)
-     - ``reset_tree_net_124`` (1, 29 um)
-   * - ``u_spare_mclk_reset`` (888.6, 211.8)
+     - ``clkbuf_4_1__f_oclk_muxed`` (1, 74 um)
+     - ``reset_tree_net_133`` (7, 32 um)
+   * - ``u_spare_mclk_reset`` (850.8, 104.2)
      - PCLK
-     - ``clkbuf_leaf_45_pclk_registers_tap`` (1, 51 um)
-     - ``reset_tree_net_279`` (1, 19 um)
-   * - ``u_spare_mclk_reset`` (888.6, 211.8)
+     - ``clkbuf_leaf_47_pclk_south_tap`` (1, 43 um)
+     - ``_065212_`` (4, 17 um)
+   * - ``u_spare_mclk_reset`` (850.8, 104.2)
      - RCLK
-     - ``clkbuf_5_4__f_rclk_muxed`` (2, 37 um)
-     - ``_086420_`` (7, 34 um)
-   * - ``u_spare_oclk`` (869.3, 224.6)
+     - ``clkbuf_5_6__f_rclk_muxed`` (3, 71 um)
+     - ``_005251_`` (7, 17 um)
+   * - ``u_spare_oclk`` (820.6, 98.4)
      - MCLK
-     - ``clkbuf_leaf_99_mclk_muxed`` (4, 36 um)
-     - ``_066698_`` (6, 15 um)
-   * - ``u_spare_oclk`` (869.3, 224.6)
+     - ``clkbuf_leaf_105_mclk_muxed`` (1, 47 um)
+     - ``_065442_`` (6, 40 um)
+   * - ``u_spare_oclk`` (820.6, 98.4)
      - OCLK
-     - ``clkbuf_4_3__f_oclk_muxed`` (1, 51 um)
-     - ``reset_tree_net_124`` (1, 34 um)
-   * - ``u_spare_oclk`` (869.3, 224.6)
+     - ``clkbuf_4_1__f_oclk_muxed`` (1, 57 um)
+     - ``reset_tree_net_136`` (7, 43 um)
+   * - ``u_spare_oclk`` (820.6, 98.4)
      - PCLK
-     - ``clkbuf_leaf_45_pclk_registers_tap`` (1, 47 um)
-     - ``reset_tree_net_279`` (1, 15 um)
-   * - ``u_spare_oclk`` (869.3, 224.6)
+     - ``clkbuf_leaf_48_pclk_south_tap`` (1, 23 um)
+     - ``net22042`` (7, 28 um)
+   * - ``u_spare_oclk`` (820.6, 98.4)
      - RCLK
-     - ``clkbuf_5_4__f_rclk_muxed`` (2, 55 um)
-     - ``_086420_`` (7, 56 um)
-   * - ``u_spare_pclk_reset`` (909.3, 247.1)
-     - MCLK
-     - ``clkbuf_leaf_99_mclk_muxed`` (4, 16 um)
-     - ``net23633`` (5, 8 um)
-   * - ``u_spare_pclk_reset`` (909.3, 247.1)
-     - OCLK
-     - ``clkbuf_4_3__f_oclk_muxed`` (1, 65 um)
-     - ``reset_tree_net_133`` (7, 21 um)
-   * - ``u_spare_pclk_reset`` (909.3, 247.1)
+     - none
+     - ``_005251_`` (7, 45 um)
+   * - ``u_spare_pclk_reset`` (926.5, 1108.8)
      - PCLK
-     - ``clkbuf_leaf_45_pclk_registers_tap`` (1, 21 um)
-     - ``_066693_`` (5, 23 um)
-   * - ``u_spare_pclk_reset`` (909.3, 247.1)
+     - ``clkbuf_leaf_19_pclk_registers_north_tap`` (2, 24 um)
+     - ``reset_tree_net_619`` (1, 25 um)
+   * - ``u_spare_rclk_0`` (1088.4, 24.7)
+     - PCLK
+     - ``clkbuf_leaf_516_pclk_registers_tap`` (1, 34 um)
+     - ``net21376`` (7, 23 um)
+   * - ``u_spare_rclk_0`` (1088.4, 24.7)
      - RCLK
-     - ``clkbuf_5_10__f_rclk_muxed`` (3, 37 um)
-     - ``_066602_`` (6, 46 um)
-   * - ``u_spare_rclk_0`` (1052.3, 36.0)
+     - ``clkbuf_5_31__f_rclk_muxed`` (3, 13 um)
+     - ``reset_tree_net_953`` (1, 25 um)
+   * - ``u_spare_rclk_1`` (1139.1, 56.9)
      - PCLK
-     - ``clkbuf_leaf_521_pclk_registers_tap`` (1, 40 um)
-     - ``net20962`` (7, 23 um)
-   * - ``u_spare_rclk_0`` (1052.3, 36.0)
-     - RCLK
-     - ``clkbuf_5_18__f_rclk_muxed`` (3, 4 um)
-     - ``reset_tree_net_953`` (1, 17 um)
-   * - ``u_spare_rclk_1`` (1089.4, 24.0)
-     - PCLK
-     - ``clkbuf_leaf_521_pclk_registers_tap`` (1, 39 um)
-     - ``net21046`` (7, 34 um)
-   * - ``u_spare_rclk_1`` (1089.4, 24.0)
+     - ``clkbuf_leaf_515_pclk_registers_tap`` (1, 13 um)
+     - ``net21534`` (7, 3 um)
+   * - ``u_spare_rclk_1`` (1139.1, 56.9)
      - RCLK
      - ``clkbuf_5_19__f_rclk_muxed`` (3, 21 um)
-     - ``reset_tree_net_954`` (1, 18 um)
-   * - ``u_spare_rclk_2`` (1018.0, 26.6)
+     - ``reset_tree_net_955`` (1, 38 um)
+   * - ``u_spare_rclk_2`` (1053.6, 25.2)
+     - OCLK
+     - ``clkbuf_4_4__f_oclk_muxed`` (1, 87 um)
+     - none
+   * - ``u_spare_rclk_2`` (1053.6, 25.2)
      - PCLK
-     - ``clkbuf_leaf_527_pclk_registers_tap`` (2, 36 um)
-     - ``net20798`` (7, 37 um)
-   * - ``u_spare_rclk_2`` (1018.0, 26.6)
+     - ``clkbuf_leaf_522_pclk_registers_tap`` (1, 40 um)
+     - ``net21502`` (7, 22 um)
+   * - ``u_spare_rclk_2`` (1053.6, 25.2)
      - RCLK
-     - ``clkbuf_5_28__f_rclk_muxed`` (3, 18 um)
-     - ``reset_tree_net_951`` (1, 14 um)
-   * - ``u_spare_writeback`` (1517.6, 1054.4)
+     - ``clkbuf_5_30__f_rclk_muxed`` (3, 5 um)
+     - ``reset_tree_net_953`` (1, 17 um)
+   * - ``u_spare_writeback`` (1310.2, 1238.2)
      - PCLK
-     - ``clkbuf_leaf_217_pclk_registers_north_tap`` (1, 8 um)
-     - ``reset_tree_net_894`` (1, 44 um)
+     - ``clkbuf_leaf_54_pclk_registers_north_tap`` (1, 27 um)
+     - ``reset_tree_net_796`` (1, 32 um)
 
 Revision
 ~~~~~~~~
@@ -849,32 +849,32 @@ register port's read multiplexer, a tie-high (``u_revision_K.u_high``) and a
 tie-low (``u_revision_K.u_low``). The unused one's output is open. A later
 revision moves a bit by cutting its net from one tie and joining it to the
 other with Metal1 or Metal2 alone, so any later revision can give any bit
-either value. Revision 3 reads 3 (``ID`` 0x0D53). The tie positions are
+either value. Revision 4 reads 4 (``ID`` 0x0D54). The tie positions are
 cell centres from ``scripts/spare_report.py``.
 
 .. list-table::
    :header-rows: 1
 
    * - bit
-     - revision 3 reads
+     - revision 4 reads
      - tie-high at (um)
      - tie-low at (um)
    * - 0
-     - 1 (tie-high)
-     - (989.8, 35.9)
-     - (995.0, 35.9)
-   * - 1
-     - 1 (tie-high)
-     - (1005.1, 43.5)
-     - (1007.0, 43.5)
-   * - 2
      - 0 (tie-low)
-     - (1015.7, 39.7)
-     - (1019.5, 39.7)
+     - (997.4, 32.1)
+     - (999.4, 32.1)
+   * - 1
+     - 0 (tie-low)
+     - (1017.1, 39.7)
+     - (1015.2, 35.9)
+   * - 2
+     - 1 (tie-high)
+     - (1012.8, 20.8)
+     - (1014.7, 20.8)
    * - 3
      - 0 (tie-low)
-     - (1004.6, 35.9)
-     - (1006.6, 35.9)
+     - (1033.9, 35.9)
+     - (1035.8, 35.9)
 
 What a change on metal alone can and cannot do
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -920,13 +920,13 @@ held inactive. No capture mode is constrained or verified.
      - as in operation
      - idle
 
-Of the 8,276 flops of the design, 8,135 are scan flops on eight chains from
+Of the 8,358 flops of the design, 8,213 are scan flops on eight chains from
 ``scan_in[n]`` to ``scan_out[n]``, and each chain stays within one clock
-domain. The other 141 belong to the synchronizers and event captures, stay
+domain. The other 145 belong to the synchronizers and event captures, stay
 plain flops and are on no chain, and no chain ends on one of them. The 93 spare
-flops are on no chain either. The scan shift simulation shifted 3,515 cycles at
+flops are on no chain either. The scan shift simulation shifted 3,527 cycles at
 40 ns through every chain of the final netlist with 0 errors. Every measured
-length equalled the chain table below, and none of the 8,276 set and reset pins
+length equalled the chain table below, and none of the 8,358 set and reset pins
 of the design's flops went low during shift.
 
 .. list-table::
@@ -937,16 +937,16 @@ of the design's flops went low during shift.
      - flops
    * - 0
      - ``mclk``
-     - 618
+     - 634
    * - 1
      - ``oclk``
      - 81
-   * - 2, 3 and 5
+   * - 2
      - ``pclk``
-     - 1,466 each
-   * - 4 and 6
+     - 1,478
+   * - 3 to 6
      - ``pclk``
-     - 1,467 each
+     - 1,479 each
    * - 7
      - ``rclk``
      - 104
@@ -958,23 +958,22 @@ Hand-off views
 --------------
 
 The flow ends in ECO rounds of one structure, stages ``13_eco`` and
-``14_eco``. A round extracts the filled database as sign-off extracts it and
-times it in both modes. With nothing missed it passes that database on
-unchanged. Otherwise it repairs slew, load and setup in ``func``, then hold in
-``shift`` and last hold in ``func``, routes the nets it touched and fills
-again. The result is extracted and timed once more, and a round whose figures
-come out worse in either mode is rejected, so that its input goes on in its
-place. A round whose incremental route ends congested stops and is rejected in
-the same way. A round whose input was passed on unchanged is passed over. Each round
-also writes ``final.odb``, ``final.def`` and ``final.v``, the GDS is streamed
-from that ``final.def``, and the views are built by ``make views`` from
-``final.odb``.
+``14_eco``, which follow stage ``12_skew`` (section Clocks). A round extracts
+the filled database as sign-off extracts it and times it in both modes. With
+nothing missed it passes that database on unchanged. Otherwise it repairs
+slew, load and setup in ``func``, then hold in ``shift`` and last hold in
+``func``, routes the nets it touched and fills again. The result is extracted
+and timed once more, and a round whose figures come out worse in either mode
+is rejected, so that its input goes on in its place. A round whose incremental
+route ends congested stops and is rejected in the same way. A round whose
+input was passed on unchanged is passed over. Each round also writes
+``final.odb``, ``final.def`` and ``final.v``, the GDS is streamed from that
+``final.def``, and the views are built by ``make views`` from ``final.odb``.
 
-In the revision 3 run the round's own extraction and timing found no slack,
-slew or load miss in the filled database in either mode. Round ``13_eco``
+In run r4s the round's own extraction and timing found no slack, slew or load
+miss in the database of stage ``12_skew`` in either mode. Round ``13_eco``
 passed it on unchanged and ``14_eco`` was passed over, so the final database is
-the filled database of stage ``12_fill``. The final files of the run have these
-digests:
+that of stage ``12_skew``. The final files of the run have these digests:
 
 .. list-table::
    :header-rows: 1
@@ -982,11 +981,11 @@ digests:
    * - file
      - sha256, first 16 digits
    * - ``final.odb``
-     - ``2689b5ccf2cccd8d``
+     - ``03e347ae56d5f241``
    * - ``final.gds``
-     - ``45bcec7704e15f64``
+     - ``0f6f9046f22bf504``
    * - ``final.v``
-     - ``b72b46148e58bdd2``
+     - ``382b359fd9f8ad2e``
 
 .. list-table::
    :header-rows: 1
@@ -1029,39 +1028,39 @@ reads them back. It compares the LEF with the GDS (outline, signal pins and
 supply shapes) and the timing of the Liberty views with the sign-off run of the
 same database, in both modes at the three corners. It stops when the database
 differs from the one that the sign-off run timed, so views are built only from
-a database that a sign-off run has timed.
+a database that a sign-off run has timed. ``make views`` on r4s's database
+passed both read-backs, with 0 layout differences and 0 timing failures.
 
 Status
 ------
 
-The revision 3 run is ``make signoff``: every stage of the flow to the GDS, the
-whole sign-off run in both modes at the slow, typical and fast corners, and the
-project's own checks on the final database. The figures of this section come
-from run r3c. The README gives the release verdict.
+Revision 4's layout is run r4's ``make signoff`` up to the filled database,
+and run r4s's ``make final`` and ``make signoff`` from it: stage ``12_skew``,
+the ECO rounds, the GDS, the whole sign-off run in both modes at the slow,
+typical and fast corners, and the project's own checks on the final database.
+The figures of this section come from run r4s, and the placed utilization from
+run r4. The README gives the release verdict.
 
-The sign-off run of r3c ended in ``FAIL``, with 29 checks passed, 4 not
+The sign-off run of r4s ended in ``FAIL``, with 29 checks passed, 4 not
 applicable (frozen, rebuilt, levels, faults) and one failed, ``record``: the
-figures of this layout differ from those recorded for release 1.4 in cell area,
-synthesized cells, wire length, timed and excepted endpoints, power (105.4 mW
-against 86.9 mW) and worst setup slack (0.264 ns against 0.515 ns). The bench,
-coverage, mutant, gate-level simulation, crossing, clock, power and static drop
-checks passed. Sign-off with ``--record`` on the same database then ended in::
-
-    SIGNOFF PASS odp_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-
-and wrote the figures of this layout into ``runs/signoff.csv``.
+layout has 618 excepted endpoints, recorded as 614 for revision 3. Every other recorded figure is within its tolerance
+of revision 3's. The bench, coverage, mutant, gate-level simulation, crossing,
+clock, power and static drop checks passed. Sign-off with ``--record`` on the
+same database then passed every check (``SIGNOFF PASS``, 29 passed) and wrote
+the figures of this layout into ``runs/signoff.csv``.
 
 DRC ran 862 rules with 0 markers, LVS found no open, short or port fault, and
-both equivalence checks passed. Against the RTL, 295 of 28,042 compare points
-rest on 20,000 random cycles rather than on a proof. Every slew, load and fanout figure of the electrical check is within
-its limit in both modes and at every corner. The slice has 48,055 cells with
-buffers and ties aside (492 of them spare gates and flops) and 8,369 flops, and
-66,141 cells are placed (sign-off size and placement). Utilization of the
+both equivalence checks passed. Against the RTL, 276 of 28,288 compare points
+rest on 20,000 random cycles rather than on a proof. Every slew, load and
+fanout figure of the electrical check is within its limit in both modes and at
+every corner. The slice has 47,850 cells with buffers and ties aside (492 of
+them spare gates and flops) and 8,451 flops, and 65,906 cells are placed
+(sign-off size and placement). Utilization of the
 notched core, counted over every cell placed before the clock tree with the
-SRAMs, is 59.5 % on the placed database against the specification's 53 %. The
-miss is listed as open in ``signoff/pending``, since the outline stays as fixed
-at RTL freeze. Counted over every cell, utilization is 64.5 % on the routed
-database (``scripts/check_floorplan.py``).
+SRAMs, is 59.7 % (990,174 um2 of cells) on r4's placed database against the
+specification's 53 %. The miss is listed as open in ``signoff/pending``, since
+the outline stays as fixed at RTL freeze. Counted over every cell, utilization
+is 64.7 % on the routed database (``scripts/check_floorplan.py``).
 
 Setup and hold are met in both modes at every corner. The worst slacks are:
 
@@ -1072,18 +1071,17 @@ Setup and hold are met in both modes at every corner. The worst slacks are:
      - setup, slow / typical / fast (ns)
      - hold, slow / typical / fast (ns)
    * - ``func``
-     - +0.264 / +2.152 / +2.886
-     - +0.331 / +0.191 / +0.101
+     - +0.330 / +2.117 / +2.879
+     - +0.232 / +0.131 / +0.072
    * - ``shift``
-     - +18.227 / +20.046 / +21.096
-     - +0.331 / +0.186 / +0.084
+     - +18.120 / +20.115 / +21.154
+     - +0.232 / +0.131 / +0.072
 
 The floorplan checks of the placed and routed databases (with the utilization
 miss as listed), the clock report, the reset report, the spare report and the
 scan shift simulation passed on the final database, and the four-state reset
-simulation passed on the RTL. The restart simulation passed on the RTL, and
-on the final netlist once its probes were taken from flop pins (section Clock
-stop and restart).
+simulation passed on the RTL. The restart simulation passed on the RTL and on
+the final netlist (section Clock stop and restart).
 
 Not measured: insertion delay and skew of ``scan_clk``, and layout density,
 which sign-off's DRC did not check. Not simulated: a stop of OCLK alone, and a

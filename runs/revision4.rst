@@ -124,3 +124,6 @@ Sign-off's ``record`` failed in both on ``excepted_endpoints: 618, recorded as
 the listed miss (59.7 % placed, 64.7 % routed). ``make signoff`` took 41
 minutes. ``make views`` then built the views of r4s's database, and both
 read-backs passed (0 layout differences, 0 timing failures).
+``signoff run signoff/odp_slice.toml --record`` on the same database, in
+r4s's checkout, ended in SIGNOFF PASS with 29 checks passed and wrote the
+figures of revision 4 into ``runs/signoff.csv``. ``--release`` was not run.

@@ -95,3 +95,7 @@ r3c,1c3c0bd (clean clone; revision 3 run),make signoff,0.264,0,0.084,0,0,1129709
 r3c-restart-netlist,2ba1b8c (r3c's final.v),python3 scripts/run_restart.py --netlist,,,,,,,RESTART PASS with probes from flop pins: PCLK and MCLK 10 detected restarts each; 6399 drive and 1132 state words; 0 errors
 r3c-views,1c3c0bd (r3c's checkout and database),make views,,,,,,,layout read-back PASS 0 differences; timing read-back PASS 0 failures against build/signoff/full
 r3c-record,e32ccc7 (r3c's checkout and database moved from 1c3c0bd; records documents bench and restart probes only),signoff run signoff/odp_slice.toml --record,0.264,0,0.084,0,0,1129709,SIGNOFF PASS odp_slice: 29 passed; not applicable: frozen rebuilt levels faults record; 15 figures written to runs/signoff.csv (committed); --release not run
+r4,db60ca5 (clean clone; revision 4 RTL),make signoff,0.330,0,0.072,0,0,1133329,placed utilization 59.7 % (990174 um2 of cells); global route overflow 0; router violations 0; ECO rounds clean; sign-off SIGNOFF FAIL 29 passed and record failed (revision 3's figures recorded; excepted_endpoints 618 against 614); crossings 13 of 13; clock report FAIL (PCLK skew 0.639 ns slow: seven registers alone on level-7 branch nets from 1.938 ns; write FIFO leaves at 2.577 ns); floorplan check failed on the pending row of 59.5 %; restart simulation RTL and netlist pass; reset report; spare report; scan shift pass; final.odb fecb8d6af2a0e52d
+r4s,0d4cf77 (r4's build folder copied; stages up to 12_fill reused),make final; make signoff,0.330,0,0.072,0,0,1133329,stage 12_skew moved 7 PCLK registers from branch nets to leaf nets and routed 14 nets (router violations 0; no other net changed); ECO rounds clean; sign-off SIGNOFF FAIL 29 passed and record failed (revision 3's figures recorded; excepted_endpoints 618 against 614); clock report pass (PCLK skew 0.575 / 0.462 / 0.395 ns); floorplan check pass with utilization listed (59.7 % placed; 64.7 % routed); restart simulation RTL and netlist pass; reset_x; reset report (PCLK datapath spread 1.197 ns slow); spare report; scan shift pass; final.odb 03e347ae56d5f241 final.gds 0f6f9046f22bf504 final.v 382b359fd9f8ad2e
+r4s-views,0d4cf77 (r4s's checkout and database),make views,,,,,,,layout read-back PASS 0 differences; timing read-back PASS 0 failures against build/signoff/full
+r4s-record,0d4cf77 (r4s's checkout and database),signoff run signoff/odp_slice.toml --record,0.330,0,0.072,0,0,1133329,SIGNOFF PASS odp_slice: 29 passed; not applicable: frozen rebuilt levels faults record; 15 figures written to runs/signoff.csv (committed); --release not run

@@ -13,116 +13,128 @@ and the fetch and writeback rows.
 
 ![routed slice](doc/images/routed.png)
 
-Revision 3 (`ID` 0x0D53) is signed off. It is the layout of the current RTL:
-release 1.4's RTL with the restart status bits and nine mended defects (section
-RTL changes since the freeze). Its database is that of run r3c, `make signoff`
-in a clean checkout of commit 1c3c0bd on 25 December 2026, which built every
-stage from synthesis to GDS, ran the whole sign-off and the project's own
-checks. In that run sign-off ended in SIGNOFF FAIL with 29 checks passed and
-only `record` failed, since `runs/signoff.csv` still held release 1.4's figures.
-`signoff run signoff/odp_slice.toml --record` on the same database, in that
-checkout moved to commit e32ccc7 (records, documents, the bench and the restart
-simulation's netlist probes; no change to the RTL, the flow, the constraints or
-the configuration), then ended in
+Revision 4 (`ID` 0x0D54) is signed off. It is the layout of the current
+RTL: revision 3's RTL with three more defects mended (section RTL changes since
+the freeze). Its database is that of run r4s. Run r4, `make signoff` in a clean
+checkout of commit db60ca5 on 25 December 2026, built every stage from
+synthesis to GDS and ran the whole sign-off and the project's own checks. The
+project's clock report failed it on PCLK skew, 0.639 ns at slow against 0.6 ns,
+so commit 0d4cf77 added a flow stage after fill that moves the PCLK registers
+that the tree builder had hung on branch nets to leaf nets. Run r4s is `make
+final` and `make signoff` at commit 0d4cf77 in a copy of r4's build folder:
+make reused every stage up to the fill, whose inputs were unchanged, built the
+new stage, the ECO rounds and the GDS, and ran the whole sign-off and the
+project's checks again. A clean checkout of 0d4cf77 has not been built.
+
+In r4s sign-off ended in SIGNOFF FAIL with 29 checks passed and only `record`
+failed, since `runs/signoff.csv` still held revision 3's figures (excepted endpoints
+618, recorded as 614). `signoff run signoff/odp_slice.toml --record` on the
+same database, in the same checkout, then ended in
 
     SIGNOFF PASS odp_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 and wrote this layout's figures into `runs/signoff.csv`. `--release` has not
-been run. Setup and hold are met in both modes at every corner, and every slew,
-load and fanout limit, DRC, LVS, antennas, equivalence, gate-level simulation,
-crossings, clocks, IR drop and power pass. `make views` built the hand-off views
-of this database, and both read-backs passed. Every target that the project's
-own scripts measure is met but one: utilization is 59.5 % of the notched core
-against the specification's 53 %, a miss listed in `signoff/pending`. The
-restart simulation of the final netlist stopped in the run on a net name that
-repair had merged away; with its probes taken from flop pins (commit 2ba1b8c)
-it passed on the same netlist.
+been run. Setup and hold are met in both modes at every corner, and every slew, load and
+fanout limit, DRC, LVS, antennas, equivalence, gate-level simulation,
+crossings, clocks, IR drop and power pass. `make views` built the hand-off
+views of this database, and both read-backs passed. Every target that the
+project's own scripts measure is met but one: utilization is 59.7 % of the
+notched core against the specification's 53 %, a miss listed in
+`signoff/pending`.
 
 ## Targets and results
 
-Figures from run r3c (commit 1c3c0bd) unless named otherwise.
+Figures from run r4s (commit 0d4cf77) unless named otherwise.
 
 | target | required | measured | from |
 | --- | --- | --- | --- |
 | pixel throughput, cycles a 960-pixel line | 960 | 960 | bench run `workload` |
 | pixel arrival to drive word, beyond one line | at most 48 cycles | 30 | bench run `workload` |
-| setup, func, slow / typical / fast, 5 % OCV | WNS 0 | +0.264 / +2.152 / +2.886 ns | sign-off slack |
-| setup, shift, slow / typical / fast | WNS 0 | +18.227 / +20.046 / +21.096 ns | sign-off slack |
-| hold, func, slow / typical / fast | WNS 0 | +0.331 / +0.191 / +0.101 ns | sign-off slack |
-| hold, shift, slow / typical / fast | WNS 0 | +0.331 / +0.186 / +0.084 ns | sign-off slack |
+| setup, func, slow / typical / fast, 5 % OCV | WNS 0 | +0.330 / +2.117 / +2.879 ns | sign-off slack |
+| setup, shift, slow / typical / fast | WNS 0 | +18.120 / +20.115 / +21.154 ns | sign-off slack |
+| hold, func, slow / typical / fast | WNS 0 | +0.232 / +0.131 / +0.072 ns | sign-off slack |
+| hold, shift, slow / typical / fast | WNS 0 | +0.232 / +0.131 / +0.072 ns | sign-off slack |
 | setup and hold uncertainty, port budgets | as specified | pass (clocks 19 of 19, sdc 24 of 24) | sign-off sdc, clocks |
-| slew, load and fanout | no pin over | none over, every corner and mode (19 of 19 items); worst clock slew 126.9 ps | sign-off electrical |
-| clock tree fanout | at most 8 | 8 at most, antenna diodes aside; leaves with a free slot: PCLK 1,159, MCLK 94, OCLK 11, RCLK 32 | `scripts/clock_report.py` |
-| clock skew, slow / typical / fast | at most 0.6 ns | pclk 0.565 / 0.436 / 0.362; oclk 0.044 / 0.044 / 0.043; mclk 0.426 / 0.304 / 0.230; rclk 0.029 / 0.031 / 0.033 ns | `scripts/clock_report.py` |
-| clock insertion delay, slow / typical / fast | at most 2.7 ns | pclk 2.476 / 1.663 / 1.206; oclk 1.196 / 0.763 / 0.519; mclk 1.596 / 1.047 / 0.727; rclk 1.226 / 0.778 / 0.523 ns | `scripts/clock_report.py` |
-| reset release spread, slow / fast | within 2.0 ns (the flow aims at 1.6 ns) | PCLK datapath 1.047 / 0.403 (0.639 typical); configuration 0.143 / 0.056; MCLK 0.111 / 0.047; OCLK 0.343 / 0.120; RCLK 0.113 / 0.037 ns | `scripts/reset_report.py` |
-| recovery at slow, removal at fast | met | +2.801 ns, +0.190 ns worst | `scripts/reset_report.py` |
+| slew, load and fanout | no pin over | none over, every corner and mode (19 of 19 items); worst clock slew 91.4 ps | sign-off electrical |
+| clock tree fanout | at most 8 | 8 at most, antenna diodes aside; leaves with a free slot: PCLK 1,152, MCLK 98, OCLK 11, RCLK 32 | `scripts/clock_report.py` |
+| clock skew, slow / typical / fast | at most 0.6 ns | pclk 0.575 / 0.462 / 0.395; oclk 0.057 / 0.041 / 0.032; mclk 0.400 / 0.290 / 0.215; rclk 0.031 / 0.021 / 0.015 ns (run r4: pclk 0.639 at slow, before the stage that moves registers off branch nets) | `scripts/clock_report.py` |
+| clock insertion delay, slow / typical / fast | at most 2.7 ns | pclk 2.577 / 1.750 / 1.272; oclk 1.389 / 0.895 / 0.609; mclk 1.623 / 1.069 / 0.740; rclk 1.271 / 0.800 / 0.530 ns | `scripts/clock_report.py` |
+| reset release spread, slow / fast | within 2.0 ns (the flow aims at 1.6 ns) | PCLK datapath 1.197 / 0.535 (0.777 typical); configuration 0.200 / 0.077; MCLK 0.121 / 0.041; OCLK 0.359 / 0.130; RCLK 0.059 / 0.022 ns | `scripts/reset_report.py` |
+| recovery at slow, removal at fast | met | +3.034 ns, +0.148 ns worst | `scripts/reset_report.py` |
 | reset release after a clock returns | at most 300 cycles | 263 cycles on every PCLK and MCLK return | `scripts/run_restart.py`, RTL and routed netlist |
-| loss of PCLK or MCLK detected | within 64 OCLK cycles | PCLK 32 to 35 and MCLK 30 to 35 OCLK cycles on the RTL and the final netlist (seed 1); MCLK 20 to 35 over seeds 1 to 10 on the RTL | `scripts/run_restart.py`, RTL and routed netlist |
-| restart simulation | each of PCLK, MCLK and RCLK stopped and restarted at least ten times within 50,000 cycles; no lost, duplicated or corrupt word | PCLK 10 detected restarts and 5 short stops, MCLK 10 and 6, RCLK 10 stops, in 45,005 PCLK periods; 6,416 drive and 1,126 state words, 0 errors on the RTL (seed 1); the same stops, 6,399 drive and 1,132 state words, 0 errors on the final netlist | `scripts/run_restart.py`, RTL and routed netlist |
-| static IR drop | at most 2 % per rail | 0.210 % (2.52 mV) | sign-off ir |
-| power, `workload` run, typical | not a target | 105.4 mW | sign-off power |
-| utilization of the notched core, placed, every placed cell before the clock tree | 53 % | **missed**: 59.5 % (listed in `signoff/pending`); for information, 64.5 % routed with every cell | `scripts/check_floorplan.py` |
-| cells | about 31,000 in the requirements; sign-off's ceiling 62,000 | 48,055 logic cells (492 of them spare gates and flops), 8,369 flops, 66,141 placed | sign-off size |
+| loss of PCLK or MCLK detected | within 64 OCLK cycles | PCLK 32 to 35 and MCLK 31 to 35 OCLK cycles on the RTL, PCLK 32 to 35 and MCLK 30 to 35 on the final netlist (seed 1) | `scripts/run_restart.py`, RTL and routed netlist |
+| restart simulation | each of PCLK, MCLK and RCLK stopped and restarted at least ten times within 50,000 cycles; no lost, duplicated or corrupt word | PCLK 10 detected restarts and 5 short stops, MCLK 10 and 6, RCLK 10 stops, in 45,005 PCLK periods; 6,416 drive and 1,126 state words, 0 errors on the RTL (seed 1); the same stops in 46,017 periods, 6,399 drive and 1,132 state words, 0 errors on the final netlist | `scripts/run_restart.py`, RTL and routed netlist |
+| static IR drop | at most 2 % per rail | 0.230 % (2.76 mV) | sign-off ir |
+| power, `workload` run, typical | not a target | 104.6 mW | sign-off power |
+| utilization of the notched core, placed, every placed cell before the clock tree | 53 % | **missed**: 59.7 % (listed in `signoff/pending`); for information, 64.7 % routed with every cell | `scripts/check_floorplan.py` |
+| cells | about 31,000 in the requirements; sign-off's ceiling 62,000 | 47,850 logic cells (492 of them spare gates and flops), 8,451 flops, 65,906 placed | sign-off size |
 | spare cells | about 1 to 2 % of the logic cells | 873 in 48 clusters, of which 492 gates and flops (1.0 % of the logic cells); 8 revision ties | `scripts/spare_report.py`, sign-off size |
 | die | about 1.6:1 with the southeast notch | 2,350.08 x 1,468.8 um, 3,451,797.5 um2 bounding box | sign-off placement |
 | DRC, LVS, antennas | clean | pass (drc 3 of 3 with 862 rules and 0 markers, lvs 10 of 10, antenna 1 of 1) | sign-off |
-| scan shift through every chain | no error | 8 chains (618, 81, 1,466, 1,466, 1,467, 1,466, 1,467, 104), 0 errors | `scripts/run_scan_shift.py` |
+| scan shift through every chain | no error | 8 chains (634, 81, 1,478, 1,479, 1,479, 1,479, 1,479, 104), 0 errors | `scripts/run_scan_shift.py` |
 | no control output unknown after reset | none | none in 12,600 samples | `scripts/run_reset_x.py` |
 
 ## What is closed and what is open
 
-Closed in revision 3 (runs/revision3.rst):
+Closed in revision 4 (runs/revision4.rst), each with a bench check that failed
+on revision 3's RTL and passes now:
 
-- Nine defects of the delivered RTL, each with a bench check that failed on it
-  and passes now: drive words lost under the stated stall contract (the output
-  FIFO has 32 entries), cut lines (completed with their last pixel, with a
-  16-pixel line queue), the blanking window with short frames, geometry writes
-  that land in input line 0, fetch rows with missing words, late read streams,
-  the frame after a late writeback row, the state code (now the nearest code),
-  and a PCLK reset or loss during a PCLK register access. The restart status
-  bits, prepared for a change on metal alone, are in the RTL.
-- Utilization is judged again on the basis that fixed the outline, every placed
-  cell of the placed database before the clock tree. The figure is a miss
-  (below).
-- The restart simulation restarts each of PCLK and MCLK ten times a run through
-  detection, reset and release, and counts only those; short stops come in
-  addition.
-- The interface and slice specifications state the rules that a reader had to
-  guess: the `TIMEOUT` field, when the next frame may start, ignored pixels,
-  the first access after a release, the acknowledge bound, `wr_valid`, the
-  `PSTATUS` live bits and the `FIFO_OVERFLOW` that an OCLK reset can set.
-- The flow places a reset synchronizer that the global placer left far from
-  its release counter beside it, and gives the PCLK registers east of the
-  junction two clock taps.
+- A read-stream restart keeps the frame of the MCLK edge that transferred its
+  `rd_first`, however long it then waits in the fetch FIFO. The interface
+  specification (section State streams) gives that moment in MCLK edges.
+- A row uses fetched state only if the previous frame's row that it reads had
+  left the writeback when the row's solve started, so a late writeback row is
+  never read, whatever the frame height, line length or iteration count.
+- A line start that meets the full line queue waits beside it with its pixel,
+  and later line starts are counted behind it, so every frame leaves with
+  `FRAME_ROWS` rows.
+
+The flow now moves every PCLK register that the tree builder hangs on a branch
+net to a leaf net after fill (stage `12_skew`, commit 0d4cf77), which took
+PCLK skew at slow from 0.639 ns in run r4 to 0.575 ns in run r4s.
+
+Revision 3 closed nine defects of the delivered RTL, judged utilization on
+every placed cell again and made the restart simulation count ten detected
+restarts of each of PCLK and MCLK (runs/revision3.rst).
 
 Open:
 
-- Utilization: 59.5 % of the notched core on the placed database against the
-  specification's 53 %, listed in `signoff/pending`. The outline stays as fixed
-  at RTL freeze. The mended RTL places 984,234 um2 of cells, 155,000 um2 more
-  than release 1.4's RTL with the restart status change (828,947 um2, 54.2 %):
-  the output FIFO and the line queue alone add about 1,170 flops.
+- Utilization: 59.7 % of the notched core on the placed database
+  against the specification's 53 %, listed in `signoff/pending`. The outline
+  stays as fixed at RTL freeze. The mended RTL places 990,174 um2 of cells,
+  161,000 um2 more than release 1.4's RTL with the restart status change
+  (828,947 um2, 54.2 %): the output FIFO and the line queue alone add about
+  1,210 flops.
 - A cut line is completed with its last pixel, but the requirement that the
   next line is taken as it comes holds only while the missing pixels are no
   more than the gap before the next line start plus the 16 pixels of the line
   queue. A larger cut also cuts the line that follows, as the interface
-  specification now says. The bench's first check of cut lines cut a line 20
-  pixels short with no gap and failed on this bound (2,334 checks, the
-  `workload` run); it now cuts 16 pixels short, and a line that meets a full
-  queue is checked by the line queue frames of the same run.
-- A late writeback row reported after the next frame has started turns
-  fetched state off for that frame's remaining rows. In frames of very few
-  rows the report can come after the affected row is read, so a stale row can
-  still be used (interface specification, State streams).
-- Mutants 16, 91 and 101 survive; runs/function.rst (section Line queue) gives for
-  each why no port shows it.
-- Not checked by the bench: a last writeback row reported late after the next
-  frame has started, whether `FETCH_LATE` is set in a frame made settled by a
-  reset, and a line start that meets a full line queue.
-- Sign-off's check against the RTL passed with 295 of 28,042 compare points
-  resting on 20,000 random cycles rather than a proof, in the solver
-  iterations' correction registers.
+  specification says, and lines that wait for the queue delay the frame's
+  later lines until idle cycles make up the delay. The bench's first check of
+  cut lines cuts a line 16 pixels short with no gap for this reason.
+- A restart transferred at the third MCLK edge after the start of the last
+  input line can go to either frame (interface specification, section State
+  streams).
+- Mutants 16, 91 and 102 survive; runs/function.rst (sections Line queue and
+  Revision 4) gives for each why no port shows it.
+- Not checked by the bench: whether `FETCH_LATE` is set in a frame made
+  settled by a reset; a restart sent just before a frame start that ends a cut
+  frame; a last input line delayed by the line queue when a restart comes; the
+  open-row count of frames of 16 rows or more, whose held value is reached only
+  by reasoning; the literal second input of the late writeback defect (four
+  iterations, `wr_ready` low for 306 MCLK cycles), which the bench plays at two
+  iterations with `wr_ready` low until the late report, because the bench
+  gives each `wr_first` to a frame by time; a frame start that meets a full
+  line queue while another line start waits, which the input rules exclude.
+- The figures of 7 and 2 PCLK cycles in the interface specification's rule for
+  fetched rows come from the pipeline's stages and are not measured at the
+  ports; the bound of 8 open rows is reasoned and has no assertion.
+- PCLK skew at slow is 0.575 ns against 0.6 ns. Its late end is three leaves
+  of write FIFO flops at the north edge (2.577 ns), whose branch of the tree
+  runs north, back south and north again; the flow does not shorten it.
+- Sign-off's check against the RTL passed with 276 of 28,288 compare points
+  resting on random cycles rather than a proof, in the solver iterations'
+  correction registers.
 
 ## RTL changes since the freeze
 
@@ -150,6 +162,10 @@ own record.
 | a6b72a1 | the state encoder gives the nearest code, `(s + 8) / 17` | the code did not invert, and a still grey pixel's back drive settled at 492 instead of 543 |
 | 3fdaed7 | the register port decides only from RCLK flops that the link reset does not clear | a PCLK reset or loss during a PCLK access could acknowledge it without `reg_err` |
 | ae8240c | the RCLK sample of the handshake's error flag loads only while an access is busy | sign-off's crossing check found it sampling a PCLK flop with no qualifier (run r3-dev2) |
+| ca77c66 | `REVISION` 4 | the ID of revision 4's layout |
+| f62b219 | a line start that meets the full line queue waits beside it with its pixel, later starts counted behind it | the start was dropped with its line, and the frame left two rows short |
+| c2ef895 | the frame control counts the rows between their fetch swap and the end of their writeback, and a row whose previous-frame row is among them takes settled state | with two-row frames or short lines a row read a late writeback row before the late report |
+| a6879b6 | the frame that a restarting `rd_first` goes to is sent to MCLK in Gray code and stored with every word of the read FIFO | a restart judged at the FIFO head was given to the next frame when early words held it back |
 
 ## Using the repository
 
@@ -166,7 +182,7 @@ holds every result and can be deleted.
 | `make bench` | the bench runs alone |
 | `make place` | synthesis, floorplan, scan, power grid and placement into `build/flow` |
 | `make check_floorplan` | the floorplan and scan targets on the placed database |
-| `make final` | clock trees, routing, fill, up to two ECO rounds and the GDS into `build/flow` |
+| `make final` | clock trees, routing, fill, the move of PCLK registers off branch nets, up to two ECO rounds and the GDS into `build/flow` |
 | `make signoff` | every stage from a clean checkout, the whole sign-off run and the project's own checks |
 | `make eco_trial ECO_TRIAL_DB=FILE` | a metal-only change on spare cells in a copy of a routed, filled database, routed as an ECO round routes, and sign-off's frozen check of it (`ECO_TRIAL_EDITS=standin` for a database without spare cells) |
 | `make views` | the hand-off views (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC per mode) into `build/views`, read back against the sign-off run in `build/signoff/full` |
@@ -177,34 +193,45 @@ holds every result and can be deleted.
 | `openroad -python -no_init -no_splash -exit scripts/spare_report.py [DB]` | the spare clusters with the clock leaves and reset nets within reach that have a free slot, the revision ties, and the spare pins under other nets' wires |
 | `openroad -exit scripts/path_detail.tcl` | one setup path stage by stage, with places, routed lengths and layers (settings in the script's first lines) |
 
-## Revision 3 database
+## Revision 4 database
 
-The database of run r3c is the one handed over. Its digests (sha256, first 16
+The database of run r4s is the one handed over. Its digests (sha256, first 16
 digits) are:
 
 | file | digest |
 | --- | --- |
-| `build/flow/final.odb` | 2689b5ccf2cccd8d |
-| `build/flow/final.gds` | 45bcec7704e15f64 |
-| `build/flow/final.v` | b72b46148e58bdd2 |
+| `build/flow/final.odb` | 03e347ae56d5f241 |
+| `build/flow/final.gds` | 0f6f9046f22bf504 |
+| `build/flow/final.v` | 382b359fd9f8ad2e |
 
-`make views` in r3c's checkout wrote the hand-off views into `build/views`:
+`make views` in r4s's checkout wrote the hand-off views into `build/views`:
 the layout read-back found 0 differences and the timing read-back 0 failures
-against the run's sign-off. The runs that led to it, with what failed in each,
-are in runs/revision3.rst. The pictures of the layout, the placement, the PCLK
-tree and the reset trees in `doc/images` are drawn from it.
+against the run's sign-off. The runs that led to it, with what failed in each, are
+in runs/revision4.rst. The pictures of the layout, the PCLK tree and the reset
+trees in `doc/images` are drawn from it, and the placement picture from the
+placed database that r4 and r4s share.
 
 Documents: the slice specification (`doc/specification.rst`), the interface
 specification (`doc/interface.rst`), the design review
 (`doc/design_review.rst`), verification (`doc/verification.rst`) and the
 integration notes (`doc/integration.rst`). Runs are recorded in `runs/`.
 
+## Revision 3
+
+Revision 3 (`ID` 0x0D53) is the layout of release 1.4's RTL with the restart
+status bits and nine mended defects, at commit 02a1b2a. Its database is that of
+run r3c, `make signoff` in a clean checkout of commit 1c3c0bd, with
+`--record` in that checkout moved to commit e32ccc7 ending in SIGNOFF PASS
+(29 passed; runs/revision3.rst). Its digests were `final.odb`
+2689b5ccf2cccd8d, `final.gds` 45bcec7704e15f64 and `final.v` b72b46148e58bdd2.
+Three defects that revision 4 mends were found in it.
+
 ## Revision 2: restart status
 
 Revision 2 is release 1.4 changed on metal alone to add the restart status
 bits, from release 1.4's spare cells. It was prepared and signed off in
-development runs (runs/restart_status.rst) but never released, and revision 3
-now carries the same register map in a new layout. Its files stay in `eco/`
+development runs (runs/restart_status.rst) but never released, and revisions 3
+and 4 carry the same register map in new layouts. Its files stay in `eco/`
 and are outside this commit's build and CI: `eco/eco.mk`, the stage
 `eco/restart_status.tcl`, its configuration `eco/restart_status.toml` with
 `eco/eco_config.py`, the reports `eco/spare_use.py`, `eco/new_paths.py` and
