@@ -99,3 +99,4 @@ r4,db60ca5 (clean clone; revision 4 RTL),make signoff,0.330,0,0.072,0,0,1133329,
 r4s,0d4cf77 (r4's build folder copied; stages up to 12_fill reused),make final; make signoff,0.330,0,0.072,0,0,1133329,stage 12_skew moved 7 PCLK registers from branch nets to leaf nets and routed 14 nets (router violations 0; no other net changed); ECO rounds clean; sign-off SIGNOFF FAIL 29 passed and record failed (revision 3's figures recorded; excepted_endpoints 618 against 614); clock report pass (PCLK skew 0.575 / 0.462 / 0.395 ns); floorplan check pass with utilization listed (59.7 % placed; 64.7 % routed); restart simulation RTL and netlist pass; reset_x; reset report (PCLK datapath spread 1.197 ns slow); spare report; scan shift pass; final.odb 03e347ae56d5f241 final.gds 0f6f9046f22bf504 final.v 382b359fd9f8ad2e
 r4s-views,0d4cf77 (r4s's checkout and database),make views,,,,,,,layout read-back PASS 0 differences; timing read-back PASS 0 failures against build/signoff/full
 r4s-record,0d4cf77 (r4s's checkout and database),signoff run signoff/odp_slice.toml --record,0.330,0,0.072,0,0,1133329,SIGNOFF PASS odp_slice: 29 passed; not applicable: frozen rebuilt levels faults record; 15 figures written to runs/signoff.csv (committed); --release not run
+r4-restart-seeds,01f4ec4 (revision 4 RTL),python3 scripts/run_restart.py --seed 1 to 10,,,,,,,RESTART PASS for each seed: 6083 to 6643 drive and 1061 to 1193 state words; PCLK loss detected 32 to 35 and MCLK 20 to 35 OCLK cycles after the last edge; reset release in cycle 263 on every return; 9 accesses met the link reset with the skew model; 0 errors; the same figures as revision 3's RTL
