@@ -1043,9 +1043,10 @@ run r4. The README gives the release verdict.
 
 The sign-off run of r4s ended in ``FAIL``, with 29 checks passed, 4 not
 applicable (frozen, rebuilt, levels, faults) and one failed, ``record``: the
-layout has 618 excepted endpoints, recorded as 614 for revision 3. Every other recorded figure is within its tolerance
-of revision 3's. The bench, coverage, mutant, gate-level simulation, crossing,
-clock, power and static drop checks passed. Sign-off with ``--record`` on the
+layout has 618 excepted endpoints, recorded as 614 for revision 3. Every
+other recorded figure is within its tolerance of revision 3's. The bench,
+coverage, mutant, gate-level simulation, crossing, clock, power and static drop
+checks passed. Sign-off with ``--record`` on the
 same database then passed every check (``SIGNOFF PASS``, 29 passed) and wrote
 the figures of this layout into ``runs/signoff.csv``.
 
