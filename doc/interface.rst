@@ -379,7 +379,7 @@ Register map
      - ``ID``
      - rclk
      - read
-     - 0x0D54
+     - 0x0D55
      - [15:4] device, 0x0D5; [3:0] ``REVISION``
    * - 0x01
      - ``STATUS``
@@ -478,7 +478,7 @@ Register map
 ``REVISION`` counts the layouts of the slice. Each bit comes from a tie cell,
 with a tie cell of the other rail beside it, so that a later revision made on
 metal alone can give any bit either value. This specification describes
-revision 4, whose map is above.
+revision 5, whose map is above.
 
 .. list-table::
    :header-rows: 1
@@ -502,6 +502,10 @@ revision 4, whose map is above.
    * - 4
      - new layout
      - 0x0D54
+     - register map as revision 2
+   * - 5
+     - new layout
+     - 0x0D55
      - register map as revision 2
 
 Unused bits read 0 and ignore writes. Registers 0x10 to 0x7F keep their values

@@ -218,15 +218,16 @@ REVISIONS = {
     2: ((PCLK_LOST, MCLK_LOST, ACCESS_TIMEOUT, PCLK_RESTARTED, MCLK_RESTARTED),
         (PCLK_LOST, MCLK_LOST, ACCESS_TIMEOUT, PCLK_ERROR, PCLK_RESTARTED, MCLK_RESTARTED)),
 }
-# revisions 3 and 4, new layouts of mended RTL, have revision 2's register map
+# revisions 3 to 5, new layouts of mended RTL, have revision 2's register map
 REVISIONS[3] = REVISIONS[2]
 REVISIONS[4] = REVISIONS[2]
+REVISIONS[5] = REVISIONS[2]
 
 
 class RclkRegisters:
     """ID, STATUS, IRQ_ENABLE and TIMEOUT, one RCLK cycle at a time."""
 
-    def __init__(self, revision=4):
+    def __init__(self, revision=5):
         if revision not in REVISIONS:
             raise ValueError(f"revision {revision} is not defined")
         self.revision = revision

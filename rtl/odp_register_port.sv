@@ -27,7 +27,7 @@ module odp_register_port (
 );
 
   localparam logic [11:0] ID_DEVICE     = 12'h0D5;
-  localparam logic [3:0]  REVISION      = 4'h4;
+  localparam logic [3:0]  REVISION      = 4'h5;
   localparam logic [15:0] TIMEOUT_RESET = 16'd8192;
 
   logic        waiting;

@@ -14,7 +14,7 @@ module odp_slice_tb;
   localparam int R = 3;
 
   localparam logic [3:0] ALL_RESETS = 4'b1111;
-  localparam logic [15:0] ID_VALUE = 16'h0d54;
+  localparam logic [15:0] ID_VALUE = 16'h0d55;
   localparam int SOLVER_ITERATIONS = 2;
   localparam int LINE_QUEUE = 16;
 
