@@ -255,10 +255,11 @@ bits ``16p+15`` to ``16p`` with the back code on top, then R, G and B.
 
 ``rd_ready`` is low while the MCLK domain or the PCLK datapath is in reset,
 until the other domain's release is seen, and after that until the first frame
-start that the slice takes. The slice then accepts words as its fetch FIFO has
-room. Words before the first ``rd_first`` are discarded. The read stream must
-deliver row *r* of a frame during input line *r*, or that row uses settled
-state and ``FETCH_LATE`` is set. Words of a later row wait in the FIFO until
+start that the slice takes. It rises no earlier than the third MCLK edge after
+the stream ports' MCLK sides leave reset. The slice then accepts words as its
+fetch FIFO has room. Words before the first ``rd_first`` are discarded. The
+read stream must deliver row *r* of a frame during input line *r*, or that row
+uses settled state and ``FETCH_LATE`` is set. Words of a later row wait in the FIFO until
 their row's input line, and row 0's words until the frame start, so an early
 stream holds ``rd_ready`` low once the FIFO is full. Words that arrive after
 their row's input line has ended are discarded. The last row's input line ends

@@ -283,7 +283,10 @@ with it. The fetch control counts the frames being filled modulo 4. The frame
 that such an ``rd_first`` goes to, which is the frame being filled or, from the
 swap that starts its last row on, the one after it, is sent to MCLK in Gray
 code. The read port synchronizes it with two-flop synchronizers and writes it
-into the FIFO with every word. At the head of the FIFO an ``rd_first`` that
+into the FIFO with every word. The synchronizers reset to 0 with the port and
+pass the fetch's count from the second MCLK edge after the port's release, so
+the port takes no word before the third edge, even when the first frame start
+reaches it at the first. At the head of the FIFO an ``rd_first`` that
 carries the frame being filled is current, one that carries the frame after it
 is next, and one that carries any other frame is late.
 

@@ -17,25 +17,30 @@ module odp_read_port (
 );
 
   logic       frame_seen;
+  logic       frame_synced;
   logic       full;
   logic       push;
   logic [1:0] frame_gray;
   logic [1:0] frame;
 
-  // closed until the first frame start after the reset
+  // Closed until the first frame start after the reset. The frame synchronizers
+  // below show their reset value until the second edge after the release, so no
+  // word is taken before the third edge, whenever the frame start arrives.
   always_ff @(posedge mclk or negedge mclk_rst_n) begin
     if (!mclk_rst_n) begin
-      ready      <= 1'b0;
-      frame_seen <= 1'b0;
+      ready        <= 1'b0;
+      frame_synced <= 1'b0;
+      frame_seen   <= 1'b0;
     end else begin
-      ready <= 1'b1;
+      ready        <= 1'b1;
+      frame_synced <= ready;
       if (frame_event) begin
         frame_seen <= 1'b1;
       end
     end
   end
 
-  assign rd_ready = frame_seen & ~full;
+  assign rd_ready = frame_seen & frame_synced & ~full;
   assign push     = rd_valid & rd_ready;
 
   // frame that a restarting rd_first goes to, stored with every word
