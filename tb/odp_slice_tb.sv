@@ -750,21 +750,27 @@ module odp_slice_tb;
     end
   endtask
 
+  // A frame start placed before the MCLK domain leaves reset, 260 MCLK cycles after mclk_rst_n rises,
+  // has no writeback.
+  bit start_before_release = 1'b0;
+
   function automatic int open_slot(input int v, input real t);
     int s;
     int prev;
     bit taken;
     bit mclk_ready;
+    bit before_release;
     s = n_slots;
     if (s >= MAX_SLOTS) begin
       fatal("bench slot table full");
     end
     n_slots++;
-    if ((t >= unsure_from[P] && t <= unsure_to[P]) || (t >= unsure_from[M] && t <= unsure_to[M])) begin
+    before_release = start_before_release && !domain_down[M] && t < domain_up_time[M] + 260.0 * mclk_period;
+    if ((t >= unsure_from[P] && t <= unsure_to[P]) || (t >= unsure_from[M] && t <= unsure_to[M] && !before_release)) begin
       fail($sformatf("bench: frame start of slot %0d falls into a release uncertainty window", s));
     end
     taken = domain_ready_at(P, t);
-    mclk_ready = domain_ready_at(M, t);
+    mclk_ready = domain_ready_at(M, t) && !before_release;
     prev = s - 1;
     slot_v[s] = v;
     slot_start[s] = t;
@@ -839,6 +845,7 @@ module odp_slice_tb;
     do begin
       again = 1'b0;
       for (int d = 0; d < 2; d++) begin
+        if (d == M && start_before_release) continue;
         if ($realtime + pclk_period >= unsure_from[d] && $realtime <= unsure_to[d] + pclk_period) begin
           #(unsure_to[d] - $realtime + 2.0 * pclk_period);
           again = 1'b1;
@@ -3449,9 +3456,98 @@ module odp_slice_tb;
     finish_run();
   endtask
 
+  // Frames of 2 groups and 3 rows with 16 to 23 idle cycles after each line. mclk_rst_n is held for 160 ns
+  // and frame A starts 10 to 68 ns before the MCLK domain leaves reset, one PCLK period further at each
+  // step, so that at some step its start reaches the read port at the first MCLK edge after the port's
+  // release. The memory offers the rd_first of the frame whose input lines arrive and restarts with
+  // it as soon as rd_ready rises, then sends the next frame's stream from that frame's flush line on and
+  // the one after it at once. Frame A+1, the first written back, must be settled and frame A+2 fetched
+  // from its own stream, with PSTATUS clear. Each step runs four times, three frames apart, so that the
+  // fetch's frame count modulo 4 takes every value at every step.
+  task automatic release_stream();
+    int base;
+    int words;
+    int first;
+    int restart_slot;
+    int taken;
+    int s_now;
+    real t_domain;
+    real offset;
+    base = nframes;
+    for (int k = 0; k < 3; k++) begin
+      void'(append_uniform_frame(2, 3, 260 + 170 * k, 640 - 150 * k, 330 + 110 * k, 1'b0));
+    end
+    use_uniform_config(2, 3);
+    words = 6;
+    hblank = 16;
+    hblank_spread = 7;
+    rd_script_start();
+    ensure_config(base);
+    for (int step = 0; step < 32; step++) begin
+      offset = 10.0 + (step / 4) * pclk_period;
+      assert_resets(4'b0010);
+      #(160.0);
+      release_resets(4'b0010);
+      t_domain = domain_up_time[M] + 260.0 * mclk_period;
+      first = n_slots;
+      restart_slot = -1;
+      start_before_release = 1'b1;
+      fork
+        begin
+          wait_until(t_domain - offset - 1.5 * pclk_period);
+          send_frame(base);
+          start_before_release = 1'b0;
+          send_frame(base + 1);
+          send_frame(base + 2);
+          while (!slot_drv_done[first + 2] && $realtime < slot_start[first + 2] + 10000.0) #(100.0);
+          drain(200.0);
+          rd_abort = 1'b1;
+        end
+        begin
+          @(negedge mclk);
+          while (restart_slot < 0 && !rd_abort) begin
+            s_now = (n_slots > first) ? source_slot : first;
+            rd_valid = 1'b1;
+            rd_first = 1'b1;
+            rd_data = rd_mem[frame_word_base[base + s_now - first]];
+            if (rd_ready) begin
+              restart_slot = s_now;
+              rd_taken++;
+            end else begin
+              @(negedge mclk);
+            end
+          end
+          if (restart_slot >= 0) begin
+            rd_offer(slot_v[restart_slot], 1, words - 1, taken);
+            wait ((source_slot == restart_slot && source_line == -1) || rd_abort);
+            for (int v = slot_v[restart_slot] + 1; v < base + 3 && !rd_abort; v++) begin
+              rd_offer(v, 0, words, taken);
+            end
+          end
+          rd_valid = 1'b0;
+          rd_first = 1'b0;
+        end
+      join
+      rd_abort = 1'b0;
+      $display("MCLK domain released %0.1f ns after frame A (slot %0d) started, the stream restarted in slot %0d",
+               t_domain - slot_start[first], first, restart_slot);
+      if (slot_wb[first] || !slot_wb[first + 1] || slot_fetched[first + 1] || !slot_fetched[first + 2]) begin
+        fail("bench: the frames around the MCLK release were not classified as planned");
+      end
+      if (restart_slot != first && restart_slot != first + 1) begin
+        fail($sformatf("rd_ready did not rise in frame A or A+1 after the MCLK release (step %0d)", step));
+      end
+      reg_expect(A_PSTATUS, 16'h0000, 16'h000f,
+                 $sformatf("PSTATUS after frame A+2, with the MCLK domain released %0.1f ns after frame A started", t_domain - slot_start[first]));
+      reg_write_ok(A_PSTATUS, 16'h000f);
+    end
+    hblank = 16;
+    hblank_spread = 0;
+  endtask
+
   task automatic run_long_reset();
     logic [15:0] q;
-    start_run("small", 300000.0);
+    start_run("small", 600000.0);
     oclk_phase = pclk_period * 0.17;
     init_run(1'b1);
     reg_write_ok(A_IRQ_ENABLE, 16'h0037);
@@ -3483,6 +3579,7 @@ module odp_slice_tb;
     drain(2000.0);
     reg_read_ok(A_STATUS, q);
     if (q[4:0] != 5'b00000 || q[9:8] != 2'b11) fail($sformatf("STATUS after the long resets is 0x%04h", q));
+    release_stream();
     finish_run();
   endtask
 
