@@ -389,3 +389,36 @@ include a new one: the frame control's count of open rows holds the last
 row number at 15 for frames of 16 rows or more, and no bench run has a frame
 that tall, so that branch is reached only by reasoning. The three checks of
 revision 4 were each seen to fail on revision 3's RTL (runs/revision4.rst).
+
+Revision 5
+----------
+
+``signoff run signoff/odp_slice.toml --only lock,design,bench,coverage,mutants -j 6``
+on commit b041cff, the RTL and bench of revision 5, passed all five checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - commit b041cff
+   * - bench
+     - 12 runs pass (19 of 19 items, 443 s); ``line_cycles`` 960,
+       ``latency_excess_cycles`` 30
+   * - coverage, lines
+     - 99.72 % (1,052 of 1,055)
+   * - coverage, branches
+     - 98.95 % (471 of 476)
+   * - mutants, all modules
+     - 29 of 30 caught (96.7 %), one proved equivalent; 12 and 31 set aside by
+       sign-off's rule and redrawn
+   * - mutants, control logic
+     - 18 of 20 caught (90 %)
+   * - survivors
+     - 17, 91, 102
+
+Mutant 15 is ``u_read_port.frame_synced`` stuck at 1, which undoes the read
+port's mend, and the ``long_reset`` run caught it. Mutant 17 is the change
+that was mutant 16 above (a stage flop of ``u_pclk_reset`` never reset),
+renumbered, and 91 and 102 are the same changes as before, so the reasons
+given above stand for all three. The uncovered branches are those of
+revision 4. The ``long_reset`` run now simulates 248 us instead of 55 us.
