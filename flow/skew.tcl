@@ -2,11 +2,12 @@ set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/setup.tcl
 source $::env(FLOW_SCRIPTS)/eco_common.tcl
 
-# The tree builder hangs a few PCLK registers on branch nets, beside the leaf buffers of their subtree, and
+# The tree builder hangs a few registers on branch nets, beside the leaf buffers of their subtree, and
 # those registers are clocked a buffer stage or more ahead of every leaf. Extracted, they set the early end
-# of the PCLK skew (seven such registers from 1.938 ns at slow in run r4, the earliest leaf at 2.002 ns).
-# Each one moves to the nearest leaf net of its subtree that has room, and the nets that lost or gained a
-# register are routed again. The ECO rounds that follow time and repair the result.
+# of the skew (seven PCLK registers from 1.938 ns at slow in run r4, the earliest leaf at 2.002 ns; three
+# MCLK registers from 1.174 ns in run r5, the earliest leaf at 1.311 ns). Each one moves to the nearest
+# leaf net of its subtree that has room, and the nets that lost or gained a register are routed again.
+# The ECO rounds that follow time and repair the result.
 read_libraries {slow}
 read_db $flow_dir/12_fill.odb
 set_flow_options
@@ -34,9 +35,12 @@ proc pin_center {iterm} {
   return [list $x $y]
 }
 
-# subtree of a pclk tree net, from the tap that its name ends with
+# subtree of a pclk tree net, from the tap that its name ends with; the mclk tree is one subtree
 proc subtree {net} {
   if {[regexp {^clknet_.*_(pclk_[a-z0-9_]+_tap)$} [$net getName] -> tap]} {
+    return $tap
+  }
+  if {[regexp {^clknet_(?:[0-9_]+|leaf_[0-9]+_)(mclk_muxed)$} [$net getName] -> tap]} {
     return $tap
   }
   return ""
