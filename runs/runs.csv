@@ -100,3 +100,6 @@ r4s,0d4cf77 (r4's build folder copied; stages up to 12_fill reused),make final; 
 r4s-views,0d4cf77 (r4s's checkout and database),make views,,,,,,,layout read-back PASS 0 differences; timing read-back PASS 0 failures against build/signoff/full
 r4s-record,0d4cf77 (r4s's checkout and database),signoff run signoff/odp_slice.toml --record,0.330,0,0.072,0,0,1133329,SIGNOFF PASS odp_slice: 29 passed; not applicable: frozen rebuilt levels faults record; 15 figures written to runs/signoff.csv (committed); --release not run
 r4-restart-seeds,01f4ec4 (revision 4 RTL),python3 scripts/run_restart.py --seed 1 to 10,,,,,,,RESTART PASS for each seed: 6083 to 6643 drive and 1061 to 1193 state words; PCLK loss detected 32 to 35 and MCLK 20 to 35 OCLK cycles after the last edge; reset release in cycle 263 on every return; 9 accesses met the link reset with the skew model; 0 errors; the same figures as revision 3's RTL
+r5-restart-seeds,391029f (revision 5 RTL),python3 scripts/run_restart.py --seed 1 to 10,,,,,,,RESTART PASS for each seed: 6083 to 6643 drive and 1061 to 1193 state words; PCLK loss detected 32 to 35 and MCLK 20 to 35 OCLK cycles after the last edge; reset release in cycle 263 on every return; 9 accesses met the link reset with the skew model; 0 errors; the same figures as revision 4's RTL
+r5-bench-rev4,e26c49b RTL with b041cff bench (ID_VALUE 0x0d54),Verilator build of the bench; +test=long_reset,,,,,,,BENCH FAIL: 172 checks failed in six of the 32 MCLK releases (31.6 to 40.7 ns after frame A started); slot 33 settled with FETCH_LATE and slot 42 served by frame A+1's stream; the same build on 6c983ac RTL: BENCH PASS; 248 us simulated
+r5-function,b041cff (revision 5 RTL and bench),signoff run --only lock;design;bench;coverage;mutants -j 6,,,,,,,all five checks pass: bench 12 runs (19 of 19 items); lines 99.72 %; branches 98.95 %; mutants 29 of 30 and 18 of 20; survivors 17; 91; 102; mutant 15 (frame_synced stuck at 1) caught by long_reset
