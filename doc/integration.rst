@@ -9,15 +9,16 @@ slice. The video receiver must therefore send each copy its own 960 columns.
 The 3 x 3 window replicates the edge column, and a visible seam at a quarter
 boundary is possible where the back target changes sharply across it.
 
-This layout is revision 4 of the slice (``ID`` 0x0D54). Its RTL is that of
-revision 3, which added the restart status in ``STATUS`` bits 3 and 4 and their
-enables in ``IRQ_ENABLE`` bits 5:4 to release 1.4 and mended nine defects
-(record Revision 3 runs), with three more defects mended (record Revision 4
-runs). Release 1.4 and revision 2, its change on metal alone, are described in
-the README. The layout is that of run r4 up to the filled database and of run
-r4s from there (section Status). Every figure below is from run r4s unless
-another run is named, and the placement figures are from r4's placed database,
-which r4s shares.
+This layout is revision 5 of the slice (``ID`` 0x0D55). Its RTL is that of
+revision 4 with one more defect mended (record Revision 5 runs). Revision 4's
+RTL is that of revision 3, which added the restart status in ``STATUS`` bits 3
+and 4 and their enables in ``IRQ_ENABLE`` bits 5:4 to release 1.4 and mended
+nine defects (record Revision 3 runs), with three more defects mended (record
+Revision 4 runs). Release 1.4 and revision 2, its change on metal alone, are
+described in the README. The layout is that of run r5 up to the filled database
+and of run r5s from there (section Status). Every figure below is from run r5s
+unless another run is named, and the placement figures are from r5's placed
+database, which r5s shares.
 
 Outline and placement
 ---------------------
@@ -52,7 +53,7 @@ Coordinates are in um from the origin at the southwest corner.
      - 0
      - 1,468.8
 
-The bounding box is 3,451,797.5 um2 (``die_area_um2`` of run r4s)
+The bounding box is 3,451,797.5 um2 (``die_area_um2`` of run r5s)
 and the notched outline covers 2,991,557.8 um2. Standard-cell rows end 10.08 um
 inside the west edge, the east edge and the inner edge of the notch, 11.34 um
 above the south edge, 9.72 um above the top edge of the notch and 13.5 um below
@@ -86,7 +87,7 @@ span to the other, and each pin is then snapped to the nearest track, which
 moves it by up to half a pitch. The tables give the step before snapping, so
 neighbouring pins lie the step apart to within one pitch (0.42 um on Metal3,
 0.48 um on Metal2). The positions are pin centres, drawn by
-``flow/floorplan.tcl`` and read from the final DEF of run r4s.
+``flow/floorplan.tcl`` and read from the final DEF of run r5s.
 
 West edge (x = 0), Metal3, from south to north:
 
@@ -191,7 +192,7 @@ Supply pins
 The slice has one supply pair, ``VDD`` and ``VSS``. The SRAM array supply is
 joined to ``VDD`` inside the slice. Both nets are pinned on horizontal TopMetal2
 straps, 2.2 um wide, and each strap is a pin over its whole length. The figures
-below are set by ``flow/pdn.tcl`` and read from the final DEF of run r4s.
+below are set by ``flow/pdn.tcl`` and read from the final DEF of run r5s.
 
 .. list-table::
    :header-rows: 1
@@ -224,9 +225,9 @@ chip's grid from the pads to those pins is budgeted separately, and its drop
 adds to the slice's. Sign-off's power check gives the power of one copy on the
 ``workload`` bench run in ``func`` at the typical corner, and its static drop
 check the drop on ``VDD`` and ``VSS`` from that power. On this layout the power
-is 104.6 mW, with glitch power left out because the activity comes from a
-simulation without cell delays. The worst drop is 2.76 mV (0.23 %) on ``VDD``
-and 2.54 mV (0.21 %) on ``VSS``.
+is 105.1 mW, with glitch power left out because the activity comes from a
+simulation without cell delays. The worst drop is 3.34 mV (0.28 %) on ``VDD``
+and 2.37 mV (0.20 %) on ``VSS``.
 
 Clocks
 ------
@@ -258,46 +259,49 @@ by it.
      - largest fanout
    * - ``pclk``
      - 7,453
-     - 2.577 / 1.750 / 1.272
-     - 0.575 / 0.462 / 0.395
-     - 13 to 19
+     - 2.371 / 1.584 / 1.137
+     - 0.364 / 0.296 / 0.252
+     - 13 to 18
      - 8
    * - ``oclk``
      - 109
-     - 1.389 / 0.895 / 0.609
-     - 0.057 / 0.041 / 0.032
+     - 1.285 / 0.819 / 0.550
+     - 0.026 / 0.020 / 0.017
      - 4
      - 8
    * - ``mclk``
-     - 668
-     - 1.623 / 1.069 / 0.740
-     - 0.400 / 0.290 / 0.215
-     - 5 to 6
+     - 669
+     - 1.774 / 1.173 / 0.819
+     - 0.470 / 0.351 / 0.271
+     - 6
      - 8
    * - ``rclk``
      - 136
-     - 1.271 / 0.800 / 0.530
-     - 0.031 / 0.021 / 0.015
+     - 1.282 / 0.806 / 0.531
+     - 0.036 / 0.026 / 0.019
      - 4
      - 8
 
 Every tree meets the insertion and skew limits at every corner. The largest
-skew is that of PCLK at the slow corner, 0.575 ns, between
-``u_pixel_path.u_solver.g_iteration[0].u_iteration.state_out[4]`` (earliest)
-and ``u_write_port.u_fifo.words[7][44]`` (latest). No tree net drives more than
-8 pins.
+skew is that of MCLK at the slow corner, 0.470 ns, between
+``u_read_port.u_fifo.words[4][62]`` (earliest) and ``u_mclk_reset.count[5]``
+(latest). PCLK's skew at the slow corner is 0.364 ns, between
+``u_pixel_path.u_writeback.capture[83]`` (earliest) and
+``u_read_port.u_fifo.rd_data[44]`` (latest). No tree net drives more than 8
+pins.
 
-The tree builder hangs a few PCLK registers on branch nets, a buffer stage or
-more ahead of every leaf, where they would set the early end of the skew. After
-fill, stage ``12_skew`` of the flow moves each of them to the nearest leaf net
-of its subtree that has room and routes the changed nets again. On this layout
-it moved 7 registers and routed 14 nets again with no router violation.
+The tree builder hangs a few PCLK and MCLK registers on branch nets, a buffer
+stage or more ahead of every leaf, where they would set the early end of the
+skew. After fill, stage ``12_skew`` of the flow moves each of them to the
+nearest leaf net of its subtree that has room and routes the changed nets
+again. On this layout it moved 16 registers (13 PCLK and 3 MCLK) and routed 28
+nets again with no router violation.
 
 The tree builder puts at most 7 sinks on a leaf, so that a change on metal
 alone can join a spare flop to it (section Spare cells and revision).
 ``scripts/spare_report.py`` counts the clock leaves with a free slot under the
-fanout limit of 8: 1,152 PCLK leaves with 1,856 free slots, 98 MCLK leaves with
-139, 11 OCLK leaves with 11 and 32 RCLK leaves with 93.
+fanout limit of 8: 1,144 PCLK leaves with 1,827 free slots, 99 MCLK leaves with
+138, 15 OCLK leaves with 15 and 32 RCLK leaves with 92.
 
 The port budgets count from the mean clock arrival at the port registers.
 Sign-off's clock check gave the means below, with the largest distance of a
@@ -314,33 +318,33 @@ the others in ``func``.
      - limit (ns)
    * - ``pclk``
      - 33
-     - 2.002 / 1.291 / 0.893
-     - 0.245 / 0.138 / 0.093
+     - 2.001 / 1.292 / 0.895
+     - 0.162 / 0.084 / 0.060
      - 0.5
    * - ``oclk``
      - 54
-     - 1.276 / 0.820 / 0.557
-     - 0.040 / 0.029 / 0.021
+     - 1.207 / 0.766 / 0.512
+     - 0.012 / 0.011 / 0.010
      - 0.5
    * - ``mclk``
-     - 618
-     - 1.391 / 0.899 / 0.614
-     - 0.153 / 0.117 / 0.090
+     - 619
+     - 1.424 / 0.924 / 0.634
+     - 0.205 / 0.163 / 0.135
      - 0.5
    * - ``rclk``
      - 91
-     - 1.191 / 0.750 / 0.497
-     - 0.016 / 0.010 / 0.008
+     - 1.203 / 0.754 / 0.496
+     - 0.020 / 0.013 / 0.009
      - 1.2
    * - ``scan_clk``
      - 828
-     - 2.969 / 1.831 / 1.196
-     - 0.853 / 0.549 / 0.385
+     - 3.070 / 1.889 / 1.228
+     - 0.867 / 0.555 / 0.381
      - 1.2
 
-The worst clock slew is 91.38 ps at the typical corner, at the clock pin of
-``u_read_port.ready``, against the limit of 150 ps. None of the 8,358 clock
-pins is over the limit.
+The worst clock slew is 120.24 ps at the typical corner, at the clock pin of
+``u_read_port.u_fifo.rd_data[3]``, against the limit of 150 ps. None of the
+8,359 clock pins is over the limit.
 
 Connections and port timing
 ---------------------------
@@ -524,55 +528,57 @@ the slow corner and removal at the fast corner.
    * - PCLK configuration
      - 1
      - 588
-     - 0.200 / 0.123 / 0.077
-     - 4.888
-     - 0.489
+     - 0.124 / 0.074 / 0.049
+     - 4.956
+     - 0.445
    * - PCLK datapath
      - 10
      - 4,902
-     - 1.197 / 0.777 / 0.535
-     - 4.138
-     - 0.259
+     - 1.371 / 0.874 / 0.597
+     - 4.068
+     - 0.336
    * - MCLK
      - 1
-     - 103
-     - 0.121 / 0.072 / 0.041
-     - 8.050
-     - 0.398
+     - 104
+     - 0.053 / 0.026 / 0.016
+     - 8.094
+     - 0.408
    * - OCLK
      - 2
      - 93
-     - 0.359 / 0.215 / 0.130
-     - 5.327
-     - 0.377
+     - 0.290 / 0.169 / 0.102
+     - 5.420
+     - 0.375
    * - RCLK
      - 1
      - 69
-     - 0.059 / 0.036 / 0.022
-     - 37.395
-     - 0.448
+     - 0.043 / 0.026 / 0.016
+     - 37.441
+     - 0.418
 
 Every release meets the spread limit at every corner. The PCLK datapath's
-latest arrivals at slow are in the filter (up to 4.616 ns) and fetch (up to
-4.264 ns) regions, and its earliest in the writeback channel (from 3.420 ns).
+latest arrivals at slow are in the filter (up to 4.697 ns) and fetch (up to
+4.114 ns) regions, and its earliest in the output region (from 3.326 ns).
 The release trees are built by flow/reset_tree.tcl and held as built through
 every later repair, and the last global route session sizes their buffers for
 the routed load. No change on metal alone can resize them, so the spread of this
 base is that of every later revision unless a change adds loads to a tree.
 
-Over the whole design the worst recovery slack is 3.034 ns at the slow corner
-(``u_pclk_reset.stage_q[0]``) and the worst removal slack 0.148 ns at the fast
+Over the whole design the worst recovery slack is 4.068 ns at the slow corner
+(``u_frame_capture.request``) and the worst removal slack 0.176 ns at the fast
 corner (``u_register_handshake.rclk_up``).
 
 The slice takes pixels from the first ``pix_frame_start`` after the PCLK
 datapath leaves reset. That frame uses settled state and is written back from
 row 0, and the first drive word is the first word of its row 0, with
 ``drv_frame_start``. ``rd_ready`` rises at the first frame start after both PCLK
-and MCLK are released.
+and MCLK are released. It does not rise before the third MCLK edge after the
+MCLK sides of the stream ports leave reset (interface specification, section
+State streams).
 
 The four-state reset simulation (odp_slice verification, section Four-state
 reset simulation) asserted every port for 160 ns and released them in the order
-PCLK, MCLK, OCLK, RCLK. On the RTL of revision 4 none of the 12,600 samples of
+PCLK, MCLK, OCLK, RCLK. On the RTL of revision 5 none of the 12,600 samples of
 the nine control outputs over the 400 RCLK cycles after the last release was
 unknown. No other release order was simulated with four-state values.
 
@@ -667,7 +673,7 @@ The restart simulation (odp_slice verification, section Restart simulation)
 stops and restarts PCLK, MCLK and RCLK under traffic on the RTL and on the
 final netlist, and checks every drive and state word and the restart times at
 the ports against their limits. A stop of OCLK alone is not simulated. In run
-r4s it passed with 0 errors on the RTL and on the final netlist. The RTL run
+r5s it passed with 0 errors on the RTL and on the final netlist. The RTL run
 checked 6,416 drive and 1,126 state words, and the netlist run 6,399 and 1,132.
 Both runs lost and released PCLK ten times and MCLK ten times, detected every
 loss 30 to 35 OCLK cycles after the last edge, and released every domain in
@@ -710,7 +716,7 @@ equivalence, LVS and the electrical check as they are.
        ``o21ai``, ``a21oi``, ``mux2``, three ``dfrbpq_1`` and two
        ``dfrbp_1`` (with ``Q_N``), with five more ``tielo``
      - at the centroid of the cells that they serve outside the channel
-       fences: the register port (three clusters 35 to 60 um apart by the
+       fences: the register port (three clusters 35 to 44 um apart by the
        south edge), the PCLK and MCLK monitors with the OCLK reset controller, the
        PCLK and MCLK reset controllers, the fetch, the writeback and the
        PCLK configuration registers
@@ -718,8 +724,8 @@ equivalence, LVS and the electrical check as they are.
 No grid point falls in the bands north of the two upper SRAM strips (y above
 1,368 um), which hold the MCLK side of the stream FIFOs and are narrower than
 the grid's keep-out. A change there must reach the nearest grid cluster
-(``g_spare_grid[36]`` to ``[38]``, at y = 1,357 to 1,361 um). The slice holds
-873 spare cells in 48 clusters: 492 gates and flops (1.0 % of the 47,850 logic
+(``g_spare_grid[36]`` to ``[38]``, at y = 1,359 to 1,361 um). The slice holds
+873 spare cells in 48 clusters: 492 gates and flops (1.0 % of the 47,273 logic
 cells), 144 buffers and 237 ties. Each control cluster has six flops, so the
 three register-port clusters hold 18 RCLK flops. The design's own crossings use
 only ``dfrbpq_1``, and an asynchronous set is made with inverters round it, as
@@ -759,86 +765,98 @@ within 100 um:
      - domain
      - nearest clock leaf (free slots, distance)
      - nearest reset net (free slots, distance)
-   * - ``u_spare_config`` (1187.5, 590.2)
+   * - ``u_spare_config`` (1239.2, 617.6)
      - PCLK
-     - ``clkbuf_leaf_134_pclk_registers_tap`` (1, 17 um)
-     - ``reset_tree_net_739`` (1, 14 um)
-   * - ``u_spare_fetch`` (872.4, 1233.2)
+     - ``clkbuf_leaf_149_pclk_registers_tap`` (3, 21 um)
+     - ``reset_tree_net_589`` (1, 36 um)
+   * - ``u_spare_fetch`` (873.1, 1228.5)
      - MCLK
-     - none
-     - ``_004992_`` (7, 54 um)
-   * - ``u_spare_fetch`` (872.4, 1233.2)
+     - ``clkbuf_leaf_68_mclk_muxed`` (4, 98 um)
+     - ``net20451`` (7, 80 um)
+   * - ``u_spare_fetch`` (873.1, 1228.5)
      - PCLK
-     - ``clkbuf_leaf_78_pclk_registers_north_tap`` (1, 33 um)
-     - ``reset_tree_net_366`` (1, 20 um)
-   * - ``u_spare_mclk_reset`` (850.8, 104.2)
+     - ``clkbuf_leaf_79_pclk_registers_north_tap`` (1, 31 um)
+     - ``reset_tree_net_363`` (1, 10 um)
+   * - ``u_spare_mclk_reset`` (836.3, 25.6)
      - MCLK
-     - ``clkbuf_leaf_103_mclk_muxed`` (3, 22 um)
-     - ``_065442_`` (6, 10 um)
-   * - ``u_spare_mclk_reset`` (850.8, 104.2)
+     - ``clkbuf_leaf_107_mclk_muxed`` (1, 32 um)
+     - ``_063250_`` (6, 67 um)
+   * - ``u_spare_mclk_reset`` (836.3, 25.6)
      - OCLK
-     - ``clkbuf_4_1__f_oclk_muxed`` (1, 74 um)
-     - ``reset_tree_net_133`` (7, 32 um)
-   * - ``u_spare_mclk_reset`` (850.8, 104.2)
+     - ``clkbuf_4_2__f_oclk_muxed`` (1, 78 um)
+     - ``reset_tree_net_122`` (1, 70 um)
+   * - ``u_spare_mclk_reset`` (836.3, 25.6)
      - PCLK
-     - ``clkbuf_leaf_47_pclk_south_tap`` (1, 43 um)
-     - ``_065212_`` (4, 17 um)
-   * - ``u_spare_mclk_reset`` (850.8, 104.2)
-     - RCLK
-     - ``clkbuf_5_6__f_rclk_muxed`` (3, 71 um)
-     - ``_005251_`` (7, 17 um)
-   * - ``u_spare_oclk`` (820.6, 98.4)
-     - MCLK
-     - ``clkbuf_leaf_105_mclk_muxed`` (1, 47 um)
-     - ``_065442_`` (6, 40 um)
-   * - ``u_spare_oclk`` (820.6, 98.4)
-     - OCLK
-     - ``clkbuf_4_1__f_oclk_muxed`` (1, 57 um)
-     - ``reset_tree_net_136`` (7, 43 um)
-   * - ``u_spare_oclk`` (820.6, 98.4)
-     - PCLK
-     - ``clkbuf_leaf_48_pclk_south_tap`` (1, 23 um)
-     - ``net22042`` (7, 28 um)
-   * - ``u_spare_oclk`` (820.6, 98.4)
+     - ``clkbuf_leaf_70_pclk_south_tap`` (1, 22 um)
+     - ``reset_tree_net_256`` (1, 52 um)
+   * - ``u_spare_mclk_reset`` (836.3, 25.6)
      - RCLK
      - none
-     - ``_005251_`` (7, 45 um)
-   * - ``u_spare_pclk_reset`` (926.5, 1108.8)
-     - PCLK
-     - ``clkbuf_leaf_19_pclk_registers_north_tap`` (2, 24 um)
-     - ``reset_tree_net_619`` (1, 25 um)
-   * - ``u_spare_rclk_0`` (1088.4, 24.7)
-     - PCLK
-     - ``clkbuf_leaf_516_pclk_registers_tap`` (1, 34 um)
-     - ``net21376`` (7, 23 um)
-   * - ``u_spare_rclk_0`` (1088.4, 24.7)
-     - RCLK
-     - ``clkbuf_5_31__f_rclk_muxed`` (3, 13 um)
-     - ``reset_tree_net_953`` (1, 25 um)
-   * - ``u_spare_rclk_1`` (1139.1, 56.9)
-     - PCLK
-     - ``clkbuf_leaf_515_pclk_registers_tap`` (1, 13 um)
-     - ``net21534`` (7, 3 um)
-   * - ``u_spare_rclk_1`` (1139.1, 56.9)
-     - RCLK
-     - ``clkbuf_5_19__f_rclk_muxed`` (3, 21 um)
-     - ``reset_tree_net_955`` (1, 38 um)
-   * - ``u_spare_rclk_2`` (1053.6, 25.2)
+     - ``_004265_`` (7, 37 um)
+   * - ``u_spare_oclk`` (871.3, 88.8)
+     - MCLK
+     - ``clkbuf_leaf_107_mclk_muxed`` (1, 41 um)
+     - ``_063250_`` (6, 24 um)
+   * - ``u_spare_oclk`` (871.3, 88.8)
      - OCLK
-     - ``clkbuf_4_4__f_oclk_muxed`` (1, 87 um)
-     - none
-   * - ``u_spare_rclk_2`` (1053.6, 25.2)
+     - ``clkbuf_4_3__f_oclk_muxed`` (1, 72 um)
+     - ``reset_tree_net_133`` (7, 46 um)
+   * - ``u_spare_oclk`` (871.3, 88.8)
      - PCLK
-     - ``clkbuf_leaf_522_pclk_registers_tap`` (1, 40 um)
-     - ``net21502`` (7, 22 um)
-   * - ``u_spare_rclk_2`` (1053.6, 25.2)
+     - ``clkbuf_leaf_64_pclk_south_tap`` (1, 25 um)
+     - ``_063027_`` (7, 23 um)
+   * - ``u_spare_oclk`` (871.3, 88.8)
      - RCLK
-     - ``clkbuf_5_30__f_rclk_muxed`` (3, 5 um)
-     - ``reset_tree_net_953`` (1, 17 um)
-   * - ``u_spare_writeback`` (1310.2, 1238.2)
+     - ``clkbuf_5_0__f_rclk_muxed`` (2, 84 um)
+     - ``net21827`` (7, 24 um)
+   * - ``u_spare_pclk_reset`` (876.6, 31.5)
+     - MCLK
+     - ``clkbuf_leaf_107_mclk_muxed`` (1, 36 um)
+     - ``net20455`` (7, 36 um)
+   * - ``u_spare_pclk_reset`` (876.6, 31.5)
+     - OCLK
+     - ``clkbuf_4_2__f_oclk_muxed`` (1, 40 um)
+     - ``reset_tree_net_122`` (1, 30 um)
+   * - ``u_spare_pclk_reset`` (876.6, 31.5)
      - PCLK
-     - ``clkbuf_leaf_54_pclk_registers_north_tap`` (1, 27 um)
-     - ``reset_tree_net_796`` (1, 32 um)
+     - ``clkbuf_leaf_528_pclk_registers_tap`` (2, 28 um)
+     - ``_063027_`` (7, 35 um)
+   * - ``u_spare_pclk_reset`` (876.6, 31.5)
+     - RCLK
+     - ``clkbuf_5_0__f_rclk_muxed`` (2, 66 um)
+     - ``net21828`` (7, 30 um)
+   * - ``u_spare_rclk_0`` (1168.3, 24.7)
+     - PCLK
+     - ``clkbuf_leaf_519_pclk_registers_tap`` (3, 48 um)
+     - ``net20720`` (7, 34 um)
+   * - ``u_spare_rclk_0`` (1168.3, 24.7)
+     - RCLK
+     - ``clkbuf_5_29__f_rclk_muxed`` (3, 13 um)
+     - ``reset_tree_net_953`` (1, 20 um)
+   * - ``u_spare_rclk_1`` (1212.6, 24.5)
+     - PCLK
+     - ``clkbuf_leaf_519_pclk_registers_tap`` (3, 41 um)
+     - ``net20636`` (7, 31 um)
+   * - ``u_spare_rclk_1`` (1212.6, 24.5)
+     - RCLK
+     - ``clkbuf_5_18__f_rclk_muxed`` (3, 20 um)
+     - ``reset_tree_net_955`` (1, 19 um)
+   * - ``u_spare_rclk_2`` (1133.1, 25.0)
+     - OCLK
+     - ``clkbuf_4_4__f_oclk_muxed`` (1, 97 um)
+     - none
+   * - ``u_spare_rclk_2`` (1133.1, 25.0)
+     - PCLK
+     - ``clkbuf_leaf_521_pclk_registers_tap`` (1, 41 um)
+     - ``net21518`` (7, 30 um)
+   * - ``u_spare_rclk_2`` (1133.1, 25.0)
+     - RCLK
+     - ``clkbuf_5_28__f_rclk_muxed`` (3, 13 um)
+     - ``reset_tree_net_952`` (1, 8 um)
+   * - ``u_spare_writeback`` (1429.7, 1171.6)
+     - PCLK
+     - ``clkbuf_leaf_41_pclk_registers_north_tap`` (1, 24 um)
+     - ``reset_tree_net_900`` (1, 12 um)
 
 Revision
 ~~~~~~~~
@@ -849,32 +867,32 @@ register port's read multiplexer, a tie-high (``u_revision_K.u_high``) and a
 tie-low (``u_revision_K.u_low``). The unused one's output is open. A later
 revision moves a bit by cutting its net from one tie and joining it to the
 other with Metal1 or Metal2 alone, so any later revision can give any bit
-either value. Revision 4 reads 4 (``ID`` 0x0D54). The tie positions are
+either value. Revision 5 reads 5 (``ID`` 0x0D55). The tie positions are
 cell centres from ``scripts/spare_report.py``.
 
 .. list-table::
    :header-rows: 1
 
    * - bit
-     - revision 4 reads
+     - revision 5 reads
      - tie-high at (um)
      - tie-low at (um)
    * - 0
-     - 0 (tie-low)
-     - (997.4, 32.1)
-     - (999.4, 32.1)
+     - 1 (tie-high)
+     - (1057.9, 35.9)
+     - (1059.8, 35.9)
    * - 1
      - 0 (tie-low)
-     - (1017.1, 39.7)
-     - (1015.2, 35.9)
+     - (1087.2, 24.6)
+     - (1092.5, 28.4)
    * - 2
      - 1 (tie-high)
-     - (1012.8, 20.8)
-     - (1014.7, 20.8)
+     - (1100.6, 28.4)
+     - (1105.9, 32.1)
    * - 3
      - 0 (tie-low)
-     - (1033.9, 35.9)
-     - (1035.8, 35.9)
+     - (1100.6, 35.9)
+     - (1105.9, 35.9)
 
 What a change on metal alone can and cannot do
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -920,13 +938,13 @@ held inactive. No capture mode is constrained or verified.
      - as in operation
      - idle
 
-Of the 8,358 flops of the design, 8,213 are scan flops on eight chains from
+Of the 8,359 flops of the design, 8,214 are scan flops on eight chains from
 ``scan_in[n]`` to ``scan_out[n]``, and each chain stays within one clock
 domain. The other 145 belong to the synchronizers and event captures, stay
 plain flops and are on no chain, and no chain ends on one of them. The 93 spare
 flops are on no chain either. The scan shift simulation shifted 3,527 cycles at
 40 ns through every chain of the final netlist with 0 errors. Every measured
-length equalled the chain table below, and none of the 8,358 set and reset pins
+length equalled the chain table below, and none of the 8,359 set and reset pins
 of the design's flops went low during shift.
 
 .. list-table::
@@ -937,7 +955,7 @@ of the design's flops went low during shift.
      - flops
    * - 0
      - ``mclk``
-     - 634
+     - 635
    * - 1
      - ``oclk``
      - 81
@@ -970,7 +988,7 @@ input was passed on unchanged is passed over. Each round also writes
 ``final.odb``, ``final.def`` and ``final.v``, the GDS is streamed from that
 ``final.def``, and the views are built by ``make views`` from ``final.odb``.
 
-In run r4s the round's own extraction and timing found no slack, slew or load
+In run r5s the round's own extraction and timing found no slack, slew or load
 miss in the database of stage ``12_skew`` in either mode. Round ``13_eco``
 passed it on unchanged and ``14_eco`` was passed over, so the final database is
 that of stage ``12_skew``. The final files of the run have these digests:
@@ -981,11 +999,11 @@ that of stage ``12_skew``. The final files of the run have these digests:
    * - file
      - sha256, first 16 digits
    * - ``final.odb``
-     - ``03e347ae56d5f241``
+     - ``90d94db4b729bbdd``
    * - ``final.gds``
-     - ``0f6f9046f22bf504``
+     - ``8b6b267085d66ffe``
    * - ``final.v``
-     - ``382b359fd9f8ad2e``
+     - ``585278cbeb40e9d2``
 
 .. list-table::
    :header-rows: 1
@@ -1028,37 +1046,38 @@ reads them back. It compares the LEF with the GDS (outline, signal pins and
 supply shapes) and the timing of the Liberty views with the sign-off run of the
 same database, in both modes at the three corners. It stops when the database
 differs from the one that the sign-off run timed, so views are built only from
-a database that a sign-off run has timed. ``make views`` on r4s's database
+a database that a sign-off run has timed. ``make views`` on r5s's database
 passed both read-backs, with 0 layout differences and 0 timing failures.
 
 Status
 ------
 
-Revision 4's layout is run r4's ``make signoff`` up to the filled database,
-and run r4s's ``make final`` and ``make signoff`` from it: stage ``12_skew``,
-the ECO rounds, the GDS, the whole sign-off run in both modes at the slow,
-typical and fast corners, and the project's own checks on the final database.
-The figures of this section come from run r4s, and the placed utilization from
-run r4. The README gives the release verdict.
+Revision 5's layout is run r5's ``make signoff`` (commit 6c983ac) up to the
+filled database, and run r5s's ``make final`` and ``make signoff`` (commit
+15351a1) from it: stage ``12_skew``, the ECO rounds, the GDS, the whole
+sign-off run in both modes at the slow, typical and fast corners, and the
+project's own checks on the final database.
+The figures of this section come from run r5s, and the placed utilization from
+run r5. The README gives the release verdict.
 
-The sign-off run of r4s ended in ``FAIL``, with 29 checks passed, 4 not
+The sign-off run of r5s ended in ``FAIL``, with 29 checks passed, 4 not
 applicable (frozen, rebuilt, levels, faults) and one failed, ``record``: the
-layout has 618 excepted endpoints, recorded as 614 for revision 3. Every
-other recorded figure is within its tolerance of revision 3's. The bench,
+layout has 638 excepted endpoints, recorded as 618 for revision 4. Every
+other recorded figure is within its tolerance of revision 4's. The bench,
 coverage, mutant, gate-level simulation, crossing, clock, power and static drop
 checks passed. Sign-off with ``--record`` on the
 same database then passed every check (``SIGNOFF PASS``, 29 passed) and wrote
 the figures of this layout into ``runs/signoff.csv``.
 
 DRC ran 862 rules with 0 markers, LVS found no open, short or port fault, and
-both equivalence checks passed. Against the RTL, 276 of 28,288 compare points
+both equivalence checks passed. Against the RTL, 277 of 28,291 compare points
 rest on 20,000 random cycles rather than on a proof. Every slew, load and
 fanout figure of the electrical check is within its limit in both modes and at
-every corner. The slice has 47,850 cells with buffers and ties aside (492 of
-them spare gates and flops) and 8,451 flops, and 65,906 cells are placed
+every corner. The slice has 47,273 cells with buffers and ties aside (492 of
+them spare gates and flops) and 8,452 flops, and 65,505 cells are placed
 (sign-off size and placement). Utilization of the
 notched core, counted over every cell placed before the clock tree with the
-SRAMs, is 59.7 % (990,174 um2 of cells) on r4's placed database against the
+SRAMs, is 59.7 % (989,835 um2 of cells) on r5's placed database against the
 specification's 53 %. The miss is listed as open in ``signoff/pending``, since
 the outline stays as fixed at RTL freeze. Counted over every cell, utilization
 is 64.7 % on the routed database (``scripts/check_floorplan.py``).
@@ -1072,16 +1091,16 @@ Setup and hold are met in both modes at every corner. The worst slacks are:
      - setup, slow / typical / fast (ns)
      - hold, slow / typical / fast (ns)
    * - ``func``
-     - +0.330 / +2.117 / +2.879
-     - +0.232 / +0.131 / +0.072
+     - +0.220 / +2.135 / +2.958
+     - +0.220 / +0.117 / +0.057
    * - ``shift``
-     - +18.120 / +20.115 / +21.154
-     - +0.232 / +0.131 / +0.072
+     - +18.044 / +20.064 / +21.128
+     - +0.220 / +0.117 / +0.057
 
-The floorplan checks of the placed and routed databases (with the utilization
-miss as listed), the clock report, the reset report, the spare report and the
-scan shift simulation passed on the final database, and the four-state reset
-simulation passed on the RTL. The restart simulation passed on the RTL and on
+In run r5s the floorplan checks passed on the placed database (with the
+utilization miss as listed) and on the final database, as did the clock report,
+the reset report, the spare report and the scan shift simulation. The four-state
+reset simulation passed on the RTL, and the restart simulation on the RTL and on
 the final netlist (section Clock stop and restart).
 
 Not measured: insertion delay and skew of ``scan_clk``, and layout density,
@@ -1089,3 +1108,6 @@ which sign-off's DRC did not check. Not simulated: a stop of OCLK alone, and a
 reset release order other
 than PCLK, MCLK, OCLK, RCLK with four-state values. No assembly of four copies has
 been checked.
+
+Run r6, ``make signoff`` in a clean checkout of commit 15351a1, rebuilt r5s's
+placed and final databases, GDS and netlist file for file.
