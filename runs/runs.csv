@@ -103,3 +103,7 @@ r4-restart-seeds,01f4ec4 (revision 4 RTL),python3 scripts/run_restart.py --seed 
 r5-restart-seeds,391029f (revision 5 RTL),python3 scripts/run_restart.py --seed 1 to 10,,,,,,,RESTART PASS for each seed: 6083 to 6643 drive and 1061 to 1193 state words; PCLK loss detected 32 to 35 and MCLK 20 to 35 OCLK cycles after the last edge; reset release in cycle 263 on every return; 9 accesses met the link reset with the skew model; 0 errors; the same figures as revision 4's RTL
 r5-bench-rev4,e26c49b RTL with b041cff bench (ID_VALUE 0x0d54),Verilator build of the bench; +test=long_reset,,,,,,,BENCH FAIL: 172 checks failed in six of the 32 MCLK releases (31.6 to 40.7 ns after frame A started); slot 33 settled with FETCH_LATE and slot 42 served by frame A+1's stream; the same build on 6c983ac RTL: BENCH PASS; 248 us simulated
 r5-function,b041cff (revision 5 RTL and bench),signoff run --only lock;design;bench;coverage;mutants -j 6,,,,,,,all five checks pass: bench 12 runs (19 of 19 items); lines 99.72 %; branches 98.95 %; mutants 29 of 30 and 18 of 20; survivors 17; 91; 102; mutant 15 (frame_synced stuck at 1) caught by long_reset
+r5,6c983ac (clean clone; revision 5 RTL; revision 4's bench),make signoff,0.220,0,0.057,0,0,1134143,placed utilization 59.7 % (989835 um2 of cells); global route overflow 0; router violations 0; stage 12_skew moved 13 PCLK registers; ECO rounds clean; sign-off SIGNOFF FAIL 29 passed and record failed (revision 4's figures recorded; excepted_endpoints 638 against 618); mutant 15 (frame_synced stuck at 1) survived with the bench of this commit; clock report pass with MCLK skew 0.600 ns slow (0.5999: three MCLK registers on branch nets from 1.174 ns; earliest leaf sink 1.311 ns; latest 1.774 ns) and PCLK 0.364 ns; floorplan check pass with utilization listed; restart RTL and netlist pass; reset_x; reset report; spare report; scan shift pass; 105 min; final.odb 74f7d4414ff9102c
+r5s,15351a1 (r5's build folder copied; stages up to 12_fill reused),make final; make signoff,0.220,0,0.057,0,0,1134143,stage 12_skew moved 13 PCLK and 3 MCLK registers from branch nets to leaf nets and routed 28 nets (router violations 0; no other net changed); ECO rounds clean; sign-off SIGNOFF FAIL 29 passed and record failed (excepted_endpoints 638 against 618); mutants 29 of 30 and 18 of 20 (mutant 15 caught by long_reset); clock report pass (PCLK skew 0.364 / 0.296 / 0.252 ns; MCLK 0.470 / 0.351 / 0.271 ns); floorplan check pass with utilization listed (59.7 % placed; 64.7 % routed); restart simulation RTL and netlist pass; reset_x; reset report (PCLK datapath spread 1.371 ns slow); spare report; scan shift pass; make signoff 43 min; final.odb 90d94db4b729bbdd final.gds 8b6b267085d66ffe final.v 585278cbeb40e9d2
+r5s-views,15351a1 (r5s's checkout and database),make views,,,,,,,layout read-back PASS 0 differences; timing read-back PASS 0 failures; 5 min
+r5s-record,15351a1 (r5s's checkout and database),signoff run signoff/odp_slice.toml --record,0.220,0,0.057,0,0,1134143,SIGNOFF PASS odp_slice: 29 passed; not applicable: frozen; rebuilt; levels; faults; record; runs/signoff.csv written; 41 min

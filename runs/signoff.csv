@@ -1,19 +1,19 @@
 name,figure,value
 odp_slice,bench_latency_excess_cycles,30
 odp_slice,bench_line_cycles,960
-odp_slice,cell_area_um2,1.13333e+06
+odp_slice,cell_area_um2,1.13414e+06
 odp_slice,core_area_um2,3.36431e+06
 odp_slice,die_area_um2,3.4518e+06
-odp_slice,excepted_endpoints,618
+odp_slice,excepted_endpoints,638
 odp_slice,exceptions,18
-odp_slice,hold_slack_ns,0.07191
+odp_slice,hold_slack_ns,0.05667
 odp_slice,max_delays_ns,23.27
 odp_slice,period_ns,7.27
-odp_slice,power_mw,104.597
-odp_slice,setup_slack_ns,0.329793
-odp_slice,synth_cells,99376
-odp_slice,timed_endpoints,40610
-odp_slice,wire_length_um,3.72467e+06
+odp_slice,power_mw,105.125
+odp_slice,setup_slack_ns,0.220192
+odp_slice,synth_cells,98221
+odp_slice,timed_endpoints,40625
+odp_slice,wire_length_um,3.6824e+06
 odp_slice_rev2,bench_latency_excess_cycles,30
 odp_slice_rev2,bench_line_cycles,960
 odp_slice_rev2,cell_area_um2,964807

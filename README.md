@@ -13,87 +13,84 @@ and the fetch and writeback rows.
 
 ![routed slice](doc/images/routed.png)
 
-Revision 4 (`ID` 0x0D54) is signed off. It is the layout of the current
-RTL: revision 3's RTL with three more defects mended (section RTL changes since
-the freeze). Its database is that of run r4s. Run r4, `make signoff` in a clean
-checkout of commit db60ca5 on 25 December 2026, built every stage from
-synthesis to GDS and ran the whole sign-off and the project's own checks. The
-project's clock report failed it on PCLK skew, 0.639 ns at slow against 0.6 ns,
-so commit 0d4cf77 added a flow stage after fill that moves the PCLK registers
-that the tree builder had hung on branch nets to leaf nets. Run r4s is `make
-final` and `make signoff` at commit 0d4cf77 in a copy of r4's build folder:
-make reused every stage up to the fill, whose inputs were unchanged, built the
-new stage, the ECO rounds and the GDS, and ran the whole sign-off and the
-project's checks again. A clean checkout of 0d4cf77 has not been built.
+Revision 5 (`ID` 0x0D55) is signed off. It is the layout of the current RTL:
+revision 4's RTL with one more defect mended (section RTL changes since the
+freeze). Run r5 is `make signoff` in a clean checkout of commit 6c983ac on 25
+December 2026. It built every stage from synthesis to GDS and ran the whole
+sign-off and the project's own checks. Every check passed but sign-off's
+`record`, and the clock report passed MCLK skew at slow with 0.5999 ns against
+0.6 ns. Commit 15351a1 then made the flow stage `12_skew` move MCLK registers
+off branch nets as it moves PCLK registers. Run r5s is r5's build folder with
+the checkout at 15351a1: make reused every stage up to the fill, built
+`12_skew`, the ECO rounds and the GDS, and ran `make signoff` again. Run r6,
+`make signoff` in a clean checkout of 15351a1, rebuilt r5s's placed and final
+databases, GDS and netlist file for file (section Revision 5 database).
 
-In r4s sign-off ended in SIGNOFF FAIL with 29 checks passed and only `record`
-failed, since `runs/signoff.csv` still held revision 3's figures (excepted endpoints
-618, recorded as 614). `signoff run signoff/odp_slice.toml --record` on the
-same database, in the same checkout, then ended in
+In r5s sign-off ended in SIGNOFF FAIL with 29 checks passed and only `record`
+failed, since `runs/signoff.csv` still held revision 4's figures (excepted
+endpoints 638, recorded as 618). `signoff run signoff/odp_slice.toml --record`
+on the same database, in the same checkout, then ended in
 
     SIGNOFF PASS odp_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 and wrote this layout's figures into `runs/signoff.csv`. `--release` has not
-been run. Setup and hold are met in both modes at every corner, and every slew, load and
-fanout limit, DRC, LVS, antennas, equivalence, gate-level simulation,
-crossings, clocks, IR drop and power pass. `make views` built the hand-off
-views of this database, and both read-backs passed. Every target that the
-project's own scripts measure is met but one: utilization is 59.7 % of the
-notched core against the specification's 53 %, a miss listed in
+been run. Setup and hold are met in both modes at every corner, and every
+slew, load and fanout limit, DRC, LVS, antennas, equivalence, gate-level
+simulation, crossings, clocks, IR drop and power pass. `make views` built the
+hand-off views of this database, and both read-backs passed. Every target
+that the project's own scripts measure is met but one: utilization is 59.7 %
+of the notched core against the specification's 53 %, a miss listed in
 `signoff/pending`.
 
 ## Targets and results
 
-Figures from run r4s (commit 0d4cf77) unless named otherwise.
+Figures from run r5s (commit 15351a1) unless named otherwise.
 
 | target | required | measured | from |
 | --- | --- | --- | --- |
 | pixel throughput, cycles a 960-pixel line | 960 | 960 | bench run `workload` |
 | pixel arrival to drive word, beyond one line | at most 48 cycles | 30 | bench run `workload` |
-| setup, func, slow / typical / fast, 5 % OCV | WNS 0 | +0.330 / +2.117 / +2.879 ns | sign-off slack |
-| setup, shift, slow / typical / fast | WNS 0 | +18.120 / +20.115 / +21.154 ns | sign-off slack |
-| hold, func, slow / typical / fast | WNS 0 | +0.232 / +0.131 / +0.072 ns | sign-off slack |
-| hold, shift, slow / typical / fast | WNS 0 | +0.232 / +0.131 / +0.072 ns | sign-off slack |
+| setup, func, slow / typical / fast, 5 % OCV | WNS 0 | +0.220 / +2.135 / +2.958 ns | sign-off slack |
+| setup, shift, slow / typical / fast | WNS 0 | +18.044 / +20.064 / +21.128 ns | sign-off slack |
+| hold, func, slow / typical / fast | WNS 0 | +0.220 / +0.117 / +0.057 ns | sign-off slack |
+| hold, shift, slow / typical / fast | WNS 0 | +0.220 / +0.117 / +0.057 ns | sign-off slack |
 | setup and hold uncertainty, port budgets | as specified | pass (clocks 19 of 19, sdc 24 of 24) | sign-off sdc, clocks |
-| slew, load and fanout | no pin over | none over, every corner and mode (19 of 19 items); worst clock slew 91.4 ps | sign-off electrical |
-| clock tree fanout | at most 8 | 8 at most, antenna diodes aside; leaves with a free slot: PCLK 1,152, MCLK 98, OCLK 11, RCLK 32 | `scripts/clock_report.py` |
-| clock skew, slow / typical / fast | at most 0.6 ns | pclk 0.575 / 0.462 / 0.395; oclk 0.057 / 0.041 / 0.032; mclk 0.400 / 0.290 / 0.215; rclk 0.031 / 0.021 / 0.015 ns (run r4: pclk 0.639 at slow, before the stage that moves registers off branch nets) | `scripts/clock_report.py` |
-| clock insertion delay, slow / typical / fast | at most 2.7 ns | pclk 2.577 / 1.750 / 1.272; oclk 1.389 / 0.895 / 0.609; mclk 1.623 / 1.069 / 0.740; rclk 1.271 / 0.800 / 0.530 ns | `scripts/clock_report.py` |
-| reset release spread, slow / fast | within 2.0 ns (the flow aims at 1.6 ns) | PCLK datapath 1.197 / 0.535 (0.777 typical); configuration 0.200 / 0.077; MCLK 0.121 / 0.041; OCLK 0.359 / 0.130; RCLK 0.059 / 0.022 ns | `scripts/reset_report.py` |
-| recovery at slow, removal at fast | met | +3.034 ns, +0.148 ns worst | `scripts/reset_report.py` |
+| slew, load and fanout | no pin over | none over, every corner and mode (19 of 19 items); worst clock slew 120.2 ps | sign-off electrical, clocks |
+| clock tree fanout | at most 8 | 8 at most, antenna diodes aside; leaves with a free slot: PCLK 1,144, MCLK 99, OCLK 15, RCLK 32 | `scripts/clock_report.py`, `scripts/spare_report.py` |
+| clock skew, slow / typical / fast | at most 0.6 ns | pclk 0.364 / 0.296 / 0.252; oclk 0.026 / 0.020 / 0.017; mclk 0.470 / 0.351 / 0.271; rclk 0.036 / 0.026 / 0.019 ns (run r5: mclk 0.600 at slow, before the stage moved MCLK registers off branch nets) | `scripts/clock_report.py` |
+| clock insertion delay, slow / typical / fast | at most 2.7 ns | pclk 2.371 / 1.584 / 1.137; oclk 1.285 / 0.819 / 0.550; mclk 1.774 / 1.173 / 0.819; rclk 1.282 / 0.806 / 0.531 ns | `scripts/clock_report.py` |
+| reset release spread, slow / fast | within 2.0 ns (the flow aims at 1.6 ns) | PCLK datapath 1.371 / 0.597 (0.874 typical); configuration 0.124 / 0.049; MCLK 0.053 / 0.016; OCLK 0.290 / 0.102; RCLK 0.043 / 0.016 ns | `scripts/reset_report.py` |
+| recovery at slow, removal at fast | met | +4.068 ns, +0.176 ns worst | `scripts/reset_report.py` |
 | reset release after a clock returns | at most 300 cycles | 263 cycles on every PCLK and MCLK return | `scripts/run_restart.py`, RTL and routed netlist |
 | loss of PCLK or MCLK detected | within 64 OCLK cycles | PCLK 32 to 35 and MCLK 31 to 35 OCLK cycles on the RTL, PCLK 32 to 35 and MCLK 30 to 35 on the final netlist (seed 1) | `scripts/run_restart.py`, RTL and routed netlist |
 | restart simulation | each of PCLK, MCLK and RCLK stopped and restarted at least ten times within 50,000 cycles; no lost, duplicated or corrupt word | PCLK 10 detected restarts and 5 short stops, MCLK 10 and 6, RCLK 10 stops, in 45,005 PCLK periods; 6,416 drive and 1,126 state words, 0 errors on the RTL (seed 1); the same stops in 46,017 periods, 6,399 drive and 1,132 state words, 0 errors on the final netlist | `scripts/run_restart.py`, RTL and routed netlist |
-| static IR drop | at most 2 % per rail | 0.230 % (2.76 mV) | sign-off ir |
-| power, `workload` run, typical | not a target | 104.6 mW | sign-off power |
-| utilization of the notched core, placed, every placed cell before the clock tree | 53 % | **missed**: 59.7 % (listed in `signoff/pending`); for information, 64.7 % routed with every cell | `scripts/check_floorplan.py` |
-| cells | about 31,000 in the requirements; sign-off's ceiling 62,000 | 47,850 logic cells (492 of them spare gates and flops), 8,451 flops, 65,906 placed | sign-off size |
+| static IR drop | at most 2 % per rail | 0.278 % (3.34 mV, VDD) | sign-off ir |
+| power, `workload` run, typical | not a target | 105.1 mW | sign-off power |
+| utilization of the notched core, placed, every placed cell before the clock tree | 53 % | **missed**: 59.7 % on r5's placed database, which r5s shares (listed in `signoff/pending`); for information, 64.7 % routed with every cell | `scripts/check_floorplan.py` |
+| cells | about 31,000 in the requirements; sign-off's ceiling 62,000 | 47,273 logic cells (492 of them spare gates and flops), 8,452 flops, 65,505 placed | sign-off size |
 | spare cells | about 1 to 2 % of the logic cells | 873 in 48 clusters, of which 492 gates and flops (1.0 % of the logic cells); 8 revision ties | `scripts/spare_report.py`, sign-off size |
 | die | about 1.6:1 with the southeast notch | 2,350.08 x 1,468.8 um, 3,451,797.5 um2 bounding box | sign-off placement |
 | DRC, LVS, antennas | clean | pass (drc 3 of 3 with 862 rules and 0 markers, lvs 10 of 10, antenna 1 of 1) | sign-off |
-| scan shift through every chain | no error | 8 chains (634, 81, 1,478, 1,479, 1,479, 1,479, 1,479, 104), 0 errors | `scripts/run_scan_shift.py` |
+| scan shift through every chain | no error | 8 chains (635, 81, 1,478, 1,479, 1,479, 1,479, 1,479, 104), 0 errors | `scripts/run_scan_shift.py` |
 | no control output unknown after reset | none | none in 12,600 samples | `scripts/run_reset_x.py` |
 
 ## What is closed and what is open
 
-Closed in revision 4 (runs/revision4.rst), each with a bench check that failed
-on revision 3's RTL and passes now:
+Closed in revision 5 (runs/revision5.rst), with a bench check that failed on
+revision 4's RTL and passes now:
 
-- A read-stream restart keeps the frame of the MCLK edge that transferred its
-  `rd_first`, however long it then waits in the fetch FIFO. The interface
-  specification (section State streams) gives that moment in MCLK edges.
-- A row uses fetched state only if the previous frame's row that it reads had
-  left the writeback when the row's solve started, so a late writeback row is
-  never read, whatever the frame height, line length or iteration count.
-- A line start that meets the full line queue waits beside it with its pixel,
-  and later line starts are counted behind it, so every frame leaves with
-  `FRAME_ROWS` rows.
+- A read-stream restart taken in the first MCLK cycles after the stream ports'
+  MCLK sides leave reset serves the frame whose input lines arrive.
+  `rd_ready` now rises no earlier than the third MCLK edge after that release,
+  when the read port's synchronized frame count is valid, whichever reset
+  released the port (interface specification, section State streams).
 
-The flow now moves every PCLK register that the tree builder hangs on a branch
-net to a leaf net after fill (stage `12_skew`, commit 0d4cf77), which took
-PCLK skew at slow from 0.639 ns in run r4 to 0.575 ns in run r4s.
+The flow stage `12_skew` now also moves the MCLK registers that the tree
+builder hangs on branch nets to leaf nets (commit 15351a1), which took MCLK
+skew at slow from 0.600 ns in run r5 to 0.470 ns in run r5s.
 
-Revision 3 closed nine defects of the delivered RTL, judged utilization on
+Revision 4 closed three defects of revision 3 (runs/revision4.rst), and
+revision 3 closed nine defects of the delivered RTL, judged utilization on
 every placed cell again and made the restart simulation count ten detected
 restarts of each of PCLK and MCLK (runs/revision3.rst).
 
@@ -101,7 +98,7 @@ Open:
 
 - Utilization: 59.7 % of the notched core on the placed database
   against the specification's 53 %, listed in `signoff/pending`. The outline
-  stays as fixed at RTL freeze. The mended RTL places 990,174 um2 of cells,
+  stays as fixed at RTL freeze. The mended RTL places 989,835 um2 of cells,
   161,000 um2 more than release 1.4's RTL with the restart status change
   (828,947 um2, 54.2 %): the output FIFO and the line queue alone add about
   1,210 flops.
@@ -115,8 +112,8 @@ Open:
 - A restart transferred at the third MCLK edge after the start of the last
   input line can go to either frame (interface specification, section State
   streams).
-- Mutants 16, 91 and 102 survive; runs/function.rst (sections Line queue and
-  Revision 4) gives for each why no port shows it.
+- Mutants 17, 91 and 102 survive; runs/function.rst (sections Line queue,
+  Revision 4 and Revision 5) gives for each why no port shows it.
 - Not checked by the bench: whether `FETCH_LATE` is set in a frame made
   settled by a reset; a restart sent just before a frame start that ends a cut
   frame; a last input line delayed by the line queue when a restart comes; the
@@ -125,14 +122,18 @@ Open:
   iterations, `wr_ready` low for 306 MCLK cycles), which the bench plays at two
   iterations with `wr_ready` low until the late report, because the bench
   gives each `wr_first` to a frame by time; a frame start that meets a full
-  line queue while another line start waits, which the input rules exclude.
+  line queue while another line start waits, which the input rules exclude;
+  the MCLK edge at which `rd_ready` first rises after a release, since the
+  bench checks only which frame each restarted stream serves; a restart right
+  after the read port is released by a PCLK datapath reset, where the fetch's
+  frame count is 0 and revision 4's synchronizers gave the right frame by
+  their reset value, so that no input tells the two revisions apart there.
 - The figures of 7 and 2 PCLK cycles in the interface specification's rule for
   fetched rows come from the pipeline's stages and are not measured at the
   ports; the bound of 8 open rows is reasoned and has no assertion.
-- PCLK skew at slow is 0.575 ns against 0.6 ns. Its late end is three leaves
-  of write FIFO flops at the north edge (2.577 ns), whose branch of the tree
-  runs north, back south and north again; the flow does not shorten it.
-- Sign-off's check against the RTL passed with 276 of 28,288 compare points
+- Sign-off's `excepted_endpoints` rose from 618 (revision 4) to 638 with the
+  same constraints; the cause was not traced.
+- Sign-off's check against the RTL passed with 277 of 28,291 compare points
   resting on random cycles rather than a proof, in the solver iterations'
   correction registers.
 
@@ -166,6 +167,8 @@ own record.
 | f62b219 | a line start that meets the full line queue waits beside it with its pixel, later starts counted behind it | the start was dropped with its line, and the frame left two rows short |
 | c2ef895 | the frame control counts the rows between their fetch swap and the end of their writeback, and a row whose previous-frame row is among them takes settled state | with two-row frames or short lines a row read a late writeback row before the late report |
 | a6879b6 | the frame that a restarting `rd_first` goes to is sent to MCLK in Gray code and stored with every word of the read FIFO | a restart judged at the FIFO head was given to the next frame when early words held it back |
+| 34a2c8c | `REVISION` 5 | the ID of revision 5's layout |
+| 6c983ac | the read port holds `rd_ready` low until its frame synchronizers have passed the fetch's frame count, from the third MCLK edge after its release | a restart taken at the second edge after an MCLK release was stored with the synchronizers' reset value and served the wrong frame until the next reset |
 
 ## Using the repository
 
@@ -182,7 +185,7 @@ holds every result and can be deleted.
 | `make bench` | the bench runs alone |
 | `make place` | synthesis, floorplan, scan, power grid and placement into `build/flow` |
 | `make check_floorplan` | the floorplan and scan targets on the placed database |
-| `make final` | clock trees, routing, fill, the move of PCLK registers off branch nets, up to two ECO rounds and the GDS into `build/flow` |
+| `make final` | clock trees, routing, fill, the move of PCLK and MCLK registers off branch nets, up to two ECO rounds and the GDS into `build/flow` |
 | `make signoff` | every stage from a clean checkout, the whole sign-off run and the project's own checks |
 | `make eco_trial ECO_TRIAL_DB=FILE` | a metal-only change on spare cells in a copy of a routed, filled database, routed as an ECO round routes, and sign-off's frozen check of it (`ECO_TRIAL_EDITS=standin` for a database without spare cells) |
 | `make views` | the hand-off views (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC per mode) into `build/views`, read back against the sign-off run in `build/signoff/full` |
@@ -193,28 +196,40 @@ holds every result and can be deleted.
 | `openroad -python -no_init -no_splash -exit scripts/spare_report.py [DB]` | the spare clusters with the clock leaves and reset nets within reach that have a free slot, the revision ties, and the spare pins under other nets' wires |
 | `openroad -exit scripts/path_detail.tcl` | one setup path stage by stage, with places, routed lengths and layers (settings in the script's first lines) |
 
-## Revision 4 database
+## Revision 5 database
 
-The database of run r4s is the one handed over. Its digests (sha256, first 16
-digits) are:
+The database of run r5s is the one handed over. Run r6, `make signoff` in a
+clean checkout of commit 15351a1, rebuilt it file for file. Its digests
+(sha256, first 16 digits) are:
 
 | file | digest |
 | --- | --- |
-| `build/flow/final.odb` | 03e347ae56d5f241 |
-| `build/flow/final.gds` | 0f6f9046f22bf504 |
-| `build/flow/final.v` | 382b359fd9f8ad2e |
+| `build/flow/final.odb` | 90d94db4b729bbdd |
+| `build/flow/final.gds` | 8b6b267085d66ffe |
+| `build/flow/final.v` | 585278cbeb40e9d2 |
 
-`make views` in r4s's checkout wrote the hand-off views into `build/views`:
+`make views` in r5s's checkout wrote the hand-off views into `build/views`:
 the layout read-back found 0 differences and the timing read-back 0 failures
-against the run's sign-off. The runs that led to it, with what failed in each, are
-in runs/revision4.rst. The pictures of the layout, the PCLK tree and the reset
+against the run's sign-off. The runs that led to it, with what failed in each, are in
+runs/revision5.rst. The pictures of the layout, the PCLK tree and the reset
 trees in `doc/images` are drawn from it, and the placement picture from the
-placed database that r4 and r4s share.
+placed database that r5, r5s and r6 share.
 
 Documents: the slice specification (`doc/specification.rst`), the interface
 specification (`doc/interface.rst`), the design review
 (`doc/design_review.rst`), verification (`doc/verification.rst`) and the
 integration notes (`doc/integration.rst`). Runs are recorded in `runs/`.
+
+## Revision 4
+
+Revision 4 (`ID` 0x0D54) is the layout of revision 3's RTL with three more
+defects mended, at commit db60ca5 with the flow stage of commit 0d4cf77. Its
+database is that of run r4s, r4's build folder (`make signoff` in a clean
+checkout of db60ca5) with `make final` and `make signoff` at commit 0d4cf77,
+and `--record` in that checkout ended in SIGNOFF PASS (29 passed;
+runs/revision4.rst). Its digests were `final.odb` 03e347ae56d5f241,
+`final.gds` 0f6f9046f22bf504 and `final.v` 382b359fd9f8ad2e. The defect that
+revision 5 mends was found in it.
 
 ## Revision 3
 
@@ -231,7 +246,7 @@ Three defects that revision 4 mends were found in it.
 Revision 2 is release 1.4 changed on metal alone to add the restart status
 bits, from release 1.4's spare cells. It was prepared and signed off in
 development runs (runs/restart_status.rst) but never released, and revisions 3
-and 4 carry the same register map in new layouts. Its files stay in `eco/`
+to 5 carry the same register map in new layouts. Its files stay in `eco/`
 and are outside this commit's build and CI: `eco/eco.mk`, the stage
 `eco/restart_status.tcl`, its configuration `eco/restart_status.toml` with
 `eco/eco_config.py`, the reports `eco/spare_use.py`, `eco/new_paths.py` and
