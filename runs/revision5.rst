@@ -141,4 +141,6 @@ r6 is ``make signoff`` in a clean clone of commit 15351a1 with
 final databases, GDS and netlist have the same digests as r5s's (final
 ``odb`` 90d94db4b729bbdd, GDS 8b6b267085d66ffe, netlist 585278cbeb40e9d2),
 so the layout of revision 5 is rebuilt from a clean checkout of the commit
-that the record names.
+that the record names. Its sign-off ended as r5s's did, with 29 checks passed
+and ``record`` failed against the revision 4 figures that its checkout still
+held, and every project script passed (114 minutes).

@@ -107,3 +107,4 @@ r5,6c983ac (clean clone; revision 5 RTL; revision 4's bench),make signoff,0.220,
 r5s,15351a1 (r5's build folder copied; stages up to 12_fill reused),make final; make signoff,0.220,0,0.057,0,0,1134143,stage 12_skew moved 13 PCLK and 3 MCLK registers from branch nets to leaf nets and routed 28 nets (router violations 0; no other net changed); ECO rounds clean; sign-off SIGNOFF FAIL 29 passed and record failed (excepted_endpoints 638 against 618); mutants 29 of 30 and 18 of 20 (mutant 15 caught by long_reset); clock report pass (PCLK skew 0.364 / 0.296 / 0.252 ns; MCLK 0.470 / 0.351 / 0.271 ns); floorplan check pass with utilization listed (59.7 % placed; 64.7 % routed); restart simulation RTL and netlist pass; reset_x; reset report (PCLK datapath spread 1.371 ns slow); spare report; scan shift pass; make signoff 43 min; final.odb 90d94db4b729bbdd final.gds 8b6b267085d66ffe final.v 585278cbeb40e9d2
 r5s-views,15351a1 (r5s's checkout and database),make views,,,,,,,layout read-back PASS 0 differences; timing read-back PASS 0 failures; 5 min
 r5s-record,15351a1 (r5s's checkout and database),signoff run signoff/odp_slice.toml --record,0.220,0,0.057,0,0,1134143,SIGNOFF PASS odp_slice: 29 passed; not applicable: frozen; rebuilt; levels; faults; record; runs/signoff.csv written; 41 min
+r6,15351a1 (clean clone),make signoff,0.220,0,0.057,0,0,1134143,every stage from synthesis; placed; routed; filled and final odb; GDS and netlist with the same digests as r5s (final.odb 90d94db4b729bbdd final.gds 8b6b267085d66ffe final.v 585278cbeb40e9d2); sign-off SIGNOFF FAIL 29 passed and record failed (excepted_endpoints 638 against the 618 that its checkout still held); every project script passed (utilization listed); 114 min
